@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. A second pass over the plan and the requirements
+added cases S1 to S6. Each row gives the failing case, its severity, the fix
+now in the specification, and the test or run that covers it. Bench runs are
+those of ``tb/ibist_tb.sv``, listed in ``tb/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Freeze on fail with one stuck wire: the expected values were held
+       while the neighbor's stream moved on, so every wire failed, the log
+       filled, ``rx_done`` never rose and no map was written. A one-cycle fail
+       gave a one-cycle freeze, after which the generators resumed one step
+       behind.
+     - Serious
+     - ``freeze`` is latched until the next ``ARM``. The tile stops compare,
+       records and events from pattern cycle F + 5 and keeps every fail from
+       F to F + 4. A frozen run ends with its own status, and its map is built
+       from the records at the freeze.
+     - Bench run ``test=freeze``
+   * - R2
+     - Late compare judged cycle by cycle: under walking ones a wire stuck at
+       0 fails on time and equals the previous expected value, so it was
+       classed as delay only.
+     - Serious
+     - The late compare runs every cycle, and a wire is delay only if it
+       failed on time and never failed the late compare in the run.
+     - Bench run ``test=classes``
+   * - R3
+     - Class from the pattern family could not tell a stuck wire from a
+       short: both fail walking, counting and aggressor patterns.
+     - Serious
+     - Six evidence bits per wire and a fixed precedence for the four class
+       bits.
+     - Bench run ``test=classes``
+   * - R4
+     - One start per block could not align two facing blocks: a marker sent
+       before the facing block's run began was missed, and that direction was
+       never tested.
+     - Serious
+     - ``ARM`` arms the incoming sides and ``START`` starts the outgoing
+       sides, the time-out counts from arming, and completion waits for
+       ``tx_done`` and ``rx_done`` of every tile.
+     - Bench run ``test=order``
+   * - R5
+     - The two wires beside a change of direction carried equal codes when
+       facing tiles were seeded alike and started together, so a short
+       between them never showed.
+     - Serious
+     - The counting code holds the tile index and the aggressor phase is
+       offset by it. Facing tiles N and 7 - N always differ.
+     - Bench run ``test=classes`` (short across a direction boundary)
+   * - R6
+     - ``scan_en`` fixed by case analysis in every mode: the shift-to-capture
+       change was never timed, and sign-off refuses an inserted enable that
+       keeps one value in every mode.
+     - Serious
+     - ``scan_en`` is free in ``capture`` and timed as a test port on
+       ``test_clk``; the flow's own constraints leave ``scan_en`` and
+       ``test_mode`` free.
+     - Early sign-off on the placed layouts, capture slack at sign-off
+   * - R7
+     - A BIST started just before the last pattern delayed the map by about
+       2,500 cycles and lost fail-log events.
+     - Serious
+     - A BIST start is refused while a run or the builder is active, a run is
+       refused while a BIST runs, and a BIST leaves its SRAM cleared.
+     - Bench run ``test=bist``
+   * - R8
+     - Blanket scan rules stopped shift: the Johnson counter as a scan flop
+       stops every shift clock, and a registered ``scan_en`` in the tile would
+       load chain data while driving every SE pin.
+     - Serious
+     - The counter, the ``test_rst_n`` synchronizer and ``scan_phase`` are
+       non-scan; ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` pass
+       through buffers only.
+     - Shift simulation through every chain (after stitching; not run yet)
+   * - R9
+     - The first tile outline had no room for scan, the clock tree and
+       repair: 63% before the scan swap became 76 to 87% routed.
+     - Serious
+     - 66% is measured on the routed tile, and the outline is set from the
+       first synthesis and placement.
+     - ``scripts/check_floorplan.py`` on every placed tile
+   * - R10
+     - The IR split gave the tile margin that it could not use, while the top
+       read 3 to 4.7% with bumps taken as points.
+     - Serious
+     - 0.4% for the tile and 2.0% for the top, each bump a 16 um pad on its
+       rail's M9 straps, M8 and M9 densest over the row, M7 joined to the
+       tiles' M6 at every crossing, IR at SS.
+     - Sign-off ``ir`` at both levels for both workloads (not run yet)
+   * - R11
+     - Saturating counts limited the peak workload and the throughput figure
+       to 256 x 255 compares.
+     - Serious
+     - Throughput over pattern cycles from exact counts of injected fails;
+       the peak window is the first 2^W - 1 cycles after a count clear.
+     - Bench run ``test=workload``
+   * - R12
+     - Completion before the outgoing side ended.
+     - Minor
+     - Completion waits for ``tx_done`` too.
+     - Bench run ``test=order``
+   * - R13
+     - A truncated packet could not be detected.
+     - Minor
+     - Sync field, length and a trailing check word, with an error response
+       and resynchronization.
+     - Bench run ``test=packets``
+   * - R14
+     - A failing spare alone was assigned to itself.
+     - Minor
+     - The group stays good without a spare, with the spare-failing bit set.
+     - Bench run ``test=repair``
+   * - R15
+     - 4,096 stitch ports met the tile pins without a buffer at the top.
+     - Minor
+     - A 12-row port-buffer strip along the south edge.
+     - Sign-off ``electrical`` at the top (not run yet)
+   * - R16
+     - A 182.8 um pitch put half the mirrored pins 16 to 32 nm off track.
+     - Minor
+     - Every tile dimension, the channel and the pitch on 1.728 um, tracks at
+       offset 0.
+     - ``scripts/check_floorplan.py``, router DRC at the top (not run yet)
+   * - R17
+     - The ``cells`` bar is twice the estimate.
+     - Minor
+     - None: the estimate moves by half with synthesis settings alone, and
+       ``FAIL_COUNT_WIDTH`` holds the design near it. The counts are reported.
+     - ``runs/``
+   * - S1
+     - A wire that failed only under PRBS or the checkerboard matched no class
+       rule, so the builder wrote its group as good.
+     - Serious
+     - Crosstalk is the default class of every failing wire that no earlier
+       rule matches.
+     - Bench run ``test=classes`` (PRBS-only and checkerboard-only programs)
+   * - S2
+     - One dead bundle ended the run in error and lost the map of the other
+       seven tiles.
+     - Serious
+     - A tile that misses its marker counts as done, its groups are marked
+       unrepairable (bit 104), and the map of the others is built.
+     - Bench run ``test=order`` (marker time-out)
+   * - S3
+     - A freeze in one block holds its outgoing patterns, so the facing
+       block's records fill with false fails.
+     - Serious
+     - Tx-only runs, and the rule that the block facing a block with freeze
+       on fail runs tx-only.
+     - Bench run ``test=order`` (tx-only run). A bench with two connected
+       blocks is not possible, since the design stands once in the bench.
+   * - S4
+     - The block's own start command cleared a freeze that the neighbor's
+       patterns had already caused.
+     - Serious
+     - Only ``ARM`` clears the freeze, and ``START`` while frozen is refused
+       with ``FROZEN``.
+     - Bench run ``test=freeze``
+   * - S5
+     - No port gave the phase of the divided shift clocks, so a tester could
+       not place the ``scan_en`` change between the group 3 and group 0 edges.
+     - Serious
+     - The ``scan_phase`` output, timed on ``test_clk``, and the rule for
+       changing ``scan_in`` and ``scan_en`` relative to it.
+     - Bench run ``test=shift``; the shift simulation from all four starting
+       phases is not run yet
+   * - S6
+     - With the late compare off, every failing wire was classed as delay.
+     - Serious
+     - The delay rule applies only when the late compare is selected.
+     - Bench run ``test=classes`` (late compare on and off)

@@ -1,0 +1,365 @@
+Shimodan-IBIST specification
+============================
+
+Shimodan-IBIST tests the stitched wires along one reticle edge of a
+wafer-scale processor. Eight tiles sit in one row along the edge. Each tile
+drives a 256-wire bundle across the stitch to the neighbor field and checks
+the 256-wire bundle that comes back, on every wire in every cycle at 1.4 GHz.
+That is 256 x 1.4 = 358.4 Gb/s of compares for each tile. The top holds the
+configuration link, the run sequencer, the fail log, the repair-map builder
+and two SRAMs. Each reticle field carries four copies of the block, one per
+edge.
+
+The ports, registers, packet format, word layouts and latencies are given in
+``doc/interface.rst``. This page covers the structure, the clocks, the
+floorplan, the power grid and the main sizes and margins.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Sign-off name
+     - Instances
+   * - Tile, hardened once and placed eight times
+     - ``ibist_tile``
+     - ``tile``
+     - ``u_tile_0`` to ``u_tile_7``
+   * - Top, with the tiles as macros and both SRAMs
+     - ``ibist_top``
+     - ``top``
+     -
+
+The tile is hardened once. Its position in the row reaches it on the
+``tile_index`` pins, tied at the top, so all eight copies share one layout.
+
+Tile
+----
+
+Each tile owns one bundle pair. The 256 wires of a bundle form eight groups of
+32, and wire 31 of each group is the group's spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``pattern_gen``
+     - The outgoing generator: PRBS-31 per group at 32 steps a cycle, walking
+       ones and zeros, true and complement counting, maximal aggressor and the
+       inverting checkerboard
+   * - ``expected_gen``
+     - A second generator, started from the same seeds on the first pattern
+       cycle after the marker
+   * - ``marker_detect``
+     - The marker vote over all 256 incoming wires
+   * - ``compare``
+     - The on-time compare and the late compare of every wire, every cycle
+   * - ``fail_record``
+     - Six evidence bits and a saturating fail count per wire, and the four
+       class bits derived from them
+   * - ``fail_reduce``
+     - The per-cycle mismatch flag for the freeze, and the fail event (lowest
+       failing wire, its class, the number of failing wires)
+   * - ``tile_regs``
+     - Seeds, program and options, and the read-back of every record
+   * - ``tile_seq``
+     - The outgoing and incoming sequencers, the freeze hold and the status
+
+The counting code of a wire holds the tile index and the wire index, and the
+aggressor's victim is offset by four wires for each step of the tile index.
+The neighbor's block is this block turned by 180 degrees, so tile N faces the
+neighbor's tile 7 - N. Facing tiles therefore always differ in index, and the
+two wires beside each change of direction at the stitch edge never carry
+equal codes.
+
+The sizing parameter is ``FAIL_COUNT_WIDTH`` in ``rtl/common/ibist_pkg.sv``.
+The accepted range is 3 to 12 bits, and 8 bits are used.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``cfg_link``
+     - Receives packets, checks sync, length and check word, and decodes
+       register writes, reads and commands
+   * - ``rsp_link``
+     - Returns the response of every packet in request order
+   * - ``run_sequencer``
+     - Arms and starts the tiles, watches the marker time-out, ends the run
+       and starts the map build
+   * - ``freeze_ctrl``
+     - The central OR of the eight mismatch flags and the latched ``freeze``
+   * - ``fail_log_writer``
+     - Forms the 64-bit event words and writes the first 256 of a run
+   * - ``repair_builder``
+     - Reads the class masks of all eight tiles in parallel and writes the
+       run's map slot and header
+   * - ``mbist``
+     - One March C- engine for each SRAM
+   * - ``sram_repair_map``, ``sram_fail_log``
+     - Wrappers of ``fakeram_256x128`` and ``fakeram_256x64`` with the BIST
+       multiplexers
+   * - ``clock_ctrl``
+     - The Johnson counter, the shift-group clock cells and the five clock
+       multiplexers
+   * - ``reset_sync``
+     - One synchronizer for each reset and the reset pipeline to the tiles
+   * - ``tile_if``
+     - The top's registers toward each tile
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks at the top
+     - Clock at the tile pin ``clk``
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``core_clk`` 714 ps, ``test_clk`` 2.5 ns
+     - ``core_clk`` 714 ps
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``test_clk`` 2.5 ns, ``shift_g0`` to ``shift_g3`` 10 ns
+     - ``shift_clk`` 10 ns
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` free
+     - as in ``shift``
+     - ``shift_clk`` 10 ns
+
+``core_clk`` enters on the north edge at the center. In ``func`` it reaches
+the top's registers, both SRAMs and the eight tile ``clk`` pins through five
+clock multiplexers: one for the top's own logic at the center, and one for
+each tile pair, placed between the two tiles of the pair. The top's tree is
+balanced so that the tiles' registers, seen through each tile's own insertion
+delay, and the top's registers are clocked together. The stitch-port
+registers of the whole row must lie within 120 ps of each other, so each
+tile balances its 512 port registers and the top balances the eight ``clk``
+pins.
+
+``test_clk`` drives a two-bit Johnson counter at the center. Its four phases,
+after one clock cell each, are the shift-group clocks, 2.5 ns apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Rising edge
+     - Clocks
+   * - ``shift_g0``
+     - counter bit 0
+     - t
+     - Tiles 0 and 1, the top's own logic
+   * - ``shift_g1``
+     - counter bit 1
+     - t + 2.5 ns
+     - Tiles 2 and 3
+   * - ``shift_g2``
+     - counter bit 0, inverted
+     - t + 5.0 ns
+     - Tiles 4 and 5
+   * - ``shift_g3``
+     - counter bit 1, inverted
+     - t + 7.5 ns
+     - Tiles 6 and 7
+
+The staggered edges keep the field's supply from seeing all eight tiles switch
+on one edge in shift. The generated clocks are defined on the clock cells after
+the counter, never on the counter's own outputs. Paths between groups are
+timed with the groups' real phases and never cut. In ``func``, ``test_clk``
+reaches only the counter and ``scan_phase``, so no data crosses between the
+two clocks.
+
+Pipeline and fixed latencies
+----------------------------
+
+Launch to capture across the stitch is one cycle. The stitch ports are
+registered at once on both sides, and nothing but buffers lies between a
+port register and its pin.
+
+The freeze path takes five cycles from the capture of a failing word to the
+first edge at which no generator advances (E0 to E5 in ``doc/interface.rst``),
+against the limit of 10. The longest part is the wire from tile 0's or tile
+7's north pins to the central OR and back, about 800 um each way. If placed
+timing shows that it cannot close in one cycle, relay registers are added,
+equal for every tile, and this section gives the new count, which must stay
+at 8 or less.
+
+The repair map must be in the SRAM within 120 cycles of the last pattern
+cycle. The records settle within 4 cycles of the last compare. The builder
+then reads the four class-mask words of every group of all eight tiles in
+parallel through their register ports, and writes 64 group words and the
+header at one a cycle. The exact count is given in ``doc/interface.rst``.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - External delay
+     - Left inside the block
+   * - ``stitch_rx_*``, ``stitch_tx_*``
+     - ``func``
+     - ``core_clk``
+     - 464 ps
+     - 250 ps
+   * - ``cfg_*``, ``rsp_*``
+     - ``func``
+     - ``core_clk``
+     - 357 ps
+     - 357 ps
+   * - ``scan_*``
+     - ``shift``, ``capture``
+     - ``test_clk``
+     - 1.0 ns
+     - 1.5 ns
+
+The stitch wire and the neighbor's flop take 464 ps of the 714 ps cycle
+(65%), so the 250 ps left hold the port register's clock-to-output, the
+tile's pin buffer, the top's port buffer and the wire between them. The tile's
+own stitch budgets are the top's plus the top's buffer and wire, as derived in
+the tile's constraints, and the outgoing path is built from low-threshold
+cells. Port delays count from the mean clock arrival at the registers.
+
+Floorplan
+---------
+
+The stitch edge is the die's south edge. The row of tiles sits on a port-buffer
+strip along that edge, with the interface band above it and the central bay
+with the SRAMs above the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Position
+   * - Port-buffer strip
+     - 12 rows (3.24 um) of standard cells along the whole south edge, for the
+       top's buffers on the 4,096 stitch ports, each right below its tile pin
+   * - Tiles 0 to 7
+     - One row on the strip, tile 0 at the west end, pitch 200.448 um
+       (10.368 um channels), the row centered in the die
+   * - Interface band
+     - About 10 um tall, right above the tiles' north edges, for the top's
+       registers toward each tile
+   * - Central bay
+     - Above the band at the center of the row. ``sram_repair_map`` (R0)
+       lies east of the central logic and ``sram_fail_log`` (MY) west of it,
+       so that both pin edges face the logic between them. Their top edges
+       are flush with the core's north edge.
+   * - Channels between tiles
+     - Hard placement blockages
+   * - Ends of the row
+     - No margin, or at least 14 um, equal at both ends
+
+The tile is sized so that its routed cells (scan flops, clock tree and repair
+buffers included, fill and decap left out) fill 66% of its core. The first
+estimate was about 6,000 um2 of routed cells in 190.08 x 47.52 um
+(176 rows, 4:1), and the flow sets the outline again from the synthesized
+area, as recorded in ``runs/``. Every tile dimension, the channel and the tile
+pitch are multiples of 1.728 um, which fits the 54 nm site and the 36, 48 and
+64 nm track pitches, and the tracks start at offset 0 at both levels, so that
+the pins of every copy lie on track.
+
+Each tile's bundle pins lie on its south edge on M5. The edge is cut into 16
+slots of 32 wires, numbered from the west. Outgoing group g takes slot 2g and
+incoming group g takes slot 15 - 2g. Inside a slot, outgoing wire 0 of the
+group is at the west and incoming wire 0 is at the east, so that each incoming
+wire lies at the mirror position of the outgoing wire of the same number. The
+neighbor's block is this one turned by 180 degrees, so its outgoing wire k
+lands on this block's incoming wire k. All other tile pins lie on the north
+edge.
+
+The 512 port registers of a tile sit in a band along its south edge, each above
+its pin. The generator slices of group g sit above outgoing slot 2g, and the
+compare, the records and the expected generator of group g above incoming
+slot 15 - 2g. Reductions and the register port sit toward the north edge.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tile
+     - Top
+   * - M1, M2
+     - Cell rails
+     - Cell rails in its own rows
+   * - M5
+     - Vertical straps
+     - Vertical straps in its own area
+   * - M6
+     - Horizontal straps, the tile's supply pins
+     - Horizontal straps in its own area
+   * - M7
+     - None
+     - Vertical straps over the whole die, joined to the tiles' M6 straps at
+       every crossing
+   * - M8, M9
+     - None
+     - The mesh under the bumps, densest over the tile row
+
+Bumps sit at a 50 um pitch over the block, alternating VDD and VSS, so each
+rail's bumps are 100 um apart along a row. They are the only sources of the IR
+analysis. Each bump is taken as a 16 um square pad, whose sources are the
+points of its own rail's M9 straps under it. The bump map is written by
+``scripts/bump_map.py`` from the die outline.
+
+The limit is 3% per rail at 1.25 times the peak workload. Static drop is
+linear in current, so that is 3 / 1.25 = 2.4% at the workload itself. The
+tile's own grid takes 0.4% and the top's grid, from the bumps to the tile
+pins, takes 2.0%, because the drops of the two levels add. The peak workload
+is the inverting checkerboard on every wire with every compare failing, at
+1.4 GHz, and the shift workload (100 MHz, random fill) is held to the same
+shares. Each SRAM counts 8 mW. IR is judged at the slow corner, as the other
+targets are.
+
+Test
+----
+
+Every functional flip-flop is a scan flop, and every clock gate takes
+``scan_en`` as its test enable. The Johnson counter, the ``test_rst_n``
+synchronizer and ``scan_phase`` make the shift clocks and cannot shift
+themselves, so they stay out of the chains. Each tile has ``TILE_CHAINS``
+chains, stitched by location inside the tile, so that a tile's chains stay in
+its shift group. The top's ``TOP_CHAINS`` chains shift with ``shift_g0``. No
+chain has more than 700 flops, and none ends on a synchronizer's first stage.
+The scan ports stand in the RTL with the outputs tied low until the flow
+stitches the chains.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Measured
+   * - Tile instances
+     - 33,000
+     - see ``runs/``
+   * - Top's own instances
+     - 28,000
+     - see ``runs/``
+   * - Die
+     - about 1,593 x 150 um
+     - see ``runs/``
