@@ -573,7 +573,11 @@ after the check position are then handled as a new packet, and are dropped
 up to the next sync byte if they do not start with one.
 
 ``cfg_ready`` is low during reset and while a response is still waiting on
-``rsp_ready``; otherwise the link takes one word per cycle. ``rsp_valid``
+``rsp_ready``. Otherwise the link takes one word per cycle within a packet,
+and may drop ``cfg_ready`` for a few cycles after a check word or a bad
+header. An error in the address word (a unit out of range, a top register
+that cannot be written, an unknown command) is reported when the check word
+arrives. A wrong check word takes precedence, so such a packet gets ``CHECK``. ``rsp_valid``
 stays high with the same word until ``rsp_ready`` takes it.
 
 Top registers (unit 9)
@@ -596,7 +600,9 @@ Top registers (unit 9)
      - ``TIMEOUT``
      - RW
      - 4096
-     - [19:0] marker time-out in cycles from ``ARM``; 0 waits for ever
+     - [19:0] marker time-out in cycles from ``ARM``; 0 waits for ever.
+       Values 1 to 8 lie below the marker status latency and mark every tile
+       missing.
    * - 0x002
      - ``STATUS``
      - RO
@@ -621,7 +627,8 @@ Top registers (unit 9)
      - ``BUILD_CYCLES``
      - RO
      - 0
-     - [7:0] cycles from the last ``rx_done`` to the last map write
+     - [7:0] cycles from the end of the run (the last ``rx_done``, the
+       freeze or the time-out) to the last map write
 
 Commands
 ~~~~~~~~
@@ -718,7 +725,7 @@ with bit 104 set, and its class masks are not read.
      - 0
 
 The map is built from the class masks as they stand when the run ends, and
-for a frozen run as they stood at the freeze. The header is written 76 cycles
+for a frozen run as they stood at the freeze. The header is written 82 cycles
 after the last tile raises ``rx_done`` at its pin, and always within 120
 cycles of the last pattern cycle.
 
@@ -749,7 +756,7 @@ fail-log SRAM. ``LOG_COUNT`` counts every event of the run.
    * - [13:12]
      - Slot that this run's map will take
    * - [11:0]
-     - Index of the event in the run
+     - Index of the event in the run, modulo 4096
 
 Memory BIST
 -----------
@@ -787,6 +794,10 @@ Requests that meet
      - Waits for the builder, then reads
    * - ``READ`` of units 0 to 7 during a run
      - Reads the live values
+   * - ``ABORT`` while the map is built
+     - ``OK``, and the build completes
+   * - ``ABORT`` with no run open
+     - ``OK``, and the tiles see ``run_abort``
    * - Fifth and later maps
      - Each takes the slot after the last, modulo 3
 

@@ -1,0 +1,119 @@
+// Interface registers of one tile
+module tile_if
+  import ibist_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+
+  // Central side
+  input  logic                   req_valid,
+  input  logic                   req_write,
+  input  logic [9:0]             req_addr,
+  input  logic [31:0]            req_wdata,
+  input  logic                   arm,
+  input  logic                   start,
+  input  logic                   abort,
+  output logic                   rvalid,
+  output logic [31:0]            rdata,
+  output logic                   marker_seen,
+  output logic                   tx_done,
+  output logic                   rx_done,
+  output logic                   evt_valid,
+  output logic [7:0]             evt_wire,
+  output logic [1:0]             evt_class,
+  output logic [8:0]             evt_count,
+  output logic [CYCLE_WIDTH-1:0] evt_cycle,
+
+  // Tile side
+  output logic                   tile_reg_valid,
+  output logic                   tile_reg_write,
+  output logic [9:0]             tile_reg_addr,
+  output logic [31:0]            tile_reg_wdata,
+  output logic                   tile_run_arm,
+  output logic                   tile_run_start,
+  output logic                   tile_run_abort,
+  input  logic                   tile_reg_rvalid,
+  input  logic [31:0]            tile_reg_rdata,
+  input  logic                   tile_marker_seen,
+  input  logic                   tile_tx_done,
+  input  logic                   tile_rx_done,
+  input  logic                   tile_evt_valid,
+  input  logic [7:0]             tile_evt_wire,
+  input  logic [1:0]             tile_evt_class,
+  input  logic [8:0]             tile_evt_count,
+  input  logic [CYCLE_WIDTH-1:0] tile_evt_cycle
+);
+
+  logic request_clk;
+  logic read_clk;
+  logic event_clk;
+
+  // Gate the wide registers
+  clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (req_valid),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (tile_reg_rvalid),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  clock_gate u_event_gate (
+    .clk        (clk),
+    .enable     (tile_evt_valid),
+    .test_enable(scan_en),
+    .gated_clk  (event_clk)
+  );
+
+  // Controls and status
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_reg_valid <= 1'b0;
+      tile_run_arm <= 1'b0;
+      tile_run_start <= 1'b0;
+      tile_run_abort <= 1'b0;
+      rvalid <= 1'b0;
+      marker_seen <= 1'b0;
+      tx_done <= 1'b0;
+      rx_done <= 1'b0;
+      evt_valid <= 1'b0;
+    end else begin
+      tile_reg_valid <= req_valid;
+      tile_run_arm <= arm;
+      tile_run_start <= start;
+      tile_run_abort <= abort;
+      rvalid <= tile_reg_rvalid;
+      marker_seen <= tile_marker_seen;
+      tx_done <= tile_tx_done;
+      rx_done <= tile_rx_done;
+      evt_valid <= tile_evt_valid;
+    end
+  end
+
+  // Register request
+  always_ff @(posedge request_clk) begin
+    tile_reg_write <= req_write;
+    tile_reg_addr <= req_addr;
+    tile_reg_wdata <= req_wdata;
+  end
+
+  // Read data
+  always_ff @(posedge read_clk) begin
+    rdata <= tile_reg_rdata;
+  end
+
+  // Fail event
+  always_ff @(posedge event_clk) begin
+    evt_wire <= tile_evt_wire;
+    evt_class <= tile_evt_class;
+    evt_count <= tile_evt_count;
+    evt_cycle <= tile_evt_cycle;
+  end
+
+endmodule
