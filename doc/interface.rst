@@ -185,10 +185,14 @@ Patterns
 
 Each tile holds two copies of the same generator. The outgoing copy drives
 ``stitch_tx``, and the expected copy predicts ``stitch_rx``. Both step through
-the tile's pattern program, which holds up to eight steps. Each step names a
-family and a length in cycles. A step of length 0 ends the program, so a
-program of eight non-zero steps runs all eight. ``c`` below is the cycle
-number inside the step, from 0, and ``T`` is ``tile_index``.
+the tile's pattern program, which holds up to eight steps, and both use the
+tile's seeds. Each step names a family and a length in cycles. A step of
+length 0 ends the program, so a program of eight non-zero steps runs all
+eight. ``c`` below is the cycle number inside the step, from 0. ``T`` is
+``tile_index`` in the outgoing copy and ``7 - tile_index`` in the expected
+copy, because the incoming bundle of tile N comes from the neighbor's tile
+7 - N. Program tile N and the neighbor's tile 7 - N with the same seeds and
+program.
 
 .. list-table::
    :header-rows: 1

@@ -38,12 +38,16 @@ module ibist_tile
 
   logic reset;
   logic [2:0] tile_position;
+  logic [2:0] facing_position;
 
   // Register reset and tile index
   always_ff @(posedge clk) begin
     reset <= rst;
     tile_position <= tile_index;
   end
+
+  // The incoming bundle comes from the neighbor's tile 7 - N
+  assign facing_position = ~tile_position;
 
   // Configuration and read-back
   logic [GROUPS-1:0][30:0] seed;
@@ -175,7 +179,7 @@ module ibist_tile
     .stop(rx_stop),
     .begin_program(rx_begin),
     .show_marker(rx_show_marker),
-    .tile_index(tile_position),
+    .tile_index(facing_position),
     .step_family(step_family),
     .step_length(step_length),
     .seed(seed),
