@@ -53,7 +53,7 @@ those of ``tb/ibist_tb.sv``, listed in ``tb/README.rst``.
      - ``ARM`` arms the incoming sides and ``START`` starts the outgoing
        sides, the time-out counts from arming, and completion waits for
        ``tx_done`` and ``rx_done`` of every tile.
-     - Bench run ``test=order``
+     - Bench run ``test=arm_start``
    * - R5
      - The two wires beside a change of direction carried equal codes when
        facing tiles were seeded alike and started together, so a short
@@ -113,7 +113,7 @@ those of ``tb/ibist_tb.sv``, listed in ``tb/README.rst``.
      - Completion before the outgoing side ended.
      - Minor
      - Completion waits for ``tx_done`` too.
-     - Bench run ``test=order``
+     - Bench run ``test=arm_start``
    * - R13
      - A truncated packet could not be detected.
      - Minor
@@ -124,7 +124,7 @@ those of ``tb/ibist_tb.sv``, listed in ``tb/README.rst``.
      - A failing spare alone was assigned to itself.
      - Minor
      - The group stays good without a spare, with the spare-failing bit set.
-     - Bench run ``test=repair``
+     - Bench run ``test=repair_map``
    * - R15
      - 4,096 stitch ports met the tile pins without a buffer at the top.
      - Minor
@@ -155,14 +155,14 @@ those of ``tb/ibist_tb.sv``, listed in ``tb/README.rst``.
      - Serious
      - A tile that misses its marker counts as done, its groups are marked
        unrepairable (bit 104), and the map of the others is built.
-     - Bench run ``test=order`` (marker time-out)
+     - Bench run ``test=arm_start`` (marker time-out)
    * - S3
      - A freeze in one block holds its outgoing patterns, so the facing
        block's records fill with false fails.
      - Serious
      - Tx-only runs, and the rule that the block facing a block with freeze
        on fail runs tx-only.
-     - Bench run ``test=order`` (tx-only run). A bench with two connected
+     - Bench run ``test=arm_start`` (tx-only run). A bench with two connected
        blocks is not possible, since the design stands once in the bench.
    * - S4
      - The block's own start command cleared a freeze that the neighbor's
