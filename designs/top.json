@@ -79,7 +79,9 @@
       "+test=bist",
       "+test=packets +seed=7",
       "+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=shift +seed=13"
+      "+test=shift +seed=13",
+      "+test=markers",
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -823,7 +823,8 @@ three-stage registered pipeline behind the core synchronizer.
      - Every register of the core clock domain returns to its reset value:
        runs end, records, the log count, ``freeze`` and all status clear, and
        a packet in progress is dropped. ``cfg_ready`` and ``rsp_valid`` stay
-       low until 8 cycles after the release. SRAM contents are kept.
+       low until 8 cycles after the release, and ``cfg_ready`` rises no
+       later than 12 cycles after it. SRAM contents are kept.
    * - ``test_rst_n``
      - 8 ``test_clk`` cycles
      - The Johnson counter returns to 00, so the shift clocks stop and then

@@ -10,7 +10,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ibist_model import (  # noqa: E402
     BUSY, CHECK, CMD_ABORT, CMD_ARM, CMD_BIST_LOG, CMD_BIST_MAP, CMD_START, COUNT_MAX, FAMILY_NAMES,
-    FORMAT, FROZEN, GAP_CYCLES, OK, TILES, Block, LinkParser, fault_from_dict, packet, program_length)
+    FORMAT, FROZEN, GAP_CYCLES, OK, PATTERN_KINDS, TILES, Block, LinkParser, bundle_delays,
+    fault_from_dict, packet, program_length)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -22,7 +23,7 @@ OP = {"end": 0x00, "note": 0x01, "write": 0x02, "read": 0x03, "cmd": 0x04, "raw"
       "wait": 0x06, "wait_random": 0x07, "faults": 0x08, "poll": 0x09, "reset": 0x0A,
       "mode": 0x0B, "replay": 0x0C, "mark": 0x0D, "at": 0x0E, "tx_check": 0x0F,
       "gbps": 0x10, "peak": 0x11, "shift": 0x12, "test_mode": 0x13, "sum_clear": 0x14,
-      "build_check": 0x15}
+      "build_check": 0x15, "stagger": 0x16}
 
 STATUS_NAMES = {"ok": OK, "check": CHECK, "format": FORMAT, "busy": BUSY, "frozen": FROZEN}
 COMMANDS = {"arm": CMD_ARM, "start": CMD_START, "abort": CMD_ABORT, "bist_map": CMD_BIST_MAP,
@@ -146,6 +147,12 @@ class Scenario:
 
     def do_faults(self, a):
         self.faults = [fault_from_dict(d) for d in a["list"]]
+        # The stitch model finds the marker cycle only after its first half, too late for a delayed copy
+        delays = bundle_delays(self.faults)
+        for f in self.faults:
+            if f.kind in PATTERN_KINDS and delays[f.tile]:
+                marker = -1 - GAP_CYCLES
+                assert not f.p0 <= marker < max(f.p1, f.p0 + 1), "pattern fault in the marker cycle of a delayed bundle"
         self.script.op("faults", len(self.faults), *[w for f in self.faults for w in f.words()])
 
     def do_wait(self, a):
@@ -199,11 +206,12 @@ class Scenario:
             s.op("wait", a["test_reset_after"])
             s.op("reset", 2, 16, 8, 0)
 
-        # Map deadline
+        # Requests while the map is built, then the map deadline
         deadline = armed and order != "start_arm" and a.get("deadline", True) and not result.missing
         if deadline:
             last = length - 1 if not result.frozen else result.freeze_cycle + 4
-            s.op("mark", 0, last)
+            s.op("mark", 0, last + max(bundle_delays(self.faults)))
+            self.during_build(a.get("during_build", []))
             s.op("at", MAP_DEADLINE - READ_WORDS)
             s.read(UNIT_MAP, 4 * (192 + result.map_slot), self.header_words(result.header))
 
@@ -244,6 +252,19 @@ class Scenario:
                 s.write(0, 0x00, [0x1234], status=status)
             else:
                 s.cmd(COMMANDS[code], status)
+
+    def during_build(self, items):
+        """Requests placed a number of cycles after the capture of the last pattern cycle."""
+        s = self.script
+        for item in items:
+            s.op("at", item["at"])
+            code = item["code"]
+            if code == "status":
+                s.read(UNIT_TOP, TOP_STATUS, [item["state"]], masks=[0x3])
+            elif code == "read_tile":
+                s.read(item["tile"], item["addr"], self.read_model(item["tile"], item["addr"], item.get("count", 1)))
+            else:
+                self.refused([item])
 
     def interrupted_run(self, a):
         """A run ended by ABORT or by a core reset; records are not predicted."""
@@ -414,6 +435,16 @@ class Scenario:
         responses = parser.responses
         self.script.raw(words, responses)
         self.script.note(f"packet stream of {len(words)} words, {len(responses)} response words")
+
+    def do_stagger(self, a):
+        """A tx-only PRBS run switched to the shift clocks, with scan_en low."""
+        program = [(FAMILY_NAMES["prbs"], a["length"])] + [(0, 0)] * 7
+        self.write(UNIT_ALL, 0x08, [(n << 16) | f for f, n in program])
+        self.script.cmd(CMD_START)
+        self.script.op("wait", a.get("wait", 40))
+        self.script.op("test_mode", 1)
+        self.script.op("stagger", a["cycles"])
+        self.script.note(f"stitch_tx stagger over {a['cycles']} test_clk cycles")
 
     def do_shift(self, a):
         self.script.op("test_mode", 1)

@@ -38,7 +38,10 @@ CMD_ARM, CMD_START, CMD_ABORT, CMD_BIST_MAP, CMD_BIST_LOG = 1, 2, 3, 4, 5
 
 # Stitch fault kinds
 FAULT_KINDS = {"stuck0": 1, "stuck1": 2, "short_and": 3, "short_or": 4,
-               "crosstalk": 5, "late": 6, "invert": 7, "glitch": 8, "drop": 9}
+               "crosstalk": 5, "late": 6, "invert": 7, "glitch": 8, "drop": 9,
+               "late_mask": 10, "stuck0_mask": 11, "sweep": 12, "burst": 13, "delay": 14}
+PATTERN_KINDS = {7, 8, 12, 13}
+DELAY_MAX = 7
 
 
 def bit(value, index):
@@ -153,6 +156,26 @@ def fault_from_dict(d):
                  d.get("p0", 0), d.get("p1", 0))
 
 
+def group_mask(mask, step):
+    """Mask of group 0, rotated left by step more in every further group."""
+    mask &= 0xFFFFFFFF
+    result = 0
+    for g in range(GROUPS):
+        amount = (g * step) % 32
+        rotated = ((mask << amount) | (mask >> (32 - amount))) & 0xFFFFFFFF if amount else mask
+        result |= rotated << (32 * g)
+    return result
+
+
+def bundle_delays(faults):
+    """Cycles by which each outgoing bundle arrives late."""
+    delays = [0] * TILES
+    for f in faults:
+        if f.kind == 14:
+            delays[f.tile] = min(f.p0, DELAY_MAX)
+    return delays
+
+
 def apply_faults(tx_now, tx_prev, pattern_index, faults):
     """Stitch wires of one cycle; tx_now[N] is the word launched by tile N."""
     out = list(tx_now)
@@ -187,6 +210,18 @@ def apply_faults(tx_now, tx_prev, pattern_index, faults):
                 out[n] ^= 1 << w
         elif f.kind == 9:
             out[n] = 0
+        elif f.kind in (10, 11):
+            mask = group_mask(f.p0, f.p1)
+            if f.kind == 10:
+                out[n] = (out[n] & ~mask) | (tx_prev[n] & mask)
+            else:
+                out[n] &= ~mask
+        elif f.kind == 12:
+            if f.p0 <= pattern_index < f.p1 and pattern_index - f.p0 < WIRES:
+                out[n] ^= (ALL_WIRES << (pattern_index - f.p0)) & ALL_WIRES
+        elif f.kind == 13:
+            if pattern_index == f.p0:
+                out[n] ^= ((1 << (f.wire_b + 1)) - 1) & ~((1 << w) - 1)
     return out
 
 
@@ -194,11 +229,13 @@ def stitch(tx_streams, faults, length):
     """Incoming words of each tile for cycles 0..length-1 (cycle 0 carries the marker)."""
     rx = [[0] * length for _ in range(TILES)]
     prev = [0] * TILES
+    delays = bundle_delays(faults)
     for k in range(length):
         now = [s[k] if k < len(s) else 0 for s in tx_streams]
         out = apply_faults(now, prev, k - 1 - GAP_CYCLES, faults)
         for n in range(TILES):
-            rx[facing(n)][k] = out[n]
+            if k + delays[n] < length:
+                rx[facing(n)][k + delays[n]] = out[n]
         prev = now
     return rx
 
@@ -406,7 +443,7 @@ class Block:
             assert tile.program == program and tile.seeds == self.tiles[0].seeds
         tx_gens = [Generator(t, self.tiles[t].seeds, program) for t in range(TILES)]
         streams = [tx_stream(g) for g in tx_gens]
-        total = len(streams[0]) + 4
+        total = len(streams[0]) + 4 + DELAY_MAX
         rx = stitch(streams, faults, total)
         result = RunResult(armed, started, pattern_cycles=length, streams=rx)
         slot = self.maps_built % 3
@@ -450,6 +487,7 @@ class Block:
         last = length - 1
         freeze_cycle = None
         if self.freeze_on_fail and fails_at:
+            assert len({k for k in found if k is not None}) == 1, "a freeze needs aligned markers"
             freeze_cycle = min(fails_at)
             last = min(last, freeze_cycle + 4)
 
@@ -484,17 +522,17 @@ class Block:
                     tile.tx_state = tx_gens[t].state_at(freeze_cycle + 6)
                     result.frozen_tx_word.append(streams[t][1 + GAP_CYCLES + freeze_cycle + 5])
 
-        # Fail log
+        # Fail log, one word for each cycle in which an event reaches the top
         by_cycle = {}
         for t, tile in enumerate(self.tiles):
             for event in tile.records.events:
-                by_cycle.setdefault(event[0], {})[t] = event
+                by_cycle.setdefault(found[t] + event[0], {})[t] = event
         index = 0
-        for p in sorted(by_cycle):
-            events = by_cycle[p]
+        for arrival in sorted(by_cycle):
+            events = by_cycle[arrival]
             mask = sum(1 << t for t in events)
             first = min(events)
-            _, wire, cls, count = events[first]
+            p, wire, cls, count = events[first]
             word = ((p & CYCLE_MASK) << 44) | (mask << 36) | (first << 33) | (wire << 25) \
                 | (cls << 23) | (count << 14) | (slot << 12) | (index & 0xFFF)
             if index < 256:

@@ -39,6 +39,7 @@ module ibist_tb;
   localparam logic [7:0] OP_TEST_MODE = 8'h13;
   localparam logic [7:0] OP_SUM_CLEAR = 8'h14;
   localparam logic [7:0] OP_BUILD_CHECK = 8'h15;
+  localparam logic [7:0] OP_STAGGER = 8'h16;
 
   localparam logic [3:0] PKT_WRITE = 4'd1;
   localparam logic [3:0] PKT_READ = 4'd2;
@@ -290,6 +291,42 @@ module ibist_tb;
       end
       phase_count <= phase_count + 1;
     end
+  end
+
+  // Shift-group stagger of the outgoing bundles
+  // With test_mode = 1 the tiles of pair p run on shift_g(p), so stitch_tx of
+  // tiles 2p and 2p + 1 may change only in the test_clk cycle that begins with
+  // that group's edge. While a run sends PRBS, each group edge must change them.
+  logic [7:0][255:0] tx_sample;
+  logic stagger_watch = 1'b0;
+  logic stagger_strict = 1'b0;
+  int stagger_phase = -1;
+  int stagger_edges = 0;
+
+  always @(negedge test_clk) begin
+    automatic int phase = stagger_phase;
+    if (stagger_watch) begin
+      if (scan_phase === 1'b1)
+        phase = 0;
+      else if (phase >= 0)
+        phase = (phase + 1) % 4;
+      if (phase >= 0) begin
+        for (int t = 0; t < TILES; t++) begin
+          automatic logic changed = (tx[t] !== tx_sample[t]);
+          if (changed && t / 2 != phase)
+            fail($sformatf("stitch_tx_%0d changed in the cycle of the group %0d edge, its group is %0d",
+                           t, phase, t / 2));
+          if (stagger_strict && !changed && t / 2 == phase)
+            fail($sformatf("stitch_tx_%0d held at the edge of its group %0d during a run", t, t / 2));
+        end
+        if (stagger_strict && phase == 0)
+          stagger_edges <= stagger_edges + 1;
+      end
+    end else begin
+      phase = -1;
+    end
+    stagger_phase <= phase;
+    tx_sample <= tx;
   end
 
   // Script
@@ -676,10 +713,26 @@ module ibist_tb;
 
         OP_TEST_MODE: begin
           @(negedge test_clk);
+          if (!arg[0])
+            stagger_watch = 1'b0;
           test_mode = arg[0];
           if (!arg[0])
             scan_en = 1'b0;
           check_link = 1'b0;
+        end
+
+        OP_STAGGER: begin
+          // Skip the cycle of the clock switch, which can give any group an extra edge
+          repeat (2) @(negedge test_clk);
+          stagger_edges = 0;
+          stagger_watch = 1'b1;
+          stagger_strict = 1'b1;
+          repeat (arg) @(negedge test_clk);
+          stagger_strict = 1'b0;
+          if (stagger_edges < arg / 4 - 1)
+            fail($sformatf("only %0d group 0 edges seen in %0d test_clk cycles", stagger_edges, arg));
+          $display("[%0t ns] stagger: %0d test_clk cycles, %0d rounds of group edges checked", $realtime, arg,
+                   stagger_edges);
         end
 
         OP_BUILD_CHECK: begin

@@ -29,10 +29,29 @@ module ibist_tb_stitch #(
   localparam logic [7:0] INVERT = 8'd7;
   localparam logic [7:0] GLITCH = 8'd8;
   localparam logic [7:0] DROP = 8'd9;
+  localparam logic [7:0] LATE_MASK = 8'd10;
+  localparam logic [7:0] STUCK0_MASK = 8'd11;
+  localparam logic [7:0] SWEEP = 8'd12;
+  localparam logic [7:0] BURST = 8'd13;
+  localparam logic [7:0] DELAY = 8'd14;
+  localparam int DELAY_MAX = 7;
 
   logic [7:0][255:0] launched;
   logic [7:0][255:0] previous;
   logic [7:0][255:0] wires;
+  logic [DELAY_MAX:0][7:0][255:0] history;
+  int delay [8];
+
+  // Wires of a group mask, rotated by a step in every group
+  function automatic logic [255:0] group_mask(input logic [31:0] mask, input int step);
+    logic [255:0] result;
+    for (int g = 0; g < 8; g++) begin
+      automatic int amount = (g * step) % 32;
+      automatic logic [63:0] doubled = {mask, mask} << amount;
+      result[32*g +: 32] = doubled[63:32];
+    end
+    return result;
+  endfunction
 
   // Keep the last two launched words
   // Both are taken at the falling edge, so the previous word is valid in the
@@ -40,6 +59,14 @@ module ibist_tb_stitch #(
   always @(negedge clk) begin
     previous <= launched;
     launched <= tx;
+  end
+
+  // Keep the faulted words for delayed bundles
+  // history[d] is the word of d cycles before once the falling edge has passed.
+  always @(negedge clk) begin
+    history[0] <= wires;
+    for (int d = 1; d <= DELAY_MAX; d++)
+      history[d] <= history[d-1];
   end
 
   // Apply the fault table in order
@@ -83,16 +110,46 @@ module ibist_tb_stitch #(
               wires[tile][index] = ~wires[tile][index];
           end
           DROP: wires[tile] = '0;
+          LATE_MASK, STUCK0_MASK: begin
+            automatic logic [255:0] mask = group_mask(32'(fault_p0[f]), fault_p1[f]);
+            if (fault_kind[f] == LATE_MASK)
+              wires[tile] = (wires[tile] & ~mask) | (previous[tile] & mask);
+            else
+              wires[tile] = wires[tile] & ~mask;
+          end
+          SWEEP: begin
+            if (pattern >= fault_p0[f] && pattern < fault_p1[f] && pattern - fault_p0[f] < 256)
+              wires[tile] = wires[tile] ^ ({256{1'b1}} << (pattern - fault_p0[f]));
+          end
+          BURST: begin
+            if (pattern == fault_p0[f])
+              wires[tile] = wires[tile] ^ (({256{1'b1}} << index) & ~({256{1'b1}} << (index_b + 1)));
+          end
           default: ;
         endcase
       end
     end
   end
 
+  // Delay of each bundle
+  always_comb begin
+    for (int n = 0; n < 8; n++)
+      delay[n] = 0;
+    for (int f = 0; f < FAULTS; f++) begin
+      if (f < fault_count && fault_kind[f] == DELAY)
+        delay[int'(fault_a[f][10:8])] = (fault_p0[f] > DELAY_MAX) ? DELAY_MAX : fault_p0[f];
+    end
+  end
+
   // Tile N faces tile 7 - N
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      rx[7-n] = replay_on ? replay_word[7-n] : wires[n];
+      if (replay_on)
+        rx[7-n] = replay_word[7-n];
+      else if (delay[n] > 0)
+        rx[7-n] = history[delay[n]][n];
+      else
+        rx[7-n] = wires[n];
     end
   end
 
