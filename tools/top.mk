@@ -1,0 +1,117 @@
+# Top recipes
+
+TOP_BUILD ?= build/top
+TOP_ABSTRACT ?= build/tile/abstract
+TOP_PLATFORM ?= $(PLATFORM_DIR)
+TOP_THREADS ?= $(NUM_THREADS)
+TOP_VT ?= LVT RVT SLVT
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_REPORTS := $(TOP_BUILD)/reports
+
+TOP_RTL := rtl/common/ibist_pkg.sv \
+  $(filter-out %/ibist_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/top/*.sv))
+TOP_FLOW_SDC := constraints/top_flow.sdc
+TOP_CELL_LIBS := $(filter-out %FAKE.lib,$(foreach vt,$(TOP_VT), \
+  $(sort $(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))))
+TOP_MACRO_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
+  $(TOP_ABSTRACT)/ibist_tile_SS.lib
+TOP_TILE_VIEWS := $(TOP_ABSTRACT)/ibist_tile.lef $(TOP_ABSTRACT)/ibist_tile_SS.lib
+
+TOP_SYNTH := $(TOP_BUILD)/synth.v
+TOP_FLOORPLAN := $(TOP_BUILD)/floorplan.odb
+TOP_PLACE := $(TOP_BUILD)/place.odb
+
+TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TILE_ABSTRACT=$(TOP_ABSTRACT) TOP_BUILD=$(TOP_BUILD) \
+  TOP_REPORTS=$(TOP_REPORTS) TOP_VT="$(TOP_VT)" TOP_SDC=$(TOP_FLOW_SDC) TOP_PLACE_SETTINGS=tools/top_place.tcl
+
+.PHONY: top top-synth top-floorplan top-place top-early top-equiv top-picture top-bumps top-check
+
+top: top-place
+top-synth: $(TOP_SYNTH)
+top-floorplan: $(TOP_FLOORPLAN)
+top-place: $(TOP_PLACE)
+
+# Run one layout script of the top and keep its log
+# $(1) script, $(2) log name, $(3) further variables
+define top_layout
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	$(TOP_LAYOUT_ENV) $(3) $(PNR_TOOL) -threads $(TOP_THREADS) -no_splash -exit $(1) \
+	  > $(TOP_LOGS)/$(2).log 2>&1 || { tail -n 40 $(TOP_LOGS)/$(2).log; exit 1; }
+	@tail -n 4 $(TOP_LOGS)/$(2).log
+endef
+
+# Stamps of each stage's inputs
+$(TOP_STAMPS)/synth: $(TOP_MACRO_LIBS) FORCE
+	@$(STAMP) $@ $(TOP_RTL) $(TOP_FLOW_SDC) tools/synth_top.tcl $(TOP_MACRO_LIBS) \
+	  --value "vt=$(TOP_VT)" --value "effort=$(SYNTH_EFFORT)"
+
+$(TOP_STAMPS)/floorplan: $(TOP_SYNTH) $(TOP_TILE_VIEWS) FORCE
+	@$(STAMP) $@ $(TOP_SYNTH) $(TOP_TILE_VIEWS) \
+	  flow/top/libraries.tcl flow/top/floorplan.tcl flow/top/io.tcl flow/top/pdn.tcl --value "vt=$(TOP_VT)"
+
+$(TOP_STAMPS)/place: $(TOP_FLOORPLAN) FORCE
+	@$(STAMP) $@ $(TOP_FLOORPLAN) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) \
+	  flow/top/libraries.tcl flow/top/place.tcl flow/top/report.tcl tools/top_place.tcl --value "vt=$(TOP_VT)"
+
+# Synthesis of the top's own logic, tiles and SRAMs by their views
+$(TOP_SYNTH): $(TOP_STAMPS)/synth
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	rm -rf $(TOP_BUILD)/synth_stages
+	TOP_RTL="$(TOP_RTL)" TOP_SDC=$(TOP_FLOW_SDC) TOP_NETLIST=$@ TOP_LIBS="$(TOP_CELL_LIBS) $(TOP_MACRO_LIBS)" \
+	TOP_THREADS=$(TOP_THREADS) TOP_REPORTS=$(TOP_REPORTS) TOP_STAGES=$(TOP_BUILD)/synth_stages TOP_EFFORT=$(SYNTH_EFFORT) \
+	  $(SYNTH_TOOL) tools/synth_top.tcl > $(TOP_LOGS)/1_synth.log 2>&1 || { tail -n 40 $(TOP_LOGS)/1_synth.log; exit 1; }
+	@grep -E "FLOW-04[06]" $(TOP_LOGS)/1_synth.log || true
+
+# Floorplan, pins and power grid
+$(TOP_FLOORPLAN): $(TOP_STAMPS)/floorplan
+	$(call top_layout,flow/top/floorplan.tcl,2_floorplan,TOP_NETLIST=$(TOP_SYNTH))
+
+# Placement and placed timing
+$(TOP_PLACE): $(TOP_STAMPS)/place
+	$(call top_layout,flow/top/place.tcl,3_place,STAGE_IN=$(TOP_FLOORPLAN))
+
+# Constraints and taps on the placed layout
+top-early: $(TOP_PLACE)
+	signoff run signoff/top.toml --early $(TOP_BUILD)/place.def --out $(TOP_BUILD)/early
+
+# Bump map from the floorplan
+top-bumps: $(TOP_FLOORPLAN)
+	$(PYTHON) scripts/bump_map.py $(TOP_BUILD)/floorplan.def signoff/top_bumps.toml
+
+# Floorplan and scan targets
+top-check: $(TOP_PLACE)
+	$(PYTHON) scripts/check_floorplan.py --top-def $(TOP_BUILD)/place.def --tile-lef $(TOP_ABSTRACT)/ibist_tile.lef \
+	  --tile-def $(TILE_PLACE:.odb=.def) --platform $(TOP_PLATFORM)
+
+# Picture of the placed top
+# Cells are drawn only above a few pixels, so the picture is taken at 0.25 um a
+# pixel and scaled down.
+top-picture: $(TOP_PLACE)
+	@mkdir -p doc/images
+	PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$(TOP_BUILD)/top_placed_full.png PICTURE_RESOLUTION=0.25 \
+	PLATFORM_DIR=$(TOP_PLATFORM) TILE_ABSTRACT=$(TOP_ABSTRACT) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+	magick $(TOP_BUILD)/top_placed_full.png -resize 1600x doc/images/top_placed.png
+
+# Equivalence of the placed top with its RTL, tiles and SRAMs as boxes
+# The checker refuses inputs reached through a link and inputs in its working
+# folder, so it runs in the real folder with the inputs one level below.
+TOP_EQ := $(TOP_BUILD)/equiv
+top-equiv: $(TOP_PLACE)
+	rm -rf $(TOP_EQ) && mkdir -p $(TOP_EQ)/in
+	$(SYNTH_TOOL) ref --top ibist_top $(foreach lib,$(TOP_CELL_LIBS) $(TOP_MACRO_LIBS),--lib $(lib)) \
+	  -o $(TOP_EQ)/in/ref.v --findings $(TOP_EQ)/findings.txt $(TOP_RTL) > $(TOP_LOGS)/eqcheck_ref.log 2>&1
+	cp $(TOP_BUILD)/place.v $(TOP_EQ)/in/net.v
+	cp -r $(TOP_BUILD)/synth_stages $(TOP_EQ)/in/stages
+	printf '%s\n' \
+	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: ibist_top" "verilog_design2_top: ibist_top" \
+	  "liberty_files: [$(subst $(top_space),$(top_comma) ,$(foreach lib,$(TOP_CELL_LIBS) $(TOP_MACRO_LIBS),'$(abspath $(lib))'))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "control_rule: off" "ignored_cells: [TAPCELL_ASAP7_75t_R]" \
+	  "clock: [core_clk, test_clk]" "hints: ['in/stages']" "threads: $(TOP_THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" "report_json: report.json" "log_file: eqcheck.log" > $(TOP_EQ)/job.yaml
+	cd "$$(realpath $(TOP_EQ))" && $(EQUIV_TOOL) --config job.yaml
+top_comma := ,
+top_space := $() $()
