@@ -1,0 +1,66 @@
+# Top scan capture mode
+
+# Test clock
+create_clock -name test_clk -period 2500 [get_ports test_clk]
+
+# Shift group clocks
+# The Johnson counter divides test_clk by four, and each group clock is taken
+# at its wrapper cell after the counter, a quarter period after the previous one.
+create_generated_clock -name shift_g0 -source [get_ports test_clk] -edges {1 5 9} [get_pins *u_shift_g0?u_*/Y]
+# Group 1, from the second counter stage
+create_generated_clock -name shift_g1 -source [get_ports test_clk] -edges {3 7 11} [get_pins *u_shift_g1?u_*/Y]
+# Group 2, the first stage inverted
+create_generated_clock -name shift_g2 -source [get_ports test_clk] -edges {5 9 13} [get_pins *u_shift_g2?u_*/Y]
+# Group 3, the second stage inverted
+create_generated_clock -name shift_g3 -source [get_ports test_clk] -edges {7 11 15} [get_pins *u_shift_g3?u_*/Y]
+
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold the test mode
+# Every clock multiplexer passes its group clock. scan_en stays free and is
+# timed as a test port, so the change between shift and capture is checked.
+set_case_analysis 1 [get_ports test_mode]
+
+# Loads and drivers
+set scan_in [get_ports {scan_in* scan_en}]
+set scan_out [get_ports {scan_out* scan_phase}]
+set other_in [get_ports {stitch_rx_* cfg_valid cfg_data* rsp_ready}]
+set other_out [get_ports {stitch_tx_* cfg_ready rsp_valid rsp_data*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_in
+set_load 5 $scan_out
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $other_in
+set_load 5 $other_out
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk test_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_rst_n test_rst_n test_mode}]
+
+# Port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set test_outside [at_mean_arrival test_clk]
+
+# Scan ports
+set_input_delay {*}$test_outside -max 1000 $scan_in
+set_input_delay {*}$test_outside -min 0 $scan_in
+set_output_delay {*}$test_outside -max 1000 $scan_out
+set_output_delay {*}$test_outside -min 0 $scan_out
+
+# Functional ports, as the tester sees them
+set_input_delay {*}$test_outside -max 1000 $other_in
+set_input_delay {*}$test_outside -min 0 $other_in
+set_output_delay {*}$test_outside -max 1000 $other_out
+set_output_delay {*}$test_outside -min 0 $other_out
+
+# Asynchronous resets
+# Each reset enters a two-stage synchronizer, so only the wire to the first
+# stage is bounded, to the core period, and hold is not checked.
+set_max_delay 714 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports test_rst_n]
+set_false_path -hold -from [get_ports test_rst_n]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM models have only a typical view, so their own delays get 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
