@@ -1,0 +1,73 @@
+# Shimodan-IBIST build
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_THREADS ?= 4
+PYTHON ?= python3
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export NUM_THREADS PLATFORM_DIR
+
+STAMP = $(PYTHON) scripts/stamp.py
+
+# Tile sources and stages
+TILE_BUILD ?= build/tile
+TILE_RTL ?= rtl/common/ibist_pkg.sv \
+            $(filter-out rtl/common/ibist_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+            $(sort $(wildcard rtl/tile/*.sv))
+TILE_FLOW_SDC := constraints/tile_flow.sdc
+TILE_SIGNOFF_SDC := constraints/tile_func.sdc constraints/tile_shift.sdc constraints/tile_capture.sdc
+TILE_SYNTH := $(TILE_BUILD)/1_synth.v
+TILE_FLOORPLAN := $(TILE_BUILD)/2_floorplan.odb
+TILE_PDN := $(TILE_BUILD)/3_pdn.odb
+TILE_SCAN := $(TILE_BUILD)/4_scan.odb
+TILE_PLACE := $(TILE_BUILD)/5_place.odb
+TILE_ABSTRACT := $(TILE_BUILD)/abstract
+TILE_CORNERS := SS TT FF
+
+.PHONY: help tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-abstract \
+        tile-equiv tile-early tile-clean FORCE
+
+help:
+	@echo "make tile-synth | tile-floorplan | tile-pdn | tile-scan | tile-place | tile"
+	@echo "make tile-abstract | tile-equiv | tile-early"
+
+tile: tile-place
+tile-synth: $(TILE_SYNTH)
+tile-floorplan: $(TILE_FLOORPLAN)
+tile-pdn: $(TILE_PDN)
+tile-scan: $(TILE_SCAN)
+tile-place: $(TILE_PLACE)
+tile-abstract: $(TILE_ABSTRACT)/ibist_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_ABSTRACT)/ibist_tile_$(corner).lib)
+tile-equiv: $(TILE_BUILD)/equiv/passed
+
+# Content stamps
+# A stage runs again only when the content of its inputs changes.
+$(TILE_BUILD)/stamps/synth: FORCE
+	@$(STAMP) $@ $(TILE_RTL) $(TILE_SYNTH_FILES) $(TILE_FLOW_SDC) flow/tile/config.tcl --value "rtl=$(TILE_RTL)"
+$(TILE_BUILD)/stamps/floorplan: $(TILE_SYNTH) FORCE
+	@$(STAMP) $@ $(TILE_SYNTH) $(TILE_FLOW_SDC) flow/tile/config.tcl flow/tile/floorplan.tcl
+$(TILE_BUILD)/stamps/pdn: $(TILE_FLOORPLAN) FORCE
+	@$(STAMP) $@ $(TILE_FLOORPLAN:.odb=.def) flow/tile/config.tcl flow/tile/pdn.tcl
+$(TILE_BUILD)/stamps/scan: $(TILE_PDN) FORCE
+	@$(STAMP) $@ $(TILE_PDN:.odb=.def) flow/tile/config.tcl flow/tile/scan_swap.tcl
+$(TILE_BUILD)/stamps/place: $(TILE_SCAN) FORCE
+	@$(STAMP) $@ $(TILE_SCAN:.odb=.def) $(TILE_FLOW_SDC) flow/tile/config.tcl flow/tile/place.tcl flow/tile/report.tcl
+$(TILE_BUILD)/stamps/abstract: $(TILE_PLACE) FORCE
+	@$(STAMP) $@ $(TILE_PLACE:.odb=.def) constraints/tile_func.sdc flow/tile/config.tcl flow/tile/abstract.tcl
+$(TILE_BUILD)/stamps/equiv: $(TILE_PLACE) FORCE
+	@$(STAMP) $@ $(TILE_PLACE:.odb=.def) $(TILE_RTL) flow/tile/netlist.tcl $(TILE_EQUIV_FILES)
+
+# Checkpoints come as a database and a DEF
+$(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb ;
+
+# Constraints and taps on the placed tile
+tile-early: $(TILE_PLACE) $(TILE_SIGNOFF_SDC)
+	signoff run signoff/tile.toml --early $(TILE_PLACE:.odb=.def) --out $(TILE_BUILD)/early
+
+tile-clean:
+	rm -rf $(TILE_BUILD)
+
+FORCE:
+
+include $(sort $(wildcard tools/*.mk))

@@ -1,0 +1,91 @@
+# Tile layout settings
+
+# Kit
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set thresholds {LVT RVT SLVT}
+set site asap7sc7p5t
+set row_height 0.27
+
+proc corner_libs {corner} {
+  set dir $::platform_dir/lib/NLDM
+  set files {}
+  foreach vt $::thresholds {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      lappend files $dir/asap7sc7p5t_[format $group $vt $corner]
+    }
+  }
+  return $files
+}
+
+# Read the kit and a saved stage
+proc load_stage {corner {odb ""}} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+  if {$odb ne ""} {
+    read_db $odb
+  }
+}
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+  write_db $::env(BUILD_DIR)/$name.odb
+  write_def $::env(BUILD_DIR)/$name.def
+  puts "saved $name"
+}
+
+# Floorplan
+# Routed cells fill this share of the core. The scan swap is counted exactly
+# from the netlist, and the clock tree, hold and repair buffers as a share of
+# the scan netlist (8 to 24% on this kit, the more the further timing misses).
+set target_utilization 0.66
+set routing_growth 1.14
+set aspect_ratio 4.0
+set outline_grid 1.728
+set pin_layer M5
+set pin_depth 0.384
+set stitch_slots 16
+set slot_wires 32
+
+# Tracks
+# M3 and above start at 0, so that every copy of the tile, turned or not, has
+# its pins on the top's tracks. M2 repeats seven tracks in each row.
+set m2_track_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.27}
+set track_pitches {M3 {0.036 0.036} M4 {0.036 0.048} M5 {0.048 0.048} M6 {0.048 0.064} M7 {0.064 0.064}}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set port_band_height 8.64
+set strap_pitch 5.4
+set m5_strap {-width 0.12 -spacing 0.072}
+set m5_offset 0.3
+set m6_strap {-width 0.288 -spacing 0.096}
+set m6_offset 0.513
+
+# Scan swap
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set tie_fanout 16
+
+# Placement
+# Repair keeps to the cells that synthesis may use, and may size scan flops
+# and clock gates.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* SDFL* DHL* DLL*}
+set routing_layers M2-M6
+set placement_density 0.72
+
+# Group slices
+# Registers of group g by side, as patterns of instance names. The outgoing
+# side of group g sits above slot 2g, the incoming side above slot 15 - 2g.
+set slice_density 0.6
+set slice_patterns {
+  outgoing {{^u_pattern\.u_group\\?\[%d\\?\]}}
+  incoming {{^u_expected\..*u_group\\?\[%d\\?\]} {^u_group\\?\[%d\\?\]\.}}
+}

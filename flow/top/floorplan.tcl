@@ -1,0 +1,134 @@
+# Top floorplan
+
+source [file dirname [info script]]/libraries.tcl
+read_verilog $::env(TOP_NETLIST)
+link_design ibist_top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+# Set sizes of the row
+# Every x dimension is a multiple of 1.728 um, which fits the 54 nm site and the
+# 36, 48 and 64 nm track pitches, so each tile copy sits on track.
+set grid 1.728
+set channel 10.368
+set strip_rows 12
+set row_height 0.27
+set band_height 10.26
+set bay_width 207.36
+
+set tiles [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ibist_tile"} continue
+  $inst getName
+}]]
+set tile_master [[ord::get_db] findMaster ibist_tile]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+set pitch [expr {$tile_width + $channel}]
+foreach value [list $tile_width $channel $pitch] {
+  if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+    error "floorplan: $value um is off the $grid um grid"
+  }
+}
+
+set map_master [[ord::get_db] findMaster fakeram_256x128]
+set log_master [[ord::get_db] findMaster fakeram_256x64]
+set map_height [um [$map_master getHeight]]
+set log_width [um [$log_master getWidth]]
+set log_height [um [$log_master getHeight]]
+
+# Derive the die from the row and the SRAM
+# The height is rounded up to whole rows that leave it 36 nm above a 48 nm step,
+# because the SRAMs' M4 pins then lie on track with their tops flush with the core.
+set strip_height [expr {$strip_rows * $row_height}]
+set tile_y $strip_height
+set band_top [expr {ceil(($tile_y + $tile_height + $band_height) / $row_height - 1e-6) * $row_height}]
+set die_width [expr {[llength $tiles] * $tile_width + ([llength $tiles] - 1) * $channel}]
+set rows [expr {int(ceil(($band_top + $map_height) / $row_height))}]
+while {($rows * 270) % 48 != 36} { incr rows }
+set die_height [expr {$rows * $row_height}]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+
+# Trim rows above the band to the bay
+# Cells above the interface band go only into the bay, so the rows, rails and
+# taps elsewhere up there would only add leakage and tap cells.
+set band_top_dbu [expr {round($band_top * $dbu)}]
+set bay_west [expr {$die_width / 2.0 - $bay_width / 2.0}]
+set bay_east [expr {$die_width / 2.0 + $bay_width / 2.0}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $band_top_dbu} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set west [expr {int(ceil($bay_west * $dbu / $site_width)) * $site_width}]
+  set sites [expr {int(($bay_east * $dbu - $west) / $site_width)}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $west $y $orient HORIZONTAL $sites $site_width
+}
+
+# Make tracks from the origin
+foreach {layer pitch_x pitch_y} {M1 0.036 0.036 M3 0.036 0.036 M4 0.036 0.048 M5 0.048 0.048
+                                 M6 0.048 0.064 M7 0.064 0.064 M8 0.08 0.08 M9 0.08 0.08} {
+  make_tracks $layer -x_offset 0 -x_pitch $pitch_x -y_offset 0 -y_pitch $pitch_y
+}
+# M2 keeps the cells' own pattern of seven tracks in each row
+foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+  make_tracks M2 -x_offset 0 -x_pitch 0.036 -y_offset $offset -y_pitch 0.27
+}
+
+# Place tiles west to east
+set index 0
+foreach name $tiles {
+  place_macro -macro_name $name -location [list [expr {$index * $pitch}] $tile_y] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  incr index
+}
+
+# Place SRAMs around the central bay
+# The repair map stays unturned with its pins on the west edge and the fail log is
+# mirrored, so both pin edges face the central logic.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x128"} {
+    place_macro -macro_name [$inst getName] -orientation R0 -exact \
+      -location [list $bay_east [expr {$die_height - $map_height}]]
+    $inst setPlacementStatus FIRM
+  } elseif {$master eq "fakeram_256x64"} {
+    place_macro -macro_name [$inst getName] -orientation MY -exact \
+      -location [list [expr {$bay_west - $log_width}] [expr {$die_height - $log_height}]]
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Insert taps
+# Row pieces under 14 um would get no tap, so the channels lose their rows.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 0 -halo_width_y 0 -row_min_width 14
+
+# Block channels between tiles
+set tile_top [expr {$tile_y + $tile_height}]
+for {set index 0} {$index < [llength $tiles] - 1} {incr index} {
+  set west [expr {$index * $pitch + $tile_width}]
+  create_blockage -region [list $west $tile_y [expr {$west + $channel}] $tile_top]
+}
+
+# Block the upper area outside the bay
+# Its rows are gone already, and the blockages also keep global placement from
+# spreading the central logic over it.
+create_blockage -region [list 0 $band_top $bay_west $die_height]
+create_blockage -region [list $bay_east $band_top $die_width $die_height]
+
+source [file dirname [info script]]/io.tcl
+source [file dirname [info script]]/pdn.tcl
+
+# Save checkpoint
+file mkdir $::env(TOP_BUILD)
+write_db $::env(TOP_BUILD)/floorplan.odb
+write_def $::env(TOP_BUILD)/floorplan.def
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, [llength $tiles] tiles at a pitch of [format %.3f $pitch] um"
