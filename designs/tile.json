@@ -33,6 +33,8 @@
   "bench": {
     "top": "ibist_tb",
     "files": [
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram_256x64.v",
       "rtl/top/cfg_link.sv",
       "rtl/top/clock_ctrl.sv",
       "rtl/top/fail_log_writer.sv",

@@ -13,7 +13,7 @@ A cycle is one period of ``core_clk`` (714 ps). A transfer on a valid/ready
 link happens at a rising edge where both are high. Bit 0 is the least
 significant. Wire ``w`` of a tile bundle belongs to group ``g = w / 32`` and
 has the index ``i = w % 32`` inside the group. Wire 31 of each group is the
-group's spare. ``W`` is ``FAIL_COUNT_WIDTH`` (8 in this design).
+group's spare. ``W`` is ``FAIL_COUNT_WIDTH`` (7 in this design).
 
 Top ports
 ---------

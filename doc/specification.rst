@@ -76,8 +76,39 @@ neighbor's tile 7 - N. Facing tiles therefore always differ in index, and the
 two wires beside each change of direction at the stitch edge never carry
 equal codes.
 
-The sizing parameter is ``FAIL_COUNT_WIDTH`` in ``rtl/common/ibist_pkg.sv``.
-The accepted range is 3 to 12 bits, and 8 bits are used.
+The sizing parameter is ``FAIL_COUNT_WIDTH`` in ``rtl/common/ibist_pkg.sv``,
+accepted from 3 to 12 bits. It was set from the first synthesis of the tile,
+to the width whose cell count comes nearest the estimate of 33,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - Cells
+     - 27,738
+     - 29,176
+     - 30,065
+     - 31,242
+     - 33,464
+     - 33,880
+     - 38,352
+     - 39,240
+     - 39,398
+     - 41,258
+
+The design uses 7 bits, so a count saturates at 127. With 7,024 flops at 8
+bits and 256 fewer at 7, eleven chains of at most 615 flops serve the tile
+and eight chains of at most 596 the top's 4,767 flops.
 
 Top
 ---

@@ -94,6 +94,7 @@ class Scenario:
         self.last = None
         self.stalls = 0
         self.replay_active = False
+        self.window_cycles = 0
 
     # Register access
     def read_model(self, unit, addr, count):
@@ -114,7 +115,7 @@ class Scenario:
 
     # Actions
     def do_note(self, a):
-        self.script.note(a["text"])
+        self.script.note(a["text"].format(count_max=COUNT_MAX))
 
     def do_mode(self, a):
         self.stalls = int(a.get("rsp_stall", 0)) | (int(a.get("cfg_gaps", 0)) << 1)
@@ -358,10 +359,22 @@ class Scenario:
     def do_write(self, a):
         self.write(a["unit"], a["addr"], a["data"], STATUS_NAMES[a.get("expect", "ok")])
 
-    def do_gbps(self, a):
-        self.script.op("sum_clear")
+    def do_window(self, a):
+        """Adds the counts of every tile after a run to the throughput sum."""
+        if a.get("first", False):
+            self.script.op("sum_clear")
+            self.window_cycles = 0
+        # A saturated count would hide compares, so every count must stay below the top
+        for t, tile in enumerate(self.block.tiles):
+            top = max(tile.records.counts)
+            if top >= COUNT_MAX:
+                sys.exit(f"{self.script.name}: tile {t} counts {top} fails in a window, saturation at {COUNT_MAX}")
+        self.window_cycles += self.last.pattern_cycles
         self.do_records({"tiles": list(range(TILES)), "items": ["counts"], "accumulate": True})
-        self.script.op("gbps", self.last.pattern_cycles, TILES)
+        self.script.note(f"window of {self.last.pattern_cycles} pattern cycles, {self.window_cycles} in all")
+
+    def do_gbps(self, a):
+        self.script.op("gbps", self.window_cycles, TILES)
 
     def do_bist(self, a):
         which = a["which"]

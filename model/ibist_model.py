@@ -1,21 +1,47 @@
 # Shimodan-IBIST reference model
 
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
 
-FAIL_COUNT_WIDTH = 8
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "common" / "ibist_pkg.sv"
+
+
+# Read the sizes of the RTL package
+def package_sizes(path=PACKAGE):
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise SystemExit(f"ibist_model: cannot read {path}: {error}")
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", text, flags=re.S)
+    found = re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", text)
+    names = [name for name, _ in found]
+    if names.count("FAIL_COUNT_WIDTH") != 1:
+        raise SystemExit(f"ibist_model: no single 'localparam int FAIL_COUNT_WIDTH = <number>;' in {path}")
+    return {name: int(value) for name, value in found}
+
+
+SIZES = package_sizes()
+FAIL_COUNT_WIDTH = SIZES["FAIL_COUNT_WIDTH"]
 COUNT_MAX = (1 << FAIL_COUNT_WIDTH) - 1
 TILES = 8
 WIRES = 256
 GROUPS = 8
 GROUP_WIRES = 32
 PROG_STEPS = 8
-CYCLE_MASK = (1 << 20) - 1
+CYCLE_WIDTH = 20
+CYCLE_MASK = (1 << CYCLE_WIDTH) - 1
 ALL_WIRES = (1 << WIRES) - 1
 
 MARKER_GROUP = 0x5A3CC3A5
 MARKER_WORD = sum(MARKER_GROUP << (32 * g) for g in range(GROUPS))
 MARKER_VOTE_MIN = 224
 GAP_CYCLES = 8
+
+# Stop on a package that the model was not written for
+for name in ("TILES", "WIRES", "GROUPS", "GROUP_WIRES", "PROG_STEPS", "CYCLE_WIDTH", "MARKER_VOTE_MIN", "GAP_CYCLES"):
+    if SIZES.get(name) != globals()[name]:
+        raise SystemExit(f"ibist_model: {name} is {SIZES.get(name)} in {PACKAGE}, the model needs {globals()[name]}")
 
 # Families
 PRBS, WALK_ONES, WALK_ZEROS, COUNT_TRUE, COUNT_COMPLEMENT, AGGRESSOR, CHECKERBOARD, RESERVED = range(8)

@@ -2,7 +2,7 @@
 package ibist_pkg;
 
   // Sizing
-  localparam int FAIL_COUNT_WIDTH = 8;
+  localparam int FAIL_COUNT_WIDTH = 7;
   localparam int TILES = 8;
   localparam int WIRES = 256;
   localparam int GROUPS = 8;
@@ -11,8 +11,8 @@ package ibist_pkg;
   localparam int CYCLE_WIDTH = 20;
 
   // Scan chains
-  localparam int TILE_CHAINS = 10;
-  localparam int TOP_CHAINS = 4;
+  localparam int TILE_CHAINS = 11;
+  localparam int TOP_CHAINS = 8;
   localparam int SCAN_CHAINS = TILES * TILE_CHAINS + TOP_CHAINS;
 
   // Pattern families

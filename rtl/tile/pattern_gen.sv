@@ -140,17 +140,17 @@ module pattern_gen
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      logic [10:0] code;
-      code = {tile_index, 3'(group), 5'd0};
+      logic [15:0] code;
+      code = {5'd0, tile_index, 3'(group), 5'd0};
       group_select_next[group] = family_walk && (phase[7:5] == 3'(group));
       group_level_next[group] = family_count && !count_in_index && code[count_bit];
     end
     for (int index = 0; index < GROUP_WIRES; index++) begin
-      logic [4:0] index_code;
-      index_code = 5'(index);
-      index_select_next[index] = family_walk && (phase[4:0] == index_code);
+      logic [7:0] index_code;
+      index_code = 8'(index);
+      index_select_next[index] = family_walk && (phase[4:0] == index_code[4:0]);
       index_level_next[index] = (family_count && count_in_index && index_code[count_bit[2:0]])
-        || (family_aggressor && (victim == index_code))
+        || (family_aggressor && (victim == index_code[4:0]))
         || (family_checker && index_code[0]);
     end
   end
