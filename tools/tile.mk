@@ -23,13 +23,25 @@ $(TILE_SCAN): $(TILE_BUILD)/stamps/scan
 $(TILE_PLACE): $(TILE_BUILD)/stamps/place
 	$(call run_layout,flow/tile/place.tcl,5_place,STAGE_IN=$(TILE_SCAN))
 
-# Abstract views, one session a corner
+$(TILE_CTS): $(TILE_BUILD)/stamps/cts
+	$(call run_layout,flow/tile/cts.tcl,6_cts,STAGE_IN=$(TILE_PLACE))
+
+$(TILE_ROUTE): $(TILE_BUILD)/stamps/route
+	$(call run_layout,flow/tile/route.tcl,7_route,STAGE_IN=$(TILE_CTS))
+
+$(TILE_FINAL): $(TILE_BUILD)/stamps/final
+	$(call run_layout,flow/tile/final.tcl,8_final,STAGE_IN=$(TILE_ROUTE))
+
+# Abstract views of the routed tile, one session a corner
 $(TILE_ABSTRACT)/ibist_tile.lef: $(TILE_ABSTRACT)/ibist_tile_SS.lib
 $(TILE_ABSTRACT)/ibist_tile_%.lib: $(TILE_BUILD)/stamps/abstract
 	@mkdir -p $(TILE_ABSTRACT)
-	$(call run_layout,flow/tile/abstract.tcl,abstract_$*,STAGE_IN=$(TILE_PLACE) CORNER=$* ABSTRACT_DIR=$(TILE_ABSTRACT))
+	@rm -f $(TILE_ABSTRACT)/ROUTED
+	$(call run_layout,flow/tile/abstract.tcl,abstract_$*,STAGE_IN=$(TILE_FINAL) CORNER=$* ABSTRACT_DIR=$(TILE_ABSTRACT))
+$(TILE_ABSTRACT)/ROUTED: $(TILE_ABSTRACT)/ibist_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_ABSTRACT)/ibist_tile_$(corner).lib)
+	touch $@
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the final netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one folder below.
 TILE_EQUIV := $(TILE_BUILD)/equiv
@@ -37,7 +49,7 @@ TILE_SS_LIBS = $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7s
 
 $(TILE_EQUIV)/passed: $(TILE_BUILD)/stamps/equiv
 	@rm -rf $(TILE_EQUIV) && mkdir -p $(TILE_EQUIV)/in
-	$(call run_layout,flow/tile/netlist.tcl,eqcheck_netlist,STAGE_IN=$(TILE_PLACE) NETLIST_OUT=$(TILE_EQUIV)/in/net.v)
+	$(call run_layout,flow/tile/netlist.tcl,eqcheck_netlist,STAGE_IN=$(TILE_FINAL) NETLIST_OUT=$(TILE_EQUIV)/in/net.v)
 	$(SYNTH_TOOL) ref --top ibist_tile $(addprefix --lib ,$(TILE_SS_LIBS)) --remove-port scan_out \
 	  --findings $(TILE_EQUIV)/in/ref.findings -o $(TILE_EQUIV)/in/ref.v $(TILE_RTL) 2>&1 | tee $(TILE_BUILD)/logs/eqcheck_ref.log
 	cp -r $(TILE_BUILD)/synth_stages $(TILE_EQUIV)/in/stages
