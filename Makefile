@@ -22,23 +22,32 @@ TILE_FLOORPLAN := $(TILE_BUILD)/2_floorplan.odb
 TILE_PDN := $(TILE_BUILD)/3_pdn.odb
 TILE_SCAN := $(TILE_BUILD)/4_scan.odb
 TILE_PLACE := $(TILE_BUILD)/5_place.odb
+TILE_CTS := $(TILE_BUILD)/6_cts.odb
+TILE_ROUTE := $(TILE_BUILD)/7_route.odb
+TILE_FINAL := $(TILE_BUILD)/8_final.odb
+TILE_GDS := $(TILE_BUILD)/8_final.gds
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
 TILE_CORNERS := SS TT FF
 
-.PHONY: help tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-abstract \
-        tile-equiv tile-early tile-clean FORCE
+.PHONY: help tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route \
+        tile-final tile-gds tile-abstract tile-equiv tile-early tile-picture tile-clean FORCE
 
 help:
-	@echo "make tile-synth | tile-floorplan | tile-pdn | tile-scan | tile-place | tile"
-	@echo "make tile-abstract | tile-equiv | tile-early"
+	@echo "make tile-synth | tile-floorplan | tile-pdn | tile-scan | tile-place | tile-cts"
+	@echo "make tile-route | tile-final | tile-gds | tile"
+	@echo "make tile-abstract | tile-equiv | tile-early | tile-picture"
 
-tile: tile-place
+tile: tile-gds tile-abstract
 tile-synth: $(TILE_SYNTH)
 tile-floorplan: $(TILE_FLOORPLAN)
 tile-pdn: $(TILE_PDN)
 tile-scan: $(TILE_SCAN)
 tile-place: $(TILE_PLACE)
-tile-abstract: $(TILE_ABSTRACT)/ibist_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_ABSTRACT)/ibist_tile_$(corner).lib)
+tile-cts: $(TILE_CTS)
+tile-route: $(TILE_ROUTE)
+tile-final: $(TILE_FINAL)
+tile-gds: $(TILE_GDS)
+tile-abstract: $(TILE_ABSTRACT)/ROUTED
 tile-equiv: $(TILE_BUILD)/equiv/passed
 
 # Content stamps
@@ -52,14 +61,32 @@ $(TILE_BUILD)/stamps/pdn: $(TILE_FLOORPLAN) FORCE
 $(TILE_BUILD)/stamps/scan: $(TILE_PDN) FORCE
 	@$(STAMP) $@ $(TILE_PDN:.odb=.def) flow/tile/config.tcl flow/tile/scan_swap.tcl
 $(TILE_BUILD)/stamps/place: $(TILE_SCAN) FORCE
-	@$(STAMP) $@ $(TILE_SCAN:.odb=.def) $(TILE_FLOW_SDC) flow/tile/config.tcl flow/tile/place.tcl flow/tile/report.tcl
-$(TILE_BUILD)/stamps/abstract: $(TILE_PLACE) FORCE
-	@$(STAMP) $@ $(TILE_PLACE:.odb=.def) constraints/tile_func.sdc flow/tile/config.tcl flow/tile/abstract.tcl
-$(TILE_BUILD)/stamps/equiv: $(TILE_PLACE) FORCE
-	@$(STAMP) $@ $(TILE_PLACE:.odb=.def) $(TILE_RTL) flow/tile/netlist.tcl $(TILE_EQUIV_FILES)
+	@$(STAMP) $@ $(TILE_SCAN:.odb=.def) $(TILE_FLOW_SDC) flow/tile/config.tcl flow/tile/place.tcl flow/tile/scan_stitch.tcl flow/tile/report.tcl
+$(TILE_BUILD)/stamps/cts: $(TILE_PLACE) FORCE
+	@$(STAMP) $@ $(TILE_PLACE:.odb=.def) $(TILE_FLOW_SDC) flow/tile/config.tcl flow/tile/cts.tcl flow/tile/report.tcl
+$(TILE_BUILD)/stamps/route: $(TILE_CTS) FORCE
+	@$(STAMP) $@ $(TILE_CTS:.odb=.def) $(TILE_FLOW_SDC) flow/tile/config.tcl flow/tile/route.tcl flow/tile/report.tcl
+$(TILE_BUILD)/stamps/final: $(TILE_ROUTE) FORCE
+	@$(STAMP) $@ $(TILE_ROUTE:.odb=.def) $(TILE_FLOW_SDC) flow/tile/config.tcl flow/tile/final.tcl flow/tile/report.tcl
+$(TILE_BUILD)/stamps/gds: $(TILE_FINAL) FORCE
+	@$(STAMP) $@ $(TILE_FINAL:.odb=.def) scripts/stream_gds.py
+$(TILE_BUILD)/stamps/abstract: $(TILE_FINAL) FORCE
+	@$(STAMP) $@ $(TILE_FINAL:.odb=.def) constraints/tile_func.sdc flow/tile/config.tcl flow/tile/abstract.tcl
+$(TILE_BUILD)/stamps/equiv: $(TILE_FINAL) FORCE
+	@$(STAMP) $@ $(TILE_FINAL:.odb=.def) $(TILE_RTL) flow/tile/netlist.tcl $(TILE_EQUIV_FILES)
 
 # Checkpoints come as a database and a DEF
 $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb ;
+
+# Stream the routed tile with the kit's cell layouts
+$(TILE_GDS): $(TILE_BUILD)/stamps/gds
+	$(PYTHON) scripts/stream_gds.py --def $(TILE_FINAL:.odb=.def) --platform $(PLATFORM_DIR) \
+	  --out $@ 2>&1 | tee $(TILE_BUILD)/logs/9_gds.log
+
+# Picture of the routed tile
+tile-picture: $(TILE_FINAL)
+	QT_QPA_PLATFORM=offscreen TILE_DEF=$(TILE_FINAL:.odb=.def) PICTURE=doc/images/tile_routed.png \
+	  openroad -no_splash -exit flow/tile/picture.tcl
 
 # Constraints and taps on the placed tile
 tile-early: $(TILE_PLACE) $(TILE_SIGNOFF_SDC)

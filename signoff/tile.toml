@@ -4,8 +4,8 @@ design = "designs/tile.json"
 
 [files]
 synth = "build/tile/1_synth.v"
-def = "build/tile/5_place.def"
-gds = "build/tile/6_final.gds"
+def = "build/tile/8_final.def"
+gds = "build/tile/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,7 +23,7 @@ sdc = ["constraints/tile_capture.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after placement"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after the first global placement"
 
 # Port budgets, derived from the top's in the constraints
 [[timing.port]]

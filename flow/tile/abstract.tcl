@@ -3,7 +3,6 @@ source [file dirname [info script]]/config.tcl
 set corner $::env(CORNER)
 set views $::env(ABSTRACT_DIR)
 load_stage $corner $::env(STAGE_IN)
-source $platform_dir/setRC.tcl
 
 # Read the functional constraints without drivers
 # A driving cell on the clock port would be counted into every arc of the
@@ -17,10 +16,10 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $constraints
-read_sdc $views/tile_view.sdc
+source $platform_dir/setRC.tcl
+read_tree_constraints $views/tile_view.sdc extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # Write the views
-estimate_parasitics -placement
 write_timing_model -library_name ibist_tile_$corner -cell_name ibist_tile $views/ibist_tile_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/ibist_tile.lef

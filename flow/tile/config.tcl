@@ -34,6 +34,33 @@ proc load_stage {corner {odb ""}} {
   }
 }
 
+# Read the kit at several corners and a saved stage
+proc load_corners {corners odb} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $odb
+}
+
+# Read the flow constraints behind a built tree
+# The port delays then count from the registers' mean clock arrival, which
+# the constraints find only on wires with parasitics. The parasitics are made
+# again after reading, since a port load set later is otherwise timed wrong.
+proc read_tree_constraints {sdc args} {
+  set ::clock_tree_built 1
+  {*}$args
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  {*}$args
+}
+
 # Save a stage as database and DEF
 proc save_stage {name} {
   write_db $::env(BUILD_DIR)/$name.odb
@@ -47,6 +74,9 @@ proc save_stage {name} {
 # the scan netlist (8 to 24% on this kit, the more the further timing misses).
 set target_utilization 0.66
 set routing_growth 1.14
+
+# A trial may fix the height in outline grids with TILE_OUTLINE_STEPS.
+set outline_steps [expr {[info exists ::env(TILE_OUTLINE_STEPS)] ? $::env(TILE_OUTLINE_STEPS) : ""}]
 set aspect_ratio 4.0
 set outline_grid 1.728
 set pin_layer M5
@@ -64,7 +94,9 @@ set tap_distance 25
 
 # Power grid
 set port_band_height 8.64
-set strap_pitch 5.4
+# The straps stand twice the kit's pitch apart, since the stacked vias from
+# the M2 rails up to each M5 strap take horizontal tracks on M2 to M4.
+set strap_pitch 10.8
 set m5_strap {-width 0.12 -spacing 0.072}
 set m5_offset 0.3
 set m6_strap {-width 0.288 -spacing 0.096}
@@ -74,12 +106,45 @@ set m6_offset 0.513
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set tie_fanout 16
 
+# Scan chains
+# A chain is one per scan input, and none may hold over 700 flops.
+set scan_chain_limit 700
+set scan_buffer BUFx2_ASAP7_75t_R
+set scan_lane_width 2.0
+
 # Placement
 # Repair keeps to the cells that synthesis may use, and may size scan flops
 # and clock gates.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* SDFL* DHL* DLL*}
 set routing_layers M2-M6
-set placement_density 0.72
+
+# The cells are spread nearly evenly, since at a density of 0.72 they gather
+# in the middle of the tile and its horizontal tracks overflow.
+set placement_density 0.64
+
+# Clock tree
+# The port registers may lie at most 30 ps from the mean arrival, and clock
+# pins may see at most 60 ps of slew at the typical corner.
+set repair_corners {SS FF}
+set clock_max_skew 20
+set clock_max_slew 45
+set clock_wire_layer M5
+set hold_margin 4
+set hold_buffer_percent 7
+
+# Routing
+# Global routing counts every track, since the detailed router closes this
+# tile with all of them and the kit's reduction of a quarter leaves overflow.
+set clock_routing_layers M4-M6
+set routing_adjustment 0.0
+
+# Fill comes in each threshold, since a gap takes the implant of its row.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
 
 # Group slices
 # Registers of group g by side, as patterns of instance names. The outgoing

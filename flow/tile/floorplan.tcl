@@ -27,15 +27,26 @@ puts [format "synthesized %d cells, %.1f um2, %d flops, scan swap adds %.1f um2"
   [llength [$block getInsts]] $cell_area $flops $flop_growth]
 
 # Size the outline
-# Height and width are whole multiples of the outline grid, the height as near
-# 4:1 as that allows, and the width sets the area of the rows.
-proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
-set core_area [expr {$routed_area / $target_utilization}]
-set height [expr {round(sqrt($core_area / $aspect_ratio) / $outline_grid) * $outline_grid}]
-set rows [expr {int(floor($height / $row_height + 1e-9))}]
-set width [snap_up [expr {$core_area / ($rows * $row_height)}] $outline_grid]
+# The tile is exactly 4:1 with both sides on the outline grid, so the height
+# steps by one grid and the width by four. Take the step whose rows bring the
+# routed cells nearest the target.
+set best ""
+set candidates $outline_steps
+if {$candidates eq ""} {
+  for {set steps 10} {$steps < 60} {incr steps} { lappend candidates $steps }
+}
+foreach steps $candidates {
+  set height [expr {$steps * $outline_grid}]
+  set width [expr {$aspect_ratio * $height}]
+  set rows [expr {int(floor($height / $row_height + 1e-9))}]
+  set share [expr {$routed_area / ($width * $rows * $row_height)}]
+  if {$best eq "" || abs($share - $target_utilization) < abs([lindex $best 0] - $target_utilization)} {
+    set best [list $share $width $height $rows]
+  }
+}
+lassign $best share width height rows
 puts [format "outline %.3f x %.3f um, %d rows, routed cells %.1f um2 at %.1f%%" \
-  $width $height $rows $routed_area [expr {100.0 * $routed_area / ($width * $rows * $row_height)}]]
+  $width $height $rows $routed_area [expr {100.0 * $share}]]
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list 0 0 $width [expr {$rows * $row_height}]] -site $site
 

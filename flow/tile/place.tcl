@@ -161,15 +161,6 @@ for {set group 0} {$group < $stitch_slots / 2} {incr group} {
 }
 puts "fenced $fenced registers and clock gates in $stitch_slots slices"
 
-# Leave the scan tie nets alone
-# The scan inputs wait on shared tie cells until the chains are stitched, and
-# repair would otherwise give each of them a tie cell of its own.
-foreach net [$block getNets] {
-  if {[string match scan_tie_* [$net getName]]} {
-    set_dont_touch [sta::find_net [$net getName]]
-  }
-}
-
 # Buffer the ports
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
@@ -178,7 +169,12 @@ foreach entry $port_flops {
 }
 
 # Place globally
-global_placement -timing_driven -density $placement_density
+# Seed 7 is taken because the default seed left a few gcells in the middle of
+# the tile one track over capacity after repair.
+global_placement -timing_driven -density $placement_density -random_seed 7
+
+# Stitch the chains by location
+source [file dirname [info script]]/scan_stitch.tcl
 
 # Repair and legalize
 estimate_parasitics -placement

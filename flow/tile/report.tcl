@@ -15,6 +15,8 @@ set cells 0
 set taps 0
 set area 0.0
 set tap_area 0.0
+set hold_buffers 0
+set hold_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -22,6 +24,11 @@ foreach inst [$block getInsts] {
     incr taps
     set tap_area [expr {$tap_area + $size}]
     continue
+  }
+  if {[$master getName] in $::fill_cells} continue
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+    set hold_area [expr {$hold_area + $size}]
   }
   incr cells
   set area [expr {$area + $size}]
@@ -39,6 +46,8 @@ puts $summary [format "die_um %.3f x %.3f" [expr {[$die dx] / double($dbu)}] [ex
 puts $summary [format "cells %d" $cells]
 puts $summary [format "cell_area_um2 %.1f" $area]
 puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($area + $tap_area) / $core_area}]]
+puts $summary [format "hold_buffers %d" $hold_buffers]
+puts $summary [format "hold_area_pct %.2f" [expr {100.0 * $hold_area / $area}]]
 puts $summary [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts SL] / $cells}]]
 puts $summary [format "lvt_pct %.1f" [expr {100.0 * [dict get $counts L] / $cells}]]
 puts $summary [format "wns_ps %.1f" [worst_slack -max]]
