@@ -49,6 +49,7 @@
       "rtl/top/sram_repair_map.sv",
       "rtl/top/tile_bus.sv",
       "rtl/top/tile_if.sv",
+      "rtl/top/tile_relay.sv",
       "rtl/top/top_regs.sv",
       "rtl/top/ibist_top.sv",
       "tb/ibist_tb_stitch.sv",

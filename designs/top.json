@@ -31,6 +31,7 @@
     "rtl/top/tile_bus.sv",
     "rtl/top/tile_if.sv",
     "rtl/top/top_regs.sv",
+    "rtl/top/tile_relay.sv",
     "rtl/top/ibist_top.sv"
   ],
   "inc": [],

@@ -376,15 +376,19 @@ register at edge E0.
    * - E2
      - Tile ``mismatch`` register
    * - E3
-     - Top latches ``freeze``
+     - ``mismatch`` registered in the tile's interface band
    * - E4
-     - Tile ``freeze`` input register
+     - Top ORs the eight band flags and latches ``freeze``
    * - E5
+     - ``freeze`` registered in each tile's interface band
+   * - E6
+     - Tile ``freeze`` input register
+   * - E7
      - No generator advances, and no record or event is updated
 
 In every tile aligned with the failing one, compares of pattern cycles F to
-F + 4 are recorded and none after them. The expected generator then holds the
-state for pattern cycle F + 5, and ``RX_CYCLE`` reads F + 5. The outgoing
+F + 6 are recorded and none after them. The expected generator then holds the
+state for pattern cycle F + 7, and ``RX_CYCLE`` reads F + 7. The outgoing
 generators hold too, and ``stitch_tx`` keeps its last word. A frozen tile
 raises neither ``tx_done`` nor ``rx_done``. Only ``run_arm`` ends the frozen
 state; a start command at the top is refused while frozen.
@@ -605,7 +609,7 @@ Top registers (unit 9)
      - RW
      - 4096
      - [19:0] marker time-out in cycles from ``ARM``; 0 waits for ever.
-       Values 1 to 8 lie below the marker status latency and mark every tile
+       Values 1 to 10 lie below the marker status latency and mark every tile
        missing.
    * - 0x002
      - ``STATUS``
@@ -729,7 +733,7 @@ with bit 104 set, and its class masks are not read.
      - 0
 
 The map is built from the class masks as they stand when the run ends, and
-for a frozen run as they stood at the freeze. The header is written 82 cycles
+for a frozen run as they stood at the freeze. The header is written 85 cycles
 after the last tile raises ``rx_done`` at its pin, and always within 120
 cycles of the last pattern cycle.
 

@@ -220,13 +220,21 @@ Launch to capture across the stitch is one cycle. The stitch ports are
 registered at once on both sides, and nothing but buffers lies between a
 port register and its pin.
 
-The freeze path takes five cycles from the capture of a failing word to the
-first edge at which no generator advances (E0 to E5 in ``doc/interface.rst``),
-against the limit of 10. The longest part is the wire from tile 0's or tile
-7's north pins to the central OR and back, about 800 um each way. If placed
-timing shows that it cannot close in one cycle, relay registers are added,
-equal for every tile, and this section gives the new count, which must stay
-at 8 or less.
+Between a tile's interface band and the central logic, every signal but the
+freeze path passes one relay register placed halfway along the wire. The
+stage is the same in both directions and for every tile. The band sits over
+the tile's north edge, and tiles 0 and 7 lie 600 to 800 um from the central
+logic, which is too far for one cycle at 714 ps. The relay adds two cycles to
+a tile register read through the top, which takes 10 cycles from the issue of
+the request at the centre to its read data at the centre. Events and status
+keep one latency for every tile, so events of one pattern cycle in several
+tiles still reach the fail-log writer together.
+
+The freeze path takes seven cycles from the capture of a failing word to the
+first edge at which no generator advances (E0 to E7 in the Freeze table of
+the Interface page), against the limit of 10. The mismatch flags are
+registered in the bands, the central OR latches ``freeze``, and each band
+registers ``freeze`` again before the tile's own input register.
 
 The repair map must be in the SRAM within 120 cycles of the last pattern
 cycle. The records settle within 4 cycles of the last compare. The builder

@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ibist_model import (  # noqa: E402
     BUSY, CHECK, CMD_ABORT, CMD_ARM, CMD_BIST_LOG, CMD_BIST_MAP, CMD_START, COUNT_MAX, FAMILY_NAMES,
-    FORMAT, FROZEN, GAP_CYCLES, OK, PATTERN_KINDS, TILES, Block, LinkParser, bundle_delays,
+    FORMAT, FREEZE_CYCLES, FROZEN, GAP_CYCLES, OK, PATTERN_KINDS, TILES, Block, LinkParser, bundle_delays,
     fault_from_dict, packet, program_length)
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -210,7 +210,7 @@ class Scenario:
         # Requests while the map is built, then the map deadline
         deadline = armed and order != "start_arm" and a.get("deadline", True) and not result.missing
         if deadline:
-            last = length - 1 if not result.frozen else result.freeze_cycle + 4
+            last = length - 1 if not result.frozen else result.freeze_cycle + FREEZE_CYCLES - 1
             s.op("mark", 0, last + max(bundle_delays(self.faults)))
             self.during_build(a.get("during_build", []))
             s.op("at", MAP_DEADLINE - READ_WORDS)

@@ -38,6 +38,10 @@ MARKER_WORD = sum(MARKER_GROUP << (32 * g) for g in range(GROUPS))
 MARKER_VOTE_MIN = 224
 GAP_CYCLES = 8
 
+# Freeze and marker time-out latencies of the top
+FREEZE_CYCLES = 7
+TIMEOUT_ALL_MISSING = 10
+
 # Stop on a package that the model was not written for
 for name in ("TILES", "WIRES", "GROUPS", "GROUP_WIRES", "PROG_STEPS", "CYCLE_WIDTH", "MARKER_VOTE_MIN", "GAP_CYCLES"):
     if SIZES.get(name) != globals()[name]:
@@ -493,9 +497,10 @@ class Block:
         # Marker search and compare
         exp_gens = [Generator(facing(t), self.tiles[t].seeds, program) for t in range(TILES)]
         found = []
+        timed_out = 1 <= self.timeout <= TIMEOUT_ALL_MISSING
         for t in range(TILES):
             start = None
-            if arm_before_marker:
+            if arm_before_marker and not timed_out:
                 for k in range(total):
                     if marker_votes(rx[t][k]) >= MARKER_VOTE_MIN:
                         start = k
@@ -515,7 +520,7 @@ class Block:
         if self.freeze_on_fail and fails_at:
             assert len({k for k in found if k is not None}) == 1, "a freeze needs aligned markers"
             freeze_cycle = min(fails_at)
-            last = min(last, freeze_cycle + 4)
+            last = min(last, freeze_cycle + FREEZE_CYCLES - 1)
 
         for t, tile in enumerate(self.tiles):
             records = tile.records
@@ -533,8 +538,8 @@ class Block:
                 records.rx_cycle = length
                 tile.rx_state = exp_gens[t].state_at(length)
             else:
-                records.rx_cycle = freeze_cycle + 5
-                tile.rx_state = exp_gens[t].state_at(freeze_cycle + 5)
+                records.rx_cycle = freeze_cycle + FREEZE_CYCLES
+                tile.rx_state = exp_gens[t].state_at(freeze_cycle + FREEZE_CYCLES)
 
         if freeze_cycle is not None:
             result.frozen = True
@@ -544,9 +549,9 @@ class Block:
                 tile.records.rx_done = False
                 if started:
                     tile.tx_done = False
-                    tile.tx_cycle = freeze_cycle + 6
-                    tile.tx_state = tx_gens[t].state_at(freeze_cycle + 6)
-                    result.frozen_tx_word.append(streams[t][1 + GAP_CYCLES + freeze_cycle + 5])
+                    tile.tx_cycle = freeze_cycle + FREEZE_CYCLES + 1
+                    tile.tx_state = tx_gens[t].state_at(freeze_cycle + FREEZE_CYCLES + 1)
+                    result.frozen_tx_word.append(streams[t][1 + GAP_CYCLES + freeze_cycle + FREEZE_CYCLES])
 
         # Fail log, one word for each cycle in which an event reaches the top
         by_cycle = {}

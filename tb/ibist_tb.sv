@@ -5,7 +5,7 @@ module ibist_tb;
   import ibist_pkg::*;
 
   // Header of the map is written this many cycles after the last rx_done
-  localparam int BUILD_LATENCY = 82;
+  localparam int BUILD_LATENCY = 85;
   localparam int MAP_DEADLINE = 120;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int TEST_RESET_CYCLES = 8;

@@ -69,24 +69,47 @@ module ibist_top
   logic [TILES-1:0][1:0]             tile_evt_class;
   logic [TILES-1:0][8:0]             tile_evt_count;
   logic [TILES-1:0][CYCLE_WIDTH-1:0] tile_evt_cycle;
-  logic                              freeze;
+  logic [TILES-1:0]                  tile_freeze;
 
   // Interface band
-  logic [TILES-1:0]                  band_req_valid;
-  logic                              band_req_write;
-  logic [9:0]                        band_req_addr;
-  logic [31:0]                       band_req_wdata;
   logic [TILES-1:0]                  band_rvalid;
   logic [TILES-1:0][31:0]            band_rdata;
   logic [TILES-1:0]                  band_marker_seen;
   logic [TILES-1:0]                  band_tx_done;
   logic [TILES-1:0]                  band_rx_done;
+  logic [TILES-1:0]                  band_mismatch;
   logic [TILES-1:0]                  band_evt_valid;
   logic [TILES-1:0][7:0]             band_evt_wire;
   logic [TILES-1:0][1:0]             band_evt_class;
   logic [TILES-1:0][8:0]             band_evt_count;
   logic [TILES-1:0][CYCLE_WIDTH-1:0] band_evt_cycle;
+
+  // Relay stage
+  logic [TILES-1:0]                  relay_req_valid;
+  logic [TILES-1:0]                  relay_req_write;
+  logic [TILES-1:0][9:0]             relay_req_addr;
+  logic [TILES-1:0][31:0]            relay_req_wdata;
+  logic [TILES-1:0]                  relay_arm;
+  logic [TILES-1:0]                  relay_start;
+  logic [TILES-1:0]                  relay_abort;
+  logic [TILES-1:0]                  relay_rvalid;
+  logic [TILES-1:0][31:0]            relay_rdata;
+  logic [TILES-1:0]                  relay_marker_seen;
+  logic [TILES-1:0]                  relay_tx_done;
+  logic [TILES-1:0]                  relay_rx_done;
+  logic [TILES-1:0]                  relay_evt_valid;
+  logic [TILES-1:0][7:0]             relay_evt_wire;
+  logic [TILES-1:0][1:0]             relay_evt_class;
+  logic [TILES-1:0][8:0]             relay_evt_count;
+  logic [TILES-1:0][CYCLE_WIDTH-1:0] relay_evt_cycle;
+
+  // Central tile port
+  logic [TILES-1:0]                  bus_req_valid;
+  logic                              bus_req_write;
+  logic [9:0]                        bus_req_addr;
+  logic [31:0]                       bus_req_wdata;
   logic [TILES-1:0][31:0]            center_rdata;
+  logic                              freeze;
 
   // Host path
   logic                              job_valid;
@@ -215,7 +238,7 @@ module ibist_top
     .run_arm    (tile_run_arm[0]),
     .run_start  (tile_run_start[0]),
     .run_abort  (tile_run_abort[0]),
-    .freeze     (freeze),
+    .freeze     (tile_freeze[0]),
     .marker_seen(tile_marker_seen[0]),
     .tx_done    (tile_tx_done[0]),
     .rx_done    (tile_rx_done[0]),
@@ -245,7 +268,7 @@ module ibist_top
     .run_arm    (tile_run_arm[1]),
     .run_start  (tile_run_start[1]),
     .run_abort  (tile_run_abort[1]),
-    .freeze     (freeze),
+    .freeze     (tile_freeze[1]),
     .marker_seen(tile_marker_seen[1]),
     .tx_done    (tile_tx_done[1]),
     .rx_done    (tile_rx_done[1]),
@@ -275,7 +298,7 @@ module ibist_top
     .run_arm    (tile_run_arm[2]),
     .run_start  (tile_run_start[2]),
     .run_abort  (tile_run_abort[2]),
-    .freeze     (freeze),
+    .freeze     (tile_freeze[2]),
     .marker_seen(tile_marker_seen[2]),
     .tx_done    (tile_tx_done[2]),
     .rx_done    (tile_rx_done[2]),
@@ -305,7 +328,7 @@ module ibist_top
     .run_arm    (tile_run_arm[3]),
     .run_start  (tile_run_start[3]),
     .run_abort  (tile_run_abort[3]),
-    .freeze     (freeze),
+    .freeze     (tile_freeze[3]),
     .marker_seen(tile_marker_seen[3]),
     .tx_done    (tile_tx_done[3]),
     .rx_done    (tile_rx_done[3]),
@@ -335,7 +358,7 @@ module ibist_top
     .run_arm    (tile_run_arm[4]),
     .run_start  (tile_run_start[4]),
     .run_abort  (tile_run_abort[4]),
-    .freeze     (freeze),
+    .freeze     (tile_freeze[4]),
     .marker_seen(tile_marker_seen[4]),
     .tx_done    (tile_tx_done[4]),
     .rx_done    (tile_rx_done[4]),
@@ -365,7 +388,7 @@ module ibist_top
     .run_arm    (tile_run_arm[5]),
     .run_start  (tile_run_start[5]),
     .run_abort  (tile_run_abort[5]),
-    .freeze     (freeze),
+    .freeze     (tile_freeze[5]),
     .marker_seen(tile_marker_seen[5]),
     .tx_done    (tile_tx_done[5]),
     .rx_done    (tile_rx_done[5]),
@@ -395,7 +418,7 @@ module ibist_top
     .run_arm    (tile_run_arm[6]),
     .run_start  (tile_run_start[6]),
     .run_abort  (tile_run_abort[6]),
-    .freeze     (freeze),
+    .freeze     (tile_freeze[6]),
     .marker_seen(tile_marker_seen[6]),
     .tx_done    (tile_tx_done[6]),
     .rx_done    (tile_rx_done[6]),
@@ -425,7 +448,7 @@ module ibist_top
     .run_arm    (tile_run_arm[7]),
     .run_start  (tile_run_start[7]),
     .run_abort  (tile_run_abort[7]),
-    .freeze     (freeze),
+    .freeze     (tile_freeze[7]),
     .marker_seen(tile_marker_seen[7]),
     .tx_done    (tile_tx_done[7]),
     .rx_done    (tile_rx_done[7]),
@@ -446,18 +469,20 @@ module ibist_top
       .clk             (top_clk),
       .rst             (core_reset),
       .scan_en         (scan_en),
-      .req_valid       (band_req_valid[t]),
-      .req_write       (band_req_write),
-      .req_addr        (band_req_addr),
-      .req_wdata       (band_req_wdata),
-      .arm             (run_arm),
-      .start           (run_start),
-      .abort           (run_abort[t]),
+      .req_valid       (relay_req_valid[t]),
+      .req_write       (relay_req_write[t]),
+      .req_addr        (relay_req_addr[t]),
+      .req_wdata       (relay_req_wdata[t]),
+      .arm             (relay_arm[t]),
+      .start           (relay_start[t]),
+      .abort           (relay_abort[t]),
+      .freeze          (freeze),
       .rvalid          (band_rvalid[t]),
       .rdata           (band_rdata[t]),
       .marker_seen     (band_marker_seen[t]),
       .tx_done         (band_tx_done[t]),
       .rx_done         (band_rx_done[t]),
+      .mismatch        (band_mismatch[t]),
       .evt_valid       (band_evt_valid[t]),
       .evt_wire        (band_evt_wire[t]),
       .evt_class       (band_evt_class[t]),
@@ -470,16 +495,61 @@ module ibist_top
       .tile_run_arm    (tile_run_arm[t]),
       .tile_run_start  (tile_run_start[t]),
       .tile_run_abort  (tile_run_abort[t]),
+      .tile_freeze     (tile_freeze[t]),
       .tile_reg_rvalid (tile_reg_rvalid[t]),
       .tile_reg_rdata  (tile_reg_rdata[t]),
       .tile_marker_seen(tile_marker_seen[t]),
       .tile_tx_done    (tile_tx_done[t]),
       .tile_rx_done    (tile_rx_done[t]),
+      .tile_mismatch   (tile_mismatch[t]),
       .tile_evt_valid  (tile_evt_valid[t]),
       .tile_evt_wire   (tile_evt_wire[t]),
       .tile_evt_class  (tile_evt_class[t]),
       .tile_evt_count  (tile_evt_count[t]),
       .tile_evt_cycle  (tile_evt_cycle[t])
+    );
+  end
+
+  // Relay stage, one per tile
+  for (genvar t = 0; t < TILES; t++) begin : g_relay
+    tile_relay u_tile_relay (
+      .clk             (top_clk),
+      .rst             (core_reset),
+      .scan_en         (scan_en),
+      .req_valid       (bus_req_valid[t]),
+      .req_write       (bus_req_write),
+      .req_addr        (bus_req_addr),
+      .req_wdata       (bus_req_wdata),
+      .arm             (run_arm),
+      .start           (run_start),
+      .abort           (run_abort[t]),
+      .rvalid          (relay_rvalid[t]),
+      .rdata           (relay_rdata[t]),
+      .marker_seen     (relay_marker_seen[t]),
+      .tx_done         (relay_tx_done[t]),
+      .rx_done         (relay_rx_done[t]),
+      .evt_valid       (relay_evt_valid[t]),
+      .evt_wire        (relay_evt_wire[t]),
+      .evt_class       (relay_evt_class[t]),
+      .evt_count       (relay_evt_count[t]),
+      .evt_cycle       (relay_evt_cycle[t]),
+      .band_req_valid  (relay_req_valid[t]),
+      .band_req_write  (relay_req_write[t]),
+      .band_req_addr   (relay_req_addr[t]),
+      .band_req_wdata  (relay_req_wdata[t]),
+      .band_arm        (relay_arm[t]),
+      .band_start      (relay_start[t]),
+      .band_abort      (relay_abort[t]),
+      .band_rvalid     (band_rvalid[t]),
+      .band_rdata      (band_rdata[t]),
+      .band_marker_seen(band_marker_seen[t]),
+      .band_tx_done    (band_tx_done[t]),
+      .band_rx_done    (band_rx_done[t]),
+      .band_evt_valid  (band_evt_valid[t]),
+      .band_evt_wire   (band_evt_wire[t]),
+      .band_evt_class  (band_evt_class[t]),
+      .band_evt_count  (band_evt_count[t]),
+      .band_evt_cycle  (band_evt_cycle[t])
     );
   end
 
@@ -495,20 +565,20 @@ module ibist_top
     .host_grant (host_grant),
     .build_valid(build_valid),
     .build_addr (build_addr),
-    .req_valid  (band_req_valid),
-    .req_write  (band_req_write),
-    .req_addr   (band_req_addr),
-    .req_wdata  (band_req_wdata),
-    .tile_rvalid(band_rvalid),
-    .tile_rdata (band_rdata),
+    .req_valid  (bus_req_valid),
+    .req_write  (bus_req_write),
+    .req_addr   (bus_req_addr),
+    .req_wdata  (bus_req_wdata),
+    .tile_rvalid(relay_rvalid),
+    .tile_rdata (relay_rdata),
     .rdata      (center_rdata)
   );
 
-  // Freeze broadcast, straight from the tile pins back to the tile pins
+  // Freeze skips the relay, band to centre and back, to keep the count at seven
   freeze_ctrl u_freeze_ctrl (
     .clk     (top_clk),
     .rst     (core_reset),
-    .mismatch(tile_mismatch),
+    .mismatch(band_mismatch),
     .enable  (freeze_on_fail),
     .clear   (freeze_clear),
     .freeze  (freeze)
@@ -637,9 +707,9 @@ module ibist_top
     .freeze_clear  (freeze_clear),
     .bist_map_start(bist_map_start),
     .bist_log_start(bist_log_start),
-    .marker_seen   (band_marker_seen),
-    .tx_done       (band_tx_done),
-    .rx_done       (band_rx_done),
+    .marker_seen   (relay_marker_seen),
+    .tx_done       (relay_tx_done),
+    .rx_done       (relay_rx_done),
     .tile_arm      (run_arm),
     .tile_start    (run_start),
     .tile_abort    (run_abort),
@@ -683,11 +753,11 @@ module ibist_top
     .clear      (freeze_clear),
     .slot       (next_slot),
     .bist_active(log_bist_active),
-    .evt_valid  (band_evt_valid),
-    .evt_wire   (band_evt_wire),
-    .evt_class  (band_evt_class),
-    .evt_count  (band_evt_count),
-    .evt_cycle  (band_evt_cycle),
+    .evt_valid  (relay_evt_valid),
+    .evt_wire   (relay_evt_wire),
+    .evt_class  (relay_evt_class),
+    .evt_count  (relay_evt_count),
+    .evt_cycle  (relay_evt_cycle),
     .write_next (log_write_next),
     .sram_write (log_write),
     .sram_addr  (log_write_addr),

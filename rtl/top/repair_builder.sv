@@ -25,22 +25,24 @@ module repair_builder
   output logic [7:0]             build_cycles
 );
 
-  // A read issued at step s reaches rdata at step s + 8
+  // A read issued at step s reaches rdata at step s + 10
+  localparam logic [6:0] READ_LATENCY = 7'd10;
   localparam logic [6:0] CTRL_READ_STEP = 7'd64;
-  localparam logic [6:0] CTRL_DATA_STEP = 7'd72;
-  localparam logic [6:0] FIRST_DRAIN_STEP = 7'd13;
-  localparam logic [6:0] LAST_DRAIN_STEP = 7'd76;
-  localparam logic [6:0] HEADER_STEP = 7'd78;
-  localparam logic [6:0] LAST_STEP = 7'd79;
+  localparam logic [6:0] CTRL_DATA_STEP = CTRL_READ_STEP + READ_LATENCY;
+  localparam logic [6:0] FIRST_DRAIN_STEP = READ_LATENCY + 7'd5;
+  localparam logic [6:0] LAST_DRAIN_STEP = FIRST_DRAIN_STEP + 7'd63;
+  localparam logic [6:0] HEADER_STEP = LAST_DRAIN_STEP + 7'd2;
+  localparam logic [6:0] LAST_STEP = HEADER_STEP + 7'd1;
 
   // Pins to start of build
-  localparam logic [7:0] ENTRY_CYCLES = 8'd3;
+  localparam logic [7:0] ENTRY_CYCLES = 8'd4;
 
   logic                   build_clk;
   logic                   gather_clk;
   logic                   buffer_clk;
   logic                   active;
   logic [6:0]             step;
+  logic [2:0]             return_step;
   logic                   gather;
   logic                   transfer;
   logic                   drain;
@@ -123,8 +125,9 @@ module repair_builder
   assign read_addr = (step == CTRL_READ_STEP) ? 10'h010 : {5'b00010, step[5:3], step[1:0]};
 
   // Gather the class words of one group
-  assign gather = active && step >= 7'd8 && step < 7'd72 && !step[2];
-  assign word_class = step[1:0];
+  assign return_step = 3'(step - READ_LATENCY);
+  assign gather = active && step >= READ_LATENCY && step < READ_LATENCY + 7'd64 && !return_step[2];
+  assign word_class = return_step[1:0];
 
   always_ff @(posedge gather_clk) begin
     for (int t = 0; t < TILES; t++) begin
@@ -143,7 +146,7 @@ module repair_builder
   end
 
   // Hand the group to the write side
-  assign transfer = active && step >= 7'd12 && step <= 7'd68 && step[2:0] == 3'd4;
+  assign transfer = active && step >= READ_LATENCY + 7'd4 && step <= READ_LATENCY + 7'd60 && return_step == 3'd4;
 
   always_ff @(posedge buffer_clk) begin
     buffer_fail <= gather_fail;

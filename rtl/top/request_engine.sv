@@ -69,7 +69,7 @@ module request_engine
   localparam logic [1:0] E_READ = 2'd2;
 
   // Central request register to tile read data
-  localparam int TILE_LATENCY = 8;
+  localparam int TILE_LATENCY = 10;
 
   logic [1:0]              state;
   logic [1:0]              state_next;

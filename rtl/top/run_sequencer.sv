@@ -54,9 +54,11 @@ module run_sequencer
   localparam logic [3:0] STATUS_BUSY = 4'd3;
   localparam logic [3:0] STATUS_FROZEN = 4'd4;
 
-  // Tile status lags a command by about five cycles, so it is ignored for eight
-  localparam logic [3:0] HOLDOFF = 4'd8;
-  localparam logic [3:0] FREEZE_SETTLE = 4'd8;
+  // Tile status lags a command by seven cycles through the relay, so it is ignored for ten
+  localparam logic [3:0] HOLDOFF = 4'd10;
+
+  // Wait until the last recorded event of a frozen run has reached the fail log
+  localparam logic [3:0] FREEZE_SETTLE = 4'd10;
 
   logic             armed;
   logic             started;

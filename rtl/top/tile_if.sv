@@ -14,11 +14,13 @@ module tile_if
   input  logic                   arm,
   input  logic                   start,
   input  logic                   abort,
+  input  logic                   freeze,
   output logic                   rvalid,
   output logic [31:0]            rdata,
   output logic                   marker_seen,
   output logic                   tx_done,
   output logic                   rx_done,
+  output logic                   mismatch,
   output logic                   evt_valid,
   output logic [7:0]             evt_wire,
   output logic [1:0]             evt_class,
@@ -33,11 +35,13 @@ module tile_if
   output logic                   tile_run_arm,
   output logic                   tile_run_start,
   output logic                   tile_run_abort,
+  output logic                   tile_freeze,
   input  logic                   tile_reg_rvalid,
   input  logic [31:0]            tile_reg_rdata,
   input  logic                   tile_marker_seen,
   input  logic                   tile_tx_done,
   input  logic                   tile_rx_done,
+  input  logic                   tile_mismatch,
   input  logic                   tile_evt_valid,
   input  logic [7:0]             tile_evt_wire,
   input  logic [1:0]             tile_evt_class,
@@ -78,20 +82,24 @@ module tile_if
       tile_run_arm <= 1'b0;
       tile_run_start <= 1'b0;
       tile_run_abort <= 1'b0;
+      tile_freeze <= 1'b0;
       rvalid <= 1'b0;
       marker_seen <= 1'b0;
       tx_done <= 1'b0;
       rx_done <= 1'b0;
+      mismatch <= 1'b0;
       evt_valid <= 1'b0;
     end else begin
       tile_reg_valid <= req_valid;
       tile_run_arm <= arm;
       tile_run_start <= start;
       tile_run_abort <= abort;
+      tile_freeze <= freeze;
       rvalid <= tile_reg_rvalid;
       marker_seen <= tile_marker_seen;
       tx_done <= tile_tx_done;
       rx_done <= tile_rx_done;
+      mismatch <= tile_mismatch;
       evt_valid <= tile_evt_valid;
     end
   end
