@@ -1,6 +1,7 @@
 # Tile recipes
 TILE_SYNTH_FILES := tools/synth.tcl
 TILE_EQUIV_FILES := tools/eqcheck_tile.yaml
+TILE_ECO_FILES := tools/eco_hooks.tcl
 
 # Synthesis
 $(TILE_SYNTH): $(TILE_BUILD)/stamps/synth
@@ -27,10 +28,13 @@ $(TILE_CTS): $(TILE_BUILD)/stamps/cts
 	$(call run_layout,flow/tile/cts.tcl,6_cts,STAGE_IN=$(TILE_PLACE))
 
 $(TILE_ROUTE): $(TILE_BUILD)/stamps/route
-	$(call run_layout,flow/tile/route.tcl,7_route,STAGE_IN=$(TILE_CTS))
+	$(call run_layout,flow/tile/route.tcl,7_route,STAGE_IN=$(TILE_CTS) ROUTE_HOOKS=tools/route_hooks.tcl)
+
+$(TILE_ECO): $(TILE_BUILD)/stamps/eco
+	$(call run_layout,flow/tile/eco.tcl,7_eco,STAGE_IN=$(TILE_ROUTE) EDIT_HOOKS=$(TILE_ECO_FILES))
 
 $(TILE_FINAL): $(TILE_BUILD)/stamps/final
-	$(call run_layout,flow/tile/final.tcl,8_final,STAGE_IN=$(TILE_ROUTE))
+	$(call run_layout,flow/tile/final.tcl,8_final,STAGE_IN=$(TILE_ECO))
 
 # Abstract views of the routed tile, one session a corner
 $(TILE_ABSTRACT)/ibist_tile.lef: $(TILE_ABSTRACT)/ibist_tile_SS.lib
