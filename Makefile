@@ -24,17 +24,18 @@ TILE_SCAN := $(TILE_BUILD)/4_scan.odb
 TILE_PLACE := $(TILE_BUILD)/5_place.odb
 TILE_CTS := $(TILE_BUILD)/6_cts.odb
 TILE_ROUTE := $(TILE_BUILD)/7_route.odb
+TILE_ECO := $(TILE_BUILD)/7_eco.odb
 TILE_FINAL := $(TILE_BUILD)/8_final.odb
 TILE_GDS := $(TILE_BUILD)/8_final.gds
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
 TILE_CORNERS := SS TT FF
 
 .PHONY: help tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route \
-        tile-final tile-gds tile-abstract tile-equiv tile-early tile-picture tile-clean FORCE
+        tile-eco tile-final tile-gds tile-abstract tile-equiv tile-early tile-picture tile-clean FORCE
 
 help:
 	@echo "make tile-synth | tile-floorplan | tile-pdn | tile-scan | tile-place | tile-cts"
-	@echo "make tile-route | tile-final | tile-gds | tile"
+	@echo "make tile-route | tile-eco | tile-final | tile-gds | tile"
 	@echo "make tile-abstract | tile-equiv | tile-early | tile-picture"
 
 tile: tile-gds tile-abstract
@@ -45,6 +46,7 @@ tile-scan: $(TILE_SCAN)
 tile-place: $(TILE_PLACE)
 tile-cts: $(TILE_CTS)
 tile-route: $(TILE_ROUTE)
+tile-eco: $(TILE_ECO)
 tile-final: $(TILE_FINAL)
 tile-gds: $(TILE_GDS)
 tile-abstract: $(TILE_ABSTRACT)/ROUTED
@@ -65,9 +67,11 @@ $(TILE_BUILD)/stamps/place: $(TILE_SCAN) FORCE
 $(TILE_BUILD)/stamps/cts: $(TILE_PLACE) FORCE
 	@$(STAMP) $@ $(TILE_PLACE:.odb=.def) $(TILE_FLOW_SDC) flow/tile/config.tcl flow/tile/cts.tcl flow/tile/report.tcl
 $(TILE_BUILD)/stamps/route: $(TILE_CTS) FORCE
-	@$(STAMP) $@ $(TILE_CTS:.odb=.def) $(TILE_FLOW_SDC) flow/tile/config.tcl flow/tile/route.tcl flow/tile/report.tcl
-$(TILE_BUILD)/stamps/final: $(TILE_ROUTE) FORCE
-	@$(STAMP) $@ $(TILE_ROUTE:.odb=.def) $(TILE_FLOW_SDC) flow/tile/config.tcl flow/tile/final.tcl flow/tile/report.tcl
+	@$(STAMP) $@ $(TILE_CTS:.odb=.def) $(TILE_FLOW_SDC) flow/tile/config.tcl flow/tile/route.tcl flow/tile/report.tcl tools/route_hooks.tcl
+$(TILE_BUILD)/stamps/eco: $(TILE_ROUTE) FORCE
+	@$(STAMP) $@ $(TILE_ROUTE:.odb=.def) $(TILE_FLOW_SDC) flow/tile/config.tcl flow/tile/eco.tcl flow/tile/report.tcl $(TILE_ECO_FILES)
+$(TILE_BUILD)/stamps/final: $(TILE_ECO) FORCE
+	@$(STAMP) $@ $(TILE_ECO:.odb=.def) $(TILE_FLOW_SDC) flow/tile/config.tcl flow/tile/final.tcl flow/tile/report.tcl
 $(TILE_BUILD)/stamps/gds: $(TILE_FINAL) FORCE
 	@$(STAMP) $@ $(TILE_FINAL:.odb=.def) scripts/stream_gds.py
 $(TILE_BUILD)/stamps/abstract: $(TILE_FINAL) FORCE

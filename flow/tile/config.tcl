@@ -75,6 +75,10 @@ proc save_stage {name} {
 set target_utilization 0.66
 set routing_growth 1.14
 
+# The rows start two rows up. The M5 straps stop short of the stitch pins, so
+# rails below 0.54 um would get no stacked via.
+set core_bottom 0.54
+
 # A trial may fix the height in outline grids with TILE_OUTLINE_STEPS.
 set outline_steps [expr {[info exists ::env(TILE_OUTLINE_STEPS)] ? $::env(TILE_OUTLINE_STEPS) : ""}]
 set aspect_ratio 4.0
@@ -95,8 +99,9 @@ set tap_distance 25
 # Power grid
 set port_band_height 8.64
 # The straps stand twice the kit's pitch apart, since the stacked vias from
-# the M2 rails up to each M5 strap take horizontal tracks on M2 to M4.
-set strap_pitch 10.8
+# the M2 rails up to each M5 strap take horizontal tracks on M2 to M4. A trial
+# may set another pitch with TILE_STRAP_PITCH.
+set strap_pitch [expr {[info exists ::env(TILE_STRAP_PITCH)] ? $::env(TILE_STRAP_PITCH) : 10.8}]
 set m5_strap {-width 0.12 -spacing 0.072}
 set m5_offset 0.3
 set m6_strap {-width 0.288 -spacing 0.096}

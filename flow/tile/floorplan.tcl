@@ -38,7 +38,7 @@ if {$candidates eq ""} {
 foreach steps $candidates {
   set height [expr {$steps * $outline_grid}]
   set width [expr {$aspect_ratio * $height}]
-  set rows [expr {int(floor($height / $row_height + 1e-9))}]
+  set rows [expr {int(floor(($height - $core_bottom) / $row_height + 1e-9))}]
   set share [expr {$routed_area / ($width * $rows * $row_height)}]
   if {$best eq "" || abs($share - $target_utilization) < abs([lindex $best 0] - $target_utilization)} {
     set best [list $share $width $height $rows]
@@ -48,7 +48,7 @@ lassign $best share width height rows
 puts [format "outline %.3f x %.3f um, %d rows, routed cells %.1f um2 at %.1f%%" \
   $width $height $rows $routed_area [expr {100.0 * $share}]]
 initialize_floorplan -die_area [list 0 0 $width $height] \
-  -core_area [list 0 0 $width [expr {$rows * $row_height}]] -site $site
+  -core_area [list 0 $core_bottom $width [expr {$core_bottom + $rows * $row_height}]] -site $site
 
 # Make tracks
 # M1 and M2 follow the cell rows as the kit gives them.

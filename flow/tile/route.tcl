@@ -40,7 +40,8 @@ detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer [linde
 set routed_margin 6
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 read_tree_constraints $::env(FLOW_SDC) extract_parasitics {*}$extract_args
-repair_routed_timing -setup_margin $routed_margin -hold_margin $routed_margin -all_gains -extract_args $extract_args
+source $::env(ROUTE_HOOKS)
+repair_routed $routed_margin $extract_args
 check_antennas -report_file $reports/7_route_antenna.rpt
 
 save_stage 7_route
