@@ -23,6 +23,9 @@ database. ``make tile`` runs every stage, each behind a content stamp.
    * - Global route, repair, detailed route, repair on extracted wires
      - ``route.tcl``
      - ``7_route``
+   * - Scan input inverters and late paths mended on the routed tile
+     - ``eco.tcl``
+     - ``7_eco``
    * - Fill, netlist, extraction
      - ``final.tcl``
      - ``8_final`` (``.odb``, ``.def``, ``.v``, ``.spef``)
@@ -37,10 +40,12 @@ Outline
 -------
 
 The outline is exactly 4:1, and both sides are multiples of 1.728 um, so the
-height steps by 1.728 um and the width by 6.912 um. The floorplan takes the
-step whose estimate of the routed cells comes nearest 66% of the core. The
-estimate is the synthesized area (4,494.0 um2) plus the scan swap
-(492.8 um2), times 1.14. It gave 27 steps:
+height steps by 1.728 um and the width by 6.912 um. The rows start at
+0.54 um, two rows above the south edge, because the M5 straps must stop short
+of the stitch pins there (see run 8). The floorplan takes the step whose
+estimate of the routed cells comes nearest 66% of the core. The estimate is
+the synthesized area (4,494.0 um2) plus the scan swap (492.8 um2), times 1.14.
+It gave 27 steps:
 
 .. list-table::
    :header-rows: 1
@@ -50,17 +55,17 @@ estimate is the synthesized area (4,494.0 um2) plus the scan swap
      - Estimate
      - Routed
    * - 179.712 x 44.928 (104 x 26 grids)
-     - 166
-     - 70.6%
-     - 69.1% (from the routed area)
+     - 164
+     - 71.4%
+     - 70.1% (from the routed area)
    * - **186.624 x 46.656 (108 x 27 grids)**
-     - 172
-     - 65.6%
-     - **64.2%**
+     - 170
+     - 66.4%
+     - **65.1%**
    * - 193.536 x 48.384 (112 x 28 grids)
-     - 179
-     - 60.8%
-     - 59.5% (from the routed area)
+     - 177
+     - 61.5%
+     - 60.3% (from the routed area)
 
 The routed cells came to 1.11 times the synthesized area with the swap, so
 186.624 x 46.656 um stays the nearest outline. It is the pitch that the top
@@ -146,6 +151,84 @@ repair may take any gain, and it aims 6 ps past zero, since its quick
 extraction reads a few ps better than the final one. It moved the clocks of
 three late registers by a few ps and added 32 hold buffers.
 
+Run 8: bottom rails
+~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of run 7 found the two bottom rails (VSS at y = 0, VDD at
+0.27 um) fed only along their own length, 36.2% and 44.0% of drop. The grid
+tool cuts each M5 strap 0.072 um clear of the stitch pins, which leaves it
+starting at 0.456 um (VSS) or at the lower edge of the first M6 strap of its
+net (VDD, 0.753 um), so neither bottom rail gets a stacked via.
+
+M3 stubs under each strap, from the bottom rail of each net to the next rail
+of that net, joined both rails, but the legalizer refused the 38 stitch
+registers that stand fixed under them (``DPL-0033``, blocked layers). The rows
+now start at 0.54 um. The straps keep their offsets from the core, so the VSS
+straps start at 0.517 um and reach the VSS rail at 0.54 um, and the VDD straps
+start at 0.787 um and reach the VDD rail at 0.81 um. The core lost two rows
+(170 in place of 172).
+
+The drop left over sits under the large clock buffers, halfway between two
+straps. The rails are 0.018 um wide on M1 and M2, some 28 ohm a um together,
+so a ``BUFx24`` 4 um from the nearest strap drops its rail by about 0.6%. The
+table gives the worst drop on VDD with the power figures of the last sign-off
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst drop
+     - Global route after repair
+   * - Straps every 10.8 um (M5 and M6)
+     - 0.58% to 0.64% (0.69% at sign-off)
+     - no overflow
+   * - M5 straps every 7.2 um, M6 every 10.8 um
+     - 0.39%
+     - not tried in the flow
+   * - M5 and M6 straps every 7.2 um
+     - 0.35%
+     - 61 gcells over, 19% of the die over what detailed routing can fill
+   * - M5 straps every 5.4 um, M6 every 10.8 um
+     - 0.35%
+     - 135 gcells over on the placement of run 7
+   * - Straps every 10.8 um, M2 rails 0.036 um wide
+     - 0.45% to 0.47%
+     - not tried in the flow
+
+Moving the large clock buffers onto the strap columns after the clock tree
+did not help either. The legalizer sets them back beside the column, and
+trading places with the cells on the spot left the global route over
+capacity. The grid therefore stays at 10.8 um, and the drop stays open.
+
+Run 9: repair by ECO
+~~~~~~~~~~~~~~~~~~~~
+
+``eco.tcl`` runs on the routed database and has the router place and route
+only what it changed:
+
+* A pair of inverters that repair put behind a scan input buffer becomes one
+  ``BUFx2``, since the scan ports must pass through buffers only. Four chains
+  had one.
+* Every register input and ``stitch_tx`` port that misses 10 ps of setup
+  loses hold buffers from its start, as long as its hold slack at FF, less the
+  buffer's delay there, stays above 3 ps. The buffers and inverters left on
+  the path then go to SLVT one at a time, each kept only if setup gains and
+  hold stays above 3 ps.
+
+It took out 46 hold buffers and swapped 122 cells on 167 paths. The detailed
+route ended with no violation.
+
+.. code-block:: text
+
+   before  worst slack max -2.8487   worst slack min 6.3726
+   replaced 4 inverter pairs behind the scan inputs
+   swapped 122 cells and took out 46 hold buffers on 167 late paths
+   after   worst slack max 8.7218    worst slack min 3.5329
+
+A timing-only sign-off run on this layout met setup by 10.6 ps and hold by
+4.2 ps, with every slew and load within limits.
+
 Results
 -------
 
@@ -163,26 +246,26 @@ extracted wires with fill.
      - Cell area (um2)
      - Utilization
    * - Placement
-     - 41.7
+     - 35.4
      - 0
-     - 14.7
-     - 35,677
-     - 5,242.5
-     - 60.8%
+     - 14.5
+     - 35,741
+     - 5,246.4
+     - 61.6%
    * - Clock tree and repair
-     - -0.9
-     - -2.9
-     - 5.0
-     - 37,500
-     - 5,483.5
-     - 63.6%
+     - -0.4
+     - -0.7
+     - 4.3
+     - 37,344
+     - 5,465.2
+     - 64.1%
    * - Global route and repair
-     - -3.6
-     - -20.9
-     - -1.3
-     - 37,875
-     - 5,535.5
-     - 64.2%
+     - -16.9
+     - -141.0
+     - -2.6
+     - 38,322
+     - 5,545.6
+     - 65.1%
    * - Final, run 4
      - -3.1
      - -11.6
@@ -204,15 +287,23 @@ extracted wires with fill.
      - 37,908
      - 5,538.2
      - 64.2%
+   * - Final, run 9
+     - 8.7
+     - 0
+     - 3.5
+     - 38,304
+     - 5,544.8
+     - 65.1%
 
-Global routing had no overflow after repair, the detailed route ended with no
-violation, and the antenna check found none. Of the 37,908 cells 1,724 are
-hold buffers, 2.4% of the cell area.
+The first three rows are those of run 9, on 170 rows. Global routing had no
+overflow after repair, the detailed route and the route of the ECO ended with
+no violation, and the antenna check found none. Of the 38,304 cells 1,959 are
+hold buffers, 2.9% of the cell area.
 
-The clock tree has 523 buffers from ``clk``, built with a skew bound of 20 ps
-and a slew aim of 45 ps. Before routing it gave latencies of 276.0 to 286.9 ps
-at SS (11.0 ps of skew) and 45.1 ps of slew at the registers. The clock gates
-are reached about 150 ps before the last register, as gates sit above their
+The clock tree has 454 buffers from ``clk``, built with a skew bound of 20 ps
+and a slew aim of 45 ps. Before routing it gave latencies of 253.1 to 264.7 ps
+at SS (11.5 ps of skew) and 45.8 ps of slew at the registers. The clock gates
+are reached about 160 ps before the last register, as gates sit above their
 branches.
 
 The worst setup paths run from ``stitch_rx`` into the port registers of
@@ -221,7 +312,8 @@ input budget of 504 ps leaves, the port buffer and three hold buffers take
 130 ps, and the derates on the two clock paths, which share no credit, take
 about 28 ps more. The hold buffers are there because the minimum input delay
 is 0 at the mean arrival, and at FF a buffer gives about a third of its delay
-at SS. The window is too narrow for both at once by about 1 ps.
+at SS. Repair fills that window from the hold side, so the ECO of run 9 gives
+the setup side back where hold allows it.
 
 Abstract views
 --------------

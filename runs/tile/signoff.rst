@@ -1,6 +1,76 @@
 Tile sign-off
 =============
 
+Run 9 of the layout record
+--------------------------
+
+The layout of run 9 (rows from 0.54 um, straps every 10.8 um, ECO on the
+routed tile) was judged by two partial sign-off runs, ``--only
+slack,electrical`` and ``--only ir``. The whole sign-off with ``--record`` was
+not run, because another whole sign-off held the machine for the time there
+was. The routed database, the GDS and the abstract views of this layout are in
+``build/tile``.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 195 s
+   FAIL  slack        45 of 46 items passed, 196 s
+         fail pending/setup/func/SS: nothing fails under the pending row
+         tile:slack:setup/func/SS: remove the row
+   figures: period_ns=0.714 setup_slack_ns=0.010558 hold_slack_ns=0.00424
+
+Setup is met by 10.6 ps at every corner and mode, and hold by 4.2 ps at FF.
+The pending row for setup is removed.
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 689 s
+         fail drop/VDD: 0.68984 % (at most 0.4), 4.35 mV at clkbuf_leaf_3_clk
+         (91.908, 16.47)
+         fail drop/VSS: 0.6827 % (at most 0.4), 4.3 mV at clkbuf_leaf_3_clk
+         (91.908, 16.2)
+
+The bottom rails now reach the straps, and the drop fell from 44.0% to 0.69%.
+What is left sits under the large clock buffers that stand halfway between
+two straps, on rails of 0.018 um that are fed only at the straps. It is still
+over the tile's share of 0.4% and stays in ``signoff/pending``. The grids
+tried against it, with their drops and routing, are in run 8 of the layout
+record. Straps every 7.2 um bring it to 0.35 to 0.39% but leave global routing
+over capacity, so the cure needs both denser straps and room for them (a
+lower placement density or a slightly taller tile), or clock buffers kept
+beside the strap columns during the clock tree build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 7
+     - Run 9
+   * - Utilization
+     - 64.2%
+     - 65.1%
+   * - Cells (placed, without fill)
+     - 37,908
+     - 38,304
+   * - Hold buffers
+     - 1,724
+     - 1,959
+   * - Setup slack, worst corner and mode
+     - -1.2 ps
+     - 10.6 ps
+   * - Hold slack (FF)
+     - 6.0 ps
+     - 4.2 ps
+   * - Worst drop, VDD and VSS
+     - 36.2%, 44.0%
+     - 0.69%, 0.68%
+
+Not checked on run 9: every item but electrical, slack and ir, the record row
+among them.
+
+Run 7 of the layout record
+--------------------------
+
 The whole sign-off ran on the routed tile of run 7 of the layout record
 (``build/tile/8_final.def`` and ``8_final.gds``), with
 ``signoff run signoff/tile.toml --out build/so_tile`` on eight cores. It took
@@ -29,7 +99,7 @@ coverage, exceptions, constrained, clocks, sdc, drc, gatesim, mutants, power
 and goals.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -64,10 +134,10 @@ Figures
      - 358.5 (at least 358.0)
 
 Failing items
--------------
+~~~~~~~~~~~~~
 
 Drop
-~~~~
+^^^^
 
 Only the two bottom rails are at fault. Their worst drop is 228 mV (VDD at
 y = 0.27 um) and 277 mV (VSS at y = 0), and no other rail drops more than
@@ -85,7 +155,7 @@ horizontal tracks (see the layout record), so the fix lies with smaller
 clock buffers near the root, or straps at a pitch between the two.
 
 Setup at SS
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 Two ports of the incoming bundle miss by 1.2 ps and 0.7 ps, ``stitch_rx[114]``
 and ``stitch_rx[118]`` into their port registers in ``u_group[3]``. Each path
@@ -95,13 +165,13 @@ slack at FF, where such a buffer adds about 12 ps, so one hold buffer fewer on
 each meets both.
 
 Record
-~~~~~~
+^^^^^^
 
 ``runs/signoff.csv`` has no row for the tile yet. A whole run with
 ``--record`` writes it once the tile passes.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The chains were not flushed in simulation, since the sign-off command does
 not trace them. No run has judged the tile's views at the top.
