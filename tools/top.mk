@@ -2,6 +2,7 @@
 
 TOP_BUILD ?= build/top
 TOP_ABSTRACT ?= build/tile/abstract
+TOP_TILE_LEF ?= $(TOP_BUILD)/tile_view/ibist_tile.lef
 TOP_PLATFORM ?= $(PLATFORM_DIR)
 TOP_THREADS ?= $(NUM_THREADS)
 TOP_VT ?= LVT RVT SLVT
@@ -17,21 +18,34 @@ TOP_CELL_LIBS := $(filter-out %FAKE.lib,$(foreach vt,$(TOP_VT), \
   $(sort $(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))))
 TOP_MACRO_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
   $(TOP_ABSTRACT)/ibist_tile_SS.lib
-TOP_TILE_VIEWS := $(TOP_ABSTRACT)/ibist_tile.lef $(TOP_ABSTRACT)/ibist_tile_SS.lib
+TOP_TILE_VIEWS := $(TOP_TILE_LEF) $(TOP_ABSTRACT)/ibist_tile_SS.lib
+
+TOP_CORNERS ?= SS FF
+TOP_TILE_GDS ?= $(wildcard $(TILE_GDS))
 
 TOP_SYNTH := $(TOP_BUILD)/synth.v
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan.odb
 TOP_PLACE := $(TOP_BUILD)/place.odb
+TOP_CTS := $(TOP_BUILD)/cts.odb
+TOP_ROUTE := $(TOP_BUILD)/route.odb
+TOP_FINAL := $(TOP_BUILD)/final.def
+TOP_GDS := $(TOP_BUILD)/final.gds
 
-TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TILE_ABSTRACT=$(TOP_ABSTRACT) TOP_BUILD=$(TOP_BUILD) \
+TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TILE_ABSTRACT=$(TOP_ABSTRACT) TILE_LEF=$(TOP_TILE_LEF) TOP_BUILD=$(TOP_BUILD) \
   TOP_REPORTS=$(TOP_REPORTS) TOP_VT="$(TOP_VT)" TOP_SDC=$(TOP_FLOW_SDC) TOP_PLACE_SETTINGS=tools/top_place.tcl
+TOP_CORNER_ENV = TOP_CORNERS="$(TOP_CORNERS)"
 
-.PHONY: top top-synth top-floorplan top-place top-early top-equiv top-picture top-bumps top-check
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-gds top-early top-equiv \
+  top-picture top-bumps top-check
 
-top: top-place
+top: top-gds
 top-synth: $(TOP_SYNTH)
 top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACE)
+top-cts: $(TOP_CTS)
+top-route: $(TOP_ROUTE)
+top-final: $(TOP_FINAL)
+top-gds: $(TOP_GDS)
 
 # Run one layout script of the top and keep its log
 # $(1) script, $(2) log name, $(3) further variables
@@ -43,6 +57,8 @@ define top_layout
 endef
 
 # Stamps of each stage's inputs
+$(TOP_STAMPS)/tile_view: FORCE
+	@$(STAMP) $@ $(TILE_FINAL:.odb=.def) flow/top/tile_view.tcl
 $(TOP_STAMPS)/synth: $(TOP_MACRO_LIBS) FORCE
 	@$(STAMP) $@ $(TOP_RTL) $(TOP_FLOW_SDC) tools/synth_top.tcl $(TOP_MACRO_LIBS) \
 	  --value "vt=$(TOP_VT)" --value "effort=$(SYNTH_EFFORT)"
@@ -52,8 +68,33 @@ $(TOP_STAMPS)/floorplan: $(TOP_SYNTH) $(TOP_TILE_VIEWS) FORCE
 	  flow/top/libraries.tcl flow/top/floorplan.tcl flow/top/io.tcl flow/top/pdn.tcl --value "vt=$(TOP_VT)"
 
 $(TOP_STAMPS)/place: $(TOP_FLOORPLAN) FORCE
-	@$(STAMP) $@ $(TOP_FLOORPLAN) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) \
-	  flow/top/libraries.tcl flow/top/place.tcl flow/top/report.tcl tools/top_place.tcl --value "vt=$(TOP_VT)"
+	@$(STAMP) $@ $(TOP_FLOORPLAN) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/place.tcl \
+	  flow/top/scan_swap.tcl flow/top/scan_stitch.tcl flow/top/report.tcl tools/top_place.tcl --value "vt=$(TOP_VT)"
+
+$(TOP_STAMPS)/cts: $(TOP_PLACE) FORCE
+	@$(STAMP) $@ $(TOP_PLACE) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/cts.tcl \
+	  flow/top/clock_report.tcl tools/top_place.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
+
+$(TOP_STAMPS)/route: $(TOP_CTS) FORCE
+	@$(STAMP) $@ $(TOP_CTS) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/route.tcl \
+	  tools/top_place.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
+
+$(TOP_STAMPS)/final: $(TOP_ROUTE) FORCE
+	@$(STAMP) $@ $(TOP_ROUTE) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/final.tcl \
+	  flow/top/clock_report.tcl --value "corners=$(TOP_CORNERS)"
+
+$(TOP_STAMPS)/gds: $(TOP_FINAL) FORCE
+	@$(STAMP) $@ $(TOP_FINAL) $(TOP_TILE_VIEWS) $(TOP_TILE_GDS) flow/top/gds.py
+
+# LEF of the routed tile with its real shapes near the edges
+# The tile's own abstract blocks every layer over the whole tile, which leaves
+# the router no way into the stitch pins. This view is read from the tile's
+# final database and is written again only when that database changes.
+$(TOP_BUILD)/tile_view/ibist_tile.lef: $(TOP_STAMPS)/tile_view
+	@mkdir -p $(dir $@) $(TOP_LOGS)
+	PLATFORM_DIR=$(TOP_PLATFORM) TILE_DATABASE=$(TILE_FINAL) TILE_LEF_OUT=$@ \
+	  $(PNR_TOOL) -threads 1 -no_splash -exit flow/top/tile_view.tcl > $(TOP_LOGS)/tile_view.log 2>&1 \
+	  || { tail -n 20 $(TOP_LOGS)/tile_view.log; exit 1; }
 
 # Synthesis of the top's own logic, tiles and SRAMs by their views
 $(TOP_SYNTH): $(TOP_STAMPS)/synth
@@ -72,6 +113,24 @@ $(TOP_FLOORPLAN): $(TOP_STAMPS)/floorplan
 $(TOP_PLACE): $(TOP_STAMPS)/place
 	$(call top_layout,flow/top/place.tcl,3_place,STAGE_IN=$(TOP_FLOORPLAN))
 
+# Clock trees and repair at both corners
+$(TOP_CTS): $(TOP_STAMPS)/cts
+	$(call top_layout,flow/top/cts.tcl,4_cts,STAGE_IN=$(TOP_PLACE) $(TOP_CORNER_ENV))
+
+# Global and detailed routing and fill
+$(TOP_ROUTE): $(TOP_STAMPS)/route
+	$(call top_layout,flow/top/route.tcl,5_route,STAGE_IN=$(TOP_CTS) $(TOP_CORNER_ENV))
+
+# Final database, netlist, parasitics and reports
+$(TOP_FINAL): $(TOP_STAMPS)/final
+	$(call top_layout,flow/top/final.tcl,6_final,STAGE_IN=$(TOP_ROUTE) $(TOP_CORNER_ENV))
+
+# Stream out with the cells', SRAMs' and tiles' layouts
+$(TOP_GDS): $(TOP_STAMPS)/gds
+	PLATFORM_DIR=$(TOP_PLATFORM) TILE_LEF=$(TOP_TILE_LEF) GDS_DEF=$(TOP_FINAL) GDS_OUT=$@ TILE_GDS=$(TOP_TILE_GDS) \
+	  klayout -zz -r flow/top/gds.py > $(TOP_LOGS)/7_gds.log 2>&1 || { tail -n 20 $(TOP_LOGS)/7_gds.log; exit 1; }
+	@tail -n 2 $(TOP_LOGS)/7_gds.log
+
 # Constraints and taps on the placed layout
 top-early: $(TOP_PLACE)
 	signoff run signoff/top.toml --early $(TOP_BUILD)/place.def --out $(TOP_BUILD)/early
@@ -81,35 +140,37 @@ top-bumps: $(TOP_FLOORPLAN)
 	$(PYTHON) scripts/bump_map.py $(TOP_BUILD)/floorplan.def signoff/top_bumps.toml
 
 # Floorplan and scan targets
-top-check: $(TOP_PLACE)
-	$(PYTHON) scripts/check_floorplan.py --top-def $(TOP_BUILD)/place.def --tile-lef $(TOP_ABSTRACT)/ibist_tile.lef \
+top-check: $(TOP_FINAL)
+	$(PYTHON) scripts/check_floorplan.py --top-def $(TOP_FINAL) --tile-lef $(TOP_TILE_LEF) \
 	  --tile-def $(TILE_PLACE:.odb=.def) --platform $(TOP_PLATFORM)
 
-# Picture of the placed top
+# Picture of the routed top
 # Cells are drawn only above a few pixels, so the picture is taken at 0.25 um a
 # pixel and scaled down.
-top-picture: $(TOP_PLACE)
+top-picture: $(TOP_FINAL)
 	@mkdir -p doc/images
-	PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$(TOP_BUILD)/top_placed_full.png PICTURE_RESOLUTION=0.25 \
-	PLATFORM_DIR=$(TOP_PLATFORM) TILE_ABSTRACT=$(TOP_ABSTRACT) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(TOP_FINAL) PICTURE_PNG=$(TOP_BUILD)/top_routed_full.png PICTURE_RESOLUTION=0.25 \
+	PLATFORM_DIR=$(TOP_PLATFORM) TILE_LEF=$(TOP_TILE_LEF) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
-	magick $(TOP_BUILD)/top_placed_full.png -resize 1600x doc/images/top_placed.png
+	magick $(TOP_BUILD)/top_routed_full.png -resize 1600x -colors 128 doc/images/top_routed.png
 
-# Equivalence of the placed top with its RTL, tiles and SRAMs as boxes
+# Equivalence of the routed top with its RTL, tiles and SRAMs as boxes
 # The checker refuses inputs reached through a link and inputs in its working
-# folder, so it runs in the real folder with the inputs one level below.
+# folder, so it runs in the real folder with the inputs one level below. The
+# scan outputs are left out on both sides and scan_en is held low.
 TOP_EQ := $(TOP_BUILD)/equiv
-top-equiv: $(TOP_PLACE)
+top-equiv: $(TOP_FINAL)
 	rm -rf $(TOP_EQ) && mkdir -p $(TOP_EQ)/in
-	$(SYNTH_TOOL) ref --top ibist_top $(foreach lib,$(TOP_CELL_LIBS) $(TOP_MACRO_LIBS),--lib $(lib)) \
-	  -o $(TOP_EQ)/in/ref.v --findings $(TOP_EQ)/findings.txt $(TOP_RTL) > $(TOP_LOGS)/eqcheck_ref.log 2>&1
-	cp $(TOP_BUILD)/place.v $(TOP_EQ)/in/net.v
+	$(SYNTH_TOOL) ref --top ibist_top $(foreach lib,$(TOP_CELL_LIBS) $(TOP_MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(TOP_EQ)/in/ref.v --findings $(TOP_EQ)/findings.txt $(TOP_RTL) > $(TOP_LOGS)/equiv_ref.log 2>&1
+	$(call top_layout,flow/top/netlist.tcl,equiv_netlist,STAGE_IN=$(TOP_BUILD)/final.odb NETLIST_OUT=$(TOP_EQ)/in/net.v)
 	cp -r $(TOP_BUILD)/synth_stages $(TOP_EQ)/in/stages
 	printf '%s\n' \
 	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: ibist_top" "verilog_design2_top: ibist_top" \
 	  "liberty_files: [$(subst $(top_space),$(top_comma) ,$(foreach lib,$(TOP_CELL_LIBS) $(TOP_MACRO_LIBS),'$(abspath $(lib))'))]" \
-	  "mode: replace" "golden_x: free" "coarse_cells: true" "control_rule: off" "ignored_cells: [TAPCELL_ASAP7_75t_R]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "control_rule: off" \
+	  "ignored_cells: [TAPCELL_ASAP7_75t_R]" "constants: {scan_en: 0}" \
 	  "clock: [core_clk, test_clk]" "hints: ['in/stages']" "threads: $(TOP_THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL_S)" "report_json: report.json" "log_file: eqcheck.log" > $(TOP_EQ)/job.yaml
 	cd "$$(realpath $(TOP_EQ))" && $(EQUIV_TOOL) --config job.yaml
