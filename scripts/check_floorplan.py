@@ -41,7 +41,7 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "nets_layers": set()}
+    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "nets_layers": set(), "nets": {}}
     section = None
     body = []
     with open(path) as handle:
@@ -94,6 +94,8 @@ def parse_section(design, section, body):
             design["blockages"].append((points[0][0], points[0][1], points[1][0], points[1][1], soft))
         elif section == "NETS":
             design["nets_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", statement))
+            head = statement.split("+", 1)[0]
+            design["nets"][words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
 
 
 def read_lef(paths):
@@ -172,7 +174,7 @@ def routing_layer_settings(pattern):
 def check_tile_view(args):
     tile = read_lef([args.tile_lef])["ibist_tile"]
     width, height = tile["size"]
-    report("tile_aspect", abs(width / height - 4.0) <= 0.08, f"{width:.3f} x {height:.3f} um, {width / height:.3f}:1")
+    report("tile_aspect", abs(width - 4.0 * height) < 1e-3, f"{width:.3f} x {height:.3f} um, {width / height:.3f}:1, exactly 4:1 asked")
     report("tile_grid", on_grid(width, GRID) and on_grid(height, GRID),
            f"{width:.3f} x {height:.3f} um on the {GRID} um grid")
 
@@ -322,15 +324,73 @@ def check_top(args, cells, tile):
            f"set_routing_layers in flow/top: {', '.join(f'{path} M{top}' for path, top in settings) or 'none found'}")
 
     # Chains of the top's own flops
-    flops = sum(1 for component in design["components"].values() if FLOP.match(component["master"]))
+    check_chains(args, design)
+
+
+def trace_chain(design, start, end):
+    """Flops from the net of port start to the port end, through buffers and inverters."""
+    components = design["components"]
+    pin_net = {}
+    for net, members in design["nets"].items():
+        for member in members:
+            pin_net[member] = net
+    flops = []
+    net = pin_net.get(("PIN", start))
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        frontier, found = [net], None
+        for _ in range(64):
+            following = []
+            for current in frontier:
+                members = design["nets"].get(current, [])
+                if ("PIN", end) in members:
+                    return flops, True
+                for component, pin in members:
+                    master = components.get(component, {}).get("master", "")
+                    if pin == "SI" and FLOP.match(master):
+                        found = component
+                    elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                        following.append(pin_net.get((component, "Y")))
+            if found:
+                break
+            frontier = [one for one in following if one]
+        if not found:
+            return flops, False
+        flops.append(found)
+        net = pin_net.get((found, "QN"))
+    return flops, False
+
+
+def check_chains(args, design):
     chains = package_value(args.package, "TOP_CHAINS")
-    report("top_chains", math.ceil(flops / chains) <= CHAIN_MAX,
-           f"{flops} flops in {chains} chains, {math.ceil(flops / chains)} a chain, limit {CHAIN_MAX}")
+    first = package_value(args.package, "TILES") * package_value(args.package, "TILE_CHAINS")
+    flops = [name for name, component in design["components"].items() if FLOP.match(component["master"])]
+    if not design["nets"]:
+        report("top_chains", False, "the DEF has no nets to trace")
+        return
+    counts, ends, broken, stitched = [], [], [], set()
+    for chain in range(chains):
+        port = first + chain
+        members, closed = trace_chain(design, f"scan_in[{port}]", f"scan_out[{port}]")
+        print(f"check_floorplan: chain {chain} from scan_in[{port}] to scan_out[{port}]: {len(members)} flops"
+              + ("" if closed else ", not closed"))
+        counts.append(len(members))
+        stitched.update(members)
+        if not closed or not members:
+            broken.append(str(chain))
+        elif re.search(r"sync\.stage1\b", members[-1]):
+            ends.append(members[-1])
+    left = len(flops) - len(stitched)
+    report("top_chains", not broken and max(counts) <= CHAIN_MAX and max(counts) - min(counts) <= 1,
+           f"{chains} chains of {min(counts)} to {max(counts)} flops, limit {CHAIN_MAX}; "
+           f"{len(stitched)} of {len(flops)} flops stitched, {left} left out; open: {' '.join(broken) or 'none'}")
+    report("top_chain_ends", not ends, f"chains ending on a synchronizer's first stage: {' '.join(ends) or 'none'}")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top-def", default="build/top/place.def")
+    parser.add_argument("--top-def", default="build/top/final.def")
     parser.add_argument("--tile-def", default="build/tile/5_place.def")
     parser.add_argument("--tile-lef", default="build/tile/abstract/ibist_tile.lef")
     parser.add_argument("--package", default="rtl/common/ibist_pkg.sv")

@@ -2,9 +2,22 @@
 include = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
 design = "designs/top.json"
 
+# The whole run of the top takes longer than the tools' own time-outs allow.
+patience = 3
+
+# Tile views and layout, from the routed tile
+# The LEF is the top's own view of the routed tile's database, since the
+# tile's abstract blocks its stitch pins.
+[vars]
+tile_views = "build/tile/abstract"
+tile_lef = "build/top/tile_view/ibist_tile.lef"
+tile_gds = "build/tile/8_final.gds"
+tile_report = "build/so_tile/report.json"
+
 [files]
 synth = "build/top/synth.v"
-def = "build/top/place.def"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
 
 # Modes
 [[mode]]
@@ -22,8 +35,10 @@ sdc = ["constraints/top_capture.sdc"]
 # Hardened tile, placed eight times
 [[macro]]
 name = "ibist_tile"
-lef = "build/tile/abstract/ibist_tile.lef"
-lib = { slow = "build/tile/abstract/ibist_tile_SS.lib", typical = "build/tile/abstract/ibist_tile_TT.lib", fast = "build/tile/abstract/ibist_tile_FF.lib" }
+lef = "$tile_lef"
+lib = { slow = "$tile_views/ibist_tile_SS.lib", typical = "$tile_views/ibist_tile_TT.lib", fast = "$tile_views/ibist_tile_FF.lib" }
+gds = "$tile_gds"
+report = "$tile_report"
 
 # SRAMs of the kit
 [[macro]]
@@ -37,7 +52,7 @@ name = "fakeram_256x64"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's chains are stitched after placement, and the RTL ties their outputs low"
+reason = "the top's eight chains are stitched after the first global placement, and the RTL ties their outputs low"
 
 # Resets
 [[crossing]]
@@ -58,6 +73,24 @@ scheme = "other"
 from = ["core_rst_n", "test_rst_n"]
 modes = ["shift", "capture"]
 reason = "the tester holds both resets inactive while the chains shift and capture"
+
+# Scan chains in the functional mode
+# scan_en is held low there, so no chain moves data between the clocks. The
+# chains' last flops change with every layout, so the second entry names them
+# by the ports they reach.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "the tiles' chains take scan_in only while scan_en is high, in the test modes"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the chain ends reach scan_out, which the tester reads only in the test modes"
 
 # Ports that the specification gives no budget
 # Clocks, resets and test_mode come from the tester's drivers, the scan ports

@@ -55,6 +55,8 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 # Trim rows above the band to the bay
 # Cells above the interface band go only into the bay, so the rows, rails and
 # taps elsewhere up there would only add leakage and tap cells.
+# The rows stop four sites short of the SRAMs, since rails that end on an
+# SRAM's edge touch its obstructions.
 set band_top_dbu [expr {round($band_top * $dbu)}]
 set bay_west [expr {$die_width / 2.0 - $bay_width / 2.0}]
 set bay_east [expr {$die_width / 2.0 + $bay_width / 2.0}]
@@ -63,13 +65,20 @@ foreach row [$block getRows] {
   if {[$box yMin] < $band_top_dbu} continue
   set site [$row getSite]
   set site_width [$site getWidth]
-  set west [expr {int(ceil($bay_west * $dbu / $site_width)) * $site_width}]
-  set sites [expr {int(($bay_east * $dbu - $west) / $site_width)}]
+  set west [expr {int(ceil($bay_west * $dbu / $site_width) + 4) * $site_width}]
+  set sites [expr {int(($bay_east * $dbu - $west) / $site_width) - 4}]
   set name [$row getName]
   set orient [$row getOrient]
   set y [$box yMin]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $west $y $orient HORIZONTAL $sites $site_width
+}
+
+# Drop the strip row right under the tiles
+# Its upper rail would lie on the tiles' own edge rail, which their views block.
+set tile_bottom [expr {round($tile_y * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] == $tile_bottom} { odb::dbRow_destroy $row }
 }
 
 # Make tracks from the origin

@@ -2,7 +2,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set abstract $::env(TILE_ABSTRACT)
-set corner [expr {[info exists ::env(TOP_CORNER)] ? $::env(TOP_CORNER) : "SS"}]
+set corners [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "SS"}]
 set flavors [expr {[info exists ::env(TOP_VT)] ? $::env(TOP_VT) : "LVT RVT SLVT"}]
 set vt_tag [dict create LVT L RVT R SLVT SL]
 
@@ -13,15 +13,21 @@ foreach flavor $flavors {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
-read_lef $abstract/ibist_tile.lef
+read_lef $::env(TILE_LEF)
 
-# Read timing views of the corner
-foreach flavor $flavors {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*] 0]
-  }
-  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_*.lib*] 0]
+# Read timing views of each corner
+# The SRAMs have one typical view, which serves every corner.
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $abstract/ibist_tile_${corner}.lib
+foreach corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavor $flavors {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$scene [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*] 0]
+    }
+  }
+  read_liberty {*}$scene $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty {*}$scene $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty {*}$scene $abstract/ibist_tile_${corner}.lib
+}

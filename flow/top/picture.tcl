@@ -7,7 +7,7 @@ foreach flavor {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
-read_lef $::env(TILE_ABSTRACT)/ibist_tile.lef
+read_lef $::env(TILE_LEF)
 read_def $::env(PICTURE_DEF)
 
 # Show cells and macros without the grid

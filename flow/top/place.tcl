@@ -5,13 +5,10 @@ read_db $::env(STAGE_IN)
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Estimate signal wires on M5, since most of the top's wire is long and will be
-# routed on the upper layers, where the platform's average of M2 and M3 is far
-# too slow.
-set_wire_rc -signal -layer M5
-set_wire_rc -clock -layer M5
+# Estimate wires by the extraction rules, so that estimates foretell extraction
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* SDF* ICG* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* SDFL* ICG* DHL* DLL*}
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 set block [ord::get_db_block]
@@ -21,6 +18,9 @@ set dbu [$block getDbUnitsPerMicron]
 if {[info exists ::env(TOP_PLACE_SETTINGS)]} {
   source $::env(TOP_PLACE_SETTINGS)
 }
+
+# Swap the flops for scan flops
+source [file dirname [info script]]/scan_swap.tcl
 
 # Buffer every port unless synthesis did
 # The stitch ports get low-threshold buffers, since the outgoing path is the
@@ -158,8 +158,29 @@ foreach tile [$block getInsts] {
   puts "place: [$tile getName] holds $members registers in its band"
 }
 
-# Place the rest for timing
+# Place the rest for timing, then stitch the chains by location
 global_placement -timing_driven -density 0.6
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Keep long wires off the lowest layers
+# Left to itself the router lays many wires between the tiles and the bay on
+# M2 and M3, and their resistance costs such a path hundreds of ps. M6 and M7
+# alone overfill the band, so M4 and M5 share the load. Buffers that repair
+# puts on these nets take the rule over.
+set long_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] < 60 * $dbu} continue
+  set_net_routing -layers M4-M7 [sta::find_net [$net getName]]
+  incr long_nets
+}
+puts "place: $long_nets nets of 60 um and more kept on M4 to M7"
+
+# Give every tied pin its own tie cell
+# The tiles' tile_index pins would otherwise share ties across the row.
+repair_tie_fanout -separation 0.5
+
 estimate_parasitics -placement
 repair_design -max_wire_length 150
 repair_timing -setup
@@ -176,6 +197,15 @@ repair_design -max_wire_length 150
 repair_timing -setup
 detailed_placement
 check_placement
+
+# Drop the band regions
+# They only steer placement, and later repair would add its buffers to them,
+# which the placement check then counts as cells out of their region.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
 
 # Save checkpoint
 write_db $::env(TOP_BUILD)/place.odb

@@ -1,0 +1,45 @@
+# Top routing
+
+source [file dirname [info script]]/libraries.tcl
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* SDFL* ICG* DHL* DLL*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+if {[info exists ::env(TOP_PLACE_SETTINGS)]} {
+  source $::env(TOP_PLACE_SETTINGS)
+}
+
+set block [ord::get_db_block]
+set reports $::env(TOP_REPORTS)
+file mkdir $reports
+
+# Route globally and repair on the routes
+# The delay cells that placement keeps out serve hold repair here.
+unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0
+detailed_placement
+check_placement
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Route in detail
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/antenna.txt
+
+# Fill the rows
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# Save checkpoint
+write_db $::env(TOP_BUILD)/route.odb
+write_def $::env(TOP_BUILD)/route.def
