@@ -17,6 +17,9 @@ check_placement -verbose
 
 # Write the layout before extraction
 save_stage 8_final
+
+# Check supplies, routing and macros
+source [file dirname [info script]]/../common/layout_checks.tcl
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $::env(BUILD_DIR)/8_final.v
 
 # Extract and report
