@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${NUM_THREADS:-8}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+    tail -n 30 "$out/$name.log"
+  fi
+}
+
+# Check the function at both levels beside the flow
+(
+  signoff run signoff/top.toml --only lock,design,bench,mutants,coverage --out "$out/signoff_top_function"
+) > "$out/function_top.log" 2>&1 &
+function_pid=$!
+
+# Build both levels through the flow
+step tile make tile NUM_THREADS="$threads"
+step tile_gate python3 scripts/flow_gate.py --level tile --figures build/tile/reports/8_final_summary.txt \
+  --setup wns_ps --hold hold_ps --drc build/tile/reports/7_route_drc.rpt
+step tile_equiv make tile-equiv NUM_THREADS="$threads"
+step tile_early make tile-early NUM_THREADS="$threads"
+step top make top NUM_THREADS="$threads"
+step top_gate python3 scripts/flow_gate.py --level top --figures build/top/reports/final_figures.txt \
+  --setup setup_SS_ps --hold hold_ps --drc build/top/reports/route_drc.rpt
+step top_equiv make top-equiv NUM_THREADS="$threads"
+step top_early make top-early NUM_THREADS="$threads"
+step floorplan_check make top-check
+
+# Run the project's own quick checks
+step reset_x make reset-x
+step shift_sim make shift-sim CHECK_TILE_NETLIST=build/tile/8_final.v CHECK_TOP_NETLIST=build/top/final.v
+step vt_share make vt-share CHECK_TILE_DEF=build/tile/8_final.def CHECK_TOP_DEF=build/top/final.def
+step hold_area make hold-area CHECK_TILE_DEF=build/tile/8_final.def CHECK_TOP_DEF=build/top/final.def
+
+# Collect the function check
+echo "=== function_top: waiting for the top's bench, mutants and coverage"
+if wait "$function_pid"; then
+  passed=$((passed + 1))
+  echo "=== function_top passed"
+else
+  failed=$((failed + 1))
+  failures+=("function_top")
+  echo "=== function_top FAILED, last lines:"
+  tail -n 40 "$out/function_top.log"
+fi
+step function_tile signoff run signoff/tile.toml --only lock,design,bench,mutants,coverage --out "$out/signoff_tile_function"
+
+# Report
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
