@@ -1,8 +1,37 @@
 Tile sign-off
 =============
 
-Run 9 of the layout record
---------------------------
+Whole run on the layout of run 9
+--------------------------------
+
+The whole sign-off ran on the layout of run 9 with
+``signoff run signoff/tile.toml --out build/so_tile --record -j 8`` (14
+minutes, commit ``31dae3a`` with the layout built from it). Every check passed
+but IR, which stays open, and the record check, which failed only because the
+pending row for the missing record was still there. The row is now removed,
+and ``runs/signoff.csv`` holds the tile's figures.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 0.68984 % (at most 0.4), 4.35 mV at clkbuf_leaf_3_clk
+   FAIL  record       0 of 1 items passed
+         fail pending/run: nothing fails under the pending row tile:record:run
+   figures: synth_cells=32476 die_area_um2=8707.1 cell_area_um2=5544.9
+   power_mw=3.9505 setup_slack_ns=0.010558 hold_slack_ns=0.00424
+   SIGNOFF FAIL tile (not signed off): 26 passed; failed: record; open: ir
+
+With the record row gone, the tile's only open item is the IR drop of 0.69%
+against its share of 0.4%.
+
+Partial runs on the layout of run 9
+-----------------------------------
 
 The layout of run 9 (rows from 0.54 um, straps every 10.8 um, ECO on the
 routed tile) was judged by two partial sign-off runs, ``--only
