@@ -106,9 +106,9 @@ to the width whose cell count comes nearest the estimate of 33,000:
      - 39,398
      - 41,258
 
-The design uses 7 bits, so a count saturates at 127. With 7,024 flops at 8
-bits and 256 fewer at 7, eleven chains of at most 615 flops serve the tile
-and eight chains of at most 596 the top's 4,767 flops.
+The design uses 7 bits, so a count saturates at 127. The tile's 6,760 flops
+form eleven chains of at most 615 flops. The top's own 5,769 flops, relay
+stages included, form ten chains of at most 577.
 
 Top
 ---

@@ -12,7 +12,7 @@ package ibist_pkg;
 
   // Scan chains
   localparam int TILE_CHAINS = 11;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 10;
   localparam int SCAN_CHAINS = TILES * TILE_CHAINS + TOP_CHAINS;
 
   // Pattern families
