@@ -9,16 +9,33 @@ mkdir -p "$out"
 passed=0
 failed=0
 failures=()
+open_steps=()
 
 # Run one step and count it
+# A failing step whose name stands as a key in signoff/pending is an open
+# item, and a listed step that passes must have its row removed.
 step() {
   local name=$1
   shift
   echo "=== $name: $*"
   local start=$SECONDS
+  local listed=no
+  if grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+    listed=yes
+  fi
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "=== $name passed in $((SECONDS - start)) s"
+    if [ "$listed" = yes ]; then
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "=== $name passed, but signoff/pending still lists it: remove the row"
+    else
+      passed=$((passed + 1))
+      echo "=== $name passed in $((SECONDS - start)) s"
+    fi
+  elif [ "$listed" = yes ]; then
+    open_steps+=("$name")
+    echo "=== $name open, as signoff/pending lists it: $(grep "^$name[[:space:]]" signoff/pending | head -1)"
+    tail -n 5 "$out/$name.log"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -66,6 +83,9 @@ fi
 step function_tile signoff run signoff/tile.toml --only lock,design,bench,mutants,coverage --out "$out/signoff_tile_function"
 
 # Report
+if [ "${#open_steps[@]}" -gt 0 ]; then
+  echo "open steps, listed in signoff/pending: ${open_steps[*]}"
+fi
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
