@@ -32,7 +32,8 @@ TOP_FINAL := $(TOP_BUILD)/final.def
 TOP_GDS := $(TOP_BUILD)/final.gds
 
 TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TILE_ABSTRACT=$(TOP_ABSTRACT) TILE_LEF=$(TOP_TILE_LEF) TOP_BUILD=$(TOP_BUILD) \
-  TOP_REPORTS=$(TOP_REPORTS) TOP_VT="$(TOP_VT)" TOP_SDC=$(TOP_FLOW_SDC) TOP_PLACE_SETTINGS=tools/top_place.tcl
+  TOP_REPORTS=$(TOP_REPORTS) TOP_VT="$(TOP_VT)" TOP_SDC=$(TOP_FLOW_SDC) TOP_PLACE_SETTINGS=tools/top_place.tcl \
+  TOP_HOOKS=tools/top_hooks.tcl
 TOP_CORNER_ENV = TOP_CORNERS="$(TOP_CORNERS)"
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-gds top-early top-equiv \
@@ -57,31 +58,33 @@ define top_layout
 endef
 
 # Stamps of each stage's inputs
+# The tile's views are hashed but never made from here, so a top run takes the
+# views that stand and leaves the tile's own stages alone.
 $(TOP_STAMPS)/tile_view: FORCE
 	@$(STAMP) $@ $(TILE_FINAL:.odb=.def) flow/top/tile_view.tcl
-$(TOP_STAMPS)/synth: $(TOP_MACRO_LIBS) FORCE
+$(TOP_STAMPS)/synth: FORCE
 	@$(STAMP) $@ $(TOP_RTL) $(TOP_FLOW_SDC) tools/synth_top.tcl $(TOP_MACRO_LIBS) \
 	  --value "vt=$(TOP_VT)" --value "effort=$(SYNTH_EFFORT)"
 
-$(TOP_STAMPS)/floorplan: $(TOP_SYNTH) $(TOP_TILE_VIEWS) FORCE
+$(TOP_STAMPS)/floorplan: $(TOP_SYNTH) $(TOP_TILE_LEF) FORCE
 	@$(STAMP) $@ $(TOP_SYNTH) $(TOP_TILE_VIEWS) \
 	  flow/top/libraries.tcl flow/top/floorplan.tcl flow/top/io.tcl flow/top/pdn.tcl --value "vt=$(TOP_VT)"
 
 $(TOP_STAMPS)/place: $(TOP_FLOORPLAN) FORCE
 	@$(STAMP) $@ $(TOP_FLOORPLAN) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/place.tcl \
-	  flow/top/scan_swap.tcl flow/top/scan_stitch.tcl flow/top/report.tcl tools/top_place.tcl --value "vt=$(TOP_VT)"
+	  flow/top/scan_swap.tcl flow/top/scan_stitch.tcl flow/top/report.tcl tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)"
 
 $(TOP_STAMPS)/cts: $(TOP_PLACE) FORCE
 	@$(STAMP) $@ $(TOP_PLACE) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/cts.tcl \
-	  flow/top/clock_report.tcl tools/top_place.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
+	  flow/top/clock_report.tcl tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
 
 $(TOP_STAMPS)/route: $(TOP_CTS) FORCE
 	@$(STAMP) $@ $(TOP_CTS) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/route.tcl \
-	  tools/top_place.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
+	  tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
 
 $(TOP_STAMPS)/final: $(TOP_ROUTE) FORCE
 	@$(STAMP) $@ $(TOP_ROUTE) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/final.tcl \
-	  flow/top/clock_report.tcl --value "corners=$(TOP_CORNERS)"
+	  flow/top/clock_report.tcl flow/common/layout_checks.tcl --value "corners=$(TOP_CORNERS)"
 
 $(TOP_STAMPS)/gds: $(TOP_FINAL) FORCE
 	@$(STAMP) $@ $(TOP_FINAL) $(TOP_TILE_VIEWS) $(TOP_TILE_GDS) flow/top/gds.py

@@ -1,0 +1,15 @@
+# Top layout hooks
+
+# Keep nets on a range of layers
+# Buffers that repair puts on these nets take the rule over.
+proc top_net_layers {nets layers} {
+  foreach net $nets {
+    set_net_routing -layers $layers [sta::find_net $net]
+  }
+}
+
+# Build the clock trees with bounds on skew and clock pin slew
+proc top_clock_tree {max_skew max_sink_slew} {
+  clock_tree_synthesis -apply_ndr none -max_skew $max_skew -max_sink_slew $max_sink_slew
+}
+
