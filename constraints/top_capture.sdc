@@ -37,18 +37,24 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_rst_n test_
 # Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set test_outside [at_mean_arrival test_clk]
+# The chains and the functional ports are budgeted against the group 0 clock,
+# since the group clocks reach their registers some 500 ps after test_clk
+# reaches its own, behind the Johnson counter.
+set group_outside [at_mean_arrival shift_g0]
 
 # Scan ports
-set_input_delay {*}$test_outside -max 1000 $scan_in
-set_input_delay {*}$test_outside -min 0 $scan_in
-set_output_delay {*}$test_outside -max 1000 $scan_out
-set_output_delay {*}$test_outside -min 0 $scan_out
+set_input_delay {*}$group_outside -max 1000 $scan_in
+set_input_delay {*}$group_outside -min 0 $scan_in
+set_output_delay {*}$group_outside -max 1000 [get_ports scan_out*]
+set_output_delay {*}$group_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$test_outside -max 1000 [get_ports scan_phase]
+set_output_delay {*}$test_outside -min 0 [get_ports scan_phase]
 
 # Functional ports, as the tester sees them
-set_input_delay {*}$test_outside -max 1000 $other_in
-set_input_delay {*}$test_outside -min 0 $other_in
-set_output_delay {*}$test_outside -max 1000 $other_out
-set_output_delay {*}$test_outside -min 0 $other_out
+set_input_delay {*}$group_outside -max 1000 $other_in
+set_input_delay {*}$group_outside -min 0 $other_in
+set_output_delay {*}$group_outside -max 1000 $other_out
+set_output_delay {*}$group_outside -min 0 $other_out
 
 # Asynchronous resets
 # Each reset enters a two-stage synchronizer, so only the wire to the first

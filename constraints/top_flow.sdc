@@ -46,6 +46,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_rst_n test_
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set test_outside [at_mean_arrival test_clk]
+# The chains and the functional ports in the test modes are budgeted against
+# the group 0 clock, since the group clocks reach their registers some 500 ps
+# after test_clk reaches its own, behind the Johnson counter.
+set group_outside [at_mean_arrival shift_g0]
 
 # Stitch bundles
 set_input_delay {*}$core_outside -max 464 $stitch_in
@@ -60,10 +64,24 @@ set_output_delay {*}$core_outside -max 357 $link_out
 set_output_delay {*}$core_outside -min 0 $link_out
 
 # Scan ports
-set_input_delay {*}$test_outside -max 1000 $scan_in
-set_input_delay {*}$test_outside -min 0 $scan_in
-set_output_delay {*}$test_outside -max 1000 $scan_out
-set_output_delay {*}$test_outside -min 0 $scan_out
+set_input_delay {*}$group_outside -max 1000 $scan_in
+set_input_delay {*}$group_outside -min 0 $scan_in
+set_output_delay {*}$group_outside -max 1000 [get_ports scan_out*]
+set_output_delay {*}$group_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$test_outside -max 1000 [get_ports scan_phase]
+set_output_delay {*}$test_outside -min 0 [get_ports scan_phase]
+
+# Functional ports in the test modes
+# Shift and capture time the stitch and link ports against the group 0 clock,
+# and hold repair has to see those paths too.
+foreach ports [list $stitch_in $link_in] {
+  set_input_delay {*}$group_outside -max 1000 -add_delay $ports
+  set_input_delay {*}$group_outside -min 0 -add_delay $ports
+}
+foreach ports [list $stitch_out $link_out] {
+  set_output_delay {*}$group_outside -max 1000 -add_delay $ports
+  set_output_delay {*}$group_outside -min 0 -add_delay $ports
+}
 
 # Asynchronous resets
 # Each reset enters a two-stage synchronizer, so only the wire to the first

@@ -66,10 +66,13 @@ set_false_path -hold -from [get_ports test_rst_n]
 
 # Scan chains
 # With scan_en held at 0 the chains carry no data in this mode, and their ends
-# sit in core_clk registers that test_clk never times against, so the chain
-# ports are not timed here. Shift and capture time them.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# sit in core_clk registers that test_clk is not timed against. The wires are
+# still bounded to one test_clk period, without hold, as any other crossing.
+# Shift and capture time them fully.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 2500 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # On-chip variation
 set_timing_derate -early 0.95
