@@ -31,10 +31,65 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# Build the trees
+# Build the clock trees
 # Wider clock wires break the kit's width rules on M4 and M5, so the tree keeps
-# the default rule.
-clock_tree_synthesis -apply_ndr none
+# the default rule. The skew bound keeps the band registers, far out at the row
+# ends and behind their clock gates, in step with the central registers, and
+# the slew bound holds the clock pins under 60 ps at TT.
+source $::env(TOP_HOOKS)
+set max_skew 40
+set max_sink_slew 50
+top_clock_tree $max_skew $max_sink_slew
+
+# Drive the test clock's registers from one buffer
+# The Johnson counter, scan_phase and the test reset synchronizer are its only
+# registers. The tree built for test_clk balances them against the shift trees
+# behind the counter, which left scan_phase 262 ps off the others, so its
+# buffers are taken out again.
+set test_clock [[$block findBTerm test_clk] getNet]
+set test_registers {}
+set tree_cells {}
+set nets [list $test_clock]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend test_registers $iterm
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [string match clk*test_clk* [$inst getName]]} {
+      lappend tree_cells $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      error "cts: test_clk reaches [$inst getName], which is no register"
+    }
+  }
+}
+set sum_x 0
+set sum_y 0
+foreach iterm $test_registers {
+  lassign [[$iterm getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set test_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] test_clock_buffer]
+set test_leaf [odb::dbNet_create $block test_clock_leaf]
+$test_leaf setSigType CLOCK
+[$test_buffer findITerm A] connect $test_clock
+[$test_buffer findITerm Y] connect $test_leaf
+foreach iterm $test_registers {
+  $iterm disconnect
+  $iterm connect $test_leaf
+}
+foreach inst $tree_cells {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && $net ne $test_clock} { odb::dbNet_destroy $net }
+}
+$test_buffer setLocation [expr {$sum_x / [llength $test_registers]}] [expr {$sum_y / [llength $test_registers]}]
+$test_buffer setPlacementStatus PLACED
+puts "cts: test_clk drives [llength $test_registers] registers through test_clock_buffer, [llength $tree_cells] tree cells removed"
 
 # Find whether a clock net lies behind a clock gate
 proc behind_gate {net} {

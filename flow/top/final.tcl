@@ -56,3 +56,6 @@ foreach {name value} $figures {
   puts "final: $name $value"
 }
 close $handle
+
+# Check supplies, wiring and macros of the final layout
+source [file dirname [info script]]/../common/layout_checks.tcl

@@ -81,6 +81,14 @@ foreach row [$block getRows] {
   if {[[$row getBBox] yMax] == $tile_bottom} { odb::dbRow_destroy $row }
 }
 
+# Drop the two lowest strip rows
+# The stitch pins take M5 along the die's south edge, so the straps stop short
+# of the rails at 0 and 0.27 um and join them only every 15 um or so, which
+# cost 3% of supply drop at the port buffers there.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < round(2 * $row_height * $dbu)} { odb::dbRow_destroy $row }
+}
+
 # Make tracks from the origin
 foreach {layer pitch_x pitch_y} {M1 0.036 0.036 M3 0.036 0.036 M4 0.036 0.048 M5 0.048 0.048
                                  M6 0.048 0.064 M7 0.064 0.064 M8 0.08 0.08 M9 0.08 0.08} {

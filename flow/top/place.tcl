@@ -117,65 +117,156 @@ foreach entry $stitch {
 }
 puts "place: [llength $stitch] port buffers in [llength $strip_levels] strip rows"
 
-# Hold the registers at each tile's north pins above that tile
-# Each tile gets a region over the lower half of the interface band, so the
-# registers within one cell of its pins stand over it, while the upper half
-# stays free for the repeaters of the long wires to the bay. Registers shared by
-# several tiles stay free, and deeper ones too, since a register held at the
-# tile puts all 800 um to the bay into one cycle together with its logic.
+# Find the tiles and the central bay
+set tiles [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ibist_tile"} continue
+  $inst getName
+}]]
+set bay_west [[[$block findInst u_sram_fail_log.u_macro] getBBox] xMax]
+set bay_east [[[$block findInst u_sram_repair_map.u_macro] getBBox] xMin]
+set tile_top [[[$block findInst [lindex $tiles 0]] getBBox] yMax]
 set band_height 5.13
-set owner {}
-foreach tile [$block getInsts] {
-  if {[[$tile getMaster] getName] ne "ibist_tile"} continue
-  set inputs {}
-  set outputs {}
-  foreach iterm [$tile getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [string match stitch_* [[$iterm getMTerm] getName]] || [$net getSigType] ne "SIGNAL"} continue
-    set pin [get_pins [$tile getName]/[[$iterm getMTerm] getName]]
-    if {[$iterm isInputSignal]} { lappend inputs $pin } else { lappend outputs $pin }
-  }
-  set ends [concat [get_fanin -to $inputs -startpoints_only -flat -levels 1] [get_fanout -from $outputs -endpoints_only -flat -levels 1]]
-  foreach pin $ends {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || [$inst isBlock] || ![[$inst getMaster] isSequential]} continue
-    dict set owner [$inst getName] [$tile getName] 1
+set band_middle [expr {$tile_top + round($band_height * $dbu)}]
+set band_top [expr {$tile_top + 2 * round($band_height * $dbu)}]
+
+# Make a region and group for a list of cells
+proc fence {name box cells} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells { $group addInst $inst }
+  puts "place: [llength $cells] cells held in $name"
+}
+
+# Find the cells of one instance of the RTL
+# The database keeps the brackets of the RTL's names escaped.
+proc cells_of {prefix} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] != 0} continue
+    set inst
   }
 }
-foreach tile [$block getInsts] {
-  if {[[$tile getMaster] getName] ne "ibist_tile"} continue
-  set box [$tile getBBox]
-  set region [odb::dbRegion_create $block "band_[$tile getName]"]
-  odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + round($band_height * $dbu)}]
-  set group [odb::dbGroup_create $region "band_[$tile getName]"]
-  set members 0
-  dict for {name tiles} $owner {
-    if {[dict keys $tiles] eq [list [$tile getName]]} {
-      $group addInst [$block findInst $name]
-      incr members
-    }
-  }
-  puts "place: [$tile getName] holds $members registers in its band"
+
+# Find the x of a tile pin
+proc pin_x {tile pin} {
+  set box [[$tile findITerm $pin] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
 }
+
+# Hold each band's registers over its tile
+# The lower half of the band takes the band registers, the upper half the relay
+# stages and the repeaters of the long wires.
+set index 0
+foreach name $tiles {
+  set box [[$block findInst $name] getBBox]
+  set registers [lmap inst [cells_of "g_band\[$index\].u_tile_if."] {
+    if {![[$inst getMaster] isSequential]} continue
+    set inst
+  }]
+  fence band_$index [list [$box xMin] $tile_top [$box xMax] $band_middle] $registers
+  incr index
+}
+
+# Hold each relay stage halfway between its band and the bay
+# Halfway is taken to the bay's near edge, since the central logic spreads over
+# the whole bay.
+set relay_width [expr {round(40 * $dbu)}]
+set index 0
+foreach name $tiles {
+  set box [[$block findInst $name] getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set near [expr {min(max($centre, $bay_west), $bay_east)}]
+  set middle [expr {($centre + $near) / 2}]
+  fence relay_$index [list [expr {$middle - $relay_width / 2}] $band_middle [expr {$middle + $relay_width / 2}] $band_top] \
+    [cells_of "g_relay\[$index\].u_tile_relay."]
+  incr index
+}
+
+# Hold the freeze latch where its farthest hop is shortest
+# The mismatch and freeze wires of the end tiles are single-cycle hops of about
+# 700 um, so the latch sits halfway between the outer tiles' pins, at the band.
+set first_tile [$block findInst [lindex $tiles 0]]
+set last_tile [$block findInst [lindex $tiles end]]
+set freeze_x [expr {([pin_x $first_tile mismatch] + [pin_x $last_tile mismatch]) / 2}]
+set freeze_width [expr {round(8 * $dbu)}]
+fence freeze [list [expr {$freeze_x - $freeze_width / 2}] $band_middle [expr {$freeze_x + $freeze_width / 2}] $band_top] \
+  [cells_of u_freeze_ctrl.]
+
+# Hold the reset pipeline halfway between the outer rst pins too
+# Its first stage resets every band register and its last drives each tile's
+# rst, both single-cycle hops to the row ends.
+set reset_x [expr {([pin_x $first_tile rst] + [pin_x $last_tile rst]) / 2}]
+fence reset [list [expr {$reset_x - $freeze_width / 2}] $band_middle [expr {$reset_x + $freeze_width / 2}] $band_top] \
+  [cells_of "u_reset_sync.tile_pipe"]
 
 # Place the rest for timing, then stitch the chains by location
 global_placement -timing_driven -density 0.6
+
+# Put each band register right over its tile pin
+# Timing-driven placement pulls them toward the relay stages, but the tile's
+# inputs want their data about 170 ps early, for the tile's own clock tree.
+set moved 0
+foreach name $tiles {
+  set tile [$block findInst $name]
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    set pin_name [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [string match stitch_* $pin_name] || [$net getSigType] ne "SIGNAL"} continue
+    set pin [get_pins $name/$pin_name]
+    if {[$iterm isInputSignal]} {
+      set ends [get_fanin -to $pin -startpoints_only -flat -levels 2]
+    } else {
+      set ends [get_fanout -from $pin -endpoints_only -flat -levels 2]
+    }
+    foreach end $ends {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
+      if {$inst eq "NULL" || [$inst isBlock] || ![[$inst getMaster] isSequential]} continue
+      if {![string match {g_band*} [$inst getName]]} continue
+      $inst setLocation [expr {[pin_x $tile $pin_name] - [[$inst getMaster] getWidth] / 2}] $tile_top
+      incr moved
+    }
+  }
+}
+puts "place: $moved band registers put over their tile pins"
+
 source [file dirname [info script]]/scan_stitch.tcl
 
 # Keep long wires off the lowest layers
 # Left to itself the router lays many wires between the tiles and the bay on
 # M2 and M3, and their resistance costs such a path hundreds of ps. M6 and M7
-# alone overfill the band, so M4 and M5 share the load. Buffers that repair
-# puts on these nets take the rule over.
-set long_nets 0
+# alone overfill the band, so M4 and M5 share the load.
+source $::env(TOP_HOOKS)
+set freeze_pins [concat \
+  [get_fanin -to [get_pins -of_objects [get_cells u_freeze_ctrl.freeze*] -filter "direction == input"] -flat -levels 4] \
+  [get_fanout -from [get_pins -of_objects [get_cells {u_freeze_ctrl.freeze* u_reset_sync.tile_pipe*}] \
+    -filter "direction == output"] -flat -levels 4]]
+set freeze_nets {}
+foreach pin $freeze_pins {
+  foreach net [get_nets -quiet -of_objects $pin] {
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+    set box [$db_net getTermBBox]
+    if {[$box dx] + [$box dy] < 60 * $dbu} continue
+    dict set freeze_nets [$db_net getName] 1
+  }
+}
+set freeze_nets [dict keys $freeze_nets]
+set long_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getName] in $freeze_nets} continue
   set box [$net getTermBBox]
   if {[$box dx] + [$box dy] < 60 * $dbu} continue
-  set_net_routing -layers M4-M7 [sta::find_net [$net getName]]
-  incr long_nets
+  lappend long_nets [$net getName]
 }
-puts "place: $long_nets nets of 60 um and more kept on M4 to M7"
+top_net_layers $long_nets M4-M7
+puts "place: [llength $long_nets] nets of 60 um and more kept on M4 to M7"
+
+# Give the freeze path and the resets the upper layers
+# The mismatch, freeze and reset hops to the end tiles run about 700 um in one
+# cycle, which buffered wires on M4 cannot do.
+top_net_layers $freeze_nets M5-M7
+puts "place: [llength $freeze_nets] mismatch, freeze and reset nets kept on M5 to M7"
 
 # Give every tied pin its own tie cell
 # The tiles' tile_index pins would otherwise share ties across the row.

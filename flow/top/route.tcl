@@ -29,6 +29,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/groute_setup.txt
 
 # Route in detail
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
