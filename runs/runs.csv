@@ -41,3 +41,13 @@ tile-route-9,tile,uncommitted,final,8.7,0.0,3.5,0,0,5544.8,38304,65.1,rows from 
 top-signoff-1,top,uncommitted,signoff,,,,,,,,,route-4 with the placed tile views; stopped after 28 min; placement equiv rtl lvs electrical gatesim power failed and were mended
 top-signoff-2,top,uncommitted,signoff,-202.6,,-52.1,,,4759.3,37573,,route-7; SIGNOFF FAIL in 59 min; 23 passed with drc and lvs; routing ir slack clocks constrained levels record failed
 tile-signoff-2,tile,uncommitted,sign-off,10.6,,4.2,0,,5544.8,38304,65.1,partial runs only (slack; electrical; ir); setup and hold met; ir drop 0.69% under clock buffers; whole run with --record not made
+top-synth-4,top,uncommitted,synthesis,,,,,,,15237,,relay stage per tile; 5769 registers; tile views of 12:55
+top-place-8,top,uncommitted,placement,-133.9,-4188.9,,,,,,,relay RTL; band and relay regions matched no cell
+top-place-9,top,uncommitted,placement,-77.7,-210.7,,,,,,,band registers over their tile; relays halfway to the bay centre; freeze latch in the middle
+top-place-10,top,uncommitted,placement,-65.6,-272.9,,,,,,,tile reset register halfway between the outer rst pins
+top-place-11,top,uncommitted,placement,-142.1,-915.4,,,,,,,band registers put over their tile pins; core reset now worst
+top-place-12,top,uncommitted,placement,-80.5,-264.7,22.7,,,,,,reset pipeline in the middle; freeze and reset nets on M5 to M7
+top-place-13,top,uncommitted,placement,-69.0,-233.3,23.9,,,5017.9,38712,13.6,test-mode port budgets on shift_g0; ideal clocks
+top-route-8,top,uncommitted,route,-86.5,-87658.6,-11.3,,2,5406.8,42873,,tree skew bound 40 ps; test_clk registers on one buffer; global routes -70.3 ps; hold cells 6.8%
+top-route-9,top,uncommitted,route,-200.8,,0.0,,,,,,route-8 with the routed tree evened out and routed repair; dropped
+top-signoff-3,top,uncommitted,signoff,-99.4,-48950,-31.6,,,5406.8,42873,,route-8; partial runs only (timing and layout groups); failed slack clocks ir; open routing constrained; passed electrical sdc exceptions placement grid macros

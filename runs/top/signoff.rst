@@ -1,6 +1,109 @@
 Top sign-off
 ============
 
+The relay layout of ``relay.rst`` (route-8) was checked in two partial runs,
+since a whole run takes about an hour. Both read the tile's views and GDS as
+they stood in ``build/tile`` (12:55).
+
+.. code-block:: sh
+
+   signoff run signoff/top.toml --only slack,clocks,electrical,constrained,sdc,exceptions \
+     --out build/h_flow_top3/so_timing -j 6
+   signoff run signoff/top.toml --only routing,ir,grid,placement,macros \
+     --out build/h_flow_top3/so_layout -j 2
+
+These were partial runs. Every other check (function, logic, decks, power,
+parasitics, corners, levels, record) stands as the last whole run below left
+it, on the RTL before the relay stage.
+
+Timing
+------
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 172 s
+   FAIL  slack        45 of 54 items passed, 172 s
+     fail setup/func/SS: -0.099373 ns, g_relay[0].u_tile_relay.evt_valid$_SDFF_PP0_/QN to
+          u_fail_log_writer.u_event_gate.u_icg/ENA; 1977 of 14237 endpoints miss, by 48.95 ns in all
+     fail output_setup/func/SS: -0.003891 ns, u_tile_7/stitch_tx[217] to stitch_tx_7[217]; 8 of 2083 miss
+     fail hold/func/SS: -0.018977 ns, stitch_rx_7[58] to u_tile_7/stitch_rx[58]; 447 of 14235 miss
+     fail hold/func/TT: -0.009159 ns, stitch_rx_7[120] to u_tile_7/stitch_rx[120]; 329 of 14235 miss
+     fail hold/func/FF: -0.031566 ns, u_fail_log_writer.sram_addr[7]$_DFF_P_/QN to
+          u_sram_fail_log.u_macro/addr_in[7]; 432 of 14235 miss
+     fail hold/shift/FF: -0.031566 ns, as hold/func/FF; 13 of 14331 miss
+     fail hold/shift/SS: -0.000675 ns, u_tile_bus.req_valid[0]$_SDFF_PP0_/QN to u_tile_bus.rdata[40]$_DFF_P_/SI
+     fail hold/capture/*: as hold/shift
+
+Setup misses by 99.4 ps on 1,977 ends, against 202.6 ps on 2,080 ends before
+the relay stage, and the total falls from 80.8 ns to 49.0 ns. No path over a
+band-to-centre hop is among the worst any more. They now end in the bay
+(the fail log writer's event gate and SRAM data, the run sequencer) and at the
+tiles' ``rst``, and they share a tree of about 540 ps under the 5% derates.
+
+The stitch inputs now meet hold in the test modes, since the flow constraints
+time them and their budgets count from the group 0 clock. In the functional
+mode they miss hold at SS and TT on tiles 6 and 7 instead, whose clock pins
+the routed tree puts some 20 ps after the registers' mean, while the flow
+repaired hold on the global routes alone. At FF the worst hold path is the
+fail log SRAM's address, clocked 87 ps after the registers' mean.
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 1527 s
+   PASS  sdc          30 of 30 items passed, 1533 s
+   FAIL  clocks       21 of 26 items passed, 1527 s
+     fail slew/func/TT: 112.27 ps (at most 60), u_rsp_link.rsp_data[24]$_SDFFE_PP0P_/CLK; 19 of 5769 pins over
+     fail slew/shift/TT, slew/capture/TT: as slew/func/TT
+   OPEN  constrained  25 of 26 items passed, 1527 s
+     fail crossings/func: test_clk to core_clk: no bound on the paths to
+          g_band[0].u_tile_if.rdata[28]$_DFF_P_/SI, g_band[3].u_tile_if.tile_reg_valid$_SDFF_PP0_/SI and 94 more
+   SIGNOFF FAIL top (not signed off): 3 passed; failed: slack, clocks; open: constrained
+
+   figures: period_ns=0.714 setup_slack_ns=-0.099373 hold_slack_ns=-0.031566 timed_endpoints=55168
+
+``test_clk`` now reaches its five registers through one buffer, all at 22 ps
+at TT, so the tree and port skew items pass. The clock pin slew bound holds on
+the tree's estimate but not on its routes. At TT 19 pins exceed 60 ps, the
+link's ``rsp_data`` registers at 110 to 112 ps, the reset pipeline and five
+registers of relay 3 at 63 to 78 ps.
+
+The unbounded crossing is the scan inputs. In the functional constraints each
+``scan_in`` port has its budget on ``test_clk`` and a false path, and the false
+path counts as no bound. The first flop of each top chain
+(``g_band[0].u_tile_if.rdata[28]`` for chain 0) is a ``core_clk`` register,
+so the check sees ``test_clk`` to ``core_clk``. A ``set_max_delay``
+``-ignore_clock_latency`` bound from ``scan_in*`` in place of that false path
+should close it. It was not tried, because each run of this check takes
+25 minutes.
+
+
+Layout
+------
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  grid         7 of 7 items passed, 263 s
+   PASS  macros       15 of 15 items passed, 597 s
+   FAIL  ir           1 of 3 items passed, 713 s
+     fail drop/VDD: 2.2662 % (at most 2), 14.3 mV at u_sram_fail_log.u_macro (670.744, 125.508)
+   OPEN  routing      5 of 6 items passed, 885 s
+     fail rules/Lef58EolKeepOut/M5: 106, _06011_ and inst:u_tile_0 at 65.412 49.512 um and 105 more
+
+The strip rows now meet the drop limit on both supplies, and VSS passes
+everywhere. The worst VDD drop has moved to the fail log SRAM in the bay's
+north-west corner, at 2.27%.
+
+The end-of-line markers fall from 4,110 to 106, at 53 north pins. At each of
+these the tile's own wire leaves the pin's lower end sideways on M5 (for
+``reg_rdata[4]`` the shape 65.412 46.272 65.532 46.295), so the view keeps it
+as an obstruction across the pin's end. The view should also leave out the
+small shapes of the pin's layer that touch a pin within the edge detail.
+
+
+Last whole run
+--------------
+
 The whole sign-off of the top ran on the final layout of ``route.rst``
 (route-7), with the tile's Liberty views and GDS of 12:02 and the top's own LEF
 of that tile:
@@ -15,7 +118,7 @@ The two folders named by ``-D`` hold copies of ``build/tile/abstract`` and
 runs could not change the views under the top's run.
 
 Verdict
--------
+~~~~~~~
 
 The run took 59 minutes on 6 cores, 35 of them in the deck's 471 windows.
 
@@ -55,7 +158,7 @@ The run took 59 minutes on 6 cores, 35 of them in the deck's 471 windows.
      - levels, record
 
 Failing items
--------------
+~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -102,7 +205,7 @@ run was going. The layout and this run are of the RTL before it, and the next
 ``make top`` synthesizes again.
 
 Earlier run
------------
+~~~~~~~~~~~
 
 A first whole run on route-4, with the placed tile's views, was stopped after
 28 minutes to build the layout on the routed tile. It had failed placement
