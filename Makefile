@@ -102,3 +102,10 @@ tile-clean:
 FORCE:
 
 include $(sort $(wildcard tools/*.mk))
+
+# Whole sign-off of both levels and the project's own checks
+.PHONY: signoff
+signoff: tile top
+	signoff run signoff/tile.toml --out build/so_tile
+	signoff run signoff/top.toml --out build/so_top
+	$(MAKE) -k project-checks
