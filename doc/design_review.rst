@@ -7,7 +7,7 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second pass over the plan and the requirements
 added cases S1 to S6. Each row gives the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. Bench runs are
-those of ``tb/ibist_tb.sv``, listed in ``tb/README.rst``.
+those of the top-level testbench, listed in its guide, *Top-level testbench*.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Interface
 This page gives what you see at the ports and registers of ``ibist_top`` and of
 the hardened tile ``ibist_tile``. It is complete enough to build a testbench or
 a driver from. Clock, floorplan and power are in the specification
-(``doc/specification.rst``).
+(*Shimodan-IBIST specification*).
 
 Conventions
 -----------

@@ -11,7 +11,7 @@ and two SRAMs. Each reticle field carries four copies of the block, one per
 edge.
 
 The ports, registers, packet format, word layouts and latencies are given in
-``doc/interface.rst``. This page covers the structure, the clocks, the
+the *Interface* page. This page covers the structure, the clocks, the
 floorplan, the power grid and the main sizes and margins.
 
 Levels
@@ -240,7 +240,7 @@ The repair map must be in the SRAM within 120 cycles of the last pattern
 cycle. The records settle within 4 cycles of the last compare. The builder
 then reads the four class-mask words of every group of all eight tiles in
 parallel through their register ports, and writes 64 group words and the
-header at one a cycle. The exact count is given in ``doc/interface.rst``.
+header at one a cycle. The exact count is given in the *Interface* page, section Repair map.
 
 Port budgets
 ------------

@@ -1,7 +1,7 @@
 Top sign-off
 ============
 
-The relay layout of ``relay.rst`` (route-8) was checked in two partial runs,
+The relay layout of the record *Top on the relay stage* (route-8) was checked in two partial runs,
 since a whole run takes about an hour. Both read the tile's views and GDS as
 they stood in ``build/tile`` (12:55).
 
@@ -104,7 +104,7 @@ small shapes of the pin's layer that touch a pin within the edge detail.
 Last whole run
 --------------
 
-The whole sign-off of the top ran on the final layout of ``route.rst``
+The whole sign-off of the top ran on the final layout of the record *Top scan, clock tree and routing*
 (route-7), with the tile's Liberty views and GDS of 12:02 and the top's own LEF
 of that tile:
 
@@ -176,7 +176,7 @@ Failing items
    fail crossings/func: test_clk to core_clk: no bound on the paths to
         g_band[0].u_tile_if.evt_count[1]$_DFF_P_/SI and 94 more
 
-The setup miss is the freeze path of ``route.rst``. The functional hold misses
+The setup miss is the freeze path of the record *Top scan, clock tree and routing*. The functional hold misses
 are the tiles' outputs into the band registers at FF, where the tiles are
 clocked early because their insertion delay shrinks more than the top's tree.
 In the test modes the stitch inputs miss hold against ``test_clk``, which the

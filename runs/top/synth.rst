@@ -47,13 +47,13 @@ Size
 The top comes out at 47% of its estimate. The figures are those of the tile
 views written at 10:55, and an earlier view moved them by under 1%. The 4,096 stitch-port buffers and
 the buffers of the other ports are added in placement, which brings the placed
-top to 30,308 cells with repair (see ``place.rst``). Registers make a third of
+top to 30,308 cells with repair (see the record *Top floorplan and placement*). Registers make a third of
 the own cells, so the own logic is register-bound, and the estimate of 28,000
 was too high rather than the RTL too small.
 
 The worst path before layout runs from ``rsp_ready`` through the response
 FIFO's read select into ``u_rsp_link.rsp_data``. After placement and repair it
-is still the worst path of the top (see ``place.rst``).
+is still the worst path of the top (see the record *Top floorplan and placement*).
 
 Scan
 ----
