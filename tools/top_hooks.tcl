@@ -13,3 +13,9 @@ proc top_clock_tree {max_skew max_sink_slew} {
   clock_tree_synthesis -apply_ndr none -max_skew $max_skew -max_sink_slew $max_sink_slew
 }
 
+# Repair hold only where an end misses the margin
+# Without -hold_missed_only the repair pads ends that already meet it, which put
+# hold cells at 7.9% of the cell area on the global routes.
+proc top_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
