@@ -17,12 +17,15 @@ set reports $::env(TOP_REPORTS)
 file mkdir $reports
 
 # Route globally and repair on the routes
-# The delay cells that placement keeps out serve hold repair here.
+# The delay cells that placement keeps out serve hold repair here. Hold is
+# repaired to 12 ps on these routes, since detailed routing took up to 6 ps off
+# the ends that had met hold here without a margin.
 unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0
+source $::env(TOP_HOOKS)
+top_repair_hold 12
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion.rpt
