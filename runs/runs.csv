@@ -51,3 +51,8 @@ top-place-13,top,draft of 478c7e8,placement,-69.0,-233.3,23.9,,,5017.9,38712,13.
 top-route-8,top,478c7e8,route,-86.5,-87658.6,-11.3,,2,5406.8,42873,,tree skew bound 40 ps; test_clk registers on one buffer; global routes -70.3 ps; hold cells 6.8%
 top-route-9,top,draft of 478c7e8,route,-200.8,,0.0,,,,,,route-8 with the routed tree evened out and routed repair; dropped
 top-signoff-3,top,478c7e8,signoff,-99.4,-48950,-31.6,,,5406.8,42873,,route-8; partial runs only (timing and layout groups); failed slack clocks ir; open routing constrained; passed electrical sdc exceptions placement grid macros
+top-cts-1,top,draft of 1373064,cts,-81.5,,-61.1,,,,,,each tile pin on its own buffer from the tree net within 200 um nearest to the register mean less its own tree; stitch registers 54.0 ps apart at SS (17.5 before); tiles 0 and 7 later; dropped
+top-cts-2,top,draft of 1373064,cts,-89.2,,-87.0,,,,,,as cts-1 with nets within 400 um and three passes corrected by the timed arrival; register mean 421 to 436 ps; stitch registers 135.4 ps apart; dropped
+top-route-10,top,draft of 1373064,route,-82.8,-118331.6,-6.0,,2,5340.1,40976,,hold repaired on global routes at margin 0 on missed ends only; hold cells 5.0%
+top-route-11,top,draft of 1373064,route,-85.4,-123703.1,-3.6,,2,5367.1,41339,,hold margin 6 ps on missed ends only; hold cells 5.4%
+top-route-12,top,candidate,route,-84.8,-123726.5,-0.8,,2,5395.6,41728,,hold margin 12 ps on missed ends only; hold cells 5.9% (7.9% before); worst setup u_tile_1 to stitch_tx_1[217]; tile clock pins still late
