@@ -55,4 +55,4 @@ top-cts-1,top,draft of 1373064,cts,-81.5,,-61.1,,,,,,each tile pin on its own bu
 top-cts-2,top,draft of 1373064,cts,-89.2,,-87.0,,,,,,as cts-1 with nets within 400 um and three passes corrected by the timed arrival; register mean 421 to 436 ps; stitch registers 135.4 ps apart; dropped
 top-route-10,top,draft of 1373064,route,-82.8,-118331.6,-6.0,,2,5340.1,40976,,hold repaired on global routes at margin 0 on missed ends only; hold cells 5.0%
 top-route-11,top,draft of 1373064,route,-85.4,-123703.1,-3.6,,2,5367.1,41339,,hold margin 6 ps on missed ends only; hold cells 5.4%
-top-route-12,top,candidate,route,-84.8,-123726.5,-0.8,,2,5395.6,41728,,hold margin 12 ps on missed ends only; hold cells 5.9% (7.9% before); worst setup u_tile_1 to stitch_tx_1[217]; tile clock pins still late
+top-route-12,top,e2f8795,route,-84.8,-123726.5,-0.8,,2,5395.6,41728,,hold margin 12 ps on missed ends only; hold cells 5.9% (7.9% before); worst setup u_tile_1 to stitch_tx_1[217]; tile clock pins still late
