@@ -33,10 +33,9 @@ set top_limit [clock_path_limit $::env(CHECK_SDC)]
 set tile_limit [clock_path_limit $::env(CHECK_TILE_SDC)]
 if {$top_limit eq "" && $tile_limit eq ""} {
   puts "$check_name: no set_max_transition -clock_path in $::env(CHECK_SDC) or $::env(CHECK_TILE_SDC)"
-  puts "$check_name PASS: mode $mode has no clock-path slew limit, so nothing was measured"
-  exit 0
+} else {
+  puts "$check_name: mode $mode limits clock-path slew to top {$top_limit} tile {$tile_limit} ps"
 }
-puts "$check_name: mode $mode limits clock-path slew to top {$top_limit} tile {$tile_limit} ps"
 
 # Load the row with the mode's clocks
 source [file join [file dirname [info script]] flat_design.tcl]
@@ -61,22 +60,32 @@ foreach pin [get_pins -hierarchical *] {
   set name [get_full_name $pin]
   set level [expr {[regexp {^u_tile_[0-7]/} $name] ? "tile" : "top"}]
   set limit [expr {$level eq "tile" ? $tile_limit : $top_limit}]
-  if {$limit eq ""} {
-    continue
-  }
   set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    check_fail "$mode/$corner: no slew at clock pin $name"
+  }
   incr measured
   if {$slew > $worst($level)} {
     set worst($level) $slew
+    set worst_pin($level) $name
   }
-  if {$slew > $limit} {
+  if {$limit ne "" && $slew > $limit} {
     lappend over [list $slew $name]
+  }
+}
+if {$measured == 0} {
+  check_fail "$mode/$corner: no clock pin was found"
+}
+foreach level {top tile} {
+  if {[info exists worst_pin($level)]} {
+    puts [format "%s: %s/%s worst %.1f ps in the %s at %s" $check_name $mode $corner $worst($level) $level $worst_pin($level)]
   }
 }
 puts [format "%s: %s/%s %d clock pins, worst %.1f ps in the top, %.1f ps in the tiles" \
   $check_name $mode $corner $measured $worst(top) $worst(tile)]
-if {$measured == 0} {
-  check_fail "$mode/$corner: a limit is set but no clock pin was found"
+if {$top_limit eq "" && $tile_limit eq ""} {
+  puts "$check_name PASS: $mode/$corner has no clock-path slew limit, so the slew was measured and not judged"
+  exit 0
 }
 if {[llength $over]} {
   foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
