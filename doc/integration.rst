@@ -10,44 +10,83 @@ place, connect, clock and test the block.
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from a clean checkout, into
-``build/handoff``. The figures that go with them are in the README and in
-``runs/``. The design is not signed off yet, and the README lists what is
-open.
+``make handoff`` writes the views below into ``build/handoff`` and then
+checks them. It stops with an error when a view is missing or empty, when a
+LEF or Liberty pin list differs from the netlist's ports, when the GDS top
+cell does not fit the LEF outline, or when the clock insertion of a Liberty
+view does not fall from SS to TT to FF. ``make handoff-check`` runs the check
+alone. The design is not signed off yet, and the README lists what is open.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Tile
-     - Top
-   * - GDS
-     - ``ibist_tile.gds``
-     - ``ibist_top.gds``, with the tiles and SRAMs merged
-   * - LEF
-     - ``ibist_tile.lef``
-     - ``ibist_top.lef``
-   * - Liberty
-     - ``ibist_tile_{SS,TT,FF}.lib``
-     - ``ibist_top_{SS,TT,FF}.lib``
-   * - Netlist
-     - ``ibist_tile.v``
-     - ``ibist_top.v``
-   * - Parasitics
-     - ``ibist_tile.spef``
-     - ``ibist_top.spef``
-   * - Stitch pin order
-     -
-     - ``stitch_pins.csv``
-   * - Constraints
-     - ``tile_{func,shift,capture}.sdc``
-     - ``top_{func,shift,capture}.sdc``
+   * - File
+     - Content
+     - Made by
+   * - ``ibist_top.gds``
+     - Layout of the block with the eight tiles merged in. The SRAMs are
+       empty cells, to be merged from the kit's views.
+     - KLayout, from the final DEF of the top (``make top-gds``)
+   * - ``ibist_top.lef``
+     - Outline, the 4,367 signal pins, VDD and VSS, and obstructions
+     - The router's abstract writer, on the final database
+   * - ``ibist_top_{SS,TT,FF}.lib``
+     - Timing model of the block in the ``func`` mode, one file a corner
+     - The timer, one session a corner, on the final database and its
+       parasitics, from ``top_func.sdc`` without its ``set_driving_cell``
+       lines
+   * - ``ibist_top.v``
+     - Netlist of the routed top, with the tiles and SRAMs as instances
+     - The final stage of the top
+   * - ``ibist_top.spef``
+     - Parasitics of the top's own wires
+     - The final stage's extraction
+   * - ``top_{func,shift,capture}.sdc``
+     - Constraints of the top in each mode
+     - Copied from ``constraints/``
+   * - ``stitch_pins.csv``
+     - Tile, bit, direction, layer and position of each of the 4,096 stitch
+       ports
+     - ``scripts/pin_order.py``, from the final DEF of the top
+   * - ``ibist_tile.gds``
+     - Layout of the tile
+     - KLayout, from the tile's final DEF (``make tile-gds``)
+   * - ``ibist_tile.lef``
+     - Outline, pins and the real shapes near the tile's edges
+     - The top's view of the tile's final database, which the top was routed
+       with
+   * - ``ibist_tile_{SS,TT,FF}.lib``
+     - Timing model of the tile in the ``func`` mode, one file a corner
+     - The timer, one session a corner (``make tile-abstract``)
+   * - ``ibist_tile.v``
+     - Netlist of the routed tile
+     - The tile's final stage
+   * - ``ibist_tile.spef``
+     - Parasitics of the tile's wires
+     - The tile's final stage
+   * - ``tile_{func,shift,capture}.sdc``
+     - Constraints of the tile in each mode
+     - Copied from ``constraints/``
 
-Each Liberty view is written in a session with its own corner alone, from
-constraints without a driving cell on the clock port, so that the fast view
-carries the fast clock-to-output delay. The kit has one set of extraction
-rules, so each level has one parasitics file. The SRAMs are black boxes in
-the GDS, to be merged from the kit's views.
+A timing view written with a driving cell on a clock port counts that cell
+into every arc, which would make hold look better at the top than it is, so
+each view is written from constraints without ``set_driving_cell``. Each view
+is also written in a session with its own corner alone, because a session
+with several corners gives the fast view the slow clock-to-output delay. The
+kit has one set of extraction rules, so each level has one parasitics file,
+which serves every corner.
+
+The tile's timing views of run ``tile-route-9`` were written without the
+tile's wires, so their clock insertion is 58 ps short at SS (191.5 ps against
+250.0 ps with the wires) and their clock-to-output about 77 ps short. The
+top's views take the tiles from them, so the stitch ports' arcs are short as
+well. Until the views are written again, time across the tiles with the
+tiles' netlist and parasitics, as the project's flat timing does.
+
+Every constraint file sources the sign-off tool's helper ``sdc.tcl`` for
+``at_mean_arrival``, which places the port budgets at the registers' mean
+clock arrival. You need that helper, or a procedure of your own with the
+same name and result, to read the constraints in your own timer.
 
 Placement and pins
 ------------------
