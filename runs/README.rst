@@ -13,3 +13,7 @@ of the last whole sign-off run with ``--record`` at each level.
 The records in ``tile/`` and ``top/`` give the failing paths or report lines
 of each deciding run, the diagnosis, the fix that followed and the figures
 before and after.
+
+Two records cover both levels: the hand-off run, which lists the views that
+``make handoff`` wrote, and the project checks on the final layouts, with the
+figures of each check.
