@@ -195,14 +195,80 @@ runs between two registers and so does not depend on the reference. It is a
 real miss that sign-off does not show, because the tile's FF view puts the
 tile's clock tree at 104.1 ps where its wires make it 146.4 ps.
 
+Sign-off with the tile's views on its wires
+-------------------------------------------
+
+To see what the tile's views hide, they were written once more in a scratch
+folder from the same tile database, by a copy of the tile's abstract script
+that reads ``8_final.spef`` instead of extracting, and the partial sign-off
+was repeated with them (``top-signoff-5``, 3 min 37 s):
+
+.. code-block:: sh
+
+   signoff run signoff/top.toml --only slack --out build/so_top_wired -j 3 -D tile_views=build/tile_wired
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, views as handed off
+     - Setup, views with wires
+     - Hold, views as handed off
+     - Hold, views with wires
+   * - func SS
+     - -113.7 ps
+     - -315.1 ps
+     - +3.1 ps
+     - -67.4 ps
+   * - func TT
+     - +41.2 ps
+     - -11.9 ps
+     - -7.4 ps
+     - -63.9 ps
+   * - func FF
+     - +62.2 ps
+     - +39.5 ps
+     - -14.4 ps
+     - -63.7 ps
+   * - shift and capture SS
+     - +156.0 ps
+     - -125.9 ps
+     - +8.2 ps
+     - -16.2 ps
+   * - shift and capture TT
+     - +566.5 ps
+     - +381.5 ps
+     - +7.7 ps
+     - -31.2 ps
+   * - shift and capture FF
+     - +632.1 ps
+     - +632.1 ps
+     - -0.6 ps
+     - -41.2 ps
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.31505 ns, u_tile_6/scan_out[0] to scan_out[66]; 2078 of 2181 endpoints miss
+   fail hold/func/SS: -0.067442 ns, stitch_rx_1[165] to u_tile_1/stitch_rx[165]; 2046 of 14233 endpoints miss
+   fail hold/func/FF: -0.06371 ns, stitch_rx_1[165] to u_tile_1/stitch_rx[165]; 1939 of 14233 endpoints miss
+
+With the wires, the tiles' stitch registers sit some 60 ps later at SS, so
+almost every stitch output misses setup (``stitch_tx_1[217]`` by 101.6 ps) and
+about 2,000 stitch inputs miss hold by up to 67 ps at every corner. The flat
+timing does not show these, since its port reference moves with the tiles'
+registers. The two references bracket the stitch ports: against the top's own
+registers the stitch paths miss, and against every register of the row the
+link ports miss. Sign-off with the corrected views is the figure that the
+project's definition of the budgets gives.
+
 Open
 ----
 
 - The flat timing fails in every mode. Its setup misses at SS and its hold
   misses at every corner are results, not faults of the check.
-- The tile's views must be written again with the tile's wires, and the top's
-  sign-off then repeated, before the two timings can be compared path by
-  path.
+- The tile's views must be written again with the tile's wires. The top was
+  built against the views without them, and misses by 315 ps of setup and
+  67 ps of hold against the corrected ones.
 - Whether a port budget at the top should count from the top's registers or
   from every register of the row is not settled in the constraints. The
   flat check counts every register.
