@@ -56,8 +56,13 @@ def lef_macro(path, macro):
     for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
         direction = re.search(r"DIRECTION\s+(\w+)", match.group(2))
         use = re.search(r"USE\s+(\w+)", match.group(2))
+        shape = re.search(r"LAYER\s+(\w+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", match.group(2))
+        center = None
+        if shape:
+            x0, y0, x1, y1 = (float(value) for value in shape.groups()[1:])
+            center = (shape.group(1), (x0 + x1) / 2, (y0 + y1) / 2)
         pins[match.group(1)] = (direction.group(1) if direction else "",
-                                use.group(1) if use else "SIGNAL")
+                                use.group(1) if use else "SIGNAL", center)
     return (tuple(float(v) for v in size.groups()) if size else None), pins
 
 
@@ -155,8 +160,8 @@ def check_level(folder, level, corners, findings, sta_libraries):
     if pins is None:
         findings.fail(f"{lef.name} has no MACRO {level}")
     else:
-        signal_pins = {name for name, (_, use) in pins.items() if use not in ("POWER", "GROUND")}
-        supplies = sorted(name for name, (_, use) in pins.items() if use in ("POWER", "GROUND"))
+        signal_pins = {name for name, (_, use, _) in pins.items() if use not in ("POWER", "GROUND")}
+        supplies = sorted(name for name, (_, use, _) in pins.items() if use in ("POWER", "GROUND"))
         missing = sorted(set(ports) - signal_pins)
         extra = sorted(signal_pins - set(ports))
         if missing:
@@ -294,7 +299,16 @@ def main():
     listed = {row["port"] for row in rows}
     if listed != stitch:
         findings.fail(f"stitch_pins.csv: {len(listed)} ports listed, {len(stitch)} stitch ports in the netlist")
-    findings.note(f"stitch_pins.csv: {len(rows)} rows")
+    _, lef_pins = lef_macro(args.dir / "ibist_top.lef", "ibist_top")
+    moved = []
+    for row in rows:
+        center = (lef_pins or {}).get(row["port"], ("", "", None))[2]
+        if center is None or center[0] != row["layer"] or \
+                abs(center[1] - float(row["x_um"])) > 0.001 or abs(center[2] - float(row["y_um"])) > 0.001:
+            moved.append(row["port"])
+    if moved:
+        findings.fail(f"stitch_pins.csv: {len(moved)} ports off their LEF pin, first {moved[:5]}")
+    findings.note(f"stitch_pins.csv: {len(rows)} rows, each on its LEF pin")
 
     if findings.errors:
         print(f"HANDOFF FAIL: {len(findings.errors)} problems in {args.dir}")
