@@ -130,6 +130,32 @@ def read_libraries(sta, libraries, findings):
             findings.fail(f"timer found no cell in {line.split()[1].rstrip(':')}")
 
 
+def read_lefs(openroad, tech_lef, lefs, findings):
+    """Read both LEF views over the kit's technology LEF."""
+    with tempfile.TemporaryDirectory() as scratch:
+        script = pathlib.Path(scratch) / "read.tcl"
+        lines = [f"read_lef {pathlib.Path(tech_lef).resolve()}"]
+        lines += [f"read_lef {path.resolve()}" for path in lefs]
+        script.write_text("\n".join(lines) + "\n")
+        try:
+            run = subprocess.run([openroad, "-no_splash", "-exit", str(script)], capture_output=True, text=True,
+                                 timeout=600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            findings.fail(f"the layout reader could not read the LEF views: {error}")
+            return
+    output = run.stdout + run.stderr
+    for line in output.splitlines():
+        if "[ERROR" in line or "[WARNING" in line:
+            findings.fail(f"layout reader: {line.strip()}")
+    for path in lefs:
+        if not re.search(rf"LEF file: \S*{re.escape(path.name)}, created 1 library cells", output):
+            findings.fail(f"layout reader found no single macro in {path.name}")
+        else:
+            findings.note(f"layout reader read {path.name} over {pathlib.Path(tech_lef).name}")
+    if run.returncode != 0:
+        findings.fail(f"layout reader exited with {run.returncode} reading the LEF views")
+
+
 def gds_top(path, findings):
     """Return the name and size in um of the GDS top cell."""
     try:
@@ -251,6 +277,8 @@ def main():
     parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--modes", default="func shift capture")
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--tech-lef", required=True)
     args = parser.parse_args()
     corners = args.corners.split()
     modes = args.modes.split()
@@ -280,6 +308,7 @@ def main():
     for level in ("ibist_tile", "ibist_top"):
         check_level(args.dir, level, corners, findings, libraries)
     read_libraries(args.sta, libraries, findings)
+    read_lefs(args.openroad, args.tech_lef, [args.dir / "ibist_tile.lef", args.dir / "ibist_top.lef"], findings)
 
     # Check the constraints and the pin table
     for name in expected:
