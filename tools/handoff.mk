@@ -23,7 +23,8 @@ handoff: $(HANDOFF_VIEWS)
 
 # Check every view for presence, content and agreement
 handoff-check:
-	$(PYTHON) scripts/handoff_check.py --dir $(HANDOFF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" --sta sta 2>&1 | tee $(HANDOFF)/check.log
+	$(PYTHON) scripts/handoff_check.py --dir $(HANDOFF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
+	  --sta sta --openroad openroad --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef 2>&1 | tee $(HANDOFF)/check.log
 
 $(HANDOFF):
 	mkdir -p $@
