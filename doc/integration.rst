@@ -15,8 +15,10 @@ checks them. It stops with an error when a view is missing or empty, when a
 LEF or Liberty pin list differs from the netlist's ports, when the GDS top
 cell does not fit the LEF outline, when a stitch port of the pin table is
 not on its LEF pin, or when the clock insertion of a Liberty view does not
-fall from SS to TT to FF. ``make handoff-check`` runs the check
-alone. The design is not signed off yet, and the README lists what is open.
+fall from SS to TT to FF. Every Liberty view is read by OpenSTA and both
+LEF views by OpenROAD over the kit's technology LEF. ``make handoff-check``
+runs the check alone. The design is not signed off yet, and the README lists
+what is open.
 
 .. list-table::
    :header-rows: 1
