@@ -4,9 +4,9 @@ Hand-off run
 ``make handoff`` was run once end to end, on the routed tile of run
 ``tile-route-9`` (commit ``b2242d5``) and the routed top of run
 ``top-route-12`` (commit ``e2f8795``), with the recipes and scripts of commit
-``5e37b4d``, into an empty ``build/handoff``. Both levels were up to date, so
+``d5b1cf5``, into an empty ``build/handoff``. Both levels were up to date, so
 make ran only the top's three abstract sessions, the copies, the pin table
-and the check. It took 31 s of wall time, 7 s of which were the check.
+and the check. It took 32 s of wall time, 7 s of which were the check.
 
 .. code-block:: sh
 
@@ -85,10 +85,14 @@ The folder holds 366 MB. The check's own lines:
    handoff: ibist_tile_SS.lib: 665 pins, clock-tree insertion late 191.5 ps, early 147.5 ps
    handoff: ibist_tile_FF.lib: 665 pins, clock-tree insertion late 104.1 ps, early 80.8 ps
    handoff: timer read ibist_top_FF.lib: 1 cells
+   handoff: layout reader read ibist_top.lef over asap7_tech_1x_201209.lef
+   handoff: stitch_pins.csv: 4096 rows, each on its LEF pin
    HANDOFF PASS: 21 views in build/handoff
 
 The two insertion figures of each top view are ``core_clk`` and
-``test_clk``. Every Liberty view was read by OpenSTA without an error.
+``test_clk``. Every Liberty view was read by OpenSTA and both LEF views by
+OpenROAD without an error, and the pin table is the one committed as the
+stitch-edge pin order.
 
 What failed and was mended
 --------------------------

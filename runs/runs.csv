@@ -57,6 +57,6 @@ top-route-10,top,draft of 1373064,route,-82.8,-118331.6,-6.0,,2,5340.1,40976,,ho
 top-route-11,top,draft of 1373064,route,-85.4,-123703.1,-3.6,,2,5367.1,41339,,hold margin 6 ps on missed ends only; hold cells 5.4%
 top-route-12,top,e2f8795,route,-84.8,-123726.5,-0.8,,2,5395.6,41728,,hold margin 12 ps on missed ends only; hold cells 5.9% (7.9% before); worst setup u_tile_1 to stitch_tx_1[217]; tile clock pins still late
 top-signoff-4,top,e2f8795,signoff,-113.7,-19520,-14.4,,,5395.6,41728,,route-12; partial run (slack only) for the netlist and SPEF of the project checks; output setup at scan_out[4] from u_tile_0; setup -68.9 ps at cfg_valid; tiles timed by views written without their wires
-handoff-1,both,5e37b4d,hand-off,,,,,,,,,tile-route-9 and top-route-12; 21 views in 366 MB in 31 s; top views one session a corner on the final SPEF; tile views written without wires (insertion 191.5 ps against 250.0 ps at SS)
+handoff-1,both,d5b1cf5,hand-off,,,,,,,,,tile-route-9 and top-route-12; 21 views in 366 MB in 32 s; top views one session a corner on the final SPEF; tile views written without wires (insertion 191.5 ps against 250.0 ps at SS)
 checks-1,both,c37e422,checks,-177.7,,-69.3,,,,,,tile-route-9 and top-route-12 flat; reset-x shift-sim row-skew vt-share hold-area clock-slew pass; flat-timing fails in every mode; row skew 58.9/67.3/75.7 ps at SS/TT/FF; flat port budgets count every register (106.1 ps later at SS)
 top-signoff-5,top,e2f8795,signoff,-315.1,-139923,-67.4,,,5395.6,41728,,route-12; partial run (slack only) with the tile's views written in a scratch folder on the tile's SPEF (not committed); 2078 of 2181 outputs miss setup at SS; about 2000 stitch inputs miss hold at every corner
