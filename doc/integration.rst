@@ -86,10 +86,10 @@ top's views take the tiles from them, so the stitch ports' arcs are short as
 well. Until the views are written again, time across the tiles with the
 tiles' netlist and parasitics, as the project's flat timing does.
 
-Every constraint file sources the sign-off tool's helper ``sdc.tcl`` for
-``at_mean_arrival``, which places the port budgets at the registers' mean
-clock arrival. You need that helper, or a procedure of your own with the
-same name and result, to read the constraints in your own timer.
+Every constraint file sources the sign-off tool's ``sdc.tcl`` for the
+procedure ``at_mean_arrival``, which places the port budgets at the
+registers' mean clock arrival. You need that file, or a procedure of your own
+with the same name and result, to read the constraints in your own timer.
 
 Placement and pins
 ------------------
