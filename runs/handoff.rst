@@ -15,7 +15,8 @@ and the check. It took 32 s of wall time, 7 s of which were the check.
 Before the run, ``make -n handoff`` listed every stage of both levels from
 synthesis on, because a stamp target always looks changed to a dry run. The
 stamps themselves were computed without writing them. Five of them no longer
-matched, for reasons that leave the layouts as they are:
+matched and one was newer than its output, for reasons that leave the
+layouts as they are:
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +31,11 @@ matched, for reasons that leave the layouts as they are:
      - Written after its output, when the routed repair moved into the hook
        file with the same command
    * - Top place, clock tree, route
-     - A version of the top's hook and placement settings other than the
-       committed one; the route database is the one the final stage's stamp
-       names
+     - Not found by trying earlier commits of each input; the inputs that all
+       three share and the final stage's stamp lacks are the top's hook and
+       placement settings. The route database is the one that the final
+       stage's stamp names, so the final layout is the one of
+       ``top-route-12``
 
 The stamps were written again with their old times, and a second dry check
 found every stamp unchanged and every output newer than its stamp.
