@@ -17,7 +17,11 @@ foreach line [split [read $source] \n] {
 close $source
 close $constraints
 source $platform_dir/setRC.tcl
-read_tree_constraints $views/tile_view.sdc extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Time the views on the final stage's extracted wires
+# An extraction in this session never reaches the timer, which left every arc
+# of the earlier views without its wires (191.5 ps of clock insertion at SS
+# against 250.0 ps on the wires).
+read_tree_constraints $views/tile_view.sdc read_spef [file rootname $::env(STAGE_IN)].spef
 
 # Write the views
 write_timing_model -library_name ibist_tile_$corner -cell_name ibist_tile $views/ibist_tile_$corner.lib
