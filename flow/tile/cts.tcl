@@ -12,7 +12,80 @@ set_dont_use $dont_use_cells
 # pull the port registers off the mean arrival.
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# Put the clock buffers on the strap columns
+# A clock buffer switches its whole load every cycle, up to 60 uA at SS. Left
+# halfway between two straps it hangs on 5.4 um of rail each way and drops its
+# rail by about 0.7%. Each buffer is centred on the nearest pair of M5 straps
+# before legalizing, which moves it by half the strap pitch at most.
+proc nearest {values target} {
+  set best [lindex $values 0]
+  foreach value $values {
+    if {abs($value - $target) < abs($best - $target)} {
+      set best $value
+    }
+  }
+  return $best
+}
+
+set block [ord::get_db_block]
+set strap_centres {VDD {} VSS {}}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        dict lappend strap_centres $supply [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+set columns [lmap power [lsort -integer -unique [dict get $strap_centres VDD]] {
+  expr {($power + [nearest [dict get $strap_centres VSS] $power]) / 2}
+}]
+
+# A column inside a group slice takes the buffer into that slice's fence.
+set fences {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} continue
+  foreach box [$region getBoundaries] {
+    lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set clock_buffers {}
+set joined 0
+set shift 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} continue
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set column [nearest $columns $centre]
+  $inst setLocation [expr {max(0, [$box xMin] + $column - $centre)}] [$box yMin]
+  foreach fence $fences {
+    lassign $fence group x_min y_min x_max y_max
+    if {$column > $x_min && $column < $x_max && [$box yMin] >= $y_min && [$box yMax] <= $y_max} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  lappend clock_buffers $inst
+  incr shift [expr {abs($column - $centre)}]
+}
+set moved [llength $clock_buffers]
+puts [format "moved %d clock buffers onto %d strap columns, %.2f um on average, %d of them into fences" \
+  $moved [llength $columns] [expr {$moved ? $shift / double($moved * [$block getDefUnits]) : 0}] $joined]
 detailed_placement
+
+# Hold the clock buffers in place
+# Later repairs move cells for shorter wires, which would take the buffers off
+# their columns again.
+foreach inst $clock_buffers {
+  $inst setPlacementStatus FIRM
+}
 
 # Time the ports against the tree
 read_tree_constraints $::env(FLOW_SDC) estimate_parasitics -placement
