@@ -102,7 +102,11 @@ set port_band_height 8.64
 # the M2 rails up to each M5 strap take horizontal tracks on M2 to M4. A trial
 # may set another pitch with TILE_STRAP_PITCH.
 set strap_pitch [expr {[info exists ::env(TILE_STRAP_PITCH)] ? $::env(TILE_STRAP_PITCH) : 10.8}]
-set m5_strap {-width 0.12 -spacing 0.072}
+# The M5 straps are 0.216 um wide, the kit's next width after 0.12, so that
+# the stacked vias down to the rails hold twice the cuts (six on V2, four on
+# V3). That halves the resistance from strap to rail and costs vertical tracks
+# only, of which the tile has room to spare.
+set m5_strap {-width 0.216 -spacing 0.072}
 set m5_offset 0.3
 set m6_strap {-width 0.288 -spacing 0.096}
 set m6_offset 0.513
