@@ -75,7 +75,7 @@ $(TILE_BUILD)/stamps/final: $(TILE_ECO) FORCE
 $(TILE_BUILD)/stamps/gds: $(TILE_FINAL) FORCE
 	@$(STAMP) $@ $(TILE_FINAL:.odb=.def) scripts/stream_gds.py
 $(TILE_BUILD)/stamps/abstract: $(TILE_FINAL) FORCE
-	@$(STAMP) $@ $(TILE_FINAL:.odb=.def) constraints/tile_func.sdc flow/tile/config.tcl flow/tile/abstract.tcl
+	@$(STAMP) $@ $(TILE_FINAL:.odb=.def) $(TILE_FINAL:.odb=.spef) constraints/tile_func.sdc flow/tile/config.tcl flow/tile/abstract.tcl
 $(TILE_BUILD)/stamps/equiv: $(TILE_FINAL) FORCE
 	@$(STAMP) $@ $(TILE_FINAL:.odb=.def) $(TILE_RTL) flow/tile/netlist.tcl $(TILE_EQUIV_FILES)
 

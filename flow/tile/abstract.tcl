@@ -8,7 +8,8 @@ load_stage $corner $::env(STAGE_IN)
 # A driving cell on the clock port would be counted into every arc of the
 # timing view, so the view is written from a copy without them.
 set source [open constraints/tile_func.sdc]
-set constraints [open $views/tile_view.sdc w]
+set view_sdc $views/tile_view_$corner.sdc
+set constraints [open $view_sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* $line]} {
     puts $constraints $line
@@ -17,7 +18,11 @@ foreach line [split [read $source] \n] {
 close $source
 close $constraints
 source $platform_dir/setRC.tcl
-read_tree_constraints $views/tile_view.sdc extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Time on the final extraction
+# The layout tool's extract_parasitics alone leaves timing without wires, so
+# the views read the SPEF of the final stage.
+read_tree_constraints $view_sdc read_spef $::env(BUILD_DIR)/8_final.spef
 
 # Write the views
 write_timing_model -library_name ibist_tile_$corner -cell_name ibist_tile $views/ibist_tile_$corner.lib
