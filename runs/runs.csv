@@ -56,3 +56,9 @@ top-cts-2,top,draft of 1373064,cts,-89.2,,-87.0,,,,,,as cts-1 with nets within 4
 top-route-10,top,draft of 1373064,route,-82.8,-118331.6,-6.0,,2,5340.1,40976,,hold repaired on global routes at margin 0 on missed ends only; hold cells 5.0%
 top-route-11,top,draft of 1373064,route,-85.4,-123703.1,-3.6,,2,5367.1,41339,,hold margin 6 ps on missed ends only; hold cells 5.4%
 top-route-12,top,e2f8795,route,-84.8,-123726.5,-0.8,,2,5395.6,41728,,hold margin 12 ps on missed ends only; hold cells 5.9% (7.9% before); worst setup u_tile_1 to stitch_tx_1[217]; tile clock pins still late
+tile-cts-5,tile,draft of c40de67,clock tree,-0.6,-1.3,6.5,,,5470.4,37440,64.2,clock buffers centred on the strap columns and held; a buffer joins the fence its column lies in; ir by the sign-off script at this stage with the powers of tile-signoff-2 0.36% VDD 0.39% VSS
+tile-cts-6,tile,draft of 43aba74,clock tree,,,,,,,,,M5 straps drawn again on the clock tree stage; 0.216 um with buffers on columns 0.26% VDD 0.29% VSS; 0.312 um no better; 0.216 um with buffers where the tree put them 0.56% 0.60%
+tile-route-10,tile,43aba74,final,9.7,0.0,5.7,0,0,5579.5,38329,65.5,clock buffers on the strap columns; M5 straps 0.216 um; same netlist as route-9; 451 clock buffers at a median of 0.12 um from their column; views written on the final SPEF at 490af5b
+tile-signoff-3,tile,43aba74,sign-off,11.8,,5.9,,0,5579.5,38329,65.5,partial run (slack electrical clocks routing ir power) on route-10; ir drop 0.24% VDD 0.25% VSS; power 4.10 mW; pending ir rows removed
+tile-signoff-4,tile,draft of 578e446,sign-off,,,,,,,,,tile_shift.toml partial run (power ir) on route-10; refused: the shift run's clk at 0.714 ns against the shift mode's 10 ns
+tile-signoff-5,tile,578e446,sign-off,,,,,,,,,tile_shift.toml partial run (power ir) on route-10 with +period_ns=10; shift window 1250 to 2245 ns; power 2.82 mW; ir drop 0.08% VDD 0.15% VSS
