@@ -30,8 +30,9 @@ The rails are 0.018 um wide on M1 and M2, about 28 ohm per um for the pair.
 A load halfway along 10.8 um of rail that is fed at both ends sees
 5.4 x 5.4 / 10.8 x 28 = 75 ohm, so the 58 uA of that buffer alone makes
 4.4 mV, which is the drop read. A clock buffer switches its whole load every
-cycle and draws several times the current of any other cell, and the tree
-builder sets it down wherever its sinks are, with no regard to the straps.
+cycle, and the large ones take up to nine times the power of any cell outside
+the tree (36.7 uW against 4.2 uW for the busiest clock gate). The tree
+builder sets them down near their sinks, with no regard to the straps.
 
 Of what is left once a buffer sits on a column, most is in the stacked via
 from the M2 rail to the M5 strap. A strap of 0.12 um takes three cuts on V2
@@ -62,10 +63,11 @@ Trials
 ~~~~~~
 
 Each idea was judged before detailed routing by the sign-off command's own IR
-script (from ``ir/VDD.tcl`` of the sign-off run) run by hand on the DEF of
-the clock tree stage, with the instance powers of ``tile-signoff-2``. Cells
-that the new repair added have no power there, so these figures read a little
-low. For the wider straps the grid tool drew the grid again on that DEF with
+script (from ``ir/VDD.tcl`` of the sign-off run), run by hand with the
+instance powers of ``tile-signoff-2``. The first two rows move the buffers in
+the signed-off layout of run 9, and the others use the DEF of a clock tree
+stage. Cells that the new repair added have no power there, so these figures
+read a little low. For the wider straps the grid tool drew the grid again on that DEF with
 the flow's settings; drawn again at 0.12 um, the same layout read 0.37% and
 0.41%.
 
@@ -83,11 +85,11 @@ the flow's settings; drawn again at 0.12 um, the same layout read 0.37% and
    * - ``tile-cts-5``
      - Run 9, every clock buffer moved onto its column without legalizing
      - 0.29%
-     -
+     - not run
    * - ``tile-cts-5``
      - Run 9, buffers of ``BUFx10`` and up moved the same way
      - 0.38%
-     -
+     - not run
    * - ``tile-cts-5``
      - Clock tree stage with the buffers on columns, fences joined, 0.12 um
        straps
@@ -107,8 +109,9 @@ the flow's settings; drawn again at 0.12 um, the same layout read 0.37% and
      - 0.26%
      - 0.29%
 
-Either change alone leaves the drop at or over the limit, and a strap wider
-than 0.216 um gains nothing more. The two together were then run through the
+The buffers alone come within 0.01% of the limit, in figures that read low,
+and the wider straps alone stay well over it. A strap wider than 0.216 um
+gains nothing more. The two together were then run through the
 flow.
 
 Result
@@ -119,8 +122,8 @@ from the floorplan on, at commit ``43aba74``. Synthesis gave the same netlist
 as for run 9. The global route after repair, which stops the flow on any
 overflow, passed, neither global route wrote a congestion report, and the
 detailed route ended with no violation. After routing, 451 clock buffers sit
-at a median of 0.12 um from their column (1.25 um at most),
-against 2.72 um (5.38 um) in run 9.
+at a median of 0.12 um from their column (1.25 um at most), against 2.72 um
+(5.38 um) in run 9.
 
 The partial sign-off (``tile-signoff-3``) ran for 14 minutes with::
 
