@@ -211,11 +211,32 @@ Timing views
 
 The views that ``make tile-abstract`` writes were timed without wires. The
 layout tool's ``extract_parasitics`` leaves timing on bare pins until the
-extraction is written and read back as SPEF (its message ``LPN-0014``), and
+extraction is written and read back as SPEF, as its log says, and
 ``flow/tile/abstract.tcl`` did neither. On the layout of run 10 the SS view
-written that way gave 249 ps from ``clk`` to ``stitch_tx[0]`` and 95 ps of
-setup at ``stitch_rx[0]``, against 307 ps and 150 ps when the final SPEF is
-read. The views now read ``8_final.spef``, which the abstract stamp follows,
+written that way differs from one on the final SPEF as follows (first entry
+of each table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Without wires
+     - On the final SPEF
+   * - ``clk`` to ``stitch_tx[0]``, rising
+     - 249.2 ps
+     - 306.7 ps
+   * - Hold at ``stitch_rx[0]``
+     - 95.4 ps
+     - 149.6 ps
+   * - Setup at ``stitch_rx[0]``
+     - -37.5 ps
+     - -84.1 ps
+   * - Capacitance of ``clk``
+     - 2.18 fF
+     - 5.65 fF
+
+The clock tree inside the tile now counts, so outputs are later and inputs
+need more hold and less setup than the top was told. The views now read ``8_final.spef``, which the abstract stamp follows,
 so ``make tile-abstract`` writes all three corners and the LEF again whenever
 the final layout changes. Each corner also writes its own copy of the
 constraints, where the three sessions had shared one file. The views of run
