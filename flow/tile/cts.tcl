@@ -43,7 +43,9 @@ set columns [lmap power [lsort -integer -unique [dict get $strap_centres VDD]] {
   expr {($power + [nearest [dict get $strap_centres VSS] $power]) / 2}
 }]
 
-# A column inside a group slice takes the buffer into that slice's fence.
+# Find the group slice fences
+# A buffer whose column runs through a fence joins that fence, since the
+# legalizer would push it out to the fence edge, up to 3.8 um away.
 set fences {}
 foreach group [$block getGroups] {
   set region [$group getRegion]
