@@ -62,3 +62,4 @@ tile-route-10,tile,43aba74,final,9.7,0.0,5.7,0,0,5579.5,38329,65.5,clock buffers
 tile-signoff-3,tile,43aba74,sign-off,11.8,,5.9,,0,5579.5,38329,65.5,partial run (slack electrical clocks routing ir power) on route-10; ir drop 0.24% VDD 0.25% VSS; power 4.10 mW; pending ir rows removed
 tile-signoff-4,tile,draft of 578e446,sign-off,,,,,,,,,tile_shift.toml partial run (power ir) on route-10; refused: the shift run's clk at 0.714 ns against the shift mode's 10 ns
 tile-signoff-5,tile,578e446,sign-off,,,,,,,,,tile_shift.toml partial run (power ir) on route-10 with +period_ns=10; shift window 1250 to 2245 ns; power 2.82 mW; ir drop 0.08% VDD 0.15% VSS
+tile-signoff-6,tile,43aba74,sign-off,,,,,,,,,partial run (ir) on route-10 with the pending ir rows removed; PASS 2 of 2; 0.24% VDD 0.25% VSS

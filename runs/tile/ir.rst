@@ -144,7 +144,9 @@ It gave:
    figures: wire_length_um=3.299e+05 power_mw=4.1023 period_ns=0.714 setup_slack_ns=0.011792 hold_slack_ns=0.005875
 
 The two drop items pass. The ir group failed only on the pending rows, which
-are now removed from ``signoff/pending``. The solver's summary for VDD:
+are now removed from ``signoff/pending``. A run of ``--only ir --out
+build/so_ir`` after that (``tile-signoff-6``) passed 2 of 2 items with the
+same figures. The solver's summary for VDD:
 
 .. code-block:: text
 
