@@ -60,3 +60,10 @@ top-signoff-4,top,e2f8795,signoff,-113.7,-19520,-14.4,,,5395.6,41728,,route-12; 
 handoff-1,both,d5b1cf5,hand-off,,,,,,,,,tile-route-9 and top-route-12; 21 views in 366 MB in 32 s; top views one session a corner on the final SPEF; tile views written without wires (insertion 191.5 ps against 250.0 ps at SS)
 checks-1,both,c37e422,checks,-177.7,,-69.3,,,,,,tile-route-9 and top-route-12 flat; reset-x shift-sim row-skew vt-share hold-area clock-slew pass; flat-timing fails in every mode; row skew 58.9/67.3/75.7 ps at SS/TT/FF; flat port budgets count every register (106.1 ps later at SS)
 top-signoff-5,top,e2f8795,signoff,-315.1,-139923,-67.4,,,5395.6,41728,,route-12; partial run (slack only) with the tile's views written in a scratch folder on the tile's SPEF (not committed); 2078 of 2181 outputs miss setup at SS; about 2000 stitch inputs miss hold at every corner
+tile-cts-5,tile,draft of c40de67,clock tree,-0.6,-1.3,6.5,,,5470.4,37440,64.2,clock buffers centred on the strap columns and held; a buffer joins the fence its column lies in; ir by the sign-off script at this stage with the powers of tile-signoff-2 0.36% VDD 0.39% VSS
+tile-cts-6,tile,draft of 43aba74,clock tree,,,,,,,,,M5 straps drawn again on the clock tree stage; 0.216 um with buffers on columns 0.26% VDD 0.29% VSS; 0.312 um no better; 0.216 um with buffers where the tree put them 0.56% 0.60%
+tile-route-10,tile,43aba74,final,9.7,0.0,5.7,0,0,5579.5,38329,65.5,clock buffers on the strap columns; M5 straps 0.216 um; same netlist as route-9; 451 clock buffers at a median of 0.12 um from their column; views written on the final SPEF at 490af5b
+tile-signoff-3,tile,43aba74,sign-off,11.8,,5.9,,0,5579.5,38329,65.5,partial run (slack electrical clocks routing ir power) on route-10; ir drop 0.24% VDD 0.25% VSS; power 4.10 mW; pending ir rows removed
+tile-signoff-4,tile,draft of 578e446,sign-off,,,,,,,,,tile_shift.toml partial run (power ir) on route-10; refused: the shift run's clk at 0.714 ns against the shift mode's 10 ns
+tile-signoff-5,tile,578e446,sign-off,,,,,,,,,tile_shift.toml partial run (power ir) on route-10 with +period_ns=10; shift window 1250 to 2245 ns; power 2.82 mW; ir drop 0.08% VDD 0.15% VSS
+tile-signoff-6,tile,43aba74,sign-off,,,,,,,,,partial run (ir) on route-10 with the pending ir rows removed; PASS 2 of 2; 0.24% VDD 0.25% VSS
