@@ -28,6 +28,7 @@ TOP_FLOORPLAN := $(TOP_BUILD)/floorplan.odb
 TOP_PLACE := $(TOP_BUILD)/place.odb
 TOP_CTS := $(TOP_BUILD)/cts.odb
 TOP_ROUTE := $(TOP_BUILD)/route.odb
+TOP_ECO := $(TOP_BUILD)/eco.odb
 TOP_FINAL := $(TOP_BUILD)/final.def
 TOP_GDS := $(TOP_BUILD)/final.gds
 
@@ -36,7 +37,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TILE_ABSTRACT=$(TOP_ABSTRACT) TILE
   TOP_HOOKS=tools/top_hooks.tcl
 TOP_CORNER_ENV = TOP_CORNERS="$(TOP_CORNERS)"
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-gds top-early top-equiv \
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-early top-equiv \
   top-picture top-bumps top-check
 
 top: top-gds
@@ -45,6 +46,7 @@ top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACE)
 top-cts: $(TOP_CTS)
 top-route: $(TOP_ROUTE)
+top-eco: $(TOP_ECO)
 top-final: $(TOP_FINAL)
 top-gds: $(TOP_GDS)
 
@@ -82,8 +84,12 @@ $(TOP_STAMPS)/route: $(TOP_CTS) FORCE
 	@$(STAMP) $@ $(TOP_CTS) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/route.tcl \
 	  tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
 
-$(TOP_STAMPS)/final: $(TOP_ROUTE) FORCE
-	@$(STAMP) $@ $(TOP_ROUTE) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/final.tcl \
+$(TOP_STAMPS)/eco: $(TOP_ROUTE) FORCE
+	@$(STAMP) $@ $(TOP_ROUTE) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/eco.tcl \
+	  tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
+
+$(TOP_STAMPS)/final: $(TOP_ECO) FORCE
+	@$(STAMP) $@ $(TOP_ECO) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/final.tcl \
 	  flow/top/clock_report.tcl flow/common/layout_checks.tcl --value "corners=$(TOP_CORNERS)"
 
 $(TOP_STAMPS)/gds: $(TOP_FINAL) FORCE
@@ -124,15 +130,19 @@ $(TOP_CTS): $(TOP_STAMPS)/cts
 $(TOP_ROUTE): $(TOP_STAMPS)/route
 	$(call top_layout,flow/top/route.tcl,5_route,STAGE_IN=$(TOP_CTS) $(TOP_CORNER_ENV))
 
+# Repair on the extracted routes
+$(TOP_ECO): $(TOP_STAMPS)/eco
+	$(call top_layout,flow/top/eco.tcl,6_eco,STAGE_IN=$(TOP_ROUTE) $(TOP_CORNER_ENV))
+
 # Final database, netlist, parasitics and reports
 $(TOP_FINAL): $(TOP_STAMPS)/final
-	$(call top_layout,flow/top/final.tcl,6_final,STAGE_IN=$(TOP_ROUTE) $(TOP_CORNER_ENV))
+	$(call top_layout,flow/top/final.tcl,7_final,STAGE_IN=$(TOP_ECO) $(TOP_CORNER_ENV))
 
 # Stream out with the cells', SRAMs' and tiles' layouts
 $(TOP_GDS): $(TOP_STAMPS)/gds
 	PLATFORM_DIR=$(TOP_PLATFORM) TILE_LEF=$(TOP_TILE_LEF) GDS_DEF=$(TOP_FINAL) GDS_OUT=$@ TILE_GDS=$(TOP_TILE_GDS) \
-	  klayout -zz -r flow/top/gds.py > $(TOP_LOGS)/7_gds.log 2>&1 || { tail -n 20 $(TOP_LOGS)/7_gds.log; exit 1; }
-	@tail -n 2 $(TOP_LOGS)/7_gds.log
+	  klayout -zz -r flow/top/gds.py > $(TOP_LOGS)/8_gds.log 2>&1 || { tail -n 20 $(TOP_LOGS)/8_gds.log; exit 1; }
+	@tail -n 2 $(TOP_LOGS)/8_gds.log
 
 # Constraints and taps on the placed layout
 top-early: $(TOP_PLACE)

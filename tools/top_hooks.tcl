@@ -19,3 +19,13 @@ proc top_clock_tree {max_skew max_sink_slew} {
 proc top_repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Repair setup and hold on the extracted routes
+# Each round reroutes and extracts what it changed, and a round that makes
+# timing worse is taken back.
+# Wires are cut at the same length as in the earlier repairs, since the
+# default length strung small buffers along a long path near the limit.
+proc top_repair_routed {hold_margin extract_args} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args \
+    -design_args {-max_wire_length 150}
+}
