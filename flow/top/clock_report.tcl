@@ -3,28 +3,8 @@
 set reports $::env(TOP_REPORTS)
 set handle [open $reports/clock_arrivals.txt w]
 
-# Find the mean of early and late arrival of a clock's rise at a pin, in ps
-proc rise_arrival {clock pin scene} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    return ""
-  }
-  expr {($early + $late) / 2}
-}
-
-# Read the tiles' own insertion delay from their views
-# The first entry of the table holds for a sharp clock edge at the tile's pin.
-set insertion {}
-foreach corner $corners {
-  set file [open $::env(TILE_ABSTRACT)/ibist_tile_${corner}.lib]
-  set text [read $file]
-  close $file
-  set delay 0.0
-  regexp {max_clock_tree_path;[^v]*values\("([-0-9.eE]+)} $text -> delay
-  dict set insertion $corner $delay
-}
+source [file dirname [info script]]/clock_arrivals.tcl
+set insertion [tile_insertion $corners]
 
 # Registers at the link ports
 set link_cells {}

@@ -41,55 +41,217 @@ set max_skew 40
 set max_sink_slew 50
 top_clock_tree $max_skew $max_sink_slew
 
-# Drive the test clock's registers from one buffer
-# The Johnson counter, scan_phase and the test reset synchronizer are its only
-# registers. The tree built for test_clk balances them against the shift trees
-# behind the counter, which left scan_phase 262 ps off the others, so its
-# buffers are taken out again.
-set test_clock [[$block findBTerm test_clk] getNet]
-set test_registers {}
-set tree_cells {}
-set nets [list $test_clock]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential]} {
-      lappend test_registers $iterm
-    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [string match clk*test_clk* [$inst getName]]} {
-      lappend tree_cells $inst
-      lappend nets [[$inst findITerm Y] getNet]
-    } else {
-      error "cts: test_clk reaches [$inst getName], which is no register"
+# Drive each port clock's first loads from one buffer
+# The tree builder gives a clock with few loads a level for each step of its
+# grid, one buffer at a time: four buffers and 90 ps for core_clk, whose five
+# loads are the clock multiplexers within 2 um of each other, and a test_clk
+# tree that left scan_phase 262 ps off the other registers of that clock. Each
+# of these trees is taken out again and one buffer drives the loads.
+proc drive_from_one_buffer {port cell name} {
+  set block [ord::get_db_block]
+  set clock [[$block findBTerm $port] getNet]
+  set loads {}
+  set tree_cells {}
+  set nets [list $clock]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [string match clk*$port* [$inst getName]]} {
+        lappend tree_cells $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
     }
   }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buffer]
+  set leaf [odb::dbNet_create $block ${name}_leaf]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $clock
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  foreach inst $tree_cells {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && $net ne $clock} { odb::dbNet_destroy $net }
+  }
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: $port drives [llength $loads] loads through ${name}_buffer, [llength $tree_cells] tree cells removed"
+  return $loads
 }
-set sum_x 0
-set sum_y 0
-foreach iterm $test_registers {
-  lassign [[$iterm getInst] getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
+foreach iterm [drive_from_one_buffer test_clk BUFx4_ASAP7_75t_L test_clock] {
+  if {![[[$iterm getInst] getMaster] isSequential]} {
+    error "cts: test_clk reaches [[$iterm getInst] getName], which is no register"
+  }
 }
-set test_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] test_clock_buffer]
-set test_leaf [odb::dbNet_create $block test_clock_leaf]
-$test_leaf setSigType CLOCK
-[$test_buffer findITerm A] connect $test_clock
-[$test_buffer findITerm Y] connect $test_leaf
-foreach iterm $test_registers {
-  $iterm disconnect
-  $iterm connect $test_leaf
+foreach iterm [drive_from_one_buffer core_clk BUFx12f_ASAP7_75t_SL core_clock] {
+  if {![string match *_mux.u_mux [[$iterm getInst] getName]]} {
+    error "cts: core_clk reaches [[$iterm getInst] getName], which is no clock multiplexer"
+  }
 }
-foreach inst $tree_cells {
-  set net [[$inst findITerm Y] getNet]
-  odb::dbInst_destroy $inst
-  if {$net ne "NULL" && $net ne $test_clock} { odb::dbNet_destroy $net }
+
+# Replace the tile clock trees by trunks of equal length
+# Each pair of tiles has a clock multiplexer of its own in the middle of the
+# row, and the tree builder gave its two loads a chain of whatever buffers it
+# chose: weak ones with 60 ps edges in one run, and slower trees at FF for the
+# middle pairs than for the outer ones in another. Every pair now gets the same
+# chain of strong buffers over the same length of wire, so that the eight
+# tiles keep one latency at every corner. The middle pairs' trunks run past
+# their tiles and turn back.
+set trunk_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set pin_cell $trunk_cell
+set trunk_step 100.0
+set trunk_rows {0 {75 75} 1 {85 95} 2 {85 95} 3 {75 75}}
+set pair_muxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {g_pair\\?\[(\d)\\?\]\.u_pair_mux\.u_mux$} [$inst getName] -> pair]} { dict set pair_muxes $pair $inst }
 }
-$test_buffer setLocation [expr {$sum_x / [llength $test_registers]}] [expr {$sum_y / [llength $test_registers]}]
-$test_buffer setPlacementStatus PLACED
-puts "cts: test_clk drives [llength $test_registers] registers through test_clock_buffer, [llength $tree_cells] tree cells removed"
+set pairs {}
+foreach pair {0 1 2 3} {
+  set mux [dict get $pair_muxes $pair]
+  lassign [$mux getLocation] mux_x mux_y
+  set pins {}
+  foreach tile [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    set box [[[$block findInst u_tile_$tile] findITerm clk] getBBox]
+    lappend pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu)}]
+  }
+  dict set pairs $pair [list $mux [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}] $pins]
+}
+set trunk_length 0.0
+dict for {pair entry} $pairs {
+  lassign $entry mux mux_x mux_y pins
+  set middle [expr {([lindex $pins 0] + [lindex $pins 2]) / 2}]
+  set trunk_length [expr {max($trunk_length, abs($mux_x - $middle))}]
+}
+proc path_length {points} {
+  set length 0.0
+  for {set index 2} {$index < [llength $points]} {incr index 2} {
+    lassign [lrange $points [expr {$index - 2}] [expr {$index + 1}]] x0 y0 x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+proc point_along {points distance} {
+  for {set index 2} {$index < [llength $points]} {incr index 2} {
+    lassign [lrange $points [expr {$index - 2}] [expr {$index + 1}]] x0 y0 x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $step && $step > 0} {
+      set share [expr {$distance / $step}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lrange $points end-1 end]
+}
+proc trunk_stage {block cell name input x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $cell $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+set longest 0.0
+set trunks {}
+dict for {pair entry} $pairs {
+  lassign $entry mux mux_x mux_y pins
+  lassign [dict get $trunk_rows $pair] out_y back_y
+  set middle [expr {([lindex $pins 0] + [lindex $pins 2]) / 2}]
+  set away [expr {abs($mux_x - $middle)}]
+  set side [expr {$middle < $mux_x ? -1 : 1}]
+  if {$away < $trunk_length - 1.0} {
+    set turn [expr {$middle + $side * ($trunk_length - $away) / 2}]
+    dict set trunks $pair [list $mux_x $mux_y $mux_x $out_y $turn $out_y $turn $back_y $middle $back_y]
+  } else {
+    dict set trunks $pair [list $mux_x $mux_y $mux_x $out_y $middle $out_y]
+  }
+  set longest [expr {max($longest, [path_length [dict get $trunks $pair]])}]
+}
+set stages [expr {int(ceil($longest / $trunk_step))}]
+dict for {pair entry} $pairs {
+  lassign $entry mux mux_x mux_y pins
+  set root [[$mux findITerm Y] getNet]
+  set tree_cells {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst isBlock]} continue
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        error "cts: the tile clock of pair $pair reaches [$inst getName]"
+      }
+      lappend tree_cells $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  foreach inst $tree_cells {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+  set points [dict get $trunks $pair]
+  set length [path_length $points]
+  set net $root
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    lassign [point_along $points [expr {$length * $stage / $stages}]] x y
+    set net [trunk_stage $block $trunk_cell tile_trunk_${pair}_stage$stage $net $x $y]
+  }
+  lassign [lrange $points end-1 end] x y
+  set split [trunk_stage $block $trunk_cell tile_trunk_${pair}_split $net $x $y]
+  foreach tile [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {pin_x pin_y} $pins {
+    set leaf [trunk_stage $block $pin_cell tile_trunk_${pair}_tile$tile $split $pin_x [expr {$pin_y + 4.0}]]
+    set clock_pin [[$block findInst u_tile_$tile] findITerm clk]
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+  }
+  puts [format "cts: tiles %d and %d on a trunk of %.0f um, %d stages, %d tree cells removed" \
+    [expr {2 * $pair}] [expr {2 * $pair + 1}] $length [expr {$stages + 1}] [llength $tree_cells]]
+}
+set_dont_touch [get_cells tile_trunk_*]
+
+# Keep the trunks on the thick layers
+# On the default layers the routed trunks came out 30 ps slower than their
+# estimate, which the balance below could not foresee.
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[string match tile_trunk_*_stage*_clock [$net getName]] || [string match tile_trunk_*_split_clock [$net getName]]} {
+    lappend trunk_nets [$net getName]
+  }
+}
+top_net_layers $trunk_nets M6-M7
+
+# Put a strong buffer beside each clock multiplexer
+# The roots that the tree builder places for the multiplexers stand up to
+# 65 um away, and the multiplexer's weak output then drives that wire with a
+# slow edge.
+foreach mux [lsort [lmap inst [$block getInsts] {
+    if {![string match u_clock_ctrl.*_mux.u_mux [$inst getName]]} continue
+    $inst getName
+  }]] {
+  set box [[$block findInst $mux] getBBox]
+  insert_buffer -net [[[[$block findInst $mux] findITerm Y] getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_SL \
+    -buffer_name mux_driver -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
 
 # Find whether a clock net lies behind a clock gate
 proc behind_gate {net} {
@@ -140,6 +302,62 @@ foreach {pin net} $sram_clocks {
 # Time against the tree
 # Port budgets now count from the mean arrival of the registers.
 set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# Balance the tiles against the registers on global routes
+# Each pair of tiles hangs on its own clock multiplexer and trunk, which the
+# tree builder never balances against the register tree, while both stitch
+# budgets count from the registers' mean arrival at SS. Buffers at the root of
+# the register tree move that mean, and a buffer ahead of a tile's clock pin
+# moves the tile, until the tiles' stitch registers (pin plus the tile's own
+# tree) sit just after the mean. The trunks are timed on global routes, since
+# their routed delay came out 25 to 45 ps over the placement estimate.
+source [file dirname [info script]]/clock_arrivals.tcl
+proc clock_wires {} {
+  global_route
+  estimate_parasitics -global_routing
+}
+detailed_placement
+clock_wires
+set tile_tree [dict get [tile_insertion SS] SS]
+set register_root [[[$block findInst u_clock_ctrl.u_top_mux.u_mux] findITerm Y] getNet]
+set root_box [[$block findInst u_clock_ctrl.u_top_mux.u_mux] getBBox]
+set root_at [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+set trim_ps 5.0
+for {set round 0} {$round < 16} {incr round} {
+  set mean [register_mean SS]
+  set latest [tcl::mathfunc::max {*}[dict values [tile_arrivals SS]]]
+  set excess [expr {$latest + $tile_tree - $mean}]
+  puts [format "cts: register mean %.1f ps, latest stitch registers %+.1f ps from it at SS" $mean $excess]
+  if {$excess < 0} break
+  insert_buffer -net [$register_root getName] -buffer_cell BUFx12f_ASAP7_75t_SL -location $root_at \
+    -buffer_name register_delay
+  detailed_placement
+  clock_wires
+}
+for {set round 0} {$round < 6} {incr round} {
+  set added 0
+  dict for {tile arrival} [tile_arrivals SS] {
+    set early [expr {$mean - $arrival - $tile_tree}]
+    if {$early < $trim_ps} continue
+    set pin_box [[[$block findInst $tile] findITerm clk] getBBox]
+    insert_buffer -load_pins [get_pins $tile/clk] -buffer_cell BUFx6f_ASAP7_75t_SL -buffer_name tile_delay \
+      -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 2.0}]]
+    puts [format "cts: %s stitch registers %.1f ps before the mean, one buffer added" $tile $early]
+    incr added
+  }
+  if {!$added} break
+  detailed_placement
+  clock_wires
+}
+dict for {tile arrival} [tile_arrivals SS] {
+  puts [format "cts: %s stitch registers %+.1f ps from the mean at SS" $tile [expr {$arrival + $tile_tree - $mean}]]
+}
+
+# Read the constraints again for the moved mean
+estimate_parasitics -placement
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew_before_repair.txt

@@ -24,6 +24,14 @@ write_spef $::env(TOP_BUILD)/final.spef
 foreach corner $corners {
   read_spef -corner $corner $::env(TOP_BUILD)/final.spef
 }
+
+# Read the constraints again on the extracted wires
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints find when they are read, so they are read once the wires are.
+read_sdc $::env(TOP_SDC)
+foreach corner $corners {
+  read_spef -corner $corner $::env(TOP_BUILD)/final.spef
+}
 report_checks -path_delay max -scene SS -group_path_count 20 -digits 1 > $reports/final_setup_SS.txt
 report_checks -path_delay min -scene FF -group_path_count 20 -digits 1 > $reports/final_hold_FF.txt
 report_checks -path_delay max -scene FF -group_path_count 5 -digits 1 > $reports/final_setup_FF.txt

@@ -37,6 +37,21 @@ if {$direct > 0} {
   buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 }
 
+# Give the stitch ports fast buffers
+# A small outgoing buffer took a second buffer from repair for the port's
+# load, which cost 40 to 70 ps on the tightest path of the design. The
+# incoming side drives only the short wire to its tile pin, where a
+# low-threshold buffer saves about 10 ps.
+set port_drivers [dict create stitch_tx_* BUFx12f_ASAP7_75t_SL stitch_rx_* BUFx4f_ASAP7_75t_SL]
+foreach bterm [$block getBTerms] {
+  dict for {pattern cell} $port_drivers {
+    if {![string match $pattern [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![[$iterm getInst] isBlock]} { [$iterm getInst] swapMaster [[ord::get_db] findMaster $cell] }
+    }
+  }
+}
+
 # Find the strip rows below the tiles
 set strip_top 1e12
 foreach inst [$block getInsts] {

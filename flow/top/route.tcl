@@ -18,14 +18,23 @@ file mkdir $reports
 
 # Route globally and repair on the routes
 # The delay cells that placement keeps out serve hold repair here. Hold is
-# repaired to 12 ps on these routes, since detailed routing took up to 6 ps off
-# the ends that had met hold here without a margin.
+# repaired to 3 ps on these routes, since detailed routing took up to 6 ps off
+# the ends that had met hold here without a margin. The repair on the
+# extracted routes closes what is left, so a larger margin here only pads the
+# stitch paths further at SS.
 unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
+
+# Read the constraints again on the global routes
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints find when they are read. Read before any wire, they took a late
+# register for the mean, and hold repair padded stitch outputs that had met.
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 source $::env(TOP_HOOKS)
-top_repair_hold 12
+top_repair_hold 3
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion.rpt
