@@ -11,14 +11,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Find the tile row
 set row_bottom 1e9
-set row_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ibist_tile"} continue
-  set box [$inst getBBox]
-  set row_bottom [expr {min($row_bottom, double([$box yMin]) / $dbu)}]
-  set row_top [expr {max($row_top, double([$box yMax]) / $dbu)}]
+  set row_bottom [expr {min($row_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
 }
-set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
 
 # Lay cell rails and the top's own straps
 # M5 and M6 stop at the tiles, which own those layers.
@@ -34,24 +30,23 @@ set m7_spacing 1.616
 set m7_pitch 4.32
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.08
 
-# Lay M8 densest over the tile row
+# Lay M8 over the whole die
+# M8 carries no signal, so the bay gets the tile row's pitch too. At twice that
+# pitch the fail log SRAM, 40 um from its nearest bumps, saw 3 mV more drop.
 set m8_width 1.6
 set m8_spacing 1.0
-set m8_row_pitch 5.2
-set m8_upper_pitch 10.4
-set row_straps [expr {int(($row_top - $row_bottom) / $m8_row_pitch)}]
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_row_pitch \
-  -offset [expr {$row_bottom + 0.4}] -number_of_straps $row_straps
-set upper_offset [expr {$row_bottom + 0.4 + $row_straps * $m8_row_pitch}]
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_upper_pitch \
-  -offset $upper_offset -number_of_straps [expr {int(($die_top - $upper_offset - 2 * $m8_width) / $m8_upper_pitch) + 1}]
+set m8_pitch 5.2
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {$row_bottom + 0.4}]
 
 # Lay M9 under every bump
-# Each 16 um bump pad then covers three straps of each rail.
+# Each 16 um bump pad then covers three straps of each rail. The first strap
+# keeps 0.8 um off the west edge, because one that touches the edge is drawn
+# past the die's north and south edges.
 set m9_width 1.6
 set m9_spacing 1.0
 set m9_pitch 5.2
-set m9_offset 0.8
+set m9_offset 1.6
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 
 # Join the layers
@@ -68,8 +63,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tile -macro -cells ibist_tile -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Join the SRAMs' M4 rails from M5
+# Lay dense M5 over the SRAMs
+# Each SRAM draws about 19 mA through its M4 rails. On the core pitch only three
+# M5 straps of each rail cross an SRAM, and the 21 M5 to M6 vias above the fail
+# log SRAM carried up to 1.3 mA each. The M5 straps keep 1 um off both side
+# edges, clear of the signal pins on one of them. M6 stays on the core pitch,
+# because SRAM straps on M6 cut the core's M6 short at the fail log SRAM's bay
+# edge, where the stub's vias to M7 broke the cut spacing.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0 -number_of_straps 14
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
