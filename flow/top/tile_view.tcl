@@ -9,9 +9,12 @@ read_db $::env(TILE_DATABASE)
 
 # Write the tile's real shapes near its edges and close the rest
 # Edge detail wider than 0.5 um showed the tile's own supply shapes, on which
-# the top's M6 to M7 vias broke the cut spacing.
+# the top's M6 to M7 vias broke the cut spacing. Shapes are kept as drawn,
+# because merging grown shapes joined a pin's own wire with the next net's via
+# beside the pin's end and filled the gap, so the top's wire on the pin broke
+# the end-of-line keep-out against metal that is not there.
 set raw $::env(TILE_LEF_OUT).raw
-write_abstract_lef -bloat_factor 1 -edge_detail 0.5 $raw
+write_abstract_lef -bloat_factor 0 -edge_detail 0.5 $raw
 
 # Find whether a shape lies on a pin's track and touches it
 proc on_pin {pins layer x1 y1 x2 y2} {
