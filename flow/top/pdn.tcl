@@ -31,8 +31,9 @@ set m7_pitch 4.32
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.08
 
 # Lay M8 over the whole die
-# M8 carries no signal, so the bay gets the tile row's pitch too. At twice that
-# pitch the fail log SRAM, 40 um from its nearest bumps, saw 3 mV more drop.
+# M8 carries no signal, so the bay gets the tile row's pitch too. At twice
+# that pitch the fail log SRAM, 38 um from its nearest VDD bump, saw 2.6 mV
+# more drop.
 set m8_width 1.6
 set m8_spacing 1.0
 set m8_pitch 5.2
