@@ -56,3 +56,9 @@ top-cts-2,top,draft of 1373064,cts,-89.2,,-87.0,,,,,,as cts-1 with nets within 4
 top-route-10,top,draft of 1373064,route,-82.8,-118331.6,-6.0,,2,5340.1,40976,,hold repaired on global routes at margin 0 on missed ends only; hold cells 5.0%
 top-route-11,top,draft of 1373064,route,-85.4,-123703.1,-3.6,,2,5367.1,41339,,hold margin 6 ps on missed ends only; hold cells 5.4%
 top-route-12,top,e2f8795,route,-84.8,-123726.5,-0.8,,2,5395.6,41728,,hold margin 12 ps on missed ends only; hold cells 5.9% (7.9% before); worst setup u_tile_1 to stitch_tx_1[217]; tile clock pins still late
+top-signoff-4,top,e2f8795,signoff,,,,,,,,,route-12; partial run of ir only; drop VDD 2.27% (14.3 mV) and VSS 1.67% (10.5 mV) at the fail log SRAM
+top-route-13,top,8d7824d,route,-73.5,-135314.4,-25.7,,0,5412.7,42126,,14 M5 straps of each rail over each SRAM; M8 at 5.2 um over the die; M9 straps 0.8 um off the west edge; tile view with its edge shapes as drawn; register tree 95 ps deeper at FF; worst hold stitch_tx_6[254] at FF
+top-route-14,top,draft of 8d7824d,route,-93.8,-120608.9,-21.1,,0,5301.3,40812,,grid of route-13 with the tile view of route-12; scratch copy on one thread; tree as deep as route-13
+top-route-15,top,draft of 8d7824d,route,-111.4,-115592.7,-16.4,,0,5308.6,41439,,route-12 with only the M9 straps 0.8 um east; scratch copy on one thread; tree as deep as route-13
+top-route-16,top,e5a9190,route,-84.8,-123726.5,-0.8,,2,5395.6,41728,,route-12's scripts with the floorplan made again on one thread; same tree and figures as route-12
+top-signoff-5,top,8d7824d,signoff,,,,,0,,,,route-13; partial runs of ir and routing; drop VDD 1.39% (8.78 mV) and VSS 0.88% at the fail log SRAM; routing 0 markers 0 shorts 0 opens; both pending rows removed
