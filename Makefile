@@ -104,8 +104,19 @@ FORCE:
 include $(sort $(wildcard tools/*.mk))
 
 # Whole sign-off of both levels and the project's own checks
-.PHONY: signoff
-signoff: tile top
+# Each run is a target of its own. The top's runs follow the tile's, whose
+# report the top's levels check reads, and the project's checks read the
+# layouts that the sign-off extracted. The shift workload's runs judge only
+# its power and IR drop.
+.PHONY: signoff signoff-tile signoff-tile-shift signoff-top signoff-top-shift signoff-checks
+signoff: signoff-tile signoff-tile-shift signoff-top signoff-top-shift signoff-checks
+signoff-tile: tile
 	signoff run signoff/tile.toml --out build/so_tile
+signoff-tile-shift: tile signoff-tile
+	signoff run signoff/tile_shift.toml --only power,ir --out build/so_tile_shift
+signoff-top: top signoff-tile
 	signoff run signoff/top.toml --out build/so_top
+signoff-top-shift: top signoff-top
+	signoff run signoff/top_shift.toml --only power,ir --out build/so_top_shift
+signoff-checks: signoff-tile signoff-top
 	$(MAKE) -k project-checks
