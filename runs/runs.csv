@@ -86,3 +86,4 @@ top-route-14,top,draft of 8d7824d,route,-93.8,-120608.9,-21.1,,0,5301.3,40812,,g
 top-route-15,top,draft of 8d7824d,route,-111.4,-115592.7,-16.4,,0,5308.6,41439,,route-12 with only the M9 straps 0.8 um east; scratch copy on one thread; tree as deep as route-13
 top-route-16,top,e5a9190,route,-84.8,-123726.5,-0.8,,2,5395.6,41728,,route-12's scripts with the floorplan made again on one thread; same tree and figures as route-12
 top-signoff-5,top,8d7824d,signoff,,,,,0,,,,route-13; partial runs of ir and routing; drop VDD 1.39% (8.78 mV) and VSS 0.88% at the fail log SRAM; routing 0 markers 0 shorts 0 opens; both pending rows removed
+tile-signoff-7,tile,0b7416f,sign-off,11.8,,5.9,,0,5579.5,38329,65.5,whole run on route-10; SIGNOFF PASS; 27 passed; ir 0.24% VDD 0.25% VSS; coverage 100% lines 99.4% branches; mutants 28 of 30 and 18 of 20; power 4.10 mW; 12.5 min on 8 threads

@@ -3,15 +3,15 @@ tile,bench_cycles,10714
 tile,bench_peak_end_ns,5422.47
 tile,bench_peak_start_ns,5331.8
 tile,bench_tile_compare_gbps,358.5
-tile,cell_area_um2,5544.95
+tile,cell_area_um2,5579.55
 tile,core_area_um2,8566.04
 tile,die_area_um2,8707.13
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.00424
+tile,hold_slack_ns,0.005875
 tile,period_ns,0.714
-tile,power_mw,3.95051
-tile,setup_slack_ns,0.010558
+tile,power_mw,4.10232
+tile,setup_slack_ns,0.011792
 tile,synth_cells,32476
 tile,timed_endpoints,48696
-tile,wire_length_um,330074
+tile,wire_length_um,329901

@@ -1,6 +1,44 @@
 Tile sign-off
 =============
 
+Whole run on the layout of run 10
+---------------------------------
+
+The tile is signed off. The whole run on the layout of run 10 (clock buffers
+on the strap columns, M5 straps of 0.216 um, the record *Tile IR drop*), made
+from commit ``0b7416f``, passed every check:
+
+.. code-block:: sh
+
+   signoff run signoff/tile.toml --out build/so_tile --record -j 8
+
+It took 12.5 minutes on 8 threads.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+         drop/VSS: 0.25349 % (at most 0.4), 1.6 mV at clkbuf_leaf_3_clk (23.274, 37.26)
+   PASS  coverage     3 of 3 items passed
+         lines 100 %, 447 of 447; branches 99.351 %, 153 of 154
+   PASS  mutants      2 of 2 items passed
+         all 28 of 30 caught; control 18 of 20 caught
+   figures: synth_cells=32476 cell_area_um2=5579.5 utilisation_pct=65.5
+   power_mw=4.1023 setup_slack_ns=0.011792 hold_slack_ns=0.005875
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds the figures of this run. The one branch not covered
+is the ``else`` at ``rtl/tile/pattern_gen.sv`` line 162. The two surviving
+mutants of each draw are listed in the run's ``mutants/mutants.csv``.
+
+The shift workload's power and IR drop are judged by a second configuration,
+``signoff/tile_shift.toml``, in a partial run (``--only power,ir``). Its result
+is in the record *Tile IR drop*.
+
 Whole run on the layout of run 9
 --------------------------------
 
