@@ -8,8 +8,8 @@ registers. It also found that the tile's timing views had been written without
 the tile's wires, and that with correct views the stitch ports cannot meet
 their budgets in this clock architecture, however the tiles are balanced.
 
-Every run below starts from the same floorplan. Runs 13 to 19 use the tile
-views of run ``tile-route-9`` as they were then (no wires), runs 20 to 25 the
+Every run below starts from the same floorplan. Runs 17 to 23 use the tile
+views of run ``tile-route-9`` as they were then (no wires), runs 24 to 29 the
 same layout's views written on its SPEF.
 
 Tile clocks
@@ -36,11 +36,11 @@ The clock tree stage now does the following after the builder:
 - Buffers at the root of the register tree, or ahead of a tile pin, put the
   tiles' stitch registers (pin plus the tile's own tree) at the registers'
   mean at SS. This is judged on global routes, because the routed trunks came
-  out 25 to 45 ps slower than their placement estimate (runs 17 and 18).
+  out 25 to 45 ps slower than their placement estimate (runs 21 and 22).
 
 .. code-block:: text
 
-   run 19  SS registers: mean 535.6 ps, 522.5 to 567.3 ps over 5764 clock pins
+   run 23  SS registers: mean 535.6 ps, 522.5 to 567.3 ps over 5764 clock pins
            SS u_tile_0/clk: 349.9 ps, 541.4 ps with its own tree of 191.5 ps
            SS u_tile_5/clk: 366.4 ps, 557.9 ps with its own tree of 191.5 ps
            SS tile stitch registers: 21.0 ps apart over the row
@@ -56,7 +56,7 @@ The tile's views were written after an extraction that the layout tool's
 timer does not read. With the tile's SPEF read instead (commit ``a984ae7``,
 and the same fix on the tile's own branch), the SS view of ``tile-route-9``
 gives 250.0 ps of clock insertion instead of 191.5 ps, and its clock-to-output
-arcs are about 77 ps longer. Every top figure up to run 19 was timed against
+arcs are about 77 ps longer. Every top figure up to run 23 was timed against
 the faster views, and so was the top's last sign-off.
 
 The balance then asks for the tile pins 250 ps before the registers' mean. The
@@ -67,7 +67,7 @@ long path in the top.
 The windows of the stitch ports
 -------------------------------
 
-To see what any balance can reach, run 20's layout was timed on global-route
+To see what any balance can reach, run 24's layout was timed on global-route
 estimates with all 2,770 hold cells of the stitch paths taken out. Moving a
 tile's clock later gains setup on its incoming ports and loses it on its
 outgoing ports by the same amount, and hold the other way round, so the sum of
@@ -147,91 +147,91 @@ Runs
      - Hold (ps)
      - Hold cells
      - Register mean SS (ps)
-   * - route-13
+   * - route-17
      - delay at the register root, builder's tile trees
      - -57.0
      - -69.1
      - -12.8
      - 5.0%
      - 464.1
-   * - route-14
+   * - route-18
      - strong outgoing port buffers (new placement)
      - -41.2
      - -32.9
      - -20.8
      - 7.4%
      - 514.4
-   * - route-15
+   * - route-19
      - buffers ahead of early tiles
      - -41.6
      - -30.2
      - -19.9
      - 7.1%
      - 515.3
-   * - route-16
+   * - route-20
      - SLVT incoming port buffers (new placement)
      - -60.2
      - -63.1
      - -9.7
      - 8.4%
      - 560.4
-   * - route-17
+   * - route-21
      - equal trunks, one buffer for each port clock, multiplexer drivers
      - -47.5
      - -43.7
      - -21.1
      - 6.1%
      - 511.6
-   * - route-18
+   * - route-22
      - trunks on M6 and M7
      - -37.2
      - -52.0
      - -31.5
      - 5.9%
      - 512.0
-   * - route-19
+   * - route-23
      - balance on global routes
      - -63.4
      - -39.1
      - -23.7
      - 6.9%
      - 535.6
-   * - route-20
+   * - route-24
      - tile views on the tile's wires
      - -204.3
      - -187.8
      - -11.0
      - 7.5%
      - 607.4
-   * - route-21
+   * - route-25
      - repair stage on the extracted routes, global-route hold margin 6 ps
      - -203.0
      - -202.2
      - -3.2
      - 6.8%
      - 605.6
-   * - route-22
+   * - route-26
      - constraints read again once wires exist
      - -250.7
      - -188.5
      - 0.7
      - 7.2%
      - 607.2
-   * - route-23
+   * - route-27
      - BUFx24 root and BUFx12f tree cells, BUFx24 trunk every 150 um
      - -183.1
      - -241.0
      - -19.3
      - 8.2%
      - 540.9
-   * - route-24
+   * - route-28
      - as 23 with the BUFx12f trunk, balance to the end
      - -258.6
      - -353.2
      - -19.8
      - 11.6%
      - 596.5
-   * - route-25
+   * - route-29
      - builder's own tree cells, hold margin 3 ps, repair cuts wires at 150 um
      - -195.9
      - -181.2
@@ -239,12 +239,12 @@ Runs
      - 6.7%
      - 600.8
 
-Run 22's worst path is ``g_relay[7].u_tile_relay.rvalid`` into the tile bus's
+Run 26's worst path is ``g_relay[7].u_tile_relay.rvalid`` into the tile bus's
 return gate, where the repair stage had strung BUFx2 cells on a 700 um wire
-for its default wire length. Run 23's strong tree cells cut the register
+for its default wire length. Run 27's strong tree cells cut the register
 tree's own latency from 564 to 440 ps, but the balance then needed 160 ps of
-delay at its root, and the hold cells grew to 11.6% in run 24: 5,495 of them
-on the outgoing stitch paths. Run 25 is what the flow now builds.
+delay at its root, and the hold cells grew to 11.6% in run 28: 5,495 of them
+on the outgoing stitch paths. Run 29 is what the flow now builds.
 
 Open
 ----
