@@ -80,12 +80,12 @@ top-route-26,top,draft of e8908a7,route,-250.7,-188532.4,0.7,,,5541.9,41211,,con
 top-route-27,top,draft of e8908a7,route,-183.1,-240988.7,-19.3,,,5604.6,41521,,BUFx24 root and BUFx12f tree cells; BUFx24 trunk every 150 um; balance stopped after 8 rounds; hold cells 8.2%
 top-route-28,top,draft of e8908a7,route,-258.6,-353211.3,-19.8,,,5836.7,44359,,as route-27 with the BUFx12f trunk balanced to the end; 5495 hold cells on outgoing stitch paths; hold cells 11.6%
 top-route-29,top,draft of e8908a7,route,-195.9,-181238.4,-5.1,,,5502.2,40674,,builder's tree cells; global-route hold margin 3 ps; repair stage cuts wires at 150 um; hold cells 6.7%
-top-signoff-4,top,e2f8795,signoff,,,,,,,,,route-12; partial run of ir only; drop VDD 2.27% (14.3 mV) and VSS 1.67% (10.5 mV) at the fail log SRAM
+top-signoff-6,top,e2f8795,signoff,,,,,,,,,route-12; partial run of ir only; drop VDD 2.27% (14.3 mV) and VSS 1.67% (10.5 mV) at the fail log SRAM
 top-route-13,top,8d7824d,route,-73.5,-135314.4,-25.7,,0,5412.7,42126,,14 M5 straps of each rail over each SRAM; M8 at 5.2 um over the die; M9 straps 0.8 um off the west edge; tile view with its edge shapes as drawn; register tree 95 ps deeper at FF; worst hold stitch_tx_6[254] at FF
 top-route-14,top,draft of 8d7824d,route,-93.8,-120608.9,-21.1,,0,5301.3,40812,,grid of route-13 with the tile view of route-12; scratch copy on one thread; tree as deep as route-13
 top-route-15,top,draft of 8d7824d,route,-111.4,-115592.7,-16.4,,0,5308.6,41439,,route-12 with only the M9 straps 0.8 um east; scratch copy on one thread; tree as deep as route-13
 top-route-16,top,e5a9190,route,-84.8,-123726.5,-0.8,,2,5395.6,41728,,route-12's scripts with the floorplan made again on one thread; same tree and figures as route-12
-top-signoff-5,top,8d7824d,signoff,,,,,0,,,,route-13; partial runs of ir and routing; drop VDD 1.39% (8.78 mV) and VSS 0.88% at the fail log SRAM; routing 0 markers 0 shorts 0 opens; both pending rows removed
+top-signoff-7,top,8d7824d,signoff,,,,,0,,,,route-13; partial runs of ir and routing; drop VDD 1.39% (8.78 mV) and VSS 0.88% at the fail log SRAM; routing 0 markers 0 shorts 0 opens; both pending rows removed
 tile-signoff-7,tile,0b7416f,sign-off,11.8,,5.9,,0,5579.5,38329,65.5,whole run on route-10; SIGNOFF PASS; 27 passed; ir 0.24% VDD 0.25% VSS; coverage 100% lines 99.4% branches; mutants 28 of 30 and 18 of 20; power 4.10 mW; 12.5 min on 8 threads
 top-route-30,top,88012cb,route,-256.8,-180365.3,-20.9,,0,5551.7,40706,,flow of route-29 on tile-route-10 and its views on wires; whole flow in 3.8 min on 8 threads; hold cells 7.7%
-top-route-31,top,f66676e,route,-406.2,-227813.7,0.8,,0,5695.7,42578,,route-30 with the supply grid of top-route-13 (dense M5 over the SRAMs; M8 at 5.2 um); register mean 588.7 ps at SS; worst g_relay[0] evt_valid into the fail log writer's event gate; hold cells 9.4%; layout of the whole sign-off top-signoff-6
+top-route-31,top,f66676e,route,-406.2,-227813.7,0.8,,0,5695.7,42578,,route-30 with the supply grid of top-route-13 (dense M5 over the SRAMs; M8 at 5.2 um); register mean 588.7 ps at SS; worst g_relay[0] evt_valid into the fail log writer's event gate; hold cells 9.4%; layout of the whole sign-off top-signoff-8
