@@ -9,7 +9,113 @@ need_file $sdc "constraints of mode $mode"
 if {![info exists ::env(PARASITICS)] || $::env(PARASITICS) ne "none"} {
   set ::clock_tree_built 1
 }
+
+# Take the port reference from the top's own registers
+# The constraints place every port budget with the sign-off's at_mean_arrival,
+# which names the register nearest the mean clock arrival of all the registers
+# it can see. The top's sign-off sees the tiles as macros, so its mean is taken
+# over the top's own registers. Read flat, the tiles' registers would join the
+# mean and pull every port budget some 50 to 110 ps later, so ports would be
+# timed against another reference than the sign-off and the tile views assume.
+# The check therefore hides the tiles' registers from the helper as soon as the
+# constraints source it. A clock that then reaches no register of the top stops
+# the check, since its budgets would silently fall back to the ideal edge.
+set tile_names [dict create {*}[concat {*}[lmap tile $tiles { list $tile 1 }]]]
+set reference_hooked 0
+
+proc in_tile {pin} {
+  set name [get_full_name $pin]
+  set slash [string first / $name]
+  return [expr {$slash > 0 && [dict exists $::tile_names [string range $name 0 $slash-1]]}]
+}
+
+proc report_reference {clock corner every own scale} {
+  set mean_every [expr {[tcl::mathop::+ {*}[dict values $every]] / [dict size $every] * $scale}]
+  set mean_own [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own] * $scale}]
+  puts [format "%s: reference of %s at %s: mean of %d top registers %.1f ps (of all %d registers %.1f ps, %+.1f ps)" \
+    $::check_name $clock $corner [dict size $own] $mean_own [dict size $every] $mean_every [expr {$mean_every - $mean_own}]]
+}
+
+# Drop the tiles' registers from the helper's register lists
+# In laypnr the helper lists {corner {pin latency}} for one clock, and in
+# OpenSTA {clock {pin {corner seconds}}} for every clock. The second form
+# drops a clock with no register of the top, which own_reference then refuses.
+proc own_sinks {clock} {
+  set every [::clock_arrival::every_sink $clock]
+  set own {}
+  dict for {corner pins} $every {
+    dict set own $corner [dict filter $pins script {pin time} { expr {![in_tile $pin]} }]
+    if {![dict size [dict get $own $corner]]} {
+      check_fail "clock $clock reaches [dict size $pins] registers at $corner, none of the top's own, so its port budgets would name no register"
+    }
+    report_reference $clock $::corner $pins [dict get $own $corner] 1.0
+  }
+  return $own
+}
+
+proc own_latencies {{skip {}}} {
+  set every [::clock_arrival::every_latency $skip]
+  set own {}
+  dict for {clock pins} $every {
+    set kept [dict filter $pins script {pin corners} { expr {![in_tile $pin]} }]
+    if {![dict size $kept]} {
+      continue
+    }
+    dict set own $clock $kept
+    foreach corner [dict keys [lindex [dict values $kept] 0]] {
+      set all_times [dict map {pin corners} $pins { dict get $corners $corner }]
+      set own_times [dict map {pin corners} $kept { dict get $corners $corner }]
+      report_reference $clock $corner $all_times $own_times [sta::time_sta_ui 1.0]
+    }
+  }
+  return $own
+}
+
+proc own_reference {clock} {
+  set words [::clock_arrival::every_reference $clock]
+  if {$::clock_tree_built && "-reference_pin" ni $words} {
+    check_fail "at_mean_arrival $clock gave {$words}, which names no register"
+  }
+  if {"-reference_pin" in $words} {
+    set pin [lindex $words [lsearch $words -reference_pin]+1]
+    if {[in_tile $pin]} {
+      check_fail "at_mean_arrival $clock chose [get_full_name $pin] inside a tile"
+    }
+    puts "$::check_name: port budgets of $clock count from [get_full_name $pin]"
+  }
+  return $words
+}
+
+proc hook_reference {args} {
+  if {$::reference_hooked || [info procs ::at_mean_arrival] eq ""} {
+    return
+  }
+  if {[info procs ::clock_arrival::sinks] ne ""} {
+    rename ::clock_arrival::sinks ::clock_arrival::every_sink
+    proc ::clock_arrival::sinks {clock} { own_sinks $clock }
+  } elseif {[info procs ::clock_arrival::latencies] ne ""} {
+    rename ::clock_arrival::latencies ::clock_arrival::every_latency
+    proc ::clock_arrival::latencies {{skip {}}} { own_latencies $skip }
+  } else {
+    check_fail "the sourced at_mean_arrival has no register list that the check knows how to restrict"
+  }
+  rename ::at_mean_arrival ::clock_arrival::every_reference
+  proc ::at_mean_arrival {clock} { own_reference $clock }
+  set ::reference_hooked 1
+  puts "$::check_name: port references restricted to the top's own registers"
+}
+
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+trace add execution source leave hook_reference
 read_sdc $sdc
+trace remove execution source leave hook_reference
+if {!$reference_hooked && [info commands ::at_mean_arrival] ne ""} {
+  check_fail "at_mean_arrival was defined outside the check's hook, so its reference may count the tiles"
+} elseif {!$reference_hooked} {
+  puts "$check_name: note: $sdc sets no port budget against the mean clock arrival"
+}
 set_propagated_clock [all_clocks]
 puts "$check_name: mode $mode from $sdc, clocks [lsort [lmap clock [all_clocks] { get_full_name $clock }]]"
 
