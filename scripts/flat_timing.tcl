@@ -65,7 +65,7 @@ proc own_latencies {{skip {}}} {
     foreach corner [dict keys [lindex [dict values $kept] 0]] {
       set all_times [dict map {pin corners} $pins { dict get $corners $corner }]
       set own_times [dict map {pin corners} $kept { dict get $corners $corner }]
-      report_reference $clock $corner $all_times $own_times [sta::time_sta_ui 1.0]
+      report_reference $clock $::corner $all_times $own_times [sta::time_sta_ui 1.0]
     }
   }
   return $own
