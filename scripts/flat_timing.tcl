@@ -12,14 +12,22 @@ if {![info exists ::env(PARASITICS)] || $::env(PARASITICS) ne "none"} {
 
 # Take the port reference from the top's own registers
 # The constraints place every port budget with the sign-off's at_mean_arrival,
-# which names the register nearest the mean clock arrival of all the registers
-# it can see. The top's sign-off sees the tiles as macros, so its mean is taken
+# which names the register nearest the mean clock arrival of the registers it
+# can see. The top's sign-off sees the tiles as macros, so its mean is taken
 # over the top's own registers. Read flat, the tiles' registers would join the
-# mean and pull every port budget some 50 to 110 ps later, so ports would be
-# timed against another reference than the sign-off and the tile views assume.
-# The check therefore hides the tiles' registers from the helper as soon as the
-# constraints source it. A clock that then reaches no register of the top stops
-# the check, since its budgets would silently fall back to the ideal edge.
+# mean and move every port budget some 45 to 110 ps later, so the ports would
+# be timed against another reference than the one the sign-off and the tile
+# views assume. The check therefore hides the tiles' registers from the helper
+# as soon as the constraints source it. A clock that then reaches no register
+# of the top stops the check, because its budgets would silently fall back to
+# the ideal clock edge.
+# Note that timers differ on a reference pin. OpenSTA, which the sign-off runs,
+# takes the reference register's late arrival for an output's setup and its
+# early arrival for hold, without reconvergence credit. The router's timer
+# takes the opposite edges and credits the clock path shared with the port's
+# register, so its port slacks come out tens of picoseconds below the
+# sign-off's. Run the check under OpenSTA to compare with the sign-off path by
+# path.
 set tile_names [dict create {*}[concat {*}[lmap tile $tiles { list $tile 1 }]]]
 set reference_hooked 0
 
@@ -46,7 +54,7 @@ proc own_sinks {clock} {
   dict for {corner pins} $every {
     dict set own $corner [dict filter $pins script {pin time} { expr {![in_tile $pin]} }]
     if {![dict size [dict get $own $corner]]} {
-      check_fail "clock $clock reaches [dict size $pins] registers at $corner, none of the top's own, so its port budgets would name no register"
+      check_fail "clock $clock reaches [dict size $pins] registers at $::corner, none of the top's own, so its port budgets would name no register"
     }
     report_reference $clock $::corner $pins [dict get $own $corner] 1.0
   }
