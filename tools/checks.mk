@@ -67,5 +67,9 @@ clock-slew:
 	$(call timing_checks,scripts/clock_slew.tcl,$(CHECK_BUILD)/clock_slew,$(CHECK_MODES))
 
 # Flat timing of every mode and corner
+# laypnr times a port budget's reference register on the opposite clock edges
+# to OpenSTA and with reconvergence credit, so its port slacks come out below
+# the sign-off's. CHECK_TOOL=sta matches the sign-off, at about 6 minutes a
+# session against 13 seconds.
 flat-timing:
 	$(call timing_checks,scripts/flat_timing.tcl,$(CHECK_BUILD)/flat_timing,$(CHECK_MODES))
