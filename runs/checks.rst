@@ -278,3 +278,307 @@ Open
   timing, so it does not show races.
 - The partial sign-off ran the slack group only. Clocks, electrical rules, IR
   drop and the layout checks of this layout were not run.
+
+Flat timing against the top's own registers
+-------------------------------------------
+
+The flat timing check now counts its port budgets from the same reference as
+the top's sign-off. The constraints take each budget's reference register from
+``at_mean_arrival``, and the check hides the tiles' registers from it, so the
+register is chosen nearest the mean clock arrival of the top's own registers
+at each corner. The check prints both means and the chosen register of each
+clock, and it stops when a clock's budgets would name no register of the top.
+Run ``checks-2`` used the check scripts of commit ``99adec6`` on the tile of
+``tile-route-9`` (``build/so_tile``) and the top of ``top-route-12``.
+
+The top's netlist and parasitics came from a new partial sign-off,
+``top-signoff-6``, made with the tile's Liberty views rewritten on the tile's
+extracted wires. Its figures are those of ``top-signoff-5`` (setup -315.1 ps
+and hold -67.4 ps at SS in ``func``). The flat check reads no tile view, so
+its inputs were the same netlists and parasitics as in ``checks-1``, and run
+``checks-1`` is the "before" of the tables below.
+
+.. code-block:: sh
+
+   signoff run signoff/top.toml --only slack --out build/so_top -j 3
+   make flat-timing CHECK_THREADS=3
+
+.. code-block:: text
+
+   FLAT-TIMING: reference of core_clk at SS: mean of 5766 top registers 431.5 ps (of all 59846 registers 538.1 ps, +106.6 ps)
+   FLAT-TIMING: port budgets of core_clk count from u_run_sequencer.tile_abort[0]$_SDFF_PP0_/CLK
+
+The mean over the top's registers comes within 1 ps of the sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Flat, the top's registers
+     - Sign-off
+     - Flat, every register
+   * - ``core_clk`` SS
+     - 431.5 ps
+     - 432.2 ps
+     - 538.1 ps
+   * - ``core_clk`` TT
+     - 337.6 ps
+     - 338.1 ps
+     - 408.2 ps
+   * - ``core_clk`` FF
+     - 288.4 ps
+     - 288.8 ps
+     - 336.0 ps
+   * - ``shift_g0`` SS
+     - 686.5 ps
+     - 687.5 ps
+     - 749.4 ps
+   * - ``shift_g0`` TT
+     - 510.0 ps
+     - 510.6 ps
+     - 562.4 ps
+   * - ``shift_g0`` FF
+     - 413.7 ps
+     - 414.3 ps
+     - 458.7 ps
+
+``test_clk`` reaches five registers of the top and none of the tiles, so its
+reference did not move.
+
+Results
+~~~~~~~
+
+The check still fails in every mode. ``checks-2`` is the default run, with
+the router's timer, 13 seconds a session. ``checks-3`` ran the same check
+script under OpenSTA's ``sta``, the sign-off's timer, from the scratch script
+described below, with one thread a session and the three modes side by side
+(5 to 6.5 minutes and 4.5 to 5.3 GB a session). ``make flat-timing
+CHECK_TOOL=sta`` gives the same sessions from the recipe. It was run for
+``func`` at TT only, with the same figures, in 4 min 21 s with three
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, before
+     - Setup, ``checks-2``
+     - Setup, ``checks-3``
+     - Hold, before
+     - Hold, ``checks-2``
+     - Hold, ``checks-3``
+   * - func SS
+     - -177.7 ps
+     - -174.8 ps
+     - -104.8 ps
+     - -69.3 ps
+     - -69.5 ps
+     - -70.0 ps
+   * - func TT
+     - -21.5 ps
+     - -66.9 ps
+     - -12.8 ps
+     - -49.3 ps
+     - -66.1 ps
+     - -66.7 ps
+   * - func FF
+     - +34.4 ps
+     - -6.8 ps
+     - +38.0 ps
+     - -31.8 ps
+     - -65.8 ps
+     - -65.2 ps
+   * - shift SS
+     - -131.5 ps
+     - -195.6 ps
+     - -129.1 ps
+     - -0.0 ps
+     - -48.6 ps
+     - -20.6 ps
+   * - shift TT
+     - +375.9 ps
+     - +326.1 ps
+     - +377.5 ps
+     - -11.9 ps
+     - -53.8 ps
+     - -36.8 ps
+   * - shift FF
+     - +632.1 ps
+     - +605.7 ps
+     - +632.1 ps
+     - -19.1 ps
+     - -58.2 ps
+     - -46.5 ps
+   * - capture SS
+     - -167.3 ps
+     - -195.6 ps
+     - -123.7 ps
+     - -0.0 ps
+     - -48.6 ps
+     - -18.8 ps
+   * - capture TT
+     - +333.9 ps
+     - +326.1 ps
+     - +382.0 ps
+     - -11.9 ps
+     - -53.8 ps
+     - -34.0 ps
+   * - capture FF
+     - +593.9 ps
+     - +605.7 ps
+     - +632.1 ps
+     - -19.1 ps
+     - -58.2 ps
+     - -42.7 ps
+
+The worst setup paths run from tile 1 to ``stitch_tx_1[217]`` and
+``stitch_tx_1[47]`` in ``func``, and from tile 6 to ``scan_out[66]`` in the
+test modes (tile 7 to ``scan_out[77]`` at FF). The worst hold path in every mode and corner runs from
+``stitch_rx_1[165]`` into tile 1, the same input that the sign-off reports
+(-67.4 ps at SS against the views with wires).
+
+Twelve crossings between shift groups were timed in each test mode and
+corner. In ``checks-2`` two miss setup at SS: ``shift_g3`` to ``shift_g0``
+by 195.6 ps (tile 6 to ``scan_out[66]``) in both modes and, in ``capture``,
+``shift_g0`` to ``shift_g1`` by 98.5 ps (``scan_en`` to a scan enable in tile
+2). ``checks-3`` gives -129.1 ps and -95.2 ps for the same two. No crossing
+misses hold, and the least hold slack of a crossing is 2,469.3 ps.
+
+Comparison with the top's sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port path's worst slack in the flat check was compared with the
+endpoint slack that ``top-signoff-6`` lists for the same port, where both
+start or end at the same register of the top. The flat figures were written
+by a scratch script that sources the check and then lists the worst path at
+every port; it is not part of the project. A few paths of ``func`` at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Before
+     - ``checks-2``
+     - ``checks-3``
+     - Sign-off
+   * - ``cfg_valid`` to ``u_cfg_link.word[29]``, setup
+     - -177.7 ps
+     - -67.8 ps
+     - -68.2 ps
+     - -68.9 ps
+   * - ``u_cfg_link.cfg_ready`` to ``cfg_ready``, setup
+     - +150.2 ps
+     - +88.7 ps
+     - +112.5 ps
+     - +113.2 ps
+   * - ``u_cfg_link.cfg_ready`` to ``cfg_ready``, hold
+     - +6.2 ps
+     - +157.6 ps
+     - +181.2 ps
+     - +181.9 ps
+   * - ``u_rsp_link.rsp_data[27]`` to ``rsp_data[27]``, hold
+     - -69.3 ps
+     - +82.1 ps
+     - +105.7 ps
+     - +106.4 ps
+   * - tile 1 to ``stitch_tx_1[217]``, setup
+     - -71.7 ps
+     - -174.8 ps
+     - -104.8 ps
+     - -101.6 ps
+
+Over every such path, flat minus sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Before
+     - ``checks-2``
+     - ``checks-3``
+   * - Inputs to the top's registers, ``func``
+     - -44 to -109 ps setup, +41 to +104 ps hold
+     - within 1.5 ps setup; hold 1 ps in the median, at most 12.6 ps
+     - within 0.7 ps
+   * - Outputs from the top's registers, ``func``
+     - +13 to +37 ps setup, -68 to -176 ps hold
+     - -23 to -29 ps, setup and hold alike
+     - within 0.7 ps
+   * - Port paths of the top's registers, ``capture``
+     - -59 to -98 ps setup at inputs, up to -120 ps hold at outputs
+     - -15 to -29 ps in the median, at most -51 ps
+     - within 0.8 ps
+   * - Port paths of the top's registers, ``shift``
+     - as in ``capture``
+     - as in ``capture``
+     - within 6.1 ps
+   * - Outputs from the tiles' registers, every mode
+     - +42 to -174 ps
+     - -44 to -74 ps
+     - within 5.3 ps in ``func`` and ``capture`` (the scan outputs of
+       ``func`` aside), 10.7 ps in ``shift``
+
+The reference now matches: under the sign-off's own timer the flat port
+paths agree with the sign-off to within a picosecond in ``func`` and
+``capture``. The router's timer does not, and the difference is the timer's.
+OpenSTA takes the reference register's late arrival for an output's setup
+and its early arrival for hold, with no reconvergence credit. The router's
+timer takes the opposite edges and credits the clock path that the
+reference shares with the port's register:
+
+.. code-block:: text
+
+   router's timer, setup at cfg_ready, SS
+     1111.48 ^ u_run_sequencer.tile_abort[0]$_SDFF_PP0_/CLK (SDFHx2_ASAP7_75t_SL)
+       46.11   clock reconvergence pessimism
+   OpenSTA, the top alone with the tile's views, the same path
+     1180.75 ^ u_run_sequencer.tile_arm$_SDFF_PP0_/CLK (SDFHx3_ASAP7_75t_L)
+        0.00   clock reconvergence pessimism
+
+Both registers hang on the same leaf buffer (``clkbuf_leaf_68__06583_``), so
+the gap is the timer's. The router's timer is tighter by the reference's
+spread from early to late less the shared part, some 23 to 29 ps for the
+top's outputs and 45 to 74 ps for the tiles' outputs, whose clock leaves the
+reference's early in the tree. In the test modes its inputs come out 15 to
+30 ps tighter too, which was not traced.
+
+The stitch paths miss under both timers and in the sign-off, so those misses
+belong to the layout. At SS, setup at ``stitch_tx_1[217]`` misses by
+104.8 ps under OpenSTA (101.6 ps in the sign-off, 174.8 ps by the router's
+timer), and hold at ``stitch_rx_1[165]`` by 67.4 to 70.0 ps.
+The scan outputs in ``func`` differ by up to 281 ps because their bound is a
+``set_max_delay -ignore_clock_latency``, and the tile's view carries the
+tile's clock insertion inside its arc to ``scan_out``, where the flat design
+ignores it as clock latency.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Three copies of the constraints in a scratch folder were run in ``func`` at
+SS, as the test cases "Project checks" record them. They take the scan
+ports' budgets against a clock on ``test_mode`` that reaches no register, the
+core ports' budgets against a clock on ``u_tile_0/clk`` that reaches the
+tile's registers only, and raise the link inputs' budget from 357 to 500 ps:
+
+.. code-block:: text
+
+   FLAT-TIMING FAIL: at_mean_arrival spare_clk gave {-clock spare_clk}, which names no register
+   FLAT-TIMING FAIL: clock tile_clk reaches 6760 registers at SS, none of the top's own, so its port budgets would name no register
+   FLAT-TIMING FAIL: func/SS setup -210.8 ps, hold -69.5 ps
+
+With the first copy, the check as it stood before went on and timed the
+scan ports against the clock's ideal edge.
+
+Not checked
+~~~~~~~~~~~
+
+- Under ``sta`` the ``shift`` sessions counted 496 of the top's registers on
+  ``shift_g0`` (mean 682.9 ps at SS) where the router's timer and the
+  ``capture`` sessions count 5,766 and the sign-off 5,764, and they timed 77
+  output ports instead of 2,181. Why was not traced, and the ``shift``
+  comparison under ``sta`` stands at 6.1 ps for that reason.
+- The check's default timer stays the router's. It is some 28 times faster
+  and 15 to 74 ps tighter than the sign-off on port paths, so its port misses
+  overstate the sign-off's. Which timer the check should run by default is
+  open.
+- Only the slack group of the sign-off ran for ``top-signoff-6``.

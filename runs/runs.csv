@@ -60,3 +60,6 @@ top-signoff-4,top,e2f8795,signoff,-113.7,-19520,-14.4,,,5395.6,41728,,route-12; 
 handoff-1,both,d5b1cf5,hand-off,,,,,,,,,tile-route-9 and top-route-12; 21 views in 366 MB in 32 s; top views one session a corner on the final SPEF; tile views written without wires (insertion 191.5 ps against 250.0 ps at SS)
 checks-1,both,c37e422,checks,-177.7,,-69.3,,,,,,tile-route-9 and top-route-12 flat; reset-x shift-sim row-skew vt-share hold-area clock-slew pass; flat-timing fails in every mode; row skew 58.9/67.3/75.7 ps at SS/TT/FF; flat port budgets count every register (106.1 ps later at SS)
 top-signoff-5,top,e2f8795,signoff,-315.1,-139923,-67.4,,,5395.6,41728,,route-12; partial run (slack only) with the tile's views written in a scratch folder on the tile's SPEF (not committed); 2078 of 2181 outputs miss setup at SS; about 2000 stitch inputs miss hold at every corner
+top-signoff-6,top,e2f8795,signoff,-315.1,-139923,-67.4,,,5395.6,41728,,route-12; partial run (slack only) with the tile's views rewritten on its wires; netlist and SPEF of checks-2 and checks-3; figures as top-signoff-5; core_clk reference mean 432.2 ps at SS
+checks-2,both,99adec6,checks,-195.6,,-69.5,,,,,,tile-route-9 and top-route-12 flat; flat-timing only; port budgets from the top's own registers (mean 431.5 ps at SS against 538.1 over every register); fails in every mode; port paths 15 to 74 ps below top-signoff-6 by the router's timer
+checks-3,both,99adec6,checks,-129.1,,-70.0,,,,,,checks-2 under OpenSTA's sta (one thread a session); the top's port paths within 0.8 ps of top-signoff-6 in func and capture and 6.1 ps in shift; stitch setup -104.8 ps and hold -70.0 ps at SS
