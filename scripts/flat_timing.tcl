@@ -45,9 +45,10 @@ proc report_reference {clock corner every own scale} {
 }
 
 # Drop the tiles' registers from the helper's register lists
-# In laypnr the helper lists {corner {pin latency}} for one clock, and in
-# OpenSTA {clock {pin {corner seconds}}} for every clock. The second form
-# drops a clock with no register of the top, which own_reference then refuses.
+# Under the router's timer the helper lists {corner {pin latency}} for one
+# clock, and under OpenSTA {clock {pin {corner seconds}}} for every clock. The
+# second form drops a clock with no register of the top, which own_reference
+# then refuses.
 proc own_sinks {clock} {
   set every [::clock_arrival::every_sink $clock]
   set own {}
