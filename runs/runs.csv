@@ -90,5 +90,5 @@ tile-signoff-7,tile,0b7416f,sign-off,11.8,,5.9,,0,5579.5,38329,65.5,whole run on
 top-route-30,top,88012cb,route,-256.8,-180365.3,-20.9,,0,5551.7,40706,,flow of route-29 on tile-route-10 and its views on wires; whole flow in 3.8 min on 8 threads; hold cells 7.7%
 top-route-31,top,f66676e,route,-406.2,-227813.7,0.8,,0,5695.7,42578,,route-30 with the supply grid of top-route-13 (dense M5 over the SRAMs; M8 at 5.2 um); register mean 588.7 ps at SS; worst g_relay[0] evt_valid into the fail log writer's event gate; hold cells 9.4%; layout of the whole sign-off top-signoff-8
 top-signoff-9,top,e2f8795,signoff,-315.1,-139923,-67.4,,,5395.6,41728,,route-12; partial run (slack only) with the tile's views rewritten on its wires; netlist and SPEF of checks-2 and checks-3; figures as top-signoff-5; core_clk reference mean 432.2 ps at SS
-checks-2,both,99adec6,checks,-195.6,,-69.5,,,,,,tile-route-9 and top-route-12 flat; flat-timing only; port budgets from the top's own registers (mean 431.5 ps at SS against 538.1 over every register); fails in every mode; port paths 15 to 74 ps below top-signoff-6 by the router's timer
-checks-3,both,99adec6,checks,-129.1,,-70.0,,,,,,checks-2 under OpenSTA's sta (one thread a session); the top's port paths within 0.8 ps of top-signoff-6 in func and capture and 6.1 ps in shift; stitch setup -104.8 ps and hold -70.0 ps at SS
+checks-2,both,99adec6,checks,-195.6,,-69.5,,,,,,tile-route-9 and top-route-12 flat; flat-timing only; port budgets from the top's own registers (mean 431.5 ps at SS against 538.1 over every register); fails in every mode; port paths 15 to 74 ps below top-signoff-9 by the router's timer
+checks-3,both,99adec6,checks,-129.1,,-70.0,,,,,,checks-2 under OpenSTA's sta (one thread a session); the top's port paths within 0.8 ps of top-signoff-9 in func and capture and 6.1 ps in shift; stitch setup -104.8 ps and hold -70.0 ps at SS
