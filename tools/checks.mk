@@ -67,9 +67,11 @@ clock-slew:
 	$(call timing_checks,scripts/clock_slew.tcl,$(CHECK_BUILD)/clock_slew,$(CHECK_MODES))
 
 # Flat timing of every mode and corner
+# It runs in OpenSTA, the sign-off's own timer, at about 6 minutes a session.
 # laypnr times a port budget's reference register on the opposite clock edges
-# to OpenSTA and with reconvergence credit, so its port slacks come out below
-# the sign-off's. CHECK_TOOL=sta matches the sign-off, at about 6 minutes a
-# session against 13 seconds.
+# and with reconvergence credit, so its port slacks came out 15 to 74 ps below
+# the sign-off's (FLAT_TOOL=laypnr takes 13 seconds a session).
+FLAT_TOOL ?= sta
+flat-timing: CHECK_TOOL = $(FLAT_TOOL)
 flat-timing:
 	$(call timing_checks,scripts/flat_timing.tcl,$(CHECK_BUILD)/flat_timing,$(CHECK_MODES))

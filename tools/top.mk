@@ -4,7 +4,7 @@ TOP_BUILD ?= build/top
 TOP_ABSTRACT ?= build/tile/abstract
 TOP_TILE_LEF ?= $(TOP_BUILD)/tile_view/ibist_tile.lef
 TOP_PLATFORM ?= $(PLATFORM_DIR)
-TOP_THREADS ?= $(NUM_THREADS)
+TOP_THREADS := $(LAYOUT_THREADS)
 TOP_VT ?= LVT RVT SLVT
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
@@ -130,9 +130,11 @@ $(TOP_CTS): $(TOP_STAMPS)/cts
 $(TOP_ROUTE): $(TOP_STAMPS)/route
 	$(call top_layout,flow/top/route.tcl,5_route,STAGE_IN=$(TOP_CTS) $(TOP_CORNER_ENV))
 
-# Repair on the extracted routes
+# Repair on the extracted routes, setup at SS and then hold at FF
 $(TOP_ECO): $(TOP_STAMPS)/eco
-	$(call top_layout,flow/top/eco.tcl,6_eco,STAGE_IN=$(TOP_ROUTE) $(TOP_CORNER_ENV))
+	$(call top_layout,flow/top/eco.tcl,6_eco_setup,STAGE_IN=$(TOP_ROUTE) TOP_CORNERS=SS ECO_STEP=setup)
+	$(call top_layout,flow/top/eco.tcl,6_eco_hold,STAGE_IN=$(TOP_BUILD)/eco_setup.odb TOP_CORNERS=FF ECO_STEP=hold)
+	cp $(TOP_BUILD)/eco_hold.odb $@
 
 # Final database, netlist, parasitics and reports
 $(TOP_FINAL): $(TOP_STAMPS)/final

@@ -25,7 +25,8 @@ proc top_repair_hold {margin} {
 # timing worse is taken back.
 # Wires are cut at the same length as in the earlier repairs, since the
 # default length strung small buffers along a long path near the limit.
-proc top_repair_routed {hold_margin extract_args} {
+proc top_repair_routed {hold_margin extract_args {skip_hold 0}} {
+  set options [expr {$skip_hold ? {-skip_hold} : {}}]
   repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args \
-    -design_args {-max_wire_length 150}
+    -design_args {-max_wire_length 150} {*}$options
 }
