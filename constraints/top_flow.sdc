@@ -71,6 +71,13 @@ set_output_delay {*}$group_outside -min 0 [get_ports scan_out*]
 set_output_delay {*}$test_outside -max 1000 [get_ports scan_phase]
 set_output_delay {*}$test_outside -min 0 [get_ports scan_phase]
 
+# Bound the scan outputs as the functional mode does
+# The functional mode bounds each scan output's wire to one test_clk period
+# from its register, less the port's 1 ns, and the groups of clocks here hide
+# that path. The same bound on the shift path makes repair build those long
+# wires from strong cells.
+set_max_delay 2500 -ignore_clock_latency -to [get_ports scan_out*]
+
 # Functional ports in the test modes
 # Shift and capture time the stitch and link ports against the group 0 clock,
 # and hold repair has to see those paths too.

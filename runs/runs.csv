@@ -92,3 +92,4 @@ top-route-31,top,f66676e,route,-406.2,-227813.7,0.8,,0,5695.7,42578,,route-30 wi
 top-signoff-9,top,e2f8795,signoff,-315.1,-139923,-67.4,,,5395.6,41728,,route-12; partial run (slack only) with the tile's views rewritten on its wires; netlist and SPEF of checks-2 and checks-3; figures as top-signoff-5; core_clk reference mean 432.2 ps at SS
 checks-2,both,99adec6,checks,-195.6,,-69.5,,,,,,tile-route-9 and top-route-12 flat; flat-timing only; port budgets from the top's own registers (mean 431.5 ps at SS against 538.1 over every register); fails in every mode; port paths 15 to 74 ps below top-signoff-9 by the router's timer
 checks-3,both,99adec6,checks,-129.1,,-70.0,,,,,,checks-2 under OpenSTA's sta (one thread a session); the top's port paths within 0.8 ps of top-signoff-9 in func and capture and 6.1 ps in shift; stitch setup -104.8 ps and hold -70.0 ps at SS
+tile-signoff-8,tile,8ae1190,sign-off,,,,,,,,,tile_shift.toml partial run (power ir) on route-10 with the configuration that includes tile.toml; shift window 1250 to 2245 ns; power 2.82 mW; ir drop 0.08% VDD 0.15% VSS

@@ -17,24 +17,30 @@ source $::env(TOP_HOOKS)
 # Read the constraints again on the extracted wires
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints find when they are read.
+proc read_wires {file} {
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners { read_spef -corner $corner $file }
+  } else {
+    read_spef $file
+  }
+}
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(TOP_BUILD)/eco_start.spef
-foreach corner $corners {
-  read_spef -corner $corner $::env(TOP_BUILD)/eco_start.spef
-}
+read_wires $::env(TOP_BUILD)/eco_start.spef
 read_sdc $::env(TOP_SDC)
-foreach corner $corners {
-  read_spef -corner $corner $::env(TOP_BUILD)/eco_start.spef
-}
+read_wires $::env(TOP_BUILD)/eco_start.spef
 
 # Repair the last misses on extracted wires
-# Hold is repaired to 2 ps here, after the global routes left every end with
-# some margin, so that the final extraction does not reopen an end.
-top_repair_routed 2 [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+# Setup is repaired in a session of the slow corner and hold in one of the
+# fast corner, as the sign-off times them. With both corners in one session
+# the fast corner's hold read up to 12 ps better than the sign-off's, on 1,203
+# paths between relay and band registers.
+set step $::env(ECO_STEP)
+top_repair_routed 2 [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] [expr {$step eq "setup"}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 drt::check_drc -output_file $::env(TOP_REPORTS)/eco_drc.rpt
 
 # Save checkpoint
-write_db $::env(TOP_BUILD)/eco.odb
-write_def $::env(TOP_BUILD)/eco.def
+write_db $::env(TOP_BUILD)/eco_$step.odb
+write_def $::env(TOP_BUILD)/eco_$step.def
