@@ -290,6 +290,23 @@ class Scenario:
         s.read(UNIT_TOP, TOP_STATUS, [block.status()])
         s.note("core reset in mid-run")
 
+    def do_abort_lead(self, a):
+        """START, then ABORT at once, which reaches the tiles in the last cycle of the gap."""
+        s = self.script
+        block = self.block
+        s.cmd(CMD_START)
+        s.cmd(CMD_ABORT)
+        block.abort()
+        s.op("poll", 2000, (UNIT_TOP << 28) | TOP_STATUS, 0x3, 0)
+        s.read(UNIT_TOP, TOP_STATUS, [block.status()], masks=[0xFFFFFFFB])
+
+        # No pattern word was sent, so the outgoing generators keep the last run's state
+        for t in range(TILES):
+            self.read_check(t, 0x13, 1)
+            self.read_check(t, 0x28, 8)
+            s.read(t, 0x11, [0], masks=[0x08])
+        s.note("abort in the lead-in, outgoing cycle and states kept")
+
     def header_words(self, header):
         return [(header >> (32 * k)) & 0xFFFFFFFF for k in range(4)]
 
