@@ -14,6 +14,7 @@ The records in ``tile/`` and ``top/`` give the failing paths or report lines
 of each deciding run, the diagnosis, the fix that followed and the figures
 before and after.
 
-Two records cover both levels: the hand-off run, which lists the views that
-``make handoff`` wrote, and the project checks on the final layouts, with the
-figures of each check.
+Three records cover both levels: the hand-off run, which lists the views that
+``make handoff`` wrote, the project checks on the final layouts, with the
+figures of each check, and the bench checks added for the tile's surviving
+mutants, with the mutant counts before and after.

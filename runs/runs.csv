@@ -86,3 +86,5 @@ top-route-14,top,draft of 8d7824d,route,-93.8,-120608.9,-21.1,,0,5301.3,40812,,g
 top-route-15,top,draft of 8d7824d,route,-111.4,-115592.7,-16.4,,0,5308.6,41439,,route-12 with only the M9 straps 0.8 um east; scratch copy on one thread; tree as deep as route-13
 top-route-16,top,e5a9190,route,-84.8,-123726.5,-0.8,,2,5395.6,41728,,route-12's scripts with the floorplan made again on one thread; same tree and figures as route-12
 top-signoff-5,top,8d7824d,signoff,,,,,0,,,,route-13; partial runs of ir and routing; drop VDD 1.39% (8.78 mV) and VSS 0.88% at the fail log SRAM; routing 0 markers 0 shorts 0 opens; both pending rows removed
+tile-signoff-7,tile,ff9d140,sign-off,,,,,,,,,partial runs (lock design bench; mutants; coverage) for the bench's mutant checks; bench 15 of 15 in 9.3 s of simulation; mutants all 30 of 30 and control 20 of 20 (from 28 and 18); lines 100% branches 99.4%
+top-signoff-6,top,ff9d140,signoff,,,,,,,,,partial runs (lock design bench; mutants; coverage) for the bench's mutant checks; bench 16 of 16 in 9.0 s of simulation; mutants all 29 of 30 and control 19 of 20 as before; lines 99.6% branches 99.3%

@@ -1,0 +1,132 @@
+Bench checks for the tile's surviving mutants
+=============================================
+
+The tile's last whole sign-off (``build/so_tile``, on sources equal to those
+of commit ``0b7416f``) caught 28 of 30 mutants in the draw over all modules
+and 18 of 20 in control logic. Four survived, each because no run produced the
+case that shows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Behaviour it breaks
+   * - 5 (all)
+     - ``tile_regs.sv:122``, bit 0 of ``request_addr`` stuck at 0 in the
+       ``CTRL`` address compare
+     - A write to ``STATUS`` (0x011, read-only) also writes ``CTRL.late``
+   * - 22 (all)
+     - ``fail_reduce.sv:37``, bit 0 of the class taken from wires 30 and 31
+       of group 1 stuck at 0 when wires 28 and 29 pass
+     - An event whose lowest failing wire is 62 or 63 and of class delay or
+       short carries the wrong class into the fail log
+   * - 99 (control)
+     - ``pattern_gen.sv:76``, ``step_index != 3'd7`` stuck at 1 in the
+       expected generator
+     - A program of eight non-zero steps starts over at step 0 on the
+       incoming side, and the run never ends
+   * - 110 (control)
+     - ``tile_seq.sv:84``, ``~tx_stop`` stuck at 1 in ``tx_begin``
+     - An abort in the last cycle of the gap still loads the outgoing PRBS
+       state from the seeds and clears ``TX_CYCLE``
+
+Three runs gained a check each, with new actions in the cases and one new
+script action in the vector generator (``abort_lead``). No thirteenth run was
+added.
+
+* ``packets`` writes ``CTRL`` = 0 and ``STATUS`` = all ones to all tiles in one
+  packet, then reads ``CTRL`` of tiles 0 and 7, which must read 0.
+* ``classes`` ends with a program of all eight steps (walking ones, PRBS,
+  walking zeros, both counts, aggressor, checkerboard and PRBS again), late
+  compare on, and wires 62 and 63 of tile 7's outgoing bundle late. Tile 0 is
+  the only failing tile, so each of its 44 events is logged with wire 62 or 63
+  as the lowest failing wire and the delay class.
+* ``arm_start`` ends with ``START`` followed at once by ``ABORT``. The abort
+  reaches the tiles in the last cycle of the gap, the earliest that the link
+  allows. ``TX_CYCLE`` and ``TX_STATE`` of every tile must then hold the
+  values of the run before, and ``tx_done`` must be low.
+
+The last check rests on a reading of the *Interface* page, section Patterns,
+which loads the PRBS state "when the side starts". The *Shimodan-IBIST
+specification*, section Tile, starts the expected copy on the first pattern
+cycle, and the bench takes the same point for the outgoing copy. The
+documents do not give the values of ``TX_CYCLE`` and ``TX_STATE`` between
+``START`` and the first pattern word, so this point should be stated there.
+
+Before the sign-off runs, each new check was run against a copy of the RTL
+with its mutant written in by hand (not committed). Every copy failed its run
+and passed the others, and the RTL passed all twelve.
+
+Results
+-------
+
+The checks ran on commit ``ff9d140`` with three threads:
+
+.. code-block:: sh
+
+   signoff run signoff/tile.toml --only lock,design,bench --out build/so_bench -j 3
+   signoff run signoff/top.toml --only lock,design,bench --out build/so_bench_top -j 3
+   signoff run signoff/tile.toml --only mutants --out build/so_mut_tile -j 3
+   signoff run signoff/top.toml --only mutants --out build/so_mut_top -j 3
+   signoff run signoff/tile.toml --only coverage --out build/so_cov_tile -j 3
+   signoff run signoff/top.toml --only coverage --out build/so_cov_top -j 3
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 43 s          (tile)
+   PASS  bench        16 of 16 items passed, 43 s          (top)
+   PASS  mutants      2 of 2 items passed, 153 s           (tile)
+         all: 100 % (at least 85), 30 of 30 caught (4 others proved equivalent, 2 set aside)
+         control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 1 set aside)
+   PASS  mutants      2 of 2 items passed, 897 s           (top)
+         all: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent)
+         control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The twelve runs took 9.3 s of simulation together at the tile and 9.0 s at
+the top. The draws are those of the earlier runs, mutant for mutant, at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - Before
+     - After
+   * - Tile
+     - Mutants caught, all
+     - 28 of 30
+     - 30 of 30
+   * - Tile
+     - Mutants caught, control
+     - 18 of 20
+     - 20 of 20
+   * - Top
+     - Mutants caught, all
+     - 29 of 30
+     - 29 of 30
+   * - Top
+     - Mutants caught, control
+     - 19 of 20
+     - 19 of 20
+   * - Tile
+     - Line and branch coverage
+     - 100% and 99.4%
+     - 100% and 99.4%
+   * - Top
+     - Line and branch coverage
+     - 99.6% and 99.3%
+     - 99.6% and 99.3%
+
+The tile's figures before are those of ``build/so_tile``, and the top's are
+those of its last partial run of the function group (``build/so_top_func``),
+both on sources equal to those of commit ``0b7416f``, with the same draws. The
+top's two survivors are known misses of the bench guide: mutant 5
+(``mbist.sv:159``, the log SRAM's first failing address) needs a failing SRAM
+model, and mutant 107 (``run_sequencer.sv:238``, ``timer_active`` set for a
+``TIMEOUT`` of 0) shows only after 2^20 cycles. Neither was changed here. The
+only branch that no run reaches at either level is still the ``else`` at
+``pattern_gen.sv:162``.
+
+Gate-level simulation of the new runs was not run.
