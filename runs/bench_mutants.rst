@@ -55,8 +55,9 @@ documents do not give the values of ``TX_CYCLE`` and ``TX_STATE`` between
 ``START`` and the first pattern word, so this point should be stated there.
 
 Before the sign-off runs, each new check was run against a copy of the RTL
-with its mutant written in by hand (not committed). Every copy failed its run
-and passed the others, and the RTL passed all twelve.
+with its mutant written in by hand (not committed), and every copy failed its
+run. The copies and their error lines are listed with the test cases, in
+"Failing inputs of the bench checks".
 
 Results
 -------
