@@ -93,3 +93,5 @@ top-signoff-9,top,e2f8795,signoff,-315.1,-139923,-67.4,,,5395.6,41728,,route-12;
 checks-2,both,99adec6,checks,-195.6,,-69.5,,,,,,tile-route-9 and top-route-12 flat; flat-timing only; port budgets from the top's own registers (mean 431.5 ps at SS against 538.1 over every register); fails in every mode; port paths 15 to 74 ps below top-signoff-9 by the router's timer
 checks-3,both,99adec6,checks,-129.1,,-70.0,,,,,,checks-2 under OpenSTA's sta (one thread a session); the top's port paths within 0.8 ps of top-signoff-9 in func and capture and 6.1 ps in shift; stitch setup -104.8 ps and hold -70.0 ps at SS
 tile-signoff-8,tile,8ae1190,sign-off,,,,,,,,,tile_shift.toml partial run (power ir) on route-10 with the configuration that includes tile.toml; shift window 1250 to 2245 ns; power 2.82 mW; ir drop 0.08% VDD 0.15% VSS
+tile-signoff-9,tile,ff9d140,sign-off,,,,,,,,,partial runs (lock design bench; mutants; coverage) for the bench's mutant checks; bench 15 of 15 in 9.3 s of simulation; mutants all 30 of 30 and control 20 of 20 (from 28 and 18); lines 100% branches 99.4%
+top-signoff-13,top,ff9d140,signoff,,,,,,,,,partial runs (lock design bench; mutants; coverage) for the bench's mutant checks; bench 16 of 16 in 9.0 s of simulation; mutants all 29 of 30 and control 19 of 20 as before; lines 99.6% branches 99.3%
