@@ -240,6 +240,10 @@ steps by ``b = s[30] ^ s[27]``, ``s = {s[29:0], b}``. Each cycle takes 32
 steps, and wire ``i`` of the group carries the ``b`` of step ``i``. The state
 is loaded from the group's seed register when the side starts, and carries
 over from one PRBS step of the program to the next. A zero seed gives zeros.
+The outgoing side starts at its first pattern cycle, after its marker and
+gap, as the expected generator does. ``TX_CYCLE`` and ``TX_STATE`` therefore
+keep the previous run's values until then, also when an ``ABORT`` arrives
+before that cycle.
 
 The outgoing side drives all zeros while it is idle.
 
