@@ -1,6 +1,46 @@
 Project checks on the final layouts
 ===================================
 
+Layouts of the whole sign-off runs
+----------------------------------
+
+The checks ran again (run ``checks-4``) on the layouts that the last whole
+sign-off runs exported: the tile of ``tile-signoff-7`` (layout run
+``tile-route-10``) and the top of ``top-signoff-11`` (layout run
+``top-route-32``, commit ``6cc9174``). Flat timing ran in OpenSTA, one mode a
+process, about 6 minutes a session.
+
+.. code-block:: sh
+
+   make -k reset-x shift-sim row-skew vt-share hold-area clock-slew CHECK_THREADS=2 SIM_THREADS=2
+   make flat-timing CHECK_MODES=func     # and shift, capture, side by side
+
+.. code-block:: text
+
+   RESET-X PASS: no control output unknown in 64 cycles
+   SHIFT-SIM PASS: 98 chains returned 64 bits each after their length
+   ROW-SKEW PASS: SS skew 27.4 ps across the row, within 120 ps
+   ROW-SKEW PASS: TT skew 21.4 ps across the row, within 120 ps
+   ROW-SKEW PASS: FF skew 18.6 ps across the row, within 120 ps
+   VT-SHARE PASS: SLVT at most 32% at every level (whole design 8.67%)
+   HOLD-AREA FAIL: hold buffers at 7% of cell area or more in top 9.14%
+   FLAT-TIMING FAIL: func/SS setup -210.5 ps, hold -7.9 ps
+   FLAT-TIMING FAIL: func/TT setup -21.9 ps, hold -7.9 ps
+   FLAT-TIMING FAIL: func/FF hold -7.5 ps
+   FLAT-TIMING PASS: shift/SS setup and hold met
+   FLAT-TIMING FAIL: shift/FF hold -0.6 ps
+   FLAT-TIMING PASS: capture/SS setup and hold met
+   FLAT-TIMING FAIL: capture/FF hold -7.5 ps
+
+Flat timing agrees with the top's sign-off (setup -208.8 ps at SS, hold
+-7.5 ps at FF) to within 2 ps, and every one of the 12 crossings between shift
+groups meets setup and hold in both test modes. The hold buffers of the top
+take 9.14% of its cell area, most of them on the stitch paths, whose hold
+windows are negative at FF (record *Top tile clocks and the stitch budget*);
+this stays open in ``signoff/pending``. The clock-slew check measured the
+clock pins and judged none, since no constraint sets a clock-path slew limit;
+the sign-off's clocks check holds them to 60 ps at TT.
+
 The project's own checks ran on the final layouts of both levels: the routed
 tile of run ``tile-route-9`` (commit ``b2242d5``), as written by its last whole
 sign-off into ``build/so_tile``, and the routed top of run ``top-route-12``

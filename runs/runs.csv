@@ -88,10 +88,16 @@ top-route-16,top,e5a9190,route,-84.8,-123726.5,-0.8,,2,5395.6,41728,,route-12's 
 top-signoff-7,top,8d7824d,signoff,,,,,0,,,,route-13; partial runs of ir and routing; drop VDD 1.39% (8.78 mV) and VSS 0.88% at the fail log SRAM; routing 0 markers 0 shorts 0 opens; both pending rows removed
 tile-signoff-7,tile,0b7416f,sign-off,11.8,,5.9,,0,5579.5,38329,65.5,whole run on route-10; SIGNOFF PASS; 27 passed; ir 0.24% VDD 0.25% VSS; coverage 100% lines 99.4% branches; mutants 28 of 30 and 18 of 20; power 4.10 mW; 12.5 min on 8 threads
 top-route-30,top,88012cb,route,-256.8,-180365.3,-20.9,,0,5551.7,40706,,flow of route-29 on tile-route-10 and its views on wires; whole flow in 3.8 min on 8 threads; hold cells 7.7%
-top-route-31,top,f66676e,route,-406.2,-227813.7,0.8,,0,5695.7,42578,,route-30 with the supply grid of top-route-13 (dense M5 over the SRAMs; M8 at 5.2 um); register mean 588.7 ps at SS; worst g_relay[0] evt_valid into the fail log writer's event gate; hold cells 9.4%; layout of the whole sign-off top-signoff-8
+top-route-31,top,f66676e,route,-406.2,-227813.7,0.8,,0,5695.7,42578,,route-30 with the supply grid of top-route-13 (dense M5 over the SRAMs; M8 at 5.2 um); register mean 588.7 ps at SS; worst g_relay[0] evt_valid into the fail log writer's event gate; hold cells 9.4%; whole sign-off top-signoff-8 stopped after 25 minutes when route-32 replaced this layout
 top-signoff-9,top,e2f8795,signoff,-315.1,-139923,-67.4,,,5395.6,41728,,route-12; partial run (slack only) with the tile's views rewritten on its wires; netlist and SPEF of checks-2 and checks-3; figures as top-signoff-5; core_clk reference mean 432.2 ps at SS
 checks-2,both,99adec6,checks,-195.6,,-69.5,,,,,,tile-route-9 and top-route-12 flat; flat-timing only; port budgets from the top's own registers (mean 431.5 ps at SS against 538.1 over every register); fails in every mode; port paths 15 to 74 ps below top-signoff-9 by the router's timer
 checks-3,both,99adec6,checks,-129.1,,-70.0,,,,,,checks-2 under OpenSTA's sta (one thread a session); the top's port paths within 0.8 ps of top-signoff-9 in func and capture and 6.1 ps in shift; stitch setup -104.8 ps and hold -70.0 ps at SS
 tile-signoff-8,tile,8ae1190,sign-off,,,,,,,,,tile_shift.toml partial run (power ir) on route-10 with the configuration that includes tile.toml; shift window 1250 to 2245 ns; power 2.82 mW; ir drop 0.08% VDD 0.15% VSS
 tile-signoff-9,tile,ff9d140,sign-off,,,,,,,,,partial runs (lock design bench; mutants; coverage) for the bench's mutant checks; bench 15 of 15 in 9.3 s of simulation; mutants all 30 of 30 and control 20 of 20 (from 28 and 18); lines 100% branches 99.4%
 top-signoff-13,top,ff9d140,signoff,,,,,,,,,partial runs (lock design bench; mutants; coverage) for the bench's mutant checks; bench 16 of 16 in 9.0 s of simulation; mutants all 29 of 30 and control 19 of 20 as before; lines 99.6% branches 99.3%
+top-signoff-8,top,f66676e,signoff,-433.6,-57270,-11.4,,,5695.7,42578,,route-31; whole run stopped after 25 min (slack failed; lvs power coverage macros gatesim routing ir and others passed before the stop); output setup -339.4 ps at scan_out[3] from u_tile_0 in func; hold -11.4 ps at FF on 1203 relay to band paths
+top-route-32,top,6cc9174,route,-223.6,-252988.4,-26.8,,0,5695.7,42095,,scan outputs bounded in the flow as in func; repair on the extracted routes for setup at SS and hold at FF; built at 6 threads twice with the same DEF; the flow's own two-corner figures; hold cells 9.1%
+top-signoff-10,top,6cc9174,signoff,-208.8,-29470,-7.5,,,5695.7,42095,,route-32 (built as x_f1 before the commit); partial run (slack only); output setup -150.4 ps at stitch_tx_1[225]; setup -208.8 ps at u_reset_sync.tile_pipe[2] into u_tile_0 rst; hold -7.5 ps at FF on 390 relay to fail log paths
+top-signoff-11,top,6cc9174,signoff,-208.8,-29470,-7.5,,0,5695.7,42095,,whole run on route-32 in 41.6 min on 8 threads; 26 passed incl. drc lvs equiv crossings gatesim routing ir power coverage mutants; failed slack; open clocks (slew 83.1 ps at TT on 14 pins); levels and record failed only on stale pending rows; ir 1.39% VDD; power 66.2 mW; mutants 29 of 30 and 19 of 20; coverage 99.6% and 99.3%
+top-signoff-12,top,6cc9174,signoff,,,,,,,,,top_shift.toml partial run (power ir) on route-32; shift window 256 to 1255 ns; power 54.5 mW; ir drop 0.99% VDD 0.63% VSS
+checks-4,both,6cc9174,checks,-210.5,,-7.9,,,,,,make project-checks on the layouts of top-signoff-11 and tile-signoff-7; reset-x shift-sim row-skew vt-share clock-slew pass; hold-area fails (top 9.14%); flat timing in OpenSTA fails func at SS TT FF and shift and capture at FF (hold -7.5 ps); row skew 27.4/21.4/18.6 ps; SLVT 8.67%

@@ -1,6 +1,68 @@
 Top sign-off
 ============
 
+Whole run on route-32
+---------------------
+
+The whole sign-off ran on the layout of run ``top-route-32`` (commit
+``6cc9174``, built twice at 6 threads to the same DEF), with the tile's views,
+GDS and report of ``tile-signoff-7``:
+
+.. code-block:: sh
+
+   signoff run signoff/top.toml --out build/so_top --record -j 8
+
+It took 41.6 minutes on 8 threads (run ``top-signoff-11``).
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+         total: 66.22 mW on the run test=workload, mode func, corner SS
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 1.3946 % (at most 2), 8.79 mV at u_sram_fail_log.u_macro (670.744, 125.508)
+   PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  slack        45 of 54 items passed
+         fail setup/func/SS: -0.20881 ns, u_reset_sync.tile_pipe[2]$_DFF_P_/QN to u_tile_0/rst; 1956 of 14333 endpoints miss
+         fail output_setup/func/SS: -0.15041 ns, u_tile_1/stitch_tx[225] to stitch_tx_1[225]; 1746 of 2181 endpoints miss
+         fail setup/func/TT: -0.015236 ns, rsp_ready to u_rsp_link.rsp_data[24]$_SDFFE_PP0P_/D; 13 of 14333 endpoints miss
+         fail hold/func/FF: -0.007465 ns, g_relay[3].u_tile_relay.evt_count[5]$_DFF_P_/QN to u_fail_log_writer.wire_count[32]$_DFF_P_/D; 390 of 14233 endpoints miss
+         fail hold/func/TT: -0.005966 ns, stitch_rx_5[205] to u_tile_5/stitch_rx[205]; 103 of 14233 endpoints miss
+   OPEN  clocks       21 of 24 items passed
+         fail slew/func/TT: 83.142 ps (at most 60), u_run_sequencer.next_slot[0]$_SDFFE_PP0P_/CLK; 14 of 5769 pins over
+   FAIL  levels       1 of 2 items passed
+         fail pending/ibist_tile: nothing fails under the pending row top:levels:ibist_tile: remove the row
+   FAIL  record       0 of 1 items passed
+         fail pending/run: nothing fails under the pending row top:record:run: remove the row
+   SIGNOFF FAIL top (not signed off): 26 passed; failed: slack, levels, record; open: clocks
+
+The tile's level now passes (its report says ``PASS``), and the record check
+wrote the top's 17 figures to ``runs/signoff.csv``. Both failed only because
+their pending rows were still listed, and those rows are removed. The pending
+rows of the slack check are rewritten with this run's figures. A partial run
+of the slack, clocks, levels and record checks with the new rows (run
+``top-signoff-14``) gives the verdict that a whole run would.
+
+The setup and hold misses are those of the record *Top tile clocks and the
+stitch budget*: the stitch ports' windows are negative at SS and FF under the
+present split of the stitch budget, and the top's register mean of 619 ps at
+SS, which the tile clock balance needs, leaves the long paths between the row
+ends and the bay short. The worst, the tile reset from the central
+synchronizer into tile 0, crosses 700 um. The hold misses are within 7.5 ps,
+on paths that the layout tool's repair read as met. The 14 clock pins over the
+slew limit sit behind leaves that the tree builder sized on its estimate.
+
+The shift workload's power and IR drop were judged by a partial run of
+``signoff/top_shift.toml`` (run ``top-signoff-12``): 54.5 mW on the 400 shift
+cycles of random scan data, and a drop of 0.99% on VDD and 0.63% on VSS.
+
 The relay layout of the record *Top on the relay stage* (route-8) was checked in two partial runs,
 since a whole run takes about an hour. Both read the tile's views and GDS as
 they stood in ``build/tile`` (12:55).
