@@ -79,12 +79,9 @@ with several corners gives the fast view the slow clock-to-output delay. The
 kit has one set of extraction rules, so each level has one parasitics file,
 which serves every corner.
 
-The tile's timing views of run ``tile-route-9`` were written without the
-tile's wires, so their clock insertion is 58 ps short at SS (191.5 ps against
-250.0 ps with the wires) and their clock-to-output about 77 ps short. The
-top's views take the tiles from them, so the stitch ports' arcs are short as
-well. Until the views are written again, time across the tiles with the
-tiles' netlist and parasitics, as the project's flat timing does.
+The tile's timing views are written on the tile's extracted wires. Views
+written before run ``tile-route-10`` lacked the wires, which left their clock
+insertion 58 ps short at SS and their clock-to-output about 77 ps short.
 
 Every constraint file sources the sign-off tool's ``sdc.tcl`` for the
 procedure ``at_mean_arrival``, which places the port budgets at the

@@ -171,10 +171,12 @@ Clocks
 
 ``core_clk`` enters on the north edge at the center. In ``func`` it reaches
 the top's registers, both SRAMs and the eight tile ``clk`` pins through five
-clock multiplexers: one for the top's own logic at the center, and one for
-each tile pair, placed between the two tiles of the pair. The top's tree is
-balanced so that the tiles' registers, seen through each tile's own insertion
-delay, and the top's registers are clocked together. The stitch-port
+clock multiplexers at the center: one for the top's own logic, and one for
+each tile pair. Each pair's multiplexer drives a trunk of equal length (about
+630 um) to its two tiles, so that all eight tiles have one clock latency at
+every corner. Delay at the root of the register tree, or ahead of a tile's
+pin, is set so that the tiles' registers, seen through each tile's own
+insertion delay, and the top's registers are clocked together at SS. The stitch-port
 registers of the whole row must lie within 120 ps of each other, so each
 tile balances its 512 port registers and the top balances the eight ``clk``
 pins.
