@@ -101,3 +101,4 @@ top-signoff-10,top,6cc9174,signoff,-208.8,-29470,-7.5,,,5695.7,42095,,route-32 (
 top-signoff-11,top,6cc9174,signoff,-208.8,-29470,-7.5,,0,5695.7,42095,,whole run on route-32 in 41.6 min on 8 threads; 26 passed incl. drc lvs equiv crossings gatesim routing ir power coverage mutants; failed slack; open clocks (slew 83.1 ps at TT on 14 pins); levels and record failed only on stale pending rows; ir 1.39% VDD; power 66.2 mW; mutants 29 of 30 and 19 of 20; coverage 99.6% and 99.3%
 top-signoff-12,top,6cc9174,signoff,,,,,,,,,top_shift.toml partial run (power ir) on route-32; shift window 256 to 1255 ns; power 54.5 mW; ir drop 0.99% VDD 0.63% VSS
 checks-4,both,6cc9174,checks,-210.5,,-7.9,,,,,,make project-checks on the layouts of top-signoff-11 and tile-signoff-7; reset-x shift-sim row-skew vt-share clock-slew pass; hold-area fails (top 9.14%); flat timing in OpenSTA fails func at SS TT FF and shift and capture at FF (hold -7.5 ps); row skew 27.4/21.4/18.6 ps; SLVT 8.67%
+top-signoff-14,top,1f14665,signoff,-208.8,-29470,-7.5,,,5695.7,42095,,route-32; partial run (slack clocks levels record) with the rewritten pending rows; slack and clocks OPEN; levels and record PASS; SIGNOFF PARTIAL

@@ -64,7 +64,7 @@ step top_early make top-early NUM_THREADS="$threads"
 step floorplan_check make top-check
 
 # Run the project's own quick checks
-step reset_x make reset-x
+step reset_x make reset-x CHECK_TILE_NETLIST=build/tile/8_final.v CHECK_TOP_NETLIST=build/top/final.v
 step shift_sim make shift-sim CHECK_TILE_NETLIST=build/tile/8_final.v CHECK_TOP_NETLIST=build/top/final.v
 step vt_share make vt-share CHECK_TILE_DEF=build/tile/8_final.def CHECK_TOP_DEF=build/top/final.def
 step hold_area make hold-area CHECK_TILE_DEF=build/tile/8_final.def CHECK_TOP_DEF=build/top/final.def
