@@ -47,19 +47,17 @@ top_clock_tree $max_skew $max_sink_slew
 # loads are the clock multiplexers within 2 um of each other, and a test_clk
 # tree that left scan_phase 262 ps off the other registers of that clock. Each
 # of these trees is taken out again and one buffer drives the loads.
-proc drive_from_one_buffer {port cell name} {
-  set block [ord::get_db_block]
-  set clock [[$block findBTerm $port] getNet]
-  set loads {}
+proc clock_tree {root pattern} {
   set tree_cells {}
-  set nets [list $clock]
+  set loads {}
+  set nets [list $root]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [string match clk*$port* [$inst getName]]} {
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
         lappend tree_cells $inst
         lappend nets [[$inst findITerm Y] getNet]
       } else {
@@ -67,6 +65,19 @@ proc drive_from_one_buffer {port cell name} {
       }
     }
   }
+  return [list $tree_cells $loads]
+}
+proc remove_tree {tree_cells root} {
+  foreach inst $tree_cells {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && $net ne $root} { odb::dbNet_destroy $net }
+  }
+}
+proc drive_from_one_buffer {port cell name} {
+  set block [ord::get_db_block]
+  set clock [[$block findBTerm $port] getNet]
+  lassign [clock_tree $clock clk*$port*] tree_cells loads
   set sum_x 0
   set sum_y 0
   foreach iterm $loads {
@@ -83,11 +94,7 @@ proc drive_from_one_buffer {port cell name} {
     $iterm disconnect
     $iterm connect $leaf
   }
-  foreach inst $tree_cells {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL" && $net ne $clock} { odb::dbNet_destroy $net }
-  }
+  remove_tree $tree_cells $clock
   $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
   $buffer setPlacementStatus PLACED
   puts "cts: $port drives [llength $loads] loads through ${name}_buffer, [llength $tree_cells] tree cells removed"
@@ -188,27 +195,13 @@ set stages [expr {int(ceil($longest / $trunk_step))}]
 dict for {pair entry} $pairs {
   lassign $entry mux mux_x mux_y pins
   set root [[$mux findITerm Y] getNet]
-  set tree_cells {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[$inst isBlock]} continue
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        error "cts: the tile clock of pair $pair reaches [$inst getName]"
-      }
-      lappend tree_cells $inst
-      lappend nets [[$inst findITerm Y] getNet]
+  lassign [clock_tree $root *] tree_cells loads
+  foreach iterm $loads {
+    if {![[$iterm getInst] isBlock]} {
+      error "cts: the tile clock of pair $pair reaches [[$iterm getInst] getName]"
     }
   }
-  foreach inst $tree_cells {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
-  }
+  remove_tree $tree_cells $root
   set points [dict get $trunks $pair]
   set length [path_length $points]
   set net $root
