@@ -61,4 +61,4 @@ top-route-13,top,8d7824d,route,-73.5,-135314.4,-25.7,,0,5412.7,42126,,14 M5 stra
 top-route-14,top,draft of 8d7824d,route,-93.8,-120608.9,-21.1,,0,5301.3,40812,,grid of route-13 with the tile view of route-12; scratch copy on one thread; tree as deep as route-13
 top-route-15,top,draft of 8d7824d,route,-111.4,-115592.7,-16.4,,0,5308.6,41439,,route-12 with only the M9 straps 0.8 um east; scratch copy on one thread; tree as deep as route-13
 top-route-16,top,e5a9190,route,-84.8,-123726.5,-0.8,,2,5395.6,41728,,route-12's scripts with the floorplan made again on one thread; same tree and figures as route-12
-top-signoff-5,top,8d7824d,signoff,,,,,0,,,,route-13; partial runs of ir and routing; drop VDD 1.39% (8.78 mV) and VSS 0.88% at the fail log SRAM; routing 0 markers 0 shorts 0 opens; both pending rows removed
+top-signoff-5,top,8d7824d,signoff,,,,,0,,,,route-13; partial runs of ir and routing and of placement grid and macros; drop VDD 1.39% (8.78 mV) and VSS 0.88% at the fail log SRAM; routing 0 markers 0 shorts 0 opens; all passed; both pending rows removed

@@ -212,8 +212,10 @@ in a scratch copy and not signed off.
 Open
 ----
 
-Hold at the stitch outputs is worse than on route-12 and waits for the tile
-clock balance. Timing, clocks, the DRC deck, LVS and the macro check were not
-run on route-13. In particular the DRC deck, which reads the tile's real
+A third partial run of route-13 passed placement (4 of 4 items), grid (7 of
+7) and macros (15 of 15), so every SRAM and tile supply pin still reaches the
+grid. Hold at the stitch outputs is worse than on route-12 and waits for the
+tile clock balance. Timing, clocks, power, the DRC deck and LVS were not run
+on route-13. In particular the DRC deck, which reads the tile's real
 wires, has not seen the top's wires near the tile edges since the view
 changed.
