@@ -85,7 +85,7 @@ top-route-13,top,8d7824d,route,-73.5,-135314.4,-25.7,,0,5412.7,42126,,14 M5 stra
 top-route-14,top,draft of 8d7824d,route,-93.8,-120608.9,-21.1,,0,5301.3,40812,,grid of route-13 with the tile view of route-12; scratch copy on one thread; tree as deep as route-13
 top-route-15,top,draft of 8d7824d,route,-111.4,-115592.7,-16.4,,0,5308.6,41439,,route-12 with only the M9 straps 0.8 um east; scratch copy on one thread; tree as deep as route-13
 top-route-16,top,e5a9190,route,-84.8,-123726.5,-0.8,,2,5395.6,41728,,route-12's scripts with the floorplan made again on one thread; same tree and figures as route-12
-top-signoff-7,top,8d7824d,signoff,,,,,0,,,,route-13; partial runs of ir and routing; drop VDD 1.39% (8.78 mV) and VSS 0.88% at the fail log SRAM; routing 0 markers 0 shorts 0 opens; both pending rows removed
+top-signoff-7,top,8d7824d,signoff,,,,,0,,,,route-13; partial runs of ir and routing and of placement grid and macros; drop VDD 1.39% (8.78 mV) and VSS 0.88% at the fail log SRAM; routing 0 markers 0 shorts 0 opens; all passed; both pending rows removed
 tile-signoff-7,tile,0b7416f,sign-off,11.8,,5.9,,0,5579.5,38329,65.5,whole run on route-10; SIGNOFF PASS; 27 passed; ir 0.24% VDD 0.25% VSS; coverage 100% lines 99.4% branches; mutants 28 of 30 and 18 of 20; power 4.10 mW; 12.5 min on 8 threads
 top-route-30,top,88012cb,route,-256.8,-180365.3,-20.9,,0,5551.7,40706,,flow of route-29 on tile-route-10 and its views on wires; whole flow in 3.8 min on 8 threads; hold cells 7.7%
 top-route-31,top,f66676e,route,-406.2,-227813.7,0.8,,0,5695.7,42578,,route-30 with the supply grid of top-route-13 (dense M5 over the SRAMs; M8 at 5.2 um); register mean 588.7 ps at SS; worst g_relay[0] evt_valid into the fail log writer's event gate; hold cells 9.4%; whole sign-off top-signoff-8 stopped after 25 minutes when route-32 replaced this layout
