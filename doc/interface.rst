@@ -818,7 +818,9 @@ Resets
 
 ``core_rst_n`` and ``test_rst_n`` are asynchronous, active low, and each
 passes through its own two-stage synchronizer. The tiles take ``rst`` from a
-three-stage registered pipeline behind the core synchronizer.
+three-stage registered pipeline behind the core synchronizer. Its last stage
+has one register for each tile, so every tile leaves reset in the same
+cycle.
 
 .. list-table::
    :header-rows: 1

@@ -142,7 +142,8 @@ Top
      - The Johnson counter, the shift-group clock cells and the five clock
        multiplexers
    * - ``reset_sync``
-     - One synchronizer for each reset and the reset pipeline to the tiles
+     - One synchronizer for each reset and the reset pipeline to the tiles,
+       whose last stage has a register for each tile, placed at its relay
    * - ``tile_if``
      - The top's registers toward each tile
 

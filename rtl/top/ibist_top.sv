@@ -47,7 +47,7 @@ module ibist_top
   logic                              top_clk;
   logic [3:0]                        pair_clk;
   logic                              core_reset;
-  logic                              tile_reset;
+  logic [TILES-1:0]                  tile_reset;
   logic                              test_reset;
 
   // Tile pins
@@ -225,7 +225,7 @@ module ibist_top
   // Tiles
   ibist_tile u_tile_0 (
     .clk        (pair_clk[0]),
-    .rst        (tile_reset),
+    .rst        (tile_reset[0]),
     .tile_index (3'd0),
     .stitch_tx  (stitch_tx_0),
     .stitch_rx  (stitch_rx_0),
@@ -255,7 +255,7 @@ module ibist_top
 
   ibist_tile u_tile_1 (
     .clk        (pair_clk[0]),
-    .rst        (tile_reset),
+    .rst        (tile_reset[1]),
     .tile_index (3'd1),
     .stitch_tx  (stitch_tx_1),
     .stitch_rx  (stitch_rx_1),
@@ -285,7 +285,7 @@ module ibist_top
 
   ibist_tile u_tile_2 (
     .clk        (pair_clk[1]),
-    .rst        (tile_reset),
+    .rst        (tile_reset[2]),
     .tile_index (3'd2),
     .stitch_tx  (stitch_tx_2),
     .stitch_rx  (stitch_rx_2),
@@ -315,7 +315,7 @@ module ibist_top
 
   ibist_tile u_tile_3 (
     .clk        (pair_clk[1]),
-    .rst        (tile_reset),
+    .rst        (tile_reset[3]),
     .tile_index (3'd3),
     .stitch_tx  (stitch_tx_3),
     .stitch_rx  (stitch_rx_3),
@@ -345,7 +345,7 @@ module ibist_top
 
   ibist_tile u_tile_4 (
     .clk        (pair_clk[2]),
-    .rst        (tile_reset),
+    .rst        (tile_reset[4]),
     .tile_index (3'd4),
     .stitch_tx  (stitch_tx_4),
     .stitch_rx  (stitch_rx_4),
@@ -375,7 +375,7 @@ module ibist_top
 
   ibist_tile u_tile_5 (
     .clk        (pair_clk[2]),
-    .rst        (tile_reset),
+    .rst        (tile_reset[5]),
     .tile_index (3'd5),
     .stitch_tx  (stitch_tx_5),
     .stitch_rx  (stitch_rx_5),
@@ -405,7 +405,7 @@ module ibist_top
 
   ibist_tile u_tile_6 (
     .clk        (pair_clk[3]),
-    .rst        (tile_reset),
+    .rst        (tile_reset[6]),
     .tile_index (3'd6),
     .stitch_tx  (stitch_tx_6),
     .stitch_rx  (stitch_rx_6),
@@ -435,7 +435,7 @@ module ibist_top
 
   ibist_tile u_tile_7 (
     .clk        (pair_clk[3]),
-    .rst        (tile_reset),
+    .rst        (tile_reset[7]),
     .tile_index (3'd7),
     .stitch_tx  (stitch_tx_7),
     .stitch_rx  (stitch_rx_7),
