@@ -141,6 +141,17 @@ set clock_wire_layer M5
 set hold_margin 4
 set hold_buffer_percent 7
 
+# Repair hold with SLVT buffers only
+# A hold buffer is bought at FF and paid for at SS. RVT buffers take about
+# 2.1 times their FF delay at SS, derates included, and SLVT ones 1.8 times,
+# which leaves the stitch inputs more of their setup window at the top.
+proc repair_hold {} {
+  set slow_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+  set_dont_use $slow_buffers
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  unset_dont_use $slow_buffers
+}
+
 # Routing
 # Global routing counts every track, since the detailed router closes this
 # tile with all of them and the kit's reduction of a quarter leaves overflow.

@@ -11,7 +11,12 @@ set_dont_use $dont_use_cells
 # The skew bound keeps the tree from spending skew on data paths, which would
 # pull the port registers off the mean arrival.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+# The tree takes SLVT buffers only. With the builder's own choice of RVT cells
+# it took 250 ps at SS, and the tile's insertion is clock latency at the top,
+# where 5% derates on it cost the stitch ports on both sides.
+set clock_buffers [lmap size {4f 6f 8 12f 16f 24} { string cat BUFx $size _ASAP7_75t_SL }]
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list $clock_buffers
 
 # Put the clock buffers on the strap columns
 # A clock buffer switches its whole load every cycle, up to 60 uA at SS. Left
@@ -95,7 +100,7 @@ report_clock_skew -digits 1
 
 # Repair setup and hold at both corners
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -15,7 +15,7 @@ global_route -allow_congestion -congestion_report_file $reports/7_route_congesti
 # Repair on the global routes
 read_tree_constraints $::env(FLOW_SDC) estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 check_placement -verbose
 
