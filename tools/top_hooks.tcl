@@ -9,8 +9,9 @@ proc top_net_layers {nets layers} {
 }
 
 # Build the clock trees with bounds on skew and clock pin slew
-proc top_clock_tree {max_skew max_sink_slew} {
-  clock_tree_synthesis -apply_ndr none -max_skew $max_skew -max_sink_slew $max_sink_slew
+proc top_clock_tree {max_skew max_sink_slew root_buffer tree_buffers} {
+  clock_tree_synthesis -apply_ndr none -max_skew $max_skew -max_sink_slew $max_sink_slew -root_buf $root_buffer \
+    -buf_list $tree_buffers
 }
 
 # Repair hold only where an end misses the margin
@@ -25,8 +26,11 @@ proc top_repair_hold {margin} {
 # timing worse is taken back.
 # Wires are cut at the same length as in the earlier repairs, since the
 # default length strung small buffers along a long path near the limit.
-proc top_repair_routed {hold_margin extract_args {skip_hold 0}} {
-  set options [expr {$skip_hold ? {-skip_hold} : {}}]
+# The hold step at FF leaves slew and capacitance to the setup step: its own
+# repair of them strung slow buffers on a 350 um wire from a relay stage and
+# lost 270 ps at SS, which that session never sees.
+proc top_repair_routed {hold_margin extract_args step} {
+  set options [expr {$step eq "setup" ? {-skip_hold} : {-skip_design}}]
   repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args \
     -design_args {-max_wire_length 150} {*}$options
 }
