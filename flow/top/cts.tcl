@@ -35,11 +35,15 @@ foreach inst [$block getInsts] {
 # Wider clock wires break the kit's width rules on M4 and M5, so the tree keeps
 # the default rule. The skew bound keeps the band registers, far out at the row
 # ends and behind their clock gates, in step with the central registers, and
-# the slew bound holds the clock pins under 60 ps at TT.
+# the slew bound holds the clock pins under 60 ps at TT. The tree is built of
+# strong SLVT buffers, which bring the registers' own mean latency at SS from
+# about 475 ps to 400 ps, below the tiles' trunks and trees. Every ps of
+# latency that the balance below does not need costs the stitch ports twice,
+# once in the 5% derates of each side.
 source $::env(TOP_HOOKS)
 set max_skew 40
 set max_sink_slew 50
-top_clock_tree $max_skew $max_sink_slew
+top_clock_tree $max_skew $max_sink_slew BUFx24_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 
 # Drive each port clock's first loads from one buffer
 # The tree builder gives a clock with few loads a level for each step of its
@@ -74,10 +78,9 @@ proc remove_tree {tree_cells root} {
     if {$net ne "NULL" && $net ne $root} { odb::dbNet_destroy $net }
   }
 }
-proc drive_from_one_buffer {port cell name} {
+proc drive_from_one_buffer {clock pattern cell name} {
   set block [ord::get_db_block]
-  set clock [[$block findBTerm $port] getNet]
-  lassign [clock_tree $clock clk*$port*] tree_cells loads
+  lassign [clock_tree $clock $pattern] tree_cells loads
   set sum_x 0
   set sum_y 0
   foreach iterm $loads {
@@ -97,17 +100,35 @@ proc drive_from_one_buffer {port cell name} {
   remove_tree $tree_cells $clock
   $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
   $buffer setPlacementStatus PLACED
-  puts "cts: $port drives [llength $loads] loads through ${name}_buffer, [llength $tree_cells] tree cells removed"
+  puts "cts: [$clock getName] drives [llength $loads] loads through ${name}_buffer, [llength $tree_cells] tree cells removed"
   return $loads
 }
-foreach iterm [drive_from_one_buffer test_clk BUFx4_ASAP7_75t_L test_clock] {
+foreach iterm [drive_from_one_buffer [[$block findBTerm test_clk] getNet] clk*test_clk* BUFx4_ASAP7_75t_L test_clock] {
   if {![[[$iterm getInst] getMaster] isSequential]} {
     error "cts: test_clk reaches [[$iterm getInst] getName], which is no register"
   }
 }
-foreach iterm [drive_from_one_buffer core_clk BUFx12f_ASAP7_75t_SL core_clock] {
+foreach iterm [drive_from_one_buffer [[$block findBTerm core_clk] getNet] clk*core_clk* BUFx12f_ASAP7_75t_SL core_clock] {
   if {![string match *_mux.u_mux [[$iterm getInst] getName]]} {
     error "cts: core_clk reaches [[$iterm getInst] getName], which is no clock multiplexer"
+  }
+}
+
+# Drive the group clocks' multiplexers from one buffer too
+# Group 0 feeds the top's multiplexer and the first pair's, and the builder
+# put five buffers in front of the first only. In shift the first pair's tiles
+# then ran 60 ps ahead of the top's registers, and hold repair padded their
+# stitch ports, which costs the functional mode setup.
+foreach group {0 1 2 3} {
+  set wrapper [lindex [lmap inst [$block getInsts] {
+    if {![string match u_clock_ctrl.u_shift_g$group.u_* [$inst getName]]} continue
+    set inst
+  }] 0]
+  set clock [[$wrapper findITerm Y] getNet]
+  foreach iterm [drive_from_one_buffer $clock clkbuf_* BUFx12f_ASAP7_75t_SL shift_g${group}_clock] {
+    if {![string match *_mux.u_mux [[$iterm getInst] getName]]} {
+      error "cts: shift_g$group reaches [[$iterm getInst] getName], which is no clock multiplexer"
+    }
   }
 }
 
@@ -302,11 +323,14 @@ estimate_parasitics -placement
 # Balance the tiles against the registers on global routes
 # Each pair of tiles hangs on its own clock multiplexer and trunk, which the
 # tree builder never balances against the register tree, while both stitch
-# budgets count from the registers' mean arrival at SS. Buffers at the root of
-# the register tree move that mean, and a buffer ahead of a tile's clock pin
-# moves the tile, until the tiles' stitch registers (pin plus the tile's own
-# tree) sit just after the mean. The trunks are timed on global routes, since
-# their routed delay came out 25 to 45 ps over the placement estimate.
+# budgets count from the registers' mean arrival. Buffers at the root of the
+# register tree move that mean, and a buffer ahead of a tile's clock pin moves
+# the tile, until the tiles' stitch registers (pin plus the tile's own tree)
+# sit just before the mean. The trunks' wires keep their delay at FF while the
+# cells speed up, so a tile balanced at SS alone came 10 to 25 ps late at FF,
+# which the stitch inputs' hold pays for. The offset balanced is the average
+# of SS and FF. The trunks are timed on global routes, since their routed
+# delay came out 25 to 45 ps over the placement estimate.
 source [file dirname [info script]]/clock_arrivals.tcl
 proc clock_wires {} {
   global_route
@@ -314,16 +338,25 @@ proc clock_wires {} {
 }
 detailed_placement
 clock_wires
-set tile_tree [dict get [tile_insertion SS] SS]
+set tile_tree [tile_insertion {SS FF}]
 set register_root [[[$block findInst u_clock_ctrl.u_top_mux.u_mux] findITerm Y] getNet]
 set root_box [[$block findInst u_clock_ctrl.u_top_mux.u_mux] getBBox]
 set root_at [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+proc stitch_offsets {tile_tree} {
+  set offsets {}
+  foreach corner {SS FF} {
+    set mean [register_mean $corner]
+    dict for {tile arrival} [tile_arrivals $corner] {
+      dict lappend offsets $tile [expr {$arrival + [dict get $tile_tree $corner] - $mean}]
+    }
+  }
+  dict map {tile pair} $offsets { expr {([lindex $pair 0] + [lindex $pair 1]) / 2} }
+}
 set trim_ps 5.0
 for {set round 0} {$round < 16} {incr round} {
-  set mean [register_mean SS]
-  set latest [tcl::mathfunc::max {*}[dict values [tile_arrivals SS]]]
-  set excess [expr {$latest + $tile_tree - $mean}]
-  puts [format "cts: register mean %.1f ps, latest stitch registers %+.1f ps from it at SS" $mean $excess]
+  set excess [tcl::mathfunc::max {*}[dict values [stitch_offsets $tile_tree]]]
+  puts [format "cts: register mean %.1f ps at SS, latest stitch registers %+.1f ps from it over SS and FF" \
+    [register_mean SS] $excess]
   if {$excess < 0} break
   insert_buffer -net [$register_root getName] -buffer_cell BUFx12f_ASAP7_75t_SL -location $root_at \
     -buffer_name register_delay
@@ -332,8 +365,8 @@ for {set round 0} {$round < 16} {incr round} {
 }
 for {set round 0} {$round < 6} {incr round} {
   set added 0
-  dict for {tile arrival} [tile_arrivals SS] {
-    set early [expr {$mean - $arrival - $tile_tree}]
+  dict for {tile offset} [stitch_offsets $tile_tree] {
+    set early [expr {-$offset}]
     if {$early < $trim_ps} continue
     set pin_box [[[$block findInst $tile] findITerm clk] getBBox]
     insert_buffer -load_pins [get_pins $tile/clk] -buffer_cell BUFx6f_ASAP7_75t_SL -buffer_name tile_delay \
@@ -345,8 +378,12 @@ for {set round 0} {$round < 6} {incr round} {
   detailed_placement
   clock_wires
 }
-dict for {tile arrival} [tile_arrivals SS] {
-  puts [format "cts: %s stitch registers %+.1f ps from the mean at SS" $tile [expr {$arrival + $tile_tree - $mean}]]
+foreach corner {SS FF} {
+  set mean [register_mean $corner]
+  dict for {tile arrival} [tile_arrivals $corner] {
+    puts [format "cts: %s stitch registers %+.1f ps from the mean at %s" $tile \
+      [expr {$arrival + [dict get $tile_tree $corner] - $mean}] $corner]
+  }
 }
 
 # Read the constraints again for the moved mean

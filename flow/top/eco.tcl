@@ -7,7 +7,9 @@ read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* SDFL* ICG* DHL* DLL*}
-unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+if {$::env(ECO_STEP) eq "hold"} {
+  hold_cells_slvt
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 if {[info exists ::env(TOP_PLACE_SETTINGS)]} {
   source $::env(TOP_PLACE_SETTINGS)
@@ -36,7 +38,13 @@ read_wires $::env(TOP_BUILD)/eco_start.spef
 # the fast corner's hold read up to 12 ps better than the sign-off's, on 1,203
 # paths between relay and band registers.
 set step $::env(ECO_STEP)
-top_repair_routed 2 [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] [expr {$step eq "setup"}]
+if {$step eq "setup"} {
+  set_dont_touch [stitch_nets]
+}
+top_repair_routed 2 [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] $step
+if {$step eq "setup"} {
+  unset_dont_touch [stitch_nets]
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 drt::check_drc -output_file $::env(TOP_REPORTS)/eco_drc.rpt

@@ -31,3 +31,20 @@ foreach corner $corners {
   read_liberty {*}$scene $platform/lib/NLDM/fakeram_256x64.lib
   read_liberty {*}$scene $abstract/ibist_tile_${corner}.lib
 }
+
+# Keep hold repair to SLVT cells
+# A hold cell is bought at FF and paid for at SS. RVT cells take about 2.1
+# times their FF delay at SS, derates included, and SLVT ones 1.8 times, which
+# leaves the stitch paths more of their setup window.
+proc hold_cells_slvt {} {
+  set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
+  unset_dont_use {HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+}
+
+# Find the nets of the stitch paths
+# The port nets and the nets at the tiles' stitch pins, which hold the port
+# buffers and any hold cells between them.
+proc stitch_nets {} {
+  concat [get_nets -of_objects [get_ports {stitch_rx_* stitch_tx_*}]] \
+    [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name == ibist_tile"] -filter "name =~ stitch_*"]]
+}

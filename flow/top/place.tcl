@@ -185,7 +185,7 @@ foreach name $tiles {
 
 # Hold each relay stage halfway between its band and the bay
 # Halfway is taken to the bay's near edge, since the central logic spreads over
-# the whole bay.
+# the whole bay. Each tile's copy of the last reset stage joins its relay.
 set relay_width [expr {round(40 * $dbu)}]
 set index 0
 foreach name $tiles {
@@ -194,7 +194,7 @@ foreach name $tiles {
   set near [expr {min(max($centre, $bay_west), $bay_east)}]
   set middle [expr {($centre + $near) / 2}]
   fence relay_$index [list [expr {$middle - $relay_width / 2}] $band_middle [expr {$middle + $relay_width / 2}] $band_top] \
-    [cells_of "g_relay\[$index\].u_tile_relay."]
+    [concat [cells_of "g_relay\[$index\].u_tile_relay."] [cells_of "u_reset_sync.tile_copy\[$index\]"]]
   incr index
 }
 
@@ -209,8 +209,8 @@ fence freeze [list [expr {$freeze_x - $freeze_width / 2}] $band_middle [expr {$f
   [cells_of u_freeze_ctrl.]
 
 # Hold the reset pipeline halfway between the outer rst pins too
-# Its first stage resets every band register and its last drives each tile's
-# rst, both single-cycle hops to the row ends.
+# Its first stage resets every band register, a single-cycle hop to the row
+# ends, and its second feeds the tiles' own copies at the relays.
 set reset_x [expr {([pin_x $first_tile rst] + [pin_x $last_tile rst]) / 2}]
 fence reset [list [expr {$reset_x - $freeze_width / 2}] $band_middle [expr {$reset_x + $freeze_width / 2}] $band_top] \
   [cells_of "u_reset_sync.tile_pipe"]
@@ -254,7 +254,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 source $::env(TOP_HOOKS)
 set freeze_pins [concat \
   [get_fanin -to [get_pins -of_objects [get_cells u_freeze_ctrl.freeze*] -filter "direction == input"] -flat -levels 4] \
-  [get_fanout -from [get_pins -of_objects [get_cells {u_freeze_ctrl.freeze* u_reset_sync.tile_pipe*}] \
+  [get_fanout -from [get_pins -of_objects [get_cells {u_freeze_ctrl.freeze* u_reset_sync.tile_pipe* u_reset_sync.tile_copy*}] \
     -filter "direction == output"] -flat -levels 4]]
 set freeze_nets {}
 foreach pin $freeze_pins {

@@ -17,12 +17,11 @@ set reports $::env(TOP_REPORTS)
 file mkdir $reports
 
 # Route globally and repair on the routes
-# The delay cells that placement keeps out serve hold repair here. Hold is
+# The SLVT delay cells that placement keeps out serve hold repair here. Hold is
 # repaired to 3 ps on these routes, since detailed routing took up to 6 ps off
 # the ends that had met hold here without a margin. The repair on the
 # extracted routes closes what is left, so a larger margin here only pads the
 # stitch paths further at SS.
-unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 
@@ -34,7 +33,10 @@ read_sdc $::env(TOP_SDC)
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 source $::env(TOP_HOOKS)
+set all_buffers [get_lib_cells BUF*]
+hold_cells_slvt
 top_repair_hold 3
+unset_dont_use $all_buffers
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion.rpt
