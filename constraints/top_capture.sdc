@@ -27,6 +27,8 @@ set scan_in [get_ports {scan_in* scan_en}]
 set scan_out [get_ports {scan_out* scan_phase}]
 set other_in [get_ports {stitch_rx_* cfg_valid cfg_data* rsp_ready}]
 set other_out [get_ports {stitch_tx_* cfg_ready rsp_valid rsp_data*}]
+set link_in [get_ports {cfg_valid cfg_data* rsp_ready}]
+set link_out [get_ports {cfg_ready rsp_valid rsp_data*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_in
 set_load 5 $scan_out
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $other_in
@@ -50,11 +52,25 @@ set_output_delay {*}$group_outside -min 0 [get_ports scan_out*]
 set_output_delay {*}$test_outside -max 1000 [get_ports scan_phase]
 set_output_delay {*}$test_outside -min 0 [get_ports scan_phase]
 
-# Functional ports, as the tester sees them
-set_input_delay {*}$group_outside -max 1000 $other_in
-set_input_delay {*}$group_outside -min 0 $other_in
-set_output_delay {*}$group_outside -max 1000 $other_out
-set_output_delay {*}$group_outside -min 0 $other_out
+# Link ports, as the tester sees them
+set_input_delay {*}$group_outside -max 1000 $link_in
+set_input_delay {*}$group_outside -min 0 $link_in
+set_output_delay {*}$group_outside -max 1000 $link_out
+set_output_delay {*}$group_outside -min 0 $link_out
+
+# Stitch ports, against the facing tile's group
+# Bundle N crosses to tile 7 - N of the neighbor block, which shifts and
+# captures with group 3 - N/2 of the same test clock. Only tiles 6 and 7 face
+# group 0, whose registers give the reference. Against group 0 for every tile,
+# tiles 0 and 1 needed stitch hold cells in the test modes that cost their
+# incoming ports about 25 ps of functional setup at SS.
+for {set tile 0} {$tile < 8} {incr tile} {
+  set facing [at_mean_arrival shift_g[expr {3 - $tile / 2}]]
+  set_input_delay {*}$facing -max 1000 [get_ports stitch_rx_$tile*]
+  set_input_delay {*}$facing -min 0 [get_ports stitch_rx_$tile*]
+  set_output_delay {*}$facing -max 1000 [get_ports stitch_tx_$tile*]
+  set_output_delay {*}$facing -min 0 [get_ports stitch_tx_$tile*]
+}
 
 # Asynchronous resets
 # Each reset enters a two-stage synchronizer, so only the wire to the first

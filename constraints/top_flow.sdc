@@ -79,15 +79,19 @@ set_output_delay {*}$test_outside -min 0 [get_ports scan_phase]
 set_max_delay 2500 -ignore_clock_latency -to [get_ports scan_out*]
 
 # Functional ports in the test modes
-# Shift and capture time the stitch and link ports against the group 0 clock,
-# and hold repair has to see those paths too.
-foreach ports [list $stitch_in $link_in] {
-  set_input_delay {*}$group_outside -max 1000 -add_delay $ports
-  set_input_delay {*}$group_outside -min 0 -add_delay $ports
-}
-foreach ports [list $stitch_out $link_out] {
-  set_output_delay {*}$group_outside -max 1000 -add_delay $ports
-  set_output_delay {*}$group_outside -min 0 -add_delay $ports
+# Shift and capture time the link ports against the group 0 clock and each
+# stitch bundle against the group of the neighbor's facing tile, as the mode
+# constraints do, and hold repair has to see those paths too.
+set_input_delay {*}$group_outside -max 1000 -add_delay $link_in
+set_input_delay {*}$group_outside -min 0 -add_delay $link_in
+set_output_delay {*}$group_outside -max 1000 -add_delay $link_out
+set_output_delay {*}$group_outside -min 0 -add_delay $link_out
+for {set tile 0} {$tile < 8} {incr tile} {
+  set facing [at_mean_arrival shift_g[expr {3 - $tile / 2}]]
+  set_input_delay {*}$facing -max 1000 -add_delay [get_ports stitch_rx_$tile*]
+  set_input_delay {*}$facing -min 0 -add_delay [get_ports stitch_rx_$tile*]
+  set_output_delay {*}$facing -max 1000 -add_delay [get_ports stitch_tx_$tile*]
+  set_output_delay {*}$facing -min 0 -add_delay [get_ports stitch_tx_$tile*]
 }
 
 # Asynchronous resets

@@ -123,3 +123,9 @@ Johnson counter on ``test_clk``. Watch ``scan_phase`` to know which group
 clocks next, and change ``scan_in`` and ``scan_en`` as the interface guide
 says in its section Scan. The chains are balanced, none is longer than 700
 flops, and each lies in one shift group.
+
+In capture, each stitch bundle is launched and captured by the facing tile of
+the neighbor block, whose group is 3 - N/2 for bundle N. The block's
+constraints time the bundles so, which holds only if both blocks take
+``test_clk`` in phase, within 1.0 ns. Drive them from one test clock, or
+capture with the stitch bundles held still.

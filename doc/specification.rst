@@ -271,6 +271,16 @@ Port budgets
      - ``test_clk``
      - 1.0 ns
      - 1.5 ns
+   * - ``stitch_rx_N``, ``stitch_tx_N``
+     - ``shift``, ``capture``
+     - ``shift_g`` of group 3 - N/2
+     - 1.0 ns
+     - 9.0 ns
+   * - ``cfg_*``, ``rsp_*``
+     - ``shift``, ``capture``
+     - ``shift_g0``
+     - 1.0 ns
+     - 9.0 ns
 
 The stitch wire and the neighbor's flop take 464 ps of the 714 ps cycle
 (65%), so the 250 ps left hold the port register's clock-to-output, the
@@ -278,6 +288,13 @@ tile's pin buffer, the top's port buffer and the wire between them. The tile's
 own stitch budgets are the top's plus the top's buffer and wire, as derived in
 the tile's constraints, and the outgoing path is built from low-threshold
 cells. Port delays count from the mean clock arrival at the registers.
+
+In the test modes, bundle N connects to tile 7 - N of the neighbor block,
+which shifts and captures with group 3 - N/2, so each bundle is budgeted
+against that group's clock. This assumes that both blocks take ``test_clk``
+in phase, within the 1.0 ns budget. The groups other than ``shift_g0`` clock
+no register of the top's own, so their budgets count from the clock's edge
+without latency.
 
 Floorplan
 ---------
