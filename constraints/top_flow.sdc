@@ -52,8 +52,12 @@ set test_outside [at_mean_arrival test_clk]
 set group_outside [at_mean_arrival shift_g0]
 
 # Stitch bundles
+# The router's timer reads the hold of the incoming stitch paths up to 12 ps
+# better than the sign-off's, which left 1,064 of them short by up to 10.6 ps
+# at FF. Their minimum delay here is 10 ps below the mode constraints' 0, so
+# that repair pads them to the sign-off's reading.
 set_input_delay {*}$core_outside -max 464 $stitch_in
-set_input_delay {*}$core_outside -min 0 $stitch_in
+set_input_delay {*}$core_outside -min -10 $stitch_in
 set_output_delay {*}$core_outside -max 464 $stitch_out
 set_output_delay {*}$core_outside -min 0 $stitch_out
 
@@ -71,11 +75,13 @@ set_output_delay {*}$group_outside -min 0 [get_ports scan_out*]
 set_output_delay {*}$test_outside -max 1000 [get_ports scan_phase]
 set_output_delay {*}$test_outside -min 0 [get_ports scan_phase]
 
-# Bound the scan outputs as the functional mode does
-# The functional mode bounds each scan output's wire to one test_clk period
-# from its register, less the port's 1 ns, and the groups of clocks here hide
-# that path. The same bound on the shift path makes repair build those long
-# wires from strong cells.
+# Bound the scan ports' wires as the functional mode does
+# The functional mode bounds each scan port's wire to one test_clk period,
+# less the port's 1 ns, and the groups of clocks here hide that path. The same
+# bound on the shift paths makes repair build those long wires from strong
+# cells. Without it on the inputs, repair strung twenty BUFx3 cells on the
+# wire from scan_in[86] to tile 7, 260 ps over the functional bound.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 2500 -ignore_clock_latency -to [get_ports scan_out*]
 
 # Functional ports in the test modes
