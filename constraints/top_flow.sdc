@@ -62,7 +62,12 @@ set_output_delay {*}$core_outside -max 464 $stitch_out
 set_output_delay {*}$core_outside -min 0 $stitch_out
 
 # Configuration and response links
-set_input_delay {*}$core_outside -max 357 $link_in
+# The inputs get 40 ps less here than in the mode constraints. Synthesis sees
+# them before any clock latency, and its paths from rsp_ready through the
+# response queue to cfg_ready took ten levels, which missed the sign-off's
+# budget by 25 ps at SS once 5% derates on 500 ps of latency came on top.
+# With the margin cfg_ready meets it, and the queue still misses by 22 ps.
+set_input_delay {*}$core_outside -max 397 $link_in
 set_input_delay {*}$core_outside -min 0 $link_in
 set_output_delay {*}$core_outside -max 357 $link_out
 set_output_delay {*}$core_outside -min 0 $link_out

@@ -61,16 +61,22 @@ set_output_delay {*}$group_outside -min 0 $link_out
 
 # Stitch ports, against the facing tile's group
 # Bundle N crosses to tile 7 - N of the neighbor block, which shifts and
-# captures with group 3 - N/2 of the same test clock. Only tiles 6 and 7 face
-# group 0, whose registers give the reference. Against group 0 for every tile,
-# tiles 0 and 1 needed stitch hold cells in the test modes that cost their
-# incoming ports about 25 ps of functional setup at SS.
+# captures with group 3 - N/2 of the same test clock. Against group 0 for
+# every tile, tiles 0 and 1 needed stitch hold cells in the test modes that
+# cost their incoming ports about 25 ps of functional setup at SS. Only
+# tiles 6 and 7 face group 0, whose registers give the reference. The other
+# groups clock no register of the top's own, so their budgets count from the
+# clock's edge, and the latency of group 0's registers is added to keep the
+# 1.0 ns against the registers' mean arrival.
+set group_latency [mean_clock_arrival shift_g0]
 for {set tile 0} {$tile < 8} {incr tile} {
-  set facing [at_mean_arrival shift_g[expr {3 - $tile / 2}]]
-  set_input_delay {*}$facing -max 1000 [get_ports stitch_rx_$tile*]
+  set group [expr {3 - $tile / 2}]
+  set facing [at_mean_arrival shift_g$group]
+  set lag [expr {$group == 0 ? 0 : $group_latency}]
+  set_input_delay {*}$facing -max [expr {1000 + $lag}] [get_ports stitch_rx_$tile*]
   set_input_delay {*}$facing -min 0 [get_ports stitch_rx_$tile*]
   set_output_delay {*}$facing -max 1000 [get_ports stitch_tx_$tile*]
-  set_output_delay {*}$facing -min 0 [get_ports stitch_tx_$tile*]
+  set_output_delay {*}$facing -min [expr {-$lag}] [get_ports stitch_tx_$tile*]
 }
 
 # Asynchronous resets
