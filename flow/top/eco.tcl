@@ -8,7 +8,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* SDFL* ICG* DHL* DLL*}
 if {$::env(ECO_STEP) eq "hold"} {
-  hold_cells_slvt
+  hold_cells_lvt
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 if {[info exists ::env(TOP_PLACE_SETTINGS)]} {
@@ -37,9 +37,14 @@ read_wires $::env(TOP_BUILD)/eco_start.spef
 # fast corner, as the sign-off times them. With both corners in one session
 # the fast corner's hold read up to 12 ps better than the sign-off's, on 1,203
 # paths between relay and band registers.
+# The setup step leaves the stitch nets alone, since what it sped up there the
+# hold step padded again, and more. It also keeps to buffers of BUFx4 and up:
+# its slew repair once strung BUFx2 cells on a 350 um wire from the relay of
+# tile 0 and left that path 295 ps short at SS.
 set step $::env(ECO_STEP)
 if {$step eq "setup"} {
   set_dont_touch [stitch_nets]
+  set_dont_use [get_lib_cells {BUFx2_* BUFx3_*}]
 }
 top_repair_routed 2 [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] $step
 if {$step eq "setup"} {

@@ -32,13 +32,14 @@ foreach corner $corners {
   read_liberty {*}$scene $abstract/ibist_tile_${corner}.lib
 }
 
-# Keep hold repair to SLVT cells
+# Keep hold repair to LVT cells
 # A hold cell is bought at FF and paid for at SS. RVT cells take about 2.1
-# times their FF delay at SS, derates included, and SLVT ones 1.8 times, which
-# leaves the stitch paths more of their setup window.
-proc hold_cells_slvt {} {
-  set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
-  unset_dont_use {HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+# times their FF delay at SS, derates included, LVT ones 1.9 times and SLVT
+# ones 1.8 times. SLVT hold cells put the top's SLVT share at 46% of its
+# instances, over the limit of 32%, so the top's are LVT.
+proc hold_cells_lvt {} {
+  set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL HB*_ASAP7_75t_R HB*_ASAP7_75t_SL}]
+  unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 }
 
 # Find the nets of the stitch paths

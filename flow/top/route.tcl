@@ -17,7 +17,7 @@ set reports $::env(TOP_REPORTS)
 file mkdir $reports
 
 # Route globally and repair on the routes
-# The SLVT delay cells that placement keeps out serve hold repair here. Hold is
+# The LVT delay cells that placement keeps out serve hold repair here. Hold is
 # repaired to 3 ps on these routes, since detailed routing took up to 6 ps off
 # the ends that had met hold here without a margin. The repair on the
 # extracted routes closes what is left, so a larger margin here only pads the
@@ -34,7 +34,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 source $::env(TOP_HOOKS)
 set all_buffers [get_lib_cells BUF*]
-hold_cells_slvt
+hold_cells_lvt
 top_repair_hold 3
 unset_dont_use $all_buffers
 detailed_placement
