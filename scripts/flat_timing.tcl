@@ -46,18 +46,21 @@ proc report_reference {clock corner every own scale} {
 
 # Drop the tiles' registers from the helper's register lists
 # Under the router's timer the helper lists {corner {pin latency}} for one
-# clock, and under OpenSTA {clock {pin {corner seconds}}} for every clock. The
-# second form drops a clock with no register of the top, which own_reference
-# then refuses.
+# clock, and under OpenSTA {clock {pin {corner seconds}}} for every clock. A
+# clock that reaches no register of the top's own is dropped, and its port
+# budgets then count from its edge, as in the sign-off, where the tiles are
+# macros. own_reference refuses a missing reference for any other clock.
 proc own_sinks {clock} {
   set every [::clock_arrival::every_sink $clock]
   set own {}
   dict for {corner pins} $every {
-    dict set own $corner [dict filter $pins script {pin time} { expr {![in_tile $pin]} }]
-    if {![dict size [dict get $own $corner]]} {
-      check_fail "clock $clock reaches [dict size $pins] registers at $::corner, none of the top's own, so its port budgets would name no register"
+    set kept [dict filter $pins script {pin time} { expr {![in_tile $pin]} }]
+    if {![dict size $kept]} {
+      continue
     }
-    report_reference $clock $::corner $pins [dict get $own $corner] 1.0
+    dict set own $corner $kept
+    dict set ::own_clocks [get_name [lindex [get_clocks $clock] 0]] 1
+    report_reference $clock $::corner $pins $kept 1.0
   }
   return $own
 }
@@ -71,6 +74,7 @@ proc own_latencies {{skip {}}} {
       continue
     }
     dict set own $clock $kept
+    dict set ::own_clocks $clock 1
     foreach corner [dict keys [lindex [dict values $kept] 0]] {
       set all_times [dict map {pin corners} $pins { dict get $corners $corner }]
       set own_times [dict map {pin corners} $kept { dict get $corners $corner }]
@@ -83,7 +87,10 @@ proc own_latencies {{skip {}}} {
 proc own_reference {clock} {
   set words [::clock_arrival::every_reference $clock]
   if {$::clock_tree_built && "-reference_pin" ni $words} {
-    check_fail "at_mean_arrival $clock gave {$words}, which names no register"
+    if {[dict exists $::own_clocks $clock]} {
+      check_fail "at_mean_arrival $clock gave {$words}, which names no register"
+    }
+    puts "$::check_name: $clock clocks no register of the top's own, so its port budgets count from its edge, as in the sign-off"
   }
   if {"-reference_pin" in $words} {
     set pin [lindex $words [lsearch $words -reference_pin]+1]
@@ -117,6 +124,7 @@ proc hook_reference {args} {
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
+set ::own_clocks {}
 trace add execution source leave hook_reference
 read_sdc $sdc
 trace remove execution source leave hook_reference
