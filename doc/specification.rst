@@ -177,7 +177,10 @@ each tile pair. Each pair's multiplexer drives a trunk of equal length (about
 630 um) to its two tiles, so that all eight tiles have one clock latency at
 every corner. Delay at the root of the register tree, or ahead of a tile's
 pin, is set so that the tiles' registers, seen through each tile's own
-insertion delay, and the top's registers are clocked together at SS. The stitch-port
+insertion delay, and the top's registers are clocked together, on the average
+of their offsets at SS and FF. Both the tile's tree and the top's are built
+of SLVT buffers, since every ps of their latency is derated on both sides of
+each stitch path. The stitch-port
 registers of the whole row must lie within 120 ps of each other, so each
 tile balances its 512 port registers and the top balances the eight ``clk``
 pins.

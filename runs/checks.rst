@@ -1,6 +1,56 @@
 Project checks on the final layouts
 ===================================
 
+Layouts of record
+-----------------
+
+The checks ran (run ``checks-6``) on the layouts that the whole sign-off runs
+``tile-signoff-10`` (layout run ``tile-route-12``) and ``top-signoff-20``
+(layout run ``top-route-49``, commit ``c2cd1d4``) exported, with the check
+scripts of the same commit. Flat timing ran in OpenSTA, one mode a process
+side by side, about 7 minutes a session.
+
+.. code-block:: sh
+
+   make -k reset-x shift-sim row-skew vt-share hold-area clock-slew CHECK_BUILD=build/checks6
+   make flat-timing CHECK_BUILD=build/checks6/func CHECK_MODES=func     # and shift, capture
+
+.. code-block:: text
+
+   RESET-X PASS: no control output unknown in 64 cycles
+   SHIFT-SIM PASS: 98 chains returned 64 bits each after their length
+   ROW-SKEW PASS: SS skew 28.0 ps across the row, within 120 ps
+   ROW-SKEW PASS: TT skew 21.9 ps across the row, within 120 ps
+   ROW-SKEW PASS: FF skew 19.8 ps across the row, within 120 ps
+   VT-SHARE PASS: SLVT at most 32% at every level (whole design 10.21%)
+   HOLD-AREA FAIL: hold buffers at 7% of cell area or more in top 10.25%
+   FLAT-TIMING FAIL: func/SS setup -69.7 ps
+   FLAT-TIMING PASS: func/TT setup and hold met
+   FLAT-TIMING FAIL: func/FF hold -9.8 ps
+   FLAT-TIMING PASS: shift/SS setup and hold met
+   FLAT-TIMING PASS: shift/TT setup and hold met
+   FLAT-TIMING FAIL: shift/FF hold -5.4 ps
+   FLAT-TIMING PASS: capture/SS setup and hold met
+   FLAT-TIMING PASS: capture/TT setup and hold met
+   FLAT-TIMING FAIL: capture/FF hold -9.8 ps
+
+Flat timing agrees with the top's sign-off (setup -73.1 ps at SS, hold
+-9.8 ps at FF) to within 3.4 ps. Its worst shift-mode hold, -5.4 ps from the
+first to the second stage of the core reset synchronizer, lies within the
+sign-off's listed hold misses. The shift chains are 577 to 615 flops long. The
+SLVT share of the top is 30.01%, under the limit since its hold cells are
+LVT; on the layout of ``top-signoff-18`` (run ``checks-5``, SLVT hold cells) it
+was 46.42% and failed. The hold buffers of the top take 10.25% of its cell
+area and stay open in ``signoff/pending``. The clock-slew check measured the
+clock pins and judged none, since no constraint sets a clock-path slew limit.
+
+The flat-timing script took a change in this round: a group clock that
+clocks no register of the top's own (groups 1 to 3, which reach only tile
+registers) gets its port budgets from its edge, as in the sign-off, where the
+tiles are macros. Before, it refused them and failed every session of shift
+and capture on the layout of ``top-signoff-18``; it still fails where a clock
+that reaches top registers gets no reference.
+
 Layouts of the whole sign-off runs
 ----------------------------------
 

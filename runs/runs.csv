@@ -102,3 +102,33 @@ top-signoff-11,top,6cc9174,signoff,-208.8,-29470,-7.5,,0,5695.7,42095,,whole run
 top-signoff-12,top,6cc9174,signoff,,,,,,,,,top_shift.toml partial run (power ir) on route-32; shift window 256 to 1255 ns; power 54.5 mW; ir drop 0.99% VDD 0.63% VSS
 checks-4,both,6cc9174,checks,-210.5,,-7.9,,,,,,make project-checks on the layouts of top-signoff-11 and tile-signoff-7; reset-x shift-sim row-skew vt-share clock-slew pass; hold-area fails (top 9.14%); flat timing in OpenSTA fails func at SS TT FF and shift and capture at FF (hold -7.5 ps); row skew 27.4/21.4/18.6 ps; SLVT 8.67%
 top-signoff-14,top,1f14665,signoff,-208.8,-29470,-7.5,,,5695.7,42095,,route-32; partial run (slack clocks levels record) with the rewritten pending rows; slack and clocks OPEN; levels and record PASS; SIGNOFF PARTIAL
+tile-route-11,tile,draft of 3421186,final,11.3,0.0,5.8,,,5443.0,37187,63.9,SLVT clock tree with a BUFx24 root; insertion 163.1 ps at SS and 108.0 ps at FF in the views (from 246.2 and 138.9); hold buffers 1067 (1.7%)
+tile-route-12,tile,3421186,final,12.6,0.0,4.7,,,5458.8,37411,64.0,as route-11 with SLVT hold buffers; median setup arc of stitch_rx -25.5 ps at SS (from -15.2); hold buffers 1305 (2.1%)
+tile-signoff-10,tile,3421186,sign-off,26.0,,4.2,,0,5458.8,37411,64.0,whole run with --record on route-12 in 13 min; 27 passed; ir 0.24% VSS; power 3.96 mW; mutants 30 of 30 and 20 of 20; coverage 100% and 99.35%; a run just before without --record failed only record (area and power down by over 2%)
+tile-signoff-11,tile,3421186,sign-off,,,,,,,,,tile_shift.toml partial run (power ir) on route-12; power 2.80 mW; ir drop 0.07% VDD 0.19% VSS
+top-route-33,top,draft of 512ebc9,groute,-56.6,,-3.2,,,,,,tile route-12 views and a reset register for each tile on the flow of route-32; register mean 517.4 ps at SS
+top-route-34,top,draft of 512ebc9,groute,-41.2,,-18.7,,,,,,register tree of BUFx24 and BUFx12f SLVT; BUFx24 trunk every 150 um; mean 507.8 ps
+top-route-35,top,draft of 512ebc9,groute,-37.8,,-23.1,,,,,,BUFx24 trunk every 150 um alone; mean 516.4 ps; trunk as slow as BUFx12f every 100 um
+top-route-36,top,draft of 512ebc9,groute,-46.8,,-15.7,,,,,,group clocks from one buffer; balance on the average of SS and FF; mean 515.8 ps; tiles 6 to 27 ps late at FF once routed
+top-route-37,top,draft of 512ebc9,groute,-55.7,,-15.7,,,,,,as route-36 with trunk stages every 75 um; SS to FF swing 8 ps; mean 543.2 ps
+top-route-38,top,draft of 512ebc9,groute,-47.1,,-10.8,,,,,,as route-36 with SLVT hold cells; mean 515.1 ps
+top-route-39,top,draft of 512ebc9,eco,-231.2,,2.0,,,,,,as route-38 with the strong register tree (groute -37.9 and -6.9); the routed hold step's slew repair lost 231 ps at SS on a relay wire
+top-route-40,top,draft of 512ebc9,eco,-301.0,,2.1,,,,,,stitch nets left out of hold repair until the extracted routes (groute -35.7 and -31.8); routed hold step padded incoming stitch paths 12 to 26 ps over; stitch windows measured on its routes
+top-route-41,top,draft of 512ebc9,eco,-209.1,,2.1,,,,,,as route-40 with trunk stages every 75 um; mean 535.6 ps
+top-route-42,top,draft of 512ebc9,groute,-24.0,,-13.9,,,,,,trunk wires at twice width and spacing with BUFx24 every 150 um; first pair 29 to 42 ps late once routed
+top-route-43,top,draft of 512ebc9,groute,-17.1,,-6.1,,,,,,as route-42 with BUFx12f every 100 um; first pair 34 to 43 ps late once routed
+top-route-44,top,512ebc9,final,-88.2,-68237.6,1.6,,,5692.2,41397,,committed flow of this round with the test-mode budgets of route-32; hold cells 7.6%
+top-route-45,top,bb87042,final,-53.2,-61520.6,1.4,,,5747.5,41365,,stitch bundles budgeted against the facing tile's group in the test modes; hold cells 7.4%
+top-signoff-15,top,bb87042,signoff,-259.6,-37460,-10.6,,,,,,route-45; partial run (slack); setup -259.6 ps on scan_in[86] into tile 7 and -45.3 ps on the stitch inputs; hold -10.6 ps at FF on 1064 stitch inputs; outgoing stitch ports met
+top-route-46,top,feeb484,final,-84.6,-134580.6,2.2,,,5638.2,41974,,scan inputs bounded in the flow; incoming stitch paths with a -10 ps minimum delay in the flow; hold cells 8.9%
+top-signoff-16,top,feeb484,signoff,-85.9,-123700,-9.9,,,,,,route-46; partial run (slack); setup -85.9 ps at SS on stitch_rx_4[211] into u_tile_4, 2095 ends; hold -9.9 ps at FF on 43 relay ends; stitch hold met; outgoing stitch ports met
+top-route-47,top,f3cd480,final,-68.9,-89642.5,1.9,,0,5650.7,42597,,link inputs 40 ps tighter in the flow; test-mode stitch budgets with group 0's latency added; hold cells 9.2%; the layout of the whole run top-signoff-18
+top-signoff-17,top,feeb484,signoff,-85.9,-123700,-9.9,,,5638.2,41974,,whole run on route-46 stopped before drc; slack failed on the stale output_setup row; clocks failed on the stale slew row (slew now met); sdc failed: test-mode budgets of bundles 0 and 1 against group 3 read as [-0.549 0.451] ns; lvs routing ir power gatesim coverage passed
+top-signoff-18,top,f3cd480,signoff,-60.3,-66280,-10.7,,0,5650.7,42597,,whole run on route-47 in 24 min; OPEN (slack); 28 passed; power 65.9 mW; ir 1.39%; clock slew 45.4 ps at TT
+top-signoff-19,top,f3cd480,signoff,,,,,,,,,top_shift.toml partial run (power ir) on route-47; power 53.95 mW; ir drop 0.99% VDD 0.63% VSS
+checks-5,both,f3cd480,checks,-58.6,,-10.7,,,,,,layouts of top-signoff-18 and tile-signoff-10; vt-share fails (top 46.42% SLVT from SLVT hold cells); hold-area fails (9.16%); flat timing func SS -58.6 and FF hold -10.7; shift and capture refused the group clocks without top registers
+top-route-48,top,draft of 5c890e2,eco,-294.8,,-0.3,,,,,,LVT hold cells; the routed setup step strung BUFx2 cells on tile 0's relay wire; SLVT share 30.2%
+top-route-49,top,5c890e2,final,-81.0,-96252.9,2.2,,0,5719.1,43571,,LVT hold cells; routed setup step on BUFx4 and up (setup step ends -41.4); hold cells 10.2%; SLVT share 30.0%; the layout of record
+top-signoff-20,top,c2cd1d4,signoff,-73.1,-72480,-9.8,,0,5719.1,43571,,whole run with --record on route-49 in 28 min; OPEN (slack); 28 passed; power 65.70 mW; ir 1.39% VDD; clock slew 45.6 ps at TT; mutants 29 of 30 and 19 of 20; coverage 99.59% and 99.31%
+top-signoff-21,top,c2cd1d4,signoff,,,,,,,,,top_shift.toml partial run (power ir) on route-49; power 53.75 mW; ir drop 0.99% VDD 0.63% VSS
+checks-6,both,c2cd1d4,checks,-69.7,,-9.8,,,,,,layouts of top-signoff-20 and tile-signoff-10; reset-x shift-sim row-skew vt-share clock-slew pass; hold-area fails (top 10.25%); flat timing func SS -69.7 and FF -9.8; shift FF hold -5.4; capture FF hold -9.8; row skew 28.0/21.9/19.8 ps; SLVT top 30.0%

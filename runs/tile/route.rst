@@ -315,6 +315,55 @@ is 0 at the mean arrival, and at FF a buffer gives about a third of its delay
 at SS. Repair fills that window from the hold side, so the ECO of run 9 gives
 the setup side back where hold allows it.
 
+Runs 11 and 12: latency and hold buffers for the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top, the tile's clock insertion is part of the latency of every stitch
+port, and the 5% derates apply to it on both sides of each path with no
+credit, since the port budgets count from a reference register of the top.
+Run 11 builds the tree from SLVT buffers only (``BUFx24`` at the root,
+``BUFx4f`` to ``BUFx24`` below), in place of the builder's own choice, which
+was RVT. Run 12 also keeps hold repair to SLVT buffers. A hold buffer is
+bought at FF and paid for at SS: with the derates, an RVT buffer costs about
+2.1 times its FF delay at SS and an SLVT buffer about 1.8 times. Two other
+trees were tried at the clock tree stage of run 11 and dropped: sink clusters
+of 24 within 40 um (205 to 218 ps) and buffers at most 60 um apart (205 to
+215 ps). Looser skew bounds of 40 and 60 ps left the latest register at 177 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Insertion in the SS view
+     - Insertion in the FF view
+     - Setup, hold (flow)
+     - Median setup arc of ``stitch_rx`` at SS
+     - Hold buffers
+   * - 10
+     - 246.2 ps
+     - 138.9 ps
+     - +9.7, +5.7 ps
+     - -93.5 ps
+     - 1,959, 2.9%
+   * - 11
+     - 163.1 ps
+     - 108.0 ps
+     - +11.3, +5.8 ps
+     - -15.2 ps
+     - 1,067, 1.7%
+   * - 12
+     - 163.0 ps
+     - 108.2 ps
+     - +12.6, +4.7 ps
+     - -25.5 ps
+     - 1,305, 2.1%
+
+The setup arc of an incoming stitch pin is the time its data must arrive
+before ``clk``; its median rose with the shorter tree, since the tree's delay
+no longer stands in front of the port registers, and fell by 10 ps again with
+SLVT hold buffers. The views' FF hold arcs kept their median of about 56 ps.
+Run 12 is signed off (see the sign-off record).
+
 Abstract views
 --------------
 

@@ -1,6 +1,41 @@
 Tile sign-off
 =============
 
+Whole run on the layout of run 12
+---------------------------------
+
+The tile is signed off again on the layout of run 12 (SLVT clock tree and
+SLVT hold buffers, the record *Tile routing*), made from commit ``3421186``:
+
+.. code-block:: sh
+
+   signoff run signoff/tile.toml --record --out build/so_tile
+
+It took 13 minutes beside a top layout run.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+         drop/VSS: 0.24175 % (at most 0.4), 1.52 mV at hold5736 (25.623, 46.44)
+   PASS  coverage     3 of 3 items passed
+         lines 100 %, 447 of 447; branches 99.351 %, 153 of 154
+   PASS  mutants      2 of 2 items passed
+         all 30 of 30 caught; control 20 of 20 caught
+   figures: cell_area_um2=5458.8 utilisation_pct=64.0 power_mw=3.9627
+   setup_slack_ns=0.025972 hold_slack_ns=0.004174 clock_latency_ns=0.157
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+A first whole run without ``--record`` passed every check but ``record``,
+since cell area (5,458.8 um2 against 5,579.6) and power (3.96 mW against
+4.10 mW) had fallen by more than 2%; the run above wrote the new figures into
+``runs/signoff.csv``. The clock latency at the registers fell from 0.245 ns
+(run of the layout of run 10) to 0.157 ns at SS.
+
 Whole run on the layout of run 10
 ---------------------------------
 

@@ -1,6 +1,60 @@
 Top sign-off
 ============
 
+Whole run on route-49
+---------------------
+
+The whole sign-off ran with ``--record`` on the layout of ``top-route-49``
+(commit ``c2cd1d4``), with the tile of ``tile-signoff-10``, in 28 minutes
+(run ``top-signoff-20``):
+
+.. code-block:: sh
+
+   signoff run signoff/top.toml --record --out build/so_top
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+         lines 99.586 %, 1203 of 1208; branches 99.314 %, 434 of 437
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+         total: 65.70 mW on the run test=workload, mode func, corner SS
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 1.3946 % (at most 2), 8.79 mV at u_sram_fail_log.u_macro (670.744, 125.508)
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       24 of 24 items passed
+         slew/func/TT: 45.627 ps (at most 60)
+   PASS  sdc          30 of 30 items passed
+   PASS  mutants      2 of 2 items passed
+         all 29 of 30 caught; control 19 of 20 caught
+   PASS  drc          3 of 3 items passed
+   OPEN  slack        50 of 54 items passed
+         fail setup/func/SS: -0.073123 ns, stitch_rx_1[212] to u_tile_1/stitch_rx[212]; 2111 of 14347 endpoints miss, by 72.48 ns in all
+         fail hold/func/FF: -0.009815 ns, u_fail_log_writer.sram_data[1]$_DFF_P_/QN to u_sram_fail_log.u_macro/wd_in[1]; 97 of 14247 endpoints miss
+         fail hold/shift/FF: -0.009815 ns, same path; 28 of 14345 endpoints miss
+         fail hold/capture/FF: -0.009815 ns, same path; 28 of 20176 endpoints miss
+   SIGNOFF OPEN top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every miss is listed in ``signoff/pending``. The outgoing stitch ports and the
+clock-pin slew, which the run of route-32 missed, now pass, and ``record``
+wrote the top's figures to ``runs/signoff.csv``. Of the 2,111 setup misses at
+SS, 2,048 are the incoming stitch paths (record *Top clock latency and the
+stitch windows*) and 63 run from ``rsp_ready`` into the response queue and
+from the relay of tile 0 into the tile bus, by up to 31.8 ps. The hold misses
+at FF are 69 incoming stitch paths of tile 4 and relay and SRAM paths, by up
+to 9.8 ps, which the router's timer read as met.
+
+Two whole runs came before it. ``top-signoff-17`` on route-46 failed the sdc
+check: the test-mode budgets of bundles 0 and 1, against group 3, read as
+[-0.549, 0.451] ns against group 0's registers; it was stopped before DRC and
+the constraints were fixed. ``top-signoff-18`` on route-47 ended OPEN with
+setup -60.3 ps and hold -10.7 ps, but its top had 46.4% SLVT instances, over
+the limit, from SLVT hold cells (run ``checks-5``); route-49 takes LVT hold
+cells. The shift workload's partial run on route-49 is ``top-signoff-21``.
+
 Whole run on route-32
 ---------------------
 

@@ -255,3 +255,7 @@ other misses follow from the 600 ps latency. These stay in
 of the port budgets was found when the constraints were read before any wire
 existed (runs up to 21): hold repair then padded outgoing stitch paths that
 met hold by 5 ps.
+
+The round that followed shortened the latency at both levels instead of
+changing the budget split or the clock control, and is recorded in
+``latency.rst``.
