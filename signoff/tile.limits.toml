@@ -38,3 +38,9 @@ uncertainty_ns = [0.008, 0.021]
 [[goal]]
 figure = "bench_tile_compare_gbps"
 min = 358.0
+
+# Outline at RTL freeze: 186.624 x 46.656 um, the 4:1 step of the 1.728 um
+# outline grid nearest 66% routed utilization (64.0% on the frozen RTL)
+[[goal]]
+figure = "die_area_um2"
+max = 8710.0

@@ -87,3 +87,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_tile_compare_gbps"
 min = 358.0
+
+# Outline at RTL freeze: 1565.568 x 146.34 um. The width is eight tiles of
+# 186.624 um and seven channels of 10.368 um, the widest on the 1.728 um grid
+# within 12 um. The height is the 3.24 um port-buffer strip, the 46.656 um
+# tile, the 10.26 um interface band and the 84 um repair-map SRAM, in whole rows.
+[[goal]]
+figure = "die_area_um2"
+max = 229110.0
