@@ -9,6 +9,7 @@ import sys
 import tempfile
 
 OUTLINE_TOLERANCE_UM = 0.05
+SPEF_TOLERANCE_PF = 1e-6
 BUS_SIZE = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([\w$\\]+)\s*;", re.M)
 
 
@@ -64,6 +65,17 @@ def lef_macro(path, macro):
         pins[match.group(1)] = (direction.group(1) if direction else "",
                                 use.group(1) if use else "SIGNAL", center)
     return (tuple(float(v) for v in size.groups()) if size else None), pins
+
+
+def spef_totals(path):
+    """Return {net: total capacitance} of a SPEF."""
+    totals = {}
+    with path.open() as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                fields = line.split()
+                totals[fields[1]] = float(fields[2])
+    return totals
 
 
 def liberty_cell(path, cell):
@@ -225,16 +237,33 @@ def check_level(folder, level, corners, findings, sta_libraries):
                               + ", ".join(f"{value * 1000:.0f} nm {side}" for side, value in outside.items()))
         findings.note(f"{gds.name}: top cell {name}, extent {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f} um")
 
-    spef = folder / f"{level}.spef"
-    with spef.open() as handle:
-        head = handle.read(4096)
-    design = re.search(r'^\*DESIGN\s+"?([^"\s]+)"?', head, re.M)
-    if not design or design.group(1) != level:
-        findings.fail(f"{spef.name}: design {design.group(1) if design else 'not named'}, expected {level}")
-    nets = sum(1 for line in spef.open() if line.startswith("*D_NET"))
-    if nets == 0:
-        findings.fail(f"{spef.name}: no *D_NET")
-    findings.note(f"{spef.name}: {nets} nets")
+    # Compare the parasitics of each corner with the first
+    # The kit has one set of extraction rules, so every corner must hold the
+    # same nets with the same total capacitance.
+    reference = None
+    for corner in corners:
+        spef = folder / f"{level}_{corner}.spef"
+        with spef.open() as handle:
+            head = handle.read(4096)
+        design = re.search(r'^\*DESIGN\s+"?([^"\s]+)"?', head, re.M)
+        if not design or design.group(1) != level:
+            findings.fail(f"{spef.name}: design {design.group(1) if design else 'not named'}, expected {level}")
+        totals = spef_totals(spef)
+        if not totals:
+            findings.fail(f"{spef.name}: no *D_NET")
+            continue
+        if reference is None:
+            reference = (spef.name, totals)
+            findings.note(f"{spef.name}: {len(totals)} nets, {sum(totals.values()):.3f} pF")
+            continue
+        if set(totals) != set(reference[1]):
+            findings.fail(f"{spef.name}: {len(set(totals) ^ set(reference[1]))} nets not in both it and {reference[0]}")
+            continue
+        worst = max(abs(totals[net] - reference[1][net]) for net in totals)
+        if worst > SPEF_TOLERANCE_PF:
+            findings.fail(f"{spef.name}: a net differs from {reference[0]} by {worst:.2e} pF")
+        else:
+            findings.note(f"{spef.name}: {len(totals)} nets, equal to {reference[0]} within {worst:.1e} pF a net")
 
     insertion = {}
     for corner in corners:
@@ -287,8 +316,8 @@ def main():
     # Check that every view is there and not empty
     expected = []
     for level in ("ibist_tile", "ibist_top"):
-        expected += [f"{level}.{suffix}" for suffix in ("gds", "lef", "v", "spef")]
-        expected += [f"{level}_{corner}.lib" for corner in corners]
+        expected += [f"{level}.{suffix}" for suffix in ("odb", "gds", "lef", "v")]
+        expected += [f"{level}_{corner}.{suffix}" for corner in corners for suffix in ("lib", "spef")]
     for level in ("tile", "top"):
         expected += [f"{level}_{mode}.sdc" for mode in modes]
     expected.append("stitch_pins.csv")

@@ -10,7 +10,7 @@ set parasitics $::env(TOP_BUILD)/final.spef
 # A driving cell on a clock port would be counted into every arc of the
 # timing view, so the view is written from a copy without them.
 set source [open constraints/top_func.sdc]
-set view_sdc $::env(TOP_BUILD)/abstract_$corner.sdc
+set view_sdc $::env(SCRATCH_DIR)/abstract_$corner.sdc
 set constraints [open $view_sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* $line]} {
