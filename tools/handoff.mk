@@ -1,40 +1,75 @@
 # Hand-off views of both levels
 
 HANDOFF ?= build/handoff
+HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture
 HANDOFF_THREADS ?= $(TOP_THREADS)
 
-HANDOFF_TILE := ibist_tile.gds ibist_tile.lef $(foreach corner,$(HANDOFF_CORNERS),ibist_tile_$(corner).lib) \
-  ibist_tile.v ibist_tile.spef $(foreach mode,$(HANDOFF_MODES),tile_$(mode).sdc)
-HANDOFF_TOP := ibist_top.gds ibist_top.lef $(foreach corner,$(HANDOFF_CORNERS),ibist_top_$(corner).lib) \
-  ibist_top.v ibist_top.spef $(foreach mode,$(HANDOFF_MODES),top_$(mode).sdc) stitch_pins.csv
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(HANDOFF_TILE) $(HANDOFF_TOP))
+# The final stages extract SS only. The kit has one set of extraction rules,
+# so the other corners are extracted again from the final databases with the
+# same rules and hold the same wires.
+HANDOFF_EXTRACTED := TT FF
+HANDOFF_RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: handoff handoff-check
+# Runs the views and reports come from, as named in runs/runs.csv
+HANDOFF_RUNS ?= tile=tile-route-12 top=top-route-49 tile-peak=tile-signoff-10 tile-shift=tile-signoff-11 \
+  top-peak=top-signoff-20 top-shift=top-signoff-21
+
+# Sign-off runs whose reports are handed off, the --out folders of the
+# Makefile's signoff targets
+HANDOFF_SIGNOFF_TILE ?= build/so_tile
+HANDOFF_SIGNOFF_TILE_SHIFT ?= build/so_tile_shift
+HANDOFF_SIGNOFF_TOP ?= build/so_top
+HANDOFF_SIGNOFF_TOP_SHIFT ?= build/so_top_shift
+HANDOFF_REPORT_CORNERS := SS FF
+
+HANDOFF_TILE := ibist_tile.odb ibist_tile.gds ibist_tile.lef ibist_tile.v \
+  $(foreach corner,$(HANDOFF_CORNERS),ibist_tile_$(corner).lib ibist_tile_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),tile_$(mode).sdc)
+HANDOFF_TOP := ibist_top.odb ibist_top.gds ibist_top.lef ibist_top.v \
+  $(foreach corner,$(HANDOFF_CORNERS),ibist_top_$(corner).lib ibist_top_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),top_$(mode).sdc) stitch_pins.csv
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(HANDOFF_TILE) $(HANDOFF_TOP))
+HANDOFF_REPORTS := $(foreach level,tile top, \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),$(foreach check,setup hold, \
+    reports/$(level)/timing_$(mode)_$(corner)_$(check).rpt))) \
+  $(foreach load,peak shift,$(foreach net,VDD VSS,reports/$(level)/ir_$(load)_$(net).log)))
+
+.PHONY: handoff handoff-reports handoff-check pin-order pin-order-check
 
 # The top's variables are set in top.mk, which is read after this file, so
 # the rules that name them in their prerequisites expand them a second time.
 .SECONDEXPANSION:
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) handoff-reports
+	$(MAKE) --no-print-directory pin-order-check
+	cmp doc/stitch_pins.csv $(HANDOFF)/stitch_pins.csv \
+	  || { echo "doc/stitch_pins.csv differs from the routed top, run make pin-order"; exit 1; }
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) --out $(HANDOFF)/manifest.csv \
+	  --views "$(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_REPORTS)" --runs $(HANDOFF_RUNS) \
+	  --layout tile=$(TILE_FINAL:.odb=.def) top=$(TOP_FINAL) --extracted "$(HANDOFF_EXTRACTED)" \
+	  --signoff tile-peak=$(HANDOFF_SIGNOFF_TILE) tile-shift=$(HANDOFF_SIGNOFF_TILE_SHIFT) \
+	    top-peak=$(HANDOFF_SIGNOFF_TOP) top-shift=$(HANDOFF_SIGNOFF_TOP_SHIFT)
 	$(MAKE) --no-print-directory handoff-check
-	@ls -l $(HANDOFF)
+	@du -sh $(HANDOFF)
 
 # Check every view for presence, content and agreement
 handoff-check:
 	$(PYTHON) scripts/handoff_check.py --dir $(HANDOFF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
 	  --sta sta --openroad openroad --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef 2>&1 | tee $(HANDOFF)/check.log
 
-$(HANDOFF):
+$(HANDOFF) $(HANDOFF_LOGS):
 	mkdir -p $@
 
 # Tile views, copied from the tile's final stage and abstract
+$(HANDOFF)/ibist_tile.odb: $(TILE_FINAL) | $(HANDOFF)
+	cp $< $@
 $(HANDOFF)/ibist_tile.gds: $(TILE_GDS) | $(HANDOFF)
 	cp $< $@
 $(HANDOFF)/ibist_tile.v: $(TILE_FINAL) | $(HANDOFF)
 	cp $(TILE_BUILD)/8_final.v $@
-$(HANDOFF)/ibist_tile.spef: $(TILE_FINAL) | $(HANDOFF)
+$(HANDOFF)/ibist_tile_SS.spef: $(TILE_FINAL) | $(HANDOFF)
 	cp $(TILE_BUILD)/8_final.spef $@
 $(HANDOFF)/ibist_tile_%.lib: $(TILE_ABSTRACT)/ROUTED | $(HANDOFF)
 	cp $(TILE_ABSTRACT)/ibist_tile_$*.lib $@
@@ -45,11 +80,13 @@ $(HANDOFF)/ibist_tile.lef: $$(TOP_TILE_LEF) | $(HANDOFF)
 	cp $< $@
 
 # Top views from the final stage
+$(HANDOFF)/ibist_top.odb: $$(TOP_FINAL) | $(HANDOFF)
+	cp $(TOP_BUILD)/final.odb $@
 $(HANDOFF)/ibist_top.gds: $$(TOP_GDS) | $(HANDOFF)
 	cp $< $@
 $(HANDOFF)/ibist_top.v: $$(TOP_FINAL) | $(HANDOFF)
 	cp $(TOP_BUILD)/final.v $@
-$(HANDOFF)/ibist_top.spef: $$(TOP_FINAL) | $(HANDOFF)
+$(HANDOFF)/ibist_top_SS.spef: $$(TOP_FINAL) | $(HANDOFF)
 	cp $(TOP_BUILD)/final.spef $@
 $(HANDOFF)/stitch_pins.csv: $$(TOP_FINAL) scripts/pin_order.py | $(HANDOFF)
 	$(PYTHON) scripts/pin_order.py $(TOP_FINAL) -o $@
@@ -58,20 +95,61 @@ $(HANDOFF)/stitch_pins.csv: $$(TOP_FINAL) scripts/pin_order.py | $(HANDOFF)
 $(HANDOFF)/%.sdc: constraints/%.sdc | $(HANDOFF)
 	cp $< $@
 
+# Parasitics of the other corners, one session a corner
+# $(1) database
+define handoff_spef
+	STAGE_IN=$(1) CORNER=$* RC_RULES=$(HANDOFF_RC_RULES) SPEF_OUT=$@ \
+	  $(PNR_TOOL) -threads $(HANDOFF_THREADS) -no_splash -exit flow/common/corner_spef.tcl \
+	  > $(HANDOFF_LOGS)/$(notdir $(@:.spef=)).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(notdir $(@:.spef=)).log; exit 1; }
+	@tail -n 1 $(HANDOFF_LOGS)/$(notdir $(@:.spef=)).log
+endef
+$(HANDOFF_EXTRACTED:%=$(HANDOFF)/ibist_tile_%.spef): $(HANDOFF)/ibist_tile_%.spef: $(TILE_FINAL) \
+  flow/common/corner_spef.tcl | $(HANDOFF_LOGS)
+	$(call handoff_spef,$(TILE_FINAL))
+$(HANDOFF_EXTRACTED:%=$(HANDOFF)/ibist_top_%.spef): $(HANDOFF)/ibist_top_%.spef: $$(TOP_FINAL) \
+  flow/common/corner_spef.tcl | $(HANDOFF_LOGS)
+	$(call handoff_spef,$(TOP_BUILD)/final.odb)
+
 # Abstract views of the top, one session a corner
 # $(1) corner
 define handoff_top_view
-	@mkdir -p $(TOP_LOGS)
-	$(TOP_LAYOUT_ENV) STAGE_IN=$(TOP_BUILD)/final.odb CORNER=$(1) ABSTRACT_DIR=$(HANDOFF) \
+	$(TOP_LAYOUT_ENV) STAGE_IN=$(TOP_BUILD)/final.odb CORNER=$(1) ABSTRACT_DIR=$(HANDOFF) SCRATCH_DIR=$(HANDOFF_LOGS) \
 	  $(PNR_TOOL) -threads $(HANDOFF_THREADS) -no_splash -exit flow/top/abstract.tcl \
-	  > $(TOP_LOGS)/abstract_$(1).log 2>&1 || { tail -n 40 $(TOP_LOGS)/abstract_$(1).log; exit 1; }
-	@tail -n 2 $(TOP_LOGS)/abstract_$(1).log
+	  > $(HANDOFF_LOGS)/abstract_$(1).log 2>&1 || { tail -n 40 $(HANDOFF_LOGS)/abstract_$(1).log; exit 1; }
+	@tail -n 2 $(HANDOFF_LOGS)/abstract_$(1).log
 endef
 HANDOFF_TOP_INPUTS = $(TOP_FINAL) $(TILE_ABSTRACT)/ROUTED $(TOP_TILE_LEF) constraints/top_func.sdc \
   flow/top/abstract.tcl flow/top/libraries.tcl
 
-$(HANDOFF)/ibist_top_SS.lib $(HANDOFF)/ibist_top.lef &: $$(HANDOFF_TOP_INPUTS) | $(HANDOFF)
+$(HANDOFF)/ibist_top_SS.lib $(HANDOFF)/ibist_top.lef &: $$(HANDOFF_TOP_INPUTS) | $(HANDOFF_LOGS)
 	$(call handoff_top_view,SS)
 
-$(HANDOFF)/ibist_top_TT.lib $(HANDOFF)/ibist_top_FF.lib: $(HANDOFF)/ibist_top_%.lib: $$(HANDOFF_TOP_INPUTS) | $(HANDOFF)
+$(HANDOFF)/ibist_top_TT.lib $(HANDOFF)/ibist_top_FF.lib: $(HANDOFF)/ibist_top_%.lib: $$(HANDOFF_TOP_INPUTS) | $(HANDOFF_LOGS)
 	$(call handoff_top_view,$*)
+
+# Sign-off reports of one level
+# $(1) level, $(2) folder of the whole run, $(3) folder of the shift workload's run
+define handoff_reports
+	@mkdir -p $(HANDOFF)/reports/$(1)
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_REPORT_CORNERS); do for check in setup hold; do \
+	  cp $(2)/timing/$$mode/$$corner/$$check.rpt $(HANDOFF)/reports/$(1)/timing_$${mode}_$${corner}_$$check.rpt; \
+	done; done; done
+	for net in VDD VSS; do \
+	  cp $(2)/ir/$$net.log $(HANDOFF)/reports/$(1)/ir_peak_$$net.log; \
+	  cp $(3)/ir/$$net.log $(HANDOFF)/reports/$(1)/ir_shift_$$net.log; \
+	done
+endef
+
+# The reports are copied as the sign-off left them, and never made from here.
+handoff-reports: | $(HANDOFF)
+	$(call handoff_reports,tile,$(HANDOFF_SIGNOFF_TILE),$(HANDOFF_SIGNOFF_TILE_SHIFT))
+	$(call handoff_reports,top,$(HANDOFF_SIGNOFF_TOP),$(HANDOFF_SIGNOFF_TOP_SHIFT))
+
+# Stitch-edge pin order
+# The check reads the final DEF as it stands, for its die outline, and makes
+# no layout.
+PIN_TABLE ?= doc/stitch_pins.csv
+pin-order:
+	$(PYTHON) scripts/pin_order.py $(TOP_FINAL) -o doc/stitch_pins.csv
+pin-order-check:
+	$(PYTHON) scripts/pin_order_check.py $(PIN_TABLE) --def $(TOP_FINAL)
