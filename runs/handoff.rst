@@ -1,162 +1,191 @@
 Hand-off run
 ============
 
-``make handoff`` was run once end to end, on the routed tile of run
-``tile-route-9`` (commit ``b2242d5``) and the routed top of run
-``top-route-12`` (commit ``e2f8795``), with the recipes and scripts of commit
-``d5b1cf5``, into an empty ``build/handoff``. Both levels were up to date, so
-make ran only the top's three abstract sessions, the copies, the pin table
-and the check. It took 32 s of wall time, 7 s of which were the check.
+``make handoff`` was run once, at commit ``a827410``, into an empty
+``build/h_handoff``. It took the layouts that stood in ``build/``: the tile
+of run ``tile-route-12`` (commit ``3421186``) and the top of run
+``top-route-49`` (commit ``5c890e2``). The reports came from the sign-off
+runs ``tile-signoff-10`` and ``top-signoff-20`` and from the shift workload's
+runs ``tile-signoff-11`` and ``top-signoff-21``. The run ended
+``HANDOFF PASS`` after 43 s of wall time at 2 threads and wrote 895 MB.
 
 .. code-block:: sh
 
-   make handoff TOP_THREADS=4 NUM_THREADS=4
+   make handoff HANDOFF=build/h_handoff HANDOFF_THREADS=2 \
+     -o build/tile/8_final.odb -o build/tile/8_final.gds -o build/tile/abstract/ROUTED \
+     -o build/top/tile_view/ibist_tile.lef -o build/top/final.def -o build/top/final.gds
 
-Before the run, ``make -n handoff`` listed every stage of both levels from
-synthesis on, because a stamp target always looks changed to a dry run. The
-stamps themselves were computed without writing them. Five of them no longer
-matched and one was newer than its output, for reasons that leave the
-layouts as they are:
+No layout stage was allowed to run. ``make -n handoff`` lists every stage of
+both levels from synthesis on, because a stamp target always looks changed to
+a dry run. The stamps were therefore computed without writing them. Every
+stamp of the tile matched. The top's stamps from the floorplan on did not,
+and the changed input was not found: the top's floorplan scripts of none of
+the last 40 commits give the stored floorplan stamp, which leaves the
+synthesized netlist or the tile's views as that stamp hashed them. The final DEFs are
+the ones that the four sign-off runs judged, whose ``report.json`` names them
+by the same hash. The six outputs above were then treated as old with
+``-o``, so make ignored their rules. A dry run with these options listed only
+the copies, the four extraction sessions, the top's three abstract sessions,
+the pin table, the checks and the manifest. No file under ``build/tile`` or
+``build/top`` was newer than the start of the run after it ended.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Stamp
-     - Input that changed since the stage ran
-   * - Tile synthesis
-     - ``TOP_CHAINS`` in the package, 8 to 10, which the tile does not use
-   * - Tile final
-     - The layout checks sourced by the final stage, which only read
-   * - Tile route
-     - Written after its output, when the routed repair moved into the hook
-       file with the same command
-   * - Top place, clock tree, route
-     - Not found by trying earlier commits of each input; the inputs that all
-       three share and the final stage's stamp lacks are the top's hook and
-       placement settings. The route database is the one that the final
-       stage's stamp names, so the final layout is the one of
-       ``top-route-12``
-
-The stamps were written again with their old times, and a second dry check
-found every stamp unchanged and every output newer than its stamp.
-
-What was written
-----------------
+Views
+-----
 
 .. list-table::
    :header-rows: 1
 
    * - File
+     - Source
      - Size
-   * - ``ibist_top.gds``
-     - 131.1 MB
-   * - ``ibist_top.lef``
-     - 4.1 MB
-   * - ``ibist_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - 10.6, 10.6 and 10.5 MB
-   * - ``ibist_top.v``
-     - 10.6 MB
-   * - ``ibist_top.spef``
-     - 80.7 MB
-   * - ``top_func.sdc``, ``top_shift.sdc``, ``top_capture.sdc``
-     - 3.5, 3.4 and 3.4 kB
-   * - ``stitch_pins.csv``
-     - 208 kB
-   * - ``ibist_tile.gds``
-     - 56.3 MB
+   * - ``ibist_tile.odb``, ``ibist_top.odb``
+     - Final stages
+     - 83.8 and 158.4 MB
+   * - ``ibist_tile.gds``, ``ibist_top.gds``
+     - GDS streams of the final stages
+     - 56.6 and 139.5 MB
    * - ``ibist_tile.lef``
-     - 456 kB
-   * - ``ibist_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - 1.6, 1.5 and 1.5 MB
-   * - ``ibist_tile.v``
+     - The top's view of the tile's final database
+     - 0.64 MB
+   * - ``ibist_top.lef``
+     - Hand-off, the top's SS session
      - 4.7 MB
-   * - ``ibist_tile.spef``
-     - 58.9 MB
-   * - ``tile_func.sdc``, ``tile_shift.sdc``, ``tile_capture.sdc``
-     - 2.6, 2.1 and 2.4 kB
+   * - ``ibist_tile_{SS,TT,FF}.lib``
+     - The tile's abstract stage, one session a corner
+     - 1.8 MB each
+   * - ``ibist_top_{SS,TT,FF}.lib``
+     - Hand-off, one session a corner
+     - 10.5 MB each
+   * - ``ibist_tile.v``, ``ibist_top.v``
+     - Final stages
+     - 4.6 and 10.6 MB
+   * - ``ibist_tile_SS.spef``, ``ibist_top_SS.spef``
+     - Final stages' extraction
+     - 58.7 and 87.8 MB
+   * - ``ibist_tile_{TT,FF}.spef``, ``ibist_top_{TT,FF}.spef``
+     - Hand-off extraction of the final databases
+     - 58.7 and 87.8 MB
+   * - ``tile_*.sdc``, ``top_*.sdc``
+     - ``constraints/``
+     - 2.1 to 4.7 kB
+   * - ``stitch_pins.csv``
+     - ``scripts/pin_order.py`` on the top's final DEF
+     - 208 kB
+   * - ``reports/tile/``, ``reports/top/``
+     - 24 setup and hold reports (three modes, SS and FF) and 8 IR reports
+       (VDD and VSS, peak and shift)
+     - 1.5 MB
+   * - ``manifest.csv``
+     - ``scripts/handoff_manifest.py``
+     - 59 files
 
-The folder holds 366 MB. The check's own lines:
+The kit has one set of extraction rules (``rcx_patterns.rules`` holds one
+density model), so TT and FF were extracted from each final database with
+the rules of SS. The two files of a level are equal byte for byte. Against
+the final stage's SS file they hold the same nets and totals, up to 1e-10 pF
+on one net of the tile, and differ in the numbering of some coupling nodes.
+The final stages ran at 6 threads and these sessions at 2. The top's
+Liberty views were written in sessions with one corner loaded each, as the
+tile's are. The top's abstract sessions had kept their scratch constraints
+and logs in ``build/top``, and now keep them in ``build/h_handoff/logs``.
+
+The check's own lines:
 
 .. code-block:: text
 
-   handoff: ibist_top.lef: size 1565.568 x 146.34 um, 4367 signal pins, supplies VDD VSS
-   handoff: ibist_top.gds: shapes reach past the LEF outline by 9 nm south, 23 nm north
-   handoff: ibist_top.spef: 46863 nets
-   handoff: ibist_top_SS.lib: 4367 pins, clock-tree insertion late 489.6 24.8 ps, early 374.4 23.7 ps
-   handoff: ibist_top_TT.lib: 4367 pins, clock-tree insertion late 380.4 18.4 ps, early 293.9 17.6 ps
-   handoff: ibist_top_FF.lib: 4367 pins, clock-tree insertion late 324.8 14.6 ps, early 237.9 14.1 ps
-   handoff: ibist_tile_SS.lib: 665 pins, clock-tree insertion late 191.5 ps, early 147.5 ps
-   handoff: ibist_tile_FF.lib: 665 pins, clock-tree insertion late 104.1 ps, early 80.8 ps
-   handoff: timer read ibist_top_FF.lib: 1 cells
-   handoff: layout reader read ibist_top.lef over asap7_tech_1x_201209.lef
+   handoff: ibist_tile_TT.spef: 37965 nets, equal to ibist_tile_SS.spef within 1.0e-10 pF a net
+   handoff: ibist_top_FF.spef: 48709 nets, equal to ibist_top_SS.spef within 0.0e+00 pF a net
+   handoff: ibist_top_SS.lib: 4367 pins, clock-tree insertion late 555.9 24.9 ps, early 452.3 23.7 ps
+   handoff: ibist_top_FF.lib: 4367 pins, clock-tree insertion late 395.9 14.7 ps, early 311.8 14.1 ps
+   handoff: ibist_tile_SS.lib: 665 pins, clock-tree insertion late 163.0 ps, early 123.4 ps
+   handoff: ibist_top.gds: shapes reach past the LEF outline by 23 nm north
    handoff: stitch_pins.csv: 4096 rows, each on its LEF pin
-   HANDOFF PASS: 21 views in build/handoff
+   PIN-ORDER PASS: doc/stitch_pins.csv
+   MANIFEST PASS: 59 files listed in build/h_handoff/manifest.csv
+   HANDOFF PASS: 27 views in build/h_handoff
 
-The two insertion figures of each top view are ``core_clk`` and
-``test_clk``. Every Liberty view was read by OpenSTA and both LEF views by
-OpenROAD without an error, and the pin table is the one committed as the
-stitch-edge pin order.
+The top's SS session timed the view at -71.7 ps on ``u_tile_1/stitch_rx[212]``,
+near the sign-off's -73.1 ps. The IR reports give 0.21% (VDD) and 0.24% (VSS)
+for the tile and 1.39% and 0.88% for the top under the peak workload, and
+0.07%, 0.19%, 0.99% and 0.63% under the shift workload.
 
-What failed and was mended
---------------------------
+Manifest
+--------
 
-The first ``make handoff`` stopped at once with ``No rule to make target
-'build/handoff/ibist_top_SS.lib'``. The recipe named the top's build folder in
-a prerequisite, and ``top.mk``, which sets it, is read after ``handoff.mk``.
-Each view is now a target of its own, the top's variables are expanded a
-second time, and the recipe ends with the check.
-
-The top's abstract script extracted the wires and then timed the view
-without them, since the extraction reaches the timer only through a SPEF. It
-now reads the final stage's SPEF before and after the constraints. Its SS
-view then reports the setup miss that the final stage reports:
+The manifest's first line names its generator and the commit of the run.
+Each row gives a file, its level, view, corner, mode and size, the run and
+the run's commit from ``runs/runs.csv``. The run names are set in
+``HANDOFF_RUNS``. A constraint file takes the last commit that changed it. The
+script writes nothing and fails when a file is missing or empty, when a run
+is not in the table, when a constraint file has changes that are not
+committed, or when a sign-off folder's ``report.json`` does not name the
+level's final DEF with the hash of the one handed off. Before the recorded
+run, the script was run on the folder of a trial run with one parasitics
+file taken out, an IR report emptied, a run name that does not exist and the
+tile's shift run given as the top's:
 
 .. code-block:: text
 
-   stitch_tx_1[217] (output)             600.25  680.98  -80.72 (VIOLATED)
+   manifest: error: run top-route-99 (top) is not in runs/runs.csv
+   manifest: error: build/so_tile_shift/report.json names no input build/top/final.def
+   manifest: error: missing build/h_handoff/ibist_top_FF.spef
+   manifest: error: empty build/h_handoff/reports/top/ir_shift_VSS.log
+   MANIFEST FAIL: 4 problems, no manifest written
+
+A sign-off folder without its reports stops ``make handoff`` at the copy
+(``HANDOFF_SIGNOFF_TOP_SHIFT=build/so_top_nothing``):
+
+.. code-block:: text
+
+   cp: cannot stat 'build/so_top_nothing/ir/VDD.log': No such file or directory
+   make: *** [tools/handoff.mk:146: handoff-reports] Error 1
+
+A folder of links to the trial run's views, with one net of
+``ibist_tile_TT.spef`` raised from 8.94e-05 to 1.89e-04 pF, failed the view
+check:
+
+.. code-block:: text
+
+   handoff: error: ibist_tile_TT.spef: a net differs from ibist_tile_SS.spef by 9.96e-05 pF
+
+Stitch pin order
+----------------
+
+``doc/stitch_pins.csv`` begins with the line of ``scripts/pin_order.py`` and
+equals the table written from the routed top in this run. ``make
+pin-order-check`` reads the die outline from the top's final DEF (0 to
+1565.568 um) and turns the block about x = 782.784 um. It checks that each
+tile's 512 pins, west to east, form 16 slots of 32 with outgoing group g in
+slot 2g from wire 0 and incoming group g in slot 15 - 2g with wire 0 at the
+east end. It then lands every outgoing wire of tile N at the turned position
+and requires the incoming wire of the same bit of tile 7 - N there, on the
+same layer and depth. All 2,048 outgoing wires land. With the places of two
+incoming wires swapped in a copy of the table:
+
+.. code-block:: sh
+
+   python3 scripts/pin_order_check.py doc/stitch_pins.csv --def build/top/final.def \
+     --swap 'stitch_rx_3[5]' 'stitch_rx_3[6]'
+
+.. code-block:: text
+
+   pin-order: error: stitch_rx_3[5] at 775.248 um is wire 25 of slot 15, expected wire 26 of slot 15
+   pin-order: error: stitch_rx_3[6] at 775.584 um is wire 26 of slot 15, expected wire 25 of slot 15
+   pin-order: error: stitch_tx_4[5] lands at 775.584 um on stitch_rx_3[6], expected stitch_rx_3[5]
+   pin-order: error: stitch_tx_4[6] lands at 775.248 um on stitch_rx_3[5], expected stitch_rx_3[6]
+   pin-order: 2046 of 2048 outgoing wires land on the facing incoming wire
+   PIN-ORDER FAIL: 4 problems in doc/stitch_pins.csv
 
 Open
 ----
 
-The tile's views have the same fault, and were left as they are, because
-the top's synthesis and layout were built against them and writing them
-again would start the top over. Written in a scratch folder with the tile's
-SPEF read, they differ by:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - SS as handed off
-     - SS with wires
-     - FF as handed off
-     - FF with wires
-   * - Clock-tree insertion, late
-     - 191.5 ps
-     - 250.0 ps
-     - 104.1 ps
-     - 146.4 ps
-   * - Clock-to-output, mean change
-     -
-     - +76.6 ps
-     -
-     - +47.6 ps
-   * - Hold requirement, mean change
-     -
-     - +49.6 ps
-     -
-     - +35.4 ps
-
-The top's sign-off times the tiles through these views, so it sees the tile
-boundary as better than it is. The project's flat timing reads the tiles'
-netlist and parasitics instead. The fix is to read ``8_final.spef`` in
-``flow/tile/abstract.tcl`` where it now extracts.
-
-The top's GDS reaches 23 nm past the LEF outline on the north edge, where a
-power-grid via (``VIA_VIA45_1_2_58_58`` at x = 885.84 um) stands over the
-edge, and 9 nm past the south edge. The check allows 50 nm and reports it.
-
-Every constraint file sources the sign-off tool's ``sdc.tcl``, which a user
-of the views needs as well. The views are written for the ``func`` mode
-only. The GDS was not run through DRC or LVS after the copy, and the SRAMs in
-it are empty cells.
+The databases are in the router's own format, schema 0.139, which OpenROAD
+26Q2 refuses (schema 0.129), and no DEF is handed off. The Liberty views are
+written for the ``func`` mode only. The top's ``shift`` and ``capture``
+timing reports are equal byte for byte, because the two modes differ only in
+``scan_en``, which leaves the worst path of each group the same. Every
+constraint file sources the sign-off tool's ``sdc.tcl``, which a user of the
+views needs as well. The top's GDS reaches 23 nm past the LEF outline on the
+north edge, where a power-grid via stands over the edge, and the check allows
+50 nm. The GDS was not run through DRC or LVS after the copy, and the SRAMs
+in it are empty cells.
