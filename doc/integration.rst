@@ -1,24 +1,414 @@
 Integration notes
 =================
 
-Shimodan-IBIST is delivered as one hard macro, ``ibist_top``, placed along
-one reticle edge with its south edge on the stitch. Four copies sit in each
-reticle field, one per edge, and the copy on the facing edge of the neighbor
-field is this block turned by 180 degrees. This page gives what you need to
-place, connect, clock and test the block.
+Shimodan-IBIST is delivered as one hard macro, ``ibist_top``, of
+1,565.568 x 146.340 um in ASAP7. Its eight tiles stand in one row along the
+south edge, which lies on the stitch, and the central logic and both SRAMs sit
+in a bay at the middle of the north half. Four copies sit in each reticle
+field, one per edge, and the copy on the facing edge of the neighbor field is
+this block turned by 180 degrees. You place it, connect its stitch, link,
+clock, reset, test and supply pins, and time it with the views listed below.
+
+The tile is signed off (``tile-signoff-10``). The top is not: its whole
+sign-off run ``top-signoff-20`` ends OPEN on setup and hold, and the misses
+are listed under `Known limitations and misses`_.
+
+Placement and orientation
+-------------------------
+
+Place every copy with its south edge on the reticle edge that it tests, so
+that its north edge faces the middle of the field. The copies on the east and
+west edges of a field are therefore turned by 90 degrees against those on the
+north and south edges. The facing copy of the neighbor field is this block
+turned by 180 degrees about its own centre, and the two outlines must lie end
+to end across the stitch with no offset along it: the west end of this block
+faces the east end of the neighbor's. Tile N then faces the neighbor's tile
+7 - N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Position in the block (R0)
+   * - Port-buffer strip
+     - y = 0 to 3.24 um, the whole width, with the 4,096 stitch port buffers
+   * - Tiles 0 to 7
+     - y = 3.24 to 49.896 um, tile N at x = 196.992 N um, 186.624 um wide,
+       10.368 um channels, no margin at either end of the row
+   * - Interface band
+     - y = 49.896 to 60.21 um, the whole width
+   * - Central bay
+     - x = 679.104 to 886.464 um above the band, with the fail log SRAM
+       (mirrored) west of it and the repair-map SRAM east of it, both flush
+       with the north edge
+   * - Area outside the bay
+     - Above the band, west of the fail log SRAM and east of the repair-map
+       SRAM, without cells (see `Area above the row`_)
+
+The tiles run to both ends of the block, so stitch pins lie within 0.192 um
+of the west and east edges. Keep the copies on adjacent edges of a field
+clear of each other at the field's corners.
+
+Stitch pins
+-----------
+
+Each tile has 512 stitch ports on the south edge, 4,096 in all. Every port is
+an M5 pin of 0.024 x 0.24 um at the die edge (y = 0 to 0.24 um), straight
+below its tile pin, with the port buffer and any hold cells between them.
+The tile's edge is cut into 16 slots of 32 wires, numbered from the west.
+Outgoing group g of tile N takes slot 2g, with outgoing wire 0 at the west
+end of the slot, and incoming group g takes slot 15 - 2g, with incoming wire
+0 at the east end.
+Each incoming wire therefore lies at the mirror position of the outgoing wire
+of the same number. Turned by 180 degrees, the neighbor's outgoing wire k of
+tile 7 - N lands exactly on incoming wire k of tile N, so the stitch wires
+are straight and need no crossing.
+
+The full pin order is in ``doc/stitch_pins.csv``, written by
+``scripts/pin_order.py`` from the routed top. Each row gives the order, the
+port, the tile, the bit, the direction, the layer and the pin centre (x and y
+in um, in R0). ``make pin-order-check`` holds the table to the slot rule and
+to the turned block. On the layout of ``top-route-49`` every pin of the table
+stands at its DEF position, and every outgoing pin of the turned block falls
+on its incoming pin to within the database unit.
+
+The other 271 signal pins are M5 pins on the north edge, at a pitch of
+0.576 um between x = 705.0 and 860.5 um, over the central bay. From west to
+east they are ``scan_in``, the configuration link, ``core_clk``, ``test_clk``,
+``core_rst_n``, ``test_rst_n``, ``test_mode``, ``scan_en``, ``scan_phase``,
+the response link and ``scan_out``. Signal wires use M1 to M7, and M8 and M9
+carry only the supply mesh. The ports themselves are described in the
+*Interface* page, section Top ports.
+
+Supply pins and bumps
+---------------------
+
+VDD and VSS reach the block through bumps that sit over it at a 50 um pitch,
+alternating between the two rails, so each rail's bumps are 100 um apart
+along a row. Each bump is a 16 um square pad over three or four M9 straps of
+its rail. ``scripts/bump_map.py`` places them from the die outline and the M9
+straps of the floorplan and writes the sources of the IR analysis
+(``signoff/top_bumps.toml``). For this outline the map holds 93 bumps in
+31 columns and 3 rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bump centre of column c (0 to 30) and row r (0 to 2), R0
+     - x = 32.784 + 50 c um, y = 23.170 + 50 r um
+   * - Rail
+     - VDD where c + r is even (47 bumps), VSS where it is odd (46 bumps)
+   * - Source points of the IR analysis
+     - 438 on VDD and 423 on VSS, on M9
+
+Column c and row r of the turned block fall on column 30 - c and row 2 - r,
+whose sum has the same parity, so the facing copy keeps the same rail on
+every bump site. The copies turned by 90 degrees carry the same map, turned
+with them, and the chip's bump plan must put a bump of the right rail over
+each site of every copy.
+
+The M9 straps run north to south at a 5.2 um pitch for each rail, M8 east to
+west at 5.2 um over the whole die, and M7 at 4.32 um, joined to the tiles' M6
+straps at every crossing. The block's LEF gives VDD and VSS as the ends of
+the grid at the die edges (M1, M2, M6 and M8 on the west and east edges, M5
+on the north edge over the SRAMs) and keeps the M9 straps as obstructions, so
+make the supply connection through the bumps and check it on the merged
+GDS.
+
+IR drop
+-------
+
+The requirement allows 3% of drop per rail at 1.25 times the peak workload.
+Static drop is linear in current, so that is 2.4% at the peak workload. The
+block splits it between its two levels: 0.4% for the tile's own grid and 2.0%
+for the top's grid, from the bumps to the tile pins. The peak workload is the
+inverting checkerboard on every wire with every compare failing at 1.4 GHz,
+and the shift workload (100 MHz, random fill) is held to the same shares. IR
+is judged at SS, with each SRAM counted at 8 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Peak workload
+     - Shift workload
+   * - Tile
+     - 0.4%
+     - 0.24% (VSS, ``tile-signoff-10``)
+     - 0.19% (VSS, ``tile-signoff-11``)
+   * - Top
+     - 2.0%
+     - 1.39% (VDD, at the fail log SRAM, ``top-signoff-20``)
+     - 0.99% (VDD, ``top-signoff-21``)
+   * - Both
+     - 2.4%
+     - 1.63%
+     - 1.18%
+
+The analysis is static and takes every source point of the bump map as an
+ideal supply, so the split gives the whole limit to the block and leaves
+nothing for the chip. Your grid must hold every bump of the map at the supply
+voltage. Any drop in the package, the bumps or the chip's own mesh above them
+is outside this split and must be budgeted by the chip. The block draws
+65.70 mW at SS in the peak workload (``top-signoff-20``, each tile counting
+3.96 mW and each SRAM 8 mW) and 53.75 mW in the shift workload
+(``top-signoff-21``).
+
+Clocks
+------
+
+Drive ``core_clk`` at 1.4 GHz (714 ps) and ``test_clk`` at 400 MHz (2.5 ns),
+asynchronous to each other. In ``func`` hold ``test_mode`` and ``scan_en`` at
+0. ``core_clk`` enters at the north edge and reaches the top's registers, both
+SRAMs and the eight tile ``clk`` pins through five clock multiplexers in the
+bay. Each pair of tiles has its own trunk of about 630 um, of equal length for
+all four pairs, so the eight tiles see one latency. On the layout of
+``top-route-49`` the mean clock arrival at the top's registers is 520.3 ps at
+SS by the flow's timer, and the 4,096 stitch-port registers lie within
+28.0 ps of each other at SS, 21.9 ps at TT and 19.8 ps at FF (``checks-6``,
+limit 120 ps). The clock-pin slew is 45.6 ps at TT (``top-signoff-20``,
+limit 60 ps).
+
+The stitch is a synchronous path between two blocks: a word launched by this
+block's port register at edge k is captured by the facing block at edge
+k + 1. The port budgets of both blocks count from the mean clock arrival of
+each block's own registers (see `Port budgets`_). Each side keeps 250 ps of
+the 714 ps cycle, which leaves 214 ps for the crossing between the two sets
+of pins. The minimum delays of 0 give no hold margin to the crossing. With d
+the difference between the two blocks' mean register arrivals, the chip's
+clock must therefore give
+
+- d no larger than the stitch wire's own minimum delay, in either direction,
+  and
+- the stitch wire's maximum delay plus d no larger than 214 ps at SS.
+
+Both copies are the same layout, so their internal latencies match at every
+corner and d is the skew between their ``core_clk`` pins. The chip's timer
+checks both conditions with the blocks' Liberty views.
+
+In ``shift`` and ``capture`` the block clocks itself from ``test_clk``. A
+two-bit Johnson counter makes four shift-group clocks of 10 ns, 2.5 ns apart:
+tiles 0 and 1 and the top's own logic shift on ``shift_g0``, tiles 2 and 3 on
+``shift_g1``, tiles 4 and 5 on ``shift_g2`` and tiles 6 and 7 on
+``shift_g3``. In capture each stitch bundle is launched and captured by the
+facing tile of the neighbor block, which clocks with group 3 - N/2 for bundle
+N. The block's constraints time each bundle against that group's clock with
+1.0 ns outside the block, which holds only if the facing blocks' group clocks
+edge together. For that
+
+- drive both blocks' ``test_clk`` from one source, in phase within the 1.0 ns
+  budget together with the stitch wire, and
+- release ``test_rst_n`` of both blocks in the same ``test_clk`` cycle, so
+  that their Johnson counters run in step, and check that both blocks raise
+  ``scan_phase`` in the same cycle.
+
+If you cannot meet these, capture with the stitch bundles held still.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each passes through its own
+two-stage synchronizer. The wire from each reset port to its first stage is
+bounded to one period of that stage's clock (714 ps and 2.5 ns), and its hold
+is not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - Every core-clock register returns to its reset value, and the SRAMs
+       keep their contents. The eight tiles leave reset in the same cycle.
+       ``cfg_ready`` and ``rsp_valid`` stay low until 8 cycles after the
+       release, and ``cfg_ready`` rises no later than 12 cycles after it.
+   * - ``test_rst_n``
+     - 8 ``test_clk`` cycles
+     - The Johnson counter returns to 00, so the shift clocks stop and then
+       restart with ``shift_g0``. In ``func`` nothing else changes.
+
+The link takes no word until ``cfg_ready`` rises after a core reset. Each
+reset acts on its own domain alone, and both may be asserted together in any
+order. Hold both resets inactive while the chains shift and capture, since
+the crossing checks of the test modes assume it.
+
+Test
+----
+
+With ``test_mode`` at 1 every register but the Johnson counter, the
+``test_rst_n`` synchronizer and ``scan_phase`` is a scan flop on one of 98
+chains. ``scan_in[11 t + k]`` and ``scan_out[11 t + k]`` are chain k of tile t,
+in shift group t / 2, and ``scan_in[88 + j]`` and ``scan_out[88 + j]`` are
+chain j of the top's own logic, in group 0. The chains hold 577 to 615 flops
+(``checks-6``, limit 700). The clock, ``scan_en``, ``scan_in`` and
+``scan_out`` pass through buffers only, and a chain of odd length returns its
+bits inverted.
+
+``scan_phase`` is high in the ``test_clk`` cycle that begins with a
+``shift_g0`` edge, so the next three cycles begin with the edges of groups 1,
+2 and 3. Change the ``scan_in`` bits of group G only in the cycle that begins
+with the group G edge, and change ``scan_en`` only in the cycle that begins
+with the group 3 edge. The *Interface* page, section Scan, gives the protocol
+in full. ``make shift-sim`` shifts 64 bits through every chain of the final
+netlists by this protocol (``checks-6``).
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival of the top's own registers on
+its clock, at each corner. The constraints place it with the procedure
+``at_mean_arrival``, which picks the register nearest that mean as the
+reference pin. Clock uncertainty is 21 ps for setup and 8 ps for hold, on-chip
+variation is 5% on every delay, and the SRAMs' cell delays take 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Clock
+     - Outside the block, max and min
+     - Left inside
+     - Driver or load assumed
+   * - ``stitch_rx_*``
+     - ``func``
+     - ``core_clk``
+     - 464 ps, 0
+     - 250 ps
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``stitch_tx_*``
+     - ``func``
+     - ``core_clk``
+     - 464 ps, 0
+     - 250 ps
+     - 20 fF
+   * - ``cfg_valid``, ``cfg_data``, ``rsp_ready``
+     - ``func``
+     - ``core_clk``
+     - 357 ps, 0
+     - 357 ps
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``cfg_ready``, ``rsp_valid``, ``rsp_data``
+     - ``func``
+     - ``core_clk``
+     - 357 ps, 0
+     - 357 ps
+     - 5 fF
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``shift``, ``capture``
+     - ``shift_g0``
+     - 1.0 ns, 0
+     - 1.5 ns
+     - ``BUFx2_ASAP7_75t_R``, 5 fF
+   * - ``scan_phase``
+     - ``shift``, ``capture``
+     - ``test_clk``
+     - 1.0 ns, 0
+     - 1.5 ns
+     - 5 fF
+   * - ``stitch_rx_N``, ``stitch_tx_N``
+     - ``shift``, ``capture``
+     - ``shift_g`` of group 3 - N/2
+     - 1.0 ns, 0
+     - 9.0 ns
+     - ``BUFx2_ASAP7_75t_R``, 5 fF
+   * - ``cfg_*``, ``rsp_*``
+     - ``shift``, ``capture``
+     - ``shift_g0``
+     - 1.0 ns, 0
+     - 9.0 ns
+     - ``BUFx2_ASAP7_75t_R``, 5 fF
+   * - ``scan_in``, ``scan_out``
+     - ``func``
+     - none
+     - 2.5 ns of wire, no hold
+     -
+     - ``BUFx2_ASAP7_75t_R``, 5 fF
+
+The stitch wire and the neighbor's port register take 464 ps of the 714 ps
+cycle (65%), as the requirement sets it for both directions. The 250 ps left
+hold the port register's clock-to-output or setup, the tile's pin buffer, the
+top's port buffer and the wires between them. The tile's own stitch budgets
+add the top's buffer and wire to these, 504 ps inward and 528 ps outward.
+The configuration and response links split the cycle in half with their
+partner. In the test modes every port keeps 1.0 ns outside, against a
+``test_clk`` period of 2.5 ns for the scan ports and a group period of 10 ns
+for the others. The chain ports count from ``shift_g0``, since the group
+clocks reach their registers some 500 ps after ``test_clk`` reaches its own.
+Groups 1 to 3 clock no register of the top's own, so the budgets of bundles
+0 to 5 count from their group clock's edge, with the latency of group 0's
+registers added to keep the 1.0 ns against the registers' mean arrival. In
+``func`` the chains carry no data, and the wires of ``scan_in`` and
+``scan_out`` are only bounded to one ``test_clk`` period.
+
+The clocks are driven by ``BUFx4_ASAP7_75t_R`` and the resets and
+``test_mode`` by ``BUFx2_ASAP7_75t_R`` in the constraints. If your drivers or
+loads differ, time the block with your own.
+
+Timing views
+------------
+
+The Liberty views model the block in the ``func`` mode, one file a corner.
+Each is written in a session with its own corner alone, from the functional
+constraints without their ``set_driving_cell`` lines, on the extracted wires
+of the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Libraries (supply, temperature)
+     - Parasitics
+   * - SS
+     - 0.63 V, 100 C
+     - ``ibist_top_SS.spef``
+   * - TT
+     - 0.70 V, 25 C
+     - ``ibist_top_TT.spef``
+   * - FF
+     - 0.77 V, 0 C
+     - ``ibist_top_FF.spef``
+
+The SRAMs have one typical view (0.70 V, 25 C), which serves every corner
+with the 10% derate above. The kit has one set of extraction rules, so the
+parasitics of the three corners hold the same wires. The tiles inside the top
+are timed by the tile's own views at each corner, written on the tile's
+extracted wires. They give the tile a clock insertion of 163.0 ps at SS and
+108.2 ps at FF (``tile-route-12``).
+
+A timing view written with a driving cell on a clock port would count that
+cell into every arc and make hold look better at the top than it is, so the
+views are written without drivers. A session with several corners would give
+the fast view the slow clock-to-output delay, so each corner has a session of
+its own. Views written before run ``tile-route-10`` lacked the tile's wires,
+which left their clock insertion 58 ps short at SS and their clock-to-output
+about 77 ps short.
+
+Every constraint file sources the sign-off tool's ``sdc.tcl`` for the
+procedure ``at_mean_arrival``. You need that file, or a procedure of your own
+with the same name and result, to read the constraints in your own timer. The
+shift and capture modes have constraints but no Liberty views, so time the
+test modes with the netlists and parasitics.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff`` and then
-checks them. It stops with an error when a view is missing or empty, when a
-LEF or Liberty pin list differs from the netlist's ports, when the GDS top
-cell does not fit the LEF outline, when a stitch port of the pin table is
-not on its LEF pin, or when the clock insertion of a Liberty view does not
-fall from SS to TT to FF. Every Liberty view is read by OpenSTA and both
+``make handoff`` writes the views below into ``build/handoff``, copies the
+sign-off reports, checks the stitch pin order against the routed top, writes
+a manifest that names each file's level, corner, mode, run and commit, and
+then checks the views. It stops with an error when a view or report is
+missing or empty, when a LEF or Liberty pin list differs from the netlist's
+ports, when the GDS top cell does not fit the LEF outline, when a stitch port
+of the pin table is not on its LEF pin, when the clock insertion of a Liberty
+view does not fall from SS to TT to FF, or when a net of the TT or FF
+parasitics differs from SS. Every Liberty view is read by OpenSTA and both
 LEF views by OpenROAD over the kit's technology LEF. ``make handoff-check``
-runs the check alone. The design is not signed off yet, and the README lists
-what is open.
+runs the check alone.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +420,9 @@ what is open.
      - Layout of the block with the eight tiles merged in. The SRAMs are
        empty cells, to be merged from the kit's views.
      - KLayout, from the final DEF of the top (``make top-gds``)
+   * - ``ibist_top.odb``
+     - Final database of the top
+     - The final stage of the top
    * - ``ibist_top.lef``
      - Outline, the 4,367 signal pins, VDD and VSS, and obstructions
      - The router's abstract writer, on the final database
@@ -41,9 +434,10 @@ what is open.
    * - ``ibist_top.v``
      - Netlist of the routed top, with the tiles and SRAMs as instances
      - The final stage of the top
-   * - ``ibist_top.spef``
-     - Parasitics of the top's own wires
-     - The final stage's extraction
+   * - ``ibist_top_{SS,TT,FF}.spef``
+     - Parasitics of the top's own wires, one file a corner
+     - The final stage's extraction (SS), and one extraction session a
+       corner from the final database (TT, FF)
    * - ``top_{func,shift,capture}.sdc``
      - Constraints of the top in each mode
      - Copied from ``constraints/``
@@ -54,6 +448,9 @@ what is open.
    * - ``ibist_tile.gds``
      - Layout of the tile
      - KLayout, from the tile's final DEF (``make tile-gds``)
+   * - ``ibist_tile.odb``
+     - Final database of the tile
+     - The tile's final stage
    * - ``ibist_tile.lef``
      - Outline, pins and the real shapes near the tile's edges
      - The top's view of the tile's final database, which the top was routed
@@ -64,68 +461,177 @@ what is open.
    * - ``ibist_tile.v``
      - Netlist of the routed tile
      - The tile's final stage
-   * - ``ibist_tile.spef``
-     - Parasitics of the tile's wires
-     - The tile's final stage
+   * - ``ibist_tile_{SS,TT,FF}.spef``
+     - Parasitics of the tile's wires, one file a corner
+     - As for the top
    * - ``tile_{func,shift,capture}.sdc``
      - Constraints of the tile in each mode
      - Copied from ``constraints/``
+   * - ``reports/{tile,top}/``
+     - Setup and hold reports of every mode at SS and FF, and the IR logs of
+       both rails in the peak and shift workloads
+     - Copied from the whole sign-off runs and the shift workload's runs
+   * - ``manifest.csv``
+     - Level, corner, mode, size, run and commit of every file
+     - ``scripts/handoff_manifest.py``
 
-A timing view written with a driving cell on a clock port counts that cell
-into every arc, which would make hold look better at the top than it is, so
-each view is written from constraints without ``set_driving_cell``. Each view
-is also written in a session with its own corner alone, because a session
-with several corners gives the fast view the slow clock-to-output delay. The
-kit has one set of extraction rules, so each level has one parasitics file,
-which serves every corner.
+The scan chain order is not among the views. The tile's stitch writes it to
+``build/tile/reports/scan_chains.txt``, and the top's chains are traced from
+port to port in the final DEF by ``make top-check``.
 
-The tile's timing views are written on the tile's extracted wires. Views
-written before run ``tile-route-10`` lacked the wires, which left their clock
-insertion 58 ps short at SS and their clock-to-output about 77 ps short.
-
-Every constraint file sources the sign-off tool's ``sdc.tcl`` for the
-procedure ``at_mean_arrival``, which places the port budgets at the
-registers' mean clock arrival. You need that file, or a procedure of your own
-with the same name and result, to read the constraints in your own timer.
-
-Placement and pins
+Area above the row
 ------------------
 
-The 4,096 stitch ports lie on the south edge on M5, each straight below its
-tile pin. Tile N's outgoing group g takes slot 2g of the tile's edge and its
-incoming group g takes slot 15 - 2g, counted from the west, with outgoing wire
-0 at the west end of its slot and incoming wire 0 at the east end. The block
-turned by 180 degrees therefore lands its outgoing wire k of tile 7 - N on
-incoming wire k of tile N. The full pin order, with every port's tile, bit,
-direction, layer and position, is in ``doc/stitch_pins.csv``, written by
-``scripts/pin_order.py`` from the routed top level.
+The die's height is set by the 84 um repair-map SRAM in the bay, and its
+width by the row of tiles. Above the interface band (y = 60.21 um), the
+block therefore holds two areas of 662.384 x 86.13 um each, together about
+half of the die: west of the fail log SRAM from x = 0 to 662.384 um, and east
+of the repair-map SRAM from x = 903.184 um to the east edge. A further
+16.72 x 44.13 um lies under the fail log SRAM. The floorplan removes their
+rows and covers them with placement blockages, so they hold no cells, no
+rails and no taps.
 
-The configuration, response, clock, reset and test ports lie on the north
-edge near the center. Signal routing uses M1 to M7. M8 and M9 carry the power
-mesh under the bumps, which sit at a 50 um pitch over the block, alternating
-VDD and VSS.
+They are not free. The top's long wires between the band and the bay cross
+them: on the layout of ``top-route-49``, 725 nets in the west area and 228 in
+the east, mostly on M4 and M6. The supply grid's straps on M5 to M9 cross
+them too. The LEF keeps the drawn shapes there as obstructions on M1 to M7
+and covers M8 and M9 almost whole, so a chip router sees the tracks between
+the block's own wires as free. If you route chip nets over these areas, check
+the merged GDS with DRC, and note that such wires couple to the block's relay
+wires, which the block's parasitics do not include.
 
-Clocks and resets
------------------
+Known limitations and misses
+----------------------------
 
-Drive ``core_clk`` at 1.4 GHz and ``test_clk`` at 400 MHz, asynchronous to
-each other. In ``func`` hold ``test_mode`` and ``scan_en`` at 0. Assert
-``core_rst_n`` for at least 16 ``core_clk`` cycles and ``test_rst_n`` for at
-least 8 ``test_clk`` cycles. Each reset acts on its own domain alone, and the
-configuration link takes no word until ``cfg_ready`` rises after the core
-reset.
+The figures below are those of the runs named. The top's slack, its hold
+area and the latencies of the freeze and the repair map will change with the
+runs in progress.
 
-Test
-----
+Timing and area
+~~~~~~~~~~~~~~~
 
-With ``test_mode`` at 1 the block shifts in four groups 2.5 ns apart, from the
-Johnson counter on ``test_clk``. Watch ``scan_phase`` to know which group
-clocks next, and change ``scan_in`` and ``scan_en`` as the interface guide
-says in its section Scan. The chains are balanced, none is longer than 700
-flops, and each lies in one shift group.
+.. list-table::
+   :header-rows: 1
 
-In capture, each stitch bundle is launched and captured by the facing tile of
-the neighbor block, whose group is 3 - N/2 for bundle N. The block's
-constraints time the bundles so, which holds only if both blocks take
-``test_clk`` in phase, within 1.0 ns. Drive them from one test clock, or
-capture with the stitch bundles held still.
+   * - Item
+     - Figure
+     - Cause
+     - Run
+   * - Top setup, ``func``
+     - -73.1 ps at SS on ``stitch_rx_1[212]`` into ``u_tile_1``, 2,111 ends,
+       72.5 ns in all
+     - 2,048 are the incoming stitch paths. On an input port the timer gives
+       no credit for a common clock path, so the derates apply to the whole
+       latency of both sides (about 520 ps at SS), and the window between
+       hold at FF and setup at SS is negative. Hold is padded first. The
+       other 63, of up to -31.8 ps, run from ``rsp_ready`` into the response
+       queue and from the relay of tile 0 into the tile bus.
+     - ``top-signoff-20``
+   * - Top hold, ``func``
+     - -9.8 ps at FF on ``u_fail_log_writer.sram_data`` into the fail log
+       SRAM, 97 ends
+     - 69 incoming stitch paths of tile 4 and relay and SRAM paths. The
+       router's timer repaired them to 2 ps but reads them up to 12 ps better
+       than the sign-off, and the SRAM's view is typical only.
+     - ``top-signoff-20``
+   * - Top hold, ``shift`` and ``capture``
+     - -9.8 ps at FF, 28 ends
+     - The relay and SRAM paths of the ``func`` hold miss
+     - ``top-signoff-20``
+   * - Hold buffers
+     - 10.25% of the top's cell area, against 7%
+     - Most pad the 2,048 incoming stitch paths, whose windows are negative
+     - ``checks-6``
+   * - Flat timing across both levels
+     - -69.7 ps setup in ``func`` at SS, -9.8 ps hold in ``func`` and
+       ``capture`` at FF, -5.4 ps hold in ``shift`` at FF
+     - The misses of the top's sign-off, to within 3.4 ps. The shift-mode
+       miss runs from the first to the second stage of the core reset
+       synchronizer.
+     - ``checks-6``
+
+At SS the incoming stitch paths meet setup only if each word arrives at least
+73.1 ps before the 464 ps that the budget allows. The outgoing stitch ports
+meet their budget at every corner.
+
+Bench
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+     - Run
+   * - ``cfg_ready`` after a core reset
+     - Rises at the tenth edge after the release (8 to 12 allowed)
+     - The link's reset latency, within the limits that the bench checks
+     - Rule checked in every bench run
+   * - BIST of a failing SRAM
+     - First failing address always reads 0
+     - The SRAM models hold no fault, so every March test passes. The top's
+       surviving mutant 5 (bit 6 of ``u_log_bist.first_fail`` stuck at 0)
+       shows the same gap.
+     - ``bist``; mutants 29 of 30 and 19 of 20 in ``top-signoff-20``
+   * - ``TIMEOUT`` of 0
+     - Not tested
+     - A sequencer that counted it down anyway would time out only after
+       2^20 cycles, beyond the run budget
+     - ``arm_start``
+   * - Two connected blocks
+     - Not simulated
+     - The design stands once in the bench. A freeze in one block filling
+       the facing block's records is covered only by the rule that the
+       facing block runs tx-only, and by the tx-only run.
+     - ``arm_start``
+   * - ``test_rst_n`` release phase
+     - One phase of ``test_clk`` only
+     - Releases at the other phases start the Johnson counter one edge
+       later and are not simulated
+     - ``shift``; ``make shift-sim`` in ``checks-6``
+   * - ``LOG_COUNT`` saturation at 65535
+     - Not covered
+     - No run reaches it
+     - None
+   * - Scan chains in the bench
+     - Not covered
+     - The RTL leaves the chains unstitched. ``make shift-sim`` flushes all
+       98 on the final netlists.
+     - ``checks-6``
+   * - Run-sequencer mutant 107
+     - Survives
+     - No bench run shows a value stuck at 1 after ``accept_arm`` in the
+       logic of ``timer_active``
+     - ``top-signoff-20``
+
+The freeze takes 7 cycles from the capture of a failing word to the first
+edge at which no generator advances (limit 10, bench run ``freeze``), and the
+repair map is in the SRAM 87 cycles after the last pattern cycle (limit 120,
+every armed bench run), both at commit ``b93b2da``. Line coverage of the top
+is 99.59% and branch coverage 99.31% (``top-signoff-20``).
+
+Sign-off coverage
+~~~~~~~~~~~~~~~~~
+
+These limits of the checks come from ``top-signoff-20`` unless named.
+
+- The SRAMs have typical timing views only, are counted at 8 mW each for
+  power and IR drop, are black boxes to LVS and DRC, and are empty cells in
+  the GDS.
+- ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
+  and the tiles' pins, and no device was extracted.
+- The DRC deck ran on 471 of the die's 2,355 windows, and 856,475 markers in
+  15 rules that stock blocks break too are not judged.
+- The kit has no antenna rules.
+- IR drop is static, with ideal supplies at the bump map's source points.
+- Power comes from a simulation without cell delays, so glitch power is left
+  out.
+- The equivalence and RTL checks compare the design with ``scan_en`` at 0 and
+  leave the scan outputs out. The chains are checked by the shift
+  simulation alone.
+- The timing views cover ``func`` only.
+- The only recorded hand-off run, ``handoff-1``, wrote the views of
+  ``tile-route-9`` and ``top-route-12``, not those of the layouts of record
+  (``tile-route-12`` and ``top-route-49``). Its GDS reached 23 nm past the
+  LEF outline on the north edge and 9 nm on the south edge.
