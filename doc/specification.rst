@@ -415,13 +415,72 @@ Sizes
 
    * - Item
      - Estimate
-     - Measured
-   * - Tile instances
+     - Synthesized
+     - Routed
+     - Runs
+   * - Cells in each tile
      - 33,000
-     - see ``runs/``
-   * - Top's own instances
+     - 32,476
+     - 37,411
+     - ``tile-signoff-10``, ``tile-route-12``
+   * - Flops in each tile
+     -
+     - 6,760
+     - 6,760
+     - ``tile-signoff-10``, ``tile-route-12``
+   * - Cells of the top's own logic
      - 28,000
-     - see ``runs/``
-   * - Die
+     - 15,535
+     - 43,571
+     - ``top-signoff-20``, ``top-route-49``
+   * - Flops of the top's own logic
+     -
+     - 5,776
+     - 5,776
+     - ``top-signoff-20``, ``top-route-49``
+   * - SRAMs
+     - 2
+     - 2
+     - 2
+     -
+   * - Cells in all: eight tiles, the top's own and the SRAMs
+     - 292,002
+     - 275,345
+     - 342,861
+     - as above
+   * - Flops in all
+     -
+     - 59,856
+     - 59,856
+     - as above
+   * - Fill, decap and tap cells
+     -
+     -
+     - 37,616 in each tile, 143,916 at the top
+     - ``tile-route-12``, ``top-route-49``
+   * - Tile die
+     - 190.08 x 47.52 um
+     -
+     - 186.624 x 46.656 um
+     - ``tile-signoff-10``
+   * - Block die
      - about 1,593 x 150 um
-     - see ``runs/``
+     -
+     - 1,565.568 x 146.340 um
+     - ``top-signoff-20``
+
+The synthesized counts are those of the netlists that the whole sign-off runs
+read. The routed ones were counted on the final databases of the layouts of
+record, fill, decap and tap cells aside. Layout adds the clock trees, the
+port buffers (4,096 of them on the stitch ports), the repair and the hold
+buffers.
+
+The tile came within 2% of its estimate, since ``FAIL_COUNT_WIDTH`` was set
+for it. The top's own logic came out at 15,535 cells because every per-wire
+function (compare, evidence, counts and classes) sits in the tiles, and the
+top only stages and reduces their words. Of its cells 5,776 are flops, most
+of them wide staging registers (1,984 in the bands and relays, 1,859 in the
+repair builder's copies of the eight tiles' class words, 512 in the response
+queue), 4,025 are the inverters behind the flops' ``QN`` outputs, and the
+logic between registers is about 5,100 cells, in which one reduction applies
+the spare rule to all 64 groups, one group a cycle.
