@@ -25,10 +25,11 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
        gave a one-cycle freeze, after which the generators resumed one step
        behind.
      - Serious
-     - ``freeze`` is latched until the next ``ARM``. The tile stops compare,
-       records and events from pattern cycle F + 5 and keeps every fail from
-       F to F + 4. A frozen run ends with its own status, and its map is built
-       from the records at the freeze.
+     - ``freeze`` is latched until the next ``ARM``. Every tile keeps the
+       fails of the pattern cycles from F up to the edge at which the freeze
+       arrives, and stops compare, records, events and generators from there
+       on (*Interface* page, section Freeze). A frozen run ends with its own
+       status, and its map is built from the records at the freeze.
      - Bench run ``test=freeze``
    * - R2
      - Late compare judged cycle by cycle: under walking ones a wire stuck at
@@ -67,10 +68,13 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
        change was never timed, and sign-off refuses an inserted enable that
        keeps one value in every mode.
      - Serious
-     - ``scan_en`` is free in ``capture`` and timed as a test port on
-       ``test_clk``; the flow's own constraints leave ``scan_en`` and
-       ``test_mode`` free.
-     - Early sign-off on the placed layouts, capture slack at sign-off
+     - ``scan_en`` is free in ``capture`` and timed as a test port against
+       the group 0 clock, and the flow's own constraints leave ``scan_en``
+       and ``test_mode`` free.
+     - Early sign-off on the placed layouts (``tile-early-3`` and
+       ``make top-early``), the ``sdc`` check and capture slack of the
+       whole sign-off runs ``tile-signoff-10`` and ``top-signoff-20``
+       (capture hold open by 9.8 ps at FF on relay and SRAM paths)
    * - R7
      - A BIST started just before the last pattern delayed the map by about
        2,500 cycles and lost fail-log events.
@@ -86,14 +90,16 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - The counter, the ``test_rst_n`` synchronizer and ``scan_phase`` are
        non-scan; ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` pass
        through buffers only.
-     - Shift simulation through every chain (after stitching; not run yet)
+     - ``make shift-sim`` through all 98 chains of the final netlists
+       (``checks-6``)
    * - R9
      - The first tile outline had no room for scan, the clock tree and
        repair: 63% before the scan swap became 76 to 87% routed.
      - Serious
      - 66% is measured on the routed tile, and the outline is set from the
        first synthesis and placement.
-     - ``scripts/check_floorplan.py`` on every placed tile
+     - ``make top-check`` (``scripts/check_floorplan.py``) on the placed
+       tile, and 64.0% routed in ``tile-signoff-10``
    * - R10
      - The IR split gave the tile margin that it could not use, while the top
        read 3 to 4.7% with bumps taken as points.
@@ -101,7 +107,9 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - 0.4% for the tile and 2.0% for the top, each bump a 16 um pad on its
        rail's M9 straps, M8 and M9 densest over the row, M7 joined to the
        tiles' M6 at every crossing, IR at SS.
-     - Sign-off ``ir`` at both levels for both workloads (not run yet)
+     - Sign-off ``ir`` at both levels for both workloads: ``tile-signoff-10``
+       and ``tile-signoff-11`` (0.24% and 0.19%), ``top-signoff-20`` and
+       ``top-signoff-21`` (1.39% and 0.99%)
    * - R11
      - Saturating counts limited the peak workload and the throughput figure
        to 256 x 255 compares.
@@ -129,19 +137,22 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - 4,096 stitch ports met the tile pins without a buffer at the top.
      - Minor
      - A 12-row port-buffer strip along the south edge.
-     - Sign-off ``electrical`` at the top (not run yet)
+     - Sign-off ``electrical`` at the top, ``top-signoff-20``
    * - R16
      - A 182.8 um pitch put half the mirrored pins 16 to 32 nm off track.
      - Minor
      - Every tile dimension, the channel and the pitch on 1.728 um, tracks at
        offset 0.
-     - ``scripts/check_floorplan.py``, router DRC at the top (not run yet)
+     - ``make top-check`` (``scripts/check_floorplan.py``), router DRC at
+       the top (no marker in ``top-route-49``), sign-off ``routing`` and
+       ``drc`` in ``top-signoff-20``
    * - R17
      - The ``cells`` bar is twice the estimate.
      - Minor
      - None: the estimate moves by half with synthesis settings alone, and
        ``FAIL_COUNT_WIDTH`` holds the design near it. The counts are reported.
-     - ``runs/``
+     - Sign-off ``size`` check, ``tile-signoff-10`` (32,476 cells) and
+       ``top-signoff-20`` (15,535 cells)
    * - S1
      - A wire that failed only under PRBS or the checkerboard matched no class
        rule, so the builder wrote its group as good.
@@ -177,8 +188,9 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - Serious
      - The ``scan_phase`` output, timed on ``test_clk``, and the rule for
        changing ``scan_in`` and ``scan_en`` relative to it.
-     - Bench run ``test=shift``; the shift simulation from all four starting
-       phases is not run yet
+     - Bench run ``test=shift`` and ``make shift-sim`` (``checks-6``). Both
+       release ``test_rst_n`` at one phase of ``test_clk``, so starts at the
+       other three phases are not simulated.
    * - S6
      - With the late compare off, every failing wire was classed as delay.
      - Serious
