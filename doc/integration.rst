@@ -379,7 +379,10 @@ with the 10% derate above. The kit has one set of extraction rules, so the
 parasitics of the three corners hold the same wires. The tiles inside the top
 are timed by the tile's own views at each corner, written on the tile's
 extracted wires. They give the tile a clock insertion of 163.0 ps at SS and
-108.2 ps at FF (``tile-route-12``).
+108.2 ps at FF (``tile-route-12``). The top's views of the hand-off run at
+commit ``a827410`` give ``core_clk`` an insertion of 452.3 to 555.9 ps at SS
+and 311.8 to 395.9 ps at FF, early to late, and the SS view times the worst
+incoming stitch path at -71.7 ps, against the sign-off's -73.1 ps.
 
 A timing view written with a driving cell on a clock port would count that
 cell into every arc and make hold look better at the top than it is, so the
@@ -631,7 +634,9 @@ These limits of the checks come from ``top-signoff-20`` unless named.
   leave the scan outputs out. The chains are checked by the shift
   simulation alone.
 - The timing views cover ``func`` only.
-- The only recorded hand-off run, ``handoff-1``, wrote the views of
-  ``tile-route-9`` and ``top-route-12``, not those of the layouts of record
-  (``tile-route-12`` and ``top-route-49``). Its GDS reached 23 nm past the
-  LEF outline on the north edge and 9 nm on the south edge.
+- The hand-off run of commit ``a827410`` (record *Hand-off run*) wrote the
+  views of ``tile-route-12`` and ``top-route-49``. Its databases are in the
+  router's own format, which OpenROAD 26Q2 refuses, and no DEF is handed
+  off. The top's GDS reaches 23 nm past the LEF outline on the north edge,
+  where a grid via stands over the edge, and it was not run through DRC or
+  LVS after the merge.
