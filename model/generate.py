@@ -23,7 +23,7 @@ OP = {"end": 0x00, "note": 0x01, "write": 0x02, "read": 0x03, "cmd": 0x04, "raw"
       "wait": 0x06, "wait_random": 0x07, "faults": 0x08, "poll": 0x09, "reset": 0x0A,
       "mode": 0x0B, "replay": 0x0C, "mark": 0x0D, "at": 0x0E, "tx_check": 0x0F,
       "gbps": 0x10, "peak": 0x11, "shift": 0x12, "test_mode": 0x13, "sum_clear": 0x14,
-      "build_check": 0x15, "stagger": 0x16}
+      "build_check": 0x15, "stagger": 0x16, "test_reset": 0x17, "bist_check": 0x18}
 
 STATUS_NAMES = {"ok": OK, "check": CHECK, "format": FORMAT, "busy": BUSY, "frozen": FROZEN}
 COMMANDS = {"arm": CMD_ARM, "start": CMD_START, "abort": CMD_ABORT, "bist_map": CMD_BIST_MAP,
@@ -475,6 +475,24 @@ class Scenario:
         self.script.op("test_mode", 1)
         self.script.op("stagger", a["cycles"])
         self.script.note(f"stitch_tx stagger over {a['cycles']} test_clk cycles")
+
+    def do_test_reset(self, a):
+        """A test reset in shift during a PRBS run, asserted and released at one quarter of test_clk."""
+        self.script.op("test_reset", a["quarter"], a["group"])
+        self.script.op("stagger", a["stagger"])
+        self.script.op("shift", a["shift"])
+
+    def do_bist_fault(self, a):
+        """A BIST whose result the bench checks against the stuck bit that the run gives the SRAM model."""
+        which = a["which"]
+        code = CMD_BIST_MAP if which == "map" else CMD_BIST_LOG
+        done = 1 << 1 if which == "map" else 1 << 17
+        self.script.cmd(code)
+        self.script.op("poll", 8000, (UNIT_TOP << 28) | TOP_BIST, done, done)
+        self.script.op("bist_check", 0 if which == "map" else 1)
+        # The stuck bit is the run's own, so the model no longer knows this SRAM
+        self.block.clear_sram(which)
+        self.script.note(f"BIST of the {which} SRAM against the run's stuck bit")
 
     def do_shift(self, a):
         self.script.op("test_mode", 1)

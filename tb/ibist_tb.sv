@@ -10,6 +10,8 @@ module ibist_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int TEST_RESET_CYCLES = 8;
   localparam int READY_AFTER_RESET = 8;
+  // A test reset release reaches the Johnson counter after the two synchronizer stages
+  localparam int RESTART_EDGES = 3;
   localparam int SCRIPT_WORDS = 65536;
   localparam int REPLAY_LINES = 4096;
   localparam int FAULTS = 32;
@@ -40,11 +42,15 @@ module ibist_tb;
   localparam logic [7:0] OP_SUM_CLEAR = 8'h14;
   localparam logic [7:0] OP_BUILD_CHECK = 8'h15;
   localparam logic [7:0] OP_STAGGER = 8'h16;
+  localparam logic [7:0] OP_TEST_RESET = 8'h17;
+  localparam logic [7:0] OP_BIST_CHECK = 8'h18;
 
   localparam logic [3:0] PKT_WRITE = 4'd1;
   localparam logic [3:0] PKT_READ = 4'd2;
   localparam logic [3:0] PKT_CMD = 4'd3;
   localparam logic [3:0] UNIT_TOP = 4'd9;
+  localparam logic [3:0] UNIT_MAP = 4'd10;
+  localparam logic [3:0] UNIT_LOG = 4'd11;
   localparam logic [31:0] RESPONSE_MASK = 32'hFFF0_FFFF;
 
   // Clocks
@@ -189,7 +195,16 @@ module ibist_tb;
   logic rsp_stall = 1'b0;
   logic cfg_gaps = 1'b0;
   string test_name = "workload";
+  string script_name = "workload";
   string vectors = "tb/vectors";
+  bit map_fault_on = 1'b0;
+  bit log_fault_on = 1'b0;
+  int map_fault_addr = 0;
+  int map_fault_bit = 0;
+  int map_fault_value = 0;
+  int log_fault_addr = 0;
+  int log_fault_bit = 0;
+  int log_fault_value = 0;
   int watchdog_cycles = 400000;
   int max_errors = 30;
 
@@ -293,11 +308,14 @@ module ibist_tb;
     end
   end
 
-  // Shift-group stagger of the outgoing bundles
-  // With test_mode = 1 the tiles of pair p run on shift_g(p), so stitch_tx of
-  // tiles 2p and 2p + 1 may change only in the test_clk cycle that begins with
-  // that group's edge. While a run sends PRBS, each group edge must change them.
+  // Shift-group stagger of the outgoing bundles and scan outputs
+  // With test_mode = 1 the tiles of pair p run on shift_g(p), so stitch_tx and
+  // the scan_out bits of tiles 2p and 2p + 1 may change only in the test_clk
+  // cycle that begins with that group's edge, and the top's chains only in the
+  // group 0 cycle. While a run sends PRBS, each group edge must change the
+  // bundles of its tiles.
   logic [7:0][255:0] tx_sample;
+  logic [SCAN_CHAINS-1:0] scan_sample;
   logic stagger_watch = 1'b0;
   logic stagger_strict = 1'b0;
   int stagger_phase = -1;
@@ -319,6 +337,12 @@ module ibist_tb;
           if (stagger_strict && !changed && t / 2 == phase)
             fail($sformatf("stitch_tx_%0d held at the edge of its group %0d during a run", t, t / 2));
         end
+        for (int c = 0; c < SCAN_CHAINS; c++) begin
+          automatic int group = (c < TILES * TILE_CHAINS) ? c / TILE_CHAINS / 2 : 0;
+          if (scan_out[c] !== scan_sample[c] && group != phase)
+            fail($sformatf("scan_out[%0d] changed in the cycle of the group %0d edge, its group is %0d",
+                           c, phase, group));
+        end
         if (stagger_strict && phase == 0)
           stagger_edges <= stagger_edges + 1;
       end
@@ -327,6 +351,7 @@ module ibist_tb;
     end
     stagger_phase <= phase;
     tx_sample <= tx;
+    scan_sample <= scan_out;
   end
 
   // Script
@@ -507,6 +532,132 @@ module ibist_tb;
              $realtime, cycles, toggles, phase_highs);
   endtask
 
+  // Test reset in shift, asserted and released at one quarter of the test_clk period
+  // The reset is asserted in the cycle of the given group, so that the counter
+  // returns to 00 from another state for each group. A PRBS run must be
+  // sending, so that every group edge changes the bundles of its tiles.
+  task automatic test_reset_phase(input int quarter, input int group);
+    realtime offset = test_period_ns * (real'(quarter) + 0.5) / 4.0;
+    int phase = -1;
+    int waited = 0;
+    int edges = 0;
+    logic [7:0][255:0] held;
+    logic [SCAN_CHAINS-1:0] scan_held;
+
+    // Find the cycle before the group's
+    while (phase != (group + 3) % 4) begin
+      @(negedge test_clk);
+      if (scan_phase === 1'b1)
+        phase = 0;
+      else if (phase >= 0)
+        phase = (phase + 1) % 4;
+      waited++;
+      if (waited > 16) begin
+        fail("scan_phase never rose before the test reset");
+        return;
+      end
+    end
+    stagger_watch = 1'b0;
+    @(posedge test_clk);
+    #(offset);
+    test_rst_n = 1'b0;
+
+    // Report the groups that clock while the counter returns to 00
+    held = tx;
+    for (int n = 0; n < TEST_RESET_CYCLES; n++) begin
+      string groups = "";
+      #(test_period_ns);
+      for (int p = 0; p < 4; p++) begin
+        if (tx[2*p] !== held[2*p] || tx[2*p+1] !== held[2*p+1])
+          groups = {groups, $sformatf(" %0d", p)};
+      end
+      if (groups != "")
+        $display("[%0t ns] test reset asserted in the group %0d cycle: groups%s clocked %0d cycles after it",
+                 $realtime, group, groups, n + 1);
+      held = tx;
+    end
+    test_rst_n = 1'b1;
+
+    // Nothing moves until the counter restarts with shift_g0
+    held = tx;
+    scan_held = scan_out;
+    forever begin
+      @(posedge test_clk);
+      edges++;
+      @(negedge test_clk);
+      if (scan_phase === 1'b1)
+        break;
+      if (tx !== held || scan_out !== scan_held)
+        fail($sformatf("outputs changed %0d test_clk edges after the test reset release, before shift_g0", edges));
+      held = tx;
+      scan_held = scan_out;
+      if (edges > RESTART_EDGES + 4) begin
+        fail($sformatf("scan_phase still low %0d test_clk edges after the test reset release", edges));
+        return;
+      end
+    end
+    if (edges != RESTART_EDGES)
+      fail($sformatf("shift_g0 restarted %0d test_clk edges after the test reset release, expected %0d",
+                     edges, RESTART_EDGES));
+    for (int t = 0; t < TILES; t++) begin
+      if (t / 2 == 0 && tx[t] === held[t])
+        fail($sformatf("stitch_tx_%0d held at the first shift_g0 edge after the test reset", t));
+      if (t / 2 != 0 && tx[t] !== held[t])
+        fail($sformatf("stitch_tx_%0d changed at the first shift_g0 edge after the test reset", t));
+    end
+    for (int c = 0; c < TILES * TILE_CHAINS; c++) begin
+      if (c / TILE_CHAINS / 2 != 0 && scan_out[c] !== scan_held[c])
+        fail($sformatf("scan_out[%0d] changed at the first shift_g0 edge after the test reset", c));
+    end
+    stagger_watch = 1'b1;
+    $display("[%0t ns] test reset released at quarter %0d of test_clk: shift_g0 restarted %0d edges later",
+             $realtime, quarter, edges);
+  endtask
+
+  // BIST result of one SRAM against the stuck bit that the run gives its model
+  // A March C- test finds a single stuck bit first at its own word, and leaves
+  // every word 0 but for a bit stuck at 1.
+  task automatic bist_check(input int which);
+    string name = (which == 0) ? "map" : "log";
+    bit faulty = (which == 0) ? map_fault_on : log_fault_on;
+    int addr = (which == 0) ? map_fault_addr : log_fault_addr;
+    int fault_bit = (which == 0) ? map_fault_bit : log_fault_bit;
+    int fault_value = (which == 0) ? map_fault_value : log_fault_value;
+    int words = (which == 0) ? 4 : 2;
+    logic [3:0] unit = (which == 0) ? UNIT_MAP : UNIT_LOG;
+    logic [15:0] fields;
+    logic [15:0] expected;
+    int status;
+
+    if (!map_fault_on && !log_fault_on)
+      fail("the run gives no SRAM fault (+map_fault_addr or +log_fault_addr)");
+    transact(PKT_READ, {UNIT_TOP, 18'd0, 10'd4}, 1, status);
+    expect_status("BIST", status, 0);
+    if (status != 0 || rdata.size() != 1)
+      return;
+    fields = (which == 0) ? rdata[0][15:0] : rdata[0][31:16];
+    expected = {8'(faulty ? addr : 0), 5'd0, !faulty, 2'b10};
+    if ((fields & 16'hFF07) !== expected)
+      fail($sformatf("%s BIST: done %b passed %b first failing address %0d, expected done 1 passed %b address %0d",
+                     name, fields[1], fields[2], fields[15:8], !faulty, expected[15:8]));
+    else if (faulty)
+      $display("[%0t ns] %s BIST failed first at word %0d, where bit %0d is stuck at %0d", $realtime, name, addr,
+               fault_bit, fault_value);
+    else
+      $display("[%0t ns] %s BIST passed", $realtime, name);
+    if (!faulty)
+      return;
+
+    transact(PKT_READ, {unit, 18'd0, 10'(words * addr)}, words, status);
+    expect_status($sformatf("read of %s word %0d", name, addr), status, 0);
+    for (int k = 0; k < words && k < rdata.size(); k++) begin
+      logic [31:0] value = (fault_value != 0 && fault_bit / 32 == k) ? 32'd1 << (fault_bit % 32) : 32'd0;
+      if (rdata[k] !== value)
+        fail($sformatf("%s word %0d bits %0d to %0d after BIST: %08h, expected %08h", name, addr, 32 * k + 31,
+                       32 * k, rdata[k], value));
+    end
+  endtask
+
   // Interpreter
   task automatic run_script();
     logic [31:0] word;
@@ -651,7 +802,7 @@ module ibist_tb;
           replay_base = int'(fetch());
           replay_cycles = int'(fetch());
           if (!replay_loaded) begin
-            $readmemh({vectors, "/", test_name, "_replay.hex"}, replay_mem);
+            $readmemh({vectors, "/", script_name, "_replay.hex"}, replay_mem);
             replay_loaded = 1'b1;
           end
           replay_on = 1'b0;
@@ -735,6 +886,10 @@ module ibist_tb;
                    stagger_edges);
         end
 
+        OP_TEST_RESET: test_reset_phase(arg, int'(fetch()));
+
+        OP_BIST_CHECK: bist_check(arg);
+
         OP_BUILD_CHECK: begin
           transact(PKT_READ, {UNIT_TOP, 18'd0, 10'd5}, 1, status);
           expect_status("BUILD_CYCLES", status, 0);
@@ -754,9 +909,84 @@ module ibist_tb;
     end
   endtask
 
+  // Confirm a random start where the run asks for one
+  // The outgoing port registers drive stitch_tx straight, so before the first
+  // clock edge a random start shows there as known bits, not all 0.
+  initial begin
+    if ($test$plusargs("random_start")) begin
+      #0.1;
+      if ($isunknown(tx) || tx == '0)
+        fail("start state is not random: stitch_tx is unknown or all 0 before the first clock edge");
+      else
+        $display("[%0t ns] random start, %0d of %0d outgoing port registers set", $realtime, $countones(tx),
+                 TILES * 256);
+    end
+  end
+
+  // Hold both resets for their minimum length only
+  task automatic start_resets();
+    logic [TILES-1:0] reported;
+    if ($realtime > 0)
+      @(negedge core_clk);
+    core_rst_n = 1'b0;
+    test_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_edges = 0;
+    first_ready_edge = -1;
+    check_link = 1'b1;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        core_in_reset = 1'b0;
+      end
+      begin
+        repeat (TEST_RESET_CYCLES) @(negedge test_clk);
+        test_rst_n = 1'b1;
+      end
+    join
+
+    // Check that the outgoing side drives zeros while idle
+    reported = '0;
+    for (int n = 0; n < READY_AFTER_RESET + 6; n++) begin
+      @(negedge core_clk);
+      for (int t = 0; t < TILES; t++) begin
+        if (tx[t] !== '0 && !reported[t]) begin
+          fail($sformatf("stitch_tx_%0d not idle %0d cycles after both resets: %h", t, n + 1, tx[t]));
+          reported[t] = 1'b1;
+        end
+      end
+    end
+    rsp_queue.delete();
+  endtask
+
+  // Clear what one script leaves for the next
+  task automatic clear_script_state();
+    fault_count = 0;
+    replay_armed = 1'b0;
+    replay_on = 1'b0;
+    replay_loaded = 1'b0;
+    rsp_stall = 1'b0;
+    cfg_gaps = 1'b0;
+    stagger_watch = 1'b0;
+    stagger_strict = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    start_cycle = 0;
+    count_sum = 0;
+    pc = 0;
+    for (int t = 0; t < 8; t++)
+      marker_edge[t] = -1000;
+  endtask
+
   // Main sequence
+  // +test takes one script or several separated by commas, each run after
+  // both resets.
   initial begin
     int seed;
+    string names [$];
+    int from;
     for (int t = 0; t < 8; t++)
       marker_edge[t] = -1000;
     for (int f = 0; f < FAULTS; f++) begin
@@ -770,32 +1000,35 @@ module ibist_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("vectors=%s", vectors));
-    $readmemh({vectors, "/", test_name, ".hex"}, script);
+    map_fault_on = $value$plusargs("map_fault_addr=%d", map_fault_addr);
+    void'($value$plusargs("map_fault_bit=%d", map_fault_bit));
+    void'($value$plusargs("map_fault_value=%d", map_fault_value));
+    log_fault_on = $value$plusargs("log_fault_addr=%d", log_fault_addr);
+    void'($value$plusargs("log_fault_bit=%d", log_fault_bit));
+    void'($value$plusargs("log_fault_value=%d", log_fault_value));
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
     $display("[%0t ns] test %s, core_clk %0.3f ns, test_clk %0.3f ns", $realtime, test_name, core_period_ns,
              test_period_ns);
 
-    // Hold both resets for their minimum length only
-    core_rst_n = 1'b0;
-    test_rst_n = 1'b0;
-    core_in_reset = 1'b1;
-    fork
-      begin
-        repeat (CORE_RESET_CYCLES) @(negedge core_clk);
-        core_rst_n = 1'b1;
-        core_in_reset = 1'b0;
+    foreach (names[i]) begin
+      script_name = names[i];
+      if (i > 0) begin
+        clear_script_state();
+        $display("[%0t ns] cycle %0d: script %s after both resets", $realtime, cycle, script_name);
       end
-      begin
-        repeat (TEST_RESET_CYCLES) @(negedge test_clk);
-        test_rst_n = 1'b1;
-      end
-    join
-    repeat (READY_AFTER_RESET + 6) @(negedge core_clk);
-    rsp_queue.delete();
+      $readmemh({vectors, "/", script_name, ".hex"}, script);
+      start_resets();
+      run_script();
+      if (rsp_queue.size() != 0)
+        fail($sformatf("response words left at the end of %s", script_name));
+    end
 
-    run_script();
-
-    if (rsp_queue.size() != 0)
-      fail("response words left at the end");
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");

@@ -21,6 +21,34 @@ module fakeram_256x128
 
    reg    [BITS-1:0]       mem [0:WORD_DEPTH-1];
 
+   // Stuck bit, set by +map_fault_addr, +map_fault_bit and +map_fault_value
+   reg                     fault_on;
+   integer                 fault_addr;
+   integer                 fault_bit;
+   integer                 fault_value;
+   integer                 given;
+
+   initial
+   begin
+      fault_bit = 0;
+      fault_value = 0;
+      fault_on = $value$plusargs("map_fault_addr=%d", fault_addr);
+      given = $value$plusargs("map_fault_bit=%d", fault_bit);
+      given = $value$plusargs("map_fault_value=%d", fault_value);
+      if (fault_on)
+         $display("fakeram_256x128: bit %0d of word %0d stuck at %0d", fault_bit, fault_addr, fault_value);
+   end
+
+   function [BITS-1:0] faulted;
+      input [BITS-1:0] word;
+      input [ADDR_WIDTH-1:0] addr;
+      begin
+         faulted = word;
+         if (fault_on && addr == fault_addr)
+            faulted[fault_bit] = fault_value[0];
+      end
+   endfunction
+
    // Read before write, output held while idle
    always @(posedge clk)
    begin
@@ -28,9 +56,9 @@ module fakeram_256x128
       begin
          if (we_in)
          begin
-            mem[addr_in] <= wd_in;
+            mem[addr_in] <= faulted(wd_in, addr_in);
          end
-         rd_out <= mem[addr_in];
+         rd_out <= faulted(mem[addr_in], addr_in);
       end
    end
 
