@@ -79,8 +79,8 @@
       "+test=repair_map",
       "+test=bist",
       "+test=packets +seed=7",
-      "+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=shift +seed=13",
+      "+test=reset_start,resets +seed=11 +random_start +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=shift,shift_phases +seed=13",
       "+test=markers",
       "+test=sweep"
     ]
