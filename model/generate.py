@@ -32,6 +32,8 @@ UNIT_TOP, UNIT_MAP, UNIT_LOG, UNIT_ALL = 9, 10, 11, 8
 TOP_STATUS, TOP_LOG_COUNT, TOP_BIST = 2, 3, 4
 READ_ACCUMULATE = 1 << 8
 MAP_DEADLINE = 120
+# Cycles from the end of a run to the header write, as BUILD_CYCLES reads
+BUILD_CYCLES = 85
 READ_WORDS = 3
 
 
@@ -223,7 +225,7 @@ class Scenario:
             status_mask &= ~(1 << 2)
         s.read(UNIT_TOP, TOP_STATUS, [block.status()], masks=[status_mask])
         if deadline and not result.frozen:
-            s.op("build_check")
+            s.op("build_check", BUILD_CYCLES)
         if result.frozen:
             for tile in range(TILES):
                 s.op("tx_check", tile, len(s.replay) + tile, 16)

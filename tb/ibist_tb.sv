@@ -4,8 +4,6 @@
 module ibist_tb;
   import ibist_pkg::*;
 
-  // Header of the map is written this many cycles after the last rx_done
-  localparam int BUILD_LATENCY = 85;
   localparam int MAP_DEADLINE = 120;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int TEST_RESET_CYCLES = 8;
@@ -890,11 +888,14 @@ module ibist_tb;
 
         OP_BIST_CHECK: bist_check(arg);
 
+        // The script carries the build latency, which follows the model
         OP_BUILD_CHECK: begin
+          if (arg == 0)
+            fail("the script gives no build latency, regenerate the vectors");
           transact(PKT_READ, {UNIT_TOP, 18'd0, 10'd5}, 1, status);
           expect_status("BUILD_CYCLES", status, 0);
-          if (rdata.size() == 1 && rdata[0][7:0] != 8'(BUILD_LATENCY))
-            fail($sformatf("BUILD_CYCLES %0d, expected %0d", rdata[0][7:0], BUILD_LATENCY));
+          if (rdata.size() == 1 && rdata[0][7:0] != 8'(arg))
+            fail($sformatf("BUILD_CYCLES %0d, expected %0d", rdata[0][7:0], arg));
         end
 
         default: begin
