@@ -20,6 +20,7 @@
     "rtl/top/clock_ctrl.sv",
     "rtl/top/fail_log_writer.sv",
     "rtl/top/freeze_ctrl.sv",
+    "rtl/top/freeze_relay.sv",
     "rtl/top/mbist.sv",
     "rtl/top/repair_builder.sv",
     "rtl/top/request_engine.sv",

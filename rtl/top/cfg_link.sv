@@ -45,7 +45,12 @@ module cfg_link (
   localparam logic [2:0] HOLD_CYCLES = 3'd5;
 
   logic        data_clk;
+  logic        link_clk;
   logic [2:0]  hold;
+  logic        link_valid;
+  logic        link_ready;
+  logic        arrived;
+  logic        kept;
   logic        word_valid;
   logic [31:0] word;
   logic        consume;
@@ -71,22 +76,46 @@ module cfg_link (
     end
   end
 
-  // Input register
+  // Register the pins
+  // The ports have half the cycle left inside the block, so they reach
+  // nothing but these registers. A word that the parser cannot take in the
+  // cycle after its transfer is kept in the data register, whose clock stops
+  // until the parser takes it. The link is not ready meanwhile.
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_valid <= 1'b0;
-    end else if (cfg_valid && cfg_ready) begin
-      word_valid <= 1'b1;
-    end else if (consume) begin
-      word_valid <= 1'b0;
+      link_valid <= 1'b0;
+      link_ready <= 1'b0;
+    end else begin
+      link_valid <= cfg_valid;
+      link_ready <= cfg_ready;
     end
   end
 
+  assign arrived = link_valid && link_ready;
+
+  clock_gate u_link_gate (
+    .clk        (clk),
+    .enable     (!(word_valid && !consume)),
+    .test_enable(scan_en),
+    .gated_clk  (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    word <= cfg_data;
+  end
+
+  // Keep a word that waits
   always_ff @(posedge clk) begin
-    if (cfg_valid && cfg_ready) begin
-      word <= cfg_data;
+    if (rst) begin
+      kept <= 1'b0;
+    end else if (arrived && !consume) begin
+      kept <= 1'b1;
+    end else if (consume) begin
+      kept <= 1'b0;
     end
   end
+
+  assign word_valid = kept || arrived;
 
   // The parser waits while the engine runs a packet
   assign consume = word_valid && !engine_active && !job_valid;

@@ -24,7 +24,6 @@ module fail_log_writer
   output logic [15:0]                       log_count
 );
 
-  logic                              event_clk;
   logic                              word_clk;
   logic [TILES-1:0]                  mask;
   logic [TILES-1:0][7:0]             wire_index;
@@ -34,13 +33,6 @@ module fail_log_writer
   logic [2:0]                        first;
   logic                              room;
   logic [63:0]                       word;
-
-  clock_gate u_event_gate (
-    .clk        (clk),
-    .enable     (|evt_valid),
-    .test_enable(scan_en),
-    .gated_clk  (event_clk)
-  );
 
   clock_gate u_word_gate (
     .clk        (clk),
@@ -58,7 +50,10 @@ module fail_log_writer
     end
   end
 
-  always_ff @(posedge event_clk) begin
+  // Copy the fields on every edge
+  // The relays hold an event's fields until the next event, so this copy
+  // needs no gate, whose enable would come from the far relays.
+  always_ff @(posedge clk) begin
     wire_index <= evt_wire;
     wire_class <= evt_class;
     wire_count <= evt_count;

@@ -47,7 +47,6 @@ module ibist_top
   logic                              top_clk;
   logic [3:0]                        pair_clk;
   logic                              core_reset;
-  logic [TILES-1:0]                  tile_reset;
   logic                              test_reset;
 
   // Tile pins
@@ -70,6 +69,7 @@ module ibist_top
   logic [TILES-1:0][8:0]             tile_evt_count;
   logic [TILES-1:0][CYCLE_WIDTH-1:0] tile_evt_cycle;
   logic [TILES-1:0]                  tile_freeze;
+  logic [TILES-1:0]                  tile_rst;
 
   // Interface band
   logic [TILES-1:0]                  band_rvalid;
@@ -84,24 +84,49 @@ module ibist_top
   logic [TILES-1:0][8:0]             band_evt_count;
   logic [TILES-1:0][CYCLE_WIDTH-1:0] band_evt_cycle;
 
-  // Relay stage
-  logic [TILES-1:0]                  relay_req_valid;
-  logic [TILES-1:0]                  relay_req_write;
-  logic [TILES-1:0][9:0]             relay_req_addr;
-  logic [TILES-1:0][31:0]            relay_req_wdata;
-  logic [TILES-1:0]                  relay_arm;
-  logic [TILES-1:0]                  relay_start;
-  logic [TILES-1:0]                  relay_abort;
-  logic [TILES-1:0]                  relay_rvalid;
-  logic [TILES-1:0][31:0]            relay_rdata;
-  logic [TILES-1:0]                  relay_marker_seen;
-  logic [TILES-1:0]                  relay_tx_done;
-  logic [TILES-1:0]                  relay_rx_done;
-  logic [TILES-1:0]                  relay_evt_valid;
-  logic [TILES-1:0][7:0]             relay_evt_wire;
-  logic [TILES-1:0][1:0]             relay_evt_class;
-  logic [TILES-1:0][8:0]             relay_evt_count;
-  logic [TILES-1:0][CYCLE_WIDTH-1:0] relay_evt_cycle;
+  // Outer relay stage, toward the band
+  logic [TILES-1:0]                  outer_reset;
+  logic [TILES-1:0]                  outer_req_valid;
+  logic [TILES-1:0]                  outer_req_write;
+  logic [TILES-1:0][9:0]             outer_req_addr;
+  logic [TILES-1:0][31:0]            outer_req_wdata;
+  logic [TILES-1:0]                  outer_arm;
+  logic [TILES-1:0]                  outer_start;
+  logic [TILES-1:0]                  outer_abort;
+  logic [TILES-1:0]                  outer_rvalid;
+  logic [TILES-1:0][31:0]            outer_rdata;
+  logic [TILES-1:0]                  outer_marker_seen;
+  logic [TILES-1:0]                  outer_tx_done;
+  logic [TILES-1:0]                  outer_rx_done;
+  logic [TILES-1:0]                  outer_evt_valid;
+  logic [TILES-1:0][7:0]             outer_evt_wire;
+  logic [TILES-1:0][1:0]             outer_evt_class;
+  logic [TILES-1:0][8:0]             outer_evt_count;
+  logic [TILES-1:0][CYCLE_WIDTH-1:0] outer_evt_cycle;
+
+  // Inner relay stage, toward the center
+  logic [TILES-1:0]                  inner_reset;
+  logic [TILES-1:0]                  inner_req_valid;
+  logic [TILES-1:0]                  inner_req_write;
+  logic [TILES-1:0][9:0]             inner_req_addr;
+  logic [TILES-1:0][31:0]            inner_req_wdata;
+  logic [TILES-1:0]                  inner_arm;
+  logic [TILES-1:0]                  inner_start;
+  logic [TILES-1:0]                  inner_abort;
+  logic [TILES-1:0]                  inner_rvalid;
+  logic [TILES-1:0][31:0]            inner_rdata;
+  logic [TILES-1:0]                  inner_marker_seen;
+  logic [TILES-1:0]                  inner_tx_done;
+  logic [TILES-1:0]                  inner_rx_done;
+  logic [TILES-1:0]                  inner_evt_valid;
+  logic [TILES-1:0][7:0]             inner_evt_wire;
+  logic [TILES-1:0][1:0]             inner_evt_class;
+  logic [TILES-1:0][8:0]             inner_evt_count;
+  logic [TILES-1:0][CYCLE_WIDTH-1:0] inner_evt_cycle;
+
+  // Freeze relay stage
+  logic [TILES-1:0]                  relay_mismatch;
+  logic [TILES-1:0]                  relay_freeze;
 
   // Central tile port
   logic [TILES-1:0]                  bus_req_valid;
@@ -218,14 +243,13 @@ module ibist_top
     .core_rst_n(core_rst_n),
     .test_rst_n(test_rst_n),
     .core_reset(core_reset),
-    .tile_reset(tile_reset),
     .test_reset(test_reset)
   );
 
   // Tiles
   ibist_tile u_tile_0 (
     .clk        (pair_clk[0]),
-    .rst        (tile_reset[0]),
+    .rst        (tile_rst[0]),
     .tile_index (3'd0),
     .stitch_tx  (stitch_tx_0),
     .stitch_rx  (stitch_rx_0),
@@ -255,7 +279,7 @@ module ibist_top
 
   ibist_tile u_tile_1 (
     .clk        (pair_clk[0]),
-    .rst        (tile_reset[1]),
+    .rst        (tile_rst[1]),
     .tile_index (3'd1),
     .stitch_tx  (stitch_tx_1),
     .stitch_rx  (stitch_rx_1),
@@ -285,7 +309,7 @@ module ibist_top
 
   ibist_tile u_tile_2 (
     .clk        (pair_clk[1]),
-    .rst        (tile_reset[2]),
+    .rst        (tile_rst[2]),
     .tile_index (3'd2),
     .stitch_tx  (stitch_tx_2),
     .stitch_rx  (stitch_rx_2),
@@ -315,7 +339,7 @@ module ibist_top
 
   ibist_tile u_tile_3 (
     .clk        (pair_clk[1]),
-    .rst        (tile_reset[3]),
+    .rst        (tile_rst[3]),
     .tile_index (3'd3),
     .stitch_tx  (stitch_tx_3),
     .stitch_rx  (stitch_rx_3),
@@ -345,7 +369,7 @@ module ibist_top
 
   ibist_tile u_tile_4 (
     .clk        (pair_clk[2]),
-    .rst        (tile_reset[4]),
+    .rst        (tile_rst[4]),
     .tile_index (3'd4),
     .stitch_tx  (stitch_tx_4),
     .stitch_rx  (stitch_rx_4),
@@ -375,7 +399,7 @@ module ibist_top
 
   ibist_tile u_tile_5 (
     .clk        (pair_clk[2]),
-    .rst        (tile_reset[5]),
+    .rst        (tile_rst[5]),
     .tile_index (3'd5),
     .stitch_tx  (stitch_tx_5),
     .stitch_rx  (stitch_rx_5),
@@ -405,7 +429,7 @@ module ibist_top
 
   ibist_tile u_tile_6 (
     .clk        (pair_clk[3]),
-    .rst        (tile_reset[6]),
+    .rst        (tile_rst[6]),
     .tile_index (3'd6),
     .stitch_tx  (stitch_tx_6),
     .stitch_rx  (stitch_rx_6),
@@ -435,7 +459,7 @@ module ibist_top
 
   ibist_tile u_tile_7 (
     .clk        (pair_clk[3]),
-    .rst        (tile_reset[7]),
+    .rst        (tile_rst[7]),
     .tile_index (3'd7),
     .stitch_tx  (stitch_tx_7),
     .stitch_rx  (stitch_rx_7),
@@ -467,16 +491,16 @@ module ibist_top
   for (genvar t = 0; t < TILES; t++) begin : g_band
     tile_if u_tile_if (
       .clk             (top_clk),
-      .rst             (core_reset),
       .scan_en         (scan_en),
-      .req_valid       (relay_req_valid[t]),
-      .req_write       (relay_req_write[t]),
-      .req_addr        (relay_req_addr[t]),
-      .req_wdata       (relay_req_wdata[t]),
-      .arm             (relay_arm[t]),
-      .start           (relay_start[t]),
-      .abort           (relay_abort[t]),
-      .freeze          (freeze),
+      .reset           (outer_reset[t]),
+      .req_valid       (outer_req_valid[t]),
+      .req_write       (outer_req_write[t]),
+      .req_addr        (outer_req_addr[t]),
+      .req_wdata       (outer_req_wdata[t]),
+      .arm             (outer_arm[t]),
+      .start           (outer_start[t]),
+      .abort           (outer_abort[t]),
+      .freeze          (relay_freeze[t]),
       .rvalid          (band_rvalid[t]),
       .rdata           (band_rdata[t]),
       .marker_seen     (band_marker_seen[t]),
@@ -488,6 +512,7 @@ module ibist_top
       .evt_class       (band_evt_class[t]),
       .evt_count       (band_evt_count[t]),
       .evt_cycle       (band_evt_cycle[t]),
+      .tile_rst        (tile_rst[t]),
       .tile_reg_valid  (tile_reg_valid[t]),
       .tile_reg_write  (tile_reg_write[t]),
       .tile_reg_addr   (tile_reg_addr[t]),
@@ -510,12 +535,14 @@ module ibist_top
     );
   end
 
-  // Relay stage, one per tile
+  // Relay stages, two on every path between the band and the center
+  // Each stage sits a third of the way along, so that no wire between two
+  // registers spans more than a third of the distance to the end tiles.
   for (genvar t = 0; t < TILES; t++) begin : g_relay
-    tile_relay u_tile_relay (
+    tile_relay u_inner_relay (
       .clk             (top_clk),
-      .rst             (core_reset),
       .scan_en         (scan_en),
+      .reset           (core_reset),
       .req_valid       (bus_req_valid[t]),
       .req_write       (bus_req_write),
       .req_addr        (bus_req_addr),
@@ -523,23 +550,65 @@ module ibist_top
       .arm             (run_arm),
       .start           (run_start),
       .abort           (run_abort[t]),
-      .rvalid          (relay_rvalid[t]),
-      .rdata           (relay_rdata[t]),
-      .marker_seen     (relay_marker_seen[t]),
-      .tx_done         (relay_tx_done[t]),
-      .rx_done         (relay_rx_done[t]),
-      .evt_valid       (relay_evt_valid[t]),
-      .evt_wire        (relay_evt_wire[t]),
-      .evt_class       (relay_evt_class[t]),
-      .evt_count       (relay_evt_count[t]),
-      .evt_cycle       (relay_evt_cycle[t]),
-      .band_req_valid  (relay_req_valid[t]),
-      .band_req_write  (relay_req_write[t]),
-      .band_req_addr   (relay_req_addr[t]),
-      .band_req_wdata  (relay_req_wdata[t]),
-      .band_arm        (relay_arm[t]),
-      .band_start      (relay_start[t]),
-      .band_abort      (relay_abort[t]),
+      .rvalid          (inner_rvalid[t]),
+      .rdata           (inner_rdata[t]),
+      .marker_seen     (inner_marker_seen[t]),
+      .tx_done         (inner_tx_done[t]),
+      .rx_done         (inner_rx_done[t]),
+      .evt_valid       (inner_evt_valid[t]),
+      .evt_wire        (inner_evt_wire[t]),
+      .evt_class       (inner_evt_class[t]),
+      .evt_count       (inner_evt_count[t]),
+      .evt_cycle       (inner_evt_cycle[t]),
+      .band_reset      (inner_reset[t]),
+      .band_req_valid  (inner_req_valid[t]),
+      .band_req_write  (inner_req_write[t]),
+      .band_req_addr   (inner_req_addr[t]),
+      .band_req_wdata  (inner_req_wdata[t]),
+      .band_arm        (inner_arm[t]),
+      .band_start      (inner_start[t]),
+      .band_abort      (inner_abort[t]),
+      .band_rvalid     (outer_rvalid[t]),
+      .band_rdata      (outer_rdata[t]),
+      .band_marker_seen(outer_marker_seen[t]),
+      .band_tx_done    (outer_tx_done[t]),
+      .band_rx_done    (outer_rx_done[t]),
+      .band_evt_valid  (outer_evt_valid[t]),
+      .band_evt_wire   (outer_evt_wire[t]),
+      .band_evt_class  (outer_evt_class[t]),
+      .band_evt_count  (outer_evt_count[t]),
+      .band_evt_cycle  (outer_evt_cycle[t])
+    );
+
+    tile_relay u_outer_relay (
+      .clk             (top_clk),
+      .scan_en         (scan_en),
+      .reset           (inner_reset[t]),
+      .req_valid       (inner_req_valid[t]),
+      .req_write       (inner_req_write[t]),
+      .req_addr        (inner_req_addr[t]),
+      .req_wdata       (inner_req_wdata[t]),
+      .arm             (inner_arm[t]),
+      .start           (inner_start[t]),
+      .abort           (inner_abort[t]),
+      .rvalid          (outer_rvalid[t]),
+      .rdata           (outer_rdata[t]),
+      .marker_seen     (outer_marker_seen[t]),
+      .tx_done         (outer_tx_done[t]),
+      .rx_done         (outer_rx_done[t]),
+      .evt_valid       (outer_evt_valid[t]),
+      .evt_wire        (outer_evt_wire[t]),
+      .evt_class       (outer_evt_class[t]),
+      .evt_count       (outer_evt_count[t]),
+      .evt_cycle       (outer_evt_cycle[t]),
+      .band_reset      (outer_reset[t]),
+      .band_req_valid  (outer_req_valid[t]),
+      .band_req_write  (outer_req_write[t]),
+      .band_req_addr   (outer_req_addr[t]),
+      .band_req_wdata  (outer_req_wdata[t]),
+      .band_arm        (outer_arm[t]),
+      .band_start      (outer_start[t]),
+      .band_abort      (outer_abort[t]),
       .band_rvalid     (band_rvalid[t]),
       .band_rdata      (band_rdata[t]),
       .band_marker_seen(band_marker_seen[t]),
@@ -550,6 +619,15 @@ module ibist_top
       .band_evt_class  (band_evt_class[t]),
       .band_evt_count  (band_evt_count[t]),
       .band_evt_cycle  (band_evt_cycle[t])
+    );
+
+    // The freeze path takes one stage each way, since its count is bounded
+    freeze_relay u_freeze_relay (
+      .clk          (top_clk),
+      .band_mismatch(band_mismatch[t]),
+      .mismatch     (relay_mismatch[t]),
+      .freeze       (freeze),
+      .band_freeze  (relay_freeze[t])
     );
   end
 
@@ -569,16 +647,16 @@ module ibist_top
     .req_write  (bus_req_write),
     .req_addr   (bus_req_addr),
     .req_wdata  (bus_req_wdata),
-    .tile_rvalid(relay_rvalid),
-    .tile_rdata (relay_rdata),
+    .tile_rvalid(inner_rvalid),
+    .tile_rdata (inner_rdata),
     .rdata      (center_rdata)
   );
 
-  // Freeze skips the relay, band to centre and back, to keep the count at seven
+  // Freeze
   freeze_ctrl u_freeze_ctrl (
     .clk     (top_clk),
     .rst     (core_reset),
-    .mismatch(band_mismatch),
+    .mismatch(relay_mismatch),
     .enable  (freeze_on_fail),
     .clear   (freeze_clear),
     .freeze  (freeze)
@@ -610,6 +688,7 @@ module ibist_top
   ) u_request_engine (
     .clk           (top_clk),
     .rst           (core_reset),
+    .scan_en       (scan_en),
     .job_valid     (job_valid),
     .job_error     (job_error),
     .job_opcode    (job_opcode),
@@ -707,9 +786,9 @@ module ibist_top
     .freeze_clear  (freeze_clear),
     .bist_map_start(bist_map_start),
     .bist_log_start(bist_log_start),
-    .marker_seen   (relay_marker_seen),
-    .tx_done       (relay_tx_done),
-    .rx_done       (relay_rx_done),
+    .marker_seen   (inner_marker_seen),
+    .tx_done       (inner_tx_done),
+    .rx_done       (inner_rx_done),
     .tile_arm      (run_arm),
     .tile_start    (run_start),
     .tile_abort    (run_abort),
@@ -753,11 +832,11 @@ module ibist_top
     .clear      (freeze_clear),
     .slot       (next_slot),
     .bist_active(log_bist_active),
-    .evt_valid  (relay_evt_valid),
-    .evt_wire   (relay_evt_wire),
-    .evt_class  (relay_evt_class),
-    .evt_count  (relay_evt_count),
-    .evt_cycle  (relay_evt_cycle),
+    .evt_valid  (inner_evt_valid),
+    .evt_wire   (inner_evt_wire),
+    .evt_class  (inner_evt_class),
+    .evt_count  (inner_evt_count),
+    .evt_cycle  (inner_evt_cycle),
     .write_next (log_write_next),
     .sram_write (log_write),
     .sram_addr  (log_write_addr),

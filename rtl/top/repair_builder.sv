@@ -25,8 +25,8 @@ module repair_builder
   output logic [7:0]             build_cycles
 );
 
-  // A read issued at step s reaches rdata at step s + 10
-  localparam logic [6:0] READ_LATENCY = 7'd10;
+  // A read issued at step s reaches rdata at step s + 12
+  localparam logic [6:0] READ_LATENCY = 7'd12;
   localparam logic [6:0] CTRL_READ_STEP = 7'd64;
   localparam logic [6:0] CTRL_DATA_STEP = CTRL_READ_STEP + READ_LATENCY;
   localparam logic [6:0] FIRST_DRAIN_STEP = READ_LATENCY + 7'd5;
@@ -35,7 +35,7 @@ module repair_builder
   localparam logic [6:0] LAST_STEP = HEADER_STEP + 7'd1;
 
   // Pins to start of build
-  localparam logic [7:0] ENTRY_CYCLES = 8'd4;
+  localparam logic [7:0] ENTRY_CYCLES = 8'd5;
 
   logic                   build_clk;
   logic                   gather_clk;

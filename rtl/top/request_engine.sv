@@ -6,6 +6,7 @@ module request_engine
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // Decoded packet
   input  logic                   job_valid,
@@ -69,7 +70,7 @@ module request_engine
   localparam logic [1:0] E_READ = 2'd2;
 
   // Central request register to tile read data
-  localparam int TILE_LATENCY = 10;
+  localparam int TILE_LATENCY = 12;
 
   logic [1:0]              state;
   logic [1:0]              state_next;
@@ -91,7 +92,8 @@ module request_engine
   logic                    issue;
   logic                    last_issue;
   logic [TILE_LATENCY-1:0] tile_pipe;
-  logic [1:0]              sram_pipe;
+  logic [2:0]              sram_pipe;
+  logic                    sram_clk;
   logic [1:0]              sram_part;
   logic [1:0]              sram_part_late;
   logic                    sram_zero;
@@ -99,6 +101,7 @@ module request_engine
   logic                    sram_map;
   logic                    sram_map_late;
   logic [31:0]             sram_word;
+  logic [31:0]             sram_data;
   logic                    data_push;
   logic [31:0]             data_word;
 
@@ -243,16 +246,16 @@ module request_engine
     end
   end
 
-  // SRAM reads, one cycle in the request register and one in the macro
+  // SRAM reads, a cycle each in the request register, the macro and the read register
   always_ff @(posedge clk) begin
     if (rst) begin
       map_read <= 1'b0;
       log_read <= 1'b0;
-      sram_pipe <= 2'd0;
+      sram_pipe <= 3'd0;
     end else begin
       map_read <= (state == E_READ) && unit_map && issue;
       log_read <= (state == E_READ) && unit_log && issue && !addr[9];
-      sram_pipe <= {sram_pipe[0], (state == E_READ) && (unit_map || unit_log) && issue};
+      sram_pipe <= {sram_pipe[1:0], (state == E_READ) && (unit_map || unit_log) && issue};
     end
   end
 
@@ -276,6 +279,18 @@ module request_engine
     end
   end
 
+  // Register the word before the response queue
+  clock_gate u_sram_gate (
+    .clk        (clk),
+    .enable     (sram_pipe[1]),
+    .test_enable(scan_en),
+    .gated_clk  (sram_clk)
+  );
+
+  always_ff @(posedge sram_clk) begin
+    sram_data <= sram_word;
+  end
+
   // Read data, from one source per packet
   always_comb begin
     data_push = 1'b0;
@@ -288,8 +303,8 @@ module request_engine
         data_push = tile_pipe[TILE_LATENCY-1];
         data_word = tile_rdata[job_unit[2:0]];
       end else begin
-        data_push = sram_pipe[1];
-        data_word = sram_word;
+        data_push = sram_pipe[2];
+        data_word = sram_data;
       end
     end
   end

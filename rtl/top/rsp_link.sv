@@ -17,13 +17,21 @@ module rsp_link #(
   localparam int PW = $clog2(DEPTH);
 
   logic             store_clk;
+  logic             skid_clk;
+  logic             send_clk;
   logic [31:0]      store [DEPTH];
   logic [PW-1:0]    write_ptr;
   logic [PW-1:0]    read_ptr;
-  logic             pop;
-  logic             valid_next;
   logic [PW:0]      fill_next;
+  logic             feed;
+  logic             skid_valid;
+  logic [31:0]      skid_data;
+  logic             accept;
 
+  // Queue
+  // The queue hands its head on whenever the skid word is free, which the
+  // port cannot change within the cycle. rsp_ready therefore reaches only
+  // rsp_valid, the skid's valid, the output gate and cfg_ready.
   clock_gate u_store_gate (
     .clk        (clk),
     .enable     (push),
@@ -31,12 +39,9 @@ module rsp_link #(
     .gated_clk  (store_clk)
   );
 
-  assign pop = (fill != '0) && (!rsp_valid || rsp_ready);
-  assign valid_next = pop || (rsp_valid && !rsp_ready);
-  assign fill_next = fill + (PW+1)'(push) - (PW+1)'(pop);
-  assign pending_next = valid_next || (fill_next != '0);
+  assign feed = (fill != '0) && !skid_valid;
+  assign fill_next = fill + (PW+1)'(push) - (PW+1)'(feed);
 
-  // Queue
   always_ff @(posedge store_clk) begin
     store[write_ptr] <= push_data;
   end
@@ -51,23 +56,51 @@ module rsp_link #(
       if (push) begin
         write_ptr <= write_ptr + PW'(1);
       end
-      if (pop) begin
+      if (feed) begin
         read_ptr <= read_ptr + PW'(1);
       end
     end
   end
 
-  // Output register
+  // Skid word, taken whenever the queue hands one on
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (feed),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= store[read_ptr];
+  end
+
+  // Output register, loaded when it is empty or taken
+  assign accept = !rsp_valid || rsp_ready;
+
+  clock_gate u_send_gate (
+    .clk        (clk),
+    .enable     (accept && (skid_valid || feed)),
+    .test_enable(scan_en),
+    .gated_clk  (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    rsp_data <= skid_valid ? skid_data : store[read_ptr];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rsp_valid <= 1'b0;
-      rsp_data <= 32'd0;
-    end else begin
-      rsp_valid <= valid_next;
-      if (pop) begin
-        rsp_data <= store[read_ptr];
-      end
+      skid_valid <= 1'b0;
+    end else if (accept) begin
+      rsp_valid <= skid_valid || feed;
+      skid_valid <= 1'b0;
+    end else if (feed) begin
+      skid_valid <= 1'b1;
     end
   end
+
+  // A word is held next cycle unless the port takes the last one
+  assign pending_next = (fill_next != '0) || feed || skid_valid || (rsp_valid && !rsp_ready);
 
 endmodule

@@ -54,11 +54,11 @@ module run_sequencer
   localparam logic [3:0] STATUS_BUSY = 4'd3;
   localparam logic [3:0] STATUS_FROZEN = 4'd4;
 
-  // Tile status lags a command by seven cycles through the relay, so it is ignored for ten
+  // Tile status lags a command by nine cycles through the relays, so it is ignored for ten
   localparam logic [3:0] HOLDOFF = 4'd10;
 
   // Wait until the last recorded event of a frozen run has reached the fail log
-  localparam logic [3:0] FREEZE_SETTLE = 4'd10;
+  localparam logic [3:0] FREEZE_SETTLE = 4'd12;
 
   logic             armed;
   logic             started;

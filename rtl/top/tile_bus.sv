@@ -18,7 +18,7 @@ module tile_bus
   input  logic                   build_valid,
   input  logic [9:0]             build_addr,
 
-  // Toward the tile interfaces
+  // Toward the relays, read data one cycle after its valid
   output logic [TILES-1:0]       req_valid,
   output logic                   req_write,
   output logic [9:0]             req_addr,
@@ -31,6 +31,7 @@ module tile_bus
   logic request_clk;
   logic return_clk;
   logic any_request;
+  logic returning;
 
   assign host_grant = !build_valid;
   assign any_request = host_valid | build_valid;
@@ -44,7 +45,7 @@ module tile_bus
 
   clock_gate u_return_gate (
     .clk        (clk),
-    .enable     (|tile_rvalid),
+    .enable     (returning),
     .test_enable(scan_en),
     .gated_clk  (return_clk)
   );
@@ -70,6 +71,15 @@ module tile_bus
       req_write <= host_write;
       req_addr <= host_addr;
       req_wdata <= host_wdata;
+    end
+  end
+
+  // Register the read valids beside the gate
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      returning <= 1'b0;
+    end else begin
+      returning <= |tile_rvalid;
     end
   end
 

@@ -3,10 +3,10 @@ module tile_if
   import ibist_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   rst,
   input  logic                   scan_en,
 
   // Central side
+  input  logic                   reset,
   input  logic                   req_valid,
   input  logic                   req_write,
   input  logic [9:0]             req_addr,
@@ -28,6 +28,7 @@ module tile_if
   output logic [CYCLE_WIDTH-1:0] evt_cycle,
 
   // Tile side
+  output logic                   tile_rst,
   output logic                   tile_reg_valid,
   output logic                   tile_reg_write,
   output logic [9:0]             tile_reg_addr,
@@ -49,9 +50,59 @@ module tile_if
   input  logic [CYCLE_WIDTH-1:0] tile_evt_cycle
 );
 
-  logic request_clk;
-  logic read_clk;
-  logic event_clk;
+  // The tile answers a read at its pins four cycles after the request
+  localparam int READ_CYCLES = 4;
+
+  logic                    request_clk;
+  logic                    read_clk;
+  logic                    event_clk;
+  logic [READ_CYCLES-1:0]  read_pipe;
+
+  // Last reset stage of the tile and the band
+  always_ff @(posedge clk) begin
+    tile_rst <= reset;
+  end
+
+  // Controls and status
+  always_ff @(posedge clk) begin
+    if (tile_rst) begin
+      tile_reg_valid <= 1'b0;
+      tile_run_arm <= 1'b0;
+      tile_run_start <= 1'b0;
+      tile_run_abort <= 1'b0;
+      tile_freeze <= 1'b0;
+      marker_seen <= 1'b0;
+      tx_done <= 1'b0;
+      rx_done <= 1'b0;
+      mismatch <= 1'b0;
+      evt_valid <= 1'b0;
+    end else begin
+      tile_reg_valid <= req_valid;
+      tile_run_arm <= arm;
+      tile_run_start <= start;
+      tile_run_abort <= abort;
+      tile_freeze <= freeze;
+      marker_seen <= tile_marker_seen;
+      tx_done <= tile_tx_done;
+      rx_done <= tile_rx_done;
+      mismatch <= tile_mismatch;
+      evt_valid <= tile_evt_valid;
+    end
+  end
+
+  // Time the read answers from the requests
+  // The read valid leaves the band one cycle ahead of its word, so that each
+  // relay stage and the center gate the word with a valid registered beside
+  // the gate.
+  always_ff @(posedge clk) begin
+    if (tile_rst) begin
+      read_pipe <= '0;
+    end else begin
+      read_pipe <= {read_pipe[READ_CYCLES-2:0], tile_reg_valid && !tile_reg_write};
+    end
+  end
+
+  assign rvalid = read_pipe[READ_CYCLES-1];
 
   // Gate the wide registers
   clock_gate u_request_gate (
@@ -74,35 +125,6 @@ module tile_if
     .test_enable(scan_en),
     .gated_clk  (event_clk)
   );
-
-  // Controls and status
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tile_reg_valid <= 1'b0;
-      tile_run_arm <= 1'b0;
-      tile_run_start <= 1'b0;
-      tile_run_abort <= 1'b0;
-      tile_freeze <= 1'b0;
-      rvalid <= 1'b0;
-      marker_seen <= 1'b0;
-      tx_done <= 1'b0;
-      rx_done <= 1'b0;
-      mismatch <= 1'b0;
-      evt_valid <= 1'b0;
-    end else begin
-      tile_reg_valid <= req_valid;
-      tile_run_arm <= arm;
-      tile_run_start <= start;
-      tile_run_abort <= abort;
-      tile_freeze <= freeze;
-      rvalid <= tile_reg_rvalid;
-      marker_seen <= tile_marker_seen;
-      tx_done <= tile_tx_done;
-      rx_done <= tile_rx_done;
-      mismatch <= tile_mismatch;
-      evt_valid <= tile_evt_valid;
-    end
-  end
 
   // Register request
   always_ff @(posedge request_clk) begin

@@ -3,10 +3,10 @@ module tile_relay
   import ibist_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   rst,
   input  logic                   scan_en,
 
   // Central side
+  input  logic                   reset,
   input  logic                   req_valid,
   input  logic                   req_write,
   input  logic [9:0]             req_addr,
@@ -26,6 +26,7 @@ module tile_relay
   output logic [CYCLE_WIDTH-1:0] evt_cycle,
 
   // Band side
+  output logic                   band_reset,
   output logic                   band_req_valid,
   output logic                   band_req_write,
   output logic [9:0]             band_req_addr,
@@ -49,7 +50,25 @@ module tile_relay
   logic read_clk;
   logic event_clk;
 
+  // Pass on valids, controls, status and the band's reset
+  // The stage has no reset of its own. A core reset lasts at least 16 cycles,
+  // and the reset registers at both ends flush the stage within three.
+  always_ff @(posedge clk) begin
+    band_reset <= reset;
+    band_req_valid <= req_valid;
+    band_arm <= arm;
+    band_start <= start;
+    band_abort <= abort;
+    rvalid <= band_rvalid;
+    marker_seen <= band_marker_seen;
+    tx_done <= band_tx_done;
+    rx_done <= band_rx_done;
+    evt_valid <= band_evt_valid;
+  end
+
   // Gate the wide registers
+  // The band sends each read valid one cycle ahead of its word, so the read
+  // data is gated by this stage's own valid and follows it by one cycle.
   clock_gate u_request_gate (
     .clk        (clk),
     .enable     (req_valid),
@@ -59,7 +78,7 @@ module tile_relay
 
   clock_gate u_read_gate (
     .clk        (clk),
-    .enable     (band_rvalid),
+    .enable     (rvalid),
     .test_enable(scan_en),
     .gated_clk  (read_clk)
   );
@@ -70,31 +89,6 @@ module tile_relay
     .test_enable(scan_en),
     .gated_clk  (event_clk)
   );
-
-  // Controls and status
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      band_req_valid <= 1'b0;
-      band_arm <= 1'b0;
-      band_start <= 1'b0;
-      band_abort <= 1'b0;
-      rvalid <= 1'b0;
-      marker_seen <= 1'b0;
-      tx_done <= 1'b0;
-      rx_done <= 1'b0;
-      evt_valid <= 1'b0;
-    end else begin
-      band_req_valid <= req_valid;
-      band_arm <= arm;
-      band_start <= start;
-      band_abort <= abort;
-      rvalid <= band_rvalid;
-      marker_seen <= band_marker_seen;
-      tx_done <= band_tx_done;
-      rx_done <= band_rx_done;
-      evt_valid <= band_evt_valid;
-    end
-  end
 
   // Register request
   always_ff @(posedge request_clk) begin
