@@ -382,17 +382,21 @@ register at edge E0.
    * - E3
      - ``mismatch`` registered in the tile's interface band
    * - E4
-     - Top ORs the eight band flags and latches ``freeze``
+     - ``mismatch`` registered in the tile's freeze relay
    * - E5
-     - ``freeze`` registered in each tile's interface band
+     - Top ORs the eight relayed flags and latches ``freeze``
    * - E6
-     - Tile ``freeze`` input register
+     - ``freeze`` registered in each tile's freeze relay
    * - E7
+     - ``freeze`` registered in each tile's interface band
+   * - E8
+     - Tile ``freeze`` input register
+   * - E9
      - No generator advances, and no record or event is updated
 
 In every tile aligned with the failing one, compares of pattern cycles F to
-F + 6 are recorded and none after them. The expected generator then holds the
-state for pattern cycle F + 7, and ``RX_CYCLE`` reads F + 7. The outgoing
+F + 8 are recorded and none after them. The expected generator then holds the
+state for pattern cycle F + 9, and ``RX_CYCLE`` reads F + 9. The outgoing
 generators hold too, and ``stitch_tx`` keeps its last word. A frozen tile
 raises neither ``tx_done`` nor ``rx_done``. Only ``run_arm`` ends the frozen
 state; a start command at the top is refused while frozen.
@@ -737,7 +741,7 @@ with bit 104 set, and its class masks are not read.
      - 0
 
 The map is built from the class masks as they stand when the run ends, and
-for a frozen run as they stood at the freeze. The header is written 85 cycles
+for a frozen run as they stood at the freeze. The header is written 88 cycles
 after the last tile raises ``rx_done`` at its pin, and always within 120
 cycles of the last pattern cycle.
 
@@ -818,9 +822,9 @@ Resets
 
 ``core_rst_n`` and ``test_rst_n`` are asynchronous, active low, and each
 passes through its own two-stage synchronizer. The tiles take ``rst`` from a
-three-stage registered pipeline behind the core synchronizer. Its last stage
-has one register for each tile, so every tile leaves reset in the same
-cycle.
+four-stage registered pipeline behind the core synchronizer. Its last three
+stages have one register for each tile, so every tile leaves reset in the
+same cycle.
 
 .. list-table::
    :header-rows: 1

@@ -107,8 +107,8 @@ to the width whose cell count comes nearest the estimate of 33,000:
      - 41,258
 
 The design uses 7 bits, so a count saturates at 127. The tile's 6,760 flops
-form eleven chains of at most 615 flops. The top's own 5,769 flops, relay
-stages included, form ten chains of at most 577.
+form eleven chains of at most 615 flops. The top's own 6,879 flops, relay
+stages included, form ten chains of at most 688.
 
 Top
 ---
@@ -119,15 +119,18 @@ Top
    * - Unit
      - Function
    * - ``cfg_link``
-     - Receives packets, checks sync, length and check word, and decodes
-       register writes, reads and commands
+     - Registers the link's pins, receives packets, checks sync, length and
+       check word, and decodes register writes, reads and commands
    * - ``rsp_link``
-     - Returns the response of every packet in request order
+     - Returns the response of every packet in request order, from a queue
+       behind a two-word output stage
    * - ``run_sequencer``
      - Arms and starts the tiles, watches the marker time-out, ends the run
        and starts the map build
    * - ``freeze_ctrl``
      - The central OR of the eight mismatch flags and the latched ``freeze``
+   * - ``freeze_relay``
+     - One relay stage of a tile's mismatch flag and ``freeze``
    * - ``fail_log_writer``
      - Forms the 64-bit event words and writes the first 256 of a run
    * - ``repair_builder``
@@ -142,10 +145,14 @@ Top
      - The Johnson counter, the shift-group clock cells and the five clock
        multiplexers
    * - ``reset_sync``
-     - One synchronizer for each reset and the reset pipeline to the tiles,
-       whose last stage has a register for each tile, placed at its relay
+     - One synchronizer for each reset and the first stage of the core reset,
+       which resets the central logic and starts each tile's reset pipeline
+   * - ``tile_relay``
+     - One relay stage of a tile's register port, run controls, status,
+       events and reset pipeline, placed twice on the way to each band
    * - ``tile_if``
-     - The top's registers toward each tile
+     - The top's registers toward each tile, the last stage of the tile's
+       reset pipeline among them
 
 Clocks
 ------
@@ -227,20 +234,41 @@ registered at once on both sides, and nothing but buffers lies between a
 port register and its pin.
 
 Between a tile's interface band and the central logic, every signal but the
-freeze path passes one relay register placed halfway along the wire. The
-stage is the same in both directions and for every tile. The band sits over
-the tile's north edge, and tiles 0 and 7 lie 600 to 800 um from the central
-logic, which is too far for one cycle at 714 ps. The relay adds two cycles to
-a tile register read through the top, which takes 10 cycles from the issue of
-the request at the centre to its read data at the centre. Events and status
-keep one latency for every tile, so events of one pattern cycle in several
-tiles still reach the fail-log writer together.
+freeze path passes two relay registers, placed at a third and at two thirds
+of the way. The stages are the same in both directions and for every tile.
+The band sits over the tile's north edge, and tiles 0 and 7 lie 600 to 800 um
+from the central logic, which is too far for one cycle at 714 ps, even in two
+halves. The relays add four cycles to a tile register read through the top,
+which takes 12 cycles from the issue of the request at the center to its read
+data at the center. Tile status reaches the run sequencer 9 cycles after a
+command, within the 10 cycles for which the sequencer ignores it. Events and
+status keep one latency for every tile, so events of one pattern cycle in
+several tiles still reach the fail-log writer together.
 
-The freeze path takes seven cycles from the capture of a failing word to the
-first edge at which no generator advances (E0 to E7 in the Freeze table of
-the Interface page), against the limit of 10. The mismatch flags are
-registered in the bands, the central OR latches ``freeze``, and each band
-registers ``freeze`` again before the tile's own input register.
+Each relay stage gates its request and event words with the valid of the
+stage before, a third of the way off. At the center, where a gate's enable
+would gather the valids of all eight tiles, no gate takes its enable from a
+relay. The tile answers a read exactly four cycles after the request at its
+pins, so the band sends the read valid one cycle ahead of the read data, and
+each relay stage and the center gate the data with the valid registered
+beside the gate. The relays hold an event until the next one, so the center
+copies the event fields on every edge without a gate. The relay registers
+have no reset. A core reset lasts at least 16 cycles and flushes them from
+the reset registers at both ends.
+
+The link ports reach registers only. Every ``cfg_*`` input is registered
+before any decode. ``rsp_ready`` reaches only the response link's two-word
+output stage and ``cfg_ready``, and never the queue's pointers or count. A
+response word leaves the link two cycles after the request engine gives it.
+Read data from the SRAMs is registered before it enters the queue.
+
+The freeze path takes nine cycles from the capture of a failing word to the
+first edge at which no generator advances (E0 to E9 in the Freeze table of
+the Interface page), against the limit of 10. It passes one relay stage each
+way, since two would take 11 cycles. The mismatch flags are registered in the
+bands and in the freeze relays, the central OR latches ``freeze``, and each
+freeze relay and band register ``freeze`` again before the tile's own input
+register.
 
 The repair map must be in the SRAM within 120 cycles of the last pattern
 cycle. The records settle within 4 cycles of the last compare. The builder

@@ -33,7 +33,7 @@ TOP_STATUS, TOP_LOG_COUNT, TOP_BIST = 2, 3, 4
 READ_ACCUMULATE = 1 << 8
 MAP_DEADLINE = 120
 # Cycles from the end of a run to the header write, as BUILD_CYCLES reads
-BUILD_CYCLES = 85
+BUILD_CYCLES = 88
 READ_WORDS = 3
 
 

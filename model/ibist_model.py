@@ -39,7 +39,7 @@ MARKER_VOTE_MIN = 224
 GAP_CYCLES = 8
 
 # Freeze and marker time-out latencies of the top
-FREEZE_CYCLES = 7
+FREEZE_CYCLES = 9
 TIMEOUT_ALL_MISSING = 10
 
 # Stop on a package that the model was not written for
