@@ -31,6 +31,19 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# Put the clock gates on strong SLVT cells
+# The wrapper's ICGx1 RVT cell takes about 40 ps at SS from CLK to GCLK, and
+# its early and late arrivals lie 12% apart before any derate. Every register
+# behind a gate is timed through it, the reference of the port budgets too.
+set gate_cell [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  $inst swapMaster $gate_cell
+  incr gates
+}
+puts "cts: $gates clock gates on [$gate_cell getName]"
+
 # Build the clock trees
 # Wider clock wires break the kit's width rules on M4 and M5, so the tree keeps
 # the default rule. The skew bound keeps the band registers, far out at the row
@@ -283,7 +296,10 @@ proc behind_gate {net} {
   return 1
 }
 
-# Hang each SRAM on the nearest ungated leaf of its register tree
+# Hang each SRAM on its own buffer beside its clock pin
+# The buffer is fed from the input of the nearest ungated leaf. Hung on that
+# leaf itself, 107 um away, the fail log's clock pin saw a 95 ps edge and came
+# 114 ps after the registers that write it, which missed its 50 ps hold time.
 foreach {pin net} $sram_clocks {
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -309,8 +325,16 @@ foreach {pin net} $sram_clocks {
     }
   }
   if {$best eq ""} { error "cts: no register leaf found for [[$pin getInst] getName]" }
-  $pin connect $best
-  puts "cts: [[$pin getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+  set leaf_buffer [[lindex [lmap iterm [$best getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set macro [$pin getInst]
+  set macro_box [$macro getBBox]
+  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -3.0 : 3.0}]
+  set name clock_[string map {. _} [$macro getName]]
+  set net [trunk_stage $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name $parent \
+    [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]]
+  $pin connect $net
+  puts "cts: [$macro getName] on its own buffer from [$parent getName], the leaf's input, [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
 
 # Time against the tree
