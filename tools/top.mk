@@ -50,6 +50,15 @@ top-eco: $(TOP_ECO)
 top-final: $(TOP_FINAL)
 top-gds: $(TOP_GDS)
 
+# Extract a stage's DEF outside the router
+# OpenROAD's extraction with the kit's via resistances, which the trim stage
+# times on, since the router's own reads the tile trunks early at FF.
+define top_extract
+	PLATFORM_DIR=$(TOP_PLATFORM) TILE_LEF=$(TOP_TILE_LEF) STAGE_DEF=$(TOP_BUILD)/$(1).def STAGE_SPEF=$(TOP_BUILD)/$(1).spef \
+	  openroad -no_splash -no_init -threads $(TOP_THREADS) -exit flow/top/extract.tcl > $(TOP_LOGS)/6_extract_$(1).log 2>&1 \
+	  || { tail -n 20 $(TOP_LOGS)/6_extract_$(1).log; exit 1; }
+endef
+
 # Run one layout script of the top and keep its log
 # $(1) script, $(2) log name, $(3) further variables
 define top_layout
@@ -86,6 +95,7 @@ $(TOP_STAMPS)/route: $(TOP_CTS) FORCE
 
 $(TOP_STAMPS)/eco: $(TOP_ROUTE) FORCE
 	@$(STAMP) $@ $(TOP_ROUTE) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/eco.tcl \
+	  flow/top/extract.tcl flow/top/eco_trim.tcl tools/eco_hooks.tcl \
 	  tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
 
 $(TOP_STAMPS)/final: $(TOP_ECO) FORCE
@@ -134,7 +144,13 @@ $(TOP_ROUTE): $(TOP_STAMPS)/route
 $(TOP_ECO): $(TOP_STAMPS)/eco
 	$(call top_layout,flow/top/eco.tcl,6_eco_setup,STAGE_IN=$(TOP_ROUTE) TOP_CORNERS=SS ECO_STEP=setup)
 	$(call top_layout,flow/top/eco.tcl,6_eco_hold,STAGE_IN=$(TOP_BUILD)/eco_setup.odb TOP_CORNERS=FF ECO_STEP=hold)
-	cp $(TOP_BUILD)/eco_hold.odb $@
+	$(call top_extract,eco_hold)
+	$(call top_layout,flow/top/eco_trim.tcl,6_eco_trim1,STAGE_IN=$(TOP_BUILD)/eco_hold.odb STAGE_SPEF=$(TOP_BUILD)/eco_hold.spef \
+	  STAGE_OUT=$(TOP_BUILD)/eco_trim1 STAGE_TRIM=1 $(TOP_CORNER_ENV) EDIT_HOOKS=tools/eco_hooks.tcl)
+	$(call top_extract,eco_trim1)
+	$(call top_layout,flow/top/eco_trim.tcl,6_eco_trim2,STAGE_IN=$(TOP_BUILD)/eco_trim1.odb STAGE_SPEF=$(TOP_BUILD)/eco_trim1.spef \
+	  STAGE_OUT=$(TOP_BUILD)/eco_trim2 STAGE_TRIM=0 $(TOP_CORNER_ENV) EDIT_HOOKS=tools/eco_hooks.tcl)
+	cp $(TOP_BUILD)/eco_trim2.odb $@
 
 # Final database, netlist, parasitics and reports
 $(TOP_FINAL): $(TOP_STAMPS)/final
