@@ -9,15 +9,16 @@ patience = 3
 # The LEF is the top's own view of the routed tile's database, since the
 # tile's abstract blocks its stitch pins.
 [vars]
+top_build = "build/top"
 tile_views = "build/tile/abstract"
-tile_lef = "build/top/tile_view/ibist_tile.lef"
+tile_lef = "$top_build/tile_view/ibist_tile.lef"
 tile_gds = "build/tile/8_final.gds"
 tile_report = "build/so_tile/report.json"
 
 [files]
-synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 # Modes
 [[mode]]
