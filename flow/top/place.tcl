@@ -183,37 +183,42 @@ foreach name $tiles {
   incr index
 }
 
-# Hold each relay stage halfway between its band and the bay
-# Halfway is taken to the bay's near edge, since the central logic spreads over
-# the whole bay. Each tile's copy of the last reset stage joins its relay.
+# Hold the two relay stages of each tile at a third and two thirds of the way
+# Each is measured from the bay's near edge, since the central logic spreads
+# over the whole bay. Where the tile stands over the bay, the two stand side
+# by side, the outer one nearer the tile.
 set relay_width [expr {round(40 * $dbu)}]
 set index 0
 foreach name $tiles {
   set box [[$block findInst $name] getBBox]
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
   set near [expr {min(max($centre, $bay_west), $bay_east)}]
-  set middle [expr {($centre + $near) / 2}]
-  fence relay_$index [list [expr {$middle - $relay_width / 2}] $band_middle [expr {$middle + $relay_width / 2}] $band_top] \
-    [concat [cells_of "g_relay\[$index\].u_tile_relay."] [cells_of "u_reset_sync.tile_copy\[$index\]"]]
+  set inner [expr {$near + ($centre - $near) / 3}]
+  set outer [expr {$near + 2 * ($centre - $near) / 3}]
+  if {abs($outer - $inner) < $relay_width} {
+    set side [expr {$centre >= ($bay_west + $bay_east) / 2 ? 1 : -1}]
+    set middle [expr {($inner + $outer) / 2}]
+    set inner [expr {$middle - $side * $relay_width / 2}]
+    set outer [expr {$middle + $side * $relay_width / 2}]
+  }
+  foreach stage {inner outer} x [list $inner $outer] {
+    fence ${stage}_relay_$index [list [expr {$x - $relay_width / 2}] $band_middle [expr {$x + $relay_width / 2}] $band_top] \
+      [cells_of "g_relay\[$index\].u_${stage}_relay."]
+  }
   incr index
 }
 
 # Hold the freeze latch where its farthest hop is shortest
-# The mismatch and freeze wires of the end tiles are single-cycle hops of about
-# 700 um, so the latch sits halfway between the outer tiles' pins, at the band.
+# Each tile's mismatch and freeze pass one relay register on the way, which
+# placement puts between its band and the latch. The latch sits halfway
+# between the outer tiles' pins, at the band, so that the end tiles' hops of
+# about 350 um each are the longest.
 set first_tile [$block findInst [lindex $tiles 0]]
 set last_tile [$block findInst [lindex $tiles end]]
 set freeze_x [expr {([pin_x $first_tile mismatch] + [pin_x $last_tile mismatch]) / 2}]
 set freeze_width [expr {round(8 * $dbu)}]
 fence freeze [list [expr {$freeze_x - $freeze_width / 2}] $band_middle [expr {$freeze_x + $freeze_width / 2}] $band_top] \
   [cells_of u_freeze_ctrl.]
-
-# Hold the reset pipeline halfway between the outer rst pins too
-# Its first stage resets every band register, a single-cycle hop to the row
-# ends, and its second feeds the tiles' own copies at the relays.
-set reset_x [expr {([pin_x $first_tile rst] + [pin_x $last_tile rst]) / 2}]
-fence reset [list [expr {$reset_x - $freeze_width / 2}] $band_middle [expr {$reset_x + $freeze_width / 2}] $band_top] \
-  [cells_of "u_reset_sync.tile_pipe"]
 
 # Place the rest for timing, then stitch the chains by location
 global_placement -timing_driven -density 0.6
@@ -254,7 +259,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 source $::env(TOP_HOOKS)
 set freeze_pins [concat \
   [get_fanin -to [get_pins -of_objects [get_cells u_freeze_ctrl.freeze*] -filter "direction == input"] -flat -levels 4] \
-  [get_fanout -from [get_pins -of_objects [get_cells {u_freeze_ctrl.freeze* u_reset_sync.tile_pipe* u_reset_sync.tile_copy*}] \
+  [get_fanout -from [get_pins -of_objects [get_cells {u_freeze_ctrl.freeze* g_relay*.u_*_relay.band_reset* g_relay*.u_freeze_relay.*}] \
     -filter "direction == output"] -flat -levels 4]]
 set freeze_nets {}
 foreach pin $freeze_pins {
@@ -278,8 +283,8 @@ top_net_layers $long_nets M4-M7
 puts "place: [llength $long_nets] nets of 60 um and more kept on M4 to M7"
 
 # Give the freeze path and the resets the upper layers
-# The mismatch, freeze and reset hops to the end tiles run about 700 um in one
-# cycle, which buffered wires on M4 cannot do.
+# The mismatch, freeze and reset hops to the end tiles run up to 350 um in one
+# cycle, which buffered wires on M4 do only slowly.
 top_net_layers $freeze_nets M5-M7
 puts "place: [llength $freeze_nets] mismatch, freeze and reset nets kept on M5 to M7"
 
