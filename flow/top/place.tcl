@@ -184,27 +184,24 @@ foreach name $tiles {
 }
 
 # Hold the two relay stages of each tile at a third and two thirds of the way
-# Each is measured from the bay's near edge, since the central logic spreads
-# over the whole bay. Where the tile stands over the bay, the two stand side
-# by side, the outer one nearer the tile.
+# Each is measured from the middle of the bay, where the central logic is. From
+# its near edge, the inner stages of the end tiles missed setup by 8 ps into
+# the central registers, 100 um further on. The inner stages take the lower
+# nine rows of the band's upper half and the outer stages the rest, because a
+# tile's inner stage and its neighbor's outer stage can fall on one place.
 set relay_width [expr {round(40 * $dbu)}]
+set relay_split [expr {$band_middle + 9 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set index 0
 foreach name $tiles {
   set box [[$block findInst $name] getBBox]
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set near [expr {min(max($centre, $bay_west), $bay_east)}]
-  set inner [expr {$near + ($centre - $near) / 3}]
-  set outer [expr {$near + 2 * ($centre - $near) / 3}]
-  if {abs($outer - $inner) < $relay_width} {
-    set side [expr {$centre >= ($bay_west + $bay_east) / 2 ? 1 : -1}]
-    set middle [expr {($inner + $outer) / 2}]
-    set inner [expr {$middle - $side * $relay_width / 2}]
-    set outer [expr {$middle + $side * $relay_width / 2}]
-  }
-  foreach stage {inner outer} x [list $inner $outer] {
-    fence ${stage}_relay_$index [list [expr {$x - $relay_width / 2}] $band_middle [expr {$x + $relay_width / 2}] $band_top] \
-      [cells_of "g_relay\[$index\].u_${stage}_relay."]
-  }
+  set bay_middle [expr {($bay_west + $bay_east) / 2}]
+  set inner [expr {$bay_middle + ($centre - $bay_middle) / 3}]
+  set outer [expr {$bay_middle + 2 * ($centre - $bay_middle) / 3}]
+  fence inner_relay_$index [list [expr {$inner - $relay_width / 2}] $band_middle [expr {$inner + $relay_width / 2}] $relay_split] \
+    [cells_of "g_relay\[$index\].u_inner_relay."]
+  fence outer_relay_$index [list [expr {$outer - $relay_width / 2}] $relay_split [expr {$outer + $relay_width / 2}] $band_top] \
+    [cells_of "g_relay\[$index\].u_outer_relay."]
   incr index
 }
 
