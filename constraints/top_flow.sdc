@@ -52,10 +52,11 @@ set test_outside [at_mean_arrival test_clk]
 set group_outside [at_mean_arrival shift_g0]
 
 # Stitch bundles
-# The router's timer reads the hold of the incoming stitch paths up to 12 ps
-# better than the sign-off's, which left 1,064 of them short by up to 10.6 ps
-# at FF. Their minimum delay here is 10 ps below the mode constraints' 0, so
-# that repair pads them to the sign-off's reading.
+# The router's own extraction reads the tiles' clock trunks up to 14 ps early
+# at FF, so the hold of the incoming stitch paths reads up to 14 ps better than
+# the sign-off's. Their minimum delay here is 10 ps below the mode
+# constraints' 0 for the repairs on those wires. The trim stage times on an
+# extraction that reads as the sign-off does and sets it back to 0.
 set_input_delay {*}$core_outside -max 464 $stitch_in
 set_input_delay {*}$core_outside -min -10 $stitch_in
 set_output_delay {*}$core_outside -max 464 $stitch_out

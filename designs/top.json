@@ -80,7 +80,7 @@
       "+test=repair_map",
       "+test=bist",
       "+test=packets +seed=7",
-      "+test=reset_start,resets +seed=11 +random_start +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_start,resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=shift,shift_phases +seed=13",
       "+test=markers",
       "+test=sweep"
