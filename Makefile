@@ -108,14 +108,16 @@ include $(sort $(wildcard tools/*.mk))
 # report the top's levels check reads, and the project's checks read the
 # layouts that the sign-off extracted. The shift workload's runs judge only
 # its power and IR drop.
+# SIGNOFF_FLAGS passes options such as --record to the two whole runs.
 .PHONY: signoff signoff-tile signoff-tile-shift signoff-top signoff-top-shift signoff-checks
+SIGNOFF_FLAGS ?=
 signoff: signoff-tile signoff-tile-shift signoff-top signoff-top-shift signoff-checks
 signoff-tile: tile
-	signoff run signoff/tile.toml --out build/so_tile
+	signoff run signoff/tile.toml $(SIGNOFF_FLAGS) --out build/so_tile
 signoff-tile-shift: tile signoff-tile
 	signoff run signoff/tile_shift.toml --only power,ir --out build/so_tile_shift
 signoff-top: top signoff-tile
-	signoff run signoff/top.toml --out build/so_top
+	signoff run signoff/top.toml $(SIGNOFF_FLAGS) --out build/so_top
 signoff-top-shift: top signoff-top
 	signoff run signoff/top_shift.toml --only power,ir --out build/so_top_shift
 signoff-checks: signoff-tile signoff-top
