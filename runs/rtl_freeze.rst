@@ -27,17 +27,152 @@ The first full pass through layout and sign-off called for these RTL changes:
      - Setup of -208.8 ps at SS from the single last reset register into the
        rst pins of all eight tiles (whole run ``top-signoff-11``)
 
+Second relay stage
+------------------
+
+Commit ``609dfff`` is the first RTL change after the freeze. Its reason is
+the whole sign-off run ``top-signoff-20``, whose setup report at SS in
+``func`` has 63 misses besides the 2,048 incoming stitch paths. The worst of
+each kind, as slack in ns from start to end:
+
+.. code-block:: text
+
+   -0.031843  rsp_ready -> u_rsp_link.rsp_data[6]/D
+   -0.031722  g_relay[0].u_tile_relay.rdata[8]/QN -> u_tile_bus.rdata[8]/D
+   -0.026945  g_band[0].u_tile_if.mismatch/QN -> u_freeze_ctrl.freeze/D
+   -0.020370  g_relay[0].u_tile_relay.evt_valid/QN -> u_fail_log_writer.u_event_gate.u_icg/ENA
+   -0.018868  u_sram_fail_log.u_macro/rd_out[0] -> u_rsp_link.store[1][0]/D
+   -0.015117  cfg_data[12] -> u_cfg_link.word[12]/D
+   -0.014069  u_reset_sync.tile_copy[0]/QN -> u_tile_0/rst
+   -0.012920  u_reset_sync.tile_pipe[0]/QN -> g_band[7].u_tile_if.mismatch/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst setup
+     - Ends
+   * - ``rsp_ready`` into the response queue and its output
+     - -31.8 ps
+     - 31
+   * - Relay of tile 0 into the tile bus's read data
+     - -31.7 ps
+     - 9
+   * - Band mismatch of tile 0 into the freeze latch
+     - -26.9 ps
+     - 1
+   * - Relay valids into the central clock gates
+     - -20.4 ps
+     - 2
+   * - SRAM read data into the queue
+     - -18.9 ps
+     - 2
+   * - ``cfg_data`` and ``cfg_valid`` into the link
+     - -15.1 ps
+     - 6
+   * - Reset pipe into the end bands and the tiles' ``rst`` pins
+     - -14.1 ps (-12.9 ps into band 7)
+     - 10
+   * - Relay of tile 0's ``rx_done`` into the run sequencer
+     - -6.8 ps
+     - 1
+   * - Fail log writer's mask into its SRAM data word
+     - -2.8 ps
+     - 1
+
+The last one lies inside the central logic and is left to the layout. The
+change removes the others in the RTL:
+
+- Every tile path has two relay stages, ``g_relay[t].u_inner_relay`` and
+  ``u_outer_relay``, placed at a third and two thirds of the way between the
+  band and the bay. They carry requests, read data, status, events, run
+  controls and the tile's own reset pipeline.
+- The freeze path takes one stage each way, ``g_relay[t].u_freeze_relay``,
+  on the mismatch flag and on ``freeze``. Two stages would take it past its
+  limit.
+- The response queue hands its words to an output register and one skid
+  word, so ``rsp_ready`` reaches only that stage and ``cfg_ready``.
+- Every ``cfg_*`` pin goes straight into a register.
+- The SRAM read data is registered before the queue, one cycle more on an
+  SRAM read.
+- ``u_reset_sync`` keeps the two synchronizers and the ``core_reset``
+  register. The tiles' reset continues through both relay stages to a last
+  register in each tile's band, four stages in all, and every tile still
+  leaves reset in the same cycle.
+- The band sends each read valid a cycle ahead of its word, so no central
+  clock gate takes its enable from a relay.
+
+Every tile keeps one latency, and both latencies that the requirement bounds
+stay inside their limits. The synthesized counts before the change are those
+that ``top-signoff-20`` read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Frozen RTL
+     - ``609dfff``
+   * - Freeze, from the capture of a failing word to the first held edge
+     - 10 cycles
+     - 7 cycles
+     - 9 cycles
+   * - Map header, from the last ``rx_done`` at a tile pin
+     -
+     - 85 cycles
+     - 88 cycles
+   * - Map header, from the capture of the last pattern cycle
+     - 120 cycles
+     - 86 cycles
+     - 89 cycles
+   * - Tile read, from issue to read data at the center
+     -
+     - 10 cycles
+     - 12 cycles
+   * - Top's own cells, synthesized
+     -
+     - 15,535
+     - 17,654
+   * - Top's own registers, synthesized
+     -
+     - 5,776
+     - 6,886
+
+In a frozen run the header is written 94 cycles after the capture of the
+last recorded pattern cycle. Of the 6,886 registers, the five on
+``test_clk`` stay out of the chains, which leaves ten chains of 688 and 689
+flops against the limit of 700.
+
+Partial sign-off runs (``--only``) on the RTL of ``609dfff`` pass the design,
+bench, coverage and mutant checks:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+         lines 99.59 %, 1216 of 1221; branches 99.32 %, 438 of 441
+   PASS  mutants      2 of 2 items passed
+         all 29 of 30 caught; control 19 of 20 caught
+
+The first run of the mutant check stopped before any mutant, because the
+``reset_start`` script's confirmation of a random start cannot pass on the
+fixed start state of the mutant build. That confirmation moved beside the
+sign-off (commit ``299205e``), and the mutant check then passed on its own.
+The survivors are the two of the earlier runs, a bit of
+``u_log_bist.first_fail`` stuck at 0 and a value stuck at 1 in the logic of
+``u_run_sequencer.timer_active``.
+
+Layout, timing, equivalence, power and IR were not part of these runs. The
+layout results of the change come in the next runs' records.
+
 What the freeze leaves open
 ---------------------------
 
-The top is not signed off (``README.rst``). Its remaining setup misses are
-the 2,048 incoming stitch paths, whose window is negative at the clock
-latency of this floorplan (record ``top/latency.rst``), and 63 paths of up to
--31.8 ps from the relay of tile 0 into the tile bus and from ``rsp_ready`` into
-the response queue. The stitch paths take no RTL change, since the ports are registered at
-once on both sides. The other 63 could take one: a response queue whose
-``rsp_ready`` selects only the last stage of precomputed next states, and
-one more relay stage on the paths from the end tiles' relays to the tile bus.
-Neither is made, because the relay counts are part of the specified
-latencies and the gain would not change the verdict while the stitch inputs
-miss; both stay listed with their figures.
+The top is not signed off (``README.rst``). Of the 63 misses of
+``top-signoff-20`` that are not stitch paths, ``609dfff`` removes 62 in the
+RTL. Whether the layout closes the last one and meets timing on the new
+stages is for the next runs. The 2,048 incoming stitch
+paths, whose window is negative at the clock latency of this floorplan
+(record ``top/latency.rst``), take no RTL change, since the ports are
+registered at once on both sides.
