@@ -244,10 +244,11 @@ With ``test_mode`` at 1 every register but the Johnson counter, the
 ``test_rst_n`` synchronizer and ``scan_phase`` is a scan flop on one of 98
 chains. ``scan_in[11 t + k]`` and ``scan_out[11 t + k]`` are chain k of tile t,
 in shift group t / 2, and ``scan_in[88 + j]`` and ``scan_out[88 + j]`` are
-chain j of the top's own logic, in group 0. The chains hold 577 to 615 flops
-(``checks-6``, limit 700). The clock, ``scan_en``, ``scan_in`` and
-``scan_out`` pass through buffers only, and a chain of odd length returns its
-bits inverted.
+chain j of the top's own logic, in group 0. The tile's chains hold up to
+615 flops (``checks-6``). The top's 6,881 scan flops of commit ``609dfff``
+make ten chains of 688 and 689 flops, within the limit of 700. The clock,
+``scan_en``, ``scan_in`` and ``scan_out`` pass through buffers only, and a
+chain of odd length returns its bits inverted.
 
 ``scan_phase`` is high in the ``test_clk`` cycle that begins with a
 ``shift_g0`` edge, so the next three cycles begin with the edges of groups 1,
@@ -506,9 +507,9 @@ wires, which the block's parasitics do not include.
 Known limitations and misses
 ----------------------------
 
-The figures below are those of the runs named. The top's slack, its hold
-area and the latencies of the freeze and the repair map will change with the
-runs in progress.
+The figures below are those of the runs named. The timing and area runs
+came before the second relay stage of commit ``609dfff``, and the top's
+slack and hold area will change with the runs in progress.
 
 Timing and area
 ~~~~~~~~~~~~~~~
@@ -608,11 +609,15 @@ Bench
        logic of ``timer_active``
      - ``top-signoff-20``
 
-The freeze takes 7 cycles from the capture of a failing word to the first
-edge at which no generator advances (limit 10, bench run ``freeze``), and the
-repair map is in the SRAM 87 cycles after the last pattern cycle (limit 120,
-every armed bench run), both at commit ``b93b2da``. Line coverage of the top
-is 99.59% and branch coverage 99.31% (``top-signoff-20``).
+The freeze takes 9 cycles from the capture of a failing word to the first
+edge at which no generator advances (limit 10, bench run ``freeze``). The
+repair map header is written 88 cycles after the last tile raises
+``rx_done``, which is 89 cycles after the capture of the last pattern cycle,
+and in a frozen run 94 cycles after the capture of the last recorded one
+(limit 120, every armed bench run). A tile register read through the top
+takes 12 cycles from its issue to the read data at the center. These
+latencies are those of commit ``609dfff``, on which line coverage of the top
+is 99.59% and branch coverage 99.32% (99.31% in ``top-signoff-20``).
 
 Sign-off coverage
 ~~~~~~~~~~~~~~~~~
