@@ -297,7 +297,12 @@ Port budgets
      - ``core_clk``
      - 357 ps
      - 357 ps
-   * - ``scan_*``
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``shift``, ``capture``
+     - ``shift_g0``
+     - 1.0 ns
+     - 1.5 ns
+   * - ``scan_phase``
      - ``shift``, ``capture``
      - ``test_clk``
      - 1.0 ns
@@ -323,9 +328,10 @@ cells. Port delays count from the mean clock arrival at the registers.
 In the test modes, bundle N connects to tile 7 - N of the neighbor block,
 which shifts and captures with group 3 - N/2, so each bundle is budgeted
 against that group's clock. This assumes that both blocks take ``test_clk``
-in phase, within the 1.0 ns budget. The groups other than ``shift_g0`` clock
-no register of the top's own, so their budgets count from the clock's edge
-without latency.
+in phase, within the 1.0 ns budget. The chain ports count from ``shift_g0``,
+since the group clocks reach their registers some 500 ps after ``test_clk``
+reaches its own. The groups other than ``shift_g0`` clock no register of the
+top's own, so their budgets count from the clock's edge without latency.
 
 Floorplan
 ---------
@@ -458,14 +464,14 @@ Sizes
      - ``tile-signoff-10``, ``tile-route-12``
    * - Cells of the top's own logic
      - 28,000
-     - 15,535
+     - 17,654
      - 43,571
-     - ``top-signoff-20``, ``top-route-49``
+     - Synthesis of ``609dfff``, ``top-route-49``
    * - Flops of the top's own logic
      -
+     - 6,886
      - 5,776
-     - 5,776
-     - ``top-signoff-20``, ``top-route-49``
+     - Synthesis of ``609dfff``, ``top-route-49``
    * - SRAMs
      - 2
      - 2
@@ -473,12 +479,12 @@ Sizes
      -
    * - Cells in all: eight tiles, the top's own and the SRAMs
      - 292,002
-     - 275,345
+     - 277,464
      - 342,861
      - as above
    * - Flops in all
      -
-     - 59,856
+     - 60,966
      - 59,856
      - as above
    * - Fill, decap and tap cells
@@ -497,18 +503,21 @@ Sizes
      - 1,565.568 x 146.340 um
      - ``top-signoff-20``
 
-The synthesized counts are those of the netlists that the whole sign-off runs
-read. The routed ones were counted on the final databases of the layouts of
-record, fill, decap and tap cells aside. Layout adds the clock trees, the
-port buffers (4,096 of them on the stitch ports), the repair and the hold
-buffers.
+The tile's synthesized counts are those of the netlist that its whole
+sign-off run read, and the top's those of the synthesis of commit
+``609dfff``, with the second relay stage. The routed counts were taken on
+the final databases of the layouts of record, fill, decap and tap cells
+aside. The top's layout of record, ``top-route-49``, comes before the second
+relay stage, so its routed counts stand until a layout of the new RTL takes
+its place. Layout adds the clock trees, the port buffers (4,096 of them on
+the stitch ports), the repair and the hold buffers.
 
 The tile came within 2% of its estimate, since ``FAIL_COUNT_WIDTH`` was set
-for it. The top's own logic came out at 15,535 cells because every per-wire
+for it. The top's own logic came out at 17,654 cells because every per-wire
 function (compare, evidence, counts and classes) sits in the tiles, and the
-top only stages and reduces their words. Of its cells 5,776 are flops, most
-of them wide staging registers (1,984 in the bands and relays, 1,859 in the
-repair builder's copies of the eight tiles' class words, 512 in the response
-queue), 4,025 are the inverters behind the flops' ``QN`` outputs, and the
-logic between registers is about 5,100 cells, in which one reduction applies
-the spare rule to all 64 groups, one group a cycle.
+top only stages and reduces their words. Of its cells 6,886 are flops, most
+of them wide staging registers (3,032 in the bands and the relay stages,
+1,859 in the repair builder's copies of the eight tiles' class words, 512 in
+the response queue), 5,133 are the inverters behind the flops' ``QN``
+outputs, and the logic between registers is about 5,000 cells, in which one
+reduction applies the spare rule to all 64 groups, one group a cycle.
