@@ -51,8 +51,8 @@ top-final: $(TOP_FINAL)
 top-gds: $(TOP_GDS)
 
 # Extract a stage's DEF outside the router
-# OpenROAD's extraction with the kit's via resistances, which the trim stage
-# times on, since the router's own reads the tile trunks early at FF.
+# OpenROAD's extraction with the kit's via resistances, which the clock and
+# trim stages time on, since the router's own reads the tile trunks early at FF.
 define top_extract
 	PLATFORM_DIR=$(TOP_PLATFORM) TILE_LEF=$(TOP_TILE_LEF) STAGE_DEF=$(TOP_BUILD)/$(1).def STAGE_SPEF=$(TOP_BUILD)/$(1).spef \
 	  openroad -no_splash -no_init -threads $(TOP_THREADS) -exit flow/top/extract.tcl > $(TOP_LOGS)/6_extract_$(1).log 2>&1 \
@@ -95,7 +95,7 @@ $(TOP_STAMPS)/route: $(TOP_CTS) FORCE
 
 $(TOP_STAMPS)/eco: $(TOP_ROUTE) FORCE
 	@$(STAMP) $@ $(TOP_ROUTE) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/eco.tcl \
-	  flow/top/extract.tcl flow/top/eco_trim.tcl tools/eco_hooks.tcl \
+	  flow/top/extract.tcl flow/top/eco_clock.tcl flow/top/clock_arrivals.tcl flow/top/eco_trim.tcl tools/eco_hooks.tcl \
 	  tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
 
 $(TOP_STAMPS)/final: $(TOP_ECO) FORCE
@@ -142,7 +142,10 @@ $(TOP_ROUTE): $(TOP_STAMPS)/route
 
 # Repair on the extracted routes, setup at SS and then hold at FF
 $(TOP_ECO): $(TOP_STAMPS)/eco
-	$(call top_layout,flow/top/eco.tcl,6_eco_setup,STAGE_IN=$(TOP_ROUTE) TOP_CORNERS=SS ECO_STEP=setup)
+	$(call top_extract,route)
+	$(call top_layout,flow/top/eco_clock.tcl,6_eco_clock,STAGE_IN=$(TOP_ROUTE) STAGE_SPEF=$(TOP_BUILD)/route.spef \
+	  STAGE_OUT=$(TOP_BUILD)/eco_clock $(TOP_CORNER_ENV) EDIT_HOOKS=tools/eco_hooks.tcl)
+	$(call top_layout,flow/top/eco.tcl,6_eco_setup,STAGE_IN=$(TOP_BUILD)/eco_clock.odb TOP_CORNERS=SS ECO_STEP=setup)
 	$(call top_layout,flow/top/eco.tcl,6_eco_hold,STAGE_IN=$(TOP_BUILD)/eco_setup.odb TOP_CORNERS=FF ECO_STEP=hold)
 	$(call top_extract,eco_hold)
 	$(call top_layout,flow/top/eco_trim.tcl,6_eco_trim1,STAGE_IN=$(TOP_BUILD)/eco_hold.odb STAGE_SPEF=$(TOP_BUILD)/eco_hold.spef \
