@@ -173,8 +173,8 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - Serious
      - Tx-only runs, and the rule that the block facing a block with freeze
        on fail runs tx-only.
-     - Bench run ``test=arm_start`` (tx-only run). A bench with two connected
-       blocks is not possible, since the design stands once in the bench.
+     - Bench run ``test=arm_start`` (tx-only run) and ``make two-block``,
+       which freezes one block while the facing block sends.
    * - S4
      - The block's own start command cleared a freeze that the neighbor's
        patterns had already caused.
@@ -188,9 +188,8 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - Serious
      - The ``scan_phase`` output, timed on ``test_clk``, and the rule for
        changing ``scan_in`` and ``scan_en`` relative to it.
-     - Bench run ``test=shift`` and ``make shift-sim`` (``checks-6``). Both
-       release ``test_rst_n`` at one phase of ``test_clk``, so starts at the
-       other three phases are not simulated.
+     - Bench run ``test=shift,shift_phases``, which releases ``test_rst_n``
+       at each of the four phases of ``test_clk``, and ``make shift-sim``.
    * - S6
      - With the late compare off, every failing wire was classed as delay.
      - Serious

@@ -184,13 +184,80 @@ each tile pair. Each pair's multiplexer drives a trunk of equal length (about
 630 um) to its two tiles, so that all eight tiles have one clock latency at
 every corner. Delay at the root of the register tree, or ahead of a tile's
 pin, is set so that the tiles' registers, seen through each tile's own
-insertion delay, and the top's registers are clocked together, on the average
-of their offsets at SS and FF. Both the tile's tree and the top's are built
-of SLVT buffers, since every ps of their latency is derated on both sides of
-each stitch path. The stitch-port
+insertion delay, and the top's registers are clocked together. The clock tree
+stage balances them on the average of their offsets at SS and FF, on global
+routes, and a stage after detailed routing balances them again on the
+extraction that the sign-off uses, to 4 ps after the registers' mean at FF.
+Both the tile's tree and the top's are built of SLVT buffers, and the top's
+clock gates are SLVT cells, since every ps of their latency and of their
+early-to-late spread is paid on both sides of each stitch path. Each SRAM
+takes its clock from its own buffer beside its clock pin. The stitch-port
 registers of the whole row must lie within 120 ps of each other, so each
 tile balances its 512 port registers and the top balances the eight ``clk``
 pins.
+
+Stitch window budget
+~~~~~~~~~~~~~~~~~~~~
+
+An incoming stitch path is timed from its budget's reference register, a top
+register near the registers' mean clock arrival, to the tile's port register.
+The timer gives an input port no credit for the clock path that the two share,
+so the early and late arrivals of both clocks count in full. The table gives
+them for each segment, in ps, on the layout that the sign-off run of record
+judged (tile 5 and its reference register behind a band clock gate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - SS early
+     - SS late
+     - FF early
+     - FF late
+   * - Port to clock multiplexer output
+     - 41
+     - 49
+     - 25
+     - 30
+   * - Multiplexer to reference register (delay, tree, gate)
+     - 475
+     - 546
+     - 332
+     - 379
+   * - Multiplexer to tile pin (trunk)
+     - 318
+     - 360
+     - 236
+     - 266
+   * - Tile pin to incoming port register
+     - 141
+     - 170
+     - 94
+     - 112
+
+The early and late arrivals of a register lie about 14% of its latency apart:
+10% are the derates of 5% each way, and about 4.5% come from the cells
+themselves, whose Liberty views give a smaller input capacitance for the
+early analysis than for the late one and, in clock gates, a faster arc.
+
+With the 464 ps input delay and 21 ps of setup uncertainty, a bit has 229 ps
+at SS. The reference register's late arrival against the port register's
+early one takes 95 ps of it (78 ps of spread and 16 ps of skew), the data
+path from the port through the tile's input buffer and the register's setup
+time take the rest. At FF the port register's late arrival lies 51 ps after
+the reference register's early one, all of it spread, which the data path
+must cover together with the hold time and 8 ps of uncertainty. Hold is
+bought with delay cells, which cost about 2.3 times their FF delay at SS,
+derates included. So every ps of latency on both sides costs a bit about
+0.34 ps of its window, and a bit's window is its setup slack at SS less 2.3
+times its hold shortfall at FF, without any hold cell.
+
+On the layout of record the worst bit of each tile has a window of -22 to
+-31 ps, and the tiles stand within 3 ps of their best skew. A worst bit of
++10 ps after the 3 ps floor of the hold repair needs about 35 to 45 ps more,
+that is a latency at SS of about 445 ps on both sides instead of about
+550 ps. The trunks (about 0.58 ps per um at SS over 624 um) and the tile's
+tree to its port registers (about 155 ps) are the two parts that can give it.
 
 ``test_clk`` drives a two-bit Johnson counter at the center. Its four phases,
 after one clock cell each, are the shift-group clocks, 2.5 ns apart:

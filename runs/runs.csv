@@ -132,3 +132,17 @@ top-route-49,top,5c890e2,final,-81.0,-96252.9,2.2,,0,5719.1,43571,,LVT hold cell
 top-signoff-20,top,c2cd1d4,signoff,-73.1,-72480,-9.8,,0,5719.1,43571,,whole run with --record on route-49 in 28 min; OPEN (slack); 28 passed; power 65.70 mW; ir 1.39% VDD; clock slew 45.6 ps at TT; mutants 29 of 30 and 19 of 20; coverage 99.59% and 99.31%
 top-signoff-21,top,c2cd1d4,signoff,,,,,,,,,top_shift.toml partial run (power ir) on route-49; power 53.75 mW; ir drop 0.99% VDD 0.63% VSS
 checks-6,both,c2cd1d4,checks,-69.7,,-9.8,,,,,,layouts of top-signoff-20 and tile-signoff-10; reset-x shift-sim row-skew vt-share clock-slew pass; hold-area fails (top 10.25%); flat timing func SS -69.7 and FF -9.8; shift FF hold -5.4; capture FF hold -9.8; row skew 28.0/21.9/19.8 ps; SLVT top 30.0%
+top-route-50,top,draft of 7a6eabd,final,-76.1,-119669.0,2.1,,0,5738.1,43353,,tiles balanced at FF 8 ps before the mean; SRAMs on their own clock buffers; hold cells 9.9%; dropped
+top-slack-50,top,draft of 7a6eabd,signoff,-81.0,,-12.2,,,,,,slack check alone on route-50; relay of tile 0 -81.0 ps; stitch inputs -71.9 ps; hold 54 ends
+top-route-50t,top,draft of 676a12b,final,-83.3,-96419.2,-6.0,,0,5502.8,40198,,route-50 with the trim stage on exact wires; 3180 and 196 hold cells taken out; hold cells 6.0%
+top-slack-50t,top,draft of 676a12b,signoff,-80.8,,-0.7,,,,,,slack check alone on route-50t; hold -1.2 ps at SS and -0.7 ps at FF on one end each
+top-route-51,top,draft of 676a12b,final,-81.1,-89895.4,-9.5,,0,5425.3,39604,,clocks of route-49 with the trim stage; 4078 of 7789 hold cells out; hold cells 5.4%
+top-slack-51,top,draft of 676a12b,signoff,-73.1,,-3.8,,,,,,slack check alone on route-51; 2103 setup ends; hold one end (fail log SRAM)
+top-route-52,top,ad05d58,final,-78.5,-91138.3,-5.9,,0,5396.4,39299,,as route-51 with ICGx4 SLVT clock gates and SRAM clock buffers; hold cells 5.0%
+top-slack-52,top,ad05d58,signoff,-78.3,,-1.5,,,,,,slack check alone on route-52; 2077 setup ends; hold 15 ends within 1.5 ps; incoming windows about 4 ps better
+top-route-53,top,draft of 187c8cd,final,-82.7,-87301.4,-6.2,,0,5955.1,42321,,RTL 609dfff with two relay stages at thirds from the bay's edge; hold cells 5.7%
+top-slack-53,top,draft of 187c8cd,signoff,-72.2,,-0.07,,,,,,slack check alone on route-53; relay of tile 0 into the run sequencer -7.6 ps; hold one end
+top-route-54,top,d58cfac,final,-94.4,-107760.3,-2.0,,0,5903.7,42241,,relay stages at thirds from the bay's middle; hold cells 5.3%
+top-slack-54,top,d58cfac,signoff,-91.2,,0.0,,,,,,slack check alone on route-54; setup misses only on the 2048 incoming stitch paths; hold met in every mode; tiles 2 to 5 at +32 to +38 ps from the mean at FF
+top-route-55,top,1321473,final,-77.9,-91538.6,-6.6,,0,5976.1,43530,,clock balance again on exact wires after routing; tiles at +3.2 to +9.9 ps from the mean at FF; hold cells 6.5%
+top-slack-55,top,1321473,signoff,-75.0,,0.6,,,,,,slack check alone on route-55; setup misses only on the 2048 incoming stitch paths (79.7 ns in all); hold met
