@@ -122,3 +122,18 @@ signoff-top-shift: top signoff-top
 	signoff run signoff/top_shift.toml --only power,ir --out build/so_top_shift
 signoff-checks: signoff-tile signoff-top
 	$(MAKE) -k project-checks
+
+# Per-bit windows of the stitch paths on a top sign-off run's layout
+# A diagnostic for the run records, not a check: it times nothing the
+# sign-off does not, and prints each tile's median and worst window.
+WINDOWS_OUT ?= build/so_top
+WINDOWS_DIR ?= build/stitch_windows
+.PHONY: stitch-windows
+stitch-windows:
+	@mkdir -p $(WINDOWS_DIR)
+	for corner in SS FF; do \
+	  SIGNOFF_OUT=$(WINDOWS_OUT) CORNER=$$corner WINDOWS_DIR=$(WINDOWS_DIR) \
+	    openroad -no_splash -no_init -threads 3 -exit scripts/stitch_windows.tcl > $(WINDOWS_DIR)/$$corner.log 2>&1 \
+	    || { tail -n 5 $(WINDOWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/stitch_windows.py $(WINDOWS_DIR) | tee $(WINDOWS_DIR)/windows.txt

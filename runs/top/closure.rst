@@ -78,8 +78,10 @@ Runs
 Runs 50 to 55 were timed by the sign-off's slack check alone
 (``signoff run --only slack`` on each layout, runs ``top-slack-50`` to
 ``-55``). Windows are per bit of the incoming stitch paths, from
-``scripts/stitch_windows.py``: setup slack at SS with the top's hold cells
-taken out, less 2.3 times the hold shortfall at FF without them.
+``make stitch-windows``: setup slack at SS with the top's hold cells taken
+out, less 2.3 times the hold shortfall at FF without them. It reads the
+sign-off run's own libraries, layout and parasitics, and stops with an error
+on a run folder that lacks them (tried on a folder that does not exist).
 
 .. list-table::
    :header-rows: 1
