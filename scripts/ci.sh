@@ -58,7 +58,7 @@ step tile_equiv make tile-equiv NUM_THREADS="$threads"
 step tile_early make tile-early NUM_THREADS="$threads"
 step top make top NUM_THREADS="$threads"
 step top_gate python3 scripts/flow_gate.py --level top --figures build/top/reports/final_figures.txt \
-  --setup setup_SS_ps --hold hold_ps --drc build/top/reports/eco_drc.rpt
+  --setup setup_SS_ps --hold hold_ps --drc build/top/reports/eco_trim_drc.rpt
 step top_equiv make top-equiv NUM_THREADS="$threads"
 step top_early make top-early NUM_THREADS="$threads"
 step floorplan_check make top-check
@@ -68,6 +68,8 @@ step reset_x make reset-x CHECK_TILE_NETLIST=build/tile/8_final.v CHECK_TOP_NETL
 step shift_sim make shift-sim CHECK_TILE_NETLIST=build/tile/8_final.v CHECK_TOP_NETLIST=build/top/final.v
 step vt_share make vt-share CHECK_TILE_DEF=build/tile/8_final.def CHECK_TOP_DEF=build/top/final.def
 step hold_area make hold-area CHECK_TILE_DEF=build/tile/8_final.def CHECK_TOP_DEF=build/top/final.def
+step bench_extra make bench-extra
+step two_block make two-block
 
 # Collect the function check
 echo "=== function_top: waiting for the top's bench, mutants and coverage"
