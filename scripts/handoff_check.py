@@ -316,7 +316,7 @@ def main():
     # Check that every view is there and not empty
     expected = []
     for level in ("ibist_tile", "ibist_top"):
-        expected += [f"{level}.{suffix}" for suffix in ("odb", "gds", "lef", "v")]
+        expected += [f"{level}.{suffix}" for suffix in ("odb", "def", "gds", "lef", "v")]
         expected += [f"{level}_{corner}.{suffix}" for corner in corners for suffix in ("lib", "spef")]
     for level in ("tile", "top"):
         expected += [f"{level}_{mode}.sdc" for mode in modes]

@@ -12,7 +12,7 @@ import sys
 LEVELS = {"ibist_tile": "tile", "ibist_top": "top", "tile": "tile", "top": "top"}
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift", "capture")
-KINDS = {".odb": "database", ".gds": "layout", ".lef": "abstract", ".v": "netlist", ".lib": "timing model",
+KINDS = {".odb": "database", ".def": "layout exchange", ".gds": "layout", ".lef": "abstract", ".v": "netlist", ".lib": "timing model",
          ".spef": "parasitics", ".sdc": "constraints", ".csv": "pin order"}
 
 
