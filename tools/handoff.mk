@@ -24,10 +24,10 @@ HANDOFF_SIGNOFF_TOP ?= build/so_top
 HANDOFF_SIGNOFF_TOP_SHIFT ?= build/so_top_shift
 HANDOFF_REPORT_CORNERS := SS FF
 
-HANDOFF_TILE := ibist_tile.odb ibist_tile.gds ibist_tile.lef ibist_tile.v \
+HANDOFF_TILE := ibist_tile.odb ibist_tile.def ibist_tile.gds ibist_tile.lef ibist_tile.v \
   $(foreach corner,$(HANDOFF_CORNERS),ibist_tile_$(corner).lib ibist_tile_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),tile_$(mode).sdc)
-HANDOFF_TOP := ibist_top.odb ibist_top.gds ibist_top.lef ibist_top.v \
+HANDOFF_TOP := ibist_top.odb ibist_top.def ibist_top.gds ibist_top.lef ibist_top.v \
   $(foreach corner,$(HANDOFF_CORNERS),ibist_top_$(corner).lib ibist_top_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),top_$(mode).sdc) stitch_pins.csv
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(HANDOFF_TILE) $(HANDOFF_TOP))
@@ -65,6 +65,10 @@ $(HANDOFF) $(HANDOFF_LOGS):
 # Tile views, copied from the tile's final stage and abstract
 $(HANDOFF)/ibist_tile.odb: $(TILE_FINAL) | $(HANDOFF)
 	cp $< $@
+# The databases are in the layout tool's own format, so each level's DEF
+# comes too, for tools that cannot read them.
+$(HANDOFF)/ibist_tile.def: $(TILE_FINAL) | $(HANDOFF)
+	cp $(TILE_FINAL:.odb=.def) $@
 $(HANDOFF)/ibist_tile.gds: $(TILE_GDS) | $(HANDOFF)
 	cp $< $@
 $(HANDOFF)/ibist_tile.v: $(TILE_FINAL) | $(HANDOFF)
@@ -82,6 +86,8 @@ $(HANDOFF)/ibist_tile.lef: $$(TOP_TILE_LEF) | $(HANDOFF)
 # Top views from the final stage
 $(HANDOFF)/ibist_top.odb: $$(TOP_FINAL) | $(HANDOFF)
 	cp $(TOP_BUILD)/final.odb $@
+$(HANDOFF)/ibist_top.def: $$(TOP_FINAL) | $(HANDOFF)
+	cp $(TOP_FINAL) $@
 $(HANDOFF)/ibist_top.gds: $$(TOP_GDS) | $(HANDOFF)
 	cp $< $@
 $(HANDOFF)/ibist_top.v: $$(TOP_FINAL) | $(HANDOFF)
