@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second pass over the plan and the requirements
-added cases S1 to S6. Each row gives the failing case, its severity, the fix
+added cases S1 to S6. The second relay stage and the stitch clocking of the
+closure round were reviewed the same way, from the requirements and the
+changed plan alone, before their last runs (cases C1 to C6). Each row gives the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. Bench runs are
 those of the top-level testbench, listed in its guide, *Top-level testbench*.
 
@@ -195,3 +197,53 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - Serious
      - The delay rule applies only when the late compare is selected.
      - Bench run ``test=classes`` (late compare on and off)
+   * - C1
+     - The freeze path crosses 600 to 800 um in two halves, while the plan
+       gave that distance as too far for one cycle even in two halves.
+     - Serious
+     - The plan states why the read and event paths take thirds (they gate
+       wide words at each end and missed by up to 32 ps in halves) and that
+       the freeze path, one register and the central OR, meets setup in
+       halves.
+     - Run ``top-slack-55`` and the whole sign-off run of record: no setup
+       miss on the freeze path
+   * - C2
+     - The stitch window budget sized the latency for the best tile and
+       rounded its spread and cost per ps of latency down (78 for 79 ps,
+       0.34 for 0.36 ps).
+     - Serious
+     - Budget sized for the worst tile with the hold floor: about 135 ps
+       less latency on both sides, 415 ps at SS.
+     - Specification, section Clocks, Stitch window budget; record
+       ``runs/top/closure.rst``. The latency is not cut in this round, and
+       the incoming stitch paths stay listed in ``signoff/pending``.
+   * - C3
+     - The trunk cannot get shorter: with one tile layout for all eight,
+       a pair's trunk and split reach at least 690 um to the far tile.
+     - Serious
+     - The budget takes the cut from the trunk's speed per um and the
+       tile's tree, never its length.
+     - Specification, section Clocks, Stitch window budget
+   * - C4
+     - The budget charges the reference register's own spread, and the plan
+       did not state the external delay that hold uses.
+     - Serious
+     - No fix of the timing: the sign-off counts a port budget from the
+       reference register's own arrival at each corner, and the budget's
+       reference stays as the sign-off has it. The plan now says so and
+       gives the hold-side input delay (0 ps, the specification's minimum).
+     - Specification, section Clocks, Stitch window budget
+   * - C5
+     - For a frozen run, the map could be read before the records of the
+       last recorded cycles settle.
+     - Minor
+     - None needed in the RTL: the map of a frozen run is built from the
+       records as they stood at the freeze, and the bench compares it word
+       for word with the model's.
+     - Bench run ``test=freeze`` (map words of the frozen run)
+   * - C6
+     - The floorplan table gave a tile pitch of 200.448 um, which with the
+       186.624 um tile makes channels of 13.824 um, over 12 um.
+     - Minor
+     - Pitch corrected to 196.992 um (channels of 10.368 um), as built.
+     - ``make top-check``

@@ -240,24 +240,31 @@ The early and late arrivals of a register lie about 14% of its latency apart:
 themselves, whose Liberty views give a smaller input capacitance for the
 early analysis than for the late one and, in clock gates, a faster arc.
 
-With the 464 ps input delay and 21 ps of setup uncertainty, a bit has 229 ps
-at SS. The reference register's late arrival against the port register's
-early one takes 95 ps of it (78 ps of spread and 16 ps of skew), the data
-path from the port through the tile's input buffer and the register's setup
-time take the rest. At FF the port register's late arrival lies 51 ps after
+The port budget counts from the reference register's own arrival at each
+corner, late for setup and early for hold, as the sign-off times a port
+budget. The reference register's spread is therefore paid like the port
+register's. With the 464 ps input delay and 21 ps of setup uncertainty, a
+bit has 229 ps at SS. The reference register's late arrival against the port
+register's early one takes 95 ps of it (79 ps of spread and 16 ps of skew),
+the data path from the port through the tile's input buffer and the
+register's setup time take the rest. For hold the input delay is 0 ps, the
+specification's minimum. At FF the port register's late arrival lies 51 ps after
 the reference register's early one, all of it spread, which the data path
 must cover together with the hold time and 8 ps of uncertainty. Hold is
 bought with delay cells, which cost about 2.3 times their FF delay at SS,
 derates included. So every ps of latency on both sides costs a bit about
-0.34 ps of its window, and a bit's window is its setup slack at SS less 2.3
-times its hold shortfall at FF, without any hold cell.
+0.36 ps of its window (0.14 at SS and 2.3 times 0.096 at FF), and a bit's
+window is its setup slack at SS less 2.3 times its hold shortfall at FF,
+without any hold cell.
 
 On the layout of record the worst bit of each tile has a window of -22 to
--31 ps, and the tiles stand within 3 ps of their best skew. A worst bit of
-+10 ps after the 3 ps floor of the hold repair needs about 35 to 45 ps more,
-that is a latency at SS of about 445 ps on both sides instead of about
-550 ps. The trunks (about 0.58 ps per um at SS over 624 um) and the tile's
-tree to its port registers (about 155 ps) are the two parts that can give it.
+-31 ps, and the tiles stand within 4 ps of their best skew. A worst bit of
++10 ps after the 3 ps floor of the hold repair (7 ps of window) needs 39 to
+48 ps more, that is about 135 ps less latency at SS on both sides: about
+415 ps instead of about 550 ps. The trunk's length is fixed by the floorplan,
+since a pair's trunk and split reach at least 690 um from the center to the
+far tile's pin, so only its speed (about 0.58 ps per um at SS now) and the
+tile's tree to its port registers (about 155 ps) can give it.
 
 ``test_clk`` drives a two-bit Johnson counter at the center. Its four phases,
 after one clock cell each, are the shift-group clocks, 2.5 ns apart:
@@ -304,8 +311,9 @@ Between a tile's interface band and the central logic, every signal but the
 freeze path passes two relay registers, placed at a third and at two thirds
 of the way. The stages are the same in both directions and for every tile.
 The band sits over the tile's north edge, and tiles 0 and 7 lie 600 to 800 um
-from the central logic, which is too far for one cycle at 714 ps, even in two
-halves. The relays add four cycles to a tile register read through the top,
+from the central logic. In two halves of 300 to 400 um, the read data and
+event paths, which gate wide words at each end, missed setup at SS by up to
+32 ps, so they take thirds. The relays add four cycles to a tile register read through the top,
 which takes 12 cycles from the issue of the request at the center to its read
 data at the center. Tile status reaches the run sequencer 9 cycles after a
 command, within the 10 cycles for which the sequencer ignores it. Events and
@@ -332,7 +340,9 @@ Read data from the SRAMs is registered before it enters the queue.
 The freeze path takes nine cycles from the capture of a failing word to the
 first edge at which no generator advances (E0 to E9 in the Freeze table of
 the Interface page), against the limit of 10. It passes one relay stage each
-way, since two would take 11 cycles. The mismatch flags are registered in the
+way, since two would take 11 cycles. Its halves of 300 to 400 um carry one
+register and the central OR and latch, and they meet setup at SS on the
+layout of record. The mismatch flags are registered in the
 bands and in the freeze relays, the central OR latches ``freeze``, and each
 freeze relay and band register ``freeze`` again before the tile's own input
 register.
@@ -416,7 +426,7 @@ with the SRAMs above the band.
      - 12 rows (3.24 um) of standard cells along the whole south edge, for the
        top's buffers on the 4,096 stitch ports, each right below its tile pin
    * - Tiles 0 to 7
-     - One row on the strip, tile 0 at the west end, pitch 200.448 um
+     - One row on the strip, tile 0 at the west end, pitch 196.992 um
        (10.368 um channels), the row centered in the die
    * - Interface band
      - About 10 um tall, right above the tiles' north edges, for the top's
