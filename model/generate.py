@@ -482,7 +482,10 @@ class Scenario:
         """A test reset in shift during a PRBS run, asserted and released at one quarter of test_clk."""
         self.script.op("test_reset", a["quarter"], a["group"])
         self.script.op("stagger", a["stagger"])
-        self.script.op("shift", a["shift"])
+        # Scan data shifted in the netlist overwrites the run's state, so only
+        # the last test reset of a case shifts chains
+        if a.get("shift", 0) > 0:
+            self.script.op("shift", a["shift"])
 
     def do_bist_fault(self, a):
         """A BIST whose result the bench checks against the stuck bit that the run gives the SRAM model."""
