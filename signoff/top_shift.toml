@@ -9,6 +9,6 @@ name = "top_shift"
 # this mode run on the group clocks.
 [power]
 mode = "shift"
-workload = "test=shift,seed=13"
+workload = "test=shift,shift_phases,seed=13"
 from_ns = 256
 to_ns = 1255
