@@ -146,3 +146,8 @@ top-route-54,top,d58cfac,final,-94.4,-107760.3,-2.0,,0,5903.7,42241,,relay stage
 top-slack-54,top,d58cfac,signoff,-91.2,,0.0,,,,,,slack check alone on route-54; setup misses only on the 2048 incoming stitch paths; hold met in every mode; tiles 2 to 5 at +32 to +38 ps from the mean at FF
 top-route-55,top,1321473,final,-77.9,-91538.6,-6.6,,0,5976.1,43530,,clock balance again on exact wires after routing; tiles at +3.2 to +9.9 ps from the mean at FF; hold cells 6.5%
 top-slack-55,top,1321473,signoff,-75.0,,0.6,,,,,,slack check alone on route-55; setup misses only on the 2048 incoming stitch paths (79.7 ns in all); hold met
+tile-signoff-12,tile,1bfed52,signoff,26.0,,4.2,,0,,37411,64.0,make signoff from a clean checkout with --record; layout byte-identical to tile-route-12; SIGNOFF PASS; 26 passed; power 3.93 mW; ir 0.24%; mutants 30 of 30 and 20 of 20; coverage 100% and 99.35%
+tile-signoff-13,tile,1bfed52,signoff,,,,,,,,,tile_shift.toml partial run (power ir) in make signoff; power 2.74 mW; ir drop 0.19%
+top-signoff-22,top,1bfed52,signoff,-75.0,-79720,0.6,,0,5976.1,43530,,make signoff from a clean checkout with --record on route-55 rebuilt byte for byte in 24 min; OPEN (slack); 27 passed; only the 2048 incoming stitch paths miss; power 66.33 mW; ir 1.40% VDD; clock slew 32.6 ps at TT; mutants 29 of 30 and 19 of 20; coverage 99.59% and 99.32%
+top-signoff-23,top,cadf5a4,signoff,,,,,,,,,top_shift.toml partial run (power ir) on route-55 after the workload's bench run name was corrected (the run in make signoff stopped on the old name); power 53.74 mW; ir drop 0.99% VDD 0.63% VSS
+ci-1bfed52,both,1bfed52,ci,,,,,,,,,.ci/run on a clean checkout; 17 passed 0 failed in 20 min; tile and top DEFs byte-identical to tile-route-12 and top-route-55

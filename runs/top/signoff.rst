@@ -1,6 +1,70 @@
 Top sign-off
 ============
 
+make signoff on route-55
+------------------------
+
+``make -k signoff SIGNOFF_FLAGS=--record NUM_THREADS=6`` ran from a clean
+checkout of commit ``1bfed52``. It rebuilt the tile and the top; both final
+DEFs equal, byte for byte, those of ``tile-route-12`` and ``top-route-55``
+and those that CI rebuilt from the same commit. The tile's whole run
+(``tile-signoff-12``) gave SIGNOFF PASS with the figures of
+``tile-signoff-10``. The top's whole run (``top-signoff-22``, 24 minutes)
+ends OPEN:
+
+.. code-block:: text
+
+   OPEN  slack        53 of 54 items passed, 125 s
+         fail setup/func/SS: -0.075023 ns (at least 0), stitch_rx_5[120] to
+         u_tile_5/stitch_rx[120]; 2048 of 16594 endpoints miss, by 79.72 ns in all
+   PASS  gatesim      24 of 24 items passed, 250 s
+   PASS  power        4 of 4 items passed, 261 s
+   PASS  ir           2 of 2 items passed, 590 s
+   PASS  mutants      2 of 2 items passed, 1107 s
+         note: survivor 5 (all): rtl/top/mbist.sv:159: u_log_bist.first_fail[6] stuck at 0
+         note: survivor 106 (control): rtl/top/run_sequencer.sv:238: the value after
+         'end else if (accept_arm) begin' stuck at 1, in the logic of u_run_sequencer.timer_active
+   PASS  clocks       24 of 24 items passed, 1231 s
+   PASS  drc          3 of 3 items passed, 1416 s
+         note: the deck ran on 471 of the die's 2355 windows; --seed draws others
+   SIGNOFF OPEN top (not signed off): 27 passed; open: slack; not applicable: lock,
+   frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-signoff-20`` (route 49)
+     - ``top-signoff-22`` (route 55)
+   * - Setup at SS
+     - -73.1 ps, 2,111 ends, 72.5 ns
+     - -75.0 ps, 2,048 ends (incoming stitch paths only), 79.7 ns
+   * - Hold
+     - -9.8 ps at FF, 97 ends
+     - +0.6 ps
+   * - Power, peak workload at SS
+     - 65.70 mW
+     - 66.33 mW
+   * - IR drop, peak workload
+     - 1.39%
+     - 1.40%
+   * - Clock-pin slew at TT
+     - 45.6 ps
+     - 32.6 ps
+   * - Mutants caught
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 99.59%, 99.31%
+     - 99.59%, 99.32%
+
+The top's shift run stopped at first on the workload's old bench run name
+(``test=shift,seed=13``); commit ``cadf5a4`` names it as the bench now calls
+it, and the run was repeated in the same build (``top-signoff-23``): 53.74 mW
+and 0.99% drop on VDD (0.63% on VSS), against 53.75 mW and 0.99% in
+``top-signoff-21``. The tile's shift run (``tile-signoff-13``) gave 2.74 mW
+and 0.19%.
+
 Whole run on route-49
 ---------------------
 
