@@ -137,3 +137,11 @@ stitch-windows:
 	    || { tail -n 5 $(WINDOWS_DIR)/$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/stitch_windows.py $(WINDOWS_DIR) | tee $(WINDOWS_DIR)/windows.txt
+
+# Excerpts of the sign-off reports for runs/
+# EXCERPT_RUNS names each run folder as runs/runs.csv names the run.
+EXCERPT_RUNS ?= tile-signoff-12=build/so_tile tile-signoff-13=build/so_tile_shift \
+  top-signoff-22=build/so_top top-signoff-23=build/so_top_shift
+.PHONY: report-excerpts
+report-excerpts:
+	$(PYTHON) scripts/report_excerpts.py $(addprefix --run ,$(EXCERPT_RUNS)) -o runs/report_excerpts.rst

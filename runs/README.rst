@@ -18,3 +18,7 @@ Three records cover both levels: the hand-off run, which lists the views that
 ``make handoff`` wrote, the project checks on the final layouts, with the
 figures of each check, and the bench checks added for the tile's surviving
 mutants, with the mutant counts before and after.
+
+``report_excerpts.rst`` is written by ``make report-excerpts`` from the
+sign-off runs of ``make signoff``: the worst setup and hold path of each mode
+at SS and FF at both levels, and the IR drop of the peak and shift workloads.
