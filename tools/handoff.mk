@@ -13,8 +13,8 @@ HANDOFF_EXTRACTED := TT FF
 HANDOFF_RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Runs the views and reports come from, as named in runs/runs.csv
-HANDOFF_RUNS ?= tile=tile-route-12 top=top-route-49 tile-peak=tile-signoff-10 tile-shift=tile-signoff-11 \
-  top-peak=top-signoff-20 top-shift=top-signoff-21
+HANDOFF_RUNS ?= tile=tile-route-12 top=top-route-55 tile-peak=tile-signoff-12 tile-shift=tile-signoff-13 \
+  top-peak=top-signoff-22 top-shift=top-signoff-23
 
 # Sign-off runs whose reports are handed off, the --out folders of the
 # Makefile's signoff targets
