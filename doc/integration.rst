@@ -9,9 +9,9 @@ field, one per edge, and the copy on the facing edge of the neighbor field is
 this block turned by 180 degrees. You place it, connect its stitch, link,
 clock, reset, test and supply pins, and time it with the views listed below.
 
-The tile is signed off (``tile-signoff-10``). The top is not: its whole
-sign-off run ``top-signoff-20`` ends OPEN on setup and hold, and the misses
-are listed under `Known limitations and misses`_.
+The tile is signed off (``tile-signoff-12``). The top is not: its whole
+sign-off run ``top-signoff-22`` ends OPEN on setup at SS of the incoming
+stitch paths, listed under `Known limitations and misses`_.
 
 Placement and orientation
 -------------------------
@@ -68,7 +68,7 @@ The full pin order is in ``doc/stitch_pins.csv``, written by
 ``scripts/pin_order.py`` from the routed top. Each row gives the order, the
 port, the tile, the bit, the direction, the layer and the pin centre (x and y
 in um, in R0). ``make pin-order-check`` holds the table to the slot rule and
-to the turned block. On the layout of ``top-route-49`` every pin of the table
+to the turned block. On the layout of ``top-route-55`` every pin of the table
 stands at its DEF position, and every outgoing pin of the turned block falls
 on its incoming pin to within the database unit.
 
@@ -137,15 +137,15 @@ is judged at SS, with each SRAM counted at 8 mW.
      - Shift workload
    * - Tile
      - 0.4%
-     - 0.24% (VSS, ``tile-signoff-10``)
-     - 0.19% (VSS, ``tile-signoff-11``)
+     - 0.24% (VSS, ``tile-signoff-12``)
+     - 0.19% (VSS, ``tile-signoff-13``)
    * - Top
      - 2.0%
-     - 1.39% (VDD, at the fail log SRAM, ``top-signoff-20``)
-     - 0.99% (VDD, ``top-signoff-21``)
+     - 1.40% (VDD, at the fail log SRAM, ``top-signoff-22``)
+     - 0.99% (VDD, ``top-signoff-23``)
    * - Both
      - 2.4%
-     - 1.63%
+     - 1.64%
      - 1.18%
 
 The analysis is static and takes every source point of the bump map as an
@@ -153,9 +153,9 @@ ideal supply, so the split gives the whole limit to the block and leaves
 nothing for the chip. Your grid must hold every bump of the map at the supply
 voltage. Any drop in the package, the bumps or the chip's own mesh above them
 is outside this split and must be budgeted by the chip. The block draws
-65.70 mW at SS in the peak workload (``top-signoff-20``, each tile counting
-3.96 mW and each SRAM 8 mW) and 53.75 mW in the shift workload
-(``top-signoff-21``).
+66.33 mW at SS in the peak workload (``top-signoff-22``, each tile counting
+3.93 mW and each SRAM 8 mW) and 53.74 mW in the shift workload
+(``top-signoff-23``).
 
 Clocks
 ------
@@ -166,11 +166,11 @@ asynchronous to each other. In ``func`` hold ``test_mode`` and ``scan_en`` at
 SRAMs and the eight tile ``clk`` pins through five clock multiplexers in the
 bay. Each pair of tiles has its own trunk of about 630 um, of equal length for
 all four pairs, so the eight tiles see one latency. On the layout of
-``top-route-49`` the mean clock arrival at the top's registers is 520.3 ps at
-SS by the flow's timer, and the 4,096 stitch-port registers lie within
-28.0 ps of each other at SS, 21.9 ps at TT and 19.8 ps at FF (``checks-6``,
-limit 120 ps). The clock-pin slew is 45.6 ps at TT (``top-signoff-20``,
-limit 60 ps).
+``top-route-55`` the reference register of the stitch budgets is clocked at
+516 to 595 ps at SS (early and late), and the 4,096 stitch-port registers
+lie within 20.7 ps of each other at SS, 15.0 ps at TT and 15.2 ps at FF
+(``checks-7``, limit 120 ps). The clock-pin slew is 32.6 ps at TT
+(``top-signoff-22``, limit 60 ps).
 
 The stitch is a synchronous path between two blocks: a word launched by this
 block's port register at edge k is captured by the facing block at edge
@@ -245,7 +245,7 @@ With ``test_mode`` at 1 every register but the Johnson counter, the
 chains. ``scan_in[11 t + k]`` and ``scan_out[11 t + k]`` are chain k of tile t,
 in shift group t / 2, and ``scan_in[88 + j]`` and ``scan_out[88 + j]`` are
 chain j of the top's own logic, in group 0. The tile's chains hold up to
-615 flops (``checks-6``). The top's 6,881 scan flops of commit ``609dfff``
+615 flops (``checks-7``). The top's 6,881 scan flops of commit ``609dfff``
 make ten chains of 688 and 689 flops, within the limit of 700. The clock,
 ``scan_en``, ``scan_in`` and ``scan_out`` pass through buffers only, and a
 chain of odd length returns its bits inverted.
@@ -256,7 +256,7 @@ chain of odd length returns its bits inverted.
 with the group G edge, and change ``scan_en`` only in the cycle that begins
 with the group 3 edge. The *Interface* page, section Scan, gives the protocol
 in full. ``make shift-sim`` shifts 64 bits through every chain of the final
-netlists by this protocol (``checks-6``).
+netlists by this protocol (``checks-7``).
 
 Port budgets
 ------------
@@ -507,9 +507,9 @@ wires, which the block's parasitics do not include.
 Known limitations and misses
 ----------------------------
 
-The figures below are those of the runs named. The timing and area runs
-came before the second relay stage of commit ``609dfff``, and the top's
-slack and hold area will change with the runs in progress.
+The figures below are those of the runs named. ``top-signoff-22`` is the
+whole sign-off run of ``make signoff`` on the layout of ``top-route-55``,
+rebuilt from a clean checkout of commit ``1bfed52``.
 
 Timing and area
 ~~~~~~~~~~~~~~~
@@ -522,41 +522,24 @@ Timing and area
      - Cause
      - Run
    * - Top setup, ``func``
-     - -73.1 ps at SS on ``stitch_rx_1[212]`` into ``u_tile_1``, 2,111 ends,
-       72.5 ns in all
-     - 2,048 are the incoming stitch paths. On an input port the timer gives
-       no credit for a common clock path, so the derates apply to the whole
-       latency of both sides (about 520 ps at SS), and the window between
-       hold at FF and setup at SS is negative. Hold is padded first. The
-       other 63, of up to -31.8 ps, run from ``rsp_ready`` into the response
-       queue and from the relay of tile 0 into the tile bus.
-     - ``top-signoff-20``
-   * - Top hold, ``func``
-     - -9.8 ps at FF on ``u_fail_log_writer.sram_data`` into the fail log
-       SRAM, 97 ends
-     - 69 incoming stitch paths of tile 4 and relay and SRAM paths. The
-       router's timer repaired them to 2 ps but reads them up to 12 ps better
-       than the sign-off, and the SRAM's view is typical only.
-     - ``top-signoff-20``
-   * - Top hold, ``shift`` and ``capture``
-     - -9.8 ps at FF, 28 ends
-     - The relay and SRAM paths of the ``func`` hold miss
-     - ``top-signoff-20``
-   * - Hold buffers
-     - 10.25% of the top's cell area, against 7%
-     - Most pad the 2,048 incoming stitch paths, whose windows are negative
-     - ``checks-6``
+     - -75.0 ps at SS on ``stitch_rx_5[120]`` into ``u_tile_5``, 2,048 ends,
+       79.7 ns in all
+     - All are incoming stitch paths. Their budget counts from a reference
+       register near the registers' mean, whose own early and late arrivals
+       count in full, so the 5% derates and the cells' own spread apply to
+       the whole latency of both sides (about 550 ps at SS). The window
+       between hold at FF and setup at SS is short by 22 to 31 ps on the
+       worst bit of each tile, and hold is met first (specification, section
+       Clocks, Stitch window budget).
+     - ``top-signoff-22``
    * - Flat timing across both levels
-     - -69.7 ps setup in ``func`` at SS, -9.8 ps hold in ``func`` and
-       ``capture`` at FF, -5.4 ps hold in ``shift`` at FF
-     - The misses of the top's sign-off, to within 3.4 ps. The shift-mode
-       miss runs from the first to the second stage of the core reset
-       synchronizer.
-     - ``checks-6``
+     - The same incoming stitch paths in ``func`` at SS
+     - As above
+     - ``checks-7``
 
-At SS the incoming stitch paths meet setup only if each word arrives at least
-73.1 ps before the 464 ps that the budget allows. The outgoing stitch ports
-meet their budget at every corner.
+Hold is met in every mode at every corner, and the outgoing stitch ports
+meet their budget. At SS the incoming stitch paths meet setup only if each
+word arrives at least 75.0 ps before the 464 ps that the budget allows.
 
 Bench
 ~~~~~
@@ -573,27 +556,24 @@ Bench
      - The link's reset latency, within the limits that the bench checks
      - Rule checked in every bench run
    * - BIST of a failing SRAM
-     - First failing address always reads 0
-     - The SRAM models hold no fault, so every March test passes. The top's
-       surviving mutant 5 (bit 6 of ``u_log_bist.first_fail`` stuck at 0)
-       shows the same gap.
-     - ``bist``; mutants 29 of 30 and 19 of 20 in ``top-signoff-20``
+     - Checked beside the sign-off only
+     - The sign-off's bench takes the kit's SRAM models, which hold no
+       fault. ``make bench-extra`` checks the fail flag and the first failing
+       address of each BIST against a stuck bit in the bench's own models.
+       The sign-off's surviving mutant in ``u_log_bist.first_fail`` stays,
+       since its bench cannot show it.
+     - ``make bench-extra``; mutants in ``top-signoff-22``
    * - ``TIMEOUT`` of 0
      - Not tested
      - A sequencer that counted it down anyway would time out only after
        2^20 cycles, beyond the run budget
      - ``arm_start``
-   * - Two connected blocks
-     - Not simulated
-     - The design stands once in the bench. A freeze in one block filling
-       the facing block's records is covered only by the rule that the
-       facing block runs tx-only, and by the tx-only run.
-     - ``arm_start``
-   * - ``test_rst_n`` release phase
-     - One phase of ``test_clk`` only
-     - Releases at the other phases start the Johnson counter one edge
-       later and are not simulated
-     - ``shift``; ``make shift-sim`` in ``checks-6``
+   * - Assertion of a test reset in shift
+     - Not judged
+     - The counter returns to 00 from any state, so a reset asserted in the
+       group 2 or 3 cycle gives those groups an extra edge. The release at
+       each quarter of ``test_clk`` is checked.
+     - ``shift,shift_phases``
    * - ``LOG_COUNT`` saturation at 65535
      - Not covered
      - No run reaches it
@@ -602,12 +582,12 @@ Bench
      - Not covered
      - The RTL leaves the chains unstitched. ``make shift-sim`` flushes all
        98 on the final netlists.
-     - ``checks-6``
-   * - Run-sequencer mutant 107
+     - ``checks-7``
+   * - Run-sequencer mutant 106
      - Survives
      - No bench run shows a value stuck at 1 after ``accept_arm`` in the
        logic of ``timer_active``
-     - ``top-signoff-20``
+     - ``top-signoff-22``
 
 The freeze takes 9 cycles from the capture of a failing word to the first
 edge at which no generator advances (limit 10, bench run ``freeze``). The
@@ -616,20 +596,19 @@ repair map header is written 88 cycles after the last tile raises
 and in a frozen run 94 cycles after the capture of the last recorded one
 (limit 120, every armed bench run). A tile register read through the top
 takes 12 cycles from its issue to the read data at the center. These
-latencies are those of commit ``609dfff``, on which line coverage of the top
-is 99.59% and branch coverage 99.32% (99.31% in ``top-signoff-20``).
+latencies are those of commit ``609dfff``.
 
 Sign-off coverage
 ~~~~~~~~~~~~~~~~~
 
-These limits of the checks come from ``top-signoff-20`` unless named.
+These limits of the checks come from ``top-signoff-22`` unless named.
 
 - The SRAMs have typical timing views only, are counted at 8 mW each for
   power and IR drop, are black boxes to LVS and DRC, and are empty cells in
   the GDS.
 - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   and the tiles' pins, and no device was extracted.
-- The DRC deck ran on 471 of the die's 2,355 windows, and 856,475 markers in
+- The DRC deck ran on 471 of the die's 2,355 windows, and 861,306 markers in
   15 rules that stock blocks break too are not judged.
 - The kit has no antenna rules.
 - IR drop is static, with ideal supplies at the bump map's source points.
@@ -639,9 +618,7 @@ These limits of the checks come from ``top-signoff-20`` unless named.
   leave the scan outputs out. The chains are checked by the shift
   simulation alone.
 - The timing views cover ``func`` only.
-- The hand-off run of commit ``a827410`` (record *Hand-off run*) wrote the
-  views of ``tile-route-12`` and ``top-route-49``. Its databases are in the
-  router's own format, which OpenROAD 26Q2 refuses, and no DEF is handed
-  off. The top's GDS reaches 23 nm past the LEF outline on the north edge,
-  where a grid via stands over the edge, and it was not run through DRC or
-  LVS after the merge.
+- The databases are in the router's own format, which OpenROAD 26Q2 refuses,
+  so each level's DEF is handed off beside them. The top's GDS reaches 23 nm
+  past the LEF outline on the north edge, where a grid via stands over the
+  edge, and the handed-off GDS was not run through DRC or LVS after the copy.
