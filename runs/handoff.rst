@@ -1,6 +1,36 @@
 Hand-off run
 ============
 
+Release run
+-----------
+
+``make handoff HANDOFF=build/handoff NUM_THREADS=4`` ran once, at commit
+``cd90347``, in the clean checkout in which ``make signoff`` had built both
+levels from commit ``1bfed52`` (later commits change documents, records and
+the hand-off's run names only, so make rebuilt no stage). It took the tile of
+run ``tile-route-12`` and the top of run ``top-route-55``, the reports of the
+sign-off runs ``tile-signoff-12`` and ``top-signoff-22`` and of the shift
+workload's runs ``tile-signoff-13`` and ``top-signoff-23``. It ended
+``HANDOFF PASS: 29 views in build/handoff`` after 32 s of wall time and wrote
+1.1 GB. The views now include each level's DEF beside its database.
+
+.. code-block:: text
+
+   PIN-ORDER PASS: doc/stitch_pins.csv
+   pin-order: 2048 of 2048 outgoing wires land on the facing incoming wire
+   manifest: tile from run tile-route-12, commit 3421186
+   manifest: top from run top-route-55, commit 1321473
+   handoff: stitch_pins.csv: 4096 rows, each on its LEF pin
+   HANDOFF PASS: 29 views in build/handoff
+
+The pin table written from the routed top equals ``doc/stitch_pins.csv``
+byte for byte. The manifest lists 61 files: the 29 views, the 24 timing
+reports (three modes, SS and FF, setup and hold, both levels) and the eight
+IR reports.
+
+First run
+---------
+
 ``make handoff`` was run once, at commit ``a827410``, into an empty
 ``build/h_handoff``. It took the layouts that stood in ``build/``: the tile
 of run ``tile-route-12`` (commit ``3421186``) and the top of run

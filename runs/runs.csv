@@ -151,3 +151,4 @@ tile-signoff-13,tile,1bfed52,signoff,,,,,,,,,tile_shift.toml partial run (power 
 top-signoff-22,top,1bfed52,signoff,-75.0,-79720,0.6,,0,5976.1,43530,,make signoff from a clean checkout with --record on route-55 rebuilt byte for byte in 24 min; OPEN (slack); 27 passed; only the 2048 incoming stitch paths miss; power 66.33 mW; ir 1.40% VDD; clock slew 32.6 ps at TT; mutants 29 of 30 and 19 of 20; coverage 99.59% and 99.32%
 top-signoff-23,top,cadf5a4,signoff,,,,,,,,,top_shift.toml partial run (power ir) on route-55 after the workload's bench run name was corrected (the run in make signoff stopped on the old name); power 53.74 mW; ir drop 0.99% VDD 0.63% VSS
 ci-1bfed52,both,1bfed52,ci,,,,,,,,,.ci/run on a clean checkout; 17 passed 0 failed in 20 min; tile and top DEFs byte-identical to tile-route-12 and top-route-55
+handoff-2,both,cd90347,handoff,,,,,,,,,make handoff on the layouts of make signoff (tile-route-12 and top-route-55); HANDOFF PASS; 29 views; pin order check passed; 61 files in the manifest
