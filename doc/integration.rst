@@ -532,9 +532,21 @@ Timing and area
        worst bit of each tile, and hold is met first (specification, section
        Clocks, Stitch window budget).
      - ``top-signoff-22``
-   * - Flat timing across both levels
-     - The same incoming stitch paths in ``func`` at SS
-     - As above
+   * - Flat timing across both levels, ``func``
+     - -73.3 ps setup at SS and -1.1 ps hold at FF, the incoming stitch
+       paths
+     - As above; at FF the tile's netlist reads 1.7 ps worse than its view
+     - ``checks-7``
+   * - Flat timing across both levels, ``capture``
+     - -771.0 ps setup at SS and -47.9 ps at TT, from ``scan_en`` into the
+       clock gates of tile 2
+     - ``scan_en`` is budgeted against the group 0 clock, and tile 2
+       captures with group 1, 2.5 ns later. The top's ``scan_en`` net takes
+       about 1.8 ns to tile 2 at SS. The tile's timing view has no
+       ``scan_en`` arc, so the sign-off does not see the path. Change
+       ``scan_en`` at least 2.5 ns before the group 1 edge that follows
+       the group 0 edge until this is fixed, as the *Interface* page's
+       protocol (a change in the group 3 cycle) already does.
      - ``checks-7``
 
 Hold is met in every mode at every corner, and the outgoing stitch ports

@@ -9,7 +9,9 @@ rebuilt. The commits after ``1bfed52`` change only documents, run records and
 the run names that the hand-off's manifest gives.
 
 The tile is signed off. The top is not: its whole sign-off run ends OPEN,
-with the 2,048 incoming stitch paths listed in ``signoff/pending``.
+with the 2,048 incoming stitch paths listed in ``signoff/pending``, and the
+project's flat timing fails on those paths and on ``scan_en`` in
+``capture``.
 
 Views
 -----
@@ -67,6 +69,12 @@ Listed misses
   budget, and record ``runs/top/closure.rst``). Closing them takes about
   135 ps less latency at SS, from the trunks' speed and the tile's tree to its
   port registers, which changes the clock architecture of both levels.
+- Flat timing in ``capture`` at SS and TT, by up to 771.0 ps, from
+  ``scan_en`` into the clock gates of tile 2, a group 1 tile that captures
+  2.5 ns after the group 0 edge against which ``scan_en`` is budgeted. The
+  top's ``scan_en`` net takes about 1.8 ns to tile 2 at SS, and the tile's
+  timing view has no ``scan_en`` arc, so only the flat timing sees it. A
+  ``scan_en`` tree of strong cells is the fix (``runs/checks.rst``).
 - Bench gaps listed in ``tb/README.rst``: ``LOG_COUNT`` saturation, a
   ``TIMEOUT`` of 0, the assertion of a test reset in shift, and the top's two
   surviving mutants.

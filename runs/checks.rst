@@ -1,8 +1,57 @@
 Project checks on the final layouts
 ===================================
 
-Layouts of record
------------------
+Release layouts
+---------------
+
+``make -k signoff`` ran the checks (run ``checks-7``) after the whole
+sign-off runs ``tile-signoff-12`` and ``top-signoff-22``, on the layouts that
+they exported (``tile-route-12`` and ``top-route-55``, commit ``1bfed52``).
+Flat timing took about 5 minutes a session, one after the other.
+
+.. code-block:: text
+
+   RESET-X PASS: no control output unknown in 64 cycles
+   SHIFT-SIM PASS: 98 chains returned 64 bits each after their length
+   ROW-SKEW PASS: SS skew 20.7 ps across the row, within 120 ps
+   ROW-SKEW PASS: TT skew 15.0 ps across the row, within 120 ps
+   ROW-SKEW PASS: FF skew 15.2 ps across the row, within 120 ps
+   VT-SHARE PASS: SLVT at most 32% at every level (whole design 9.29%)
+   HOLD-AREA PASS: hold buffers under 7% of cell area at every level
+   FLAT-TIMING FAIL: func/SS setup -73.3 ps
+   FLAT-TIMING PASS: func/TT setup and hold met
+   FLAT-TIMING FAIL: func/FF hold -1.1 ps
+   FLAT-TIMING PASS: shift/SS setup and hold met
+   FLAT-TIMING PASS: shift/TT setup and hold met
+   FLAT-TIMING PASS: shift/FF setup and hold met
+   FLAT-TIMING FAIL: capture/SS setup -771.0 ps, setup shift_g0 -> shift_g1 -771.0 ps
+   FLAT-TIMING FAIL: capture/TT setup -47.9 ps, setup shift_g0 -> shift_g1 -47.9 ps
+   FLAT-TIMING PASS: capture/FF setup and hold met
+
+Hold cells take 6.49% of the top's cell area (5135 cells) and 2.07% of the
+tile's. SLVT takes 22.78% of the top's instances and 7.33% of the tile's. The
+chains hold 614 to 689 flops.
+
+The ``func`` misses are the incoming stitch paths of the top's sign-off:
+-73.3 ps at SS against the sign-off's -75.0 ps, and at FF the flat timing
+reads the hold of ``stitch_rx_6[232]`` into tile 6 at -1.1 ps, where the
+sign-off, through the tile's timing view, reads +0.6 ps on the worst end.
+
+The ``capture`` misses are new. ``scan_en`` is timed as a test input against
+the group 0 clock (1.0 ns), and a tile of group 1 captures 2.5 ns after the
+group 0 edge. The top's ``scan_en`` net, buffered by repair as an ordinary
+high-fanout net, reaches tile 2's pin about 1.8 ns after the port at SS
+(late arrival, less the 1.0 ns budget and the reference's latency), and tile
+7's about 3.4 ns; on route 49 it reached tile 2's in about 1.0 ns, and the
+same path met by 34.0 ps. The tile's
+timing view holds no ``scan_en`` arc, since the view is written in ``func``
+with ``scan_en`` at 0, so the top's sign-off does not see the path and only
+the flat timing does. A buffer tree for ``scan_en`` of strong cells, built
+like a clock's, is the fix; it was not made in this round, and the miss is
+listed in ``signoff/pending``.
+
+Layouts of route 49
+-------------------
 
 The checks ran (run ``checks-6``) on the layouts that the whole sign-off runs
 ``tile-signoff-10`` (layout run ``tile-route-12``) and ``top-signoff-20``
