@@ -533,22 +533,22 @@ Sizes
      - 33,000
      - 32,476
      - 37,411
-     - ``tile-signoff-10``, ``tile-route-12``
+     - ``tile-signoff-12``, ``tile-route-12``
    * - Flops in each tile
      -
      - 6,760
      - 6,760
-     - ``tile-signoff-10``, ``tile-route-12``
+     - ``tile-signoff-12``, ``tile-route-12``
    * - Cells of the top's own logic
      - 28,000
-     - 17,654
-     - 43,571
-     - Synthesis of ``609dfff``, ``top-route-49``
+     - 17,644
+     - 43,530
+     - ``top-signoff-22``, ``top-route-55``
    * - Flops of the top's own logic
      -
      - 6,886
-     - 5,776
-     - Synthesis of ``609dfff``, ``top-route-49``
+     - 6,886
+     - ``top-signoff-22``, ``top-route-55``
    * - SRAMs
      - 2
      - 2
@@ -556,13 +556,13 @@ Sizes
      -
    * - Cells in all: eight tiles, the top's own and the SRAMs
      - 292,002
-     - 277,464
-     - 342,861
+     - 277,454
+     - 342,820
      - as above
    * - Flops in all
      -
      - 60,966
-     - 59,856
+     - 60,966
      - as above
    * - Fill, decap and tap cells
      -
@@ -573,20 +573,17 @@ Sizes
      - 190.08 x 47.52 um
      -
      - 186.624 x 46.656 um
-     - ``tile-signoff-10``
+     - ``tile-signoff-12``
    * - Block die
      - about 1,593 x 150 um
      -
      - 1,565.568 x 146.340 um
-     - ``top-signoff-20``
+     - ``top-signoff-22``
 
-The tile's synthesized counts are those of the netlist that its whole
-sign-off run read, and the top's those of the synthesis of commit
-``609dfff``, with the second relay stage. The routed counts were taken on
-the final databases of the layouts of record, fill, decap and tap cells
-aside. The top's layout of record, ``top-route-49``, comes before the second
-relay stage, so its routed counts stand until a layout of the new RTL takes
-its place. Layout adds the clock trees, the port buffers (4,096 of them on
+The synthesized counts are those of the netlists that the whole sign-off
+runs read, and the routed counts were taken on the final databases of the
+layouts of record, fill, decap and tap cells aside (those of the top were
+counted on ``top-route-49``, before the second relay stage). Layout adds the clock trees, the port buffers (4,096 of them on
 the stitch ports), the repair and the hold buffers.
 
 The tile came within 2% of its estimate, since ``FAIL_COUNT_WIDTH`` was set
