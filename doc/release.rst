@@ -85,7 +85,8 @@ What was run and what was not
 Run: ``make signoff`` from a clean checkout (whole sign-off runs of both
 levels, the shift workload's power and IR drop at both levels, and the
 project's checks), ``make handoff`` on its layouts, and CI on the same commit
-(17 steps passed in 20 minutes, with both layouts rebuilt byte for byte).
+(17 steps passed in 20 minutes, with both layouts rebuilt byte for byte) and
+again on commit ``0c7b2ad`` (17 passed in 15 minutes).
 
 Not run or not judged: the shift workload's runs judge power and IR drop
 only, since every other check of those configurations equals the peak
