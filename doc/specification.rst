@@ -180,31 +180,99 @@ Clocks
 ``core_clk`` enters on the north edge at the center. In ``func`` it reaches
 the top's registers, both SRAMs and the eight tile ``clk`` pins through five
 clock multiplexers at the center: one for the top's own logic, and one for
-each tile pair. Each pair's multiplexer drives a trunk of equal length (about
-630 um) to its two tiles, so that all eight tiles have one clock latency at
-every corner. Delay at the root of the register tree, or ahead of a tile's
-pin, is set so that the tiles' registers, seen through each tile's own
-insertion delay, and the top's registers are clocked together. The clock tree
-stage balances them on the average of their offsets at SS and FF, on global
-routes, and a stage after detailed routing balances them again on the
-extraction that the sign-off uses, to 4 ps after the registers' mean at FF.
-Both the tile's tree and the top's are built of SLVT buffers, and the top's
-clock gates are SLVT cells, since every ps of their latency and of their
-early-to-late spread is paid on both sides of each stitch path. Each SRAM
-takes its clock from its own buffer beside its clock pin. The stitch-port
-registers of the whole row must lie within 120 ps of each other, so each
-tile balances its 512 port registers and the top balances the eight ``clk``
-pins.
+each tile pair. In the test modes the same multiplexers pass the group clocks,
+so the shift clocks take the same trunks and branches as ``core_clk``. The
+stitch-port registers of the whole row must lie within 120 ps of each other,
+and both stitch budgets count from one reference register of the top near its
+registers' mean arrival, so every tile's stitch registers are balanced
+against the top's registers.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clock of a stitch path passes these segments. The budgets are latencies in
+ps at each corner, early and late with the 5% derates, on the extraction that
+the sign-off uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Structure
+     - SS early
+     - SS late
+     - FF early
+     - FF late
+   * - Port to multiplexer output
+     - Port buffer, one BUFx12f, the AO22 multiplexer
+     - 41
+     - 49
+     - 25
+     - 30
+   * - Trunk, multiplexer to tile pin
+     - BUFx12f every 140 um on M6 and M7, a BUFx24 split at the pair's middle,
+       one BUFx12f at each tile pin, about 790 um of path
+     - 265
+     - 305
+     - 195
+     - 225
+   * - Tile pin to stitch registers
+     - The tile's port-register branch
+     - 60
+     - 75
+     - 45
+     - 55
+   * - Multiplexer to the top's registers
+     - The top's own tree, no delay at its root
+     - 325
+     - 385
+     - 245
+     - 285
+
+The rest of the tile's tree, from its pin to the other 6,248 registers, is
+balanced against the branch only where the tile's own paths need it. The
+branch is early, so the incoming registers' paths into the compare need hold
+cells inside the tile and the generator's paths into the outgoing registers
+lose setup, and both are closed inside the tile.
+
+Every ps of clock latency is paid twice by the stitch paths, in the spread of
+the reference register and in that of the port register, so the plan cuts
+latency on both sides rather than moving either. At about 400 ps at SS on
+both sides, against about 550 ps in the first release, the early-to-late
+spreads fall from 79 to about 60 ps at SS and the hold need at FF from 51 to
+about 40 ps.
+
+Trunks
+~~~~~~
+
+A repeated wire is fastest where the wire's own delay in each stage equals
+the cell's. On M6 (11.9 ohm and 0.18 fF per um) a BUFx12f, about 16 ps in
+the cell and 0.39 ps per fF of load at SS, is best at about 140 um, 0.32 ps per
+um. A BUFx24 (22 ps and 0.25 ps per fF) reaches 0.33 ps per um at 170 um, and
+an inverter pair of INVx13 0.31 at 115 um with twice the cells, so the trunks
+take BUFx12f cells every 140 um and a BUFx24 at the split, which drives both
+branches. The layer's wider widths (0.16 um and up) are legal, but the
+extraction rules of the kit hold one width for each layer, and a 100 um wire
+of 0.16 um on M6 extracts at 1,188 ohm against 1,190 ohm at 0.032 um, so the
+sign-off would not see a wider rule and the trunks keep the default width. A
+trunk of this length therefore reaches about 0.35 ps per um at SS, cells
+included, and the record gives the figure of each routed trunk.
+
+The middle pairs' trunks still run past their tiles and turn back. Their own
+tiles lie only about 200 um from the center, and trunks of their natural
+length would clock them about 150 ps before the outer tiles, while every
+tile's stitch paths count from the same reference register and the row must
+stay within 120 ps.
 
 Stitch window budget
 ~~~~~~~~~~~~~~~~~~~~
 
-An incoming stitch path is timed from its budget's reference register, a top
+An incoming stitch path is timed from the budget's reference register, a top
 register near the registers' mean clock arrival, to the tile's port register.
 The timer gives an input port no credit for the clock path that the two share,
 so the early and late arrivals of both clocks count in full. The table gives
-them for each segment, in ps, on the layout that the sign-off run of record
-judged (tile 5 and its reference register behind a band clock gate).
+them for each segment, in ps, on the layout of the first release (tile 5 and
+its reference register behind a band clock gate).
 
 .. list-table::
    :header-rows: 1
@@ -257,14 +325,15 @@ derates included. So every ps of latency on both sides costs a bit about
 window is its setup slack at SS less 2.3 times its hold shortfall at FF,
 without any hold cell.
 
-On the layout of record the worst bit of each tile has a window of -22 to
--31 ps, and the tiles stand within 4 ps of their best skew. A worst bit of
-+10 ps after the 3 ps floor of the hold repair (7 ps of window) needs 39 to
-48 ps more, that is about 135 ps less latency at SS on both sides: about
-415 ps instead of about 550 ps. The trunk's length is fixed by the floorplan,
-since a pair's trunk and split reach at least 690 um from the center to the
-far tile's pin, so only its speed (about 0.58 ps per um at SS now) and the
-tile's tree to its port registers (about 155 ps) can give it.
+On the first release's layout the worst bit of each tile has a window of -22
+to -31 ps, with the tiles within 4 ps of their best skew. The structure
+above takes about 150 ps of latency off each side at SS, which is worth about
+54 ps of window, so the worst bit should reach about +23 ps at the sign-off.
+It must keep at least +10 ps there. Latency grew by about 8% from the clock
+tree stage's global routes to the sign-off's extraction on the first
+release's layout, which costs about 12 ps of window at 400 ps, so a layout is
+routed only when every tile's worst bit reads at least +22 ps on its global
+routes.
 
 ``test_clk`` drives a two-bit Johnson counter at the center. Its four phases,
 after one clock cell each, are the shift-group clocks, 2.5 ns apart:
