@@ -11,18 +11,19 @@ proc rise_arrival {clock pin scene} {
   expr {($early + $late) / 2}
 }
 
-# Read the tiles' own insertion delay from their views
-# The first entry of the table holds for a sharp clock edge at the tile's pin.
+# Read the latency of the tiles' stitch registers
+# The tile's abstract stage writes it beside each timing view, since the view
+# itself gives only the earliest and latest register.
 proc tile_insertion {corners} {
   set insertion {}
   foreach corner $corners {
-    set file [open $::env(TILE_ABSTRACT)/ibist_tile_${corner}.lib]
-    set text [read $file]
+    set file [open $::env(TILE_ABSTRACT)/ibist_tile_${corner}.ports]
+    set text [lindex [read $file] 0]
     close $file
-    if {![regexp {max_clock_tree_path;[^v]*values\("([-0-9.eE]+)} $text -> delay]} {
-      error "clock arrivals: no clock tree path in the tile's $corner view"
+    if {![string is double -strict $text]} {
+      error "clock arrivals: no stitch register latency in the tile's $corner view folder"
     }
-    dict set insertion $corner $delay
+    dict set insertion $corner $text
   }
   return $insertion
 }
