@@ -19,6 +19,7 @@ TOP_CELL_LIBS := $(filter-out %FAKE.lib,$(foreach vt,$(TOP_VT), \
 TOP_MACRO_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
   $(TOP_ABSTRACT)/ibist_tile_SS.lib
 TOP_TILE_VIEWS := $(TOP_TILE_LEF) $(TOP_ABSTRACT)/ibist_tile_SS.lib
+TOP_TILE_PORTS := $(TOP_ABSTRACT)/ibist_tile_SS.ports $(TOP_ABSTRACT)/ibist_tile_FF.ports
 
 TOP_CORNERS ?= SS FF
 TOP_TILE_GDS ?= $(wildcard $(TILE_GDS))
@@ -86,21 +87,21 @@ $(TOP_STAMPS)/place: $(TOP_FLOORPLAN) FORCE
 	  flow/top/scan_swap.tcl flow/top/scan_stitch.tcl flow/top/report.tcl tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)"
 
 $(TOP_STAMPS)/cts: $(TOP_PLACE) FORCE
-	@$(STAMP) $@ $(TOP_PLACE) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/cts.tcl \
-	  flow/top/clock_report.tcl tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
+	@$(STAMP) $@ $(TOP_PLACE) $(TOP_TILE_VIEWS) $(TOP_TILE_PORTS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/cts.tcl \
+	  flow/top/clock_report.tcl flow/top/clock_arrivals.tcl tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
 
 $(TOP_STAMPS)/route: $(TOP_CTS) FORCE
 	@$(STAMP) $@ $(TOP_CTS) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/route.tcl \
 	  tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
 
 $(TOP_STAMPS)/eco: $(TOP_ROUTE) FORCE
-	@$(STAMP) $@ $(TOP_ROUTE) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/eco.tcl \
+	@$(STAMP) $@ $(TOP_ROUTE) $(TOP_TILE_VIEWS) $(TOP_TILE_PORTS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/eco.tcl \
 	  flow/top/extract.tcl flow/top/eco_clock.tcl flow/top/clock_arrivals.tcl flow/top/eco_trim.tcl tools/eco_hooks.tcl \
 	  tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
 
 $(TOP_STAMPS)/final: $(TOP_ECO) FORCE
 	@$(STAMP) $@ $(TOP_ECO) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/final.tcl \
-	  flow/top/clock_report.tcl flow/common/layout_checks.tcl --value "corners=$(TOP_CORNERS)"
+	  flow/top/clock_report.tcl flow/top/clock_arrivals.tcl $(TOP_TILE_PORTS) flow/common/layout_checks.tcl --value "corners=$(TOP_CORNERS)"
 
 $(TOP_STAMPS)/gds: $(TOP_FINAL) FORCE
 	@$(STAMP) $@ $(TOP_FINAL) $(TOP_TILE_VIEWS) $(TOP_TILE_GDS) flow/top/gds.py
