@@ -152,10 +152,19 @@ foreach group {0 1 2 3} {
 # middle pairs than for the outer ones in another. Every pair now gets the same
 # chain of strong buffers over the same length of wire, so that the eight
 # tiles keep one latency at every corner. The middle pairs' trunks run past
-# their tiles and turn back.
+# their tiles and turn back, since every tile's stitch ports count from the
+# same reference register.
+# On M6 (11.9 ohm and 0.18 fF per um) a repeated wire is fastest where the
+# wire's own delay per stage equals the cell's. At SS a BUFx12f costs about
+# 16 ps in the cell and 0.39 ps per fF of load, which puts its best stage at
+# about 140 um and 0.32 ps per um, against 0.33 at the former 100 um. A BUFx24
+# (22 ps and 0.25 ps per fF) reaches 0.33 at 170 um, an INVx13 pair 0.31 at
+# 115 um with twice the cells, so the trunk keeps the BUFx12f. The split stage
+# drives both branches, about 250 um of wire, and takes a BUFx24.
 set trunk_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set split_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set pin_cell $trunk_cell
-set trunk_step 100.0
+set trunk_step 140.0
 set trunk_rows {0 {75 75} 1 {85 95} 2 {85 95} 3 {75 75}}
 set pair_muxes {}
 foreach inst [$block getInsts] {
@@ -244,7 +253,7 @@ dict for {pair entry} $pairs {
     set net [trunk_stage $block $trunk_cell tile_trunk_${pair}_stage$stage $net $x $y]
   }
   lassign [lrange $points end-1 end] x y
-  set split [trunk_stage $block $trunk_cell tile_trunk_${pair}_split $net $x $y]
+  set split [trunk_stage $block $split_cell tile_trunk_${pair}_split $net $x $y]
   foreach tile [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {pin_x pin_y} $pins {
     set leaf [trunk_stage $block $pin_cell tile_trunk_${pair}_tile$tile $split $pin_x [expr {$pin_y + 4.0}]]
     set clock_pin [[$block findInst u_tile_$tile] findITerm clk]
@@ -407,6 +416,20 @@ foreach corner {SS FF} {
   dict for {tile arrival} [tile_arrivals $corner] {
     puts [format "cts: %s stitch registers %+.1f ps from the mean at %s" $tile \
       [expr {$arrival + [dict get $tile_tree $corner] - $mean}] $corner]
+  }
+}
+
+# Report each trunk's speed at SS
+# From the multiplexer's output to the tile pin, over the trunk's path and the
+# split's branch to the pin.
+dict for {pair entry} $pairs {
+  lassign $entry mux mux_x mux_y pins
+  set points [dict get $trunks $pair]
+  set start [rise_arrival core_clk [get_pins [$mux getName]/Y] SS]
+  foreach tile [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {pin_x pin_y} $pins {
+    set length [expr {[path_length $points] + [path_length [list {*}[lrange $points end-1 end] $pin_x $pin_y]]}]
+    set delay [expr {[rise_arrival core_clk [get_pins u_tile_$tile/clk] SS] - $start}]
+    puts [format "cts: trunk to u_tile_%d: %.0f um, %.1f ps at SS, %.2f ps per um" $tile $length $delay [expr {$delay / $length}]]
   }
 }
 
