@@ -79,7 +79,7 @@
       "+test=fail_log +seed=5",
       "+test=repair_map",
       "+test=bist",
-      "+test=packets +seed=7",
+      "+test=packets,bist_fault +seed=7 +map_fault_addr=93 +map_fault_bit=77 +map_fault_value=1 +log_fault_addr=200 +log_fault_bit=40 +log_fault_value=0",
       "+test=reset_start,resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=shift,shift_phases +seed=13",
       "+test=markers",

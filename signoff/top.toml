@@ -42,11 +42,15 @@ gds = "$tile_gds"
 report = "$tile_report"
 
 # SRAMs of the kit
+# The benches take the project's models, which can hold a stuck bit that the
+# run's plusargs place, so that a BIST can be seen to fail.
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
 
 # Scan chains of the top's own logic
 [[inserted]]
