@@ -131,3 +131,87 @@ only branch that no run reaches at either level is still the ``else`` at
 ``pattern_gen.sv:162``.
 
 Gate-level simulation of the new runs was not run.
+
+SRAM models in the top's sign-off bench
+---------------------------------------
+
+Mutant 5 of the top (``mbist.sv:159``, ``u_log_bist.first_fail[6]`` stuck at
+0) survived because the sign-off's bench took the kit's SRAM models, which
+take no stuck bit, so no BIST in its runs could fail. The project's models in
+``tb/models`` take one, but ran only in ``make bench-extra``.
+
+The two SRAM entries of ``signoff/top.toml`` now name those models in their
+``model`` lists, and the ``packets`` run goes on with ``bist_fault``, bit 77
+of map word 93 stuck at 1 and bit 40 of log word 200 stuck at 0. The
+``bist`` run cannot take the script, because its own BISTs must pass, and
+``packets`` never touches either SRAM. The sign-off's bench stays at twelve
+runs. The command accepted the models for the kit's macros: the
+configuration validated, and the bench compiled them in place of the kit's.
+
+The run was made on sources equal to those of commit ``70f89f8``, on four
+cores:
+
+.. code-block:: sh
+
+   signoff validate signoff/top.toml
+   taskset -c 11-14 signoff run signoff/top.toml --only lock,design,bench,mutants --out build/so_bench -j 4
+   taskset -c 11-14 signoff run signoff/top.toml --only coverage --out build/so_cov -j 4
+
+.. code-block:: text
+
+   The keys, types and limits are valid. No check was run.
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 50 s
+   PASS  mutants      2 of 2 items passed, 706 s
+         note: control: set aside by rule, without proof, and redrawn: 108.
+         note: survivor 106 (control): rtl/top/run_sequencer.sv:238: the value
+         after 'end else if (accept_arm) begin' stuck at 1, in the logic of
+         u_run_sequencer.timer_active
+   PASS  coverage     3 of 3 items passed, 57 s
+
+The mutants' report gives 30 of 30 caught over all modules (3 others proved
+equivalent) and 19 of 20 in control logic (1 set aside). Mutant 5 is now
+caught by ``test=packets,bist_fault``, whose log BIST reports word 200 where
+the mutant gives 136. Mutants 5 and 106 have the numbers and changes that
+they had in ``top-signoff-22``. The one survivor is the ``TIMEOUT`` of 0 that the bench guide lists
+as a known miss. All twelve runs passed, the log of ``packets,bist_fault``
+shows both BISTs failing first at their stuck words, and the runs took 12.0 s
+of simulation together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-signoff-22``
+     - This run
+   * - Mutants caught, all
+     - 29 of 30
+     - 30 of 30
+   * - Mutants caught, control
+     - 19 of 20
+     - 19 of 20
+   * - Line coverage
+     - 99.59%
+     - 99.84% (1,219 of 1,221)
+   * - Branch coverage
+     - 99.32%
+     - 99.55% (439 of 441)
+   * - Simulation of the twelve runs
+     - 9.0 s (``top-signoff-13``)
+     - 12.0 s
+
+The new script reaches the BIST's failing branches, which lifts coverage. The
+lines and branches still not reached are the ``default`` item at
+``run_sequencer.sv:128`` and the ``else`` at ``pattern_gen.sv:162``.
+
+The same bench check on a copy of the configuration without the ``model``
+lists fails the new run, the map BIST reporting ``done 1 passed 1 first
+failing address 0, expected done 1 passed 0 address 93`` (*Failing inputs of
+the bench checks*, section SRAM models in the sign-off's bench).
+
+Gate-level simulation was not run, because this checkout holds no netlists.
+It takes the ``[[macro]]`` models too, so the next whole run of the top
+simulates ``packets,bist_fault`` on both netlists with them. The layout
+checks were not run, and the figures of record in the status table remain
+those of ``top-signoff-22``.

@@ -154,3 +154,4 @@ ci-1bfed52,both,1bfed52,ci,,,,,,,,,.ci/run on a clean checkout; 17 passed 0 fail
 handoff-2,both,cd90347,handoff,,,,,,,,,make handoff on the layouts of make signoff (tile-route-12 and top-route-55); HANDOFF PASS; 29 views; pin order check passed; 61 files in the manifest
 checks-7,both,1bfed52,checks,-771.0,,-1.1,,,,,,project checks of make signoff on the layouts of tile-signoff-12 and top-signoff-22; reset-x shift-sim row-skew vt-share hold-area clock-slew pass; flat timing fails: func SS -73.3 and FF hold -1.1 (stitch inputs), capture SS -771.0 and TT -47.9 (scan_en into tile 2's clock gates); row skew 20.7/15.0/15.2 ps; SLVT top 22.8%; hold cells top 6.49%; chains 614 to 689
 ci-0c7b2ad,both,0c7b2ad,ci,,,,,,,,,.ci/run on a clean checkout after the records of make signoff; 17 passed 0 failed in 15 min; top DEF byte-identical to top-route-55
+top-signoff-24,top,70f89f8,signoff,,,,,,,,,partial runs (lock design bench mutants; coverage) with the SRAM models of tb/models and bist_fault after packets; bench 16 of 16 in 12.0 s of simulation; mutants all 30 of 30 (from 29) and control 19 of 20; mutant 5 caught; lines 99.84% branches 99.55%; gatesim not run
