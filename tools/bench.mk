@@ -6,8 +6,8 @@ BENCH_SOURCES = $(RESET_X_RTL) $(addprefix -v ,$(RESET_X_CELLS)) tb/ibist_tb_sti
 BENCH_SIM = timeout $(SIM_TIMEOUT_S) $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   -nospecify --timescale 1ns/1ps
 
-# Runs that need the SRAM models of tb/models or a random start
-# The sign-off's bench takes the kit's SRAM models, which have no fault hook.
+# Runs that need a stuck bit in one SRAM alone or a random start
+# The sign-off's bench runs both stuck bits together in one run.
 BENCH_EXTRA_RUNS = map_fault log_fault random_1 random_2 random_3
 BENCH_ARGS_map_fault = +test=bist_fault +map_fault_addr=93 +map_fault_bit=77 +map_fault_value=1
 BENCH_ARGS_log_fault = +test=bist_fault +log_fault_addr=200 +log_fault_bit=40 +log_fault_value=0
