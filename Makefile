@@ -129,7 +129,13 @@ signoff-checks: signoff-tile signoff-top
 WINDOWS_OUT ?= build/so_top
 WINDOWS_DIR ?= build/stitch_windows
 .PHONY: stitch-windows
+# WINDOWS_GLOBAL names a layout build whose route stage wrote its stitch paths
+# on the global routes; otherwise the paths are read from the sign-off run.
+WINDOWS_GLOBAL ?=
 stitch-windows:
+ifneq ($(WINDOWS_GLOBAL),)
+	$(PYTHON) scripts/stitch_windows.py $(WINDOWS_GLOBAL)/reports/windows | tee $(WINDOWS_GLOBAL)/reports/windows/windows.txt
+else
 	@mkdir -p $(WINDOWS_DIR)
 	for corner in SS FF; do \
 	  SIGNOFF_OUT=$(WINDOWS_OUT) CORNER=$$corner WINDOWS_DIR=$(WINDOWS_DIR) \
@@ -137,6 +143,7 @@ stitch-windows:
 	    || { tail -n 5 $(WINDOWS_DIR)/$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/stitch_windows.py $(WINDOWS_DIR) | tee $(WINDOWS_DIR)/windows.txt
+endif
 
 # Excerpts of the sign-off reports for runs/
 # EXCERPT_RUNS names each run folder as runs/runs.csv names the run.

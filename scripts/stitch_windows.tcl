@@ -35,3 +35,45 @@ report_checks -path_delay $check -from [get_ports stitch_rx*] -group_path_count 
   -unique_paths_to_endpoint -format json -digits 4 > $out/rx_$corner.json
 report_checks -path_delay $check -to [get_ports stitch_tx*] -group_path_count 4096 -endpoint_path_count 1 \
   -format json -digits 4 > $out/tx_$corner.json
+
+# Write the clock segments of the stitch paths
+# Arrivals are early and late, in ps, of the core clock's rise at each point.
+proc rise_window {pin} {
+  with_output_to_variable text { report_arrival -digits 4 $pin }
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "stitch windows: no core_clk arrival at [get_full_name $pin]"
+  }
+  list $early $late
+}
+proc location {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+set segments [open $out/segments_$corner.txt w]
+lassign [at_mean_arrival core_clk] - - - reference
+puts $segments [format "reference %s %.1f %.1f" [get_full_name $reference] {*}[rise_window $reference]]
+for {set tile 0} {$tile < 8} {incr tile} {
+  set pin [get_pins u_tile_$tile/clk]
+  set points [list [location $pin]]
+  set at $pin
+  set mux ""
+  for {set step 0} {$step < 40 && $mux eq ""} {incr step} {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $at] -filter "direction == output"] 0]
+    set cell [get_cells -of_objects $driver]
+    if {[string match *_pair_mux.u_mux [get_full_name $cell]]} { set mux $driver }
+    lappend points [location $driver]
+    set at [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+  }
+  if {$mux eq ""} { error "stitch windows: no pair multiplexer found ahead of u_tile_$tile/clk" }
+  set length 0.0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  }
+  lassign [rise_window $mux] mux_early mux_late
+  lassign [rise_window $pin] pin_early pin_late
+  puts $segments [format "tile %d mux %.1f %.1f pin %.1f %.1f trunk %.1f um %.2f ps/um" $tile $mux_early $mux_late \
+    $pin_early $pin_late $length [expr {($pin_late + $pin_early - $mux_late - $mux_early) / 2 / $length}]]
+}
+close $segments
+puts "stitch windows: clock segments written to $out/segments_$corner.txt"

@@ -45,6 +45,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/groute_setup.txt
 
+# Write the stitch paths on the global routes
+# Each tile's worst bit is judged from these before the routes are trusted.
+file mkdir $reports/windows
+foreach corner {SS FF} check {max min} {
+  report_checks -scenes $corner -path_delay $check -from [get_ports stitch_rx*] -to [get_clocks core_clk] \
+    -group_path_count 4096 -endpoint_path_count 1 -format json -digits 4 > $reports/windows/rx_$corner.json
+  report_checks -scenes $corner -path_delay $check -from [get_clocks core_clk] -to [get_ports stitch_tx*] \
+    -group_path_count 4096 -endpoint_path_count 1 -format json -digits 4 > $reports/windows/tx_$corner.json
+}
+
 # Route in detail
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/antenna.txt
