@@ -155,3 +155,11 @@ handoff-2,both,cd90347,handoff,,,,,,,,,make handoff on the layouts of make signo
 checks-7,both,1bfed52,checks,-771.0,,-1.1,,,,,,project checks of make signoff on the layouts of tile-signoff-12 and top-signoff-22; reset-x shift-sim row-skew vt-share hold-area clock-slew pass; flat timing fails: func SS -73.3 and FF hold -1.1 (stitch inputs), capture SS -771.0 and TT -47.9 (scan_en into tile 2's clock gates); row skew 20.7/15.0/15.2 ps; SLVT top 22.8%; hold cells top 6.49%; chains 614 to 689
 ci-0c7b2ad,both,0c7b2ad,ci,,,,,,,,,.ci/run on a clean checkout after the records of make signoff; 17 passed 0 failed in 15 min; top DEF byte-identical to top-route-55
 top-signoff-24,top,70f89f8,signoff,,,,,,,,,partial runs (lock design bench mutants; coverage) with the SRAM models of tb/models and bist_fault after packets; bench 16 of 16 in 12.0 s of simulation; mutants all 30 of 30 (from 29) and control 19 of 20; mutant 5 caught; lines 99.84% branches 99.55%; gatesim not run
+tile-route-13,tile,draft of c744084,final,12.8,0.0,6.1,,,5494.7,37759,64.5,first stitch branch: two BUFx24 at the clock pin with spines 0.216 um on M5 and 0.16 um on M6; port registers 88 to 98 ps at SS on the router's extraction and 104 to 134 ps on the sign-off's; tree skew bound 40 ps; hold bought after routing only; 1459 hold buffers 2.21%
+tile-signoff-14,tile,draft of c744084,signoff,,,-14.9,,,,,,whole run on route-13; FAIL slack (hold FF stitch_rx[244] to u_group[7].u_compare.received[20]; 154 ends) clocks (384 of 656 port registers off the mean at SS) sdc (stitch budgets against the mean); the sign-off reads the wide spines at the least width
+tile-cts-7,tile,draft of c744084,clock tree,,,,,,,,,branch trials on the placement of route-13 read on the sign-off's extraction (mean of early and late at SS): two BUFx24 at the pin 103 to 133 ps; one at the pin to two at the south edge 100 to 126; two at the south edge on the pin's net 84 to 111; the same with weaker leaves near the middle 100 to 111; roots at the halves' centres 122 to 130; a near and a far root per half 93 to 116
+tile-route-14,tile,c744084,final,14.2,0.0,5.0,,,5457.6,37360,64.0,stitch branch as built: the pin's net down the middle to two BUFx24 at the south edge and leaves sized by distance; port registers 91 to 122 ps at SS (early to late) and 55 to 87 at FF; other registers 172.4 ps at SS; 1263 hold buffers 1.99%; SLVT 7.7%; rebuilt byte for byte from c744084
+tile-signoff-15,tile,draft of 0154248,signoff,34.3,,4.6,,0,,37360,64.0,whole run on route-14 with the stitch budgets from a port register; FAIL clocks (512 of 656 port registers off the mean at SS) and sdc (stitch budgets 61 ps short against the mean); slack 45 of 45
+tile-signoff-16,tile,draft of 0154248,signoff,34.3,,4.6,,0,,37360,64.0,whole run on route-14 with --record; port registers under timing.offset and stitch budgets against the mean less 70 ps; SIGNOFF PASS; 27 passed; power 3.90 mW; ir 0.35% VSS at clkbuf_stitch_east; clock slew 50.6 ps at TT
+tile-signoff-17,tile,0154248,signoff,34.3,,4.6,,0,,37360,64.0,tile_shift.toml whole run on route-14; FAIL record only (no tile_shift row in runs/signoff.csv); 27 passed; power 2.74 mW
+tile-signoff-18,tile,0154248,signoff,34.3,,4.6,,0,,37360,64.0,tile_shift.toml whole run on route-14 with --record (first rows for tile_shift in runs/signoff.csv); SIGNOFF PASS; 27 passed; power 2.74 mW; ir 0.17% VSS
