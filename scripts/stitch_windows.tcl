@@ -37,11 +37,13 @@ report_checks -path_delay $check -to [get_ports stitch_tx*] -group_path_count 40
   -format json -digits 4 > $out/tx_$corner.json
 
 # Write the clock segments of the stitch paths
-# Arrivals are early and late, in ps, of the core clock's rise at each point.
+# Arrivals are early and late, in ps, of the clock's rise at each point. In
+# this mode the core clock is the only clock at these pins.
 proc rise_window {pin} {
-  with_output_to_variable text { report_arrival -digits 4 $pin }
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "stitch windows: no core_clk arrival at [get_full_name $pin]"
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    error "stitch windows: no clock arrival at [get_full_name $pin]"
   }
   list $early $late
 }

@@ -55,6 +55,22 @@ foreach corner {SS FF} check {max min} {
     -group_path_count 4096 -endpoint_path_count 1 -format json -digits 4 > $reports/windows/tx_$corner.json
 }
 
+# Write the clock arrivals behind the windows
+# Early and late arrival at each corner, in ps, of the budgets' reference
+# register and of every tile pin.
+set handle [open $reports/windows/clocks.txt w]
+lassign [at_mean_arrival core_clk] - - - reference
+foreach corner {SS FF} {
+  foreach pin [concat [list $reference] [get_pins u_tile_*/clk]] {
+    with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "route: no core_clk arrival at [get_full_name $pin]"
+    }
+    puts $handle "$corner [get_full_name $pin] $early $late"
+  }
+}
+close $handle
+
 # Route in detail
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/antenna.txt
