@@ -289,6 +289,32 @@ foreach mux [lsort [lmap inst [$block getInsts] {
     -buffer_name mux_driver -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
+# Give the register tree's root a delay of wire
+# A trunk's delay is about 40% wire, which keeps its delay from SS to FF,
+# while the register tree is mostly cells. Balanced at SS, the tiles came
+# about 15 ps late at FF, and their incoming hold paid for it. A loop of M4
+# ahead of the register tree's root, 120 um out and back, gives that side
+# about 45 ps of wire delay at both corners.
+set top_mux [$block findInst u_clock_ctrl.u_top_mux.u_mux]
+set root_driver [[lindex [lmap iterm [[[$top_mux findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }] 0] getInst]
+set line_box [$root_driver getBBox]
+set line_x [expr {[$line_box xMin] / double($dbu) - 60.0}]
+set line_y [expr {[$line_box yMin] / double($dbu) - 60.0}]
+set line_input [[$root_driver findITerm Y] getNet]
+insert_buffer -net [$line_input getName] -buffer_cell BUFx12f_ASAP7_75t_SL -buffer_name register_line \
+  -location [list $line_x $line_y]
+set line_nets {}
+foreach inst [$block getInsts] {
+  if {![string match register_line* [$inst getName]]} continue
+  lappend line_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+}
+top_net_layers $line_nets M4-M4
+set_dont_touch [get_cells register_line*]
+puts "cts: register tree root behind a wire loop on [join $line_nets {, }]"
+
 # Find whether a clock net lies behind a clock gate
 proc behind_gate {net} {
   for {set step 0} {$step < 64} {incr step} {
@@ -359,11 +385,8 @@ estimate_parasitics -placement
 # budgets count from the registers' mean arrival. Buffers at the root of the
 # register tree move that mean, and a buffer ahead of a tile's clock pin moves
 # the tile, until the tiles' stitch registers (pin plus the tile's own tree)
-# sit just before the mean. The trunks' wires keep their delay at FF while the
-# cells speed up, so a tile balanced at SS alone came 10 to 25 ps late at FF,
-# which the stitch inputs' hold pays for. The offset balanced is the average
-# of SS and FF. The trunks are timed on global routes, since their routed
-# delay came out 25 to 45 ps over the placement estimate.
+# sit just before the mean. The trunks are timed on global routes, since their
+# routed delay came out 25 to 45 ps over the placement estimate.
 source [file dirname [info script]]/clock_arrivals.tcl
 proc clock_wires {} {
   global_route
@@ -375,6 +398,10 @@ set tile_tree [tile_insertion {SS FF}]
 set register_root [[[$block findInst u_clock_ctrl.u_top_mux.u_mux] findITerm Y] getNet]
 set root_box [[$block findInst u_clock_ctrl.u_top_mux.u_mux] getBBox]
 set root_at [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+# The trunks' wires keep their delay at FF while the cells speed up, so a
+# tile balanced at SS alone came 10 to 25 ps late at FF, which the stitch
+# inputs' hold pays for. The offset balanced is the average of SS and FF, and
+# the ECO stage sets the final skew on exact wires.
 proc stitch_offsets {tile_tree} {
   set offsets {}
   foreach corner {SS FF} {

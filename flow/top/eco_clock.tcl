@@ -48,11 +48,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {![llength $root_buffers] || ![dict size $tile_buffers]} {
-  error "eco clock: no balance buffers found"
+
+# Measure a buffer's step at FF
+# Where the tree stage left no buffer of a kind, the step is that of the core
+# clock's port buffer, a BUFx12f that drives a few um of wire like these.
+proc step_of {instances} {
+  if {[llength $instances]} { return [delay_ff [lindex $instances 0]] }
+  delay_ff [[ord::get_db_block] findInst core_clock_buffer]
 }
-set root_step [delay_ff [lindex $root_buffers 0]]
-set tile_step [delay_ff [lindex [dict values $tile_buffers] 0 0]]
+set root_step [step_of $root_buffers]
+set tile_step [step_of [concat {*}[dict values $tile_buffers]]]
 dict for {tile offset} $offsets {
   puts [format "eco clock: %s stitch registers %+.1f ps from the mean at FF, %d delay buffers" $tile $offset \
     [llength [expr {[dict exists $tile_buffers $tile] ? [dict get $tile_buffers $tile] : {}}]]]
@@ -61,10 +66,13 @@ dict for {tile offset} $offsets {
 # Choose the buffers to add and take out
 # A root buffer makes every register later and so every tile earlier against
 # them; a buffer at a tile's pin makes that tile later. The aim is each tile's
-# stitch registers 4 ps after the mean at FF, where the first pair's windows
-# were best on the layout of route 54. Of the choices that come as near as
-# the best, the one with the fewest root buffers wins, since each adds latency.
-set aim 4.0
+# stitch registers 8 ps before the registers' mean at FF, counted with their
+# own mean latency. With the register tree behind its wire loop, the windows of
+# the sign-off's reading were widest 8 to 16 ps before the mean at FF, since
+# the incoming paths are bound by hold there. Of the choices that come as near
+# as the best, the one with the fewest root buffers wins, since each adds
+# latency.
+set aim -8.0
 set best {}
 for {set roots 0} {$roots <= 4} {incr roots} {
   set worst 0.0
