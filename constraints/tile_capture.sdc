@@ -24,17 +24,6 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival shift_clk]
 
-# Stitch reference
-# The port registers hang on a clock branch of their own, some 65 ps ahead of
-# the tile's other registers, and the top balances them, not the tile's mean,
-# to its own registers' mean. The stitch budgets therefore count from the
-# clock pin of a port register near the middle of the branch's spread. Before
-# the tree there is no arrival to count from, as for the mean.
-set stitch_reference [list -clock shift_clk]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  lappend stitch_reference -reference_pin [get_pins {u_group\[5\].u_compare.received\[16\]$_DFF_P_/CLK}]
-}
-
 # Scan chains
 # The top's budget is 1.0 ns at its scan pins on the test clock. Its buffer and
 # the wire along the row to the tile take up to 0.5 ns more.
@@ -47,14 +36,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # The top's own logic shifts with group 0, and the tile's group edge comes up
 # to three test clock periods (7.5 ns) after or before it. Added to the north
 # budget of the functional mode, that gives 7643 ps each way.
-set_input_delay {*}$outside -max 7643 $north_inputs
-set_input_delay {*}$outside -min 0 $north_inputs
-set_output_delay {*}$outside -max 7643 $north_outputs
-set_output_delay {*}$outside -min 0 $north_outputs
-set_input_delay {*}$stitch_reference -max 7643 $stitch_inputs
-set_input_delay {*}$stitch_reference -min 0 $stitch_inputs
-set_output_delay {*}$stitch_reference -max 7643 [get_ports stitch_tx*]
-set_output_delay {*}$stitch_reference -min 0 [get_ports stitch_tx*]
+set_input_delay {*}$outside -max 7643 [concat $stitch_inputs $north_inputs]
+set_input_delay {*}$outside -min 0 [concat $stitch_inputs $north_inputs]
+set_output_delay {*}$outside -max 7643 [concat [get_ports stitch_tx*] $north_outputs]
+set_output_delay {*}$outside -min 0 [concat [get_ports stitch_tx*] $north_outputs]
 
 # Scan enable
 # It is free here and changes only in the test clock cycle that begins with the

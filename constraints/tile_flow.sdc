@@ -24,26 +24,15 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Stitch reference
-# The port registers hang on a clock branch of their own, some 65 ps ahead of
-# the tile's other registers, and the top balances them, not the tile's mean,
-# to its own registers' mean. The stitch budgets therefore count from the
-# clock pin of a port register near the middle of the branch's spread. Before
-# the tree there is no arrival to count from, as for the mean.
-set stitch_reference [list -clock core_clk]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  lappend stitch_reference -reference_pin [get_pins {u_group\[5\].u_compare.received\[16\]$_DFF_P_/CLK}]
-}
-
 # Stitch bundle
 # The top's budget is 464 ps at its pins in both directions. Between a top pin
 # and the tile pin stand one top buffer (an LVT BUFx4, 57 ps into the 20 fF at
 # the top's output pin and 35 ps into the tile pin, plus 5% late derate) and a
 # few um of wire. Outputs: 464 + 60 + 4 = 528 ps. Inputs: 464 + 37 + 3 = 504 ps.
-set_input_delay {*}$stitch_reference -max 504 $stitch_inputs
-set_input_delay {*}$stitch_reference -min 0 $stitch_inputs
-set_output_delay {*}$stitch_reference -max 528 [get_ports stitch_tx*]
-set_output_delay {*}$stitch_reference -min 0 [get_ports stitch_tx*]
+set_input_delay {*}$outside -max 504 $stitch_inputs
+set_input_delay {*}$outside -min 0 $stitch_inputs
+set_output_delay {*}$outside -max 528 [get_ports stitch_tx*]
+set_output_delay {*}$outside -min 0 [get_ports stitch_tx*]
 
 # Register port, run control and fail events
 # These face the top's interface registers right above the north edge. An

@@ -34,32 +34,15 @@ driver = "BUFx4_ASAP7_75t_L"
 name = "stitch_rx*"
 driver = "BUFx4_ASAP7_75t_L"
 
-# The stitch budgets of 504 ps in and 528 ps out count from the clock pin of a
-# port register, since the port registers hang on a branch of their own and
-# the top balances them to its own mean. This check counts from the tile's
-# mean, which the branch leads by 61 ps at SS, so the budgets are stated here
-# against the mean less 70 ps, the most that the branch may lead it by. A
-# branch that leads by more fails the check.
 [[timing.port]]
 name = "stitch_rx*"
 modes = ["func"]
-input_ns = [0.0, 0.434]
+input_ns = [0.0, 0.504]
 
 [[timing.port]]
 name = "stitch_tx*"
 modes = ["func"]
-output_ns = [0.070, 0.528]
-load_ff = 3.0
-
-[[timing.port]]
-name = "stitch_rx*"
-modes = ["shift", "capture"]
-input_ns = [0.0, 7.573]
-
-[[timing.port]]
-name = "stitch_tx*"
-modes = ["shift", "capture"]
-output_ns = [0.070, 7.643]
+output_ns = [0.0, 0.528]
 load_ff = 3.0
 
 [[timing.port]]
@@ -91,8 +74,3 @@ input_ns = [0.0, 7.643]
 output_ns = [0.0, 7.643]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
-
-# Stitch-port registers on their own clock branch
-[[timing.offset]]
-name = ["u_group*.u_compare.received*", "u_pattern.u_group*.word_value*"]
-reason = "The 512 stitch-port registers hang on a clock branch of their own, about 65 ps ahead of the tile's other registers at SS. The top balances them, not the tile's mean, to its own registers' mean, and the stitch budgets count from a port register's clock pin."

@@ -132,24 +132,23 @@ set routing_layers M2-M6
 set placement_density 0.64
 
 # Clock tree
-# The registers on the north ports may lie at most 30 ps from the mean
-# arrival, and clock pins may see at most 60 ps of slew at the typical corner.
-# Without the port registers, a skew bound of 20 ps had the builder pad the
-# tree to 8 ps of skew and 185 ps at SS. At 40 ps it keeps about 15 ps of skew
-# and takes some 20 ps less.
+# The port registers may lie at most 30 ps from the mean arrival, and clock
+# pins may see at most 60 ps of slew at the typical corner.
 set repair_corners {SS FF}
-set clock_max_skew 40
+set clock_max_skew 20
 set clock_max_slew 45
 set clock_wire_layer M5
+set hold_margin 4
+set hold_buffer_percent 7
 
-# Buy hold with SLVT buffers only
+# Repair hold with SLVT buffers only
 # A hold buffer is bought at FF and paid for at SS. RVT buffers take about
 # 2.1 times their FF delay at SS, derates included, and SLVT ones 1.8 times,
 # which leaves the stitch inputs more of their setup window at the top.
-proc with_fast_buffers {script} {
+proc repair_hold {} {
   set slow_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
   set_dont_use $slow_buffers
-  uplevel 1 $script
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
   unset_dont_use $slow_buffers
 }
 

@@ -12,13 +12,10 @@ set reports $::env(REPORTS_DIR)
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 global_route -allow_congestion -congestion_report_file $reports/7_route_congestion_first.rpt
 
-# Repair setup on the global routes
-# Hold is bought once, on extracted wires. The global routes read the tree to
-# the other registers about 20 ps later than the extraction does at SS, and
-# the stitch branch only 7 ps later, so hold repaired here padded the paths
-# out of the port registers by more than they need.
+# Repair on the global routes
 read_tree_constraints $::env(FLOW_SDC) estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+repair_hold
 detailed_placement
 check_placement -verbose
 
@@ -37,15 +34,14 @@ detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer [linde
   -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1
 
 # Repair on extracted wires
-# The port delays count again from the mean arrival and the stitch branch on
-# extracted wires, which lie a few ps from those on global routes. The repair
-# aims 6 ps past zero, since its own quick extraction reads a few ps better
-# than the final one. It buys all the hold, with SLVT buffers.
+# The port delays count again from the mean arrival on extracted wires, which
+# lies a few ps from the one on global routes. The repair aims 6 ps past zero,
+# since its own quick extraction reads a few ps better than the final one.
 set routed_margin 6
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 read_tree_constraints $::env(FLOW_SDC) extract_parasitics {*}$extract_args
 source $::env(ROUTE_HOOKS)
-with_fast_buffers { repair_routed $routed_margin $extract_args }
+repair_routed $routed_margin $extract_args
 check_antennas -report_file $reports/7_route_antenna.rpt
 
 save_stage 7_route
