@@ -119,11 +119,13 @@ if {[llength $trimmed] > 0} {
 # The first round repairs the ends that miss. The second brings every end up
 # to 1 ps, since the first round's routing moved some by up to 3 ps and this
 # session reads up to 0.6 ps better than the sign-off. Brought up to the floor
-# instead, the incoming stitch paths took 19 ps more setup at SS.
+# instead, the incoming stitch paths took 19 ps more setup at SS. Hold is met
+# first on the incoming stitch paths, whose setup misses, so this repair may
+# take their setup.
 if {$::env(STAGE_TRIM)} {
   top_repair_hold $floor
 } else {
-  repair_timing -hold -hold_margin 1.0
+  repair_timing -hold -hold_margin 1.0 -allow_setup_violations
 }
 report_worst_slack -min -digits 1
 
