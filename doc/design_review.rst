@@ -7,7 +7,8 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second pass over the plan and the requirements
 added cases S1 to S6. The second relay stage and the stitch clocking of the
 closure round were reviewed the same way, from the requirements and the
-changed plan alone, before their last runs (cases C1 to C6). Each row gives the failing case, its severity, the fix
+changed plan alone, before their last runs (cases C1 to C6), and the clock
+structure of release 1.1 before its runs (cases K1 to K6; K5 and K6 are cases that held). Each row gives the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. Bench runs are
 those of the top-level testbench, listed in its guide, *Top-level testbench*.
 
@@ -247,3 +248,61 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - Minor
      - Pitch corrected to 196.992 um (channels of 10.368 um), as built.
      - ``make top-check``
+   * - K1
+     - The window budget took 2.3 ps of setup for each ps of hold at FF, but
+       with every tile near its best skew hold is traded through skew, at
+       about 1.35 ps of setup for each ps at FF. Recomputed from the
+       segment budgets, the worst bit reaches +9 to +11 ps, not +23, which
+       leaves no margin over +10.
+     - Serious
+     - The prediction is replaced by measurement: the route stage writes
+       every stitch path on global routes, and the windows are read at each
+       tile's best skew. As built, the worst bits read -10.0 to -15.2 ps at
+       best skew, and the record locates the rest of the miss by segment.
+     - ``make stitch-windows``; run ``top-slack-62``; record
+       ``runs/top/stitch_clock.rst``
+   * - K2
+     - With the stitch registers on an earlier branch, the tile's stitch
+       budgets, which count from the mean of all its registers, lose 75 to
+       88 ps of setup at SS on the inputs and give false credit on the
+       outputs, and all 512 registers sit off the mean.
+     - Serious
+     - The branch's tile counted its stitch budgets from a stitch register's
+       own clock pin and listed the registers as clocked apart; it passed its
+       sign-off. The branch then read worse at the top and was taken out of
+       the flow, so the release tile's budgets stand.
+     - Runs ``tile-signoff-16`` and ``-18``; record ``runs/tile/branch.rst``
+   * - K3
+     - Balanced to the branch, the top's registers arrive 70 to 90 ps before
+       the rest of the tile's registers, which costs hold on every path from
+       the top into the tile (about 46 ps more at FF per bit) and setup on
+       every path back.
+     - Serious
+     - None needed in this release: the branch is out of the flow, and the
+       top's registers stay balanced against the tile's own tree. On a later
+       branch the rest of the tile's tree must follow it (it came 15 ps
+       slower at SS on the branch's layout).
+     - Record ``runs/tile/branch.rst``
+   * - K4
+     - The skew between the branch and the rest of the tile had no bound, and
+       the hold cells that it costs were not estimated (about 45 to 50 ps at
+       FF on each of 256 incoming wires, about 1% of the tile's cell area).
+     - Minor
+     - The branch's record gives the skew and the hold cell area (1.99% of
+       cell area on the branch's layout).
+     - Record ``runs/tile/branch.rst``
+   * - K5
+     - Trunk repeater, default width and the turned-back middle trunks: the
+       140 um stage at 0.30 to 0.32 ps per um, the wider width that the
+       extraction does not see, and the middle pairs' 136 ps of skew at
+       their natural length, over the row's 120 ps.
+     - None
+     - Checked, no fault.
+     - Clock tree stage report of each trunk's speed
+   * - K6
+     - Shift-group paths (2.5 ns between groups), IR drop of the trunks
+       (about 0.8 mA in all) and the SLVT share of the added cells.
+     - None
+     - Checked, no fault.
+     - Sign-off slack in ``shift`` and ``capture``; ``ir``; ``make vt-share``
+

@@ -190,57 +190,63 @@ against the top's registers.
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The clock of a stitch path passes these segments. The budgets are latencies in
-ps at each corner, early and late with the 5% derates, on the extraction that
-the sign-off uses.
+The clock of a stitch path passes these segments. The table gives the plan of
+this release and the latencies measured on its layout (``t8``, read by the
+sign-off's extraction, tile 0 and the budgets' reference register), in ps,
+early and late with the 5% derates.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
      - Structure
-     - SS early
-     - SS late
-     - FF early
-     - FF late
+     - Plan SS
+     - Measured SS
+     - Plan FF
+     - Measured FF
    * - Port to multiplexer output
      - Port buffer, one BUFx12f, the AO22 multiplexer
-     - 41
-     - 49
-     - 25
-     - 30
+     - 41 / 49
+     - 41 / 49
+     - 25 / 30
+     - 25 / 30
    * - Trunk, multiplexer to tile pin
      - BUFx12f every 140 um on M6 and M7, a BUFx24 split at the pair's middle,
        one BUFx12f at each tile pin, about 790 um of path
-     - 265
-     - 305
-     - 195
-     - 225
+     - 265 / 305
+     - 283 / 319
+     - 195 / 225
+     - 217 / 245
    * - Tile pin to stitch registers
-     - The tile's port-register branch
-     - 60
-     - 75
-     - 45
-     - 55
-   * - Multiplexer to the top's registers
-     - The top's own tree, no delay at its root
-     - 325
-     - 385
-     - 245
-     - 285
+     - The tile's own tree (planned: a branch of its own)
+     - 60 / 75
+     - 120 / 155
+     - 45 / 55
+     - 80 / 104
+   * - Multiplexer to the reference register
+     - The top's register tree behind a loop of M4 wire
+     - 325 / 385
+     - 431 / 495
+     - 245 / 285
+     - 306 / 351
 
-The rest of the tile's tree, from its pin to the other 6,248 registers, is
-balanced against the branch only where the tile's own paths need it. The
-branch is early, so the incoming registers' paths into the compare need hold
-cells inside the tile and the generator's paths into the outgoing registers
-lose setup, and both are closed inside the tile.
+The miss lies in the last two rows. A branch from the tile's pin to its 512
+stitch registers was built and signed off at the tile (record
+``runs/tile/branch.rst``): it reached them in 91 to 122 ps at SS, not 75, its
+registers spread 29 ps from earliest to latest at FF against 24 ps on the
+tile's own tree, and on the same top flow the incoming stitch paths read 35
+ps worse, so the tile keeps its own tree. The top's register tree, built by
+the tree builder, has about 360 ps from the multiplexer to its registers'
+mean at SS, and its depth moved by two levels and its latency by 56 ps between
+two placements of the same logic, so the plan's 325 ps was not there to be had.
 
-Every ps of clock latency is paid twice by the stitch paths, in the spread of
-the reference register and in that of the port register, so the plan cuts
-latency on both sides rather than moving either. At about 400 ps at SS on
-both sides, against about 550 ps in the first release, the early-to-late
-spreads fall from 79 to about 60 ps at SS and the hold need at FF from 51 to
-about 40 ps.
+Tracking from SS to FF matters as much as latency. A trunk is about 40% wire,
+whose delay is the same at both corners, while the register tree is mostly
+cells, so a tile balanced at SS comes late at FF, where the incoming paths'
+hold pays for it. The register tree's root therefore sits behind a BUFx12f 60
+um away, with both of its nets on M4: the loop's wire delay replaces the four
+delay cells that the balance would otherwise put at that root, and brings the
+tiles about 5 ps nearer the registers at FF.
 
 Trunks
 ~~~~~~
@@ -255,8 +261,9 @@ branches. The layer's wider widths (0.16 um and up) are legal, but the
 extraction rules of the kit hold one width for each layer, and a 100 um wire
 of 0.16 um on M6 extracts at 1,188 ohm against 1,190 ohm at 0.032 um, so the
 sign-off would not see a wider rule and the trunks keep the default width. A
-trunk of this length therefore reaches about 0.35 ps per um at SS, cells
-included, and the record gives the figure of each routed trunk.
+trunk of this length therefore reaches about 0.35 ps per um at SS on global
+routes and 0.38 to 0.39 ps per um on the sign-off's extraction, cells and the
+split's branch included (0.29 at FF).
 
 The middle pairs' trunks still run past their tiles and turn back. Their own
 tiles lie only about 200 um from the center, and trunks of their natural
@@ -325,15 +332,18 @@ derates included. So every ps of latency on both sides costs a bit about
 window is its setup slack at SS less 2.3 times its hold shortfall at FF,
 without any hold cell.
 
-On the first release's layout the worst bit of each tile has a window of -22
-to -31 ps, with the tiles within 4 ps of their best skew. The structure
-above takes about 150 ps of latency off each side at SS, which is worth about
-54 ps of window, so the worst bit should reach about +23 ps at the sign-off.
-It must keep at least +10 ps there. Latency grew by about 8% from the clock
-tree stage's global routes to the sign-off's extraction on the first
-release's layout, which costs about 12 ps of window at 400 ps, so a layout is
-routed only when every tile's worst bit reads at least +22 ps on its global
-routes.
+On the first release's layout the worst bit of each tile had a window of -22
+to -31 ps. The plan above took about 150 ps of latency off each side at SS
+and predicted about +23 ps at the sign-off. Near each tile's best skew, hold
+at FF trades through skew at about 1.35 ps of setup per ps rather than 2.3, so
+the same plan was worth about +9 to +11 ps. As built, with about 45 to 50 ps
+less on the reference side and 30 to 35 ps less on the tiles' side, the worst
+bits read -11.9 to -19.4 ps, and -10.0 to -15.2 ps at each tile's best skew,
+on the sign-off's extraction of layout ``t8``. A layout must reach +10 ps
+there. Latency grew by about 8% from the clock tree stage's global routes to
+the sign-off's extraction on the first release's layout, which costs about
+12 ps of window at 400 ps, so a layout is routed for sign-off only when every
+tile's worst bit reads at least +22 ps on its global routes.
 
 ``test_clk`` drives a two-bit Johnson counter at the center. Its four phases,
 after one clock cell each, are the shift-group clocks, 2.5 ns apart:

@@ -163,3 +163,16 @@ tile-signoff-15,tile,draft of 0154248,signoff,34.3,,4.6,,0,,37360,64.0,whole run
 tile-signoff-16,tile,draft of 0154248,signoff,34.3,,4.6,,0,,37360,64.0,whole run on route-14 with --record; port registers under timing.offset and stitch budgets against the mean less 70 ps; SIGNOFF PASS; 27 passed; power 3.90 mW; ir 0.35% VSS at clkbuf_stitch_east; clock slew 50.6 ps at TT
 tile-signoff-17,tile,0154248,signoff,34.3,,4.6,,0,,37360,64.0,tile_shift.toml whole run on route-14; FAIL record only (no tile_shift row in runs/signoff.csv); 27 passed; power 2.74 mW
 tile-signoff-18,tile,0154248,signoff,34.3,,4.6,,0,,37360,64.0,tile_shift.toml whole run on route-14 with --record (first rows for tile_shift in runs/signoff.csv); SIGNOFF PASS; 27 passed; power 2.74 mW; ir 0.17% VSS
+top-groute-56,top,18e902f,global route,,,,,,,,,route stage of the release's clock tree stage (top-route-55's placement) run again to write its stitch paths; worst bit at each tile's best skew -23.3 to -25.7 ps
+top-cts-56,top,draft of 2fee3dc,clock tree,,,,,,,,,trunks of BUFx24 every 160 um; latest stitch registers +97.3 ps from the register mean before balance against +85.7 on the release; 29 ps slower than BUFx12f every 100 um; rejected
+top-groute-57,top,2fee3dc,global route,,,,,,,,,trunks of BUFx12f every 140 um with a BUFx24 split and balance on the stitch registers' own latency; 4 root delay cells against 9; trunks 0.33 to 0.35 ps per um at SS; worst bit at best skew -19.7 to -23.6 ps
+top-cts-57,top,draft of 2fee3dc,clock tree,,,,,,,,,clock wires priced at M5 for the tree builder; register mean 482.4 ps at SS before balance against 404.7; trunks 0.49 to 0.52 ps per um; rejected
+top-groute-58,top,draft of 446ca6b,global route,,,,,,,,,register tree root behind a BUFx12f 60 um away with both nets on M4; no root delay cell; worst bit at best skew -12.4 to -16.2 ps
+top-groute-59,top,draft of 446ca6b,global route,,,,,,,,,clock tree stage aiming the tiles 13 ps before the mean at FF with root delay cells; worst bit at best skew -17.8 to -22.1 ps; rejected
+top-slack-56,top,draft of 446ca6b,signoff,-66.1,,0.6,,,,,,slack check alone on the whole flow with the ECO aim 20 ps after the mean at FF; worst bits -26.6 to -38.1 ps; at best skew -6.8 to -11.3 ps with the tiles 27 to 38 ps too late
+top-slack-57,top,draft of 446ca6b,signoff,-34.9,,-0.3,,,,,,ECO aim 8 ps before the mean at FF; 2 root buffers; hold -0.3 ps on 37 incoming stitch ends; worst bits -12.0 to -19.7 ps; at best skew -10.1 to -15.3 ps
+top-slack-58,top,draft of 446ca6b,signoff,-48.6,,-0.1,,,,,,ECO choosing each tile's best skew on its own exact wires; planned -33 ps realized about -20 ps; worst bits -8.5 to -25.3 ps; rejected
+top-slack-59,top,draft of 446ca6b,signoff,-61.2,,-0.8,,,,,,a second ECO clock round after hold repair; tiles at best skew but hold cells over-padded; rejected
+top-slack-60,top,draft of d9a4807,signoff,-69.4,,-1.2,,,,,,tile on its stitch branch (tile-route-14) with the same top flow; register tree 56 ps slower on the new placement; tiles took up to four delay buffers; worst bit at best skew -20.9 to -30.9 ps
+top-slack-61,top,draft of d9a4807,signoff,-86.1,,1.1,,,,,,as top-slack-60 without the register tree's wire loop; worst bit at best skew -27.8 to -34.3 ps; the branch was taken out of the flow
+top-slack-62,top,36ef180,signoff,-36.8,,0.3,,,,,,release tile; trunks; wire loop; ECO aim 8 ps before the mean at FF; last hold repair allowed to take setup; 2048 incoming stitch ends miss (33.4 ns in all); worst bits -11.9 to -19.4 ps; at best skew -10.0 to -15.2 ps
