@@ -84,7 +84,7 @@ $(TOP_STAMPS)/floorplan: $(TOP_SYNTH) $(TOP_TILE_LEF) FORCE
 
 $(TOP_STAMPS)/place: $(TOP_FLOORPLAN) FORCE
 	@$(STAMP) $@ $(TOP_FLOORPLAN) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/place.tcl \
-	  flow/top/scan_swap.tcl flow/top/scan_stitch.tcl flow/top/report.tcl tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)"
+	  flow/top/scan_swap.tcl flow/top/scan_stitch.tcl flow/top/scan_enable.tcl flow/top/report.tcl tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)"
 
 $(TOP_STAMPS)/cts: $(TOP_PLACE) FORCE
 	@$(STAMP) $@ $(TOP_PLACE) $(TOP_TILE_VIEWS) $(TOP_TILE_PORTS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/cts.tcl \
