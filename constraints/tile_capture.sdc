@@ -42,8 +42,11 @@ set_output_delay {*}$outside -max 7643 [concat [get_ports stitch_tx*] $north_out
 set_output_delay {*}$outside -min 0 [concat [get_ports stitch_tx*] $north_outputs]
 
 # Scan enable
-# It is free here and changes only in the test clock cycle that begins with the
-# group 3 edge. For a group 0 tile that comes 7.5 ns after its own edge, and the
-# top's budget (1.0 ns) and its tree to the tile pin (0.5 ns) follow.
+# It is free here, and the tester changes it only in the test clock cycle that
+# begins with the group 3 edge, within the top's 1.0 ns budget, both ways. The
+# top's spine takes up to 0.5 ns more to the tile pin. One layout serves every
+# group, so the maximum is the group 0 tile's case, where the group 3 edge comes
+# 7.5 ns after its own: 9.0 ns, with 1.0 ns left for the tile. The minimum is
+# the group 3 tile's case, where the change follows its own edge.
 set_input_delay {*}$outside -max 9000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

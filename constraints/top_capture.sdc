@@ -45,8 +45,8 @@ set test_outside [at_mean_arrival test_clk]
 set group_outside [at_mean_arrival shift_g0]
 
 # Scan ports
-set_input_delay {*}$group_outside -max 1000 $scan_in
-set_input_delay {*}$group_outside -min 0 $scan_in
+set_input_delay {*}$group_outside -max 1000 [get_ports scan_in*]
+set_input_delay {*}$group_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$group_outside -max 1000 [get_ports scan_out*]
 set_output_delay {*}$group_outside -min 0 [get_ports scan_out*]
 set_output_delay {*}$test_outside -max 1000 [get_ports scan_phase]
@@ -77,6 +77,16 @@ for {set tile 0} {$tile < 8} {incr tile} {
   set_output_delay {*}$facing -max 1000 [get_ports stitch_tx_$tile*]
   set_output_delay {*}$facing -min [expr {-$lag}] [get_ports stitch_tx_$tile*]
 }
+
+# Scan enable, against the group 3 clock
+# The tester changes scan_en only in the test clock cycle that begins with the
+# group 3 edge, within the port's 1.0 ns, in both directions. Groups 0 to 3 then
+# capture 2.5, 5.0, 7.5 and 10 ns after that edge, and group 3's own edge is
+# the one that the change must not overtake. Group 3 clocks no register of the
+# top's own, so the budget counts from its edge, and group 0's register latency
+# is added to both delays to keep them against the registers' mean arrival.
+set_input_delay -clock shift_g3 -max [expr {1000 + $group_latency}] [get_ports scan_en]
+set_input_delay -clock shift_g3 -min $group_latency [get_ports scan_en]
 
 # Asynchronous resets
 # Each reset enters a two-stage synchronizer, so only the wire to the first

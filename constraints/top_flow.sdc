@@ -74,8 +74,8 @@ set_output_delay {*}$core_outside -max 357 $link_out
 set_output_delay {*}$core_outside -min 0 $link_out
 
 # Scan ports
-set_input_delay {*}$group_outside -max 1000 $scan_in
-set_input_delay {*}$group_outside -min 0 $scan_in
+set_input_delay {*}$group_outside -max 1000 [get_ports scan_in*]
+set_input_delay {*}$group_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$group_outside -max 1000 [get_ports scan_out*]
 set_output_delay {*}$group_outside -min 0 [get_ports scan_out*]
 set_output_delay {*}$test_outside -max 1000 [get_ports scan_phase]
@@ -105,6 +105,15 @@ for {set tile 0} {$tile < 8} {incr tile} {
   set_output_delay {*}$facing -max 1000 -add_delay [get_ports stitch_tx_$tile*]
   set_output_delay {*}$facing -min 0 -add_delay [get_ports stitch_tx_$tile*]
 }
+
+# Scan enable, as in the capture mode
+# The tester changes it within 1.0 ns after the group 3 edge, counted from the
+# registers' mean arrival, for which group 0's registers stand in at SS. The
+# top's own flops and clock gates then have 1.5 ns until the next group 0
+# edge, and repair sees that window on the trees below the spine's buffers.
+set scan_enable_latency [mean_clock_arrival shift_g0 SS]
+set_input_delay -clock shift_g3 -max [expr {1000 + $scan_enable_latency}] [get_ports scan_en]
+set_input_delay -clock shift_g3 -min $scan_enable_latency [get_ports scan_en]
 
 # Asynchronous resets
 # Each reset enters a two-stage synchronizer, so only the wire to the first
