@@ -285,6 +285,9 @@ puts "place: [llength $long_nets] nets of 60 um and more kept on M4 to M7"
 top_net_layers $freeze_nets M5-M7
 puts "place: [llength $freeze_nets] mismatch, freeze and reset nets kept on M5 to M7"
 
+# Build the scan enable spine
+source [file dirname [info script]]/scan_enable.tcl
+
 # Give every tied pin its own tie cell
 # The tiles' tile_index pins would otherwise share ties across the row.
 repair_tie_fanout -separation 0.5
