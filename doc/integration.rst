@@ -258,6 +258,16 @@ with the group 3 edge. The *Interface* page, section Scan, gives the protocol
 in full. ``make shift-sim`` shifts 64 bits through every chain of the final
 netlists by this protocol (``checks-7``).
 
+The tile's timing views are written in ``func`` with ``scan_en`` at 0, so
+they hold no arc from ``scan_en``, and the top's sign-off times the port only
+to the top's own flops and clock gates. The path from ``scan_en`` through the
+top's spine into each tile's flops and clock gates is checked by the
+project's flat timing (``make flat-timing``), which links the top's netlist
+with the tile's under every tile instance, reads both levels' parasitics and
+times ``capture`` with the top's constraints. If you time the test modes in
+your chip, read the tile's netlist and parasitics in the same way, since the
+views do not show this path.
+
 Port budgets
 ------------
 
@@ -300,12 +310,18 @@ variation is 5% on every delay, and the SRAMs' cell delays take 10%.
      - 357 ps, 0
      - 357 ps
      - 5 fF
-   * - ``scan_in``, ``scan_en``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - ``shift``, ``capture``
      - ``shift_g0``
      - 1.0 ns, 0
      - 1.5 ns
      - ``BUFx2_ASAP7_75t_R``, 5 fF
+   * - ``scan_en``
+     - ``capture``
+     - ``shift_g3``
+     - 1.0 ns, 0
+     - 1.5 to 9.0 ns, by group
+     - ``BUFx2_ASAP7_75t_R``
    * - ``scan_phase``
      - ``shift``, ``capture``
      - ``test_clk``
@@ -343,8 +359,11 @@ for the others. The chain ports count from ``shift_g0``, since the group
 clocks reach their registers some 500 ps after ``test_clk`` reaches its own.
 Groups 1 to 3 clock no register of the top's own, so the budgets of bundles
 0 to 5 count from their group clock's edge, with the latency of group 0's
-registers added to keep the 1.0 ns against the registers' mean arrival. In
-``func`` the chains carry no data, and the wires of ``scan_in`` and
+registers added to keep the 1.0 ns against the registers' mean arrival.
+``scan_en`` counts from the ``shift_g3`` edge in the same way, with that
+latency added to both its delays, and each group has from 1.5 to 9.0 ns
+inside the block until its next edge (specification, section Test, Scan
+enable budget). In ``func`` the chains carry no data, and the wires of ``scan_in`` and
 ``scan_out`` are only bounded to one ``test_clk`` period.
 
 The clocks are driven by ``BUFx4_ASAP7_75t_R`` and the resets and

@@ -597,6 +597,66 @@ chain has more than 700 flops, and none ends on a synchronizer's first stage.
 The scan ports stand in the RTL with the outputs tied low until the flow
 stitches the chains.
 
+Scan enable budget
+~~~~~~~~~~~~~~~~~~
+
+The tester changes ``scan_en`` only in the ``test_clk`` cycle that begins
+with the ``shift_g3`` edge, from shift to capture and back again, and at most
+1.0 ns after that edge, counted as every port budget is from the registers'
+mean clock arrival (*Interface* page, section Scan). A capture therefore takes
+exactly one edge of each group, group 0 first, and each group has until its
+next edge for the change to settle at every scan enable pin, flops and clock
+gates alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Scan enable pins
+     - Next edge after the change
+     - Left after the port's 1.0 ns
+     - Top, port to tile pin
+     - Tile, pin to its flops and gates
+   * - ``shift_g0``
+     - Tiles 0 and 1, the top's own flops and clock gates
+     - 2.5 ns
+     - 1.5 ns
+     - 0.5 ns (the top's own pins 1.5 ns)
+     - 1.0 ns
+   * - ``shift_g1``
+     - Tiles 2 and 3
+     - 5.0 ns
+     - 4.0 ns
+     - 0.5 ns
+     - 3.5 ns
+   * - ``shift_g2``
+     - Tiles 4 and 5
+     - 7.5 ns
+     - 6.5 ns
+     - 0.5 ns
+     - 6.0 ns
+   * - ``shift_g3``
+     - Tiles 6 and 7
+     - 10.0 ns
+     - 9.0 ns
+     - 0.5 ns
+     - 8.5 ns
+
+The 21 ps of setup uncertainty and each pin's setup time come out of the last
+two columns. The tile is one layout for every group, so its constraints take
+the group 0 case: the change reaches its pin at most 9.0 ns after its own
+edge (7.5 ns from the group 0 to the group 3 edge, 1.0 ns outside and 0.5 ns
+in the top), which leaves 1.0 ns inside. The top carries ``scan_en`` from its
+port to the tiles on a spine of strong buffers along the interface band, with
+one tap for each pair of tiles and the top's own pins fed from buffers in the
+bay and over each tile, so that repair cannot stretch it.
+
+Hold is at stake in group 3 alone. The change comes at the earliest with the
+group 3 edge at the registers, which group 3's own registers take at the same
+time, so the path from the port through the spine and the tile to every
+group 3 pin must outlast that edge's skew and the pin's hold time. The last
+old-mode edges of groups 0 to 2 come 7.5, 5.0 and 2.5 ns before the change.
+
 Sizes
 -----
 
