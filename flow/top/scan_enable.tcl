@@ -63,9 +63,12 @@ foreach {even odd} $tiles {
 }
 
 # Make a buffer at a place and drive a new net from it
+# The buffer takes the net's name with a suffix. A net named like an instance
+# reads in the extracted parasitics as that instance's pins, and its wires
+# were then lost to the timer.
 proc spine_buffer {name cell input x y} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -77,7 +80,7 @@ proc spine_buffer {name cell input x y} {
 # Put the port buffer beside the port on a strong cell
 set spine_cell BUFx12f_ASAP7_75t_SL
 set leaf_cell BUFx4f_ASAP7_75t_SL
-set spine_step [expr {100.0 * $dbu}]
+set spine_step [expr {80.0 * $dbu}]
 foreach iterm [concat [dict values $tile_pins] $logic_loads] {
   $iterm disconnect
 }
@@ -95,17 +98,19 @@ set spine_nets [list [[$port getNet] getName] [$enable_net getName]]
 
 # Feed the top's own logic in the bay from the centre
 set logic_nets [list [spine_buffer scan_enable_bay $spine_cell $enable_net $port_x $bay_y]]
-lappend spine_cells scan_enable_bay
+lappend spine_cells scan_enable_bay_buffer
 
 # Drop the spine into the band under the port
 set centre_net [spine_buffer scan_enable_centre $spine_cell $enable_net $port_x $spine_y]
-lappend spine_cells scan_enable_centre
+lappend spine_cells scan_enable_centre_buffer
 lappend spine_nets scan_enable_centre
 
 # Run one arm of the spine out to each pair's tap
-# Stages stand at most 100 um apart, and every tap is a stage. A tap drives a
-# leaf beside each of its tiles' scan_en pins and a buffer over the middle of
-# each tile's band for the top's own flops and clock gates there.
+# Stages stand at most 80 um apart, and every tap is a stage. A tap drives a
+# leaf beside each of its tiles' scan_en pins and, next to it, a buffer for
+# the top's own flops and clock gates in that tile's band. With stages 100 um
+# apart and the band buffers over the middle of each tile, the far inputs of
+# a tap's net saw edges of up to 210 ps at SS.
 set band_inputs {}
 foreach side {west east} {
   set arm [lsort -real -index 0 [lmap tap $taps {
@@ -124,7 +129,7 @@ foreach side {west east} {
       set x [expr {$from + ($tap_x - $from) * $step / $steps}]
       set name scan_enable_${side}_$stage
       set net [spine_buffer $name $spine_cell $net $x $spine_y]
-      lappend spine_cells $name
+      lappend spine_cells ${name}_buffer
       lappend spine_nets $name
     }
     foreach tile [list $even $odd] {
@@ -133,11 +138,9 @@ foreach side {west east} {
       set name scan_enable_tile_[string map {u_tile_ {}} $tile]
       set leaf [spine_buffer $name $leaf_cell $net $pin_x [expr {$tile_top + round(1.0 * $dbu)}]]
       $pin connect $leaf
-      lappend spine_cells $name
+      lappend spine_cells ${name}_buffer
       lappend spine_nets $name
-      set box [[$block findInst $tile] getBBox]
-      set band_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      dict set band_inputs $tile [list $net $band_x]
+      dict set band_inputs $tile [list $net $pin_x]
     }
     set from $tap_x
   }
@@ -172,7 +175,7 @@ dict for {tile entry} $band_inputs {
   lassign $entry input band_x
   set name scan_enable_band_[string map {u_tile_ {}} $tile]
   set net [spine_buffer $name $spine_cell $input $band_x $spine_y]
-  lappend spine_cells $name
+  lappend spine_cells ${name}_buffer
   lappend logic_nets $name
   set loads [expr {[dict exists $band_loads $tile] ? [dict get $band_loads $tile] : {}}]
   foreach iterm $loads {
