@@ -36,6 +36,14 @@ set_load 5 $other_out
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk test_clk}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_rst_n test_rst_n test_mode}]
 
+# On-chip variation
+# Set ahead of the port budgets, whose clock arrivals are measured with them.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM models have only a typical view, so their own delays get 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
+
 # Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set test_outside [at_mean_arrival test_clk]
@@ -84,9 +92,18 @@ for {set tile 0} {$tile < 8} {incr tile} {
 # capture 2.5, 5.0, 7.5 and 10 ns after that edge, and group 3's own edge is
 # the one that the change must not overtake. Group 3 clocks no register of the
 # top's own, so the budget counts from its edge, and group 0's register latency
-# is added to both delays to keep them against the registers' mean arrival.
+# is added to keep it against the registers' mean arrival.
+# The timer also adds group 3's own latency at its clock cell after the Johnson
+# counter (176 ps at SS) to the port's launch, so the minimum takes that off
+# again. Left in, it put the earliest change 0.16 ns after the registers' mean,
+# over the port's limit of 0, and read the hold of group 3's pins in the tiles
+# that much better. In the maximum it only makes setup harder.
+set group3_source 0.0
+if {$group_latency > 0} {
+  set group3_source [expr {[get_property [get_pins *u_shift_g3?u_*/Y] arrival_max_rise] - 7500}]
+}
 set_input_delay -clock shift_g3 -max [expr {1000 + $group_latency}] [get_ports scan_en]
-set_input_delay -clock shift_g3 -min $group_latency [get_ports scan_en]
+set_input_delay -clock shift_g3 -min [expr {$group_latency - $group3_source}] [get_ports scan_en]
 
 # Asynchronous resets
 # Each reset enters a two-stage synchronizer, so only the wire to the first
@@ -95,10 +112,3 @@ set_max_delay 714 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports test_rst_n]
 set_false_path -hold -from [get_ports test_rst_n]
-
-# On-chip variation
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-# The SRAM models have only a typical view, so their own delays get 10%.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_*]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
