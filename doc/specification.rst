@@ -648,8 +648,9 @@ the group 0 case: the change reaches its pin at most 9.0 ns after its own
 edge (7.5 ns from the group 0 to the group 3 edge, 1.0 ns outside and 0.5 ns
 in the top), which leaves 1.0 ns inside. The top carries ``scan_en`` from its
 port to the tiles on a spine of strong buffers along the interface band, with
-one tap for each pair of tiles and the top's own pins fed from buffers in the
-bay and over each tile, so that repair cannot stretch it.
+one tap for each pair of tiles. The top's own pins hang on buffers in the bay
+and beside each tile pin, below which repair builds the trees, and repair
+leaves the spine itself alone.
 
 Hold is at stake in group 3 alone. The change comes at the earliest with the
 group 3 edge at the registers, which group 3's own registers take at the same
