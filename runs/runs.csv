@@ -176,3 +176,11 @@ top-slack-59,top,draft of 446ca6b,signoff,-61.2,,-0.8,,,,,,a second ECO clock ro
 top-slack-60,top,draft of d9a4807,signoff,-69.4,,-1.2,,,,,,tile on its stitch branch (tile-route-14) with the same top flow; register tree 56 ps slower on the new placement; tiles took up to four delay buffers; worst bit at best skew -20.9 to -30.9 ps
 top-slack-61,top,draft of d9a4807,signoff,-86.1,,1.1,,,,,,as top-slack-60 without the register tree's wire loop; worst bit at best skew -27.8 to -34.3 ps; the branch was taken out of the flow
 top-slack-62,top,36ef180,signoff,-36.8,,0.3,,,,,,release tile; trunks; wire loop; ECO aim 8 ps before the mean at FF; last hold repair allowed to take setup; 2048 incoming stitch ends miss (33.4 ns in all); worst bits -11.9 to -19.4 ps; at best skew -10.0 to -15.2 ps
+top-signoff-24,top,ef24c53,signoff,-75.0,-79720,0.6,,,,,,partial run (slack electrical sdc constrained exceptions) on route-55 rebuilt at ef24c53 (43530 cells and 5976.1 um2 as recorded); OPEN (slack); 4 passed; scan_en reaches the tile pins 0.47 to 3.43 ns after the port at SS
+top-route-56,top,9d9e380,final,-75.6,-85496.7,-9.7,,0,6011.8,43739,,scan_en on a buffered spine with a tap per tile pair and its buffers named like their nets; slack check alone: setup -55.8 ps over 2049 ends and hold -0.7 ps at FF on 4 incoming stitch ends of tile 1; the spine's wires were lost from the extracted parasitics
+top-route-57,top,draft of a52bb53,final,-75.6,-85496.7,-9.7,,0,6011.8,43739,,route-56 with the spine's buffers named apart from their nets; tile pins 195 to 492 ps after the port at SS; far tap inputs see edges up to 211 ps
+top-route-58,top,a52bb53,final,-83.5,-109892.2,-15.6,,0,6015.5,43342,,spine stages at most 80 um apart and band buffers beside the tile pins; tile pins 201 to 480 ps after the port at SS; spine edges at most 130 ps; hold cells 6.2%
+top-slack-58,top,a52bb53,signoff,-58.2,,1.1,,,,,,slack check alone on route-58; setup misses only on 2031 incoming stitch paths (71.3 ns in all); hold met in every mode; capture +247.5 ps at SS from scan_en
+top-signoff-25,top,a52bb53,signoff,-58.2,-71290,1.1,,,,,,partial run (slack electrical sdc constrained exceptions) on route-58; FAIL (sdc): scan_en's minimum read 0.16 ns after the mean in capture at SS; electrical constrained exceptions pass
+top-signoff-26,top,2855bba,signoff,-58.2,-71290,1.1,,,,,,partial run (slack electrical sdc constrained exceptions) on route-58 with scan_en's minimum less group 3's clock-cell latency; OPEN (slack); 4 passed; capture +246.7 ps at SS from scan_en
+checks-8,both,2855bba,checks,-57.1,,-1.0,,,,,,flat timing alone on route-58 (exports of top-slack-58) and tile-route-12; capture and shift pass at every corner (capture setup +246.7 +562.4 +682.2 ps); func SS setup -57.1 and FF hold -1.0 on incoming stitch paths; scan_en hold into tiles 6 and 7 +507.7 ps at SS and +342.2 ps at FF
