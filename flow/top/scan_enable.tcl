@@ -43,6 +43,15 @@ while {[llength $nets]} {
 if {[dict size $tile_pins] != 8} {
   error "scan_enable: scan_en reaches [dict size $tile_pins] tiles, not 8"
 }
+foreach iterm [concat [dict values $tile_pins] $logic_loads] {
+  $iterm disconnect
+}
+foreach inst $placed_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "scan_enable: [llength $placed_buffers] placement buffers removed, [llength $logic_loads] pins of the top's own"
 
 # Take the positions from the floorplan
 # The spine runs in the upper half of the interface band, where the relay
@@ -79,17 +88,6 @@ proc spine_buffer {name cell input x y} {
 
 # Put the port buffer beside the port on a strong cell
 set spine_cell BUFx12f_ASAP7_75t_SL
-set leaf_cell BUFx4f_ASAP7_75t_SL
-set spine_step [expr {80.0 * $dbu}]
-foreach iterm [concat [dict values $tile_pins] $logic_loads] {
-  $iterm disconnect
-}
-foreach inst $placed_buffers {
-  set net [[$inst findITerm Y] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-}
-puts "scan_enable: [llength $placed_buffers] placement buffers removed, [llength $logic_loads] pins of the top's own"
 $root swapMaster [$db findMaster $spine_cell]
 $root setLocation [expr {round($port_x)}] [expr {$port_y - round(4.0 * $dbu)}]
 $root setPlacementStatus PLACED
@@ -110,7 +108,9 @@ lappend spine_nets scan_enable_centre
 # leaf beside each of its tiles' scan_en pins and, next to it, a buffer for
 # the top's own flops and clock gates in that tile's band. With stages 100 um
 # apart and the band buffers over the middle of each tile, the far inputs of
-# a tap's net saw edges of up to 210 ps at SS.
+# a tap's net saw edges of up to 211 ps at SS.
+set leaf_cell BUFx4f_ASAP7_75t_SL
+set spine_step [expr {80.0 * $dbu}]
 set band_inputs {}
 foreach side {west east} {
   set arm [lsort -real -index 0 [lmap tap $taps {
