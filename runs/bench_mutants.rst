@@ -148,7 +148,7 @@ of map word 93 stuck at 1 and bit 40 of log word 200 stuck at 0. The
 runs. The command accepted the models for the kit's macros: the
 configuration validated, and the bench compiled them in place of the kit's.
 
-The run was made on sources equal to those of commit ``70f89f8``, on four
+The run was made on sources equal to those of commit ``cbb3841``, on four
 cores:
 
 .. code-block:: sh

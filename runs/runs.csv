@@ -154,15 +154,15 @@ ci-1bfed52,both,1bfed52,ci,,,,,,,,,.ci/run on a clean checkout; 17 passed 0 fail
 handoff-2,both,cd90347,handoff,,,,,,,,,make handoff on the layouts of make signoff (tile-route-12 and top-route-55); HANDOFF PASS; 29 views; pin order check passed; 61 files in the manifest
 checks-7,both,1bfed52,checks,-771.0,,-1.1,,,,,,project checks of make signoff on the layouts of tile-signoff-12 and top-signoff-22; reset-x shift-sim row-skew vt-share hold-area clock-slew pass; flat timing fails: func SS -73.3 and FF hold -1.1 (stitch inputs), capture SS -771.0 and TT -47.9 (scan_en into tile 2's clock gates); row skew 20.7/15.0/15.2 ps; SLVT top 22.8%; hold cells top 6.49%; chains 614 to 689
 ci-0c7b2ad,both,0c7b2ad,ci,,,,,,,,,.ci/run on a clean checkout after the records of make signoff; 17 passed 0 failed in 15 min; top DEF byte-identical to top-route-55
-top-signoff-24,top,70f89f8,signoff,,,,,,,,,partial runs (lock design bench mutants; coverage) with the SRAM models of tb/models and bist_fault after packets; bench 16 of 16 in 12.0 s of simulation; mutants all 30 of 30 (from 29) and control 19 of 20; mutant 5 caught; lines 99.84% branches 99.55%; gatesim not run
-tile-route-13,tile,draft of c744084,final,12.8,0.0,6.1,,,5494.7,37759,64.5,first stitch branch: two BUFx24 at the clock pin with spines 0.216 um on M5 and 0.16 um on M6; port registers 88 to 98 ps at SS on the router's extraction and 104 to 134 ps on the sign-off's; tree skew bound 40 ps; hold bought after routing only; 1459 hold buffers 2.21%
-tile-signoff-14,tile,draft of c744084,signoff,,,-14.9,,,,,,whole run on route-13; FAIL slack (hold FF stitch_rx[244] to u_group[7].u_compare.received[20]; 154 ends) clocks (384 of 656 port registers off the mean at SS) sdc (stitch budgets against the mean); the sign-off reads the wide spines at the least width
-tile-cts-7,tile,draft of c744084,clock tree,,,,,,,,,branch trials on the placement of route-13 read on the sign-off's extraction (mean of early and late at SS): two BUFx24 at the pin 103 to 133 ps; one at the pin to two at the south edge 100 to 126; two at the south edge on the pin's net 84 to 111; the same with weaker leaves near the middle 100 to 111; roots at the halves' centres 122 to 130; a near and a far root per half 93 to 116
-tile-route-14,tile,c744084,final,14.2,0.0,5.0,,,5457.6,37360,64.0,stitch branch as built: the pin's net down the middle to two BUFx24 at the south edge and leaves sized by distance; port registers 91 to 122 ps at SS (early to late) and 55 to 87 at FF; other registers 172.4 ps at SS; 1263 hold buffers 1.99%; SLVT 7.7%; rebuilt byte for byte from c744084
-tile-signoff-15,tile,draft of 0154248,signoff,34.3,,4.6,,0,,37360,64.0,whole run on route-14 with the stitch budgets from a port register; FAIL clocks (512 of 656 port registers off the mean at SS) and sdc (stitch budgets 61 ps short against the mean); slack 45 of 45
-tile-signoff-16,tile,draft of 0154248,signoff,34.3,,4.6,,0,,37360,64.0,whole run on route-14 with --record; port registers under timing.offset and stitch budgets against the mean less 70 ps; SIGNOFF PASS; 27 passed; power 3.90 mW; ir 0.35% VSS at clkbuf_stitch_east; clock slew 50.6 ps at TT
-tile-signoff-17,tile,0154248,signoff,34.3,,4.6,,0,,37360,64.0,tile_shift.toml whole run on route-14; FAIL record only (no tile_shift row in runs/signoff.csv); 27 passed; power 2.74 mW
-tile-signoff-18,tile,0154248,signoff,34.3,,4.6,,0,,37360,64.0,tile_shift.toml whole run on route-14 with --record (first rows for tile_shift in runs/signoff.csv); SIGNOFF PASS; 27 passed; power 2.74 mW; ir 0.17% VSS
+top-signoff-24,top,cbb3841,signoff,,,,,,,,,partial runs (lock design bench mutants; coverage) with the SRAM models of tb/models and bist_fault after packets; bench 16 of 16 in 12.0 s of simulation; mutants all 30 of 30 (from 29) and control 19 of 20; mutant 5 caught; lines 99.84% branches 99.55%; gatesim not run
+tile-route-13,tile,draft of a7bae8f,final,12.8,0.0,6.1,,,5494.7,37759,64.5,first stitch branch: two BUFx24 at the clock pin with spines 0.216 um on M5 and 0.16 um on M6; port registers 88 to 98 ps at SS on the router's extraction and 104 to 134 ps on the sign-off's; tree skew bound 40 ps; hold bought after routing only; 1459 hold buffers 2.21%
+tile-signoff-14,tile,draft of a7bae8f,signoff,,,-14.9,,,,,,whole run on route-13; FAIL slack (hold FF stitch_rx[244] to u_group[7].u_compare.received[20]; 154 ends) clocks (384 of 656 port registers off the mean at SS) sdc (stitch budgets against the mean); the sign-off reads the wide spines at the least width
+tile-cts-7,tile,draft of a7bae8f,clock tree,,,,,,,,,branch trials on the placement of route-13 read on the sign-off's extraction (mean of early and late at SS): two BUFx24 at the pin 103 to 133 ps; one at the pin to two at the south edge 100 to 126; two at the south edge on the pin's net 84 to 111; the same with weaker leaves near the middle 100 to 111; roots at the halves' centres 122 to 130; a near and a far root per half 93 to 116
+tile-route-14,tile,a7bae8f,final,14.2,0.0,5.0,,,5457.6,37360,64.0,stitch branch as built: the pin's net down the middle to two BUFx24 at the south edge and leaves sized by distance; port registers 91 to 122 ps at SS (early to late) and 55 to 87 at FF; other registers 172.4 ps at SS; 1263 hold buffers 1.99%; SLVT 7.7%; rebuilt byte for byte from a7bae8f
+tile-signoff-15,tile,draft of bf092a2,signoff,34.3,,4.6,,0,,37360,64.0,whole run on route-14 with the stitch budgets from a port register; FAIL clocks (512 of 656 port registers off the mean at SS) and sdc (stitch budgets 61 ps short against the mean); slack 45 of 45
+tile-signoff-16,tile,draft of bf092a2,signoff,34.3,,4.6,,0,,37360,64.0,whole run on route-14 with --record; port registers under timing.offset and stitch budgets against the mean less 70 ps; SIGNOFF PASS; 27 passed; power 3.90 mW; ir 0.35% VSS at clkbuf_stitch_east; clock slew 50.6 ps at TT
+tile-signoff-17,tile,bf092a2,signoff,34.3,,4.6,,0,,37360,64.0,tile_shift.toml whole run on route-14; FAIL record only (no tile_shift row in runs/signoff.csv); 27 passed; power 2.74 mW
+tile-signoff-18,tile,bf092a2,signoff,34.3,,4.6,,0,,37360,64.0,tile_shift.toml whole run on route-14 with --record (first rows for tile_shift in runs/signoff.csv); SIGNOFF PASS; 27 passed; power 2.74 mW; ir 0.17% VSS
 top-groute-56,top,18e902f,global route,,,,,,,,,route stage of the release's clock tree stage (top-route-55's placement) run again to write its stitch paths; worst bit at each tile's best skew -23.3 to -25.7 ps
 top-cts-56,top,draft of 2fee3dc,clock tree,,,,,,,,,trunks of BUFx24 every 160 um; latest stitch registers +97.3 ps from the register mean before balance against +85.7 on the release; 29 ps slower than BUFx12f every 100 um; rejected
 top-groute-57,top,2fee3dc,global route,,,,,,,,,trunks of BUFx12f every 140 um with a BUFx24 split and balance on the stitch registers' own latency; 4 root delay cells against 9; trunks 0.33 to 0.35 ps per um at SS; worst bit at best skew -19.7 to -23.6 ps
@@ -176,11 +176,11 @@ top-slack-59,top,draft of 446ca6b,signoff,-61.2,,-0.8,,,,,,a second ECO clock ro
 top-slack-60,top,draft of d9a4807,signoff,-69.4,,-1.2,,,,,,tile on its stitch branch (tile-route-14) with the same top flow; register tree 56 ps slower on the new placement; tiles took up to four delay buffers; worst bit at best skew -20.9 to -30.9 ps
 top-slack-61,top,draft of d9a4807,signoff,-86.1,,1.1,,,,,,as top-slack-60 without the register tree's wire loop; worst bit at best skew -27.8 to -34.3 ps; the branch was taken out of the flow
 top-slack-62,top,36ef180,signoff,-36.8,,0.3,,,,,,release tile; trunks; wire loop; ECO aim 8 ps before the mean at FF; last hold repair allowed to take setup; 2048 incoming stitch ends miss (33.4 ns in all); worst bits -11.9 to -19.4 ps; at best skew -10.0 to -15.2 ps
-top-signoff-24,top,ef24c53,signoff,-75.0,-79720,0.6,,,,,,partial run (slack electrical sdc constrained exceptions) on route-55 rebuilt at ef24c53 (43530 cells and 5976.1 um2 as recorded); OPEN (slack); 4 passed; scan_en reaches the tile pins 0.47 to 3.43 ns after the port at SS
-top-route-56,top,9d9e380,final,-75.6,-85496.7,-9.7,,0,6011.8,43739,,scan_en on a buffered spine with a tap per tile pair and its buffers named like their nets; slack check alone: setup -55.8 ps over 2049 ends and hold -0.7 ps at FF on 4 incoming stitch ends of tile 1; the spine's wires were lost from the extracted parasitics
-top-route-57,top,draft of a52bb53,final,-75.6,-85496.7,-9.7,,0,6011.8,43739,,route-56 with the spine's buffers named apart from their nets; tile pins 195 to 492 ps after the port at SS; far tap inputs see edges up to 211 ps
-top-route-58,top,a52bb53,final,-83.5,-109892.2,-15.6,,0,6015.5,43342,,spine stages at most 80 um apart and band buffers beside the tile pins; tile pins 201 to 480 ps after the port at SS; spine edges at most 130 ps; hold cells 6.2%
-top-slack-58,top,a52bb53,signoff,-58.2,,1.1,,,,,,slack check alone on route-58; setup misses only on 2031 incoming stitch paths (71.3 ns in all); hold met in every mode; capture +247.5 ps at SS from scan_en
-top-signoff-25,top,a52bb53,signoff,-58.2,-71290,1.1,,,,,,partial run (slack electrical sdc constrained exceptions) on route-58; FAIL (sdc): scan_en's minimum read 0.16 ns after the mean in capture at SS; electrical constrained exceptions pass
-top-signoff-26,top,2855bba,signoff,-58.2,-71290,1.1,,,,,,partial run (slack electrical sdc constrained exceptions) on route-58 with scan_en's minimum less group 3's clock-cell latency; OPEN (slack); 4 passed; capture +246.7 ps at SS from scan_en
-checks-8,both,2855bba,checks,-57.1,,-1.0,,,,,,flat timing alone on route-58 (exports of top-slack-58) and tile-route-12; capture and shift pass at every corner (capture setup +246.7 +562.4 +682.2 ps); func SS setup -57.1 and FF hold -1.0 on incoming stitch paths; scan_en hold into tiles 6 and 7 +507.7 ps at SS and +342.2 ps at FF
+top-signoff-25,top,ef24c53,signoff,-75.0,-79720,0.6,,,,,,partial run (slack electrical sdc constrained exceptions) on route-55 rebuilt at ef24c53 (43530 cells and 5976.1 um2 as recorded); OPEN (slack); 4 passed; scan_en reaches the tile pins 0.47 to 3.43 ns after the port at SS
+top-route-56,top,1d52752,final,-75.6,-85496.7,-9.7,,0,6011.8,43739,,scan_en on a buffered spine with a tap per tile pair and its buffers named like their nets; slack check alone: setup -55.8 ps over 2049 ends and hold -0.7 ps at FF on 4 incoming stitch ends of tile 1; the spine's wires were lost from the extracted parasitics
+top-route-57,top,draft of 5861d99,final,-75.6,-85496.7,-9.7,,0,6011.8,43739,,route-56 with the spine's buffers named apart from their nets; tile pins 195 to 492 ps after the port at SS; far tap inputs see edges up to 211 ps
+top-route-58,top,5861d99,final,-83.5,-109892.2,-15.6,,0,6015.5,43342,,spine stages at most 80 um apart and band buffers beside the tile pins; tile pins 201 to 480 ps after the port at SS; spine edges at most 130 ps; hold cells 6.2%
+top-slack-63,top,5861d99,signoff,-58.2,,1.1,,,,,,slack check alone on route-58; setup misses only on 2031 incoming stitch paths (71.3 ns in all); hold met in every mode; capture +247.5 ps at SS from scan_en
+top-signoff-26,top,5861d99,signoff,-58.2,-71290,1.1,,,,,,partial run (slack electrical sdc constrained exceptions) on route-58; FAIL (sdc): scan_en's minimum read 0.16 ns after the mean in capture at SS; electrical constrained exceptions pass
+top-signoff-27,top,2e686b7,signoff,-58.2,-71290,1.1,,,,,,partial run (slack electrical sdc constrained exceptions) on route-58 with scan_en's minimum less group 3's clock-cell latency; OPEN (slack); 4 passed; capture +246.7 ps at SS from scan_en
+checks-8,both,2e686b7,checks,-57.1,,-1.0,,,,,,flat timing alone on route-58 (exports of top-slack-58) and tile-route-12; capture and shift pass at every corner (capture setup +246.7 +562.4 +682.2 ps); func SS setup -57.1 and FF hold -1.0 on incoming stitch paths; scan_en hold into tiles 6 and 7 +507.7 ps at SS and +342.2 ps at FF

@@ -97,7 +97,7 @@ The port registers' mean arrival (mean of early and late) fell from 151.7 to
 latest port register lie 10.0 ps at SS (100.7 to 110.7 ps) and 17.7 ps at FF
 (60.8 to 78.5 ps). The branch leads the tile's mean by 61 ps at SS.
 
-The layout is run ``tile-route-14``, made from commit ``c744084``. The whole
+The layout is run ``tile-route-14``, made from commit ``a7bae8f``. The whole
 sign-off run ``tile-signoff-16`` on it passed all 27 checks (``SIGNOFF
 PASS``), and so did the whole run of the shift workload's configuration,
 ``tile-signoff-18``.

@@ -45,7 +45,7 @@ Port to tile pin, late rise at SS, timed in OpenSTA on the top alone with
 the netlist and parasitics that the sign-off exported (the tile's view has
 ``scan_en`` as a pin without arcs). The "before" layout is ``top-route-55``
 rebuilt at commit ``ef24c53`` (43,530 cells, 5,976.1 um2, as recorded;
-``top-signoff-24``), the "after" layout ``top-route-58`` (``top-slack-58``).
+``top-signoff-25``), the "after" layout ``top-route-58`` (``top-slack-63``).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ The capture constraints first gave ``scan_en`` a minimum of group 0's register
 latency alone. The timer adds group 3's own latency up to its clock cell
 (176 ps at SS) to the launch of a port on that clock, and the sign-off read
 the port's minimum as 0.16 ns after the mean, over its limit of 0
-(``top-signoff-25``). The minimum now takes that latency off. With a minimum
+(``top-signoff-26``). The minimum now takes that latency off. With a minimum
 of 0 instead, the change would count from the bare group 3 edge and the
 ``scan_en`` hold of tiles 6 and 7 would miss by 69.4 ps at SS and 46.8 ps at
 FF (scratch copy of the constraints, flat timing).
@@ -199,7 +199,7 @@ Other results
 -------------
 
 The spine moved the rest of the layout. The top's sign-off on
-``top-route-58`` (``top-signoff-26``) passes electrical, sdc, constrained
+``top-route-58`` (``top-signoff-27``) passes electrical, sdc, constrained
 and exceptions, and its slack stays OPEN on the incoming stitch paths
 alone: -58.2 ps at SS over 2,031 ends (71.3 ns in all), against -75.0 ps over
 2,048 ends on ``top-route-55``, and hold is met in every mode at +1.1 ps.
