@@ -9,9 +9,11 @@ field, one per edge, and the copy on the facing edge of the neighbor field is
 this block turned by 180 degrees. You place it, connect its stitch, link,
 clock, reset, test and supply pins, and time it with the views listed below.
 
-The tile is signed off (``tile-signoff-12``). The top is not: its whole
-sign-off run ``top-signoff-22`` ends OPEN on setup at SS of the incoming
-stitch paths, listed under `Known limitations and misses`_.
+The tile is signed off (``tile-signoff-12``, and again on the same layout in
+``tile-signoff-19``). The top is not: its whole sign-off run ends OPEN on
+setup at SS of the incoming stitch paths, listed under `Known limitations and
+misses`_. The views handed off are those of release 1.0; the figures of the
+later layouts (commit ``165fa69``) are given beside them where they differ.
 
 Placement and orientation
 -------------------------
@@ -528,7 +530,10 @@ Known limitations and misses
 
 The figures below are those of the runs named. ``top-signoff-22`` is the
 whole sign-off run of ``make signoff`` on the layout of ``top-route-55``,
-rebuilt from a clean checkout of commit ``1bfed52``.
+rebuilt from a clean checkout of commit ``1bfed52`` (release 1.0).
+``top-signoff-28`` is a whole run on the layout that commit ``165fa69``
+builds, with the new trunks and ``scan_en`` spine, and ``checks-9`` the
+project checks on it.
 
 Timing and area
 ~~~~~~~~~~~~~~~
@@ -551,22 +556,26 @@ Timing and area
        worst bit of each tile, and hold is met first (specification, section
        Clocks, Stitch window budget).
      - ``top-signoff-22``
+   * - Top setup, ``func``, later layouts
+     - -34.3 ps at SS on ``stitch_rx_6[179]`` into ``u_tile_6``, 1,704
+       ends, 20.8 ns in all
+     - As above, at about 500 ps of latency: windows short by 9.0 to 16.7 ps
+       on the worst bit of each tile (record ``runs/top/stitch_clock.rst``)
+     - ``top-signoff-28``
    * - Flat timing across both levels, ``func``
      - -73.3 ps setup at SS and -1.1 ps hold at FF, the incoming stitch
-       paths
+       paths; on the later layouts -31.3 ps and -1.7 ps
      - As above; at FF the tile's netlist reads 1.7 ps worse than its view
-     - ``checks-7``
+     - ``checks-7``, ``checks-9``
    * - Flat timing across both levels, ``capture``
      - -771.0 ps setup at SS and -47.9 ps at TT, from ``scan_en`` into the
-       clock gates of tile 2
-     - ``scan_en`` is budgeted against the group 0 clock, and tile 2
-       captures with group 1, 2.5 ns later. The top's ``scan_en`` net takes
-       about 1.8 ns to tile 2 at SS. The tile's timing view has no
-       ``scan_en`` arc, so the sign-off does not see the path. Change
-       ``scan_en`` at least 2.5 ns before the group 1 edge that follows
-       the group 0 edge until this is fixed, as the *Interface* page's
-       protocol (a change in the group 3 cycle) already does.
-     - ``checks-7``
+       clock gates of tile 2; met on the later layouts
+     - On release 1.0's layout the top's ``scan_en`` net, buffered by repair,
+       took about 1.8 ns to tile 2 at SS. The later layouts carry it on a
+       spine that reaches every tile pin within 0.5 ns. On release 1.0,
+       change ``scan_en`` only in the group 3 cycle, as the *Interface*
+       page's protocol does.
+     - ``checks-7``, ``checks-9``
 
 Hold is met in every mode at every corner, and the outgoing stitch ports
 meet their budget. At SS the incoming stitch paths meet setup only if each
@@ -587,13 +596,15 @@ Bench
      - The link's reset latency, within the limits that the bench checks
      - Rule checked in every bench run
    * - BIST of a failing SRAM
-     - Checked beside the sign-off only
-     - The sign-off's bench takes the kit's SRAM models, which hold no
-       fault. ``make bench-extra`` checks the fail flag and the first failing
-       address of each BIST against a stuck bit in the bench's own models.
-       The sign-off's surviving mutant in ``u_log_bist.first_fail`` stays,
-       since its bench cannot show it.
-     - ``make bench-extra``; mutants in ``top-signoff-22``
+     - Checked beside the sign-off on release 1.0; in the sign-off's bench
+       since
+     - Release 1.0's sign-off bench took the kit's SRAM models, which hold no
+       fault, so its mutant in ``u_log_bist.first_fail`` survived. The
+       sign-off now takes the bench's own SRAM models with a stuck bit, and
+       its ``packets`` run also runs the failing-SRAM case, which catches
+       that mutant.
+     - ``make bench-extra``; mutants in ``top-signoff-22`` and
+       ``top-signoff-28``
    * - ``TIMEOUT`` of 0
      - Not tested
      - A sequencer that counted it down anyway would time out only after

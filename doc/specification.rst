@@ -453,11 +453,16 @@ Port budgets
      - ``core_clk``
      - 357 ps
      - 357 ps
-   * - ``scan_in``, ``scan_en``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - ``shift``, ``capture``
      - ``shift_g0``
      - 1.0 ns
      - 1.5 ns
+   * - ``scan_en``
+     - ``capture``
+     - ``shift_g3``, the cycle that its edge begins
+     - 1.0 ns
+     - 1.5 ns to group 0, more to the later groups (section Test)
    * - ``scan_phase``
      - ``shift``, ``capture``
      - ``test_clk``

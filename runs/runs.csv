@@ -184,3 +184,8 @@ top-slack-63,top,5861d99,signoff,-58.2,,1.1,,,,,,slack check alone on route-58; 
 top-signoff-26,top,5861d99,signoff,-58.2,-71290,1.1,,,,,,partial run (slack electrical sdc constrained exceptions) on route-58; FAIL (sdc): scan_en's minimum read 0.16 ns after the mean in capture at SS; electrical constrained exceptions pass
 top-signoff-27,top,2e686b7,signoff,-58.2,-71290,1.1,,,,,,partial run (slack electrical sdc constrained exceptions) on route-58 with scan_en's minimum less group 3's clock-cell latency; OPEN (slack); 4 passed; capture +246.7 ps at SS from scan_en
 checks-8,both,2e686b7,checks,-57.1,,-1.0,,,,,,flat timing alone on route-58 (exports of top-slack-58) and tile-route-12; capture and shift pass at every corner (capture setup +246.7 +562.4 +682.2 ps); func SS setup -57.1 and FF hold -1.0 on incoming stitch paths; scan_en hold into tiles 6 and 7 +507.7 ps at SS and +342.2 ps at FF
+top-slack-64,top,165fa69,signoff,-34.3,,0.4,,,,,,slack check alone on the layout with the trunks, the wire loop, the early balance and the scan_en spine (build t10); 1704 of 2048 incoming stitch ends miss, 20.8 ns in all; worst bits -9.0 to -16.7 ps; at best skew -4.8 to -9.7 ps
+tile-signoff-19,tile,165fa69,signoff,26.0,,4.2,,0,5458.8,37411,64.0,whole run on tile-route-12 rebuilt byte for byte; SIGNOFF PASS; 28 passed; power 3.93 mW; ir 0.24%; mutants 30 of 30 and 20 of 20; coverage 100% and 99.35%
+tile-signoff-20,tile,165fa69,signoff,26.0,,4.2,,0,5458.8,37411,64.0,tile_shift.toml whole run on tile-route-12; SIGNOFF PASS; 28 passed; record passed on the shift rows of runs/signoff.csv; power 2.74 mW; ir 0.19%
+top-signoff-28,top,165fa69,signoff,-34.3,-20840,0.4,,0,5992.5,43077,,whole run with --record on the layout of top-slack-64; FAIL levels (the tile's run beside it was partial, so no run had judged the tile's GDS) and OPEN slack; 27 passed; power read without the tiles' own (34.76 mW); ir 1.39%; clock slew 32.5 ps; mutants 30 of 30 and 19 of 20; coverage 99.84% and 99.55%; drc on 471 of 2355 windows
+top-signoff-29,top,165fa69,signoff,,,,,,,,,power ir levels again with --record against the tile's whole run tile-signoff-19; all pass; power 66.23 mW; ir 1.40% VDD and 0.89% VSS at the fail log SRAM
