@@ -191,9 +191,9 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 The clock of a stitch path passes these segments. The table gives the plan of
-this release and the latencies measured on its layout (``t8``, read by the
-sign-off's extraction, tile 0 and the budgets' reference register), in ps,
-early and late with the 5% derates.
+this release and the latencies measured on the layout of run
+``top-slack-62`` (read by the sign-off's extraction, tile 0 and the budgets'
+reference register), in ps, early and late with the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +338,8 @@ and predicted about +23 ps at the sign-off. Near each tile's best skew, hold
 at FF trades through skew at about 1.35 ps of setup per ps rather than 2.3, so
 the same plan was worth about +9 to +11 ps. As built, with about 45 to 50 ps
 less on the reference side and 30 to 35 ps less on the tiles' side, the worst
-bits read -11.9 to -19.4 ps, and -10.0 to -15.2 ps at each tile's best skew,
-on the sign-off's extraction of layout ``t8``. A layout must reach +10 ps
+bits read -9.0 to -16.7 ps, and -4.8 to -9.7 ps at each tile's best skew, in
+the whole sign-off run ``top-signoff-28``. A layout must reach +10 ps
 there. Latency grew by about 8% from the clock tree stage's global routes to
 the sign-off's extraction on the first release's layout, which costs about
 12 ps of window at 400 ps, so a layout is routed for sign-off only when every

@@ -1,6 +1,53 @@
 Project checks on the final layouts
 ===================================
 
+Layouts of the new stitch clock and scan enable spine
+-----------------------------------------------------
+
+The checks ran (run ``checks-9``) on the layouts of ``tile-signoff-19`` (the
+release tile, ``tile-route-12``, rebuilt byte for byte) and
+``top-signoff-28`` (the top of commit ``165fa69``, with the new trunks, the
+register tree's wire loop and the ``scan_en`` spine). Flat timing took 54
+minutes at two threads, one session after the other.
+
+.. code-block:: sh
+
+   make -k project-checks CHECK_BUILD=build/checks9 CHECK_TOP_OUT=build/so_top10 \
+     CHECK_TILE_OUT=build/so_tile CHECK_THREADS=2
+
+.. code-block:: text
+
+   RESET-X PASS: no control output unknown in 64 cycles
+   SHIFT-SIM PASS: 98 chains returned 64 bits each after their length
+   ROW-SKEW PASS: SS skew 23.9 ps across the row, within 120 ps
+   ROW-SKEW PASS: TT skew 17.5 ps across the row, within 120 ps
+   ROW-SKEW PASS: FF skew 16.0 ps across the row, within 120 ps
+   VT-SHARE PASS: SLVT at most 32% at every level (whole design 9.38%)
+   HOLD-AREA PASS: hold buffers under 7% of cell area at every level, which bounds each mode (func,shift,capture)
+   FLAT-TIMING FAIL: func/SS setup -31.3 ps
+   FLAT-TIMING PASS: func/TT setup and hold met
+   FLAT-TIMING FAIL: func/FF hold -1.7 ps
+   FLAT-TIMING PASS: shift/SS setup and hold met
+   FLAT-TIMING PASS: shift/TT setup and hold met
+   FLAT-TIMING PASS: shift/FF setup and hold met
+   FLAT-TIMING PASS: capture/SS setup and hold met
+   FLAT-TIMING PASS: capture/TT setup and hold met
+   FLAT-TIMING PASS: capture/FF setup and hold met
+
+The tile's netlist and parasitics came from a slack-only run of the tile
+beside its whole run, on the same layout. Hold cells take 6.06% of the top's
+cell area (4,639 cells) and 2.07% of the tile's; SLVT 23.68% of the top's
+instances and 7.33% of the tile's. The ``func`` misses are the incoming stitch
+paths of the top's sign-off (-34.3 ps there, -31.3 ps through the tiles'
+netlists; at FF the netlist reads hold 1.7 ps short where the view reads
++0.4 ps). ``scan_en`` meets every group in ``capture``: its worst setup at SS is
++188.5 ps into one of the top's own relay registers (group 0) and +3216.0 ps
+into tile 2's clock gates (group 1), where ``checks-7`` read -771.0 ps. The
+clock-slew check measured every clock pin and judged none, since no
+constraint sets a clock-path slew limit; the worst are 122.8 ps at SS at the
+input of a trunk's split (``tile_trunk_1_split/A``), against 101 ps at a
+trunk's tile buffer on release 1.0, and 51.7 ps in the tiles.
+
 Release layouts
 ---------------
 

@@ -189,3 +189,6 @@ tile-signoff-19,tile,165fa69,signoff,26.0,,4.2,,0,5458.8,37411,64.0,whole run on
 tile-signoff-20,tile,165fa69,signoff,26.0,,4.2,,0,5458.8,37411,64.0,tile_shift.toml whole run on tile-route-12; SIGNOFF PASS; 28 passed; record passed on the shift rows of runs/signoff.csv; power 2.74 mW; ir 0.19%
 top-signoff-28,top,165fa69,signoff,-34.3,-20840,0.4,,0,5992.5,43077,,whole run with --record on the layout of top-slack-64; FAIL levels (the tile's run beside it was partial, so no run had judged the tile's GDS) and OPEN slack; 27 passed; power read without the tiles' own (34.76 mW); ir 1.39%; clock slew 32.5 ps; mutants 30 of 30 and 19 of 20; coverage 99.84% and 99.55%; drc on 471 of 2355 windows
 top-signoff-29,top,165fa69,signoff,,,,,,,,,power ir levels again with --record against the tile's whole run tile-signoff-19; all pass; power 66.23 mW; ir 1.40% VDD and 0.89% VSS at the fail log SRAM
+top-signoff-30,top,165fa69,signoff,,,,,,,,,top_shift.toml partial run (power ir) on the layout of top-signoff-28 against the tile's whole run; power 53.77 mW; ir 0.99% VDD and 0.63% VSS at the fail log SRAM
+checks-9,both,165fa69,checks,-31.3,,-1.7,,,,,,project checks on the layouts of tile-signoff-19 and top-signoff-28; reset-x shift-sim row-skew vt-share hold-area clock-slew pass; flat timing fails only in func (SS -31.3 and FF hold -1.7 on the incoming stitch paths); shift and capture met at every corner; scan_en worst setup +188.5 ps at SS; row skew 23.9/17.5/16.0 ps; SLVT top 23.7%; hold cells top 6.06%; chains 614 to 689
+ci-1b67e66,both,1b67e66,ci,,,,,,,,,.ci/run on a clean checkout; 17 passed 0 failed in 17 min

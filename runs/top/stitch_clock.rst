@@ -63,6 +63,13 @@ changed tile view).
      - -36.8 ps
      - +0.3 ps
      - -10.0 to -15.2 ps
+   * - ``top-slack-64``
+     - as ``top-slack-62``, with the ``scan_en`` spine (record
+       ``scan_enable.rst``) and the top placed again; the layout of
+       ``top-signoff-28``
+     - -34.3 ps
+     - +0.4 ps
+     - -4.8 to -9.7 ps
 
 Rejected on the way, each for a cause read in its log: a BUFx24 every 160 um
 (``top-cts-56``; below about 46 fF a BUFx24 is slower than a BUFx12f, 27.6
@@ -91,38 +98,62 @@ best skew:
      - Release, as built
      - ``top-slack-62``, as built
      - ``top-slack-62``, best skew
+     - ``top-slack-64``, as built
+     - ``top-slack-64``, best skew
    * - 0
      - -23.4
      - -15.0
      - -14.0
+     - -11.7
+     - -6.0
    * - 1
      - -21.9
      - -19.4
      - -15.2
+     - -9.9
+     - -6.6
    * - 2
      - -29.4
      - -15.6
      - -11.3
+     - -9.0
+     - -8.3
    * - 3
      - -31.4
      - -14.8
      - -11.8
+     - -9.3
+     - -6.7
    * - 4
      - -31.4
      - -14.9
      - -13.1
+     - -9.8
+     - -6.0
    * - 5
      - -30.0
      - -17.5
      - -13.9
+     - -12.6
+     - -4.8
    * - 6
      - -24.5
      - -16.2
      - -10.7
+     - -11.4
+     - -8.6
    * - 7
      - -26.0
      - -11.9
      - -10.0
+     - -16.7
+     - -9.7
+
+The median bit of most tiles has a positive window on ``top-slack-64`` (+2.0
+to +6.2 ps, tiles 2 and 6 -0.5 and -2.5 ps); the placement around the spine
+moved the data paths by a few ps, which is within the run-to-run spread of
+this class. The reference register there arrives at 477.9 / 546.7 ps at SS and
+336.8 / 385.1 ps at FF.
 
 Segments against the plan
 -------------------------
@@ -224,9 +255,10 @@ corners together.
 What stays open
 ---------------
 
-The incoming stitch paths miss by 36.8 ps at SS (hold met), against 75.0 ps
-in the first release; their windows are 10 to 15 ps short at each tile's best
-skew. Two changes remain that this round did not make: a register tree of the
+The incoming stitch paths miss by 34.3 ps at SS (hold met) in the whole
+sign-off run ``top-signoff-28``, against 75.0 ps in the first release; their
+windows are 9.0 to 16.7 ps short as built and 4.8 to 9.7 ps at each tile's
+best skew. Two changes remain that this round did not make: a register tree of the
 top built like the trunks, equal paths of repeated wire from the center to
 taps along the band, which would both cut the reference side toward the tiles'
 latency and make it track them from SS to FF; and the tile's branch on such a
