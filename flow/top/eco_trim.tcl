@@ -1,11 +1,16 @@
 # Top hold trim on exact wires
 
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/eco_common.tcl
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* SDFL* ICG* DHL* DLL*}
-hold_cells_lvt
+# The cells that the repairs may use; the fit below opens more for a while.
+proc session_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* SDFL* ICG* DHL* DLL*}
+  hold_cells_lvt
+}
+session_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 if {[info exists ::env(TOP_PLACE_SETTINGS)]} {
   source $::env(TOP_PLACE_SETTINGS)
@@ -64,33 +69,38 @@ proc only_load {net} {
 }
 
 # Group the hold cells by the end that they pad
-# Each chain of single-load buffers is followed to the pin that ends it.
-set chains {}
-set end_pins {}
-foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  set end ""
-  while {$end eq ""} {
-    lassign [only_load $net] kind load
-    if {$kind eq ""} break
-    if {$kind eq "port"} {
-      set end $load
-      set pin [sta::find_pin $load]
-      break
+# Each chain of single-load buffers is followed to the pin that ends it. The
+# result maps each end to its hold cells and to its timing pin.
+proc hold_chains {} {
+  set chains {}
+  set end_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set end ""
+    while {$end eq ""} {
+      lassign [only_load $net] kind load
+      if {$kind eq ""} break
+      if {$kind eq "port"} {
+        set end $load
+        set pin [sta::find_pin $load]
+        break
+      }
+      set cell [$load getInst]
+      if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+        set net [[$cell findITerm Y] getNet]
+        continue
+      }
+      set end [$cell getName]/[[$load getMTerm] getName]
+      set pin [[sta::find_instance [$cell getName]] find_pin [[$load getMTerm] getName]]
     }
-    set cell [$load getInst]
-    if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
-      set net [[$cell findITerm Y] getNet]
-      continue
-    }
-    set end [$cell getName]/[[$load getMTerm] getName]
-    set pin [[sta::find_instance [$cell getName]] find_pin [[$load getMTerm] getName]]
+    if {$end eq ""} continue
+    dict lappend chains $end $inst
+    dict set end_pins $end $pin
   }
-  if {$end eq ""} continue
-  dict lappend chains $end $inst
-  dict set end_pins $end $pin
+  list $chains $end_pins
 }
+lassign [hold_chains] chains end_pins
 
 # Trim each end down to the floor
 # A hold cell goes while the end's hold slack at FF, less the cell's least
@@ -115,19 +125,121 @@ if {[llength $trimmed] > 0} {
   remove_buffers [lmap inst $trimmed { sta::find_instance [$inst getName] }]
 }
 
+# Fit the cells of the incoming stitch paths
+# Hold cells come in steps of 10 to 20 ps at FF, so an end that lacks a few ps
+# gets a whole cell. On the layout of top-signoff-28 the worst incoming bit
+# kept 14.4 ps of hold slack at FF behind its one cell, which cost it about
+# 33 ps of setup at SS. Each incoming path, from its port to the tile's pin,
+# is fitted to a hold slack target in two steps. A hold cell goes where the
+# end's hold slack less the cell's least delay stays at the target. Then each
+# cell on the path takes, of the kit's cells of its kind in the three
+# thresholds, the one that leaves the end the most setup slack with its hold
+# slack at the target or above; where none reaches the target, the one that
+# gives the most hold. Hold cells choose among the delay buffers, the port's
+# buffer among buffers of up to six fingers, so that a path whose last hold
+# cell goes can take the few ps that it still needs there: a hold cell goes
+# where that leaves the end up to 5 ps short of the target, and the ends that
+# stay short are repaired. The smallest delay buffer gives about 9 ps at FF,
+# and on the first fitted layout (top-slack-65) the worst incoming bits kept 7
+# to 10 ps of hold slack behind one. The cells differ in width by four sites
+# at most, so the wires around them barely move.
+proc fit_cell {inst pin menu target} {
+  set name [$inst getName]
+  set have [[$inst getMaster] getName]
+  set best ""
+  set best_setup -1e30
+  set best_hold -1e30
+  foreach cell [concat [list $have] $menu] {
+    replace_cell $name $cell
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold >= $target} {
+      if {$best_hold < $target || $setup > $best_setup + 0.05} {
+        lassign [list $cell $setup $hold] best best_setup best_hold
+      }
+    } elseif {$best_hold < $target && $hold > $best_hold} {
+      lassign [list $cell $setup $hold] best best_setup best_hold
+    }
+  }
+  replace_cell $name $best
+  if {$best ne $have} { lappend ::fitted $inst }
+}
+
+proc fit_stitch_rx {target} {
+  set delay_menu {}
+  foreach base {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    foreach vt {SL L R} { lappend delay_menu ${base}_ASAP7_75t_$vt }
+  }
+  set port_menu {}
+  foreach base {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f} {
+    foreach vt {SL L R} { lappend port_menu ${base}_ASAP7_75t_$vt }
+  }
+  unset_dont_use [concat $delay_menu $port_menu]
+  set port_reach 5.0
+  set paths [stitch_rx_paths]
+  set removed {}
+  dict for {end path} $paths {
+    lassign $path pin cells
+    set hold [get_property $pin slack_min]
+    foreach inst $cells {
+      if {![string match hold* [$inst getName]]} continue
+      set early [least_delay $inst]
+      if {$hold - $early < $target - $port_reach} continue
+      lappend removed [$inst getName]
+      set hold [expr {$hold - $early}]
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers [lmap name $removed { sta::find_instance $name }]
+  }
+  set before 0.0
+  set after 0.0
+  set ::fitted {}
+  dict for {end path} [stitch_rx_paths] {
+    lassign $path pin cells
+    set before [expr {$before + [get_property $pin slack_max]}]
+    foreach inst $cells {
+      set menu [expr {[string match hold* [$inst getName]] ? $delay_menu : $port_menu}]
+      fit_cell $inst $pin $menu $target
+    }
+    set after [expr {$after + [get_property $pin slack_max]}]
+  }
+  session_dont_use
+  legalize_only $::fitted
+  top_repair_hold $target
+  set worst {}
+  dict for {end path} [stitch_rx_paths] {
+    set pin [lindex $path 0]
+    set tile [lindex [split $end /] 0]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![dict exists $worst $tile]} { dict set worst $tile [list $setup $hold] }
+    lassign [dict get $worst $tile] least_setup least_hold
+    dict set worst $tile [list [expr {min($setup, $least_setup)}] [expr {min($hold, $least_hold)}]]
+  }
+  dict for {tile slacks} $worst {
+    puts [format "eco trim: %s incoming setup %.1f ps, hold %.1f ps at worst" $tile {*}$slacks]
+  }
+  puts [format "eco trim: %d hold cells go and %d cells are fitted on %d incoming stitch paths, %.1f ps of setup in all after the cuts" \
+    [llength $removed] [llength $::fitted] [dict size $paths] [expr {$after - $before}]]
+}
+
 # Repair what still misses
 # The first round repairs the ends that miss. The second brings every end up
 # to 1 ps, since the first round's routing moved some by up to 3 ps and this
 # session reads up to 0.6 ps better than the sign-off. Brought up to the floor
 # instead, the incoming stitch paths took 19 ps more setup at SS. Hold is met
 # first on the incoming stitch paths, whose setup misses, so this repair may
-# take their setup.
+# take their setup. The fit then sets the incoming paths' cells.
 if {$::env(STAGE_TRIM)} {
   top_repair_hold $floor
 } else {
   repair_timing -hold -hold_margin 1.0 -allow_setup_violations
 }
 report_worst_slack -min -digits 1
+fit_stitch_rx [expr {$::env(STAGE_TRIM) ? $floor : 1.5}]
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
 
 # Place and route the edits
 puts "eco trim: edits routed: [route_edits [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]]"

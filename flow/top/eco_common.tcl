@@ -1,0 +1,57 @@
+# Top ECO helpers
+
+# Walk the incoming stitch paths
+# Each stitch_rx port leads through single-load buffers (the port buffer and
+# any hold cells) to a tile's pin. The result maps each tile pin's name to its
+# timing pin and the cells on the way.
+proc stitch_rx_paths {} {
+  set paths {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match stitch_rx_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set cells {}
+    set end ""
+    while {1} {
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if {[llength $loads] != 1} break
+      set load [lindex $loads 0]
+      set inst [$load getInst]
+      if {[$inst isBlock]} {
+        set end [$inst getName]/[[$load getMTerm] getName]
+        set pin [[sta::find_instance [$inst getName]] find_pin [[$load getMTerm] getName]]
+        break
+      }
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+      lappend cells $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+    if {$end ne ""} { dict set paths $end [list $pin $cells] }
+  }
+  return $paths
+}
+
+# Legalize the given cells alone
+# A wider cell may overlap its neighbour. Every other cell is locked while the
+# rows are legalized, so that only the given cells move; the port buffers,
+# which are firm, are freed for it and made firm again. Fill cells go first;
+# the rows are filled again at the end.
+proc legalize_only {cells} {
+  remove_fillers
+  set locked {}
+  set moving [dict create]
+  foreach inst $cells { dict set moving $inst 1 }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $moving $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set firm {}
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] ne "FIRM"} continue
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst $firm { $inst setPlacementStatus FIRM }
+}
