@@ -12,6 +12,7 @@ if {[info exists ::env(TOP_PLACE_SETTINGS)]} {
 source $::env(TOP_HOOKS)
 source $::env(EDIT_HOOKS)
 source [file dirname [info script]]/clock_arrivals.tcl
+source [file dirname [info script]]/eco_common.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -26,6 +27,11 @@ read_sdc $::env(TOP_SDC)
 read_wires
 read_sdc $::env(TOP_SDC)
 read_wires
+
+# Take the flow's stitch hold margin out
+# The flow constraints pad the incoming stitch paths by 10 ps for the router's
+# extraction, which these wires do not need.
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports stitch_rx_*]
 
 # Measure each tile's stitch registers against the registers' mean at FF
 set tile_tree [tile_insertion {SS FF}]
@@ -63,40 +69,145 @@ dict for {tile offset} $offsets {
     [llength [expr {[dict exists $tile_buffers $tile] ? [dict get $tile_buffers $tile] : {}}]]]
 }
 
+# Find each tile's best skew on its incoming stitch paths
+# A bit's window is its setup slack at SS without its hold cells, less 2.3
+# times the hold that it lacks at FF without them, since the trim stage buys
+# that hold with delay cells that cost about 2.3 times their FF delay at SS. A
+# tile clocked s ps later at SS gains s ps of setup on each incoming bit and
+# loses about 0.74 s of hold at FF (the trunks' ratio). Each tile's skew is the
+# one that gives its worst bit the widest window. The outgoing stitch paths
+# keep 90 ps or more of window and are left out. With one aim for all tiles,
+# the sign-off's windows on the layout of top-slack-67 put the tiles' best
+# skews 2.3 ps early to 7.5 ps late of where they were built.
+proc cell_delay {inst side} {
+  set name [$inst getName]
+  set times {}
+  foreach pin {A Y} {
+    set pin [get_pins $name/$pin]
+    if {$side eq "max"} {
+      lappend times [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    } else {
+      lappend times [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+    }
+  }
+  expr {[lindex $times 1] - [lindex $times 0]}
+}
+proc best_skews {} {
+  set bits {}
+  dict for {end path} [stitch_rx_paths] {
+    lassign $path pin cells
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    foreach inst $cells {
+      if {![string match hold* [$inst getName]]} continue
+      set setup [expr {$setup + [cell_delay $inst max]}]
+      set hold [expr {$hold - [cell_delay $inst min]}]
+    }
+    dict lappend bits [lindex [split $end /] 0] [list $setup $hold]
+  }
+  set skews {}
+  dict for {tile rows} $bits {
+    set best {}
+    for {set step -120} {$step <= 120} {incr step} {
+      set skew [expr {$step / 2.0}]
+      set worst 1e9
+      foreach row $rows {
+        lassign $row setup hold
+        set worst [expr {min($worst, $setup + $skew + 2.3 * min($hold - 0.74 * $skew, 0.0))}]
+      }
+      if {![llength $best] || $worst > [lindex $best 1]} { set best [list $skew $worst] }
+    }
+    dict set skews $tile $best
+  }
+  return $skews
+}
+set targets {}
+set skews [best_skews]
+dict for {tile best} $skews {
+  lassign $best skew worst
+  set offset [dict get $offsets $tile]
+  dict set targets $tile [expr {$offset + 0.74 * $skew}]
+  puts [format "eco clock: %s best skew %+.1f ps at SS, worst bit %.1f ps at it; aim %+.1f ps from the mean at FF" \
+    $tile $skew $worst [dict get $targets $tile]]
+}
+
+# Measure how far each tile's clock driver can move it
+# The cell that drives each tile's clock pin may take any of the strong
+# buffers in the three thresholds. Each is tried in place and the tile's
+# arrival at FF read, which gives the room that the last step below has on
+# either side; the trunks' last drivers are held from the repairs and are
+# freed for the swaps alone.
+set trim_menu {}
+foreach base {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
+  foreach vt {SL L R} { lappend trim_menu ${base}_ASAP7_75t_$vt }
+}
+proc clock_driver {tile} {
+  [[[[ord::get_db_block] findInst $tile] findITerm clk] getNet] getFirstOutput
+}
+proc try_drivers {tile cells} {
+  set inst [[clock_driver $tile] getInst]
+  set name [$inst getName]
+  set have [[$inst getMaster] getName]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set arrivals {}
+  foreach cell [concat [list $have] $cells] {
+    replace_cell $name $cell
+    dict set arrivals $cell [rise_arrival core_clk [get_pins $tile/clk] FF]
+  }
+  replace_cell $name $have
+  $inst setDoNotTouch $held
+  list $inst $have $arrivals
+}
+set room {}
+foreach tile [dict keys $targets] {
+  lassign [try_drivers $tile $trim_menu] inst have arrivals
+  set base [dict get $arrivals $have]
+  set deltas [lmap time [dict values $arrivals] { expr {$time - $base} }]
+  dict set room $tile [list [tcl::mathfunc::min {*}$deltas] [tcl::mathfunc::max {*}$deltas]]
+  puts [format "eco clock: %s clock driver moves it %+.1f to %+.1f ps at FF" $tile {*}[dict get $room $tile]]
+}
+
 # Choose the buffers to add and take out
 # A root buffer makes every register later and so every tile earlier against
-# them; a buffer at a tile's pin makes that tile later. The aim is each tile's
-# stitch registers 8 ps before the registers' mean at FF, counted with their
-# own mean latency. With the register tree behind its wire loop, the windows of
-# the sign-off's reading were widest 8 to 16 ps before the mean at FF, since
-# the incoming paths are bound by hold there. Of the choices that come as near
-# as the best, the one with the fewest root buffers wins, since each adds
-# latency.
-set aim -8.0
+# them; a buffer at a tile's pin makes that tile later. Each choice is judged
+# by the window that it leaves the worst tile: the tile's worst bit at its
+# best skew, less a ps for each ps at SS by which its aim lies outside the
+# room of its clock driver, less 3 ps for each buffer of latency on either
+# side of its paths. Each buffer adds about 15 ps at SS, whose early and late
+# arrivals lie about 12% apart and cost their spread at SS and 2.3 times that
+# at FF. Chosen only to reach each tile's aim, four root buffers and two more
+# at some tiles took the worst tile's worst bit at its best skew from -16.0 ps
+# (top-slack-71, one root buffer) to -21.7 ps (top-slack-72).
+set lost_per_buffer 3.0
 set best {}
 for {set roots 0} {$roots <= 4} {incr roots} {
-  set worst 0.0
+  set worst 1e9
   set plan {}
   dict for {tile offset} $offsets {
+    lassign [dict get $room $tile] low high
     set have [expr {[dict exists $tile_buffers $tile] ? [llength [dict get $tile_buffers $tile]] : 0}]
     set chosen 0
-    set error 1e9
+    set window -1e9
     for {set change [expr {-$have}]} {$change <= 3} {incr change} {
-      set moved [expr {abs($offset - $roots * $root_step + $change * $tile_step - $aim)}]
-      if {$moved < $error} {
-        set error $moved
+      set gap [expr {[dict get $targets $tile] - ($offset - $roots * $root_step + $change * $tile_step)}]
+      set outside [expr {max($low - $gap, $gap - $high, 0.0) / 0.74}]
+      set left [expr {[lindex [dict get $skews $tile] 1] - $outside - $lost_per_buffer * ($roots + $change)}]
+      if {$left > $window + 0.01} {
+        set window $left
         set chosen $change
       }
     }
     dict set plan $tile $chosen
-    set worst [expr {max($worst, $error)}]
+    set worst [expr {min($worst, $window)}]
   }
-  if {![llength $best] || $worst < [lindex $best 0] - 2.0} {
+  puts [format "eco clock: %d root buffers leave the worst tile %.1f ps of window" $roots $worst]
+  if {![llength $best] || $worst > [lindex $best 0] + 0.5} {
     set best [list $worst $roots $plan]
   }
 }
 lassign $best worst roots plan
-puts [format "eco clock: %d root buffers of %.1f ps, tile buffers of %.1f ps, worst tile %.1f ps from the aim" \
+puts [format "eco clock: %d root buffers of %.1f ps, tile buffers of %.1f ps, worst tile's window %.1f ps by estimate" \
   $roots $root_step $tile_step $worst]
 
 # Make the changes
@@ -122,6 +233,28 @@ dict for {tile change} $plan {
 if {[llength $removed]} {
   remove_buffers $removed
 }
+
+# Trim each tile's clock to its aim
+# The buffers come in steps of about 10 ps at FF. The cell that drives each
+# tile's clock pin then takes the one of the buffers above that brings the
+# tile nearest its aim at FF.
+set mean [register_mean FF]
+set trimmed {}
+foreach tile [dict keys $targets] {
+  lassign [try_drivers $tile $trim_menu] inst have arrivals
+  set best {}
+  dict for {cell time} $arrivals {
+    set error [expr {abs($time + [dict get $tile_tree FF] - $mean - [dict get $targets $tile])}]
+    if {![llength $best] || $error < [lindex $best 1] - 0.1} { set best [list $cell $error] }
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [$inst getName] [lindex $best 0]
+  $inst setDoNotTouch $held
+  lappend trimmed $inst
+  puts [format "eco clock: %s clock driven by %s, %.1f ps from its aim at FF" $tile {*}$best]
+}
+legalize_only $trimmed
 puts "eco clock: edits routed: [route_edits [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]]"
 
 # Save checkpoint
