@@ -96,7 +96,8 @@ $(TOP_STAMPS)/route: $(TOP_CTS) FORCE
 
 $(TOP_STAMPS)/eco: $(TOP_ROUTE) FORCE
 	@$(STAMP) $@ $(TOP_ROUTE) $(TOP_TILE_VIEWS) $(TOP_TILE_PORTS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/eco.tcl \
-	  flow/top/extract.tcl flow/top/eco_clock.tcl flow/top/clock_arrivals.tcl flow/top/eco_trim.tcl tools/eco_hooks.tcl tools/top.mk \
+	  flow/top/extract.tcl flow/top/eco_clock.tcl flow/top/clock_arrivals.tcl flow/top/eco_common.tcl flow/top/eco_trim.tcl \
+	  tools/eco_hooks.tcl tools/top.mk \
 	  tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
 
 $(TOP_STAMPS)/final: $(TOP_ECO) FORCE
