@@ -192,3 +192,17 @@ top-signoff-29,top,165fa69,signoff,,,,,,,,,power ir levels again with --record a
 top-signoff-30,top,165fa69,signoff,,,,,,,,,top_shift.toml partial run (power ir) on the layout of top-signoff-28 against the tile's whole run; power 53.77 mW; ir 0.99% VDD and 0.63% VSS at the fail log SRAM
 checks-9,both,165fa69,checks,-31.3,,-1.7,,,,,,project checks on the layouts of tile-signoff-19 and top-signoff-28; reset-x shift-sim row-skew vt-share hold-area clock-slew pass; flat timing fails only in func (SS -31.3 and FF hold -1.7 on the incoming stitch paths); shift and capture met at every corner; scan_en worst setup +188.5 ps at SS; row skew 23.9/17.5/16.0 ps; SLVT top 23.7%; hold cells top 6.06%; chains 614 to 689
 ci-1b67e66,both,1b67e66,ci,,,,,,,,,.ci/run on a clean checkout; 17 passed 0 failed in 17 min
+top-slack-65,top,draft of 071e466,signoff,-24.2,-11300,0.3,,,,,,slack check alone on the layout of top-slack-64 (build t10) with its ECO run again and the incoming stitch paths' hold cells fitted among the delay buffers of three thresholds; 1468 ends miss; worst bits at best skew -4.8 to -9.6 ps
+top-slack-66,top,draft of 071e466,signoff,-23.5,-10210,1.4,,,,,,as top-slack-65 with whole incoming paths fitted: hold cells go where the end keeps its target and the port buffer takes buffers of up to six fingers; 1414 ends miss; at best skew -4.4 to -9.2 ps
+top-slack-67,top,draft of 071e466,signoff,-21.9,-7820,1.4,,,,,,as top-slack-66 with hold cells going where the port buffer can make up 3 ps and the ends left short repaired; 1326 ends miss; at best skew -4.4 to -9.4 ps; best skews 2.3 ps early to 7.5 ps late
+top-slack-68,top,draft of 071e466,signoff,-20.7,-6190,1.4,,,,,,as top-slack-67 with 5 ps; 1265 ends miss; at best skew -4.4 to -9.6 ps; the trim of commit 071e466
+top-slack-69,top,draft of 20ada76,signoff,-22.1,-7600,1.5,,,,,,fitted trim with each tile aimed at its own best skew read on the routes before the repairs; buffers chosen for the aims alone (one root buffer) and each tile's clock driver swapped after; tiles 2 and 3 left 5.5 ps late at FF; at best skew -3.0 to -7.6 ps
+top-slack-70,top,draft of 20ada76,signoff,-18.4,-11010,1.5,,,,,,as top-slack-69 with buffers chosen for the room of the drivers and the fewest root buffers within 2 ps (three root buffers); 1713 ends miss; at best skew -4.5 to -11.7 ps
+tile-route-15,tile,draft of 20ada76,final,25.7,0.0,4.4,,,5450.4,37320,63.9,trial: the ECO stage takes hold buffers off the incoming stitch paths while the tile's own hold at FF stays at 5 ps; 120 buffers went; 1214 hold buffers; route stage byte for byte that of tile-route-12; not in the flow
+tile-signoff-21,tile,draft of 20ada76,signoff,34.3,,3.8,,,,,,slack check alone on tile-route-15; pass (45 of 45)
+top-slack-71,top,draft of 20ada76,signoff,-43.8,-18950,2.0,,,,,,top synthesized and placed again around the views of tile-route-15 (build t14); third pair 20 ps late at the clock tree stage; the clock round's aims clipped at 30 ps; worst bits at best skew -0.8 to -16.0 ps
+top-slack-72,top,draft of 20ada76,signoff,-27.2,-20800,1.7,,,,,,as top-slack-71 with aims up to 60 ps: four root buffers and up to two more tile buffers; 1972 ends miss; at best skew -5.6 to -21.7 ps
+top-slack-73,top,20ada76,signoff,-14.5,-5350,1.4,,,,,,release tile; layout of top-slack-64 with the ECO of commit 20ada76 (build t17): fitted trim and buffers chosen by the window that they leave the worst tile (two root buffers; four tile buffers out); 1217 of 2048 incoming ends miss; as built -6.1 to -14.5 ps per tile; at best skew -1.7 to -9.7 ps, every tile's best skew 3.3 to 4.4 ps later
+top-slack-74,top,draft of 20ada76,signoff,-23.0,-7830,1.3,,,,,,as top-slack-73 with a second clock round on the repaired wires (drivers only) and a third trim round; aims read 3.5 to 4.5 ps later as the sign-off does but the fit bought the hold back with RVT port buffers; not in the flow
+top-slack-75,top,draft of b4c9bb0,signoff,-27.5,-7080,0.6,,,,,,as top-slack-74 with RVT taken out of the port buffer's menu; without the second clock round that menu changes nothing on top-slack-73 (final DEF byte for byte the same); the second round stays out of the flow
+top-route-59,top,b4c9bb0,final,-42.4,-64094.6,-20.7,,0,5939.3,42923,,make top-gds from synthesis at commit b4c9bb0 (build t20); final DEF byte for byte that of top-slack-73; the flow's own figures on its extraction; hold cells 5.6%

@@ -252,6 +252,164 @@ late, ps) show why:
 Skew cannot undo the second term, since moving a tile's clock moves both
 corners together.
 
+Fitted hold and each tile's own aim
+-----------------------------------
+
+The window table above is what a bit could have with hold cells of any size.
+The sign-off reads less, since a bit that lacks a few ps of hold at FF gets a
+whole cell: on ``top-slack-64`` the worst bit (``stitch_rx_6[179]``) kept
+14.4 ps of hold slack at FF behind its one HB2xp67, which cost it about 33 ps
+of setup at SS. Two changes of the ECO stage take most of that back. All runs
+below start from the routed layout of ``top-slack-64`` (build ``t10``) unless
+the row says otherwise, and are read by the sign-off's slack check and
+``make stitch-windows`` on its folder.
+
+- Trim rounds (``flow/top/eco_trim.tcl``): each incoming path, from its port
+  to the tile's pin, loses a hold cell where the end keeps its hold target
+  less what the port buffer can add (5 ps), and each cell on the path then
+  takes, of the delay buffers (BUFx2, HB1xp67 to HB4xp67) or, for the port
+  buffer, of the buffers of up to six fingers, in the three thresholds, the one
+  that leaves the end the most setup with its hold at the target (3 ps in the
+  first round, 1.5 ps in the second). Ends still short are repaired.
+- Clock round (``flow/top/eco_clock.tcl``): each tile's incoming bits are read
+  without their hold cells, and the skew that gives the worst bit the widest
+  window (setup at SS less 2.3 times the hold that it lacks at FF, a tile
+  moving 0.74 ps at FF for each ps at SS) becomes the tile's aim. Root and
+  tile buffers are chosen by the window that they leave the worst tile, with
+  3 ps taken off for each buffer of latency on either side, and each tile's
+  clock driver then takes, of the strong buffers in the three thresholds, the
+  one that brings the tile nearest its aim at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Incoming setup at SS
+     - Ends missing, in all
+     - Worst bit at best skew
+   * - ``top-slack-64``
+     - the layout of ``top-signoff-28``
+     - -34.3 ps
+     - 1,704, 20.8 ns
+     - -4.8 to -9.7 ps
+   * - ``top-slack-65``
+     - hold cells fitted among the delay buffers
+     - -24.2 ps
+     - 1,468, 11.3 ns
+     - -4.8 to -9.6 ps
+   * - ``top-slack-66``
+     - whole paths fitted, port buffers among buffers
+     - -23.5 ps
+     - 1,414, 10.2 ns
+     - -4.4 to -9.2 ps
+   * - ``top-slack-67``
+     - hold cells go where the port buffer can make up 3 ps
+     - -21.9 ps
+     - 1,326, 7.8 ns
+     - -4.4 to -9.4 ps
+   * - ``top-slack-68``
+     - ... 5 ps
+     - -20.7 ps
+     - 1,265, 6.2 ns
+     - -4.4 to -9.6 ps
+   * - ``top-slack-69``
+     - each tile aimed at its own best skew; drivers trimmed after buffers
+       chosen for the aim alone
+     - -22.1 ps
+     - 1,442, 7.6 ns
+     - -3.0 to -7.6 ps
+   * - ``top-slack-70``
+     - buffers chosen for the room of the drivers, fewest root buffers
+       within 2 ps (three root buffers)
+     - -18.4 ps
+     - 1,713, 11.0 ns
+     - -4.5 to -11.7 ps
+   * - ``top-slack-71``
+     - tile of ``tile-route-15`` (below); top synthesized and placed again
+       around its views; aims clipped at 30 ps
+     - -43.8 ps
+     - 1,510, 19.0 ns
+     - -0.8 to -16.0 ps
+   * - ``top-slack-72``
+     - as ``top-slack-71``, aims up to 60 ps (four root buffers)
+     - -27.2 ps
+     - 1,972, 20.8 ns
+     - -5.6 to -21.7 ps
+   * - ``top-slack-73``
+     - release tile; buffers chosen by the window that they leave the
+       worst tile (two root buffers, four tile buffers out)
+     - -14.5 ps
+     - 1,217, 5.3 ns
+     - -1.7 to -9.7 ps
+   * - ``top-slack-74``
+     - as ``top-slack-73``, with a second clock round after the repairs
+       that trims the drivers alone, and a third trim round
+     - -23.0 ps
+     - 1,428, 7.8 ns
+     - not read
+   * - ``top-slack-75``
+     - as ``top-slack-74`` with RVT taken out of the port buffer's menu
+     - -27.5 ps
+     - 1,353, 7.1 ns
+     - not read
+
+Hold stays met in every run (+0.3 to +2.0 ps at FF). ``make top-gds`` from
+synthesis at commit ``b4c9bb0`` (``top-route-59``) rebuilt the final DEF of
+``top-slack-73`` byte for byte. What each step showed:
+
+- The hold fit is worth 10 to 14 ps on the worst bit. Its floor is the
+  smallest delay buffer, about 9 ps at FF; a bit that lacks less than that
+  keeps the rest, which is why cells go where the port buffer can make up the
+  difference (``-66`` to ``-68``). The port buffers span only about 3 ps at FF
+  (BUFx6f_SL 8.0 ps to BUFx5_SL 11.1 ps), so some bits still keep 5 to 10 ps.
+- The aims read on the routes before the repairs came 3.3 to 4.4 ps early at
+  the sign-off on ``top-slack-73``: every tile's best skew there is that much
+  later. A second clock round on the repaired wires read the same 3.5 to 4.5
+  ps (``top-slack-74``) and moved the tiles by +1.8 to +7.8 ps at SS and +2.8
+  to +3.6 ps at FF. The hold that this took from bits without hold cells came
+  back through slower port buffers: ``stitch_rx_3[120]`` went from BUFx5_SL
+  (23 ps at SS) to BUFx4_R (42 ps), and such bits lost up to 16 ps. The second
+  round is not in the flow; with RVT taken out of the port buffer's menu it
+  read worse still (``top-slack-75``), and on ``top-slack-73`` that menu
+  alone changes nothing (the final DEF is the same byte for byte). A trial
+  with the fit before the repair in the third round read the same in its own
+  session and was not signed off.
+- The same weakness stands in the flow: the port buffer's menu holds RVT
+  buffers, whose SS delay is up to four times the FF delay that they add, and
+  a hold cell goes on the estimate that the port buffer can make up to 5 ps.
+  Where it can only do so in RVT, the bit pays more at SS than the cell that
+  went would have cost. The fit does not compare the two; the step from 3 to
+  5 ps still gained 1.2 ps on the worst bit and 1.6 ns in all.
+- Root buffers cost window as the latency analysis above predicts. The
+  three root buffers of ``top-slack-70`` brought each tile to its aim but took
+  up to 7.2 ps (3.7 ps on the median tile) off the tiles' windows at best skew
+  against ``top-slack-69`` (one root buffer), and four of them with tile
+  buffers added took up to 13 ps off the tiles that kept their trunks
+  (``-72`` against ``-71``). Judged by the window that
+  it leaves, with 3 ps a buffer, the clock round chose two root buffers and
+  took four tile buffers out (``-73``).
+
+Tile with its incoming hold trimmed (``tile-route-15``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile pads its own incoming stitch paths against its own budget, and what
+it pads beyond the top's need the top cannot take back. On ``tile-signoff-19``
+the tile's hold slack at FF on ``stitch_rx[121]`` was 20.2 ps behind three
+hold buffers (86 ps at SS), and bits 120 and 121 of every tile were the top's
+worst. A trial of the tile's ECO stage took hold buffers off each incoming
+path, largest first, while the tile's own hold at FF stayed at 5 ps or more:
+120 buffers went, and the tile's slack check passed (``tile-signoff-21``,
+setup +34.3 ps, hold +3.8 ps, against +26.0 and +4.2). The top, synthesized
+and placed again around the changed views, came with its third tile pair
+about 20 ps later than the others at the clock tree stage (tiles 4 and 5 at
++25.3 and +28.3 ps from the registers' mean at FF, the others +2.5 to
++10.0), which the clock round could meet only with root buffers
+(``top-slack-71``, ``-72``). On that layout the other tiles' worst bits at
+best skew were -0.8 to -9.2 ps (``top-slack-71``), against -1.7 to -9.7 ps on
+``top-slack-73``, so the trim may be worth a few ps once the pairs come
+balanced; it is not in the flow.
+
 What stays open
 ---------------
 
