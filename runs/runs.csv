@@ -206,3 +206,7 @@ top-slack-73,top,20ada76,signoff,-14.5,-5350,1.4,,,,,,release tile; layout of to
 top-slack-74,top,draft of 20ada76,signoff,-23.0,-7830,1.3,,,,,,as top-slack-73 with a second clock round on the repaired wires (drivers only) and a third trim round; aims read 3.5 to 4.5 ps later as the sign-off does but the fit bought the hold back with RVT port buffers; not in the flow
 top-slack-75,top,draft of b4c9bb0,signoff,-27.5,-7080,0.6,,,,,,as top-slack-74 with RVT taken out of the port buffer's menu; without the second clock round that menu changes nothing on top-slack-73 (final DEF byte for byte the same); the second round stays out of the flow
 top-route-59,top,b4c9bb0,final,-42.4,-64094.6,-20.7,,0,5939.3,42923,,make top-gds from synthesis at commit b4c9bb0 (build t20); final DEF byte for byte that of top-slack-73; the flow's own figures on its extraction; hold cells 5.6%
+tile-signoff-22,tile,bbd0237,signoff,26.0,,4.2,,0,5458.8,37411,64.0,make -k signoff SIGNOFF_FLAGS=--record on a clean checkout of bbd0237; tile-route-12 rebuilt byte for byte; SIGNOFF PASS; 26 passed; power 3.93 mW; ir 0.24%; mutants 30 of 30 and 20 of 20; coverage 100% and 99.35%
+tile-signoff-23,tile,bbd0237,signoff,,,,,,,,,make signoff's tile_shift.toml partial run (power ir); pass; power 2.74 mW; ir 0.19% VSS
+top-signoff-31,top,bbd0237,signoff,-14.5,-5346,1.4,,0,5939.3,42923,,make signoff's whole run with --record on top-route-59 (rebuilt byte for byte); OPEN slack alone (1217 of 2048 incoming stitch ends; listed); 27 passed; levels pass; power 66.22 mW; ir 1.40%; clock slew 32.5 ps; mutants 30 of 30 and 19 of 20 (survivor 106 listed); coverage 99.84% and 99.55%; drc on 471 of 2355 windows
+top-signoff-32,top,bbd0237,signoff,,,,,,,,,make signoff's top_shift.toml partial run (power ir); pass; power 53.78 mW; ir 0.99%

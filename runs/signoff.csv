@@ -35,16 +35,16 @@ top,bench_cycles,10990
 top,bench_peak_end_ns,5560.27
 top,bench_peak_start_ns,5469.6
 top,bench_tile_compare_gbps,358.5
-top,cell_area_um2,5992.5
+top,cell_area_um2,5939.32
 top,core_area_um2,228260
 top,die_area_um2,229105
 top,excepted_endpoints,404
 top,exceptions,21
-top,hold_slack_ns,0.000415
+top,hold_slack_ns,0.001425
 top,max_delays_ns,3.214
 top,period_ns,0.714
-top,power_mw,66.2323
-top,setup_slack_ns,-0.034341
+top,power_mw,66.2193
+top,setup_slack_ns,-0.014476
 top,synth_cells,17644
 top,timed_endpoints,63293
-top,wire_length_um,659688
+top,wire_length_um,659373

@@ -1,6 +1,70 @@
 Top sign-off
 ============
 
+make signoff on route-59 (release 1.1)
+--------------------------------------
+
+``make -k signoff SIGNOFF_FLAGS=--record NUM_THREADS=6`` ran from a clean
+checkout of commit ``bbd0237``. It rebuilt the tile and the top; the tile's
+final DEF equals that of ``tile-route-12`` and the top's that of
+``top-route-59`` and ``top-slack-73``, byte for byte. The tile's whole run
+(``tile-signoff-22``) gave SIGNOFF PASS with the figures of
+``tile-signoff-19``. The top's whole run (``top-signoff-31``, 26 minutes)
+ends OPEN on the incoming stitch paths alone, which ``signoff/pending``
+lists:
+
+.. code-block:: text
+
+   OPEN  slack        53 of 54 items passed, 157 s
+         fail setup/func/SS: -0.014476 ns (at least 0), stitch_rx_2[89] to
+         u_tile_2/stitch_rx[89]; 1217 of 16594 endpoints miss, by 5.346 ns in all
+   PASS  power        4 of 4 items passed, 311 s
+         note: each ibist_tile counts with the 3.933 mW of its own run
+   PASS  ir           2 of 2 items passed, 650 s
+   PASS  mutants      2 of 2 items passed, 1152 s
+         note: survivor 106 (control): rtl/top/run_sequencer.sv:238: the value after
+         'end else if (accept_arm) begin' stuck at 1, in the logic of u_run_sequencer.timer_active
+   PASS  clocks       24 of 24 items passed, 1268 s
+   PASS  drc          3 of 3 items passed, 1533 s
+         note: the deck ran on 471 of the die's 2355 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN top (not signed off): 27 passed; open: slack; not applicable: lock,
+   frozen, antenna, rebuilt, faults, record
+
+The shift workload's partial runs passed power and IR drop at both levels
+(``tile-signoff-23``: 2.74 mW, 0.19%; ``top-signoff-32``: 53.78 mW, 0.99%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-signoff-22`` (release 1.0)
+     - ``top-signoff-28``
+     - ``top-signoff-31`` (release 1.1)
+   * - Setup at SS
+     - -75.0 ps, 2,048 ends, 79.7 ns
+     - -34.3 ps, 1,704 ends, 20.8 ns
+     - -14.5 ps, 1,217 ends, 5.3 ns
+   * - Hold
+     - +0.6 ps
+     - +0.4 ps
+     - +1.4 ps
+   * - Power, peak workload
+     - 66.33 mW
+     - 66.23 mW (``top-signoff-29``)
+     - 66.22 mW
+   * - Static IR drop
+     - 1.40%
+     - 1.40% (``top-signoff-29``)
+     - 1.40%
+   * - Cell area
+     - 5,976.1 um2
+     - 5,992.5 um2
+     - 5,939.3 um2
+
+The run's folder gave the stitch windows by ``make stitch-windows`` (record
+``stitch_clock.rst``).
+
 make signoff on route-55
 ------------------------
 

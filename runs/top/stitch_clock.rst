@@ -410,15 +410,134 @@ best skew were -0.8 to -9.2 ps (``top-slack-71``), against -1.7 to -9.7 ps on
 ``top-slack-73``, so the trim may be worth a few ps once the pairs come
 balanced; it is not in the flow.
 
+Release 1.1
+-----------
+
+``make signoff`` on a clean checkout of commit ``bbd0237`` rebuilt the layout
+of ``top-slack-73`` byte for byte (``top-route-59``), and its whole run
+(``top-signoff-31``) read the same: -14.5 ps at SS on ``stitch_rx_2[89]``,
+1,217 of the 2,048 incoming ends missing by 5.3 ns in all, hold +1.4 ps.
+
+Worst bit of each tile, in ps, before and after (as built; at each tile's
+best skew in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Release 1.0 (``top-signoff-22``)
+     - ``top-signoff-28``
+     - Release 1.1 (``top-signoff-31``)
+     - Release 1.1, sign-off setup
+   * - 0
+     - -23.4
+     - -11.7 (-6.0)
+     - -10.6 (-6.8)
+     - -11.8
+   * - 1
+     - -21.9
+     - -9.9 (-6.6)
+     - -10.3 (-6.2)
+     - -11.5
+   * - 2
+     - -29.4
+     - -9.0 (-8.3)
+     - -13.1 (-9.7)
+     - -14.5
+   * - 3
+     - -31.4
+     - -9.3 (-6.7)
+     - -14.0 (-9.6)
+     - -14.0
+   * - 4
+     - -31.4
+     - -9.8 (-6.0)
+     - -6.6 (-3.3)
+     - -8.8
+   * - 5
+     - -30.0
+     - -12.6 (-4.8)
+     - -5.2 (-1.7)
+     - -6.1
+   * - 6
+     - -24.5
+     - -11.4 (-8.6)
+     - -6.4 (-2.7)
+     - -7.8
+   * - 7
+     - -26.0
+     - -16.7 (-9.7)
+     - -12.9 (-8.8)
+     - -12.9
+
+The window columns count what a bit could have with hold cells of any size;
+the last column is the sign-off's own setup slack of the tile's worst bit,
+with the fitted hold cells. Before the fit, on ``top-signoff-28``, the
+sign-off read -18.3 to -34.3 ps on windows of -9.0 to -16.7 ps. The outgoing
+paths keep 86 ps or more of window.
+
+Segment latency at SS, early and late, in ps, on the sign-off's extraction of
+``top-signoff-31`` (tile 0 and the budgets' reference register), against the
+plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Plan SS
+     - Measured SS
+     - Plan FF
+     - Measured FF
+   * - Port to multiplexer output
+     - 41 / 49
+     - 40.6 / 48.7
+     - 25 / 30
+     - 25.1 / 29.8
+   * - Trunk to tile pin
+     - 265 / 305
+     - 293.3 / 331.6
+     - 195 / 225
+     - 221.2 / 249.6
+   * - Tile pin to stitch registers
+     - 60 / 75
+     - 119.5 / 155.2
+     - 45 / 55
+     - 79.9 / 103.7
+   * - Multiplexer to reference register
+     - 325 / 385
+     - 437.2 / 498.0
+     - 245 / 285
+     - 311.7 / 355.3
+
+The trunk now carries the tile's aim: tile 0's clock driver is a BUFx12 in
+LVT, and the trunks read 0.38 to 0.39 ps per um at SS on the outer pairs and
+0.44 to 0.46 on the middle ones (mean of early and late, multiplexer output
+to tile pin). The reference side keeps its two root buffers. The miss still
+lies in the last two rows: the tile's own tree to its stitch registers, 60 to
+80 ps over the plan, and the top's register tree, about 110 ps over it.
+
 What stays open
 ---------------
 
-The incoming stitch paths miss by 34.3 ps at SS (hold met) in the whole
-sign-off run ``top-signoff-28``, against 75.0 ps in the first release; their
-windows are 9.0 to 16.7 ps short as built and 4.8 to 9.7 ps at each tile's
-best skew. Two changes remain that this round did not make: a register tree of the
-top built like the trunks, equal paths of repeated wire from the center to
-taps along the band, which would both cut the reference side toward the tiles'
-latency and make it track them from SS to FF; and the tile's branch on such a
-top, whose FF spread must then be held under that of the tile's own tree.
+The incoming stitch paths miss by 14.5 ps at SS (hold met) in the whole
+sign-off run ``top-signoff-31``, against 75.0 ps in the first release; their
+windows are 5.2 to 14.0 ps short as built and 1.7 to 9.7 ps at each tile's
+best skew. What remains, by what it is worth on the worst bits:
 
+- The clock round's aims, read on the routes before the repairs, lie 3.3 to
+  4.4 ps early of the best skews that the sign-off reads on the finished
+  layout; a round on the repaired wires read them right but moved the tiles
+  through drivers whose hold the fit bought back dearly (``top-slack-74``).
+  Aiming at the finished layout is worth about 4 ps on the worst bits.
+- The fit's floor: the smallest delay buffer gives about 9 ps at FF, the
+  port buffers span about 3 ps, and the fit does not weigh a slower port
+  buffer against the hold cell that it replaces. Bits that keep 5 to 10 ps of
+  hold slack at FF behind one cell lose up to twice that at SS.
+- The tile's own padding of its incoming paths beyond its need (up to 20 ps at
+  FF on ``stitch_rx[121]``), which the top cannot take back
+  (``tile-route-15``); it moved the top's placement and is out of the flow.
+- The latency: a register tree of the top built like the trunks, equal paths
+  of repeated wire from the center to taps along the band, would cut the
+  reference side toward the tiles' and track them from SS to FF; and the
+  tile's branch on such a top, whose FF spread must then be held under that
+  of the tile's own tree.
