@@ -340,7 +340,20 @@ the same plan was worth about +9 to +11 ps. As built, with about 45 to 50 ps
 less on the reference side and 30 to 35 ps less on the tiles' side, the worst
 bits read -9.0 to -16.7 ps, and -4.8 to -9.7 ps at each tile's best skew, in
 the whole sign-off run ``top-signoff-28``. A layout must reach +10 ps
-there. Latency grew by about 8% from the clock tree stage's global routes to
+there.
+
+The sign-off reads a bit's window only where its hold cells give it the hold
+that it lacks and no more. Hold cells come in steps of about 9 ps at FF and
+up, so the trim stage fits each incoming path: a hold cell goes where the
+port buffer can make up what the end then lacks, and each remaining cell and
+the port buffer take, of the kit's delay buffers or buffers in the three
+thresholds, the one that leaves the most setup with the hold slack at FF at
+1.5 ps. The clock round aims each tile at the skew that gives its own worst
+bit the widest window, and chooses its buffers by the window that they leave,
+since each buffer of latency costs about 3 ps of it. With both, the worst
+bits of ``top-slack-73`` read -6.1 to -14.5 ps as built and -1.7 to -9.7 ps
+at each tile's best skew; the best skews lie 3.3 to 4.4 ps later than the
+aims, which the clock round reads on the routes before the repairs. Latency grew by about 8% from the clock tree stage's global routes to
 the sign-off's extraction on the first release's layout, which costs about
 12 ps of window at 400 ps, so a layout is routed for sign-off only when every
 tile's worst bit reads at least +22 ps on its global routes.
