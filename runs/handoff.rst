@@ -1,8 +1,33 @@
 Hand-off run
 ============
 
-Release run
------------
+Release 1.1 run
+---------------
+
+``make handoff`` with the run names of release 1.1 on its command line
+(``HANDOFF_RUNS="tile=tile-route-12 top=top-route-59
+tile-peak=tile-signoff-22 tile-shift=tile-signoff-23 top-peak=top-signoff-31
+top-shift=top-signoff-32"``) ran at commit ``d4522b0`` in the clean checkout
+in which ``make signoff`` had built both levels from commit ``bbd0237``
+(later commits change documents and records only, so make rebuilt no stage).
+A first call at ``bbd0237`` stopped with ``MANIFEST FAIL`` since the sign-off
+runs were not yet in ``runs/runs.csv``. The second ended ``HANDOFF PASS: 29
+views in build/handoff`` and wrote 1.1 GB.
+
+.. code-block:: text
+
+   PIN-ORDER PASS: doc/stitch_pins.csv
+   manifest: tile from run tile-route-12, commit 3421186
+   manifest: top from run top-route-59, commit b4c9bb0
+   manifest: build/so_top (OPEN) judged the build/top/final.def handed off
+   handoff: stitch_pins.csv: 4096 rows, each on its LEF pin
+   HANDOFF PASS: 29 views in build/handoff
+
+The tile is release 1.0's, byte for byte; the top's layout, views and
+reports are new.
+
+Release 1.0 run
+---------------
 
 ``make handoff HANDOFF=build/handoff NUM_THREADS=4`` ran once, at commit
 ``cd90347``, in the clean checkout in which ``make signoff`` had built both

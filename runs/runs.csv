@@ -210,3 +210,4 @@ tile-signoff-22,tile,bbd0237,signoff,26.0,,4.2,,0,5458.8,37411,64.0,make -k sign
 tile-signoff-23,tile,bbd0237,signoff,,,,,,,,,make signoff's tile_shift.toml partial run (power ir); pass; power 2.74 mW; ir 0.19% VSS
 top-signoff-31,top,bbd0237,signoff,-14.5,-5346,1.4,,0,5939.3,42923,,make signoff's whole run with --record on top-route-59 (rebuilt byte for byte); OPEN slack alone (1217 of 2048 incoming stitch ends; listed); 27 passed; levels pass; power 66.22 mW; ir 1.40%; clock slew 32.5 ps; mutants 30 of 30 and 19 of 20 (survivor 106 listed); coverage 99.84% and 99.55%; drc on 471 of 2355 windows
 top-signoff-32,top,bbd0237,signoff,,,,,,,,,make signoff's top_shift.toml partial run (power ir); pass; power 53.78 mW; ir 0.99%
+handoff-3,both,d4522b0,handoff,,,,,,,,,make handoff on the layouts of release 1.1's make signoff (tile-route-12 and top-route-59) with the runs of release 1.1 named on the command line; HANDOFF PASS; 29 views; pin order check passed; a first call at bbd0237 stopped on runs not yet in runs.csv
