@@ -258,9 +258,12 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - The prediction is replaced by measurement: the route stage writes
        every stitch path on global routes, and the windows are read at each
        tile's best skew. As built, the worst bits read -10.0 to -15.2 ps at
-       best skew, and the record locates the rest of the miss by segment.
-     - ``make stitch-windows``; run ``top-slack-62``; record
-       ``runs/top/stitch_clock.rst``
+       best skew (``top-slack-62``), and -1.7 to -9.7 ps on release 1.1's
+       layout with the hold fitted and each tile aimed at its best skew
+       (``top-signoff-31``); the record locates the rest of the miss by
+       segment.
+     - ``make stitch-windows``; runs ``top-slack-62`` and
+       ``top-signoff-31``; record ``runs/top/stitch_clock.rst``
    * - K2
      - With the stitch registers on an earlier branch, the tile's stitch
        budgets, which count from the mean of all its registers, lose 75 to

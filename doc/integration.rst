@@ -10,10 +10,11 @@ this block turned by 180 degrees. You place it, connect its stitch, link,
 clock, reset, test and supply pins, and time it with the views listed below.
 
 The tile is signed off (``tile-signoff-12``, and again on the same layout in
-``tile-signoff-19``). The top is not: its whole sign-off run ends OPEN on
-setup at SS of the incoming stitch paths, listed under `Known limitations and
-misses`_. The views handed off are those of release 1.0; the figures of the
-later layouts (commit ``165fa69``) are given beside them where they differ.
+``tile-signoff-19`` and ``tile-signoff-22``). The top is not: its whole
+sign-off run ends OPEN on setup at SS of the incoming stitch paths, listed
+under `Known limitations and misses`_. The views handed off are those of
+release 1.1 (``doc/release.rst``); release 1.0's figures are given beside
+them where they differ.
 
 Placement and orientation
 -------------------------
@@ -139,12 +140,12 @@ is judged at SS, with each SRAM counted at 8 mW.
      - Shift workload
    * - Tile
      - 0.4%
-     - 0.24% (VSS, ``tile-signoff-12``)
-     - 0.19% (VSS, ``tile-signoff-13``)
+     - 0.24% (VSS, ``tile-signoff-22``)
+     - 0.19% (VSS, ``tile-signoff-23``)
    * - Top
      - 2.0%
-     - 1.40% (VDD, at the fail log SRAM, ``top-signoff-22``)
-     - 0.99% (VDD, ``top-signoff-23``)
+     - 1.40% (VDD, at the fail log SRAM, ``top-signoff-31``)
+     - 0.99% (VDD, ``top-signoff-32``)
    * - Both
      - 2.4%
      - 1.64%
@@ -155,9 +156,9 @@ ideal supply, so the split gives the whole limit to the block and leaves
 nothing for the chip. Your grid must hold every bump of the map at the supply
 voltage. Any drop in the package, the bumps or the chip's own mesh above them
 is outside this split and must be budgeted by the chip. The block draws
-66.33 mW at SS in the peak workload (``top-signoff-22``, each tile counting
-3.93 mW and each SRAM 8 mW) and 53.74 mW in the shift workload
-(``top-signoff-23``).
+66.22 mW at SS in the peak workload (``top-signoff-31``, each tile counting
+3.93 mW and each SRAM 8 mW) and 53.78 mW in the shift workload
+(``top-signoff-32``); release 1.0 drew 66.33 mW and 53.74 mW.
 
 Clocks
 ------
@@ -528,12 +529,12 @@ wires, which the block's parasitics do not include.
 Known limitations and misses
 ----------------------------
 
-The figures below are those of the runs named. ``top-signoff-22`` is the
-whole sign-off run of ``make signoff`` on the layout of ``top-route-55``,
-rebuilt from a clean checkout of commit ``1bfed52`` (release 1.0).
-``top-signoff-28`` is a whole run on the layout that commit ``165fa69``
-builds, with the new trunks and ``scan_en`` spine, and ``checks-9`` the
-project checks on it.
+The figures below are those of the runs named. ``top-signoff-31`` is the
+whole sign-off run of ``make signoff`` on the layout of ``top-route-59``,
+rebuilt from a clean checkout of commit ``bbd0237`` (release 1.1), and
+``checks-10`` the project checks on its layouts. ``top-signoff-22`` and
+``checks-7`` are those of release 1.0 (``top-route-55``, commit
+``1bfed52``).
 
 Timing and area
 ~~~~~~~~~~~~~~~
@@ -556,30 +557,33 @@ Timing and area
        worst bit of each tile, and hold is met first (specification, section
        Clocks, Stitch window budget).
      - ``top-signoff-22``
-   * - Top setup, ``func``, later layouts
-     - -34.3 ps at SS on ``stitch_rx_6[179]`` into ``u_tile_6``, 1,704
-       ends, 20.8 ns in all
-     - As above, at about 500 ps of latency: windows short by 9.0 to 16.7 ps
-       on the worst bit of each tile (record ``runs/top/stitch_clock.rst``)
-     - ``top-signoff-28``
+   * - Top setup, ``func``, release 1.1
+     - -14.5 ps at SS on ``stitch_rx_2[89]`` into ``u_tile_2``, 1,217
+       ends, 5.3 ns in all
+     - As above, at about 500 ps of latency, with the hold of each path
+       fitted and each tile aimed at its best skew: windows short by 5.2 to
+       14.0 ps on the worst bit of each tile (record
+       ``runs/top/stitch_clock.rst``)
+     - ``top-signoff-31``
    * - Flat timing across both levels, ``func``
      - -73.3 ps setup at SS and -1.1 ps hold at FF, the incoming stitch
-       paths; on the later layouts -31.3 ps and -1.7 ps
-     - As above; at FF the tile's netlist reads 1.7 ps worse than its view
-     - ``checks-7``, ``checks-9``
+       paths; on release 1.1's layouts -12.7 ps and -1.0 ps
+     - As above; at FF the tile's netlist reads a few ps worse than its view
+     - ``checks-7``, ``checks-10``
    * - Flat timing across both levels, ``capture``
      - -771.0 ps setup at SS and -47.9 ps at TT, from ``scan_en`` into the
        clock gates of tile 2; met on the later layouts
      - On release 1.0's layout the top's ``scan_en`` net, buffered by repair,
-       took about 1.8 ns to tile 2 at SS. The later layouts carry it on a
+       took about 1.8 ns to tile 2 at SS. Release 1.1 carries it on a
        spine that reaches every tile pin within 0.5 ns. On release 1.0,
        change ``scan_en`` only in the group 3 cycle, as the *Interface*
        page's protocol does.
-     - ``checks-7``, ``checks-9``
+     - ``checks-7``, ``checks-10``
 
 Hold is met in every mode at every corner, and the outgoing stitch ports
-meet their budget. At SS the incoming stitch paths meet setup only if each
-word arrives at least 75.0 ps before the 464 ps that the budget allows.
+meet their budget. At SS the incoming stitch paths of release 1.1 meet setup
+only if each word arrives at least 14.5 ps before the 464 ps that the budget
+allows (75.0 ps in release 1.0).
 
 Bench
 ~~~~~
@@ -604,7 +608,7 @@ Bench
        its ``packets`` run also runs the failing-SRAM case, which catches
        that mutant.
      - ``make bench-extra``; mutants in ``top-signoff-22`` and
-       ``top-signoff-28``
+       ``top-signoff-31``
    * - ``TIMEOUT`` of 0
      - Not tested
      - A sequencer that counted it down anyway would time out only after

@@ -1,3 +1,113 @@
+Release 1.1
+===========
+
+Release 1.1 changes the clock of the stitch paths, the distribution of
+``scan_en`` and the top's ECO, and hands off the top anew. Its layouts are
+those that ``make signoff`` rebuilt from a clean checkout of commit
+``bbd0237`` (record ``runs/top/signoff.rst``): the tile of run
+``tile-route-12``, release 1.0's byte for byte, and the top of run
+``top-route-59``, equal byte for byte to that of ``top-slack-73``. ``make
+handoff`` wrote the views at commit ``d4522b0`` (record ``runs/handoff.rst``).
+The commits after ``bbd0237`` change only documents, run records, the
+hand-off's run names and the report excerpts' generator and run names.
+Release 1.0's commit and its record are unchanged.
+
+The tile is signed off again (``tile-signoff-22``). The top is not: its whole
+sign-off run (``top-signoff-31``) passes every check but setup at SS on the
+incoming stitch paths, which miss by 14.5 ps on 1,217 of the 2,048 ends
+(75.0 ps on all 2,048 in release 1.0) and stand in ``signoff/pending``.
+
+What changed
+------------
+
+- Trunks of BUFx12f every 140 um, split by a BUFx24 at each pair, and the
+  top's register tree behind a wire loop that tracks them from SS to FF
+  (specification, section Clocks).
+- Each tile balanced on its stitch registers' own latency, and aimed by the
+  ECO's clock round at the skew that gives its worst incoming bit the widest
+  window, with its clock driver swapped among strong buffers to reach it.
+- Each incoming stitch path's hold cells and port buffer fitted to its hold
+  need by the trim rounds, in place of whole cells.
+- ``scan_en`` on a buffered spine along the band with a tap per tile pair,
+  with the protocol that the top's and the tile's constraints now share: it
+  changes only in the ``test_clk`` cycle that begins with the group 3 edge
+  (specification, section Test, Scan enable budget).
+- The sign-off's bench takes the project's SRAM models, which can hold a
+  stuck bit, and its ``packets`` run also runs the failing-SRAM case.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tile
+     - Top
+   * - Verdict
+     - SIGNOFF PASS (``tile-signoff-22``)
+     - SIGNOFF OPEN (``top-signoff-31``)
+   * - Setup at 714 ps, worst of all modes and corners
+     - +26.0 ps
+     - -14.5 ps at SS, the incoming stitch paths only
+   * - Hold, worst of all modes and corners
+     - +4.2 ps
+     - +1.4 ps
+   * - Power, peak workload at SS
+     - 3.93 mW
+     - 66.22 mW
+   * - Static IR drop, peak and shift workloads
+     - 0.24% and 0.19%
+     - 1.40% and 0.99%
+   * - Hold buffers, share of cell area
+     - 2.1%
+     - 5.6%
+   * - SLVT share of instances
+     - 7.3%
+     - 26.0%
+   * - Mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 100%, 99.4%
+     - 99.8%, 99.5%
+
+The shares come from the project checks on these layouts (``checks-10``).
+
+Listed misses
+-------------
+
+- Top setup at SS on the incoming stitch paths, by up to 14.5 ps on 1,217 of
+  the 2,048 ends, and the same paths in the flat timing of both levels
+  (-12.7 ps setup at SS and -1.0 ps hold at FF in ``func``, ``checks-10``). The window between hold at FF and setup at SS of the worst
+  bit of each tile is 5.2 to 14.0 ps short as built and 1.7 to 9.7 ps at
+  each tile's best skew, at about 500 ps of clock latency on both sides. The
+  record ``runs/top/stitch_clock.rst`` gives the window table of each tile
+  before and after and the latency of each segment at SS against the plan:
+  the trunks and the multiplexers came within 30 ps of it, the tile's own
+  tree to its stitch registers 60 to 80 ps over it and the top's register
+  tree about 110 ps over it. What remains is listed there with what each
+  step is worth.
+- The top's surviving control mutant 106 (``TIMEOUT`` of 0) and the bench
+  gaps listed in ``tb/README.rst``: ``LOG_COUNT`` saturation and the
+  assertion of a test reset in shift.
+
+What was run and what was not
+-----------------------------
+
+Run: ``make signoff`` from a clean checkout (whole sign-off runs of both
+levels, the shift workload's power and IR drop at both levels, and the
+project's checks), ``make handoff`` on its layouts, and CI on commit
+``f21e68f`` (17 steps passed in 17 minutes, with both layouts rebuilt
+byte for byte).
+
+Not run or not judged, as in release 1.0: the shift workload's runs judge
+power and IR drop only; the SRAMs are typical-only views and black boxes to
+DRC and LVS; ASAP7 has no LVS deck, so the sign-off traces metal and vias to
+the cells' pins; the DRC deck runs on 471 of the die's 2,355 windows; the kit
+has no antenna rules; the GDS was not run through DRC or LVS after the
+hand-off's copy.
+
 Release 1.0
 ===========
 

@@ -1,6 +1,48 @@
 Project checks on the final layouts
 ===================================
 
+Release 1.1 layouts
+-------------------
+
+``make -k signoff`` on a clean checkout of commit ``bbd0237`` ran the checks
+(run ``checks-10``) after the whole sign-off runs ``tile-signoff-22`` and
+``top-signoff-31``, on the layouts that they exported (``tile-route-12`` and
+``top-route-59``). Flat timing took about 50 minutes, one session after the
+other.
+
+.. code-block:: text
+
+   RESET-X PASS: no control output unknown in 64 cycles
+   SHIFT-SIM PASS: 98 chains returned 64 bits each after their length
+   ROW-SKEW PASS: SS skew 20.2 ps across the row, within 120 ps
+   ROW-SKEW PASS: TT skew 13.0 ps across the row, within 120 ps
+   ROW-SKEW PASS: FF skew 8.9 ps across the row, within 120 ps
+   VT-SHARE PASS: SLVT at most 32% at every level (whole design 9.67%)
+   HOLD-AREA PASS: hold buffers under 7% of cell area at every level, which bounds each mode (func,shift,capture)
+   FLAT-TIMING FAIL: func/SS setup -12.7 ps
+   FLAT-TIMING PASS: func/TT setup and hold met
+   FLAT-TIMING FAIL: func/FF hold -1.0 ps
+   FLAT-TIMING PASS: shift/SS setup and hold met
+   FLAT-TIMING PASS: shift/TT setup and hold met
+   FLAT-TIMING PASS: shift/FF setup and hold met
+   FLAT-TIMING PASS: capture/SS setup and hold met
+   FLAT-TIMING PASS: capture/TT setup and hold met
+   FLAT-TIMING PASS: capture/FF setup and hold met
+
+Hold cells take 5.64% of the top's cell area (4,494 cells) and 2.07% of the
+tile's; SLVT 25.97% of the top's instances and 7.33% of the tile's. The fitted
+hold cells and port buffers of the incoming stitch paths took the top's SLVT
+share from 23.68% (``checks-9``) and its hold area down from 6.06%. The
+``func`` misses are the incoming stitch paths of the top's sign-off (-14.5 ps
+there, -12.7 ps through the tiles' netlists); at FF the netlists read hold
+1.0 ps short on the tiles' incoming port registers
+(``u_tile_7/u_group[0].u_compare.received[10]``) where the views read +1.4
+ps. ``scan_en`` meets every group in ``capture``: its worst setup at SS is
++188.7 ps into one of the top's own relay registers. The clock-slew check
+measured every clock pin and judged none, since no constraint sets a
+clock-path slew limit; the worst are 122.8 ps at SS at the input of a trunk's
+split (``tile_trunk_1_split/A``) and 51.9 ps in the tiles.
+
 Layouts of the new stitch clock and scan enable spine
 -----------------------------------------------------
 
