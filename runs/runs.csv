@@ -213,3 +213,4 @@ top-signoff-32,top,bbd0237,signoff,,,,,,,,,make signoff's top_shift.toml partial
 handoff-3,both,d4522b0,handoff,,,,,,,,,make handoff on the layouts of release 1.1's make signoff (tile-route-12 and top-route-59) with the runs of release 1.1 named on the command line; HANDOFF PASS; 29 views; pin order check passed; a first call at bbd0237 stopped on runs not yet in runs.csv
 checks-10,both,bbd0237,checks,-12.7,,-1.0,,,,,,make signoff's project checks on tile-route-12 and top-route-59 (exports of tile-signoff-22 and top-signoff-31); reset-x shift-sim row-skew vt-share hold-area clock-slew pass; flat timing fails only in func (SS -12.7 and FF hold -1.0 on the incoming stitch paths); shift and capture met at every corner; row skew 20.2/13.0/8.9 ps; SLVT top 25.97%; hold cells top 5.64%; chains 614 to 689; make signoff took 110 min
 ci-f21e68f,both,f21e68f,ci,,,,,,,,,.ci/run on a clean checkout; 17 passed 0 failed in 17 min; tile and top final DEFs byte for byte those of make signoff
+ci-c78ab48,both,c78ab48,ci,,,,,,,,,.ci/run on a clean checkout; 17 passed 0 failed in 16 min; top final DEF byte for byte that of make signoff
