@@ -44,17 +44,21 @@ modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
 
-# Stitch bundles
+# Stitch bundles. The block across the stitch is this block turned by 180
+# degrees, so the hold budget is split at 20 ps: every outgoing wire holds its
+# value until 20 ps after the reference edge at the port, and an incoming wire
+# may change from 20 ps after it. The stitch wire's own delay adds to that and
+# is counted as none. Setup keeps 464 ps on both sides.
 [[timing.port]]
 name = "stitch_rx_*"
 modes = ["func"]
-input_ns = [0.0, 0.464]
+input_ns = [0.020, 0.464]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "stitch_tx_*"
 modes = ["func"]
-output_ns = [0.0, 0.464]
+output_ns = [-0.020, 0.464]
 load_ff = 20.0
 
 # Configuration and response links
