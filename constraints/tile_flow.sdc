@@ -29,10 +29,13 @@ set outside [at_mean_arrival core_clk]
 # and the tile pin stand one top buffer (an LVT BUFx4, 57 ps into the 20 fF at
 # the top's output pin and 35 ps into the tile pin, plus 5% late derate) and a
 # few um of wire. Outputs: 464 + 60 + 4 = 528 ps. Inputs: 464 + 37 + 3 = 504 ps.
+# For hold, the top's 20 ps on each side gain that buffer's least delay at FF,
+# 7 ps on the way in and 10 ps on the way out, so an input may change from 27
+# ps after the reference and an output must hold until 10 ps after it.
 set_input_delay {*}$outside -max 504 $stitch_inputs
-set_input_delay {*}$outside -min 0 $stitch_inputs
+set_input_delay {*}$outside -min 27 $stitch_inputs
 set_output_delay {*}$outside -max 528 [get_ports stitch_tx*]
-set_output_delay {*}$outside -min 0 [get_ports stitch_tx*]
+set_output_delay {*}$outside -min -10 [get_ports stitch_tx*]
 
 # Register port, run control and fail events
 # These face the top's interface registers right above the north edge. An

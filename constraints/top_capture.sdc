@@ -74,16 +74,20 @@ set_output_delay {*}$group_outside -min 0 $link_out
 # tiles 6 and 7 face group 0, whose registers give the reference. The other
 # groups clock no register of the top's own, so their budgets count from the
 # clock's edge, and the latency of group 0's registers is added to keep the
-# 1.0 ns against the registers' mean arrival.
+# 1.0 ns against the registers' mean arrival. Hold keeps the functional mode's
+# split: the facing tile holds its wires 20 ps after its group's edge, and so
+# must this block's. The input's 20 ps count from the group's edge without the
+# latency, which is safe, since facing tiles always lie in different groups and
+# these paths keep at least one test_clk period of hold.
 set group_latency [mean_clock_arrival shift_g0]
 for {set tile 0} {$tile < 8} {incr tile} {
   set group [expr {3 - $tile / 2}]
   set facing [at_mean_arrival shift_g$group]
   set lag [expr {$group == 0 ? 0 : $group_latency}]
   set_input_delay {*}$facing -max [expr {1000 + $lag}] [get_ports stitch_rx_$tile*]
-  set_input_delay {*}$facing -min 0 [get_ports stitch_rx_$tile*]
+  set_input_delay {*}$facing -min 20 [get_ports stitch_rx_$tile*]
   set_output_delay {*}$facing -max 1000 [get_ports stitch_tx_$tile*]
-  set_output_delay {*}$facing -min [expr {-$lag}] [get_ports stitch_tx_$tile*]
+  set_output_delay {*}$facing -min [expr {-20 - $lag}] [get_ports stitch_tx_$tile*]
 }
 
 # Scan enable, against the group 3 clock

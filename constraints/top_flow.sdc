@@ -55,12 +55,12 @@ set group_outside [at_mean_arrival shift_g0]
 # The router's own extraction reads the tiles' clock trunks up to 14 ps early
 # at FF, so the hold of the incoming stitch paths reads up to 14 ps better than
 # the sign-off's. Their minimum delay here is 10 ps below the mode
-# constraints' 0 for the repairs on those wires. The trim stage times on an
-# extraction that reads as the sign-off does and sets it back to 0.
+# constraints' 20 ps for the repairs on those wires. The trim stage times on an
+# extraction that reads as the sign-off does and sets it back to 20 ps.
 set_input_delay {*}$core_outside -max 464 $stitch_in
-set_input_delay {*}$core_outside -min -10 $stitch_in
+set_input_delay {*}$core_outside -min 10 $stitch_in
 set_output_delay {*}$core_outside -max 464 $stitch_out
-set_output_delay {*}$core_outside -min 0 $stitch_out
+set_output_delay {*}$core_outside -min -20 $stitch_out
 
 # Configuration and response links
 # The inputs get 40 ps less here than in the mode constraints. Synthesis sees
@@ -101,9 +101,9 @@ set_output_delay {*}$group_outside -min 0 -add_delay $link_out
 for {set tile 0} {$tile < 8} {incr tile} {
   set facing [at_mean_arrival shift_g[expr {3 - $tile / 2}]]
   set_input_delay {*}$facing -max 1000 -add_delay [get_ports stitch_rx_$tile*]
-  set_input_delay {*}$facing -min 0 -add_delay [get_ports stitch_rx_$tile*]
+  set_input_delay {*}$facing -min 20 -add_delay [get_ports stitch_rx_$tile*]
   set_output_delay {*}$facing -max 1000 -add_delay [get_ports stitch_tx_$tile*]
-  set_output_delay {*}$facing -min 0 -add_delay [get_ports stitch_tx_$tile*]
+  set_output_delay {*}$facing -min -20 -add_delay [get_ports stitch_tx_$tile*]
 }
 
 # Scan enable, as in the capture mode

@@ -39,10 +39,12 @@ set core_outside [at_mean_arrival core_clk]
 set test_outside [at_mean_arrival test_clk]
 
 # Stitch bundles
+# The hold budget is split across the stitch. The neighbor holds its outgoing
+# wires until 20 ps after its reference edge, and so must this block.
 set_input_delay {*}$core_outside -max 464 $stitch_in
-set_input_delay {*}$core_outside -min 0 $stitch_in
+set_input_delay {*}$core_outside -min 20 $stitch_in
 set_output_delay {*}$core_outside -max 464 $stitch_out
-set_output_delay {*}$core_outside -min 0 $stitch_out
+set_output_delay {*}$core_outside -min -20 $stitch_out
 
 # Configuration and response links
 set_input_delay {*}$core_outside -max 357 $link_in

@@ -292,13 +292,13 @@ variation is 5% on every delay, and the SRAMs' cell delays take 10%.
    * - ``stitch_rx_*``
      - ``func``
      - ``core_clk``
-     - 464 ps, 0
+     - 464 ps, 20 ps
      - 250 ps
      - ``BUFx4_ASAP7_75t_R``
    * - ``stitch_tx_*``
      - ``func``
      - ``core_clk``
-     - 464 ps, 0
+     - 464 ps, -20 ps
      - 250 ps
      - 20 fF
    * - ``cfg_valid``, ``cfg_data``, ``rsp_ready``
@@ -334,7 +334,7 @@ variation is 5% on every delay, and the SRAMs' cell delays take 10%.
    * - ``stitch_rx_N``, ``stitch_tx_N``
      - ``shift``, ``capture``
      - ``shift_g`` of group 3 - N/2
-     - 1.0 ns, 0
+     - 1.0 ns, 20 ps in and -20 ps out
      - 9.0 ns
      - ``BUFx2_ASAP7_75t_R``, 5 fF
    * - ``cfg_*``, ``rsp_*``
@@ -354,7 +354,9 @@ The stitch wire and the neighbor's port register take 464 ps of the 714 ps
 cycle (65%), as the requirement sets it for both directions. The 250 ps left
 hold the port register's clock-to-output or setup, the tile's pin buffer, the
 top's port buffer and the wires between them. The tile's own stitch budgets
-add the top's buffer and wire to these, 504 ps inward and 528 ps outward.
+add the top's buffer and wire to these, 504 ps inward and 528 ps outward, and
+for hold 27 ps inward and -10 ps outward (the top's 20 ps and its buffer's
+least delay at FF).
 The configuration and response links split the cycle in half with their
 partner. In the test modes every port keeps 1.0 ns outside, against a
 ``test_clk`` period of 2.5 ns for the scan ports and a group period of 10 ns
@@ -368,6 +370,38 @@ latency added to both its delays, and each group has from 1.5 to 9.0 ns
 inside the block until its next edge (specification, section Test, Scan
 enable budget). In ``func`` the chains carry no data, and the wires of ``scan_in`` and
 ``scan_out`` are only bounded to one ``test_clk`` period.
+
+Stitch neighbor
+~~~~~~~~~~~~~~~
+
+The stitch budgets assume that the block across the stitch is a copy of this
+one, turned by 180 degrees and signed off against the same budgets. Its
+outgoing wires hold their value until 20 ps after its reference edge, as
+this block's do, and this block's incoming ports take the other 20 ps. If
+the neighbor is any other design, it must meet the same two figures at its
+ports. You must provide:
+
+* A neighbor whose outgoing stitch wires hold 20 ps after its reference edge
+  at FF, and whose incoming ports allow the next word from 20 ps after it.
+* Reference edges of the two fields aligned in phase. Let p be the time by
+  which the receiving field's reference edge lags the sending field's,
+  jitter included. Setup across the stitch is met for a stitch wire of up to
+  214 ps + p at SS with both blocks' setup uncertainties kept. Hold takes p
+  from the two blocks' hold uncertainties: it is met for p up to 16 ps plus
+  the stitch wire's least delay (specification, section Hold across the
+  stitch).
+* Stitch wires of at most 214 ps at SS, with no minimum.
+
+Each
+reference register's own spread between its early and late arrival (up to
+52 ps at FF on the first release's layout) lies on top of them and is margin
+that neither block's sign-off counts on. Both sides are safe only while each
+is signed off against these budgets. In the test modes the same split holds
+against the facing group's clock, and hold keeps at least one ``test_clk``
+period, because facing tiles always lie in different shift groups. Arm a run
+only while both blocks are out of reset and in ``func``: words from a
+neighbor in reset or in another mode are not timed, and an armed incoming
+side counts them as fails.
 
 The clocks are driven by ``BUFx4_ASAP7_75t_R`` and the resets and
 ``test_mode`` by ``BUFx2_ASAP7_75t_R`` in the constraints. If your drivers or

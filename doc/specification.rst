@@ -322,9 +322,10 @@ register's. With the 464 ps input delay and 21 ps of setup uncertainty, a
 bit has 229 ps at SS. The reference register's late arrival against the port
 register's early one takes 95 ps of it (79 ps of spread and 16 ps of skew),
 the data path from the port through the tile's input buffer and the
-register's setup time take the rest. For hold the input delay is 0 ps, the
-specification's minimum. At FF the port register's late arrival lies 51 ps after
-the reference register's early one, all of it spread, which the data path
+register's setup time take the rest. For hold the input delay is 20 ps, the
+receiving side's share of the hold budget (section Hold across the stitch
+below). At FF the port register's late arrival lies 51 ps after the reference
+register's early one, all of it spread, which the 20 ps and the data path
 must cover together with the hold time and 8 ps of uncertainty. Hold is
 bought with delay cells, which cost about 2.3 times their FF delay at SS,
 derates included. So every ps of latency on both sides costs a bit about
@@ -357,6 +358,100 @@ aims, which the clock round reads on the routes before the repairs. Latency grew
 the sign-off's extraction on the first release's layout, which costs about
 12 ps of window at 400 ps, so a layout is routed for sign-off only when every
 tile's worst bit reads at least +22 ps on its global routes.
+
+Hold across the stitch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block across the stitch is this block turned by 180 degrees, so both
+ends of every stitch wire are copies of the same design, signed off against
+the same budgets. The hold budget is split between them at 20 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Constraint
+     - Meaning
+   * - Sending, ``stitch_tx_*``
+     - Output delay, min -20 ps
+     - The word at the port holds until 20 ps after the reference edge
+   * - Receiving, ``stitch_rx_*``
+     - Input delay, min 20 ps
+     - The word at the port may change from 20 ps after the reference edge
+
+The stitch wire's own least delay is counted as none. Until release 1.1 the
+receiving side carried the whole budget (0 ps on both sides), which left the
+incoming bits' windows 5 to 14 ps short while the outgoing ones kept 86 ps or
+more (``top-signoff-31``).
+
+The end-to-end hold across the stitch is the sum of the two checks. Let the
+sending field's reference register arrive at a_S and the receiving field's at
+a_R, each somewhere between its own early arrival E and late arrival L, and
+let the phase error p = a_R - a_S be the time by which the receiving field's
+reference edge lags the sending field's. This is the same alignment that the
+setup budgets assume, where both fields' edges coincide. The sending side's
+output check compares its earliest word change against its reference's late
+arrival, so it proves that the word leaves its port no earlier than
+L_S + 20 ps + 8 ps, the 8 ps being its hold uncertainty. The receiving side's
+input check launches from its reference's early arrival, so its port register
+holds, with its own 8 ps of uncertainty, for any word that reaches its port
+no earlier than E_R + 20 ps. With a stitch wire of least delay w, the word
+reaches the receiving port that much later, and the receiving register holds
+with
+
+.. code-block:: text
+
+   margin = 8 ps + w + (L_S - a_S) + (a_R - E_R) - p
+
+on top of its own 8 ps of uncertainty. Both spreads are positive, so with the
+wire counted as none the stitch holds for any phase error up to 8 ps, and up
+to 16 ps where the receiving side's uncertainty is spent on it too. The two
+references' spreads (L_S - a_S and a_R - E_R, up to 52 ps each at FF on the
+first release's layout) lie on top, as margin that neither side's sign-off
+counts on.
+
+Setup adds up the same way. The sending side leaves its word at the port by
+E_S + 714 - 21 - 464 ps of the next cycle and the receiving side takes any
+word that reaches its port by L_R + 464 ps, so the stitch wire may take
+
+.. code-block:: text
+
+   w_max <= 214 ps + 21 ps + (a_S - E_S) + (L_R - a_R) + p
+
+on top of the receiving side's own 21 ps of setup uncertainty. The 464 ps
+budget is the stitch wire's 214 ps and the 250 ps inside the other copy. A
+sending field whose edge lags the receiving one's (negative p) takes that
+lag from the wire's 214 ps.
+
+Within the block the split is carried to each tile's own budget through the
+top's port buffers. Their least delay at FF is about 7.5 ps on the incoming
+paths and 10 ps on the outgoing ones (``top-signoff-31``'s layout), so a
+tile's stitch inputs may change from 27 ps after its reference and its
+outputs must hold until 10 ps after it. A tile whose clock the top aims late
+of the reference sees its incoming words that much earlier, and the top's
+hold cells on the incoming paths make up the difference. A tile aimed early
+sends its outgoing words that much earlier, which the top's outgoing paths
+pay for in the same way.
+
+In ``shift`` and ``capture``, stitch bundle N faces tile 7 - N of the
+neighbor, which lies in group 3 - N/2 while tile N lies in group N/2. The two
+groups always differ, so a word launched at one group's edge is captured at
+least one ``test_clk`` period (2.5 ns) away from it, and hold there has about
+2.5 ns to spare. The budgets keep the same split against the facing group's
+clock: 20 ps of input delay counted from that clock's edge without its
+latency, which is safe, and an output held until 20 ps after the facing
+group's reference.
+
+A neighbor in reset, or in a mode other than this block's, sends words that
+are not timed against this block's clock, so its port registers may capture
+any value, and may go metastable for a cycle. Only an armed incoming side
+reads them (*Interface* page, section Marker and gap). Arm a run only while
+both blocks are out of reset and in ``func``. An incoming side armed across a
+neighbor's reset or mode change counts what it then captures as fails, as it
+would for a dead bundle.
+
+Shift clocks
+~~~~~~~~~~~~
 
 ``test_clk`` drives a two-bit Johnson counter at the center. Its four phases,
 after one clock cell each, are the shift-group clocks, 2.5 ns apart:
@@ -459,7 +554,7 @@ Port budgets
    * - ``stitch_rx_*``, ``stitch_tx_*``
      - ``func``
      - ``core_clk``
-     - 464 ps
+     - 464 ps, and 20 ps of hold on each side
      - 250 ps
    * - ``cfg_*``, ``rsp_*``
      - ``func``

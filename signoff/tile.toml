@@ -37,12 +37,12 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "stitch_rx*"
 modes = ["func"]
-input_ns = [0.0, 0.504]
+input_ns = [0.027, 0.504]
 
 [[timing.port]]
 name = "stitch_tx*"
 modes = ["func"]
-output_ns = [0.0, 0.528]
+output_ns = [-0.010, 0.528]
 load_ff = 3.0
 
 [[timing.port]]

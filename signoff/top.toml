@@ -121,11 +121,12 @@ output_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# The stitch's hold split holds in the test modes too.
 [[timing.port]]
 name = "stitch_*"
 modes = ["shift", "capture"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
+input_ns = [0.020, 1.0]
+output_ns = [-0.020, 1.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

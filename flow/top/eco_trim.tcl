@@ -40,7 +40,7 @@ read_wires
 # The flow constraints pad the incoming stitch paths by 10 ps for the router's
 # extraction, which these wires do not need.
 source /opt/signoff/sdc.tcl
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports stitch_rx_*]
+set_input_delay {*}[at_mean_arrival core_clk] -min 20 [get_ports stitch_rx_*]
 report_worst_slack -min -digits 1
 
 # Open the edit session
