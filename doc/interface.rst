@@ -101,6 +101,38 @@ Top ports
 Every top port passes through one buffer at the top level. The stitch ports
 of tile N connect straight to the pins of tile N.
 
+Stitch timing
+~~~~~~~~~~~~~
+
+The block across the stitch is this block turned by 180 degrees, so
+``stitch_tx_N`` drives ``stitch_rx_(7 - N)`` of the neighbor and is captured
+one ``core_clk`` cycle after its launch. Times count from the block's
+reference edge, the mean clock arrival at its registers, at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - The block guarantees
+     - The block assumes
+   * - ``stitch_tx_*``
+     - The word is at the port within 229 ps of the edge that launches it
+       (714 ps less 464 ps and 21 ps of setup uncertainty), and the word
+       before it holds until 20 ps after that edge
+     - 20 fF of load
+   * - ``stitch_rx_*``
+     - A word that reaches the port within 464 ps of its launching edge is
+       captured at the next edge
+     - The word before it holds until 20 ps after the launching edge, and
+       the port is driven like a ``BUFx4_ASAP7_75t_R``
+
+The stitch wire's own delay is not counted in either hold figure, and it may
+take up to 214 ps of the 464 ps. Both figures hold only while the two blocks'
+reference edges are aligned as the integration notes ask. In ``shift`` and
+``capture`` the same split holds against the clock of the facing tile's
+group, ``shift_g`` of group 3 - N/2 for bundle N, and a word crosses from one
+group's edge to another's, at least one ``test_clk`` period away.
+
 Tile ports
 ----------
 
