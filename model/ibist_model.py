@@ -92,6 +92,11 @@ def prbs_cycle(state):
     return bits, state
 
 
+# Checkerboard words: odd wires high in even pattern cycles
+CHECKER_EVEN = sum(1 << w for w in range(1, WIRES, 2))
+CHECKER_ODD = ALL_WIRES ^ CHECKER_EVEN
+
+
 def family_word(family, c, tile_index):
     word = 0
     if family == WALK_ONES:
@@ -112,8 +117,7 @@ def family_word(family, c, tile_index):
             group |= ((phase ^ 1) if i == victim else phase) << i
         word = sum(group << (32 * g) for g in range(GROUPS))
     elif family == CHECKERBOARD:
-        for w in range(WIRES):
-            word |= ((w & 1) ^ (c & 1)) << w
+        word = CHECKER_ODD if c & 1 else CHECKER_EVEN
     return word
 
 
