@@ -10,8 +10,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ibist_model import (  # noqa: E402
     BUSY, CHECK, CMD_ABORT, CMD_ARM, CMD_BIST_LOG, CMD_BIST_MAP, CMD_START, COUNT_MAX, FAMILY_NAMES,
-    FORMAT, FREEZE_CYCLES, FROZEN, GAP_CYCLES, OK, PATTERN_KINDS, TILES, Block, LinkParser, bundle_delays,
-    fault_from_dict, packet, program_length)
+    FORMAT, FREEZE_CYCLES, FROZEN, GAP_CYCLES, OK, PATTERN_KINDS, TILES, TIMEOUT_ALL_MISSING, TIMEOUT_MAX,
+    Block, LinkParser, bundle_delays, fault_from_dict, packet, program_length)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -174,6 +174,9 @@ class Scenario:
         armed = order != "tx_only"
         started = order != "arm_only"
         block = self.block
+        # No tile sends in an arm-only run, so only the time-out can end it
+        if not started and not 1 <= block.timeout <= TIMEOUT_ALL_MISSING:
+            sys.exit(f"{self.script.name}: an arm-only run with a TIMEOUT of {block.timeout}, which the model does not end")
         length = program_length(block.tiles[0].program)
         result = block.run(self.faults, armed=armed, started=started,
                            arm_before_marker=(order != "start_arm"))
@@ -291,6 +294,29 @@ class Scenario:
         block.reset()
         s.read(UNIT_TOP, TOP_STATUS, [block.status()])
         s.note("core reset in mid-run")
+
+    def do_open_run(self, a):
+        """ARM with no bundle sent, so that no marker arrives, then the state after a wait and an ABORT."""
+        s = self.script
+        block = self.block
+        # A wait within the longest time-out and its map build would pass a count-down from 0 as well
+        if block.timeout == 0 and a["cycles"] <= TIMEOUT_MAX + BUILD_CYCLES:
+            sys.exit(f"{s.name}: a wait of {a['cycles']} cycles ends before any time-out could")
+        s.cmd(CMD_ARM)
+        s.op("wait", a["cycles"])
+        block.armed_wait(a["cycles"])
+        s.read(UNIT_TOP, TOP_STATUS, [block.status()])
+        for t in range(TILES):
+            s.read(t, 0x11, [block.read(t, 0x11)], masks=[0x16])
+        s.note(f"run still open {a['cycles']} cycles after ARM")
+
+        s.cmd(CMD_ABORT)
+        block.abort()
+        s.op("poll", 2000, (UNIT_TOP << 28) | TOP_STATUS, 0x3, 0)
+        s.read(UNIT_TOP, TOP_STATUS, [block.status()], masks=[0xFFFFFFFB])
+        for t in range(TILES):
+            s.read(t, 0x11, [block.read(t, 0x11)], masks=[0x16])
+        s.note("run aborted")
 
     def do_abort_lead(self, a):
         """START, then ABORT at once, which reaches the tiles in the last cycle of the gap."""

@@ -38,6 +38,10 @@ MARKER_WORD = sum(MARKER_GROUP << (32 * g) for g in range(GROUPS))
 MARKER_VOTE_MIN = 224
 GAP_CYCLES = 8
 
+# STATUS state of an open run, and the longest marker time-out
+STATE_RUN = 1
+TIMEOUT_MAX = 0xFFFFF
+
 # Freeze and marker time-out latencies of the top
 FREEZE_CYCLES = 9
 TIMEOUT_ALL_MISSING = 10
@@ -445,7 +449,7 @@ class Block:
             if addr == 0:
                 self.freeze_on_fail = value & 1
             elif addr == 1:
-                self.timeout = value & 0xFFFFF
+                self.timeout = value & TIMEOUT_MAX
 
     def read(self, unit, addr):
         if unit < 8:
@@ -510,6 +514,9 @@ class Block:
                         start = k
                         break
             found.append(start)
+
+        # A TIMEOUT of 0 waits for ever, so such a run never ends
+        assert self.timeout != 0 or None not in found, "a tile misses its marker with a TIMEOUT of 0"
 
         fails_at = {}
         for t in range(TILES):
@@ -622,9 +629,22 @@ class Block:
             return word | (lowest_bit(data) << 96) | (1 << 101)
         return word | (1 << 102)
 
+    def armed_wait(self, cycles):
+        """An armed run that no marker reaches, as it stands the given cycles after ARM."""
+        assert self.timeout == 0 or cycles < self.timeout, "the time-out has ended the run, use run()"
+        self.log_count = 0
+        for tile in self.tiles:
+            tile.records.clear()
+            tile.frozen = False
+            tile.rx_armed = True
+        self.status_bits = STATE_RUN
+        self.missing = 0
+
     def abort(self):
         self.status_bits = 1 << 4
         self.missing = 0
+        for tile in self.tiles:
+            tile.rx_armed = False
 
     def clear_sram(self, which):
         if which == "map":
