@@ -6,14 +6,17 @@ BENCH_SOURCES = $(RESET_X_RTL) $(addprefix -v ,$(RESET_X_CELLS)) tb/ibist_tb_sti
 BENCH_SIM = timeout $(SIM_TIMEOUT_S) $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   -nospecify --timescale 1ns/1ps
 
-# Runs that need a stuck bit in one SRAM alone or a random start
-# The sign-off's bench runs both stuck bits together in one run.
-BENCH_EXTRA_RUNS = map_fault log_fault random_1 random_2 random_3
+# Runs that need a stuck bit in one SRAM alone, a random start or more cycles
+# The sign-off's bench runs both stuck bits together in one run. timeout_zero
+# waits past the longest marker time-out, about 1,050,000 cycles, so its
+# watchdog is raised.
+BENCH_EXTRA_RUNS = map_fault log_fault random_1 random_2 random_3 timeout_zero
 BENCH_ARGS_map_fault = +test=bist_fault +map_fault_addr=93 +map_fault_bit=77 +map_fault_value=1
 BENCH_ARGS_log_fault = +test=bist_fault +log_fault_addr=200 +log_fault_bit=40 +log_fault_value=0
 BENCH_ARGS_random_1 = +test=reset_start +random_start --two-state=random:1 --two-state-module ibist_top
 BENCH_ARGS_random_2 = +test=reset_start +random_start --two-state=random:2 --two-state-module ibist_top
 BENCH_ARGS_random_3 = +test=reset_start +random_start --two-state=random:3 --two-state-module ibist_top
+BENCH_ARGS_timeout_zero = +test=timeout_zero +watchdog=1100000
 
 .PHONY: bench-extra two-block
 
