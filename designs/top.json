@@ -76,7 +76,7 @@
       "+test=classes",
       "+test=freeze",
       "+test=arm_start +seed=3",
-      "+test=fail_log +seed=5",
+      "+test=fail_log,log_saturation +seed=5",
       "+test=repair_map",
       "+test=bist",
       "+test=packets,bist_fault +seed=7 +map_fault_addr=93 +map_fault_bit=77 +map_fault_value=1 +log_fault_addr=200 +log_fault_bit=40 +log_fault_value=0",

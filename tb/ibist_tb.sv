@@ -813,7 +813,7 @@ module ibist_tb;
           while (marker_edge[arg] <= start_cycle || cycle < marker_edge[arg] + 1 + GAP_CYCLES + target) begin
             @(negedge core_clk);
             waited++;
-            if (waited > 20000) begin
+            if (waited > 20000 + target) begin
               fail($sformatf("no pattern cycle %0d from tile %0d", target, arg));
               break;
             end
