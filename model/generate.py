@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from ibist_model import (  # noqa: E402
     BUSY, CHECK, CMD_ABORT, CMD_ARM, CMD_BIST_LOG, CMD_BIST_MAP, CMD_START, COUNT_MAX, FAMILY_NAMES,
     FORMAT, FREEZE_CYCLES, FROZEN, GAP_CYCLES, OK, PATTERN_KINDS, TILES, TIMEOUT_ALL_MISSING, TIMEOUT_MAX,
-    Block, LinkParser, bundle_delays, fault_from_dict, packet, program_length)
+    Block, LinkParser, bundle_delays, fault_from_dict, packet, program_length, test_reset_edges)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -35,6 +35,8 @@ MAP_DEADLINE = 120
 # Cycles from the end of a run to the header write, as BUILD_CYCLES reads
 BUILD_CYCLES = 88
 READ_WORDS = 3
+# Length of the bench's test reset in shift, in test_clk cycles
+TEST_RESET_CYCLES = 8
 
 
 class Script:
@@ -506,7 +508,8 @@ class Scenario:
 
     def do_test_reset(self, a):
         """A test reset in shift during a PRBS run, asserted and released at one quarter of test_clk."""
-        self.script.op("test_reset", a["quarter"], a["group"])
+        masks = test_reset_edges(a["group"], TEST_RESET_CYCLES)
+        self.script.op("test_reset", a["quarter"], a["group"], sum(m << (4 * n) for n, m in enumerate(masks)))
         self.script.op("stagger", a["stagger"])
         # Scan data shifted in the netlist overwrites the run's state, so only
         # the last test reset of a case shifts chains

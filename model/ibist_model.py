@@ -653,6 +653,35 @@ class Block:
             self.log_sram = [0] * 256
 
 
+# Shift clocks
+# The Johnson counter (phase0, phase1) steps 00, 10, 11, 01. shift_g0 and
+# shift_g1 are phase0 and phase1, shift_g2 and shift_g3 their inverses. The
+# test reset reaches the counter through two synchronizer stages.
+JOHNSON_AFTER_EDGE = {0: (1, 0), 1: (1, 1), 2: (0, 1), 3: (0, 0)}
+TEST_SYNC_STAGES = 2
+
+
+def shift_edges(before, after):
+    """Mask of the shift groups whose clock rises when the counter steps from before to after."""
+    rises = [not before[0] and after[0], not before[1] and after[1], before[0] and not after[0],
+             before[1] and not after[1]]
+    return sum(1 << g for g, rise in enumerate(rises) if rise)
+
+
+def test_reset_edges(group, edges):
+    """Shift groups that clock at each test_clk edge after a test reset asserted in the cycle of group."""
+    state = JOHNSON_AFTER_EDGE[group]
+    masks = []
+    for n in range(1, edges + 1):
+        if n > TEST_SYNC_STAGES:
+            following = (0, 0)
+        else:
+            following = (1 - state[1], state[0])
+        masks.append(shift_edges(state, following))
+        state = following
+    return masks
+
+
 # Configuration link
 def check_word(words):
     x = 0

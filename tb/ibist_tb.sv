@@ -532,13 +532,15 @@ module ibist_tb;
 
   // Test reset in shift, asserted and released at one quarter of the test_clk period
   // The reset is asserted in the cycle of the given group, so that the counter
-  // returns to 00 from another state for each group. A PRBS run must be
-  // sending, so that every group edge changes the bundles of its tiles.
-  task automatic test_reset_phase(input int quarter, input int group);
+  // returns to 00 from another state for each group. edges holds the groups
+  // that must clock at each test_clk edge after the assertion, four bits an
+  // edge. A PRBS run must be sending, so that every group edge changes the
+  // bundles of its tiles.
+  task automatic test_reset_phase(input int quarter, input int group, input logic [31:0] edges);
     realtime offset = test_period_ns * (real'(quarter) + 0.5) / 4.0;
     int phase = -1;
     int waited = 0;
-    int edges = 0;
+    int restart = 0;
     logic [7:0][255:0] held;
     logic [SCAN_CHAINS-1:0] scan_held;
 
@@ -560,19 +562,35 @@ module ibist_tb;
     #(offset);
     test_rst_n = 1'b0;
 
-    // Report the groups that clock while the counter returns to 00
+    // Check the groups that clock while the counter returns to 00
     held = tx;
+    scan_held = scan_out;
     for (int n = 0; n < TEST_RESET_CYCLES; n++) begin
       string groups = "";
+      logic [3:0] expected = (n < 8) ? edges[4*n +: 4] : 4'b0000;
       #(test_period_ns);
       for (int p = 0; p < 4; p++) begin
-        if (tx[2*p] !== held[2*p] || tx[2*p+1] !== held[2*p+1])
+        automatic logic moved = (tx[2*p] !== held[2*p] || tx[2*p+1] !== held[2*p+1]);
+        if (moved)
           groups = {groups, $sformatf(" %0d", p)};
+        if (expected[p] && (tx[2*p] === held[2*p] || tx[2*p+1] === held[2*p+1]))
+          fail($sformatf("group %0d did not clock at test_clk edge %0d after a test reset in the group %0d cycle",
+                         p, n + 1, group));
+        if (!expected[p] && moved)
+          fail($sformatf("group %0d clocked at test_clk edge %0d after a test reset in the group %0d cycle",
+                         p, n + 1, group));
+      end
+      for (int c = 0; c < SCAN_CHAINS; c++) begin
+        automatic int chain_group = (c < TILES * TILE_CHAINS) ? c / TILE_CHAINS / 2 : 0;
+        if (scan_out[c] !== scan_held[c] && !expected[chain_group])
+          fail($sformatf("scan_out[%0d] changed at test_clk edge %0d after a test reset in the group %0d cycle",
+                         c, n + 1, group));
       end
       if (groups != "")
-        $display("[%0t ns] test reset asserted in the group %0d cycle: groups%s clocked %0d cycles after it",
-                 $realtime, group, groups, n + 1);
+        $display("[%0t ns] test reset asserted in the group %0d cycle, edge %0d after it: groups%s clocked",
+                 $realtime, group, n + 1, groups);
       held = tx;
+      scan_held = scan_out;
     end
     test_rst_n = 1'b1;
 
@@ -581,22 +599,22 @@ module ibist_tb;
     scan_held = scan_out;
     forever begin
       @(posedge test_clk);
-      edges++;
+      restart++;
       @(negedge test_clk);
       if (scan_phase === 1'b1)
         break;
       if (tx !== held || scan_out !== scan_held)
-        fail($sformatf("outputs changed %0d test_clk edges after the test reset release, before shift_g0", edges));
+        fail($sformatf("outputs changed %0d test_clk edges after the test reset release, before shift_g0", restart));
       held = tx;
       scan_held = scan_out;
-      if (edges > RESTART_EDGES + 4) begin
-        fail($sformatf("scan_phase still low %0d test_clk edges after the test reset release", edges));
+      if (restart > RESTART_EDGES + 4) begin
+        fail($sformatf("scan_phase still low %0d test_clk edges after the test reset release", restart));
         return;
       end
     end
-    if (edges != RESTART_EDGES)
+    if (restart != RESTART_EDGES)
       fail($sformatf("shift_g0 restarted %0d test_clk edges after the test reset release, expected %0d",
-                     edges, RESTART_EDGES));
+                     restart, RESTART_EDGES));
     for (int t = 0; t < TILES; t++) begin
       if (t / 2 == 0 && tx[t] === held[t])
         fail($sformatf("stitch_tx_%0d held at the first shift_g0 edge after the test reset", t));
@@ -609,7 +627,7 @@ module ibist_tb;
     end
     stagger_watch = 1'b1;
     $display("[%0t ns] test reset released at quarter %0d of test_clk: shift_g0 restarted %0d edges later",
-             $realtime, quarter, edges);
+             $realtime, quarter, restart);
   endtask
 
   // BIST result of one SRAM against the stuck bit that the run gives its model
@@ -884,7 +902,10 @@ module ibist_tb;
                    stagger_edges);
         end
 
-        OP_TEST_RESET: test_reset_phase(arg, int'(fetch()));
+        OP_TEST_RESET: begin
+          int group = int'(fetch());
+          test_reset_phase(arg, group, fetch());
+        end
 
         OP_BIST_CHECK: bist_check(arg);
 
