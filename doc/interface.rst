@@ -873,8 +873,10 @@ same cycle.
        later than 12 cycles after it. SRAM contents are kept.
    * - ``test_rst_n``
      - 8 ``test_clk`` cycles
-     - The Johnson counter returns to 00, so the shift clocks stop and then
-       restart with ``shift_g0``. In ``func`` nothing else changes.
+     - The Johnson counter returns to 00 at the third ``test_clk`` edge after
+       the assertion, so the shift clocks stop, and they restart with
+       ``shift_g0`` at the third edge after the release
+       (see `Test reset in shift`_). In ``func`` nothing else changes.
 
 A reset of one domain alone leaves the other running. Both may be asserted
 together, in any order.
@@ -908,3 +910,45 @@ group sees the change in the same order, group 0 first.
 The Johnson counter, the ``test_rst_n`` synchronizer and the ``scan_phase``
 register run on ``test_clk`` and are not scanned, since they make the shift
 clocks.
+
+Test reset in shift
+~~~~~~~~~~~~~~~~~~~
+
+``test_rst_n`` reaches the Johnson counter through its two synchronizer
+stages. The counter goes on stepping at the first two ``test_clk`` edges after
+the assertion and returns to 00 at the third, from whatever state it is in.
+The groups whose clock rises at these three edges depend on the cycle in
+which you assert the reset, named by the group whose edge begins it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Asserted in the cycle of
+     - First edge
+     - Second edge
+     - Third edge
+   * - Group 0
+     - Group 1
+     - Group 2
+     - Group 3
+   * - Group 1
+     - Group 2
+     - Group 3
+     - None
+   * - Group 2
+     - Group 3
+     - Group 0
+     - Group 2
+   * - Group 3
+     - Group 0
+     - Group 1
+     - Groups 2 and 3
+
+No shift clock rises after that while the reset is held, nor at the first two
+edges after the release. The third edge after the release is a ``shift_g0``
+edge, and ``scan_phase`` is high in the cycle that it begins. When the
+counter stops, every group has taken the same number of edges since the last
+restart, except after an assertion in the cycle of group 2, where groups 0 and
+2 have taken one edge more than groups 1 and 3. Note that ``test_rst_n`` is
+asynchronous, so an assertion or release close to a ``test_clk`` edge can
+count from that edge or from the next one.
