@@ -37,9 +37,16 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # to three test clock periods (7.5 ns) after or before it. Added to the north
 # budget of the functional mode, that gives 7643 ps each way.
 set_input_delay {*}$outside -max 7643 [concat $stitch_inputs $north_inputs]
-set_input_delay {*}$outside -min 0 [concat $stitch_inputs $north_inputs]
+set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max 7643 [concat [get_ports stitch_tx*] $north_outputs]
-set_output_delay {*}$outside -min 0 [concat [get_ports stitch_tx*] $north_outputs]
+set_output_delay {*}$outside -min 0 $north_outputs
+
+# Stitch hold
+# The functional mode's split holds here too, counted against the tile's own
+# clock. The facing tile's group edge lies at least 2.5 ns from it, so this is
+# safe.
+set_input_delay {*}$outside -min 27 $stitch_inputs
+set_output_delay {*}$outside -min -10 [get_ports stitch_tx*]
 
 # Scan enable
 # It is free here, and the tester changes it only in the test clock cycle that

@@ -68,6 +68,17 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
 [[timing.port]]
+name = "stitch_rx*"
+modes = ["shift", "capture"]
+input_ns = [0.027, 7.643]
+
+[[timing.port]]
+name = "stitch_tx*"
+modes = ["shift", "capture"]
+output_ns = [-0.010, 7.643]
+load_ff = 3.0
+
+[[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 7.643]
