@@ -57,10 +57,16 @@ set group_outside [at_mean_arrival shift_g0]
 # the sign-off's. Their minimum delay here is 10 ps below the mode
 # constraints' 20 ps for the repairs on those wires. The trim stage times on an
 # extraction that reads as the sign-off does and sets it back to 20 ps.
+# The layout tool's timer takes an output's reference register at its late
+# arrival for hold, where the sign-off takes its early one, and at FF that
+# reads the outgoing paths' hold about 47 ps worse. Against the mode
+# constraints' -20 ps, repair then put 70 ps of delay (at SS) on every
+# outgoing stitch path, and their setup missed. Their minimum delay here is
+# 40 ps below -20 ps, which keeps about 7 ps of the difference as margin.
 set_input_delay {*}$core_outside -max 464 $stitch_in
 set_input_delay {*}$core_outside -min 10 $stitch_in
 set_output_delay {*}$core_outside -max 464 $stitch_out
-set_output_delay {*}$core_outside -min -20 $stitch_out
+set_output_delay {*}$core_outside -min -60 $stitch_out
 
 # Configuration and response links
 # The inputs get 40 ps less here than in the mode constraints. Synthesis sees
