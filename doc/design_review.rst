@@ -8,7 +8,7 @@ the design's own hazards. A second pass over the plan and the requirements
 added cases S1 to S6. The second relay stage and the stitch clocking of the
 closure round were reviewed the same way, from the requirements and the
 changed plan alone, before their last runs (cases C1 to C6), and the clock
-structure of release 1.1 before its runs (cases K1 to K6; K5 and K6 are cases that held). Each row gives the failing case, its severity, the fix
+structure of release 1.1 before its runs (cases K1 to K6; K5 and K6 are cases that held), and the stitch hold budget of release 1.2, split at 20 ps between the two sides of the stitch, before its runs (cases H1 to H9; H8 held). Each row gives the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. Bench runs are
 those of the top-level testbench, listed in its guide, *Top-level testbench*.
 
@@ -232,7 +232,8 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - No fix of the timing: the sign-off counts a port budget from the
        reference register's own arrival at each corner, and the budget's
        reference stays as the sign-off has it. The plan now says so and
-       gives the hold-side input delay (0 ps, the specification's minimum).
+       gives the hold-side input delay (0 ps, the specification's minimum
+       then; 20 ps since release 1.2, case H9).
      - Specification, section Clocks, Stitch window budget
    * - C5
      - For a frozen run, the map could be read before the records of the
@@ -308,4 +309,101 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - None
      - Checked, no fault.
      - Sign-off slack in ``shift`` and ``capture``; ``ir``; ``make vt-share``
-
+   * - H1
+     - End-to-end hold across the stitch between two copies, as the sum of
+       the sending side's output check and the receiving side's input check.
+       The first draft took the output check against the reference's late
+       arrival. The sign-off takes the early one for hold at outputs as at
+       inputs (timing reports of the layout runs), so the two references'
+       spreads enter with opposite signs and cancel only under the
+       alignment that the 464 ps setup budgets already assume.
+     - Serious
+     - The margin formula now carries both spreads with their signs, for
+       hold and for setup, and states the case that it leaves out (a
+       sending reference late in its spread against an early receiving
+       one).
+     - Specification, section Clocks, Hold across the stitch; sign-off
+       timing of the top in ``func``, hold at FF on ``stitch_tx_*`` and
+       ``stitch_rx_*``
+   * - H2
+     - The phase error allowed between the fields was stated as 8 ps in the
+       specification and 16 ps in the integration notes, with no lower
+       bound, and the notes asked for aligned reference edges that chip
+       integration can only set at the clock ports.
+     - Minor
+     - One two-sided window in both documents, -21 ps to 8 ps plus the
+       wire's least delay, keeping one uncertainty of each kind for the
+       crossing path, and the reference's delay from ``core_clk`` at FF and
+       SS.
+     - Integration notes, section Port budgets, Stitch neighbor
+   * - H3
+     - A tile aimed at the reference still needs the top's hold cells for
+       the clock spread of the trunk and port segments that the tile and
+       the reference do not share (about 33 ps at FF on an incoming path),
+       and the port buffers' least delays behind the tile's 27 ps and -10 ps
+       come from one layout, while the fit may choose a faster buffer.
+     - Minor
+     - Stated: the top's hold cells cover the tile's aim and that spread, and
+       the top's own sign-off times the whole path into the tile's view, so
+       a faster port buffer is caught there.
+     - Sign-off of the tile at 27 ps and -10 ps; sign-off timing of the top,
+       hold at FF in both directions; flat timing
+   * - H4
+     - In ``shift`` and ``capture`` the port budget tables gave 9.0 ns
+       inside the block, which holds only within one group. Against the
+       facing group the setup window is 2.5 or 7.5 ns, so 1.0 ns outside on
+       each side does not close the window by budgets alone.
+     - Minor
+     - Tables corrected to 1.5 or 6.5 ns, and the specification states
+       that the window closes on the delays that each side's sign-off
+       reports, not on the budgets. The test-mode budgets themselves are
+       unchanged in this release.
+     - Sign-off timing of the top in ``shift`` and ``capture``; flat timing
+       in both modes
+   * - H5
+     - Facing tiles lie in different shift groups only while both blocks'
+       Johnson counters stand in step. With the counters one or three
+       periods apart, half of the bundles cross on one edge with only 20 ps
+       of hold against the phase between the fields' ``test_clk``.
+     - Serious
+     - Both fields must release ``test_rst_n`` on the same ``test_clk`` edge
+       and see ``scan_phase`` high in the same cycle before a capture that
+       reads the stitch ports (specification and integration notes).
+     - Requirement on chip integration; not simulated, since the two-block
+       simulation runs in ``func`` only
+   * - H6
+     - In ``capture`` the incoming port registers are scan flops and take
+       whatever a neighbor in ``func``, in reset or out of step drives, so
+       the statement that only an armed incoming side reads them held for
+       ``func`` alone.
+     - Minor
+     - Stated for ``capture``: patterns for one field alone must mask the
+       incoming port registers.
+     - Specification, section Hold across the stitch; integration notes
+   * - H7
+     - The two-block simulation connects tile N's outgoing bundle of one
+       copy to tile 7 - N's incoming bundle of the other, wire k to wire k,
+       on one clock with no delay, so it shows the mapping and the one-cycle
+       transfer but nothing of hold across the stitch.
+     - Minor
+     - None in the design. Hold across the stitch is covered by each side's
+       sign-off and the integration window of case H2.
+     - ``make two-block`` for function; sign-off timing for hold
+   * - H8
+     - Window balance after the split: 20 ps of hold gives each incoming bit
+       its setup back at 1.35 to 2.3 ps a ps and costs each outgoing bit
+       the same, from 86 ps or more.
+     - None
+     - Checked, no fault in the budget. The clock round now aims each tile
+       by its worst bit of both directions.
+     - ``make stitch-windows`` in both directions; sign-off timing of the
+       top
+   * - H9
+     - Case C4 still gave the hold-side input delay as 0 ps, and the
+       interface page counted the stitch budgets from the mean of "its
+       registers" where the integration notes count from the top's own
+       registers.
+     - Minor
+     - C4 points here, and the interface page names the top's own
+       registers.
+     - Document review

@@ -335,7 +335,7 @@ variation is 5% on every delay, and the SRAMs' cell delays take 10%.
      - ``shift``, ``capture``
      - ``shift_g`` of group 3 - N/2
      - 1.0 ns, 20 ps in and -20 ps out
-     - 9.0 ns
+     - 1.5 or 6.5 ns, by the facing group
      - ``BUFx2_ASAP7_75t_R``, 5 fF
    * - ``cfg_*``, ``rsp_*``
      - ``shift``, ``capture``
@@ -385,23 +385,31 @@ ports. You must provide:
   at FF, and whose incoming ports allow the next word from 20 ps after it.
 * Reference edges of the two fields aligned in phase. Let p be the time by
   which the receiving field's reference edge lags the sending field's,
-  jitter included. Setup across the stitch is met for a stitch wire of up to
-  214 ps + p at SS with both blocks' setup uncertainties kept. Hold takes p
-  from the two blocks' hold uncertainties: it is met for p up to 16 ps plus
-  the stitch wire's least delay (specification, section Hold across the
-  stitch).
+  jitter included. Keeping one setup and one hold uncertainty for the
+  crossing path, p must stay within -21 ps and 8 ps plus the stitch wire's
+  least delay (specification, section Hold across the stitch). The
+  reference lies 331 to 381 ps after ``core_clk`` at FF and 472 to 544 ps
+  after it at SS (first release's layout), so set the phase at the clock
+  ports with those figures.
 * Stitch wires of at most 214 ps at SS, with no minimum.
+* In the test modes, ``test_rst_n`` released in both fields on the same
+  ``test_clk`` edge, so that both Johnson counters stand in step, and both
+  ``scan_phase`` outputs high in the same cycle before any capture that reads
+  the stitch ports.
 
-Each
-reference register's own spread between its early and late arrival (up to
-52 ps at FF on the first release's layout) lies on top of them and is margin
-that neither block's sign-off counts on. Both sides are safe only while each
-is signed off against these budgets. In the test modes the same split holds
-against the facing group's clock, and hold keeps at least one ``test_clk``
-period, because facing tiles always lie in different shift groups. Arm a run
-only while both blocks are out of reset and in ``func``: words from a
-neighbor in reset or in another mode are not timed, and an armed incoming
-side counts them as fails.
+Both budgets count from the reference of the top's own registers' mean
+arrival, which the sign-off times late for setup and early for hold at
+outputs and inputs alike. The end-to-end figures above assume that the two
+copies' references sit at the same point of their own early-to-late spread
+(up to 52 ps at FF), as the 464 ps setup budgets already do. Each side is
+safe only while both are signed off against these budgets. In the
+test modes the same split holds against the facing group's clock, and hold
+keeps at least one ``test_clk`` period, because facing tiles always lie in
+different shift groups while the counters stand in step. Arm a run only
+while both blocks are out of reset and in ``func``. Words from a neighbor in
+reset or in another mode are not timed, and an armed incoming side counts
+them as fails. In ``capture`` the incoming port registers take whatever the
+neighbor drives, so patterns for one field alone must mask them.
 
 The clocks are driven by ``BUFx4_ASAP7_75t_R`` and the resets and
 ``test_mode`` by ``BUFx2_ASAP7_75t_R`` in the constraints. If your drivers or

@@ -107,7 +107,8 @@ Stitch timing
 The block across the stitch is this block turned by 180 degrees, so
 ``stitch_tx_N`` drives ``stitch_rx_(7 - N)`` of the neighbor and is captured
 one ``core_clk`` cycle after its launch. Times count from the block's
-reference edge, the mean clock arrival at its registers, at every corner.
+reference edge, the mean clock arrival at the top's own registers, at every
+corner.
 
 .. list-table::
    :header-rows: 1

@@ -388,67 +388,102 @@ The end-to-end hold across the stitch is the sum of the two checks. Let the
 sending field's reference register arrive at a_S and the receiving field's at
 a_R, each somewhere between its own early arrival E and late arrival L, and
 let the phase error p = a_R - a_S be the time by which the receiving field's
-reference edge lags the sending field's. This is the same alignment that the
-setup budgets assume, where both fields' edges coincide. The sending side's
-output check compares its earliest word change against its reference's late
-arrival, so it proves that the word leaves its port no earlier than
-L_S + 20 ps + 8 ps, the 8 ps being its hold uncertainty. The receiving side's
-input check launches from its reference's early arrival, so its port register
-holds, with its own 8 ps of uncertainty, for any word that reaches its port
-no earlier than E_R + 20 ps. With a stitch wire of least delay w, the word
-reaches the receiving port that much later, and the receiving register holds
-with
+reference edge lags the sending field's. The sign-off times every port
+budget from the reference's late arrival for setup and its early arrival for
+hold, at outputs as at inputs. The sending side's output check therefore
+proves that the word leaves its port no earlier than E_S + 20 ps + 8 ps, the
+8 ps being its hold uncertainty. The receiving side's input check launches
+from its reference's early arrival, so its port register holds, with its own
+8 ps of uncertainty, for any word that reaches its port no earlier than
+E_R + 20 ps. With a stitch wire of least delay w, the word reaches the
+receiving port that much later, and the receiving register holds with
 
 .. code-block:: text
 
-   margin = 8 ps + w + (L_S - a_S) + (a_R - E_R) - p
+   margin = 8 ps + w - p - (a_S - E_S) + (a_R - E_R)
 
-on top of its own 8 ps of uncertainty. Both spreads are positive, so with the
-wire counted as none the stitch holds for any phase error up to 8 ps, and up
-to 16 ps where the receiving side's uncertainty is spent on it too. The two
-references' spreads (L_S - a_S and a_R - E_R, up to 52 ps each at FF on the
-first release's layout) lie on top, as margin that neither side's sign-off
-counts on.
+on top of its own 8 ps of uncertainty. The two spreads enter with opposite
+signs. The setup budgets of 464 ps already assume that both fields' reference
+edges are aligned and that the two copies' references sit at the same point
+of their spreads, and under that alignment the spreads cancel. Hold then
+holds for any phase error up to 8 ps plus the wire's least delay, with the
+receiving side's 8 ps kept for the crossing path. A sending reference that
+runs late in its own spread (up to 52 ps at FF on the first release's
+layout) while the receiving one runs early is not covered. It is the same
+case that the setup sum below leaves out.
 
 Setup adds up the same way. The sending side leaves its word at the port by
-E_S + 714 - 21 - 464 ps of the next cycle and the receiving side takes any
+L_S + 714 - 21 - 464 ps of the next cycle and the receiving side takes any
 word that reaches its port by L_R + 464 ps, so the stitch wire may take
 
 .. code-block:: text
 
-   w_max <= 214 ps + 21 ps + (a_S - E_S) + (L_R - a_R) + p
+   w_max <= 214 ps + 21 ps + p + (L_R - a_R) - (L_S - a_S)
 
 on top of the receiving side's own 21 ps of setup uncertainty. The 464 ps
-budget is the stitch wire's 214 ps and the 250 ps inside the other copy. A
-sending field whose edge lags the receiving one's (negative p) takes that
-lag from the wire's 214 ps.
+budget is the stitch wire's 214 ps and the 250 ps inside the other copy.
+Keeping one uncertainty of each kind for the crossing path, the two fields'
+reference edges may therefore differ by
+
+.. code-block:: text
+
+   -21 ps <= p <= 8 ps + w_min      with w_max <= 214 ps at SS
+
+jitter included. The references lie 331 to 381 ps after ``core_clk`` at FF
+and 472 to 544 ps after it at SS on the first release's layout, so the
+window is set at the clock ports with those figures.
 
 Within the block the split is carried to each tile's own budget through the
 top's port buffers. Their least delay at FF is about 7.5 ps on the incoming
 paths and 10 ps on the outgoing ones (``top-signoff-31``'s layout), so a
 tile's stitch inputs may change from 27 ps after its reference and its
-outputs must hold until 10 ps after it. A tile whose clock the top aims late
-of the reference sees its incoming words that much earlier, and the top's
-hold cells on the incoming paths make up the difference. A tile aimed early
-sends its outgoing words that much earlier, which the top's outgoing paths
-pay for in the same way.
+outputs must hold until 10 ps after it. The tile's reference is its own
+registers' mean, while the top's paths count from the top's reference and
+the tile's aim, and the clock spread on the trunk and port segments that the
+two do not share (about 33 ps at FF on an incoming path on the first
+release's layout) lies only in the top's check. The top's hold cells on both
+directions make up the aim and that spread, so the split moves about 20 ps of
+hold cells from the tile's incoming paths to its outgoing ones and leaves the
+top's unchanged. A tile whose clock the top aims late of the reference sees
+its incoming words that much earlier and sends its outgoing words that much
+later, and a tile aimed early the reverse. A port buffer that the top's fit
+makes faster than 7.5 ps is covered by the top's own sign-off, which times
+the whole path into the tile's view.
 
 In ``shift`` and ``capture``, stitch bundle N faces tile 7 - N of the
-neighbor, which lies in group 3 - N/2 while tile N lies in group N/2. The two
-groups always differ, so a word launched at one group's edge is captured at
-least one ``test_clk`` period (2.5 ns) away from it, and hold there has about
-2.5 ns to spare. The budgets keep the same split against the facing group's
-clock: 20 ps of input delay counted from that clock's edge without its
-latency, which is safe, and an output held until 20 ps after the facing
-group's reference.
+neighbor, which lies in group 3 - N/2 while tile N lies in group N/2. The
+two groups always differ, provided that both blocks' Johnson counters stand
+in the same state at the same ``test_clk`` edge, so a word launched at one
+group's edge is captured 2.5 or 7.5 ns later, and the edge before that
+capture lies 7.5 or 2.5 ns before the launch. Hold there has at least 2.5 ns
+to spare. The budgets keep the same split against the facing group's clock:
+20 ps of input delay counted from that clock's edge without its latency,
+which is safe, and an output held until 20 ps after the facing group's
+reference. Each side's setup budget is 1.0 ns outside the block, which
+against the 2.5 ns between facing edges leaves 1.5 ns inside each block and
+does not add up to a closed window by budgets alone. Timed on the layout of
+``top-signoff-31`` in ``shift`` at SS, the outgoing stitch paths kept at
+least 697 ps of that budget and the incoming ones 995 ps, so the two sides
+take about 0.8 and 0.5 ns, and with a 214 ps wire the window closes with
+about 1.0 ns to spare.
+
+Both blocks must release ``test_rst_n`` on the same ``test_clk`` edge, so
+that their counters stand in step, and both ``scan_phase`` outputs must be
+high in the same cycle before a capture that reads the stitch ports. With
+the counters one or three periods apart, half of the bundles would cross on
+one edge with only 20 ps of hold against the ``test_clk`` phase between the
+fields.
 
 A neighbor in reset, or in a mode other than this block's, sends words that
 are not timed against this block's clock, so its port registers may capture
-any value, and may go metastable for a cycle. Only an armed incoming side
-reads them (*Interface* page, section Marker and gap). Arm a run only while
-both blocks are out of reset and in ``func``. An incoming side armed across a
-neighbor's reset or mode change counts what it then captures as fails, as it
-would for a dead bundle.
+any value and may go metastable for a cycle. In ``func`` only an armed
+incoming side reads them (*Interface* page, section Marker and gap). Arm a
+run only while both blocks are out of reset and in ``func``. An incoming
+side armed across a neighbor's reset or mode change counts what it then
+captures as fails, as it would for a dead bundle. In ``capture`` the
+incoming port registers are scan flops and capture whatever the neighbor
+drives, so test patterns for one field alone must treat them as unknown
+and mask them.
 
 Shift clocks
 ~~~~~~~~~~~~
@@ -579,8 +614,8 @@ Port budgets
    * - ``stitch_rx_N``, ``stitch_tx_N``
      - ``shift``, ``capture``
      - ``shift_g`` of group 3 - N/2
-     - 1.0 ns
-     - 9.0 ns
+     - 1.0 ns, and 20 ps of hold on each side
+     - 1.5 or 6.5 ns, by the facing group (section Hold across the stitch)
    * - ``cfg_*``, ``rsp_*``
      - ``shift``, ``capture``
      - ``shift_g0``
