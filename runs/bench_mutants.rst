@@ -215,3 +215,90 @@ It takes the ``[[macro]]`` models too, so the next whole run of the top
 simulates ``packets,bist_fault`` on both netlists with them. The layout
 checks were not run, and the figures of record in the status table remain
 those of ``top-signoff-22``.
+
+Marker time-out of 0, fail-log saturation and test reset in shift
+-----------------------------------------------------------------
+
+Mutant 106 of the top (``run_sequencer.sv:238``, ``timer_active`` set by an
+``ARM`` whatever ``TIMEOUT`` holds) survived because a ``TIMEOUT`` of 0 shows
+nowhere at the ports until the timer, counted down from 0, reaches 1 after
+2^20 - 1 cycles. The timer and ``timer_active`` are not readable, a second
+``ARM`` in a run is refused, and the timer is loaded only by ``ARM``, so no
+shorter run can tell the mutant apart. Two other gaps of the bench guide were
+closed with it: ``LOG_COUNT`` had never passed 65535, and the shift clocks
+during a test reset in shift were printed but not judged.
+
+* ``timeout_zero`` arms a run with a ``TIMEOUT`` of 0 and sends nothing, waits
+  1,049,000 cycles, past the longest time-out and its map build, and requires
+  an open run with no map built, every tile armed, and an ``ABORT`` to end it.
+  It simulates 1,050,339 cycles, which took 136 s in the project's simulator
+  and 163 s in the sign-off's bench build, four times the budget of all
+  twelve runs, so it runs beside the sign-off in ``make bench-extra``.
+* ``log_saturation`` rides on ``fail_log`` in the sign-off's bench. Its
+  65,775 pattern cycles give 65,763 events, and ``LOG_COUNT`` must read 65535
+  with the first 256 events in the log.
+* ``shift_phases`` now checks, at each ``test_clk`` edge of its four test
+  resets, that exactly the groups that the model's Johnson counter gives
+  change their bundles, and no ``scan_out`` bit of another group changes. The
+  rule is stated in the *Interface* page, section Test reset in shift.
+
+The sign-off's function checks ran on commit ``e46cd5b`` and the runs beside
+it on ``ab98c30``, which changed only the *Interface* page, on four cores:
+
+.. code-block:: sh
+
+   taskset -c 11-14 signoff run signoff/top.toml --only lock,design,bench,mutants --out build/h_bench_so -j 4
+   taskset -c 11-14 signoff run signoff/top.toml --only coverage --out build/h_bench_cov -j 4
+   taskset -c 11-14 make bench-extra BENCH_EXTRA_BUILD=build/h_bench_extra
+   taskset -c 11-14 make two-block TWO_BLOCK_BUILD=build/h_bench_two_block
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 20 s
+   PASS  bench        16 of 16 items passed, 78 s
+   PASS  mutants      2 of 2 items passed, 781 s
+         note: control: set aside by rule, without proof, and redrawn: 108.
+         note: survivor 106 (control): rtl/top/run_sequencer.sv:238: the value
+         after 'end else if (accept_arm) begin' stuck at 1, in the logic of
+         u_run_sequencer.timer_active
+   PASS  coverage     3 of 3 items passed, 92 s
+   BENCH-EXTRA PASS: 6 runs
+   TWO-BLOCK PASS
+
+The mutants' report gives 30 of 30 caught over all modules (3 others proved
+equivalent) and 19 of 20 in control logic (1 set aside), with the draw of the
+last record. Mutant 106 stays a survivor of the sign-off's check, since its
+only catching run lies outside the sign-off's bench. On an RTL copy with the
+mutant written in, ``timeout_zero`` fails with ``unit 9 address 002: read
+0100ff24, expected 00000001``: the run timed out with every tile missing and
+built a map (*Failing inputs of the bench checks*, section Marker time-out of
+0, fail-log saturation and test reset in shift).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (commit ``cbb3841``)
+     - After (commit ``e46cd5b``)
+   * - Mutants caught, all
+     - 30 of 30
+     - 30 of 30
+   * - Mutants caught, control
+     - 19 of 20
+     - 19 of 20, and 106 caught by ``timeout_zero`` beside the sign-off
+   * - Line and branch coverage
+     - 99.84% and 99.55%
+     - 99.84% and 99.55%
+   * - Simulation of the twelve runs
+     - 12.0 s
+     - 24.2 s, 11.9 s of it in ``fail_log,log_saturation``
+   * - ``make bench-extra``
+     - 5 runs, 11 s (commit ``70f5c6e``)
+     - 6 runs, 2 minutes 34 s
+
+The sign-off's bench stays under its budget of 40 s, but the mutant check
+took 781 s against 706 s before, and every gate-level run of the whole
+sign-off now simulates ``log_saturation`` too. Gate-level simulation was not
+run. The shift simulation and the layout checks were not run, as nothing they
+read changed.
