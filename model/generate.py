@@ -178,7 +178,8 @@ class Scenario:
         block = self.block
         # No tile sends in an arm-only run, so only the time-out can end it
         if not started and not 1 <= block.timeout <= TIMEOUT_ALL_MISSING:
-            sys.exit(f"{self.script.name}: an arm-only run with a TIMEOUT of {block.timeout}, which the model does not end")
+            sys.exit(f"{self.script.name}: an arm-only run with a TIMEOUT of {block.timeout}, "
+                     "which the model does not end")
         length = program_length(block.tiles[0].program)
         result = block.run(self.faults, armed=armed, started=started,
                            arm_before_marker=(order != "start_arm"))
