@@ -31,7 +31,7 @@ read_wires
 # Take the flow's stitch hold margin out
 # The flow constraints pad the incoming stitch paths by 10 ps for the router's
 # extraction, which these wires do not need.
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports stitch_rx_*]
+set_input_delay {*}[at_mean_arrival core_clk] -min 20 [get_ports stitch_rx_*]
 
 # Measure each tile's stitch registers against the registers' mean at FF
 set tile_tree [tile_insertion {SS FF}]
@@ -69,16 +69,16 @@ dict for {tile offset} $offsets {
     [llength [expr {[dict exists $tile_buffers $tile] ? [dict get $tile_buffers $tile] : {}}]]]
 }
 
-# Find each tile's best skew on its incoming stitch paths
+# Find each tile's best skew on its stitch paths
 # A bit's window is its setup slack at SS without its hold cells, less 2.3
 # times the hold that it lacks at FF without them, since the trim stage buys
 # that hold with delay cells that cost about 2.3 times their FF delay at SS. A
 # tile clocked s ps later at SS gains s ps of setup on each incoming bit and
-# loses about 0.74 s of hold at FF (the trunks' ratio). Each tile's skew is the
-# one that gives its worst bit the widest window. The outgoing stitch paths
-# keep 90 ps or more of window and are left out. With one aim for all tiles,
-# the sign-off's windows on the layout of top-slack-67 put the tiles' best
-# skews 2.3 ps early to 7.5 ps late of where they were built.
+# loses about 0.74 s of hold at FF (the trunks' ratio), and each outgoing bit
+# the reverse. Each tile's skew is the one that gives its worst bit of either
+# direction the widest window. With one aim for all tiles, the sign-off's
+# windows on the layout of top-slack-67 put the tiles' best skews 2.3 ps early
+# to 7.5 ps late of where they were built.
 proc cell_delay {inst side} {
   set name [$inst getName]
   set times {}
@@ -92,18 +92,30 @@ proc cell_delay {inst side} {
   }
   expr {[lindex $times 1] - [lindex $times 0]}
 }
+proc bare_slacks {pin cells} {
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  foreach inst $cells {
+    if {![string match hold* [$inst getName]]} continue
+    set setup [expr {$setup + [cell_delay $inst max]}]
+    set hold [expr {$hold - [cell_delay $inst min]}]
+  }
+  list $setup $hold
+}
 proc best_skews {} {
   set bits {}
   dict for {end path} [stitch_rx_paths] {
-    lassign $path pin cells
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    foreach inst $cells {
-      if {![string match hold* [$inst getName]]} continue
-      set setup [expr {$setup + [cell_delay $inst max]}]
-      set hold [expr {$hold - [cell_delay $inst min]}]
-    }
-    dict lappend bits [lindex [split $end /] 0] [list $setup $hold]
+    dict lappend bits [lindex [split $end /] 0] [list 1.0 {*}[bare_slacks {*}$path]]
+  }
+  set tiles [dict create]
+  foreach inst [get_cells -filter "ref_name == ibist_tile"] {
+    set name [get_full_name $inst]
+    regexp {(\d)$} $name -> index
+    dict set tiles $index $name
+  }
+  dict for {port path} [stitch_tx_paths] {
+    regexp {^stitch_tx_(\d)} $port -> index
+    dict lappend bits [dict get $tiles $index] [list -1.0 {*}[bare_slacks {*}$path]]
   }
   set skews {}
   dict for {tile rows} $bits {
@@ -112,8 +124,9 @@ proc best_skews {} {
       set skew [expr {$step / 2.0}]
       set worst 1e9
       foreach row $rows {
-        lassign $row setup hold
-        set worst [expr {min($worst, $setup + $skew + 2.3 * min($hold - 0.74 * $skew, 0.0))}]
+        lassign $row sign setup hold
+        set moved [expr {$sign * $skew}]
+        set worst [expr {min($worst, $setup + $moved + 2.3 * min($hold - 0.74 * $moved, 0.0))}]
       }
       if {![llength $best] || $worst > [lindex $best 1]} { set best [list $skew $worst] }
     }

@@ -30,6 +30,33 @@ proc stitch_rx_paths {} {
   return $paths
 }
 
+# Walk the outgoing stitch paths
+# Each stitch_tx port is driven through single-load buffers (the port buffer
+# and any hold cells) from a tile's pin. The result maps each port's name to
+# the timing pin of the cell that drives it and the cells on the way.
+proc stitch_tx_paths {} {
+  set paths {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match stitch_tx_* [$bterm getName]]} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set last [$driver getInst]
+    set cells {}
+    set inst $last
+    while {![$inst isBlock]} {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+      lappend cells $inst
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+    }
+    if {![$inst isBlock] || ![llength $cells]} continue
+    set pin [[sta::find_instance [$last getName]] find_pin Y]
+    dict set paths [$bterm getName] [list $pin $cells]
+  }
+  return $paths
+}
+
 # Legalize the given cells alone
 # A wider cell may overlap its neighbour. Every other cell is locked while the
 # rows are legalized, so that only the given cells move; the port buffers,
