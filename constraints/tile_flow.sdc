@@ -35,7 +35,11 @@ set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 504 $stitch_inputs
 set_input_delay {*}$outside -min 27 $stitch_inputs
 set_output_delay {*}$outside -max 528 [get_ports stitch_tx*]
-set_output_delay {*}$outside -min -10 [get_ports stitch_tx*]
+# The layout tool's timer takes an output's reference at its late arrival for
+# hold, 17 ps after the early one that the sign-off takes at FF, and padded a
+# third of the outputs for it. Here the outputs ask 14 ps less hold than the
+# mode constraints' -10 ps, which keeps 3 ps of the difference as margin.
+set_output_delay {*}$outside -min 4 [get_ports stitch_tx*]
 
 # Register port, run control and fail events
 # These face the top's interface registers right above the north edge. An
