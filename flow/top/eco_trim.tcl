@@ -26,7 +26,7 @@ set reports $::env(TOP_REPORTS)
 # a margin and misses other ends by up to 12 ps. These wires come from a
 # separate extraction of this stage's DEF with the kit's via resistances, on
 # which a session of the fast corner reads hold within 0.2 ps of the sign-off.
-# Both corners are loaded, each with its own copy of the wires, since the
+# Every corner given is loaded, each with its own copy of the wires, since the
 # scan paths' hold binds at SS too.
 proc read_wires {} {
   foreach corner $::corners { read_spef -corner $corner $::env(STAGE_SPEF) }
@@ -224,6 +224,47 @@ proc fit_stitch_rx {target} {
     [llength $removed] [llength $::fitted] [dict size $paths] [expr {$after - $before}]]
 }
 
+# Fit the cells of the link inputs
+# The link inputs' hold cells and port buffers were sized on the router's
+# estimates, and on the layout of top-slack-77 the eco hold step made
+# rsp_ready's port buffer a delay cell, which left its path into the response
+# link 8.5 ps short at SS. Each chain of single-load buffers behind a link input is fitted as the
+# stitch paths are, against the worst end that its last cell reaches.
+proc fit_link_inputs {target} {
+  set delay_menu {}
+  foreach base {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    foreach vt {SL L R} { lappend delay_menu ${base}_ASAP7_75t_$vt }
+  }
+  set port_menu {}
+  foreach base {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f} {
+    foreach vt {SL L R} { lappend port_menu ${base}_ASAP7_75t_$vt }
+  }
+  unset_dont_use [concat $delay_menu $port_menu]
+  set ::fitted {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^(cfg_valid|cfg_data|rsp_ready)} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set cells {}
+    while {1} {
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {[$inst isBlock] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+      lappend cells $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+    if {![llength $cells]} continue
+    set pin [[sta::find_instance [[lindex $cells end] getName]] find_pin Y]
+    foreach inst $cells {
+      set menu [expr {[string match hold* [$inst getName]] ? $delay_menu : $port_menu}]
+      fit_cell $inst $pin $menu $target
+    }
+  }
+  session_dont_use
+  legalize_only $::fitted
+  puts "eco trim: [llength $::fitted] cells fitted on the link inputs"
+}
+
 # Repair what still misses
 # The first round repairs the ends that miss. The second brings every end up
 # to 1 ps, since the first round's routing moved some by up to 3 ps and this
@@ -231,13 +272,22 @@ proc fit_stitch_rx {target} {
 # instead, the incoming stitch paths took 19 ps more setup at SS. Hold is met
 # first on the incoming stitch paths, whose setup misses, so this repair may
 # take their setup. The fit then sets the incoming paths' cells.
+# The last fit leaves 4 ps of hold. The sign-off's TT corner read 27
+# incoming paths up to 1.2 ps short behind a fit to 1.5 ps made at FF alone
+# (top-slack-79), and still 21 paths 0.4 ps short with TT loaded here
+# (top-slack-81), since the sign-off finds its reference register at each
+# corner apart. Behind a fit to 3 ps, flat timing across the tiles' netlists
+# read five incoming paths 0.2 ps short at FF (top-slack-82), 2.2 ps below
+# the tiles' views.
+set last_target 4.0
 if {$::env(STAGE_TRIM)} {
   top_repair_hold $floor
 } else {
   repair_timing -hold -hold_margin 1.0 -allow_setup_violations
 }
 report_worst_slack -min -digits 1
-fit_stitch_rx [expr {$::env(STAGE_TRIM) ? $floor : 1.5}]
+fit_stitch_rx [expr {$::env(STAGE_TRIM) ? $floor : $last_target}]
+fit_link_inputs [expr {$::env(STAGE_TRIM) ? $floor : $last_target}]
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
