@@ -145,13 +145,15 @@ dict for {tile best} $skews {
 }
 
 # Measure how far each tile's clock driver can move it
-# The cell that drives each tile's clock pin may take any of the strong
-# buffers in the three thresholds. Each is tried in place and the tile's
-# arrival at FF read, which gives the room that the last step below has on
-# either side; the trunks' last drivers are held from the repairs and are
-# freed for the swaps alone.
+# The cell that drives each tile's clock pin may take any of the buffers
+# from four fingers up in the three thresholds. Each is tried in place and the
+# tile's arrival at FF read, which gives the room that the last step below has
+# on either side; the trunks' last drivers are held from the repairs and are
+# freed for the swaps alone. Into the short net at the tile's pin the fastest
+# was the smallest of the menu, and with BUFx6f the smallest, tile 4 ended
+# 4.4 ps late of its aim at FF (top-slack-79).
 set trim_menu {}
-foreach base {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
+foreach base {BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
   foreach vt {SL L R} { lappend trim_menu ${base}_ASAP7_75t_$vt }
 }
 proc clock_driver {tile} {
