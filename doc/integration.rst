@@ -652,30 +652,34 @@ Bench
      - ``make bench-extra``; mutants in ``top-signoff-22`` and
        ``top-signoff-31``
    * - ``TIMEOUT`` of 0
-     - Not tested
+     - Tested beside the sign-off only
      - A sequencer that counted it down anyway would time out only after
-       2^20 cycles, beyond the run budget
-     - ``arm_start``
+       2^20 cycles. The run ``timeout_zero`` waits that long (about 1.05
+       million cycles), beyond the sign-off's bench budget.
+     - ``make bench-extra``
    * - Assertion of a test reset in shift
-     - Not judged
-     - The counter returns to 00 from any state, so a reset asserted in the
-       group 2 or 3 cycle gives those groups an extra edge. The release at
-       each quarter of ``test_clk`` is checked.
+     - Judged in each group's cycle, at edges well inside a ``test_clk``
+       cycle
+     - The groups that clock after the assertion follow the *Interface*
+       page's table. An assertion or release close to an edge, which may
+       count from either edge, is not simulated.
      - ``shift,shift_phases``
    * - ``LOG_COUNT`` saturation at 65535
-     - Not covered
-     - No run reaches it
-     - None
+     - Covered
+     - 65,763 events, the count read at 65535 and the log's first 256 events
+     - ``fail_log,log_saturation``
    * - Scan chains in the bench
      - Not covered
      - The RTL leaves the chains unstitched. ``make shift-sim`` flushes all
        98 on the final netlists.
      - ``checks-7``
    * - Run-sequencer mutant 106
-     - Survives
-     - No bench run shows a value stuck at 1 after ``accept_arm`` in the
-       logic of ``timer_active``
-     - ``top-signoff-22``
+     - Survives in the sign-off's mutant check, caught beside it
+     - The value stuck at 1 after ``accept_arm`` in the logic of
+       ``timer_active`` shows only after 2^20 - 1 cycles, which only
+       ``timeout_zero`` beside the sign-off waits for (it fails on the
+       mutant with 96 errors)
+     - Mutant check of the whole sign-off run; ``make bench-extra``
 
 The freeze takes 9 cycles from the capture of a failing word to the first
 edge at which no generator advances (limit 10, bench run ``freeze``). The
