@@ -324,7 +324,7 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
        one).
      - Specification, section Clocks, Hold across the stitch; sign-off
        timing of the top in ``func``, hold at FF on ``stitch_tx_*`` and
-       ``stitch_rx_*``
+       ``stitch_rx_*`` (``top-signoff-33``: +14.2 ps out, +2.6 ps in)
    * - H2
      - The phase error allowed between the fields was stated as 8 ps in the
        specification and 16 ps in the integration notes, with no lower
@@ -346,8 +346,9 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - Stated: the top's hold cells cover the tile's aim and that spread, and
        the top's own sign-off times the whole path into the tile's view, so
        a faster port buffer is caught there.
-     - Sign-off of the tile at 27 ps and -10 ps; sign-off timing of the top,
-       hold at FF in both directions; flat timing
+     - Sign-off of the tile at 27 ps and -10 ps (``tile-signoff-27``);
+       sign-off timing of the top, hold at FF in both directions
+       (``top-signoff-33``); flat timing (``checks-11``)
    * - H4
      - In ``shift`` and ``capture`` the port budget tables gave 9.0 ns
        inside the block, which holds only within one group. Against the
@@ -358,8 +359,8 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
        that the window closes on the delays that each side's sign-off
        reports, not on the budgets. The test-mode budgets themselves are
        unchanged in this release.
-     - Sign-off timing of the top in ``shift`` and ``capture``; flat timing
-       in both modes
+     - Sign-off timing of the top in ``shift`` and ``capture``
+       (``top-signoff-33``); flat timing in both modes (``checks-11``)
    * - H5
      - Facing tiles lie in different shift groups only while both blocks'
        Johnson counters stand in step. With the counters one or three
@@ -396,8 +397,8 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - None
      - Checked, no fault in the budget. The clock round now aims each tile
        by its worst bit of both directions.
-     - ``make stitch-windows`` in both directions; sign-off timing of the
-       top
+     - ``make stitch-windows`` in both directions on ``top-signoff-33``
+       (incoming worst bits +6.4 to +26.8 ps, outgoing +65.4 ps and up)
    * - H9
      - Case C4 still gave the hold-side input delay as 0 ps, and the
        interface page counted the stitch budgets from the mean of "its

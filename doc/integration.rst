@@ -571,12 +571,13 @@ wires, which the block's parasitics do not include.
 Known limitations and misses
 ----------------------------
 
-The figures below are those of the runs named. ``top-signoff-31`` is the
-whole sign-off run of ``make signoff`` on the layout of ``top-route-59``,
-rebuilt from a clean checkout of commit ``bbd0237`` (release 1.1), and
-``checks-10`` the project checks on its layouts. ``top-signoff-22`` and
-``checks-7`` are those of release 1.0 (``top-route-55``, commit
-``1bfed52``).
+The figures below are those of the runs named. ``top-signoff-33`` is the
+whole sign-off run of ``make signoff`` on the layout of ``top-route-62``,
+rebuilt from a clean checkout of commit ``bd17263`` (release 1.2), and
+``checks-11`` the project checks on its layouts. ``top-signoff-31`` and
+``checks-10`` are those of release 1.1 (``top-route-59``, commit
+``bbd0237``), and ``top-signoff-22`` and ``checks-7`` those of release 1.0
+(``top-route-55``, commit ``1bfed52``).
 
 Timing and area
 ~~~~~~~~~~~~~~~
@@ -607,11 +608,21 @@ Timing and area
        14.0 ps on the worst bit of each tile (record
        ``runs/top/stitch_clock.rst``)
      - ``top-signoff-31``
+   * - Top setup, ``func``, release 1.2
+     - Met: +6.4 ps at SS on ``stitch_rx_4[79]`` into ``u_tile_4``; the
+       worst incoming bit of the other tiles +17.6 ps and up
+     - The stitch hold budget split at 20 ps between the two sides of the
+       stitch (specification, section Clocks, Hold across the stitch). Tile
+       4's clock stays 4.4 ps late of its aim and its worst paths take a
+       whole delay cell (record *Stitch hold split of release 1.2*).
+     - ``top-signoff-33``
    * - Flat timing across both levels, ``func``
      - -73.3 ps setup at SS and -1.1 ps hold at FF, the incoming stitch
-       paths; on release 1.1's layouts -12.7 ps and -1.0 ps
-     - As above; at FF the tile's netlist reads a few ps worse than its view
-     - ``checks-7``, ``checks-10``
+       paths; on release 1.1's layouts -12.7 ps and -1.0 ps; met on release
+       1.2's
+     - As above; at FF the tile's netlist reads up to 2.2 ps worse than its
+       view, which the top's last hold fit leaves room for since release 1.2
+     - ``checks-7``, ``checks-10``, ``checks-11``
    * - Flat timing across both levels, ``capture``
      - -771.0 ps setup at SS and -47.9 ps at TT, from ``scan_en`` into the
        clock gates of tile 2; met on the later layouts
@@ -623,9 +634,11 @@ Timing and area
      - ``checks-7``, ``checks-10``
 
 Hold is met in every mode at every corner, and the outgoing stitch ports
-meet their budget. At SS the incoming stitch paths of release 1.1 meet setup
-only if each word arrives at least 14.5 ps before the 464 ps that the budget
-allows (75.0 ps in release 1.0).
+meet their budget. Release 1.2 meets every stitch budget. At SS the incoming
+stitch paths of release 1.1 meet setup only if each word arrives at least
+14.5 ps before the 464 ps that the budget allows (75.0 ps in release 1.0),
+and its outgoing words hold 54 ps or more after the reference edge at FF,
+so a block of release 1.1 and one of release 1.2 can face each other.
 
 Bench
 ~~~~~

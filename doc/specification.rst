@@ -348,16 +348,23 @@ that it lacks and no more. Hold cells come in steps of about 9 ps at FF and
 up, so the trim stage fits each incoming path: a hold cell goes where the
 port buffer can make up what the end then lacks, and each remaining cell and
 the port buffer take, of the kit's delay buffers or buffers in the three
-thresholds, the one that leaves the most setup with the hold slack at FF at
-1.5 ps. The clock round aims each tile at the skew that gives its own worst
-bit the widest window, and chooses its buffers by the window that they leave,
-since each buffer of latency costs about 3 ps of it. With both, the worst
-bits of ``top-slack-73`` read -6.1 to -14.5 ps as built and -1.7 to -9.7 ps
-at each tile's best skew; the best skews lie 3.3 to 4.4 ps later than the
-aims, which the clock round reads on the routes before the repairs. Latency grew by about 8% from the clock tree stage's global routes to
-the sign-off's extraction on the first release's layout, which costs about
-12 ps of window at 400 ps, so a layout is routed for sign-off only when every
-tile's worst bit reads at least +22 ps on its global routes.
+thresholds, the one that leaves the most setup with the hold slack at 4 ps
+at SS, TT and FF. The 4 ps cover the sign-off's TT corner, which finds its
+reference register apart from the other corners, and flat timing across the
+tiles' netlists, which reads up to 2.2 ps below the tiles' views at FF. The
+clock round aims each tile at the skew that gives its own worst bit of
+either direction the widest window, and chooses its buffers by the window
+that they leave, since each buffer of latency costs about 3 ps of it. With
+both, and the 20 ps of hold that the receiving side no longer carries
+(section Hold across the stitch), the worst incoming bits of
+``top-signoff-33`` read +6.4 to +26.8 ps and the outgoing ones +65.4 ps or
+more. Tile 4's worst bit stays under +10 ps: its clock driver cannot bring
+it to its aim (4.4 ps late at FF), and the bit then takes a whole delay cell
+(record *Stitch hold split of release 1.2*). Latency grew by about 8% from
+the clock tree stage's global routes to the sign-off's extraction on the
+first release's layout, which costs about 12 ps of window at 400 ps, so a
+layout is routed for sign-off only when every tile's worst bit reads at
+least +22 ps on its global routes.
 
 Hold across the stitch
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -3,18 +3,18 @@ tile,bench_cycles,10990
 tile,bench_peak_end_ns,5560.27
 tile,bench_peak_start_ns,5469.6
 tile,bench_tile_compare_gbps,358.5
-tile,cell_area_um2,5458.78
+tile,cell_area_um2,5435.61
 tile,core_area_um2,8566.04
 tile,die_area_um2,8707.13
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.004174
+tile,hold_slack_ns,0.006147
 tile,period_ns,0.714
-tile,power_mw,3.93344
-tile,setup_slack_ns,0.025972
+tile,power_mw,3.83924
+tile,setup_slack_ns,0.02636
 tile,synth_cells,32476
 tile,timed_endpoints,48696
-tile,wire_length_um,326341
+tile,wire_length_um,326617
 tile_shift,bench_cycles,2542
 tile_shift,bench_peak_end_ns,5560.27
 tile_shift,bench_peak_start_ns,5469.6
@@ -35,16 +35,16 @@ top,bench_cycles,10990
 top,bench_peak_end_ns,5560.27
 top,bench_peak_start_ns,5469.6
 top,bench_tile_compare_gbps,358.5
-top,cell_area_um2,5939.32
+top,cell_area_um2,5708.22
 top,core_area_um2,228260
 top,die_area_um2,229105
 top,excepted_endpoints,404
 top,exceptions,21
-top,hold_slack_ns,0.001425
+top,hold_slack_ns,0.002278
 top,max_delays_ns,3.214
 top,period_ns,0.714
-top,power_mw,66.2193
-top,setup_slack_ns,-0.014476
-top,synth_cells,17644
+top,power_mw,65.1174
+top,setup_slack_ns,0.006375
+top,synth_cells,17645
 top,timed_endpoints,63293
-top,wire_length_um,659373
+top,wire_length_um,652145

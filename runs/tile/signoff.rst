@@ -1,6 +1,57 @@
 Tile sign-off
 =============
 
+Whole run on the layout of run 17 (release 1.2)
+-----------------------------------------------
+
+With the stitch hold budget split, the tile's stitch budgets are 27 ps in and
+-10 ps out in every mode, and its flow asks +4 ps of the outgoing ports for
+the layout tool's timer (record *Stitch hold split of release 1.2*).
+``make signoff`` on a clean checkout of commit ``bd17263`` rebuilt the
+layout of ``tile-route-17`` byte for byte, and its whole run
+(``tile-signoff-27``, 10 minutes) passes:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 107 s
+   PASS  drc          3 of 3 items passed, 352 s
+   PASS  gatesim      24 of 24 items passed, 373 s
+   PASS  mutants      2 of 2 items passed, 393 s
+   PASS  ir           2 of 2 items passed, 616 s
+   SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=5435.6 ... power_mw=3.8392 period_ns=0.714
+   setup_slack_ns=0.02636 hold_slack_ns=0.006147
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tile-signoff-22`` (release 1.1)
+     - ``tile-signoff-27`` (release 1.2)
+   * - Setup and hold, worst of all modes and corners
+     - +26.0 ps, +4.2 ps
+     - +26.4 ps, +6.1 ps
+   * - Hold buffers (share of cell area)
+     - 1,305 (2.07%)
+     - 824 (1.25%)
+   * - Hold cells on the incoming stitch paths
+     - 681 on 256 paths
+     - 74 on 74 paths
+   * - Hold cells on the outgoing stitch paths
+     - 0
+     - 0 (85 on ``tile-route-16``, before the flow's allowance)
+   * - Cell area, power at SS, IR drop
+     - 5,458.8 um2, 3.93 mW, 0.24%
+     - 5,435.6 um2, 3.84 mW, 0.25%
+   * - Shift workload power and IR drop
+     - 2.74 mW, 0.19% (``tile-signoff-23``)
+     - 2.69 mW, 0.20% (``tile-signoff-28``)
+
+The first layout on the new budgets (``tile-route-16``) failed its whole run
+(``tile-signoff-24``) on hold in ``shift`` and ``capture`` alone, 18.3 ps at
+FF on ``stitch_rx``, whose test-mode minimum was still 0 ps. The test modes
+now carry the same split, which ``tile-signoff-25`` passed.
+
 Whole run on the layout of run 12
 ---------------------------------
 

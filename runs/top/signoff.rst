@@ -1,6 +1,68 @@
 Top sign-off
 ============
 
+make signoff on route-62 (release 1.2)
+--------------------------------------
+
+``make -k signoff SIGNOFF_FLAGS=--record NUM_THREADS=6`` ran from a clean
+checkout of commit ``bd17263``, with the stitch hold budget split at 20 ps.
+It rebuilt the tile of ``tile-route-17`` and the top of ``top-slack-84``
+byte for byte (``top-route-62``); the top's routes equal those of
+``top-route-61``. The tile's whole run (``tile-signoff-27``) and the top's
+(``top-signoff-33``, 24 minutes) end in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 116 s
+   PASS  gatesim      24 of 24 items passed, 257 s
+   PASS  power        4 of 4 items passed, 296 s
+         note: each ibist_tile counts with the 3.839 mW of its own run
+   PASS  ir           2 of 2 items passed, 617 s
+   PASS  mutants      2 of 2 items passed, 1118 s
+         note: survivor 106 (control): rtl/top/run_sequencer.sv:238: the value after
+         'end else if (accept_arm) begin' stuck at 1, in the logic of u_run_sequencer.timer_active
+   PASS  clocks       24 of 24 items passed, 1151 s
+   PASS  drc          3 of 3 items passed, 1409 s
+         note: the deck ran on 471 of the die's 2355 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check is not applicable in the clean checkout, which has no locked
+copy beside it; in the project's own folder it passes. The shift workload's
+partial runs passed power and IR drop at both levels (``tile-signoff-28``:
+2.69 mW, 0.20%; ``top-signoff-34``: 52.81 mW, 0.99%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-signoff-31`` (release 1.1)
+     - ``top-signoff-33`` (release 1.2)
+   * - Setup, worst of all modes and corners
+     - -14.5 ps at SS, 1,217 ends, 5.3 ns
+     - +6.4 ps at SS (``stitch_rx_4[79]`` into ``u_tile_4``)
+   * - Setup at TT and FF
+     - 
+     - +73.4 ps, +106.2 ps
+   * - Hold, worst of all modes and corners
+     - +1.4 ps
+     - +2.3 ps at TT (+2.6 ps at FF, +7.8 ps at SS)
+   * - Power, peak workload
+     - 66.22 mW
+     - 65.12 mW
+   * - Static IR drop
+     - 1.40%
+     - 1.40%
+   * - Clock-pin slew at TT
+     - 32.5 ps
+     - 43.2 ps
+   * - Cell area
+     - 5,939.3 um2
+     - 5,708.2 um2
+
+The run's folder gave the stitch windows by ``make stitch-windows`` (record
+*Stitch hold split of release 1.2*).
+
 make signoff on route-59 (release 1.1)
 --------------------------------------
 

@@ -541,3 +541,7 @@ best skew. What remains, by what it is worth on the worst bits:
   reference side toward the tiles' and track them from SS to FF; and the
   tile's branch on such a top, whose FF spread must then be held under that
   of the tile's own tree.
+
+Release 1.2 split the stitch hold budget at 20 ps between the two sides of
+the stitch, and its top signs off with every tile's worst incoming bit at
++6.4 ps or more (record *Stitch hold split of release 1.2*).
