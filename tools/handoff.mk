@@ -13,8 +13,8 @@ HANDOFF_EXTRACTED := TT FF
 HANDOFF_RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Runs the views and reports come from, as named in runs/runs.csv
-HANDOFF_RUNS ?= tile=tile-route-12 top=top-route-59 tile-peak=tile-signoff-22 tile-shift=tile-signoff-23 \
-  top-peak=top-signoff-31 top-shift=top-signoff-32
+HANDOFF_RUNS ?= tile=tile-route-17 top=top-route-62 tile-peak=tile-signoff-27 tile-shift=tile-signoff-28 \
+  top-peak=top-signoff-33 top-shift=top-signoff-34
 
 # Sign-off runs whose reports are handed off, the --out folders of the
 # Makefile's signoff targets
