@@ -1,6 +1,54 @@
 Project checks on the final layouts
 ===================================
 
+Release 1.2 layouts
+-------------------
+
+``make -k signoff`` on a clean checkout of commit ``bd17263`` ran the checks
+(run ``checks-11``) after the whole sign-off runs ``tile-signoff-27`` and
+``top-signoff-33``, on the layouts that they exported (``tile-route-17`` and
+``top-route-62``). All pass. Flat timing took about 40 minutes, one session
+after the other.
+
+.. code-block:: text
+
+   RESET-X PASS: no control output unknown in 64 cycles
+   SHIFT-SIM PASS: 98 chains returned 64 bits each after their length
+   ROW-SKEW PASS: SS skew 19.6 ps across the row, within 120 ps
+   ROW-SKEW PASS: TT skew 15.0 ps across the row, within 120 ps
+   ROW-SKEW PASS: FF skew 15.1 ps across the row, within 120 ps
+   VT-SHARE PASS: SLVT at most 32% at every level (whole design 8.46%)
+   HOLD-AREA PASS: hold buffers under 7% of cell area at every level, which bounds each mode (func,shift,capture)
+   FLAT-TIMING: func/SS setup worst slack      9.5 ps  stitch_rx_4[241] -> u_tile_4/u_group[7].u_compare.received[17]$_DFF_P_/D
+   FLAT-TIMING: func/TT hold  worst slack      1.9 ps  stitch_rx_1[62] -> u_tile_1/u_group[1].u_compare.received[30]$_DFF_P_/D
+   FLAT-TIMING: func/FF hold  worst slack      1.0 ps  stitch_rx_0[21] -> u_tile_0/u_group[0].u_compare.received[21]$_DFF_P_/D
+   FLAT-TIMING PASS: func/SS setup and hold met
+   FLAT-TIMING PASS: func/TT setup and hold met
+   FLAT-TIMING PASS: func/FF setup and hold met
+   FLAT-TIMING PASS: shift/SS setup and hold met
+   FLAT-TIMING PASS: shift/TT setup and hold met
+   FLAT-TIMING PASS: shift/FF setup and hold met
+   FLAT-TIMING PASS: capture/SS setup and hold met
+   FLAT-TIMING PASS: capture/TT setup and hold met
+   FLAT-TIMING PASS: capture/FF setup and hold met
+   PROJECT-CHECKS PASS
+
+Hold cells take 2.40% of the top's cell area (1,806 cells) and 1.25% of the
+tile's (824); SLVT 25.65% of the top's instances and 6.17% of the tile's.
+The top's hold cells fell from 4,494 (``checks-10``), since the outgoing
+stitch paths no longer carry any and the incoming ones carry 20 ps less
+hold. In ``func`` the incoming stitch paths read 3.1 ps more setup through
+the tiles' netlists than through their views at SS (+9.5 against +6.4 ps)
+and 1.6 ps less hold at FF (+1.0 against +2.6 ps), within the 4 ps that the
+top's last hold fit leaves. ``scan_en`` meets every group in ``capture``:
+its worst setup at SS is +81.1 ps into a band register of tile pair 0. The
+clock-slew check measured every clock pin and judged none, since no
+constraint sets a clock-path slew limit; the worst are 172.6 ps at SS at the
+input of the repair-map SRAM's clock buffer (``clock_u_sram_repair_map_u_macro/A``,
+122.8 ps at a trunk's split in ``checks-10``) and 52.3 ps in the tiles. The
+sign-off's own clock check, which limits the registers' clock pins to 60 ps
+at TT, passes with 43.2 ps.
+
 Release 1.1 layouts
 -------------------
 

@@ -285,7 +285,11 @@ The outgoing bits lost their hold cells with the flow's corrected budget and
 gained 38 to 87 ps of setup. The worst stitch bit of every tile but tile 4
 keeps +17.6 ps or more, against the aim of +10 ps. At global route (route
 stage of ``top-route-61``) every tile's worst bit read +32.5 to +37.2 ps at
-its best skew, over the +22 ps that routing for sign-off asks.
+its best skew, over the +22 ps that routing for sign-off asks. The route
+stage times there with the layout tool's timer, which reads an output's
+setup against the reference's early arrival, about 70 ps below the
+sign-off's at SS, so its outgoing windows (6.9 to 15.9 ps as built) stand
+for 75 ps or more at the sign-off.
 
 What stays open
 ---------------
