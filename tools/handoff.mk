@@ -13,7 +13,7 @@ HANDOFF_EXTRACTED := TT FF
 HANDOFF_RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Runs the views and reports come from, as named in runs/runs.csv
-HANDOFF_RUNS ?= tile=tile-route-17 top=top-route-62 tile-peak=tile-signoff-27 tile-shift=tile-signoff-28 \
+HANDOFF_RUNS ?= tile=tile-route-18 top=top-route-62 tile-peak=tile-signoff-27 tile-shift=tile-signoff-28 \
   top-peak=top-signoff-33 top-shift=top-signoff-34
 
 # Sign-off runs whose reports are handed off, the --out folders of the
