@@ -1,3 +1,117 @@
+Release 1.2
+===========
+
+Release 1.2 splits the stitch hold budget between the two sides of the
+stitch, re-signs off the tile on its new stitch budgets, brings the top to
+SIGNOFF PASS and closes the bench's known misses that a run can close. Its
+layouts are those that ``make signoff`` rebuilt from a clean checkout of
+commit ``bd17263`` (record *Stitch hold split of release 1.2* in
+``runs/top/``): the tile of run ``tile-route-18`` (equal byte for byte to that of
+``tile-route-17``) and the top of run
+``top-route-62``, equal byte for byte to that of ``top-slack-84``. ``make
+handoff`` wrote the views at commit HANDOFFCOMMIT (record *Hand-off run*). The
+commits after ``bd17263`` change only documents, run records and the run
+names of the hand-off and the report excerpts. The commits of releases 1.0
+and 1.1 stay as they are and build as they did.
+
+Both levels are signed off: the whole sign-off runs end in SIGNOFF PASS
+(``tile-signoff-27`` and ``top-signoff-33``), the shift workload passes power
+and IR drop at both levels (``tile-signoff-28`` and ``top-signoff-34``), and
+every project check passes, flat timing in every mode at SS, TT and FF
+included (``checks-11``).
+
+What changed
+------------
+
+- The stitch hold budget is split at 20 ps: every outgoing wire holds 20 ps
+  after the reference edge and an incoming wire may change from 20 ps after
+  it, in ``func`` and, against the facing group's clock, in ``shift`` and
+  ``capture`` (specification, section Clocks, Hold across the stitch). The
+  tile's own stitch budgets are 27 ps in and -10 ps out in every mode.
+- The flow constraints allow for the layout tool's timer, which reads an
+  output's hold against the reference's late arrival (+20 ps at the top, +4
+  ps in the tile), so the outgoing paths no longer carry hold cells.
+- The clock round aims each tile by its worst stitch bit of both directions,
+  and each tile's clock driver may take buffers from four fingers up.
+- The trim rounds load TT, leave 4 ps of hold in the last fit, and fit the
+  link inputs' buffers as they fit the stitch paths.
+- The top's final figures are timed on the last ECO stage's separate
+  extraction with the mode constraints' port budgets.
+- The bench checks ``LOG_COUNT`` saturation (``fail_log,log_saturation``)
+  and the shift clocks during a test reset in each group's cycle, and runs a
+  ``TIMEOUT`` of 0 for 2^20 cycles beside the sign-off (``timeout_zero``).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tile
+     - Top
+   * - Verdict
+     - SIGNOFF PASS (``tile-signoff-27``)
+     - SIGNOFF PASS (``top-signoff-33``)
+   * - Setup at 714 ps, worst of all modes and corners
+     - +26.4 ps
+     - +6.4 ps at SS, the incoming stitch paths of tile 4
+   * - Hold, worst of all modes and corners
+     - +6.1 ps
+     - +2.3 ps
+   * - Stitch bits, worst of each tile, setup at SS
+     - 
+     - incoming +6.4 to +26.8 ps, outgoing +65.4 ps and up
+   * - Power, peak workload at SS
+     - 3.84 mW
+     - 65.12 mW
+   * - Static IR drop, peak and shift workloads
+     - 0.25% and 0.20%
+     - 1.40% and 0.99%
+   * - Hold buffers, share of cell area
+     - 1.25%
+     - 2.40%
+   * - SLVT share of instances
+     - 6.2%
+     - 25.7%
+   * - Mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 100%, 99.4%
+     - 99.8%, 99.5%
+
+The shares come from the project checks on these layouts (``checks-11``).
+
+Listed misses
+-------------
+
+- Tile 4's worst incoming stitch bit keeps +6.4 ps of setup at SS, under the
+  aim of +10 ps that the other tiles meet (+17.6 ps and up). Its clock cannot
+  be brought to its aim by the clock round's means, and its worst paths take
+  a whole delay cell (record *Stitch hold split of release 1.2*).
+- The top's control mutant 106 (``TIMEOUT`` of 0) survives the sign-off's
+  mutant check, since only a run of 2^20 cycles shows it. ``timeout_zero``
+  beside the sign-off fails on it (``tb/README.rst``, Known misses).
+- The two-block simulation runs in ``func`` only, so the test modes'
+  requirement that both fields' Johnson counters stand in step is a
+  requirement on chip integration and is not simulated.
+
+What was run and what was not
+-----------------------------
+
+Run: ``make signoff`` from a clean checkout (whole sign-off runs of both
+levels, the shift workload's power and IR drop at both levels, and the
+project's checks), ``make handoff`` on its layouts, ``make bench-extra``,
+and CI on CICOMMIT.
+
+Not run or not judged, as in release 1.1: the shift workload's runs judge
+power and IR drop only; the SRAMs are typical-only views and black boxes to
+DRC and LVS; ASAP7 has no LVS deck, so the sign-off traces metal and vias to
+the cells' pins; the DRC deck runs on 471 of the die's 2,355 windows; the kit
+has no antenna rules; the GDS was not run through DRC or LVS after the
+hand-off's copy.
+
 Release 1.1
 ===========
 

@@ -6,7 +6,7 @@ Release 1.2 layouts
 
 ``make -k signoff`` on a clean checkout of commit ``bd17263`` ran the checks
 (run ``checks-11``) after the whole sign-off runs ``tile-signoff-27`` and
-``top-signoff-33``, on the layouts that they exported (``tile-route-17`` and
+``top-signoff-33``, on the layouts that they exported (``tile-route-18`` and
 ``top-route-62``). All pass. Flat timing took about 40 minutes, one session
 after the other.
 

@@ -8,7 +8,7 @@ With the stitch hold budget split, the tile's stitch budgets are 27 ps in and
 -10 ps out in every mode, and its flow asks +4 ps of the outgoing ports for
 the layout tool's timer (record *Stitch hold split of release 1.2*).
 ``make signoff`` on a clean checkout of commit ``bd17263`` rebuilt the
-layout of ``tile-route-17`` byte for byte, and its whole run
+layout of ``tile-route-17`` byte for byte (``tile-route-18``), and its whole run
 (``tile-signoff-27``, 10 minutes) passes:
 
 .. code-block:: text

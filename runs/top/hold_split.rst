@@ -184,8 +184,8 @@ At 27 ps in, the tile keeps hold cells on 74 of its 256 incoming stitch
 paths, 74 cells in all, against 681 cells on all 256 paths in release 1.1
 (three of them on ``stitch_rx[121]``, now one). Its hold buffers fell from
 1,305 to 824 (2.07% to 1.25% of cell area) and its setup slack at SS rose
-from +26.0 to +26.4 ps (``tile-signoff-27``, on ``tile-route-17``, rebuilt
-byte for byte). The new tile's views changed the top's
+from +26.0 to +26.4 ps (``tile-signoff-27``, on ``tile-route-17`` rebuilt
+byte for byte as ``tile-route-18``). The new tile's views changed the top's
 synthesis, so the top was placed, clocked and routed again around it
 (``top-route-61``, rebuilt byte for byte as ``top-route-62``). At the clock
 tree stage the two tiles of each pair stay within 1.5 ps of each other, as in
@@ -201,7 +201,7 @@ Before and after
 
 ``make -k signoff SIGNOFF_FLAGS=--record NUM_THREADS=6`` on a clean checkout
 of commit ``bd17263`` rebuilt the tile of ``tile-route-17`` and the top of
-``top-slack-84`` byte for byte (``top-route-62``). Both whole runs end in
+``top-slack-84`` byte for byte (``tile-route-18`` and ``top-route-62``). Both whole runs end in
 SIGNOFF PASS (``tile-signoff-27`` and ``top-signoff-33``):
 
 .. code-block:: text

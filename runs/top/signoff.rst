@@ -7,7 +7,7 @@ make signoff on route-62 (release 1.2)
 ``make -k signoff SIGNOFF_FLAGS=--record NUM_THREADS=6`` ran from a clean
 checkout of commit ``bd17263``, with the stitch hold budget split at 20 ps.
 It rebuilt the tile of ``tile-route-17`` and the top of ``top-slack-84``
-byte for byte (``top-route-62``); the top's routes equal those of
+byte for byte (``tile-route-18`` and ``top-route-62``); the top's routes equal those of
 ``top-route-61``. The tile's whole run (``tile-signoff-27``) and the top's
 (``top-signoff-33``, 24 minutes) end in SIGNOFF PASS:
 
