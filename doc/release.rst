@@ -9,7 +9,7 @@ commit ``bd17263`` (record *Stitch hold split of release 1.2* in
 ``runs/top/``): the tile of run ``tile-route-18`` (equal byte for byte to that of
 ``tile-route-17``) and the top of run
 ``top-route-62``, equal byte for byte to that of ``top-slack-84``. ``make
-handoff`` wrote the views at commit HANDOFFCOMMIT (record *Hand-off run*). The
+handoff`` wrote the views at commit ``96c6043`` (record *Hand-off run*). The
 commits after ``bd17263`` change only documents, run records and the run
 names of the hand-off and the report excerpts. The commits of releases 1.0
 and 1.1 stay as they are and build as they did.
@@ -103,7 +103,8 @@ What was run and what was not
 Run: ``make signoff`` from a clean checkout (whole sign-off runs of both
 levels, the shift workload's power and IR drop at both levels, and the
 project's checks), ``make handoff`` on its layouts, ``make bench-extra``,
-and CI on CICOMMIT.
+and CI on commit ``1c6351e`` (17 steps passed in 17 minutes, with both
+layouts rebuilt byte for byte).
 
 Not run or not judged, as in release 1.1: the shift workload's runs judge
 power and IR drop only; the SRAMs are typical-only views and black boxes to

@@ -1,6 +1,33 @@
 Hand-off run
 ============
 
+Release 1.2 run
+---------------
+
+``make handoff`` ran at commit ``96c6043`` in the clean checkout in which
+``make signoff`` had built both levels from commit ``bd17263`` (later
+commits change documents, records and run names only, so make rebuilt no
+stage). Its defaults name release 1.2's runs: the tile of ``tile-route-18``
+(``tile-route-17`` rebuilt byte for byte), the top of ``top-route-62``, the
+sign-off runs ``tile-signoff-27`` and ``top-signoff-33`` and the shift
+workload's runs ``tile-signoff-28`` and ``top-signoff-34``. A first call at
+``fd6f5e2`` named the tile's experimental run, whose commit column is a
+draft, so the release rebuild got a run of its own. It ended ``HANDOFF PASS:
+29 views in build/handoff`` after 31 s of wall time and wrote 1.0 GB.
+
+.. code-block:: text
+
+   PIN-ORDER PASS: doc/stitch_pins.csv
+   manifest: tile from run tile-route-18, commit bd17263
+   manifest: top from run top-route-62, commit bd17263
+   manifest: build/so_tile (PASS) judged the build/tile/8_final.def handed off
+   manifest: build/so_top (PASS) judged the build/top/final.def handed off
+   handoff: ibist_top.gds: shapes reach past the LEF outline by 23 nm north
+   HANDOFF PASS: 29 views in build/handoff
+
+Both levels' layouts, views and reports are new. The top's GDS reaches 23 nm
+past its LEF outline on the north edge, as in release 1.1.
+
 Release 1.1 run
 ---------------
 
