@@ -9,12 +9,12 @@ field, one per edge, and the copy on the facing edge of the neighbor field is
 this block turned by 180 degrees. You place it, connect its stitch, link,
 clock, reset, test and supply pins, and time it with the views listed below.
 
-The tile is signed off (``tile-signoff-12``, and again on the same layout in
-``tile-signoff-19`` and ``tile-signoff-22``). The top is not: its whole
-sign-off run ends OPEN on setup at SS of the incoming stitch paths, listed
-under `Known limitations and misses`_. The views handed off are those of
-release 1.1 (``doc/release.rst``); release 1.0's figures are given beside
-them where they differ.
+Both levels are signed off in release 1.2 (``tile-signoff-27`` and
+``top-signoff-33``, both SIGNOFF PASS), with the stitch hold budget split at
+20 ps between the two sides of the stitch (`Stitch neighbor`_). The views
+handed off are those of release 1.2 (``doc/release.rst``); earlier
+releases' figures are given beside them where they matter, and what stays
+open is listed under `Known limitations and misses`_.
 
 Placement and orientation
 -------------------------
@@ -140,25 +140,25 @@ is judged at SS, with each SRAM counted at 8 mW.
      - Shift workload
    * - Tile
      - 0.4%
-     - 0.24% (VSS, ``tile-signoff-22``)
-     - 0.19% (VSS, ``tile-signoff-23``)
+     - 0.25% (``tile-signoff-27``)
+     - 0.20% (``tile-signoff-28``)
    * - Top
      - 2.0%
-     - 1.40% (VDD, at the fail log SRAM, ``top-signoff-31``)
-     - 0.99% (VDD, ``top-signoff-32``)
+     - 1.40% (``top-signoff-33``)
+     - 0.99% (``top-signoff-34``)
    * - Both
      - 2.4%
-     - 1.64%
-     - 1.18%
+     - 1.65%
+     - 1.19%
 
 The analysis is static and takes every source point of the bump map as an
 ideal supply, so the split gives the whole limit to the block and leaves
 nothing for the chip. Your grid must hold every bump of the map at the supply
 voltage. Any drop in the package, the bumps or the chip's own mesh above them
 is outside this split and must be budgeted by the chip. The block draws
-66.22 mW at SS in the peak workload (``top-signoff-31``, each tile counting
-3.93 mW and each SRAM 8 mW) and 53.78 mW in the shift workload
-(``top-signoff-32``); release 1.0 drew 66.33 mW and 53.74 mW.
+65.12 mW at SS in the peak workload (``top-signoff-33``, each tile counting
+3.84 mW and each SRAM 8 mW) and 52.81 mW in the shift workload
+(``top-signoff-34``); release 1.1 drew 66.22 mW and 53.78 mW.
 
 Clocks
 ------
@@ -169,11 +169,9 @@ asynchronous to each other. In ``func`` hold ``test_mode`` and ``scan_en`` at
 SRAMs and the eight tile ``clk`` pins through five clock multiplexers in the
 bay. Each pair of tiles has its own trunk of about 630 um, of equal length for
 all four pairs, so the eight tiles see one latency. On the layout of
-``top-route-55`` the reference register of the stitch budgets is clocked at
-516 to 595 ps at SS (early and late), and the 4,096 stitch-port registers
-lie within 20.7 ps of each other at SS, 15.0 ps at TT and 15.2 ps at FF
-(``checks-7``, limit 120 ps). The clock-pin slew is 32.6 ps at TT
-(``top-signoff-22``, limit 60 ps).
+``top-route-62`` the 4,096 stitch-port registers lie within 19.6 ps of each
+other at SS, 15.0 ps at TT and 15.1 ps at FF (``checks-11``, limit 120 ps),
+and the clock-pin slew is 43.2 ps at TT (``top-signoff-33``, limit 60 ps).
 
 The stitch is a synchronous path between two blocks: a word launched by this
 block's port register at edge k is captured by the facing block at edge
@@ -443,11 +441,10 @@ The SRAMs have one typical view (0.70 V, 25 C), which serves every corner
 with the 10% derate above. The kit has one set of extraction rules, so the
 parasitics of the three corners hold the same wires. The tiles inside the top
 are timed by the tile's own views at each corner, written on the tile's
-extracted wires. They give the tile a clock insertion of 163.0 ps at SS and
-108.2 ps at FF (``tile-route-12``). The top's views of the hand-off run at
-commit ``a827410`` give ``core_clk`` an insertion of 452.3 to 555.9 ps at SS
-and 311.8 to 395.9 ps at FF, early to late, and the SS view times the worst
-incoming stitch path at -71.7 ps, against the sign-off's -73.1 ps.
+extracted wires. They give the tile a clock insertion of 123.6 to 162.6 ps at
+SS and 79.6 to 106.0 ps at FF, early to late (``tile-route-18``). The top's
+views of the hand-off run at commit ``96c6043`` give ``core_clk`` an
+insertion of 434.8 to 536.9 ps at SS and 307.0 to 391.2 ps at FF.
 
 A timing view written with a driving cell on a clock port would count that
 cell into every arc and make hold look better at the top than it is, so the
