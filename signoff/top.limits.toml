@@ -17,11 +17,13 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # Power and IR drop at the slow corner, like every other target.
-# Each SRAM counts 8 mW.
+# Each SRAM macro counts 8 mW, the 128-word macros of the release 2.0
+# memories too.
 [power]
 corner = "SS"
 macro_mw.fakeram_256x128 = 8.0
 macro_mw.fakeram_256x64 = 8.0
+macro_mw.fakeram7_128x64 = 8.0
 
 # Core clock
 [[timing.clock]]
@@ -92,10 +94,11 @@ load_ff = 5.0
 figure = "bench_tile_compare_gbps"
 min = 358.0
 
-# Outline at RTL freeze: 1565.568 x 146.34 um. The width is eight tiles of
-# 186.624 um and seven channels of 10.368 um, the widest on the 1.728 um grid
-# within 12 um. The height is the 3.24 um port-buffer strip, the 46.656 um
-# tile, the 10.26 um interface band and the 84 um repair-map SRAM, in whole rows.
+# Outline of release 2.0: 1565.568 um wide, as at RTL freeze, and at most
+# 86.8 um tall. The height is the 3.24 um port-buffer strip, the 46.656 um tile,
+# the 10.26 um interface band and one row of 21.6 um SRAM macros (128 words of
+# 64 bits) in whole rows, about 83.7 um, with some 3 um left for the grid. The
+# outline at RTL freeze, with the 84 um repair-map SRAM, was 229,110 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 229110.0
+max = 136000.0
