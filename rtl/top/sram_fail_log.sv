@@ -1,23 +1,27 @@
 // Fail-log SRAM
 module sram_fail_log (
-  input  logic         clk,
-  input  logic         write_enable,
-  input  logic [7:0]   write_addr,
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [7:0]  write_addr,
   input  logic [63:0] write_data,
-  input  logic         read_enable,
-  input  logic [7:0]   read_addr,
-  input  logic         bist_active,
-  input  logic         bist_enable,
-  input  logic         bist_write,
-  input  logic [7:0]   bist_addr,
-  input  logic         bist_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_addr,
+  input  logic        bist_active,
+  input  logic        bist_enable,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data,
   output logic [63:0] read_data
 );
 
-  logic         chip_enable;
-  logic         macro_write;
-  logic [7:0]   macro_addr;
+  logic        chip_enable;
+  logic        macro_write;
+  logic [7:0]  macro_addr;
   logic [63:0] macro_data;
+  logic [1:0]  bank_enable;
+  logic        bank_select;
+  logic [63:0] bank0_data;
+  logic [63:0] bank1_data;
 
   // Select the port
   always_comb begin
@@ -34,13 +38,39 @@ module sram_fail_log (
     end
   end
 
-  fakeram_256x64 u_macro (
-    .rd_out (read_data),
-    .addr_in(macro_addr),
+  // Enable the addressed bank
+  assign bank_enable[0] = chip_enable & ~macro_addr[7];
+  assign bank_enable[1] = chip_enable & macro_addr[7];
+
+  // Keep the bank of the last access
+  // The select loads bit 7 at the same edge at which the macros sample the
+  // address, so it always matches the data on the macros' outputs, also in
+  // back-to-back reads across word 128.
+  always_ff @(posedge clk) begin
+    if (chip_enable) begin
+      bank_select <= macro_addr[7];
+    end
+  end
+
+  fakeram7_128x64 u_bank0 (
+    .rd_out (bank0_data),
+    .addr_in(macro_addr[6:0]),
     .we_in  (macro_write),
     .wd_in  (macro_data),
     .clk    (clk),
-    .ce_in  (chip_enable)
+    .ce_in  (bank_enable[0])
   );
+
+  fakeram7_128x64 u_bank1 (
+    .rd_out (bank1_data),
+    .addr_in(macro_addr[6:0]),
+    .we_in  (macro_write),
+    .wd_in  (macro_data),
+    .clk    (clk),
+    .ce_in  (bank_enable[1])
+  );
+
+  // Pick the read data
+  assign read_data = bank_select ? bank1_data : bank0_data;
 
 endmodule

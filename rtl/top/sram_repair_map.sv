@@ -18,6 +18,10 @@ module sram_repair_map (
   logic         macro_write;
   logic [7:0]   macro_addr;
   logic [127:0] macro_data;
+  logic [1:0]   bank_enable;
+  logic         bank_select;
+  logic [127:0] bank0_data;
+  logic [127:0] bank1_data;
 
   // Select the port
   always_comb begin
@@ -34,13 +38,57 @@ module sram_repair_map (
     end
   end
 
-  fakeram_256x128 u_macro (
-    .rd_out (read_data),
-    .addr_in(macro_addr),
+  // Enable the addressed bank
+  assign bank_enable[0] = chip_enable & ~macro_addr[7];
+  assign bank_enable[1] = chip_enable & macro_addr[7];
+
+  // Keep the bank of the last access
+  // The select loads bit 7 at the same edge at which the macros sample the
+  // address, so it always matches the data on the macros' outputs, also in
+  // back-to-back reads across word 128.
+  always_ff @(posedge clk) begin
+    if (chip_enable) begin
+      bank_select <= macro_addr[7];
+    end
+  end
+
+  fakeram7_128x64 u_bank0_low (
+    .rd_out (bank0_data[63:0]),
+    .addr_in(macro_addr[6:0]),
     .we_in  (macro_write),
-    .wd_in  (macro_data),
+    .wd_in  (macro_data[63:0]),
     .clk    (clk),
-    .ce_in  (chip_enable)
+    .ce_in  (bank_enable[0])
   );
+
+  fakeram7_128x64 u_bank0_high (
+    .rd_out (bank0_data[127:64]),
+    .addr_in(macro_addr[6:0]),
+    .we_in  (macro_write),
+    .wd_in  (macro_data[127:64]),
+    .clk    (clk),
+    .ce_in  (bank_enable[0])
+  );
+
+  fakeram7_128x64 u_bank1_low (
+    .rd_out (bank1_data[63:0]),
+    .addr_in(macro_addr[6:0]),
+    .we_in  (macro_write),
+    .wd_in  (macro_data[63:0]),
+    .clk    (clk),
+    .ce_in  (bank_enable[1])
+  );
+
+  fakeram7_128x64 u_bank1_high (
+    .rd_out (bank1_data[127:64]),
+    .addr_in(macro_addr[6:0]),
+    .we_in  (macro_write),
+    .wd_in  (macro_data[127:64]),
+    .clk    (clk),
+    .ce_in  (bank_enable[1])
+  );
+
+  // Pick the read data
+  assign read_data = bank_select ? bank1_data : bank0_data;
 
 endmodule
