@@ -33,8 +33,7 @@
   "bench": {
     "top": "ibist_tb",
     "files": [
-      "tb/models/fakeram_256x128.v",
-      "tb/models/fakeram_256x64.v",
+      "tb/models/fakeram7_128x64.v",
       "rtl/top/cfg_link.sv",
       "rtl/top/clock_ctrl.sv",
       "rtl/top/fail_log_writer.sv",

@@ -90,8 +90,7 @@
   "model": "model/ibist_model.py",
   "macros": [
     "ibist_tile",
-    "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram7_128x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -41,16 +41,13 @@ lib = { slow = "$tile_views/ibist_tile_SS.lib", typical = "$tile_views/ibist_til
 gds = "$tile_gds"
 report = "$tile_report"
 
-# SRAMs of the kit
-# The benches take the project's models, which can hold a stuck bit that the
-# run's plusargs place, so that a BIST can be seen to fail.
+# SRAM macros of the kit
+# The benches take the project's model, which can hold a stuck bit that the
+# run's plusargs place at a logical word and bit, so that a BIST can be seen
+# to fail in any of the six macros.
 [[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
 
 # Scan chains of the top's own logic
 [[inserted]]
