@@ -41,8 +41,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_rst_n test_
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # The SRAM models have only a typical view, so their own delays get 10%.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_*]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 # Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl

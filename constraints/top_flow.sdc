@@ -133,5 +133,5 @@ set_false_path -hold -from [get_ports test_rst_n]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # The SRAM models have only a typical view, so their own delays get 10%.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_*]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]

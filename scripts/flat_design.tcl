@@ -38,7 +38,7 @@ foreach vt {RVT LVT SLVT} {
 if {[llength $libraries] < 4} {
   check_fail "no cell Liberty of corner $corner under $platform/lib/NLDM"
 }
-foreach sram {fakeram_256x128 fakeram_256x64} {
+foreach sram {fakeram7_128x64} {
   need_file $platform/lib/NLDM/$sram.lib "Liberty of $sram"
   lappend libraries $platform/lib/NLDM/$sram.lib
 }

@@ -43,7 +43,7 @@ def main():
     parser.add_argument("--limit", type=float, default=LIMIT_PCT)
     args = parser.parse_args()
 
-    macros = {"ibist_tile", "fakeram_256x128", "fakeram_256x64"}
+    macros = {"ibist_tile", "fakeram7_128x64"}
     lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
     try:
         if not lefs:

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from liberty_models import LibertyError, module, read_cells  # noqa: E402
 from netlist_chains import NetlistError, read_modules  # noqa: E402
 
-MACROS = {"fakeram_256x128", "fakeram_256x64"}
+MACROS = {"fakeram7_128x64"}
 
 
 def main():

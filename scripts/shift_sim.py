@@ -264,7 +264,7 @@ def main():
     libraries = [path for vt in ("RVT", "LVT", "SLVT")
                  for path in sorted(glob.glob(f"{args.platform}/lib/NLDM/asap7sc7p5t_*_{vt}_SS_nldm_*.lib*"))
                  if "FAKE" not in path]
-    wanted = masters({**tile_modules, **top_modules}) - {"fakeram_256x128", "fakeram_256x64"}
+    wanted = masters({**tile_modules, **top_modules}) - {"fakeram7_128x64"}
     physical = {name for name in wanted if name.startswith(("TAPCELL", "FILLER", "DECAP"))}
     try:
         cells = read_cells(libraries, wanted - physical)

@@ -39,7 +39,7 @@ def main():
     parser.add_argument("--tile-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--tiles", type=int, default=8)
-    parser.add_argument("--macro", action="append", default=["ibist_tile", "fakeram_256x128", "fakeram_256x64"])
+    parser.add_argument("--macro", action="append", default=["ibist_tile", "fakeram7_128x64"])
     parser.add_argument("--limit", type=float, default=LIMIT_PCT)
     args = parser.parse_args()
 

@@ -21,11 +21,11 @@ set reports $::env(TOP_REPORTS)
 file mkdir $reports
 
 # Take the SRAM clocks off the tree
-# The tree builder would put both SRAMs on a macro tree of their own, clocked
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well before the registers, so they join the register tree once it stands.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![string match fakeram_* [[$inst getMaster] getName]]} continue
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm clk]
   lappend sram_clocks $pin [$pin getNet]
   $pin disconnect
@@ -165,7 +165,9 @@ set trunk_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set split_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set pin_cell $trunk_cell
 set trunk_step 140.0
-set trunk_rows {0 {75 75} 1 {85 95} 2 {85 95} 3 {75 75}}
+# The trunks leave the bay over the macro row and run along the row in the
+# free space above the band, each pair on a line of its own.
+set trunk_rows {0 {72 72} 1 {66 78} 2 {66 78} 3 {72 72}}
 set pair_muxes {}
 foreach inst [$block getInsts] {
   if {[regexp {g_pair\\?\[(\d)\\?\]\.u_pair_mux\.u_mux$} [$inst getName] -> pair]} { dict set pair_muxes $pair $inst }
@@ -294,15 +296,22 @@ foreach mux [lsort [lmap inst [$block getInsts] {
 # while the register tree is mostly cells. Balanced at SS, the tiles came
 # about 15 ps late at FF, and their incoming hold paid for it. A loop of M4
 # ahead of the register tree's root, 120 um out and back, gives that side
-# about 45 ps of wire delay at both corners.
+# about 45 ps of wire delay at both corners. The loop runs west under the
+# macro row, since the macros block M4.
 set top_mux [$block findInst u_clock_ctrl.u_top_mux.u_mux]
 set root_driver [[lindex [lmap iterm [[[$top_mux findITerm Y] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     set iterm
   }] 0] getInst]
 set line_box [$root_driver getBBox]
-set line_x [expr {[$line_box xMin] / double($dbu) - 60.0}]
-set line_y [expr {[$line_box yMin] / double($dbu) - 60.0}]
+set macro_bottom 1e12
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+  }
+}
+set line_y [expr {min([$line_box yMin] / double($dbu), $macro_bottom - 1.0)}]
+set line_x [expr {[$line_box xMin] / double($dbu) - (120.0 - ([$line_box yMin] / double($dbu) - $line_y))}]
 set line_input [[$root_driver findITerm Y] getNet]
 insert_buffer -net [$line_input getName] -buffer_cell BUFx12f_ASAP7_75t_SL -buffer_name register_line \
   -location [list $line_x $line_y]

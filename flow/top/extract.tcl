@@ -5,8 +5,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_128x64.lef
 read_lef $::env(TILE_LEF)
 read_def $::env(STAGE_DEF)
 

@@ -16,7 +16,7 @@ set channel 10.368
 set strip_rows 12
 set row_height 0.27
 set band_height 10.26
-set bay_width 207.36
+set bay_width 345.6
 
 set tiles [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ibist_tile"} continue
@@ -32,32 +32,56 @@ foreach value [list $tile_width $channel $pitch] {
   }
 }
 
-set map_master [[ord::get_db] findMaster fakeram_256x128]
-set log_master [[ord::get_db] findMaster fakeram_256x64]
-set map_height [um [$map_master getHeight]]
-set log_width [um [$log_master getWidth]]
-set log_height [um [$log_master getHeight]]
+set sram_master [[ord::get_db] findMaster fakeram7_128x64]
+set sram_width [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
 
-# Derive the die from the row and the SRAM
+# Derive the die from the row and the macro row
 # The height is rounded up to whole rows that leave it 36 nm above a 48 nm step,
-# because the SRAMs' M4 pins then lie on track with their tops flush with the core.
+# because the macros' M4 pins then lie on track with their tops flush with the core.
 set strip_height [expr {$strip_rows * $row_height}]
 set tile_y $strip_height
 set band_top [expr {ceil(($tile_y + $tile_height + $band_height) / $row_height - 1e-6) * $row_height}]
 set die_width [expr {[llength $tiles] * $tile_width + ([llength $tiles] - 1) * $channel}]
-set rows [expr {int(ceil(($band_top + $map_height) / $row_height))}]
+set rows [expr {int(ceil(($band_top + $sram_height) / $row_height))}]
 while {($rows * 270) % 48 != 36} { incr rows }
 set die_height [expr {$rows * $row_height}]
+set sram_y [expr {$die_height - $sram_height}]
+
+# Set out the macro pairs
+# Each pair holds two macros of one memory, mirrored so that their pin edges
+# face each other across a routing gap. The pairs stand one VDD bump pitch
+# apart, centred on the die, so that each draws on its own bump of the upper
+# row. The fail log takes the west pair and the repair map's two halves the
+# others, so that each half's read multiplexer sits beside its two banks.
+set pair_gap 10.368
+set bump_pitch 100.0
+set pair_macros {
+  {u_sram_fail_log.u_bank0 u_sram_fail_log.u_bank1}
+  {u_sram_repair_map.u_bank0_low u_sram_repair_map.u_bank1_low}
+  {u_sram_repair_map.u_bank0_high u_sram_repair_map.u_bank1_high}
+}
+set pair_spans {}
+set index 0
+foreach pair $pair_macros {
+  set centre [expr {$die_width / 2.0 + ($index - 1) * $bump_pitch}]
+  set west [expr {round(($centre - $pair_gap / 2.0 - $sram_width) / 0.054) * 0.054}]
+  lappend pair_spans [list $west [expr {$west + 2 * $sram_width + $pair_gap}]]
+  incr index
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 
 # Trim rows above the band to the bay
 # Cells above the interface band go only into the bay, so the rows, rails and
-# taps elsewhere up there would only add leakage and tap cells.
-# The rows stop four sites short of the SRAMs, since rails that end on an
-# SRAM's edge touch its obstructions.
+# taps elsewhere up there would only add leakage and tap cells. In the macro
+# row, and in the row right under it, whose upper rail would lie on the
+# macros' lower edge, the rows also leave out each pair and its gap, which
+# carries the pins' wires only. The rows stop four sites short of the macros,
+# since rails that end on a macro's edge touch its obstructions.
 set band_top_dbu [expr {round($band_top * $dbu)}]
+set sram_y_dbu [expr {round($sram_y * $dbu)}]
 set bay_west [expr {$die_width / 2.0 - $bay_width / 2.0}]
 set bay_east [expr {$die_width / 2.0 + $bay_width / 2.0}]
 foreach row [$block getRows] {
@@ -65,13 +89,28 @@ foreach row [$block getRows] {
   if {[$box yMin] < $band_top_dbu} continue
   set site [$row getSite]
   set site_width [$site getWidth]
-  set west [expr {int(ceil($bay_west * $dbu / $site_width) + 4) * $site_width}]
-  set sites [expr {int(($bay_east * $dbu - $west) / $site_width) - 4}]
   set name [$row getName]
   set orient [$row getOrient]
   set y [$box yMin]
+  set spans [list [list $bay_west $bay_east]]
+  if {[$box yMax] >= $sram_y_dbu} {
+    set spans {}
+    set west $bay_west
+    foreach span $pair_spans {
+      lappend spans [list $west [lindex $span 0]]
+      set west [lindex $span 1]
+    }
+    lappend spans [list $west $bay_east]
+  }
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site $west $y $orient HORIZONTAL $sites $site_width
+  set piece 0
+  foreach span $spans {
+    lassign $span west east
+    set first [expr {int(ceil($west * $dbu / $site_width) + 4) * $site_width}]
+    set sites [expr {int(($east * $dbu - $first) / $site_width) - 4}]
+    odb::dbRow_create $block ${name}_$piece $site $first $y $orient HORIZONTAL $sites $site_width
+    incr piece
+  }
 }
 
 # Drop the strip row right under the tiles
@@ -107,20 +146,15 @@ foreach name $tiles {
   incr index
 }
 
-# Place SRAMs around the central bay
-# The repair map stays unturned with its pins on the west edge and the fail log is
-# mirrored, so both pin edges face the central logic.
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "fakeram_256x128"} {
-    place_macro -macro_name [$inst getName] -orientation R0 -exact \
-      -location [list $bay_east [expr {$die_height - $map_height}]]
-    $inst setPlacementStatus FIRM
-  } elseif {$master eq "fakeram_256x64"} {
-    place_macro -macro_name [$inst getName] -orientation MY -exact \
-      -location [list [expr {$bay_west - $log_width}] [expr {$die_height - $log_height}]]
-    $inst setPlacementStatus FIRM
-  }
+# Place the macro pairs
+# The west macro of each pair is mirrored, so that its pins on the kit's west
+# edge turn to the east and face its partner's across the gap.
+foreach pair $pair_macros span $pair_spans {
+  lassign $span west east
+  lassign $pair mirrored plain
+  place_macro -macro_name $mirrored -orientation MY -exact -location [list $west $sram_y]
+  place_macro -macro_name $plain -orientation R0 -exact -location [list [expr {$east - $sram_width}] $sram_y]
+  foreach name $pair { [$block findInst $name] setPlacementStatus FIRM }
 }
 
 # Insert taps
@@ -140,6 +174,13 @@ for {set index 0} {$index < [llength $tiles] - 1} {incr index} {
 # spreading the central logic over it.
 create_blockage -region [list 0 $band_top $bay_west $die_height]
 create_blockage -region [list $bay_east $band_top $die_width $die_height]
+
+# Block each pair's gap
+# Global placement would spread cells into the gaps, which carry the pins' wires.
+foreach span $pair_spans {
+  lassign $span west east
+  create_blockage -region [list [expr {$west + $sram_width}] $sram_y [expr {$east - $sram_width}] $die_height]
+}
 
 source [file dirname [info script]]/io.tcl
 source [file dirname [info script]]/pdn.tcl

@@ -20,7 +20,7 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + \
     sorted(glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef")) + \
-    [f"{platform}/lef/fakeram_256x128.lef", f"{platform}/lef/fakeram_256x64.lef", os.environ["TILE_LEF"]]
+    [f"{platform}/lef/fakeram7_128x64.lef", os.environ["TILE_LEF"]]
 config.macro_resolution_mode = 2
 layout = pya.Layout()
 print(f"gds: reading {def_path}")
@@ -48,7 +48,7 @@ for cell in list(layout.top_cells()):
 empty = sorted({layout.cell(index).name for index in top.called_cells()
                 if layout.cell(index).is_empty() or layout.cell(index).bbox().empty()})
 print(f"gds: {len(empty)} cells without a layout: {' '.join(empty) or 'none'}")
-allowed = ("fakeram_", "ibist_tile")
+allowed = ("fakeram7_128x64", "ibist_tile")
 if any(not name.startswith(allowed) for name in empty):
     sys.exit(f"gds: a standard cell has no layout")
 

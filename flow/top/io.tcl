@@ -41,10 +41,15 @@ foreach inst [$block getInsts] {
 # Place other ports on the north edge at the center
 # Clocks and resets stand in the middle, with the configuration link and the
 # scan inputs to the west and the response link and scan outputs to the east.
+# The pins take the slots nearest the center that lie clear of the macro
+# pairs, since a pin over a macro would have to leave it over the macro's
+# straps.
+set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_top [expr {double([$die yMax]) / [$block getDbUnitsPerMicron]}]
-set die_mid [expr {([$die xMin] + [$die xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set die_top [expr {double([$die yMax]) / $dbu}]
+set die_mid [expr {round(([$die xMin] + [$die xMax]) / 2.0 / $dbu / 0.048) * 0.048}]
 set pin_step 0.576
+set pin_clearance 1.0
 set order {scan_in* cfg_* core_clk test_clk core_rst_n test_rst_n test_mode scan_en scan_phase rsp_* scan_out*}
 set names {}
 foreach bterm [$block getBTerms] {
@@ -58,12 +63,27 @@ foreach pattern [concat $order *] {
     if {$name ni $north && [string match $pattern $name]} { lappend north $name }
   }
 }
-set start [expr {$die_mid - ([llength $north] - 1) * $pin_step / 2.0}]
-set start [expr {round($start / 0.048) * 0.048}]
-set index 0
-foreach name $north {
-  place_pin -pin_name $name -layer $pin_layer -location [list [expr {$start + $index * $pin_step}] [expr {$die_top - $pin_depth / 2}]] \
-    -pin_size [list 0.024 $pin_depth]
-  incr index
+set covered {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend covered [list [expr {[$box xMin] / double($dbu) - $pin_clearance}] [expr {[$box xMax] / double($dbu) + $pin_clearance}]]
 }
-puts "io: [dict size $placed] stitch ports on the south edge, [llength $north] ports on the north edge"
+set slots {}
+for {set step 0} {[llength $slots] < [llength $north]} {incr step} {
+  if {$step > 10000} { error "io: no room for [llength $north] pins on the north edge" }
+  set x [expr {$die_mid + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $pin_step}]
+  set clear 1
+  foreach span $covered {
+    lassign $span low high
+    if {$x > $low && $x < $high} { set clear 0 }
+  }
+  if {$clear} { lappend slots $x }
+}
+set slots [lsort -real $slots]
+foreach name $north x $slots {
+  place_pin -pin_name $name -layer $pin_layer -location [list $x [expr {$die_top - $pin_depth / 2}]] \
+    -pin_size [list 0.024 $pin_depth]
+}
+puts "io: [dict size $placed] stitch ports on the south edge, [llength $north] ports on the north edge\
+ from [format %.3f [lindex $slots 0]] to [format %.3f [lindex $slots end]] um"

@@ -11,8 +11,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor $flavors {
   read_lef $platform/lef/asap7sc7p5t_28_[dict get $vt_tag $flavor]_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_128x64.lef
 read_lef $::env(TILE_LEF)
 
 # Read timing views of each corner
@@ -27,8 +26,7 @@ foreach corner $corners {
       read_liberty {*}$scene [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*] 0]
     }
   }
-  read_liberty {*}$scene $platform/lib/NLDM/fakeram_256x128.lib
-  read_liberty {*}$scene $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty {*}$scene $platform/lib/NLDM/fakeram7_128x64.lib
   read_liberty {*}$scene $abstract/ibist_tile_${corner}.lib
 }
 

@@ -64,15 +64,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tile -macro -cells ibist_tile -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Lay dense M5 over the SRAMs
-# Each SRAM draws about 19 mA through its M4 rails. On the core pitch only three
-# M5 straps of each rail cross an SRAM, and the 21 M5 to M6 vias above the fail
-# log SRAM carried up to 1.3 mA each. The M5 straps keep 1 um off both side
-# edges, clear of the signal pins on one of them. M6 stays on the core pitch,
-# because SRAM straps on M6 cut the core's M6 short at the fail log SRAM's bay
-# edge, where the stub's vias to M7 broke the cut spacing.
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0 -number_of_straps 14
+# Lay dense M5 over the macros
+# Each macro draws about 13 mA at SS through its M4 rails, and on the core
+# pitch only three M5 straps of each rail would cross it. The M5 straps keep
+# 1 um off both side edges, clear of the signal pins on one of them. M6 stays
+# on the core pitch, because macro straps on M6 cut the core's M6 short beside
+# the macros, where the stubs' vias to M7 broke the cut spacing.
+define_pdn_grid -name sram -macro -cells {fakeram7_128x64} -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0 -number_of_straps 13
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

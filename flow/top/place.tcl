@@ -137,8 +137,13 @@ set tiles [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ibist_tile"} continue
   $inst getName
 }]]
-set bay_west [[[$block findInst u_sram_fail_log.u_macro] getBBox] xMax]
-set bay_east [[[$block findInst u_sram_repair_map.u_macro] getBBox] xMin]
+set bay_west 1e12
+set bay_east -1e12
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set bay_west [expr {min($bay_west, [[$inst getBBox] xMin])}]
+  set bay_east [expr {max($bay_east, [[$inst getBBox] xMax])}]
+}
 set tile_top [[[$block findInst [lindex $tiles 0]] getBBox] yMax]
 set band_height 5.13
 set band_middle [expr {$tile_top + round($band_height * $dbu)}]
