@@ -16,7 +16,7 @@ TOP_RTL := rtl/common/ibist_pkg.sv \
 TOP_FLOW_SDC := constraints/top_flow.sdc
 TOP_CELL_LIBS := $(filter-out %FAKE.lib,$(foreach vt,$(TOP_VT), \
   $(sort $(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))))
-TOP_MACRO_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
+TOP_MACRO_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram7_128x64.lib \
   $(TOP_ABSTRACT)/ibist_tile_SS.lib
 TOP_TILE_VIEWS := $(TOP_TILE_LEF) $(TOP_ABSTRACT)/ibist_tile_SS.lib
 TOP_TILE_PORTS := $(TOP_ABSTRACT)/ibist_tile_SS.ports $(TOP_ABSTRACT)/ibist_tile_FF.ports
