@@ -10,13 +10,22 @@ BENCH_SIM = timeout $(SIM_TIMEOUT_S) $(SIM_TOOL) sim --threads $(SIM_THREADS) --
 # The sign-off's bench runs both stuck bits together in one run. timeout_zero
 # waits past the longest marker time-out, about 1,050,000 cycles, so its
 # watchdog is raised.
-BENCH_EXTRA_RUNS = map_fault log_fault random_1 random_2 random_3 timeout_zero
+BENCH_EXTRA_RUNS = map_fault log_fault $(BENCH_MACRO_RUNS) random_1 random_2 random_3 timeout_zero
 BENCH_ARGS_map_fault = +test=bist_fault +map_fault_addr=93 +map_fault_bit=77 +map_fault_value=1
 BENCH_ARGS_log_fault = +test=bist_fault +log_fault_addr=200 +log_fault_bit=40 +log_fault_value=0
 BENCH_ARGS_random_1 = +test=reset_start +random_start --two-state=random:1 --two-state-module ibist_top
 BENCH_ARGS_random_2 = +test=reset_start +random_start --two-state=random:2 --two-state-module ibist_top
 BENCH_ARGS_random_3 = +test=reset_start +random_start --two-state=random:3 --two-state-module ibist_top
 BENCH_ARGS_timeout_zero = +test=timeout_zero +watchdog=1100000
+
+# Stuck bits in the other four macros
+# map_fault lands in bank 0's high half and log_fault in the log's bank 1.
+# These sit on both sides of word 128 and of bit 64.
+BENCH_MACRO_RUNS = map_fault_bank0_low map_fault_bank1_low map_fault_bank1_high log_fault_bank0
+BENCH_ARGS_map_fault_bank0_low = +test=bist_fault +map_fault_addr=127 +map_fault_bit=63 +map_fault_value=1
+BENCH_ARGS_map_fault_bank1_low = +test=bist_fault +map_fault_addr=128 +map_fault_bit=0 +map_fault_value=0
+BENCH_ARGS_map_fault_bank1_high = +test=bist_fault +map_fault_addr=128 +map_fault_bit=64 +map_fault_value=1
+BENCH_ARGS_log_fault_bank0 = +test=bist_fault +log_fault_addr=127 +log_fault_bit=63 +log_fault_value=1
 
 .PHONY: bench-extra two-block
 
