@@ -7,8 +7,8 @@ drives a 256-wire bundle across the stitch to the neighbor field and checks
 the 256-wire bundle that comes back, on every wire in every cycle at 1.4 GHz.
 That is 256 x 1.4 = 358.4 Gb/s of compares for each tile. The top holds the
 configuration link, the run sequencer, the fail log, the repair-map builder
-and two SRAMs. Each reticle field carries four copies of the block, one per
-edge.
+and the two memories that hold the repair map and the fail log. Each reticle
+field carries four copies of the block, one per edge.
 
 The ports, registers, packet format, word layouts and latencies are given in
 the *Interface* page. This page covers the structure, the clocks, the
@@ -28,7 +28,7 @@ Levels
      - ``ibist_tile``
      - ``tile``
      - ``u_tile_0`` to ``u_tile_7``
-   * - Top, with the tiles as macros and both SRAMs
+   * - Top, with the tiles as macros and six SRAM macros
      - ``ibist_top``
      - ``top``
      -
@@ -137,10 +137,11 @@ Top
      - Reads the class masks of all eight tiles in parallel and writes the
        run's map slot and header
    * - ``mbist``
-     - One March C- engine for each SRAM
+     - One March C- engine for each memory
    * - ``sram_repair_map``, ``sram_fail_log``
-     - Wrappers of ``fakeram_256x128`` and ``fakeram_256x64`` with the BIST
-       multiplexers
+     - Build the 256 x 128 repair map and the 256 x 64 fail log from
+       ``fakeram7_128x64`` macros of 128 words in two banks, with the bank
+       enables, the read multiplexer and the BIST multiplexers
    * - ``clock_ctrl``
      - The Johnson counter, the shift-group clock cells and the five clock
        multiplexers
@@ -153,6 +154,78 @@ Top
    * - ``tile_if``
      - The top's registers toward each tile, the last stage of the tile's
        reset pipeline among them
+
+Memories
+~~~~~~~~
+
+Both memories are built from the kit's ``fakeram7_128x64``: 128 words of
+64 bits in 16.72 x 21.6 um, with the pin names and the 218 ps
+clock-to-output of the 256-word macros of release 1.2. It reads before it
+writes and holds its output while it is not enabled. Address bit 7 selects
+the bank, and bits 6:0 address the word inside each macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Size
+     - Macro
+     - Bank, words
+     - Bits
+   * - ``u_sram_repair_map``
+     - 256 x 128
+     - ``u_bank0_low``
+     - 0, words 0 to 127
+     - 63:0
+   * -
+     -
+     - ``u_bank0_high``
+     - 0, words 0 to 127
+     - 127:64
+   * -
+     -
+     - ``u_bank1_low``
+     - 1, words 128 to 255
+     - 63:0
+   * -
+     -
+     - ``u_bank1_high``
+     - 1, words 128 to 255
+     - 127:64
+   * - ``u_sram_fail_log``
+     - 256 x 64
+     - ``u_bank0``
+     - 0, words 0 to 127
+     - 63:0
+   * -
+     -
+     - ``u_bank1``
+     - 1, words 128 to 255
+     - 63:0
+
+An access enables only the addressed bank, whether it is a write or a read,
+functional or from the BIST. The read multiplexer's select ``bank_select``
+is a flop that loads bit 7 of the address that the macros sample, at the
+same clock edge, whenever the wrapper is enabled. It therefore always picks
+the bank whose macros updated their outputs last, also in back-to-back reads
+across word 128. A write updates its bank's outputs with the old word,
+because the macro reads before it writes, so after any access the wrapper's
+output is exactly what the single macro of release 1.2 gave. The read data
+passes this one 2:1 multiplexer before the registers that already took it
+(``sram_data`` ahead of the response queue and the BIST compare), and no
+latency changes. The select is a scan flop like every functional flop.
+
+The March C- engines walk the whole 256-word memories through the wrappers,
+so a stuck bit in any macro is reported at its logical word, as in release
+1.2.
+
+Note that the select must not be loaded beside the address register. There
+it takes the next address's bit 7 at the edge at which the macros sample the
+current address, and a fault-free March C- read element fails at word 127
+going up and at word 128 going down. The select is therefore bit 7 of the
+address that the macros sample, taken into its flop at that same edge. The
+bench's BIST runs (``test=bist`` and the sign-off's ``bist_fault`` run) and
+a stuck bit in each of the six macros in ``make bench-extra`` cover it.
 
 Clocks
 ------
@@ -178,9 +251,9 @@ Clocks
      - ``shift_clk`` 10 ns
 
 ``core_clk`` enters on the north edge at the center. In ``func`` it reaches
-the top's registers, both SRAMs and the eight tile ``clk`` pins through five
-clock multiplexers at the center: one for the top's own logic, and one for
-each tile pair. In the test modes the same multiplexers pass the group clocks,
+the top's registers, the six SRAM macros and the eight tile ``clk`` pins
+through five clock multiplexers at the center: one for the top's own logic,
+and one for each tile pair. In the test modes the same multiplexers pass the group clocks,
 so the shift clocks take the same trunks and branches as ``core_clk``. The
 stitch-port registers of the whole row must lie within 120 ps of each other,
 and both stitch budgets count from one reference register of the top near its
@@ -246,7 +319,8 @@ cells, so a tile balanced at SS comes late at FF, where the incoming paths'
 hold pays for it. The register tree's root therefore sits behind a BUFx12f 60
 um away, with both of its nets on M4: the loop's wire delay replaces the four
 delay cells that the balance would otherwise put at that root, and brings the
-tiles about 5 ps nearer the registers at FF.
+tiles about 5 ps nearer the registers at FF. In release 2.0 the loop runs
+west under the macro row, since the macros block M4.
 
 Trunks
 ~~~~~~
@@ -270,6 +344,13 @@ tiles lie only about 200 um from the center, and trunks of their natural
 length would clock them about 150 ps before the outer tiles, while every
 tile's stitch paths count from the same reference register and the row must
 stay within 120 ps.
+
+In release 2.0 the trunks leave the bay over the macro row and run along
+the row in the free space above the band. The register tree and the
+reference register are laid again in the new bay, and the clock round aims
+every tile again. The stitch timing reference still follows the mean clock
+arrival of the top's registers, so the port budgets stay as they are, and the
+latencies in this section are measured again on the new layout.
 
 Stitch window budget
 ~~~~~~~~~~~~~~~~~~~~
