@@ -729,8 +729,9 @@ Floorplan
 ---------
 
 The stitch edge is the die's south edge. The row of tiles sits on a port-buffer
-strip along that edge, with the interface band above it and the central bay
-with the SRAMs above the band.
+strip along that edge, with the interface band above it. Above the band, the
+central bay at the middle of the row holds the central logic, and the six
+SRAM macros stand in one row along the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -744,13 +745,18 @@ with the SRAMs above the band.
      - One row on the strip, tile 0 at the west end, pitch 196.992 um
        (10.368 um channels), the row centered in the die
    * - Interface band
-     - About 10 um tall, right above the tiles' north edges, for the top's
-       registers toward each tile
+     - 10.26 um tall in whole rows, right above the tiles' north edges, for
+       the top's registers toward each tile
    * - Central bay
-     - Above the band at the center of the row. ``sram_repair_map`` (R0)
-       lies east of the central logic and ``sram_fail_log`` (MY) west of it,
-       so that both pin edges face the logic between them. Their top edges
-       are flush with the core's north edge.
+     - 345.6 um wide above the band, centered on the row, for the central
+       logic below and between the macro pairs
+   * - Macro row
+     - Six ``fakeram7_128x64`` in three pairs, their top edges flush with the
+       core's north edge
+   * - Above the band, outside the bay
+     - No rows, hard placement blockages
+   * - Gap of each macro pair
+     - No rows, a hard placement blockage
    * - Channels between tiles
      - Hard placement blockages
    * - Ends of the row
@@ -779,6 +785,101 @@ its pin. The generator slices of group g sit above outgoing slot 2g, and the
 compare, the records and the expected generator of group g above incoming
 slot 15 - 2g. Reductions and the register port sit toward the north edge.
 
+Macro row
+~~~~~~~~~
+
+The six macros stand in three pairs. Each pair holds both banks of one
+64-bit slice, so each read multiplexer lies beside its two banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Center
+     - West macro, MY
+     - East macro, R0
+   * - Fail log
+     - x = 682.784 um
+     - ``u_sram_fail_log.u_bank0``
+     - ``u_sram_fail_log.u_bank1``
+   * - Repair map, bits 63:0
+     - x = 782.784 um
+     - ``u_sram_repair_map.u_bank0_low``
+     - ``u_sram_repair_map.u_bank1_low``
+   * - Repair map, bits 127:64
+     - x = 882.784 um
+     - ``u_sram_repair_map.u_bank0_high``
+     - ``u_sram_repair_map.u_bank1_high``
+
+The macro has all 138 signal pins on its west edge, on M4 at a 0.144 um
+pitch. The west macro of each pair is mirrored, so that both pin edges face
+each other across the pair's gap. At about 6.4 pins per um the edge is twice
+as dense as that of the released repair-map macro (268 pins on 84 um), and
+every wire leaves its pin into the gap, since the facing macro blocks M4 and
+the die ends above the row. The gap therefore carries one wire out of the
+row for each of the pair's 276 pins. At 36 nm, the finest vertical track
+pitch of the kit (M3), they take 9.94 um, and the gap is the next multiple
+of 1.728 um, 10.368 um. The gap must be the one that global route shows the
+pin edges need, and the first global route of this floorplan is to confirm
+that width.
+
+The pairs are centered on the die and stand 100 um apart, one pitch of the
+VDD bumps, so that each pair lies under its own VDD bump of the upper bump
+row (section Power). The bay reaches from about x = 610 to 955 um. Above the
+band, rows exist only in the bay. In the macro row, and in the row right
+under it, whose upper rail would lie on the macros' lower edge, the rows
+also leave out each pair with its gap, and a hard placement blockage covers
+each gap, which carries the pins' wires only. The central logic (about
+2,500 um2 of cells in release 1.2's bay) lies below and between the pairs.
+
+The other 271 top ports (``core_clk``, the link and the test pins) stay on
+the north edge at the center, on M5 at a 0.576 um step. They take the slots
+nearest the center that lie at least 1 um clear of the macros, so no pin
+lies over a macro. From the west they are the scan inputs, the
+configuration link, the clocks and resets, ``test_mode`` and ``scan_en``,
+the response link and the scan outputs.
+
+Outline
+~~~~~~~
+
+The width is set by the row of tiles: eight tiles of 186.624 um and seven
+channels of 10.368 um, 1,565.568 um, as in release 1.2. The height is set by
+the strip, the tile, the band and the macro row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Height
+     - Top edge
+   * - Port-buffer strip, 12 rows
+     - 3.24 um
+     - 3.24 um
+   * - Tile
+     - 46.656 um
+     - 49.896 um
+   * - Interface band, 10.26 um rounded up to whole rows
+     - 10.314 um
+     - 60.21 um (223 rows)
+   * - Seven rows under the macros
+     - 1.89 um
+     - 62.10 um
+   * - Macro
+     - 21.6 um
+     - 83.70 um (310 rows)
+
+The rows are 0.27 um tall, and the M4 tracks start at 0 with a 48 nm pitch.
+A macro's first pin center lies 60 nm above its lower edge and its pins
+follow every 144 nm, so with its top edge flush with the core's north edge
+its pins lie on track only when the die's height lies 36 nm above a
+multiple of 48 nm. The band and the macro alone reach 81.81 um (303 rows),
+which misses the tracks, and 310 rows (83.70 um) is the first whole number
+of rows that meets them, which leaves seven rows between the band and the
+macros. The outline is 1,565.568 x 83.700 um, 131,038 um2, within the limit
+of 136,000 um2. Release 1.2's die of 1,565.568 x 146.340 um
+(229,105 um2) took its height from the 84 um repair-map macro, and was 55%
+empty.
+
 Power
 -----
 
@@ -791,25 +892,33 @@ Power
    * - M1, M2
      - Cell rails
      - Cell rails in its own rows
+   * - M4
+     - None
+     - The macros' own rails
    * - M5
      - Vertical straps
-     - Vertical straps in its own area
+     - Vertical straps (0.12 um, pitch 5.4 um) in its own area, and over each
+       macro 13 straps of each rail at a 1.08 um pitch, 1 um clear of both
+       side edges, joined to the macro's M4 rails
    * - M6
      - Horizontal straps, the tile's supply pins
-     - Horizontal straps in its own area
+     - Horizontal straps (0.288 um, pitch 5.4 um) in its own area
    * - M7
      - None
-     - Vertical straps over the whole die, joined to the tiles' M6 straps at
-       every crossing
+     - Vertical straps (0.544 um, pitch 4.32 um) over the whole die, joined to
+       the tiles' M6 straps at every crossing
    * - M8, M9
      - None
-     - The mesh under the bumps, densest over the tile row
+     - Straps of 1.6 um at a 5.2 um pitch over the whole die, M8 horizontal
+       and M9 vertical under the bumps
 
 Bumps sit at a 50 um pitch over the block, alternating VDD and VSS, so each
 rail's bumps are 100 um apart along a row. They are the only sources of the IR
 analysis. Each bump is taken as a 16 um square pad, whose sources are the
 points of its own rail's M9 straps under it. The bump map is written by
-``scripts/bump_map.py`` from the die outline.
+``scripts/bump_map.py`` from the die outline. On the 83.70 um die its rule
+gives two rows of 31 bumps, 62 in all, at y = 16.85 and 66.85 um. Only the
+upper row lies over the macros, and the pairs stand at its VDD bumps.
 
 The limit is 3% per rail at 1.25 times the peak workload. Static drop is
 linear in current, so that is 3 / 1.25 = 2.4% at the workload itself. The
@@ -817,8 +926,21 @@ tile's own grid takes 0.4% and the top's grid, from the bumps to the tile
 pins, takes 2.0%, because the drops of the two levels add. The peak workload
 is the inverting checkerboard on every wire with every compare failing, at
 1.4 GHz, and the shift workload (100 MHz, random fill) is held to the same
-shares. Each SRAM counts 8 mW. IR is judged at the slow corner, as the other
-targets are.
+shares. IR is judged at the slow corner, as the other targets are.
+
+Each SRAM macro counts 8 mW, about 12.7 mA at 0.63 V, so the bay carries
+48 mW where release 1.2's two macros carried 16 mW. A macro takes its
+current through its M4 rails, and on the core pitch only three M5 straps of
+each rail would cross it, so each macro has its own dense M5 straps.
+
+Note that the macros must not stand together. Packed in about 130 um, the
+six would draw 48 mW through one or two VDD bumps, about 40 mA for each bump
+against about 5 mA in release 1.2, and release 1.2's 1.40% at the top,
+scaled by the load alone, gives about 2.1% against the top's 2.0% share. The
+three pairs therefore stand one bump pitch apart, each on its own VDD bump,
+with the central logic between them. Static IR is run on the placed outline
+in both workloads before the layout is routed for sign-off, and the
+sign-off's ``ir`` check of both workloads covers the routed layout.
 
 Test
 ----
@@ -925,32 +1047,37 @@ Sizes
      - 6,886
      - 6,886
      - ``top-signoff-22``, ``top-route-55``
-   * - SRAMs
-     - 2
-     - 2
-     - 2
+   * - SRAM macros
+     - 6
      -
-   * - Cells in all: eight tiles, the top's own and the SRAMs
-     - 292,002
-     - 277,454
-     - 342,820
-     - as above
+     -
+     -
+   * - Cells in all: eight tiles, the top's own and the SRAM macros
+     - 292,006
+     -
+     -
+     -
    * - Flops in all
      -
-     - 60,966
-     - 60,966
-     - as above
-   * - Fill, decap and tap cells
      -
      -
-     - 37,616 in each tile, 143,916 at the top
-     - ``tile-route-12``, ``top-route-49``
+     -
+   * - Fill, decap and tap cells in each tile
+     -
+     -
+     - 37,616
+     - ``tile-route-12``
    * - Tile die
      - 190.08 x 47.52 um
      -
      - 186.624 x 46.656 um
      - ``tile-signoff-12``
    * - Block die
+     - 1,565.568 x 83.700 um
+     -
+     -
+     -
+   * - Block die of releases 1.0 to 1.2
      - about 1,593 x 150 um
      -
      - 1,565.568 x 146.340 um
@@ -958,9 +1085,16 @@ Sizes
 
 The synthesized counts are those of the netlists that the whole sign-off
 runs read, and the routed counts were taken on the final databases of the
-layouts of record, fill, decap and tap cells aside (those of the top were
-counted on ``top-route-49``, before the second relay stage). Layout adds the clock trees, the port buffers (4,096 of them on
-the stitch ports), the repair and the hold buffers.
+layouts of record, fill, decap and tap cells aside. Layout adds the clock
+trees, the port buffers (4,096 of them on the stitch ports), the repair and
+the hold buffers.
+
+The rows that release 2.0 changes (the SRAM macros, the totals and the block
+die) have empty Synthesized and Routed columns until its runs are recorded.
+They are filled from its sign-off runs, together
+with the top's fill, decap and tap cells on the new outline. The rows of the
+top's own logic are those of the runs named, before release 2.0, whose
+wrappers add two select flops and the read multiplexers to them.
 
 The tile came within 2% of its estimate, since ``FAIL_COUNT_WIDTH`` was set
 for it. The top's own logic came out at 17,654 cells because every per-wire
