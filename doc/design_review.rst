@@ -8,9 +8,15 @@ the design's own hazards. A second pass over the plan and the requirements
 added cases S1 to S6. The second relay stage and the stitch clocking of the
 closure round were reviewed the same way, from the requirements and the
 changed plan alone, before their last runs (cases C1 to C6), and the clock
-structure of release 1.1 before its runs (cases K1 to K6; K5 and K6 are cases that held), and the stitch hold budget of release 1.2, split at 20 ps between the two sides of the stitch, before its runs (cases H1 to H9; H8 held). Each row gives the failing case, its severity, the fix
-now in the specification, and the test or run that covers it. Bench runs are
-those of the top-level testbench, listed in its guide, *Top-level testbench*.
+structure of release 1.1 before its runs (cases K1 to K6; K5 and K6 are cases
+that held), and the stitch hold budget of release 1.2, split at 20 ps between
+the two sides of the stitch, before its runs (cases H1 to H9; H8 held).
+Release 2.0's area recovery, which builds both memories from 128-word macros
+in two banks and cuts the die to one macro row, was reviewed from its plan
+before its runs (cases M1 and M2). Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. Bench runs are those of the top-level testbench, listed in its guide,
+*Top-level testbench*.
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +414,26 @@ those of the top-level testbench, listed in its guide, *Top-level testbench*.
      - C4 points here, and the interface page names the top's own
        registers.
      - Document review
+   * - M1
+     - IR drop in the bay: packed in about 130 um, the six macros would draw
+       48 mW through one or two VDD bumps, about 40 mA for each bump
+       against about 5 mA in release 1.2. Release 1.2's 1.40% at the top,
+       scaled by the load alone, gives about 2.1% against the 2.0% share.
+     - Serious
+     - The three macro pairs stand one bump pitch apart, each on its own
+       VDD bump of the upper row, with the central logic between them, and
+       static IR is run on the placed outline in both workloads before the
+       layout is routed for sign-off.
+     - Static IR on the placed outline in the peak and shift workloads;
+       sign-off ``ir`` of both workloads
+   * - M2
+     - The read multiplexer's select, loaded beside the address register,
+       takes the next address's bit 7 at the edge at which the macros
+       sample the current one, so a fault-free March C- read element fails
+       at word 127 going up and at word 128 going down.
+     - Serious
+     - The select is bit 7 of the address that the macros sample, taken
+       into a flop at that same edge, so it always picks the bank that
+       updated its outputs last.
+     - Bench runs ``test=bist`` and the sign-off's ``bist_fault`` run, and a
+       stuck bit in each of the six macros in ``make bench-extra``
