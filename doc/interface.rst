@@ -815,6 +815,12 @@ writes and reads the whole SRAM, sets done and passed in ``BIST``, gives the
 first failing address, and leaves the SRAM all zeros. One engine runs at a
 time.
 
+Each SRAM is one memory of 256 words at every port. Since release 2.0 it is
+built from macros of 128 words in two banks (specification, section Top,
+Memories), and that organization shows at no port: every register, packet,
+status field and latency is that of release 1.2. A BIST's first failing
+address is the logical word, whichever macro holds the failing bit.
+
 Requests that meet
 ------------------
 
