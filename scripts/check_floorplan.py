@@ -15,6 +15,9 @@ CHAIN_MAX = 700
 TILE_LAYERS = 6
 TOP_LAYERS = 7
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
+SRAM_MASTER = "fakeram7_128x64"
+SRAM_COUNT = 6
+PAIR_PITCH = 100.0
 
 failures = []
 
@@ -96,6 +99,12 @@ def parse_section(design, section, body):
             design["nets_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", statement))
             head = statement.split("+", 1)[0]
             design["nets"][words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+
+
+def row_overlaps(words, units, west, east, bottom, top):
+    x, y = float(words[3]) / units, float(words[4]) / units
+    sites, step = int(words[7]), float(words[11]) / units
+    return x < east and x + sites * step > west and y + ROW > bottom + 1e-3 and y < top
 
 
 def read_lef(paths):
@@ -282,20 +291,66 @@ def check_top(args, cells, tile):
             open_channels.append(f"{tiles[k][1]}-{tiles[k + 1][1]}")
     report("top_channel_blockages", not open_channels, f"channels without a hard blockage: {' '.join(open_channels) or 'none'}")
 
-    # SRAMs
-    sram = {component["master"]: component for component in design["components"].values()
-            if component["master"].startswith("fakeram")}
-    repair = sram.get("fakeram_256x128")
-    log = sram.get("fakeram_256x64")
-    if not repair or not log:
-        raise ValueError("both SRAMs must be in the top DEF")
-    sizes = read_lef(glob.glob(f"{args.platform}/lef/fakeram_256x*.lef"))
-    repair_top = repair["y"] / units + sizes["fakeram_256x128"]["size"][1]
-    log_top = log["y"] / units + sizes["fakeram_256x64"]["size"][1]
-    report("top_sram_orientation", repair["orient"] == "N" and log["orient"] == "FN" and repair["x"] > log["x"],
-           f"repair map {repair['orient']} at x {repair['x'] / units:.3f}, fail log {log['orient']} at x {log['x'] / units:.3f}")
-    report("top_sram_north", abs(repair_top - die[3]) < 1e-3 and abs(log_top - die[3]) < 1e-3,
-           f"top edges at {repair_top:.3f} and {log_top:.3f} um, core top {die[3]:.3f} um")
+    # SRAM macro pairs
+    macros = sorted((component["x"] / units, name, component) for name, component in design["components"].items()
+                    if component["master"] == SRAM_MASTER)
+    report("top_sram_count", len(macros) == SRAM_COUNT, f"{len(macros)} {SRAM_MASTER} placed, {SRAM_COUNT} asked")
+    if len(macros) != SRAM_COUNT:
+        raise ValueError(f"the top DEF holds {len(macros)} {SRAM_MASTER}, {SRAM_COUNT} asked")
+    lef = read_lef(glob.glob(f"{args.platform}/lef/{SRAM_MASTER}.lef"))
+    if SRAM_MASTER not in lef:
+        raise ValueError(f"no LEF of {SRAM_MASTER} under {args.platform}/lef")
+    sram_width, sram_height = lef[SRAM_MASTER]["size"]
+    pin_x = {round((rect[0] + rect[2]) / 2, 3) for pin in lef[SRAM_MASTER]["pins"].values()
+             if pin["use"] == "SIGNAL" for rect in pin["rects"]}
+    if len(pin_x) != 1:
+        raise ValueError(f"{SRAM_MASTER} has signal pins on more than one vertical edge")
+    pin_west = pin_x.pop() < sram_width / 2
+
+    def pin_edge(component):
+        west = component["x"] / units
+        flipped = component["orient"] in ("FN", "S")
+        on_west = pin_west != flipped
+        return west if on_west else west + sram_width
+
+    wrong = []
+    gaps = []
+    centres = []
+    for index in range(0, len(macros), 2):
+        (west_x, west_name, west), (east_x, east_name, east) = macros[index], macros[index + 1]
+        facing = west["orient"] == "FN" and east["orient"] == "N" and \
+            abs(pin_edge(west) - (west_x + sram_width)) < 1e-3 and abs(pin_edge(east) - east_x) < 1e-3
+        if not facing:
+            wrong.append(f"{west_name} {west['orient']} and {east_name} {east['orient']}")
+        gaps.append((west_x + sram_width, east_x))
+        centres.append((west_x + east_x + sram_width) / 2)
+    report("top_sram_orientation", not wrong,
+           f"each pair MY (FN) west of R0 (N) with pin edges facing across its gap; wrong: {', '.join(wrong) or 'none'}")
+    report("top_sram_gaps", all(east - west > 0 for west, east in gaps),
+           "gaps " + ", ".join(f"{east - west:.3f}" for west, east in gaps) + " um")
+    steps = [centres[k + 1] - centres[k] for k in range(len(centres) - 1)]
+    report("top_sram_pitch", all(abs(step - PAIR_PITCH) < 1.0 for step in steps),
+           "pairs " + ", ".join(f"{step:.3f}" for step in steps) + f" um apart, {PAIR_PITCH} um asked")
+    tops = [component["y"] / units + sram_height for x, name, component in macros]
+    report("top_sram_north", all(abs(top - die[3]) < 1e-3 for top in tops),
+           f"top edges at {min(tops):.3f} to {max(tops):.3f} um, core top {die[3]:.3f} um")
+
+    # Keep-outs over the gaps
+    bottom = min(component["y"] / units for x, name, component in macros)
+    open_gaps = []
+    for west, east in gaps:
+        covered = any(not soft and bx1 / units <= west + 1e-3 and bx2 / units >= east - 1e-3
+                      and by1 / units <= bottom + 1e-3 and by2 / units >= die[3] - 1e-3
+                      for bx1, by1, bx2, by2, soft in design["blockages"])
+        rows_in = [words[1] for words in design["rows"]
+                   if row_overlaps(words, units, west, east, bottom, die[3])]
+        cells_in = [name for name, component in design["components"].items()
+                    if component["placed"] and component["master"] not in (SRAM_MASTER, "ibist_tile")
+                    and west < component["x"] / units < east and component["y"] / units >= bottom]
+        if not covered or rows_in or cells_in:
+            open_gaps.append(f"{west:.3f}-{east:.3f} (blockage {covered}, {len(rows_in)} rows, {len(cells_in)} cells)")
+    report("top_sram_keepouts", not open_gaps,
+           f"gaps with a hard blockage and no rows or cells; wrong: {', '.join(open_gaps) or 'none'}")
 
     # Ports below their tile pins, others north
     misplaced = []
