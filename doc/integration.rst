@@ -2,19 +2,26 @@ Integration notes
 =================
 
 Shimodan-IBIST is delivered as one hard macro, ``ibist_top``, of
-1,565.568 x 146.340 um in ASAP7. Its eight tiles stand in one row along the
-south edge, which lies on the stitch, and the central logic and both SRAMs sit
-in a bay at the middle of the north half. Four copies sit in each reticle
-field, one per edge, and the copy on the facing edge of the neighbor field is
-this block turned by 180 degrees. You place it, connect its stitch, link,
-clock, reset, test and supply pins, and time it with the views listed below.
+1,565.568 x 83.700 um (131,038 um2) in ASAP7. Its eight tiles stand in one
+row along the south edge, which lies on the stitch. The central logic sits in
+a bay at the middle above the row, below and between the six SRAM macros of
+the two memories, which stand in one row along the north edge. Four copies
+sit in each reticle field, one per edge, and the copy on the facing edge of
+the neighbor field is this block turned by 180 degrees. You place it, connect
+its stitch, link, clock, reset, test and supply pins, and time it with the
+views listed below.
 
-Both levels are signed off in release 1.2 (``tile-signoff-27`` and
-``top-signoff-33``, both SIGNOFF PASS), with the stitch hold budget split at
-20 ps between the two sides of the stitch (`Stitch neighbor`_). The views
-handed off are those of release 1.2 (``doc/release.rst``); earlier
-releases' figures are given beside them where they matter, and what stays
-open is listed under `Known limitations and misses`_.
+This page describes release 2.0. It keeps the tile, the stitch edge, the
+ports and every latency at the ports of release 1.2, and cuts the die from
+1,565.568 x 146.340 um to one macro row (specification, section Floorplan).
+Release 2.0 is not yet signed off, and its measured figures will be filled
+in after its sign-off. Until then the views handed off are those of release
+1.2 (release notes, section Release 1.2), whose two levels are signed off
+(``tile-signoff-27`` and ``top-signoff-33``, both SIGNOFF PASS) with the
+stitch hold budget split at 20 ps between the two sides of the stitch
+(`Stitch neighbor`_). Every figure measured on a layout names its run and
+release, earlier releases' figures are given beside them where they matter,
+and what stays open is listed under `Known limitations and misses`_.
 
 Placement and orientation
 -------------------------
@@ -41,16 +48,22 @@ faces the east end of the neighbor's. Tile N then faces the neighbor's tile
    * - Interface band
      - y = 49.896 to 60.21 um, the whole width
    * - Central bay
-     - x = 679.104 to 886.464 um above the band, with the fail log SRAM
-       (mirrored) west of it and the repair-map SRAM east of it, both flush
-       with the north edge
+     - x = 609.984 to 955.584 um above the band, with the central logic below
+       and between the macro pairs
+   * - Macro row
+     - y = 62.10 to 83.70 um, three pairs of 16.72 um macros, each pair
+       43.808 um wide with a 10.368 um gap between its two pin edges, the
+       west macro mirrored. The pairs are centered, to the nearest site, at
+       x = 682.784 um (fail log), 782.784 um (repair map, bits 63:0) and
+       882.784 um (repair map, bits 127:64).
    * - Area outside the bay
-     - Above the band, west of the fail log SRAM and east of the repair-map
-       SRAM, without cells (see `Area above the row`_)
+     - Above the band, west and east of the bay, and the gap of each macro
+       pair, without cells (see `Area above the row`_)
 
-The tiles run to both ends of the block, so stitch pins lie within 0.192 um
-of the west and east edges. Keep the copies on adjacent edges of a field
-clear of each other at the field's corners.
+The strip, the tiles and the band stand where they stood in release 1.2, so
+the stitch edge is unchanged. The tiles run to both ends of the block, so
+stitch pins lie within 0.192 um of the west and east edges. Keep the copies on
+adjacent edges of a field clear of each other at the field's corners.
 
 Stitch pins
 -----------
@@ -75,13 +88,16 @@ to the turned block. On the layout of ``top-route-55`` every pin of the table
 stands at its DEF position, and every outgoing pin of the turned block falls
 on its incoming pin to within the database unit.
 
-The other 271 signal pins are M5 pins on the north edge, at a pitch of
-0.576 um between x = 705.0 and 860.5 um, over the central bay. From west to
-east they are ``scan_in``, the configuration link, ``core_clk``, ``test_clk``,
-``core_rst_n``, ``test_rst_n``, ``test_mode``, ``scan_en``, ``scan_phase``,
-the response link and ``scan_out``. Signal wires use M1 to M7, and M8 and M9
-carry only the supply mesh. The ports themselves are described in the
-*Interface* page, section Top ports.
+The other 271 signal pins are M5 pins on the north edge, at a step of 0.576 um
+in the slots nearest the die's center that lie at least 1 um clear of the
+macros, so no pin lies over a macro. They span about x = 648.6 to 917.0 um,
+over the bay, the pairs' gaps and the space between the pairs (in release 1.2,
+x = 705.0 to 860.5 um). From west to east they are ``scan_in``, the
+configuration link, ``core_clk``, ``test_clk``, ``core_rst_n``,
+``test_rst_n``, ``test_mode``, ``scan_en``, ``scan_phase``, the response link
+and ``scan_out``. Signal wires use M1 to M7, and M8 and M9 carry only the
+supply mesh. The ports themselves are described in the *Interface* page,
+section Top ports.
 
 Supply pins and bumps
 ---------------------
@@ -91,34 +107,39 @@ alternating between the two rails, so each rail's bumps are 100 um apart
 along a row. Each bump is a 16 um square pad over three or four M9 straps of
 its rail. ``scripts/bump_map.py`` places them from the die outline and the M9
 straps of the floorplan and writes the sources of the IR analysis
-(``signoff/top_bumps.toml``). For this outline the map holds 93 bumps in
-31 columns and 3 rows:
+(``signoff/top_bumps.toml``). For the 83.70 um die the map holds 62 bumps in
+31 columns and 2 rows (release 1.2's die held 93 in 3 rows):
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Bump centre of column c (0 to 30) and row r (0 to 2), R0
-     - x = 32.784 + 50 c um, y = 23.170 + 50 r um
+   * - Bump centre of column c (0 to 30) and row r (0 to 1), R0
+     - x = 32.784 + 50 c um, y = 16.85 + 50 r um
    * - Rail
-     - VDD where c + r is even (47 bumps), VSS where it is odd (46 bumps)
+     - VDD where c + r is even (31 bumps), VSS where it is odd (31 bumps)
    * - Source points of the IR analysis
-     - 438 on VDD and 423 on VSS, on M9
+     - 288 on VDD and 285 on VSS, on M9
 
-Column c and row r of the turned block fall on column 30 - c and row 2 - r,
-whose sum has the same parity, so the facing copy keeps the same rail on
-every bump site. The copies turned by 90 degrees carry the same map, turned
-with them, and the chip's bump plan must put a bump of the right rail over
-each site of every copy.
+Only row 1 lies over the macro row. Its VDD bumps in columns 13, 15 and 17
+(x = 682.784, 782.784 and 882.784 um) stand over the three macro pairs,
+which draw most of the bay's current.
+
+Column c and row r of the turned block fall on column 30 - c and row 1 - r,
+whose sum has the other parity. On every bump site the facing copy therefore
+needs the rail that an unturned copy in the same place would not, while
+release 1.2's three rows kept the same rail on every site. The copies turned
+by 90 degrees carry the same map, turned with them, and the chip's bump plan
+must put a bump of the right rail over each site of every copy.
 
 The M9 straps run north to south at a 5.2 um pitch for each rail, M8 east to
 west at 5.2 um over the whole die, and M7 at 4.32 um, joined to the tiles' M6
-straps at every crossing. The block's LEF gives VDD and VSS as the ends of
+straps at every crossing. Release 1.2's LEF gives VDD and VSS as the ends of
 the grid at the die edges (M1, M2, M6 and M8 on the west and east edges, M5
-on the north edge over the SRAMs) and keeps the M9 straps as obstructions, so
-make the supply connection through the bumps and check it on the merged
-GDS.
+on the north edge over the SRAMs) and keeps the M9 straps as obstructions.
+Release 2.0's LEF is written with its hand-off. In either, make the supply
+connection through the bumps and check it on the merged GDS.
 
 IR drop
 -------
@@ -129,15 +150,19 @@ block splits it between its two levels: 0.4% for the tile's own grid and 2.0%
 for the top's grid, from the bumps to the tile pins. The peak workload is the
 inverting checkerboard on every wire with every compare failing at 1.4 GHz,
 and the shift workload (100 MHz, random fill) is held to the same shares. IR
-is judged at SS, with each SRAM counted at 8 mW.
+is judged at SS, with each SRAM macro counted at 8 mW. Release 2.0 has six
+macros, so its bay carries 48 mW where release 1.2's carried 16 mW, and its
+static IR is run on the placed outline in both workloads before the layout
+is routed for sign-off. The figures below are release 1.2's. Release 2.0's
+will be filled in after its sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - Peak workload
-     - Shift workload
+     - Peak workload, release 1.2
+     - Shift workload, release 1.2
    * - Tile
      - 0.4%
      - 0.25% (``tile-signoff-27``)
@@ -155,23 +180,28 @@ The analysis is static and takes every source point of the bump map as an
 ideal supply, so the split gives the whole limit to the block and leaves
 nothing for the chip. Your grid must hold every bump of the map at the supply
 voltage. Any drop in the package, the bumps or the chip's own mesh above them
-is outside this split and must be budgeted by the chip. The block draws
-65.12 mW at SS in the peak workload (``top-signoff-33``, each tile counting
-3.84 mW and each SRAM 8 mW) and 52.81 mW in the shift workload
-(``top-signoff-34``); release 1.1 drew 66.22 mW and 53.78 mW.
+is outside this split and must be budgeted by the chip. In release 1.2 the
+block draws 65.12 mW at SS in the peak workload (``top-signoff-33``, each
+tile counting 3.84 mW and each SRAM 8 mW) and 52.81 mW in the shift workload
+(``top-signoff-34``); release 1.1 drew 66.22 mW and 53.78 mW. Release 2.0
+counts four macros more, 32 mW more at the macros alone.
 
 Clocks
 ------
 
 Drive ``core_clk`` at 1.4 GHz (714 ps) and ``test_clk`` at 400 MHz (2.5 ns),
 asynchronous to each other. In ``func`` hold ``test_mode`` and ``scan_en`` at
-0. ``core_clk`` enters at the north edge and reaches the top's registers, both
-SRAMs and the eight tile ``clk`` pins through five clock multiplexers in the
-bay. Each pair of tiles has its own trunk of about 630 um, of equal length for
-all four pairs, so the eight tiles see one latency. On the layout of
-``top-route-62`` the 4,096 stitch-port registers lie within 19.6 ps of each
-other at SS, 15.0 ps at TT and 15.1 ps at FF (``checks-11``, limit 120 ps),
-and the clock-pin slew is 43.2 ps at TT (``top-signoff-33``, limit 60 ps).
+0. ``core_clk`` enters at the north edge and reaches the top's registers, the
+six SRAM macros and the eight tile ``clk`` pins through five clock
+multiplexers in the bay. Each pair of tiles has its own trunk, of equal
+length for all four pairs, so the eight tiles see one latency. In release
+2.0 the trunks leave the bay over the macro row and run along the row above
+the band, and the top's register tree and reference register are laid again
+in the new bay. On release 1.2's layout of ``top-route-62`` the trunks were
+about 630 um long, the 4,096 stitch-port registers lay within 19.6 ps of
+each other at SS, 15.0 ps at TT and 15.1 ps at FF (``checks-11``, limit
+120 ps), and the clock-pin slew was 43.2 ps at TT (``top-signoff-33``, limit
+60 ps). Release 2.0's figures will be filled in after its sign-off.
 
 The stitch is a synchronous path between two blocks: a word launched by this
 block's port register at edge k is captured by the facing block at edge
@@ -243,11 +273,12 @@ Test
 
 With ``test_mode`` at 1 every register but the Johnson counter, the
 ``test_rst_n`` synchronizer and ``scan_phase`` is a scan flop on one of 98
-chains. ``scan_in[11 t + k]`` and ``scan_out[11 t + k]`` are chain k of tile t,
-in shift group t / 2, and ``scan_in[88 + j]`` and ``scan_out[88 + j]`` are
-chain j of the top's own logic, in group 0. The tile's chains hold up to
-615 flops (``checks-7``). The top's 6,881 scan flops of commit ``609dfff``
-make ten chains of 688 and 689 flops, within the limit of 700. The clock,
+chains. ``scan_in[11 t + k]`` and ``scan_out[11 t + k]`` are chain k of tile
+t, in shift group t / 2, and ``scan_in[88 + j]`` and ``scan_out[88 + j]`` are
+chain j of the top's own logic, in group 0. The tile's chains hold up to 615
+flops (``checks-7``). The top's 6,881 scan flops of commit ``609dfff`` make
+ten chains of 688 and 689 flops, within the limit of 700. Release 2.0 adds the
+two read-select flops of the memory wrappers to the top's chains. The clock,
 ``scan_en``, ``scan_in`` and ``scan_out`` pass through buffers only, and a
 chain of odd length returns its bits inverted.
 
@@ -276,7 +307,7 @@ Every budget counts from the mean clock arrival of the top's own registers on
 its clock, at each corner. The constraints place it with the procedure
 ``at_mean_arrival``, which picks the register nearest that mean as the
 reference pin. Clock uncertainty is 21 ps for setup and 8 ps for hold, on-chip
-variation is 5% on every delay, and the SRAMs' cell delays take 10%.
+variation is 5% on every delay, and the SRAM macros' cell delays take 10%.
 
 .. list-table::
    :header-rows: 1
@@ -437,13 +468,13 @@ of the final layout.
      - 0.77 V, 0 C
      - ``ibist_top_FF.spef``
 
-The SRAMs have one typical view (0.70 V, 25 C), which serves every corner
-with the 10% derate above. The kit has one set of extraction rules, so the
-parasitics of the three corners hold the same wires. The tiles inside the top
-are timed by the tile's own views at each corner, written on the tile's
+The SRAM macros have one typical view (0.70 V, 25 C), which serves every
+corner with the 10% derate above. The kit has one set of extraction rules, so
+the parasitics of the three corners hold the same wires. The tiles inside the
+top are timed by the tile's own views at each corner, written on the tile's
 extracted wires. They give the tile a clock insertion of 123.6 to 162.6 ps at
 SS and 79.6 to 106.0 ps at FF, early to late (``tile-route-18``). The top's
-views of the hand-off run at commit ``96c6043`` give ``core_clk`` an
+views of release 1.2's hand-off run at commit ``96c6043`` give ``core_clk`` an
 insertion of 434.8 to 536.9 ps at SS and 307.0 to 391.2 ps at FF.
 
 A timing view written with a driving cell on a clock port would count that
@@ -489,7 +520,8 @@ runs the check alone.
      - Final database of the top
      - The final stage of the top
    * - ``ibist_top.lef``
-     - Outline, the 4,367 signal pins, VDD and VSS, and obstructions
+     - Outline of 1,565.568 x 83.700 um (1,565.568 x 146.340 um in release
+       1.2), the 4,367 signal pins, VDD and VSS, and obstructions
      - The router's abstract writer, on the final database
    * - ``ibist_top_{SS,TT,FF}.lib``
      - Timing model of the block in the ``func`` mode, one file a corner
@@ -547,28 +579,32 @@ port to port in the final DEF by ``make top-check``.
 Area above the row
 ------------------
 
-The die's height is set by the 84 um repair-map SRAM in the bay, and its
-width by the row of tiles. Above the interface band (y = 60.21 um), the
-block therefore holds two areas of 662.384 x 86.13 um each, together about
-half of the die: west of the fail log SRAM from x = 0 to 662.384 um, and east
-of the repair-map SRAM from x = 903.184 um to the east edge. A further
-16.72 x 44.13 um lies under the fail log SRAM. The floorplan removes their
-rows and covers them with placement blockages, so they hold no cells, no
-rails and no taps.
+The die's height is set by the macro row and its width by the row of tiles.
+Above the interface band (y = 60.21 um), the block holds two areas of
+609.984 x 23.49 um, west of the bay from x = 0 and east of it from
+x = 955.584 um to the east edge, and the 10.368 um gap of each macro pair.
+The floorplan removes their rows and covers them with placement blockages,
+so they hold no cells, no rails and no taps. In release 1.2, whose height
+was set by the 84 um repair-map SRAM, the areas beside the bay were
+662.384 x 86.13 um each, together about half of the die.
 
 They are not free. The top's long wires between the band and the bay cross
-them: on the layout of ``top-route-49``, 725 nets in the west area and 228 in
-the east, mostly on M4 and M6. The supply grid's straps on M5 to M9 cross
-them too. The LEF keeps the drawn shapes there as obstructions on M1 to M7
-and covers M8 and M9 almost whole, so a chip router sees the tracks between
-the block's own wires as free. If you route chip nets over these areas, check
+the areas beside the bay, and in release 2.0 the tiles' clock trunks run
+along the row there. On release 1.2's layout of ``top-route-49``, 725 nets
+crossed the west area and 228 the east, mostly on M4 and M6. Release 2.0's
+counts will be filled in after its sign-off. The gaps carry the macros' pin
+wires, and the supply grid's straps on M5 to M9 cross every one of these
+areas. The LEF keeps the drawn shapes there as obstructions on M1 to M7 and
+covers M8 and M9 almost whole, so a chip router sees the tracks between the
+block's own wires as free. If you route chip nets over these areas, check
 the merged GDS with DRC, and note that such wires couple to the block's relay
 wires, which the block's parasitics do not include.
 
 Known limitations and misses
 ----------------------------
 
-The figures below are those of the runs named. ``top-signoff-33`` is the
+The figures below are those of releases 1.0 to 1.2, by the runs named.
+Release 2.0's will be filled in after its sign-off. ``top-signoff-33`` is the
 whole sign-off run of ``make signoff`` on the layout of ``top-route-62``,
 rebuilt from a clean checkout of commit ``bd17263`` (release 1.2), and
 ``checks-11`` the project checks on its layouts. ``top-signoff-31`` and
@@ -705,9 +741,9 @@ Sign-off coverage
 
 These limits of the checks come from ``top-signoff-22`` unless named.
 
-- The SRAMs have typical timing views only, are counted at 8 mW each for
-  power and IR drop, are black boxes to LVS and DRC, and are empty cells in
-  the GDS.
+- The SRAM macros have typical timing views only, are counted at 8 mW each
+  for power and IR drop, are black boxes to LVS and DRC, and are empty cells
+  in the GDS.
 - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   and the tiles' pins, and no device was extracted.
 - The DRC deck ran on 471 of the die's 2,355 windows, and 861,306 markers in
