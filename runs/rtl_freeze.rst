@@ -176,3 +176,52 @@ stages is for the next runs. The 2,048 incoming stitch
 paths, whose window is negative at the clock latency of this floorplan
 (record ``top/latency.rst``), take no RTL change, since the ports are
 registered at once on both sides.
+
+Memories from 128-word macros
+-----------------------------
+
+Commit ``bb96006`` rebuilds ``sram_repair_map`` and ``sram_fail_log`` from
+``fakeram7_128x64`` macros of 128 words in two banks. Its reason is the area
+recovery of release 2.0. The released die was 55% empty, because its height
+was set by the 84 um repair-map macro, and one row of 21.6 um macros cuts it
+to 1,565.568 x 83.700 um (specification, section Floorplan).
+
+- The repair map takes four macros, ``u_bank0_low``, ``u_bank0_high``,
+  ``u_bank1_low`` and ``u_bank1_high``, and the fail log two, ``u_bank0``
+  and ``u_bank1``. Address bit 7 selects the bank.
+- An access, functional or from the BIST, enables only the addressed bank.
+- The read multiplexer's select ``bank_select`` loads bit 7 of the address
+  that the macros sample, at that same edge, so back-to-back reads across
+  word 128 keep their data. The review of the plan found that a select
+  loaded beside the address register would fail a fault-free March C- read
+  element at word 127 (design review, case M2).
+- The read data passes this one 2:1 multiplexer before the registers that
+  already took it, so the ports, the registers and every latency stay as in
+  release 1.2. The top's own logic gains the two select flops, both in the
+  scan chains.
+
+The change must pass the RTL checks at their bars again. None has been run
+on it yet, and the results are pending the release run of release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Release 1.2, ``top-signoff-33``
+     - ``bb96006``
+   * - Equivalence of the sign-off netlist to the RTL
+     - Proved
+     - Passed
+     - Pending
+   * - Mutants caught by the top's bench, all and control
+     - At least 85% and 70%
+     - 30 of 30, 19 of 20
+     - Pending
+   * - Coverage of the top's bench, lines and branches
+     - 90%
+     - 99.8%, 99.5%
+     - Pending
+
+The bench's BIST runs, with a stuck bit in each of the six macros in
+``make bench-extra``, are pending with them.
