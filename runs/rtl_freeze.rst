@@ -201,7 +201,7 @@ to 1,565.568 x 83.700 um (specification, section Floorplan).
   scan chains.
 
 The change must pass the RTL checks at their bars again. None has been run
-on it yet, and the results are pending the release run of release 2.0:
+on it yet, and their results are pending release 2.0's sign-off run:
 
 .. list-table::
    :header-rows: 1
