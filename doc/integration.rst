@@ -51,11 +51,11 @@ faces the east end of the neighbor's. Tile N then faces the neighbor's tile
      - x = 609.984 to 955.584 um above the band, with the central logic below
        and between the macro pairs
    * - Macro row
-     - y = 62.10 to 83.70 um, three pairs of 16.72 um macros, each pair
-       43.808 um wide with a 10.368 um gap between its two pin edges, the
-       west macro mirrored. The pairs are centered, to the nearest site, at
-       x = 682.784 um (fail log), 782.784 um (repair map, bits 63:0) and
-       882.784 um (repair map, bits 127:64).
+     - y = 62.10 to 83.70 um, three pairs of 16.72 um macros with a routing
+       gap between the two pin edges of each pair, the west macro mirrored.
+       The pairs are centered, to the nearest site, at x = 682.784 um (fail
+       log), 782.784 um (repair map, bits 63:0) and 882.784 um (repair map,
+       bits 127:64).
    * - Area outside the bay
      - Above the band, west and east of the bay, and the gap of each macro
        pair, without cells (see `Area above the row`_)
@@ -582,7 +582,7 @@ Area above the row
 The die's height is set by the macro row and its width by the row of tiles.
 Above the interface band (y = 60.21 um), the block holds two areas of
 609.984 x 23.49 um, west of the bay from x = 0 and east of it from
-x = 955.584 um to the east edge, and the 10.368 um gap of each macro pair.
+x = 955.584 um to the east edge, and the gap of each macro pair.
 The floorplan removes their rows and covers them with placement blockages,
 so they hold no cells, no rails and no taps. In release 1.2, whose height
 was set by the 84 um repair-map SRAM, the areas beside the bay were

@@ -818,10 +818,10 @@ as dense as that of the released repair-map macro (268 pins on 84 um), and
 every wire leaves its pin into the gap, since the facing macro blocks M4 and
 the die ends above the row. The gap therefore carries one wire out of the
 row for each of the pair's 276 pins. At 36 nm, the finest vertical track
-pitch of the kit (M3), they take 9.94 um, and the gap is the next multiple
-of 1.728 um, 10.368 um. The gap must be the one that global route shows the
-pin edges need, and the first global route of this floorplan is to confirm
-that width.
+pitch of the kit (M3), they need at least 9.94 um, so the plan takes
+10.368 um, six steps of 1.728 um. The gap must be the one that global route
+shows the pin edges need, and the first global route of this floorplan is to
+confirm that width.
 
 The pairs are centered on the die and stand 100 um apart, one pitch of the
 VDD bumps, so that each pair lies under its own VDD bump of the upper bump
