@@ -18,6 +18,7 @@ FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 SRAM_MASTER = "fakeram7_128x64"
 SRAM_COUNT = 6
 PAIR_PITCH = 100.0
+KEEPOUT = 4 * 0.054
 
 failures = []
 
@@ -104,7 +105,7 @@ def parse_section(design, section, body):
 def row_overlaps(words, units, west, east, bottom, top):
     x, y = float(words[3]) / units, float(words[4]) / units
     sites, step = int(words[7]), float(words[11]) / units
-    return x < east and x + sites * step > west and y + ROW > bottom + 1e-3 and y < top
+    return x < east - 1e-3 and x + sites * step > west + 1e-3 and y + ROW > bottom + 1e-3 and y < top - 1e-3
 
 
 def read_lef(paths):
@@ -335,22 +336,21 @@ def check_top(args, cells, tile):
     report("top_sram_north", all(abs(top - die[3]) < 1e-3 for top in tops),
            f"top edges at {min(tops):.3f} to {max(tops):.3f} um, core top {die[3]:.3f} um")
 
-    # Keep-outs over the gaps
-    bottom = min(component["y"] / units for x, name, component in macros)
-    open_gaps = []
-    for west, east in gaps:
-        covered = any(not soft and bx1 / units <= west + 1e-3 and bx2 / units >= east - 1e-3
-                      and by1 / units <= bottom + 1e-3 and by2 / units >= die[3] - 1e-3
-                      for bx1, by1, bx2, by2, soft in design["blockages"])
-        rows_in = [words[1] for words in design["rows"]
-                   if row_overlaps(words, units, west, east, bottom, die[3])]
-        cells_in = [name for name, component in design["components"].items()
-                    if component["placed"] and component["master"] not in (SRAM_MASTER, "ibist_tile")
-                    and west < component["x"] / units < east and component["y"] / units >= bottom]
-        if not covered or rows_in or cells_in:
-            open_gaps.append(f"{west:.3f}-{east:.3f} (blockage {covered}, {len(rows_in)} rows, {len(cells_in)} cells)")
-    report("top_sram_keepouts", not open_gaps,
-           f"gaps with a hard blockage and no rows or cells; wrong: {', '.join(open_gaps) or 'none'}")
+    # Keep-outs around the macros
+    # Rows and cells keep four sites off each macro's sides, and the row right
+    # under a macro is cut, since its upper rail would lie on the macro's edge.
+    crowded = []
+    for x, name, component in macros:
+        west, east = x - KEEPOUT, x + sram_width + KEEPOUT
+        low, high = component["y"] / units - ROW, component["y"] / units + sram_height
+        rows_in = [words[1] for words in design["rows"] if row_overlaps(words, units, west, east, low, high)]
+        cells_in = [other for other, item in design["components"].items()
+                    if item["placed"] and item["master"] not in (SRAM_MASTER, "ibist_tile")
+                    and west < item["x"] / units < east and low <= item["y"] / units < high]
+        if rows_in or cells_in:
+            crowded.append(f"{name} ({len(rows_in)} rows, {len(cells_in)} cells)")
+    report("top_sram_keepouts", not crowded,
+           f"rows and cells {KEEPOUT} um off each macro's sides and out of the row under it; wrong: {', '.join(crowded) or 'none'}")
 
     # Ports below their tile pins, others north
     misplaced = []

@@ -54,7 +54,7 @@ set sram_y [expr {$die_height - $sram_height}]
 # apart, centred on the die, so that each draws on its own bump of the upper
 # row. The fail log takes the west pair and the repair map's two halves the
 # others, so that each half's read multiplexer sits beside its two banks.
-set pair_gap 10.368
+set pair_gap 15.552
 set bump_pitch 100.0
 set pair_macros {
   {u_sram_fail_log.u_bank0 u_sram_fail_log.u_bank1}
@@ -97,8 +97,10 @@ foreach row [$block getRows] {
     set spans {}
     set west $bay_west
     foreach span $pair_spans {
-      lappend spans [list $west [lindex $span 0]]
-      set west [lindex $span 1]
+      lassign $span pair_west pair_east
+      lappend spans [list $west $pair_west]
+      lappend spans [list [expr {$pair_west + $sram_width}] [expr {$pair_east - $sram_width}]]
+      set west $pair_east
     }
     lappend spans [list $west $bay_east]
   }
@@ -174,13 +176,6 @@ for {set index 0} {$index < [llength $tiles] - 1} {incr index} {
 # spreading the central logic over it.
 create_blockage -region [list 0 $band_top $bay_west $die_height]
 create_blockage -region [list $bay_east $band_top $die_width $die_height]
-
-# Block each pair's gap
-# Global placement would spread cells into the gaps, which carry the pins' wires.
-foreach span $pair_spans {
-  lassign $span west east
-  create_blockage -region [list [expr {$west + $sram_width}] $sram_y [expr {$east - $sram_width}] $die_height]
-}
 
 source [file dirname [info script]]/io.tcl
 source [file dirname [info script]]/pdn.tcl

@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
 # Clocks and resets stand in the middle, with the configuration link and the
 # scan inputs to the west and the response link and scan outputs to the east.
 # The pins take the slots nearest the center that lie clear of the macro
-# pairs, since a pin over a macro would have to leave it over the macro's
-# straps.
+# pairs and their gaps, since a pin over a macro would have to leave it over
+# the macro's straps, and the gaps carry the macros' own wires.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_top [expr {double([$die yMax]) / $dbu}]
@@ -63,11 +63,19 @@ foreach pattern [concat $order *] {
     if {$name ni $north && [string match $pattern $name]} { lappend north $name }
   }
 }
-set covered {}
+set macros {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
-  lappend covered [list [expr {[$box xMin] / double($dbu) - $pin_clearance}] [expr {[$box xMax] / double($dbu) + $pin_clearance}]]
+  lappend macros [list [expr {[$box xMin] / double($dbu) - $pin_clearance}] [expr {[$box xMax] / double($dbu) + $pin_clearance}]]
+}
+set covered {}
+foreach span [lsort -real -index 0 $macros] {
+  if {[llength $covered] && [lindex $span 0] - [lindex $covered end 1] < 20.0} {
+    lset covered end 1 [expr {max([lindex $covered end 1], [lindex $span 1])}]
+  } else {
+    lappend covered $span
+  }
 }
 set slots {}
 for {set step 0} {[llength $slots] < [llength $north]} {incr step} {
