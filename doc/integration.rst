@@ -57,8 +57,8 @@ faces the east end of the neighbor's. Tile N then faces the neighbor's tile
        log), 782.784 um (repair map, bits 63:0) and 882.784 um (repair map,
        bits 127:64).
    * - Area outside the bay
-     - Above the band, west and east of the bay, and the gap of each macro
-       pair, without cells (see `Area above the row`_)
+     - Above the band, west and east of the bay, without cells (see
+       `Area above the row`_)
 
 The strip, the tiles and the band stand where they stood in release 1.2, so
 the stitch edge is unchanged. The tiles run to both ends of the block, so
@@ -90,9 +90,9 @@ on its incoming pin to within the database unit.
 
 The other 271 signal pins are M5 pins on the north edge, at a step of 0.576 um
 in the slots nearest the die's center that lie at least 1 um clear of the
-macros, so no pin lies over a macro. They span about x = 648.6 to 917.0 um,
-over the bay, the pairs' gaps and the space between the pairs (in release 1.2,
-x = 705.0 to 860.5 um). From west to east they are ``scan_in``, the
+macro pairs and their gaps, so no pin lies over a macro or a gap. They span
+x = 628.416 to 936.576 um, over the bay between and beside the pairs (in
+release 1.2, x = 705.0 to 860.5 um). From west to east they are ``scan_in``, the
 configuration link, ``core_clk``, ``test_clk``, ``core_rst_n``,
 ``test_rst_n``, ``test_mode``, ``scan_en``, ``scan_phase``, the response link
 and ``scan_out``. Signal wires use M1 to M7, and M8 and M9 carry only the
@@ -582,7 +582,7 @@ Area above the row
 The die's height is set by the macro row and its width by the row of tiles.
 Above the interface band (y = 60.21 um), the block holds two areas of
 609.984 x 23.49 um, west of the bay from x = 0 and east of it from
-x = 955.584 um to the east edge, and the gap of each macro pair.
+x = 955.584 um to the east edge.
 The floorplan removes their rows and covers them with placement blockages,
 so they hold no cells, no rails and no taps. In release 1.2, whose height
 was set by the 84 um repair-map SRAM, the areas beside the bay were
@@ -592,8 +592,7 @@ They are not free. The top's long wires between the band and the bay cross
 the areas beside the bay, and in release 2.0 the tiles' clock trunks run
 along the row there. On release 1.2's layout of ``top-route-49``, 725 nets
 crossed the west area and 228 the east, mostly on M4 and M6. Release 2.0's
-counts will be filled in after its sign-off. The gaps carry the macros' pin
-wires, and the supply grid's straps on M5 to M9 cross every one of these
+counts will be filled in after its sign-off. The supply grid's straps on M5 to M9 cross every one of these
 areas. The LEF keeps the drawn shapes there as obstructions on M1 to M7 and
 covers M8 and M9 almost whole, so a chip router sees the tracks between the
 block's own wires as free. If you route chip nets over these areas, check

@@ -756,7 +756,8 @@ SRAM macros stand in one row along the north edge.
    * - Above the band, outside the bay
      - No rows, hard placement blockages
    * - Gap of each macro pair
-     - No rows, a hard placement blockage
+     - 15.552 um, with rows and taps that stop four sites short of the
+       macros, for the read multiplexers and the write data's branches
    * - Channels between tiles
      - Hard placement blockages
    * - Ends of the row
@@ -816,26 +817,31 @@ pitch. The west macro of each pair is mirrored, so that both pin edges face
 each other across the pair's gap. At about 6.4 pins per um the edge is twice
 as dense as that of the released repair-map macro (268 pins on 84 um), and
 every wire leaves its pin into the gap, since the facing macro blocks M4 and
-the die ends above the row. The gap therefore carries one wire out of the
-row for each of the pair's 276 pins. At 36 nm, the finest vertical track
-pitch of the kit (M3), they need at least 9.94 um, so the plan takes
-10.368 um, six steps of 1.728 um. The gap must be the one that global route
-shows the pin edges need, and the first global route of this floorplan is to
-confirm that width.
+the die ends above the row. A gap kept for wires alone carries one wire out
+of the row for each of the pair's 276 pins, which at 36 nm, the finest
+vertical track pitch of the kit (M3), needs at least 9.94 um. With such a
+gap of 10.368 um and no rows, global route found room, but the first
+detailed route left 1,058 violations, 950 of them over and beside the west
+and east pairs, where the wires left the gap on M6 over the macros (run
+``top-route-63``). The gap is therefore 15.552 um, nine steps of 1.728 um,
+wide enough for rows with taps (14 um at least). The read multiplexers and
+the branches of the write data, address and enables then sit between the
+two pin edges, so that about one wire for each bit of the pair leaves the
+gap instead of one for each pin, and the route was clean (run
+``top-route-64``).
 
 The pairs are centered on the die and stand 100 um apart, one pitch of the
 VDD bumps, so that each pair lies under its own VDD bump of the upper bump
 row (section Power). The bay reaches from about x = 610 to 955 um. Above the
 band, rows exist only in the bay. In the macro row, and in the row right
 under it, whose upper rail would lie on the macros' lower edge, the rows
-also leave out each pair with its gap, and a hard placement blockage covers
-each gap, which carries the pins' wires only. The central logic (about
+stop four sites short of each macro. The central logic (about
 2,500 um2 of cells in release 1.2's bay) lies below and between the pairs.
 
 The other 271 top ports (``core_clk``, the link and the test pins) stay on
 the north edge at the center, on M5 at a 0.576 um step. They take the slots
-nearest the center that lie at least 1 um clear of the macros, so no pin
-lies over a macro. From the west they are the scan inputs, the
+nearest the center that lie at least 1 um clear of the pairs and their
+gaps, from x = 628.416 to 936.576 um, so no pin lies over a macro or a gap. From the west they are the scan inputs, the
 configuration link, the clocks and resets, ``test_mode`` and ``scan_en``,
 the response link and the scan outputs.
 
