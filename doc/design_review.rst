@@ -13,7 +13,7 @@ that held), and the stitch hold budget of release 1.2, split at 20 ps between
 the two sides of the stitch, before its runs (cases H1 to H9; H8 held).
 Release 2.0's area recovery, which builds both memories from 128-word macros
 in two banks and cuts the die to one macro row, was reviewed from its plan
-before its runs (cases M1 and M2). Each row gives the failing case, its
+before its runs (cases M1 to M9; M7 to M9 are cases that held). Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are those of the top-level testbench, listed in its guide,
 *Top-level testbench*.
@@ -437,3 +437,106 @@ it. Bench runs are those of the top-level testbench, listed in its guide,
        updated its outputs last.
      - Bench runs ``test=bist`` and the sign-off's ``bist_fault`` run, and a
        stuck bit in each of the six macros in ``make bench-extra``
+   * - M3
+     - Supply of the macros. M6 straps lie only in the top's own area and
+       the dense M5 straps only over the macros, and M5 and M7 both run
+       vertically, so no layer joins a macro's M5 straps to M7 over the
+       macro. A macro's 12.7 mA, drawn evenly along its 29 M4 rails of each
+       supply, leaves only at its lower edge: 13 straps of 0.12 um at the
+       kit's M5 resistance (19.3 ohm per um at 0.024 um) give 0.30 ohm per
+       um, so 12.7 mA x 0.30 x 21.6 / 2 = 41 mV, 6.5% of 0.63 V, against
+       the top's 2.0% (12.6 mV). The seven rows under the macros (1.89 um)
+       hold at most one M6 strap of one rail at a 5.4 um pitch. The bump
+       over each pair, which case M1's fix relies on, cannot reach the
+       macros directly.
+     - Serious
+     - M6 straps of both rails over every macro at the top's 5.4 um pitch
+       (about four of each rail), joined to the macro's M5 straps and to
+       M7 at every crossing, which leaves under 1 mV along the M5 straps.
+       The static IR run on the placed outline reads the drop at the
+       macros' supply pins for each rail, since each pair's VSS bumps lie
+       50 um to either side.
+     - Static IR on the placed outline in both workloads, per rail at the
+       macro pins; sign-off ``ir`` of both workloads
+   * - M4
+     - North pins against the bay's M5 straps. The span from 628.416 to
+       936.576 um holds exactly 271 slots clear of the pairs (51, 85, 85
+       and 50 in the four islands) for 271 ports, with no spare. The top's
+       M5 straps (0.12 um, two rails at a 5.4 um pitch) run to the north
+       edge in the islands. Since 5.4 um is 9.375 slot steps, the straps
+       of each rail take every offset to the slot grid in steps of 72 nm,
+       and three straps in eight of each rail come within 96 nm of a slot
+       (half the strap, half the pin and the 24 nm spacing). That is six
+       slots in every 43.2 um, about 21 of the 271, so about 21 ports
+       have no legal slot in the span.
+     - Serious
+     - The top's M5 straps take a 5.184 um pitch, nine slot steps, with
+       both rails midway between two slots (VSS 2.592 um after VDD), so
+       that no strap meets a slot, and the floorplan check counts the
+       placed north pins against the 271 slots.
+     - ``make top-check`` on the placed top; router DRC at the north
+       edge; sign-off ``drc``
+   * - M5
+     - Clock cells in the new bay. The middle pair stands at the center, so
+       with 98 scan inputs and a 34-wire link first in the pin order,
+       ``core_clk`` takes a slot at about x = 755.1 um, not the center,
+       and the five multiplexers at the center fit only in the seven rows
+       under the pair: about 51 um more on the shared segment, about 18 ps
+       at SS, of which about 2.5 ps of spread comes off every stitch
+       bit's window. On the outer trunks, from the center to the pair's
+       middle at x = 191.8 um, three BUFx12f (near x = 503, 363 and 223
+       um) and the BUFx24 split lie outside the bay, where the plan has no
+       rows above the band and the channel under the split is blocked.
+     - Minor
+     - The plan places the clock pin and the multiplexers as the pin order
+       gives them, puts every trunk cell outside the bay in the band's top
+       rows right under the trunk, and runs the trunk just above the band.
+       The latencies of section Clock structure are read again on the new
+       layout.
+     - Clock tree stage report of each trunk's cells and latency;
+       ``make stitch-windows`` on the first routed layout
+   * - M6
+     - Counts of the top's own logic disagree: 6,879 flops and chains of
+       at most 688 in section Tile, 6,886 flops in section Sizes, and
+       17,644 and 17,654 cells. With release 2.0's two select flops the
+       top has 6,888 flops, so its ten chains hold up to 689.
+     - Minor
+     - One figure in both places, taken from the run named, with the
+       select flops added; 689 stays within 700.
+     - Sign-off ``size`` check; ``make shift-sim`` through all chains
+   * - M7
+     - Read path through the bank multiplexer at SS: 714 - 21 = 693 ps,
+       of which the macro's 218 ps (one value at every corner in the kit
+       model), the 2:1 multiplexer (about 25 ps), up to 250 um of buffered
+       wire to ``sram_data`` or the BIST compare (about 90 ps), setup
+       (about 20 ps) and 5% derate take about 370 ps, which leaves over
+       300 ps for clock skew. The select flop reaches the 128 selects of
+       the repair map across both gaps in about 130 ps, before the data.
+     - None
+     - Checked, no fault.
+     - Sign-off setup and hold of the top at SS and FF on the macro and
+       select paths
+   * - M8
+     - The bank select of case M2's fix across word 128: up through
+       (r0,w1), r127 and w127 leave the select at 0, r128 loads 1 at the
+       edge at which bank 1 samples and the compare takes word 128 one
+       edge later; the read-only element gives r127 then r128, and going
+       down r128 then r127, each with the select of the bank just read;
+       w127 then r128 gives the same. A write shows the old word, as the
+       256-word macro did, and with the wrapper idle both the select and
+       the macros hold.
+     - None
+     - Checked, no fault.
+     - Bench runs ``test=bist`` and ``bist_fault``; a stuck bit in each
+       of the six macros in ``make bench-extra``
+   * - M9
+     - Outline and bay: 1,565.568 x 83.700 um is 131,038 um2, within
+       136,000 um2; 310 rows puts the macro pins on the M4 tracks and no
+       count of rows from 303 to 309 does. The bay holds about 5,870 um2
+       of rows (four islands and three gaps of 242.7 um in all over the
+       21.6 um macro row, and the seven rows below), about 43% for the
+       2,500 um2 of central logic. The 15.552 um gap exceeds the 9.94 um
+       that 276 wires need.
+     - None
+     - Checked, no fault.
+     - ``make top-check``; placement and routing of the top
