@@ -59,14 +59,15 @@ set group_outside [at_mean_arrival shift_g0]
 # extraction that reads as the sign-off does and sets it back to 20 ps.
 # The layout tool's timer takes an output's reference register at its late
 # arrival for hold, where the sign-off takes its early one, and at FF that
-# reads the outgoing paths' hold about 47 ps worse. Against the mode
-# constraints' -20 ps, repair then put 70 ps of delay (at SS) on every
-# outgoing stitch path, and their setup missed. Their minimum delay here is
-# 40 ps above -20 ps, which keeps about 7 ps of the difference as margin.
+# reads the outgoing paths' hold about 55 ps worse on the macro row's
+# layout (47 ps on release 1.2's). Against the mode constraints' -20 ps,
+# repair then put 70 ps of delay (at SS) on every outgoing stitch path, and
+# their setup missed. Their minimum delay here is 48 ps above -20 ps, which
+# keeps about 7 ps of the difference as margin.
 set_input_delay {*}$core_outside -max 464 $stitch_in
 set_input_delay {*}$core_outside -min 10 $stitch_in
 set_output_delay {*}$core_outside -max 464 $stitch_out
-set_output_delay {*}$core_outside -min 20 $stitch_out
+set_output_delay {*}$core_outside -min 28 $stitch_out
 
 # Configuration and response links
 # The inputs get 40 ps less here than in the mode constraints. Synthesis sees

@@ -38,9 +38,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Find the tile whose scan pin is behind a port, directly or through one buffer
+proc tile_of_port {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return -1 }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isBlock]} {
+      if {[regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]] && [regexp {^u_tile_(\d+)$} [$inst getName] -> index]} { return $index }
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getSigType] ne "SIGNAL" || $pin eq $iterm} continue
+      set far [$pin getNet]
+      if {$far eq "NULL"} continue
+      foreach other [$far getITerms] {
+        if {[[$other getInst] isBlock] && [regexp {^scan_(in|out)\[} [[$other getMTerm] getName]]
+            && [regexp {^u_tile_(\d+)$} [[$other getInst] getName] -> index]} { return $index }
+      }
+    }
+  }
+  return -1
+}
+
 # Place other ports on the north edge at the center
-# Clocks and resets stand in the middle, with the configuration link and the
-# scan inputs to the west and the response link and scan outputs to the east.
+# Clocks and resets stand in the middle, with the configuration link to the
+# west and the response link to the east. Each tile's scan ports stand on its
+# own side of the center, the west tiles' westmost, so that no chain's port
+# wire crosses the macro row and the bay to reach a tile at the far end of the
+# row. The top's own scan ports stay by the center.
 # The pins take the slots nearest the center that lie clear of the macro
 # pairs and their gaps, since a pin over a macro would have to leave it over
 # the macro's straps, and the gaps carry the macros' own wires.
@@ -50,18 +76,33 @@ set die_top [expr {double([$die yMax]) / $dbu}]
 set die_mid [expr {round(([$die xMin] + [$die xMax]) / 2.0 / $dbu / 0.048) * 0.048}]
 set pin_step 0.576
 set pin_clearance 1.0
-set order {scan_in* cfg_* core_clk test_clk core_rst_n test_rst_n test_mode scan_en scan_phase rsp_* scan_out*}
+set order {cfg_* core_clk test_clk core_rst_n test_rst_n test_mode scan_en scan_phase scan_in* scan_out* rsp_*}
 set names {}
+set west_scan {}
+set east_scan {}
 foreach bterm [$block getBTerms] {
   if {[dict exists $placed [$bterm getName]] || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
-  lappend names [$bterm getName]
+  set tile [expr {[regexp {^scan_(in|out)\[} [$bterm getName]] ? [tile_of_port $bterm] : -1}]
+  if {$tile < 0} {
+    lappend names [$bterm getName]
+  } elseif {$tile < 4} {
+    lappend west_scan [list $tile [$bterm getName]]
+  } else {
+    lappend east_scan [list $tile [$bterm getName]]
+  }
 }
 set names [lsort -dictionary $names]
 set north {}
+foreach entry [lsort -index 0 -integer [lsort -index 1 -dictionary $west_scan]] {
+  lappend north [lindex $entry 1]
+}
 foreach pattern [concat $order *] {
   foreach name $names {
     if {$name ni $north && [string match $pattern $name]} { lappend north $name }
   }
+}
+foreach entry [lsort -index 0 -integer [lsort -index 1 -dictionary $east_scan]] {
+  lappend north [lindex $entry 1]
 }
 set macros {}
 foreach inst [$block getInsts] {
@@ -94,4 +135,5 @@ foreach name $north x $slots {
     -pin_size [list 0.024 $pin_depth]
 }
 puts "io: [dict size $placed] stitch ports on the south edge, [llength $north] ports on the north edge\
+ ([llength $west_scan] scan ports of tiles 0 to 3 west, [llength $east_scan] of tiles 4 to 7 east)\
  from [format %.3f [lindex $slots 0]] to [format %.3f [lindex $slots end]] um"

@@ -64,15 +64,18 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tile -macro -cells ibist_tile -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Lay dense M5 over the macros
-# Each macro draws about 13 mA at SS through its M4 rails, and on the core
-# pitch only three M5 straps of each rail would cross it. The M5 straps keep
-# 1 um off both side edges, clear of the signal pins on one of them. M6 stays
-# on the core pitch, because macro straps on M6 cut the core's M6 short beside
-# the macros, where the stubs' vias to M7 broke the cut spacing.
+# Lay dense M5 and M6 over the macros
+# Each macro draws about 19 mA at SS through its M4 rails, and the IR analysis
+# feeds that current in at the middle of the macro. On the core pitch only
+# three M6 straps of each rail crossed a macro, and the vias of the middle M5
+# strap to the lowest of them carried 1.5 mA, those from M6 to M7 up to
+# 2.6 mA. The M5 straps keep 1 um off both side edges, clear of the signal
+# pins on one of them.
 define_pdn_grid -name sram -macro -cells {fakeram7_128x64} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0 -number_of_straps 13
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
