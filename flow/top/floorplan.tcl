@@ -51,11 +51,15 @@ set sram_y [expr {$die_height - $sram_height}]
 # Set out the macro pairs
 # Each pair holds two macros of one memory, mirrored so that their pin edges
 # face each other across a routing gap. The pairs stand one VDD bump pitch
-# apart, centred on the die, so that each draws on its own bump of the upper
-# row. The fail log takes the west pair and the repair map's two halves the
-# others, so that each half's read multiplexer sits beside its two banks.
+# apart, so that each draws on its own bumps of the upper row, and each
+# stands midway between a VDD bump and the VSS bump east of it. Centred under
+# the VDD bumps, the macros dropped 8 to 10 mV on VDD but 14 to 15 mV on
+# VSS, whose bumps then lay 50 um away. The fail log takes the west pair and
+# the repair map's two halves the others, so that each half's read
+# multiplexers sit beside its two banks.
 set pair_gap 15.552
 set bump_pitch 100.0
+set pair_offset [expr {$bump_pitch / 4}]
 set pair_macros {
   {u_sram_fail_log.u_bank0 u_sram_fail_log.u_bank1}
   {u_sram_repair_map.u_bank0_low u_sram_repair_map.u_bank1_low}
@@ -64,7 +68,7 @@ set pair_macros {
 set pair_spans {}
 set index 0
 foreach pair $pair_macros {
-  set centre [expr {$die_width / 2.0 + ($index - 1) * $bump_pitch}]
+  set centre [expr {$die_width / 2.0 + $pair_offset + ($index - 1) * $bump_pitch}]
   set west [expr {round(($centre - $pair_gap / 2.0 - $sram_width) / 0.054) * 0.054}]
   lappend pair_spans [list $west [expr {$west + 2 * $sram_width + $pair_gap}]]
   incr index
@@ -82,8 +86,8 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 # since rails that end on a macro's edge touch its obstructions.
 set band_top_dbu [expr {round($band_top * $dbu)}]
 set sram_y_dbu [expr {round($sram_y * $dbu)}]
-set bay_west [expr {$die_width / 2.0 - $bay_width / 2.0}]
-set bay_east [expr {$die_width / 2.0 + $bay_width / 2.0}]
+set bay_west [expr {$die_width / 2.0 + $pair_offset - $bay_width / 2.0}]
+set bay_east [expr {$die_width / 2.0 + $pair_offset + $bay_width / 2.0}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < $band_top_dbu} continue
@@ -120,6 +124,15 @@ foreach row [$block getRows] {
 set tile_bottom [expr {round($tile_y * $dbu)}]
 foreach row [$block getRows] {
   if {[[$row getBBox] yMax] == $tile_bottom} { odb::dbRow_destroy $row }
+}
+
+# Drop the two highest rows of the bay
+# The north pins take M5 along the die's north edge, so the straps stop short
+# of the rails there, and a clock buffer in the highest row dropped 9 mV more
+# than the cells around it.
+set die_top_dbu [expr {round($die_height * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $die_top_dbu - round(2 * $row_height * $dbu)} { odb::dbRow_destroy $row }
 }
 
 # Drop the two lowest strip rows
