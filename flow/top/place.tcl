@@ -223,7 +223,14 @@ fence freeze [list [expr {$freeze_x - $freeze_width / 2}] $band_middle [expr {$f
   [cells_of u_freeze_ctrl.]
 
 # Place the rest for timing, then stitch the chains by location
+# The strip is blocked while the cells spread, and opened again for the port
+# buffers' hold cells. With the bay one macro row tall, global placement put
+# 598 cells of the central logic into the strip below the tiles, the register
+# tree's clock multiplexer among them.
+set die_box [$block getDieArea]
+set strip_blockage [odb::dbBlockage_create $block [$die_box xMin] [$die_box yMin] [$die_box xMax] $strip_top]
 global_placement -timing_driven -density 0.6
+odb::dbBlockage_destroy $strip_blockage
 
 # Put each band register right over its tile pin
 # Timing-driven placement pulls them toward the relay stages, but the tile's
