@@ -48,13 +48,14 @@ faces the east end of the neighbor's. Tile N then faces the neighbor's tile
    * - Interface band
      - y = 49.896 to 60.21 um, the whole width
    * - Central bay
-     - x = 609.984 to 955.584 um above the band, with the central logic below
-       and between the macro pairs
+     - About x = 635.0 to 980.6 um above the band, centered 25 um east of the
+       die's center, with the central logic below and between the macro
+       pairs. The bay's two highest rows, along the north pins, are removed.
    * - Macro row
-     - y = 62.10 to 83.70 um, three pairs of 16.72 um macros with a routing
-       gap between the two pin edges of each pair, the west macro mirrored.
-       The pairs are centered, to the nearest site, at x = 682.784 um (fail
-       log), 782.784 um (repair map, bits 63:0) and 882.784 um (repair map,
+     - y = 62.10 to 83.70 um, three pairs of 16.72 um macros with a 15.552 um
+       gap, which holds rows, between the two pin edges of each pair, the
+       west macro mirrored. The pairs are centered at about x = 707.8 um
+       (fail log), 807.8 um (repair map, bits 63:0) and 907.8 um (repair map,
        bits 127:64).
    * - Area outside the bay
      - Above the band, west and east of the bay, without cells (see
@@ -91,11 +92,34 @@ on its incoming pin to within the database unit.
 The other 271 signal pins are M5 pins on the north edge, at a step of 0.576 um
 in the slots nearest the die's center that lie at least 1 um clear of the
 macro pairs and their gaps, so no pin lies over a macro or a gap. They span
-x = 628.416 to 936.576 um, over the bay between and beside the pairs (in
-release 1.2, x = 705.0 to 860.5 um). From west to east they are ``scan_in``, the
-configuration link, ``core_clk``, ``test_clk``, ``core_rst_n``,
-``test_rst_n``, ``test_mode``, ``scan_en``, ``scan_phase``, the response link
-and ``scan_out``. Signal wires use M1 to M7, and M8 and M9 carry only the
+x = 628.416 to 937.152 um, over the bay between and beside the pairs (in
+release 1.2, x = 705.0 to 860.5 um). Each tile's scan ports stand on the
+tile's side of the center, in this order from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+   * - Chains of tiles 0 to 3
+     - ``scan_in[0]`` to ``scan_in[43]`` and ``scan_out[0]`` to
+       ``scan_out[43]``, tile by tile from tile 0
+   * - Configuration link
+     - ``cfg_*``
+   * - Clocks, resets and test controls
+     - ``core_clk``, ``test_clk``, ``core_rst_n``, ``test_rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_phase``
+   * - Chains of the top's own logic
+     - ``scan_in[88]`` to ``scan_in[97]`` and ``scan_out[88]`` to
+       ``scan_out[97]``
+   * - Response link
+     - ``rsp_*``
+   * - Chains of tiles 4 to 7
+     - ``scan_in[44]`` to ``scan_in[87]`` and ``scan_out[44]`` to
+       ``scan_out[87]``, tile by tile to tile 7
+
+The supply grid stops each of its M5 straps short of a north pin, so every
+pin keeps its slot. Signal wires use M1 to M7, and M8 and M9 carry only the
 supply mesh. The ports themselves are described in the *Interface* page,
 section Top ports.
 
@@ -104,7 +128,7 @@ Supply pins and bumps
 
 VDD and VSS reach the block through bumps that sit over it at a 50 um pitch,
 alternating between the two rails, so each rail's bumps are 100 um apart
-along a row. Each bump is a 16 um square pad over three or four M9 straps of
+along a row. Each bump is a 16 um square pad over two or three M9 straps of
 its rail. ``scripts/bump_map.py`` places them from the die outline and the M9
 straps of the floorplan and writes the sources of the IR analysis
 (``signoff/top_bumps.toml``). For the 83.70 um die the map holds 62 bumps in
@@ -120,11 +144,12 @@ straps of the floorplan and writes the sources of the IR analysis
    * - Rail
      - VDD where c + r is even (31 bumps), VSS where it is odd (31 bumps)
    * - Source points of the IR analysis
-     - 288 on VDD and 285 on VSS, on M9
+     - 249 on VDD and 249 on VSS, on M9
 
-Only row 1 lies over the macro row. Its VDD bumps in columns 13, 15 and 17
-(x = 682.784, 782.784 and 882.784 um) stand over the three macro pairs,
-which draw most of the bay's current.
+Only row 1 lies over the macro row. The three macro pairs, which draw most
+of the bay's current, stand 25 um east of its VDD bumps in columns 13, 15
+and 17 (x = 682.784, 782.784 and 882.784 um), midway to the VSS bumps in
+columns 14, 16 and 18.
 
 Column c and row r of the turned block fall on column 30 - c and row 1 - r,
 whose sum has the other parity. On every bump site the facing copy therefore
@@ -133,13 +158,14 @@ release 1.2's three rows kept the same rail on every site. The copies turned
 by 90 degrees carry the same map, turned with them, and the chip's bump plan
 must put a bump of the right rail over each site of every copy.
 
-The M9 straps run north to south at a 5.2 um pitch for each rail, M8 east to
-west at 5.2 um over the whole die, and M7 at 4.32 um, joined to the tiles' M6
-straps at every crossing. Release 1.2's LEF gives VDD and VSS as the ends of
-the grid at the die edges (M1, M2, M6 and M8 on the west and east edges, M5
-on the north edge over the SRAMs) and keeps the M9 straps as obstructions.
-Release 2.0's LEF is written with its hand-off. In either, make the supply
-connection through the bumps and check it on the merged GDS.
+The M9 straps run north to south and the M8 straps east to west, both 2.0 um
+wide at a 6.0 um pitch for each rail over the whole die. M7 runs at 4.32 um,
+joined to the tiles' M6 straps at every crossing, and at 2.16 um over the
+macros (specification, section Power). Release 1.2's LEF gives VDD and VSS
+as the ends of the grid at the die edges (M1, M2, M6 and M8 on the west and
+east edges, M5 on the north edge over the SRAMs) and keeps the M9 straps as
+obstructions. Release 2.0's LEF is written with its hand-off. In either,
+make the supply connection through the bumps and check it on the merged GDS.
 
 IR drop
 -------
@@ -150,11 +176,8 @@ block splits it between its two levels: 0.4% for the tile's own grid and 2.0%
 for the top's grid, from the bumps to the tile pins. The peak workload is the
 inverting checkerboard on every wire with every compare failing at 1.4 GHz,
 and the shift workload (100 MHz, random fill) is held to the same shares. IR
-is judged at SS, with each SRAM macro counted at 8 mW. Release 2.0 has six
-macros, so its bay carries 48 mW where release 1.2's carried 16 mW, and its
-static IR is run on the placed outline in both workloads before the layout
-is routed for sign-off. The figures below are release 1.2's. Release 2.0's
-will be filled in after its sign-off.
+is judged at SS. Each SRAM macro counts with 8 mW of the limits on top of the
+power of its Liberty view, about 11.9 mW in all.
 
 .. list-table::
    :header-rows: 1
@@ -163,18 +186,34 @@ will be filled in after its sign-off.
      - Share
      - Peak workload, release 1.2
      - Shift workload, release 1.2
+     - Peak workload, release 2.0 layout
    * - Tile
      - 0.4%
      - 0.25% (``tile-signoff-27``)
      - 0.20% (``tile-signoff-28``)
+     - Unchanged, the tile of release 1.2
    * - Top
      - 2.0%
      - 1.40% (``top-signoff-33``)
      - 0.99% (``top-signoff-34``)
+     - 2.09% on VDD, 1.89% on VSS (``top-ir-6``)
    * - Both
      - 2.4%
      - 1.65%
      - 1.19%
+     -
+
+Release 2.0's figures were read by the sign-off command on the routed
+layout of its release candidate, ``top-route-73``, against a scratch copy of
+the limits (record *Macro row of release 2.0*). The locked top limits still
+give 8 mW to ``fakeram_256x128`` and ``fakeram_256x64``, which release 2.0 no
+longer holds, and the sign-off refuses a macro power for a macro that is not
+in the layout. The sign-off's own power and IR checks of the top therefore
+cannot run in the project and stay open, and the copy leaves out those two
+rows. The tiles' own power was not counted in these runs. The top's worst VDD
+point, 13.2 mV at the fail log's bank 1, lies 0.09% over the top's share,
+which is open (specification, section Power). Release 2.0's signed-off
+figures for both workloads will be filled in after its sign-off.
 
 The analysis is static and takes every source point of the bump map as an
 ideal supply, so the split gives the whole limit to the block and leaves
@@ -182,9 +221,10 @@ nothing for the chip. Your grid must hold every bump of the map at the supply
 voltage. Any drop in the package, the bumps or the chip's own mesh above them
 is outside this split and must be budgeted by the chip. In release 1.2 the
 block draws 65.12 mW at SS in the peak workload (``top-signoff-33``, each
-tile counting 3.84 mW and each SRAM 8 mW) and 52.81 mW in the shift workload
-(``top-signoff-34``); release 1.1 drew 66.22 mW and 53.78 mW. Release 2.0
-counts four macros more, 32 mW more at the macros alone.
+tile counting 3.84 mW) and 52.81 mW in the shift workload
+(``top-signoff-34``), and release 1.1 drew 66.22 mW and 53.78 mW. On release
+2.0's layout the block drew 82.89 mW in the peak workload without the tiles'
+own power (``top-ir-6``), 71.38 mW of it in the six SRAM macros.
 
 Clocks
 ------
@@ -278,9 +318,10 @@ t, in shift group t / 2, and ``scan_in[88 + j]`` and ``scan_out[88 + j]`` are
 chain j of the top's own logic, in group 0. The tile's chains hold up to 615
 flops (``checks-7``). The top's 6,881 scan flops of commit ``609dfff`` make
 ten chains of 688 and 689 flops, within the limit of 700. Release 2.0 adds the
-two read-select flops of the memory wrappers to the top's chains. The clock,
-``scan_en``, ``scan_in`` and ``scan_out`` pass through buffers only, and a
-chain of odd length returns its bits inverted.
+two read-select flops of the memory wrappers to the top's chains, which then
+hold at most 689 flops. The clock, ``scan_en``, ``scan_in`` and ``scan_out``
+pass through buffers only, and a chain of odd length returns its bits
+inverted.
 
 ``scan_phase`` is high in the ``test_clk`` cycle that begins with a
 ``shift_g0`` edge, so the next three cycles begin with the edges of groups 1,
@@ -580,9 +621,9 @@ Area above the row
 ------------------
 
 The die's height is set by the macro row and its width by the row of tiles.
-Above the interface band (y = 60.21 um), the block holds two areas of
-609.984 x 23.49 um, west of the bay from x = 0 and east of it from
-x = 955.584 um to the east edge.
+Above the interface band (y = 60.21 um), the block holds two areas
+23.49 um tall beside the bay, west of it from x = 0 to about 635.0 um
+and east of it from about 980.6 um to the east edge.
 The floorplan removes their rows and covers them with placement blockages,
 so they hold no cells, no rails and no taps. In release 1.2, whose height
 was set by the 84 um repair-map SRAM, the areas beside the bay were
@@ -741,8 +782,8 @@ Sign-off coverage
 These limits of the checks come from ``top-signoff-22`` unless named.
 
 - The SRAM macros have typical timing views only, are counted at 8 mW each
-  for power and IR drop, are black boxes to LVS and DRC, and are empty cells
-  in the GDS.
+  on top of their Liberty views' own power for power and IR drop, are black
+  boxes to LVS and DRC, and are empty cells in the GDS.
 - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   and the tiles' pins, and no device was extracted.
 - The DRC deck ran on 471 of the die's 2,355 windows, and 861,306 markers in

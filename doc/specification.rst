@@ -107,8 +107,9 @@ to the width whose cell count comes nearest the estimate of 33,000:
      - 41,258
 
 The design uses 7 bits, so a count saturates at 127. The tile's 6,760 flops
-form eleven chains of at most 615 flops. The top's own 6,879 flops, relay
-stages included, form ten chains of at most 688.
+form eleven chains of at most 615 flops. The top's own flops (section Sizes),
+relay stages included, form ten chains of at most 689, since the five that
+the test clock drives stay out of the chains (section Test).
 
 Top
 ---
@@ -748,8 +749,9 @@ SRAM macros stand in one row along the north edge.
      - 10.26 um tall in whole rows, right above the tiles' north edges, for
        the top's registers toward each tile
    * - Central bay
-     - 345.6 um wide above the band, centered on the row, for the central
-       logic below and between the macro pairs
+     - 345.6 um wide above the band, centered 25 um east of the die's
+       center with the macro pairs, for the central logic below and between
+       them
    * - Macro row
      - Six ``fakeram7_128x64`` in three pairs, their top edges flush with the
        core's north edge
@@ -758,10 +760,18 @@ SRAM macros stand in one row along the north edge.
    * - Gap of each macro pair
      - 15.552 um, with rows and taps that stop four sites short of the
        macros, for the read multiplexers and the write data's branches
+   * - Two highest rows of the bay
+     - No rows, along the north pins
    * - Channels between tiles
      - Hard placement blockages
    * - Ends of the row
      - No margin, or at least 14 um, equal at both ends
+
+The strip is blocked while global placement spreads the cells, and opened
+again for the port buffers' hold cells. Left open, it took 598 cells of the
+central logic below the tiles, the clock multiplexers of the register tree
+and of tile pair 1 among them, since the bay is only one macro row tall (run
+``top-route-67``).
 
 The tile is sized so that its routed cells (scan flops, clock tree and repair
 buffers included, fill and decap left out) fill 66% of its core. The first
@@ -790,7 +800,8 @@ Macro row
 ~~~~~~~~~
 
 The six macros stand in three pairs. Each pair holds both banks of one
-64-bit slice, so each read multiplexer lies beside its two banks:
+64-bit slice, so each read multiplexer lies beside its two banks. The
+centers are given to 0.1 um:
 
 .. list-table::
    :header-rows: 1
@@ -800,15 +811,15 @@ The six macros stand in three pairs. Each pair holds both banks of one
      - West macro, MY
      - East macro, R0
    * - Fail log
-     - x = 682.784 um
+     - x = 707.8 um
      - ``u_sram_fail_log.u_bank0``
      - ``u_sram_fail_log.u_bank1``
    * - Repair map, bits 63:0
-     - x = 782.784 um
+     - x = 807.8 um
      - ``u_sram_repair_map.u_bank0_low``
      - ``u_sram_repair_map.u_bank1_low``
    * - Repair map, bits 127:64
-     - x = 882.784 um
+     - x = 907.8 um
      - ``u_sram_repair_map.u_bank0_high``
      - ``u_sram_repair_map.u_bank1_high``
 
@@ -830,20 +841,55 @@ two pin edges, so that about one wire for each bit of the pair leaves the
 gap instead of one for each pin, and the route was clean (run
 ``top-route-64``).
 
-The pairs are centered on the die and stand 100 um apart, one pitch of the
-VDD bumps, so that each pair lies under its own VDD bump of the upper bump
-row (section Power). The bay reaches from about x = 610 to 955 um. Above the
-band, rows exist only in the bay. In the macro row, and in the row right
-under it, whose upper rail would lie on the macros' lower edge, the rows
-stop four sites short of each macro. The central logic (about
-2,500 um2 of cells in release 1.2's bay) lies below and between the pairs.
+The pairs stand 100 um apart, one pitch of the VDD bumps, so that each draws
+on its own bumps of the upper bump row (section Power). Each pair stands a
+quarter of that pitch (25 um) east of a VDD bump, midway between it and the
+VSS bump east of it, so each macro has one rail's bump about 9 um away and
+the other rail's about 41 um away. On routed layouts with the pairs
+centered under the VDD bumps, the macros dropped 8 to 10 mV on VDD but 14 to
+15 mV on VSS, whose bumps lay 50 um away. The bay moves with the pairs and
+reaches from about x = 635.0 to 980.6 um.
+
+Above the band, rows exist only in the bay. In the macro row, and in the row
+right under it, whose upper rail would lie on the macros' lower edge, the
+rows stop four sites short of each macro. The two highest rows of the bay are
+removed. The north pins take M5 along the north edge, so the supply straps
+stop short of the rails there, and a clock buffer in the highest row dropped
+9 mV more than the cells around it. The central logic (about 2,500 um2 of
+cells in release 1.2's bay) lies below and between the pairs.
 
 The other 271 top ports (``core_clk``, the link and the test pins) stay on
 the north edge at the center, on M5 at a 0.576 um step. They take the slots
-nearest the center that lie at least 1 um clear of the pairs and their
-gaps, from x = 628.416 to 936.576 um, so no pin lies over a macro or a gap. From the west they are the scan inputs, the
-configuration link, the clocks and resets, ``test_mode`` and ``scan_en``,
-the response link and the scan outputs.
+nearest the center that lie at least 1 um clear of the pairs and their gaps,
+from x = 628.416 to 937.152 um, so no pin lies over a macro or a gap. The
+scan ports of tiles 0 to 3 stand west of the center and those of tiles 4 to
+7 east of it, in this order from the west:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+   * - Tiles 0 to 3
+     - ``scan_in`` and ``scan_out`` of each tile's chains, tile 0 westmost
+   * - Configuration link
+     - ``cfg_*``
+   * - Clocks, resets and test controls
+     - ``core_clk``, ``test_clk``, ``core_rst_n``, ``test_rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_phase``
+   * - Top's own chains
+     - ``scan_in`` and ``scan_out`` of the top's chains
+   * - Response link
+     - ``rsp_*``
+   * - Tiles 4 to 7
+     - ``scan_in`` and ``scan_out`` of each tile's chains, tile 7 eastmost
+
+With every scan input west of the links, the scan input paths to tiles 6
+and 7 crossed the bay and the macro row and missed the flow's own 2.5 ns
+bound by 44 ps (run ``top-route-64``). The supply grid is laid after the
+pins, and it stops each M5 strap short of a pin at the north edge, as it
+does at the stitch edge. Every port therefore keeps its slot, and the router
+left no violation there (runs ``top-route-65`` and ``top-route-73``).
 
 Outline
 ~~~~~~~
@@ -908,23 +954,34 @@ Power
        side edges, joined to the macro's M4 rails
    * - M6
      - Horizontal straps, the tile's supply pins
-     - Horizontal straps (0.288 um, pitch 5.4 um) in its own area
+     - Horizontal straps (0.288 um, pitch 5.4 um) in its own area and across
+       the macros, and over each macro straps of the same width at a 2.7 um
+       pitch
    * - M7
      - None
      - Vertical straps (0.544 um, pitch 4.32 um) over the whole die, joined to
-       the tiles' M6 straps at every crossing
+       the tiles' M6 straps at every crossing, and over each macro straps of
+       the same width at a 2.16 um pitch
    * - M8, M9
      - None
-     - Straps of 1.6 um at a 5.2 um pitch over the whole die, M8 horizontal
+     - Straps of 2.0 um at a 6.0 um pitch over the whole die, M8 horizontal
        and M9 vertical under the bumps
+
+The pitch is that of one strap of each rail. The straps over a macro are
+joined to its M4 rails, to each other and to M8. M8 and M9 carry no signal,
+and 2.0 um is M8's widest width. Straps of 1 um and wider need 1.0 um of
+spacing, so two straps of 2.0 um fill a 6.0 um pitch and 67% of each layer
+carries supply.
 
 Bumps sit at a 50 um pitch over the block, alternating VDD and VSS, so each
 rail's bumps are 100 um apart along a row. They are the only sources of the IR
 analysis. Each bump is taken as a 16 um square pad, whose sources are the
 points of its own rail's M9 straps under it. The bump map is written by
-``scripts/bump_map.py`` from the die outline. On the 83.70 um die its rule
-gives two rows of 31 bumps, 62 in all, at y = 16.85 and 66.85 um. Only the
-upper row lies over the macros, and the pairs stand at its VDD bumps.
+``scripts/bump_map.py`` from the floorplan. On the 83.70 um die its rule
+gives two rows of 31 bumps, 62 in all, at y = 16.85 and 66.85 um, with 249
+source points on VDD and 249 on VSS. Only the upper row lies over the
+macros, and each pair stands midway between a VDD bump and a VSS bump of it
+(section Floorplan, Macro row).
 
 The limit is 3% per rail at 1.25 times the peak workload. Static drop is
 linear in current, so that is 3 / 1.25 = 2.4% at the workload itself. The
@@ -934,19 +991,74 @@ is the inverting checkerboard on every wire with every compare failing, at
 1.4 GHz, and the shift workload (100 MHz, random fill) is held to the same
 shares. IR is judged at the slow corner, as the other targets are.
 
-Each SRAM macro counts 8 mW, about 12.7 mA at 0.63 V, so the bay carries
-48 mW where release 1.2's two macros carried 16 mW. A macro takes its
-current through its M4 rails, and on the core pitch only three M5 straps of
-each rail would cross it, so each macro has its own dense M5 straps.
+The limits count each SRAM macro at 8 mW, and the analysis adds the power
+of the macro's Liberty view, so each macro draws about 11.9 mW, about 19 mA
+at 0.63 V. A macro takes its current through its M4 rails, and the IR
+analysis feeds it in at the macro's middle. On the core's pitch only three
+M5 straps and three M6 straps of each rail cross a macro, so each macro has
+its own dense M5 straps. With the core's M6 alone, the vias at the macro's
+middle carried up to 2.6 mA. With M6 at 2.7 um over the macros, the macro
+farthest from its VDD bump still read 6 mV more than the cells beside it, so
+M7 over the macros takes twice the core's density and carries the current up
+to M8.
 
 Note that the macros must not stand together. Packed in about 130 um, the
-six would draw 48 mW through one or two VDD bumps, about 40 mA for each bump
-against about 5 mA in release 1.2, and release 1.2's 1.40% at the top,
-scaled by the load alone, gives about 2.1% against the top's 2.0% share. The
-three pairs therefore stand one bump pitch apart, each on its own VDD bump,
-with the central logic between them. Static IR is run on the placed outline
-in both workloads before the layout is routed for sign-off, and the
-sign-off's ``ir`` check of both workloads covers the routed layout.
+six would draw the limits' 48 mW through one or two VDD bumps, about 40 mA
+for each bump against about 5 mA in release 1.2, and release 1.2's 1.40% at
+the top, scaled by the load alone, gives about 2.1% against the top's 2.0%
+share. The three pairs therefore stand one bump pitch apart, with the
+central logic between them.
+
+Static IR in the peak workload at SS was run by the sign-off command on
+routed layouts of this floorplan, step by step (record *Macro row of release
+2.0*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - VDD
+     - VSS
+     - Runs
+   * - 1. Pairs under the VDD bumps, the core's M6 alone over the macros,
+       M8 and M9 of 1.6 um on a 5.2 um pitch
+     - 2.62%
+     - 2.85%
+     - ``top-route-63``, ``top-ir-1``
+   * - 2. Layout 1 with the 15.552 um gaps and M6 at 2.7 um over the macros
+     - 2.22%
+     - 2.66%
+     - ``top-route-65``, ``top-ir-2``
+   * - 3. Layout 2 with the pairs midway between the bumps and the two
+       highest rows removed
+     - 2.09%
+     - 2.11%
+     - ``top-route-67``, ``top-ir-3``
+   * - 4. Layout 3 with M7 at 2.16 um over the macros
+     - under 2.0%
+     - 2.12%
+     - ``top-route-71``, ``top-ir-5``
+   * - 5. Layout 3 with M8 and M9 of 2.0 um on a 6.0 um pitch
+     - 2.08%
+     - under 2.0%
+     - ``top-route-69``, ``top-ir-4``
+   * - 6. Layout 3 with both, the grid of this release
+     - 2.09%, 13.2 mV at the fail log's bank 1 (x = 723.9 um)
+     - 1.89%, 11.9 mV at the repair map's ``bank0_low``
+     - ``top-route-73``, ``top-ir-6``
+
+On the last layout the block drew 82.89 mW, 71.38 mW of it in the six SRAM
+macros. The tiles' own power was not counted in these runs, so these figures
+leave it out. The worst VDD point lies 41 um from its VDD bump, and VDD stays
+0.09% over the top's 2.0% share, which is open. The release's own figures
+for both workloads will come with its run records.
+
+The sign-off's own ``power`` and ``ir`` checks cannot run against the locked
+top limits. These still give 8 mW to ``fakeram_256x128`` and
+``fakeram_256x64``, which release 2.0 no longer holds, and the sign-off
+refuses a macro power for a macro that is not in the layout. The runs above
+therefore used a scratch copy of the limits without those two rows, and both
+checks are entered as open items with that reason.
 
 Test
 ----
@@ -1045,14 +1157,20 @@ Sizes
      - ``tile-signoff-12``, ``tile-route-12``
    * - Cells of the top's own logic
      - 28,000
-     - 17,644
+     -
+     -
+     -
+   * - Cells of the top's own logic, releases 1.0 to 1.2
+     -
+     - 17,654
      - 43,530
-     - ``top-signoff-22``, ``top-route-55``
+     - Synthesis of ``609dfff`` (record *RTL freeze*), ``top-route-55``
    * - Flops of the top's own logic
      -
-     - 6,886
-     - 6,886
-     - ``top-signoff-22``, ``top-route-55``
+     - 6,888
+     -
+     - Synthesis of ``609dfff`` (record *RTL freeze*) and release 2.0's two
+       bank-select flops
    * - SRAM macros
      - 6
      -
@@ -1090,24 +1208,27 @@ Sizes
      - ``top-signoff-22``
 
 The synthesized counts are those of the netlists that the whole sign-off
-runs read, and the routed counts were taken on the final databases of the
-layouts of record, fill, decap and tap cells aside. Layout adds the clock
-trees, the port buffers (4,096 of them on the stitch ports), the repair and
-the hold buffers.
+runs read, unless the Runs column names a synthesis, and the routed counts
+were taken on the final databases of the layouts of record, fill, decap and
+tap cells aside. Layout adds the clock trees, the port buffers (4,096 of them
+on the stitch ports), the repair and the hold buffers.
 
-The rows that release 2.0 changes (the SRAM macros, the totals and the block
-die) have empty Synthesized and Routed columns until its runs are recorded.
-They are filled from its sign-off runs, together
-with the top's fill, decap and tap cells on the new outline. The rows of the
-top's own logic are those of the runs named, before release 2.0, whose
-wrappers add two select flops and the read multiplexers to them.
+The rows that release 2.0 changes (the top's own logic, the SRAM macros, the
+totals and the block die) have empty Synthesized and Routed columns until its
+runs are recorded. They are filled from its sign-off runs, together with the
+top's fill, decap and tap cells on the new outline. The synthesized cell count
+of the top's own logic will come from release 2.0's sign-off run, since its
+memory wrappers add the read multiplexers to the logic of ``609dfff``. Its
+flop count follows from the RTL, because the wrappers add only the two
+bank-select flops.
 
 The tile came within 2% of its estimate, since ``FAIL_COUNT_WIDTH`` was set
-for it. The top's own logic came out at 17,654 cells because every per-wire
-function (compare, evidence, counts and classes) sits in the tiles, and the
-top only stages and reduces their words. Of its cells 6,886 are flops, most
-of them wide staging registers (3,032 in the bands and the relay stages,
-1,859 in the repair builder's copies of the eight tiles' class words, 512 in
-the response queue), 5,133 are the inverters behind the flops' ``QN``
-outputs, and the logic between registers is about 5,000 cells, in which one
-reduction applies the spare rule to all 64 groups, one group a cycle.
+for it. The top's own logic of ``609dfff`` came out far below its estimate
+because every per-wire function (compare, evidence, counts and classes) sits
+in the tiles, and the top only stages and reduces their words. Of its cells
+6,886 were flops, most of them wide staging registers (3,032 in the bands and
+the relay stages, 1,859 in the repair builder's copies of the eight tiles'
+class words, 512 in the response queue), 5,133 were the inverters behind the
+flops' ``QN`` outputs, and the logic between registers was about 5,000 cells,
+in which one reduction applies the spare rule to all 64 groups, one group a
+cycle.
