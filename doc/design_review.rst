@@ -13,10 +13,11 @@ that held), and the stitch hold budget of release 1.2, split at 20 ps between
 the two sides of the stitch, before its runs (cases H1 to H9; H8 held).
 Release 2.0's area recovery, which builds both memories from 128-word macros
 in two banks and cuts the die to one macro row, was reviewed from its plan
-before its runs (cases M1 to M9; M7 to M9 are cases that held). Each row gives the failing case, its
-severity, the fix now in the specification, and the test or run that covers
-it. Bench runs are those of the top-level testbench, listed in its guide,
-*Top-level testbench*.
+before its runs (cases M1 to M9; M7 to M9 are cases that held), and the Fix
+and Covered-by columns of cases M1 and M3 to M6 give what its layout came
+to. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are those of
+the top-level testbench, listed in its guide, *Top-level testbench*.
 
 .. list-table::
    :header-rows: 1
@@ -420,12 +421,17 @@ it. Bench runs are those of the top-level testbench, listed in its guide,
        against about 5 mA in release 1.2. Release 1.2's 1.40% at the top,
        scaled by the load alone, gives about 2.1% against the 2.0% share.
      - Serious
-     - The three macro pairs stand one bump pitch apart, each on its own
-       VDD bump of the upper row, with the central logic between them, and
-       static IR is run on the placed outline in both workloads before the
-       layout is routed for sign-off.
-     - Static IR on the placed outline in the peak and shift workloads;
-       sign-off ``ir`` of both workloads
+     - Fixed as planned, then moved: the three pairs stand one bump pitch
+       apart with the central logic between them, each midway between a VDD
+       bump of the upper row and the VSS bump east of it, with the macros'
+       own M5, M6 and M7 straps and M8 and M9 of 2.0 um on a 6.0 um pitch
+       (specification, sections Floorplan and Power). VDD at 2.09% stays
+       open.
+     - Static IR of the sign-off command on routed layouts of the
+       floorplan, against a copy of the limits without release 1.2's two
+       macros (``top-ir-1`` to ``top-ir-6``, the last 2.09% on VDD and 1.89%
+       on VSS); the sign-off's own ``ir`` check cannot run against the
+       locked limits
    * - M2
      - The read multiplexer's select, loaded beside the address register,
        takes the next address's bit 7 at the edge at which the macros
@@ -450,14 +456,12 @@ it. Bench runs are those of the top-level testbench, listed in its guide,
        over each pair, which case M1's fix relies on, cannot reach the
        macros directly.
      - Serious
-     - M6 straps of both rails over every macro at the top's 5.4 um pitch
-       (about four of each rail), joined to the macro's M5 straps and to
-       M7 at every crossing, which leaves under 1 mV along the M5 straps.
-       The static IR run on the placed outline reads the drop at the
-       macros' supply pins for each rail, since each pair's VSS bumps lie
-       50 um to either side.
-     - Static IR on the placed outline in both workloads, per rail at the
-       macro pins; sign-off ``ir`` of both workloads
+     - The case's premise does not hold for the layout: the core's M6
+       crossed every macro, three straps of each rail. The macros' own grid
+       now adds M6 straps at a 2.7 um pitch and M7 straps at 2.16 um over
+       each macro, joined to the macro's M5 straps and to M8 (specification,
+       section Power).
+     - The same static IR runs on routed layouts of the floorplan
    * - M4
      - North pins against the bay's M5 straps. The span from 628.416 to
        936.576 um holds exactly 271 slots clear of the pairs (51, 85, 85
@@ -470,12 +474,11 @@ it. Bench runs are those of the top-level testbench, listed in its guide,
        slots in every 43.2 um, about 21 of the 271, so about 21 ports
        have no legal slot in the span.
      - Serious
-     - The top's M5 straps take a 5.184 um pitch, nine slot steps, with
-       both rails midway between two slots (VSS 2.592 um after VDD), so
-       that no strap meets a slot, and the floorplan check counts the
-       placed north pins against the 271 slots.
-     - ``make top-check`` on the placed top; router DRC at the north
-       edge; sign-off ``drc``
+     - Held in the layout: the supply grid is laid after the pins and
+       stops each M5 strap short of a north pin, so all 271 ports keep
+       their slots, and the router left no violation at the north edge.
+     - The sign-off's ``routing`` and ``drc`` checks on the release
+       layout
    * - M5
      - Clock cells in the new bay. The middle pair stands at the center, so
        with 98 scan inputs and a 34-wire link first in the pin order,
@@ -488,21 +491,24 @@ it. Bench runs are those of the top-level testbench, listed in its guide,
        um) and the BUFx24 split lie outside the bay, where the plan has no
        rows above the band and the channel under the split is blocked.
      - Minor
-     - The plan places the clock pin and the multiplexers as the pin order
-       gives them, puts every trunk cell outside the bay in the band's top
-       rows right under the trunk, and runs the trunk just above the band.
-       The latencies of section Clock structure are read again on the new
-       layout.
+     - The pin order puts each tile's scan ports on the tile's side of the
+       center (specification, section Floorplan, Macro row), and the
+       multiplexers stand where placement puts them near ``core_clk`` once
+       the port-buffer strip is blocked during global placement. Trunk
+       cells outside the bay are legalized into the band's top rows, as in
+       release 1.2.
      - Clock tree stage report of each trunk's cells and latency;
-       ``make stitch-windows`` on the first routed layout
+       ``make stitch-windows`` on the routed layouts
    * - M6
      - Counts of the top's own logic disagree: 6,879 flops and chains of
        at most 688 in section Tile, 6,886 flops in section Sizes, and
        17,644 and 17,654 cells. With release 2.0's two select flops the
        top has 6,888 flops, so its ten chains hold up to 689.
      - Minor
-     - One figure in both places, taken from the run named, with the
-       select flops added; 689 stays within 700.
+     - One figure each in the specification: 6,888 flops, those of the
+       synthesis of ``609dfff`` (record *RTL freeze*) and the two select
+       flops, in ten chains of at most 689, within 700. The synthesized
+       cell count of release 2.0 will come from its sign-off run.
      - Sign-off ``size`` check; ``make shift-sim`` through all chains
    * - M7
      - Read path through the bank multiplexer at SS: 714 - 21 = 693 ps,
