@@ -180,3 +180,76 @@ change from -145.7 ps, which the gap rows and the scan pin order made
 Not run here: the sign-off's whole run, the DRC and LVS decks and the
 project checks, which ``make signoff`` runs on the release layout (record
 *Top sign-off*).
+
+What each step of the ECO stage is worth
+----------------------------------------
+
+Each step was taken out of the flow on the routes of ``top-route-73``, the
+rest unchanged, and the layout run through the sign-off's slack check. The
+figures are the sign-off's setup slack at SS of each tile's worst incoming
+bit, in ps; the outgoing bits keep 59.6 ps or more in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Release flow (``top-slack-94``)
+     - Without the clock round (``top-slack-95``)
+     - Without the fit of the incoming paths (``top-slack-96``)
+     - Without the trim rounds (``top-slack-97``)
+   * - 0
+     - +25.5
+     - +18.2
+     - +0.8
+     - +3.9
+   * - 1
+     - +25.7
+     - +21.0
+     - +0.4
+     - -5.6
+   * - 2
+     - +3.0
+     - +4.5
+     - -1.5
+     - -8.3
+   * - 3
+     - +2.2
+     - +4.1
+     - -1.4
+     - -7.7
+   * - 4
+     - +16.1
+     - +16.8
+     - -12.9
+     - -30.2
+   * - 5
+     - +13.3
+     - +16.1
+     - -12.0
+     - -32.8
+   * - 6
+     - +15.0
+     - +24.6
+     - +2.8
+     - +4.7
+   * - 7
+     - +19.6
+     - +25.6
+     - +2.0
+     - +3.7
+   * - Whole run
+     - +2.2, hold +3.2
+     - -4.1 (``rsp_ready``, 2 ends), hold +2.6
+     - -12.9 (69 ends), hold +1.9
+     - -32.8 (674 ends), hold -14.1 at FF (203 ends)
+
+The fit of the incoming paths is worth 15.1 ps on the worst bit and the trim
+rounds 35.0 ps and hold at FF; both stay. The clock round no longer pays on
+the worst bit: without it tiles 2 and 3 read 1.5 and 1.9 ps more, tiles 0
+and 1 7.3 and 4.7 ps less, and the outgoing paths of tiles 0, 1, 4 and 5
+carry 27 to 51 ps of hold cells (median). Its worth on the worst bit, -1.9
+ps, lies within the spread that the routing alone gives one tile between
+layouts (tile 4: +8.3, +16.1 and +10.4 ps on ``top-route-67``, 73 and 70).
+The run without it also missed at ``rsp_ready`` by 4.1 ps, and the
+measurement came while ``make signoff`` was already running on a flow with
+the round, so the round stays in release 2.0 and its removal is left open.
