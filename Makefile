@@ -147,8 +147,8 @@ endif
 
 # Excerpts of the sign-off reports for runs/
 # EXCERPT_RUNS names each run folder as runs/runs.csv names the run.
-EXCERPT_RUNS ?= tile-signoff-27=build/so_tile tile-signoff-28=build/so_tile_shift \
-  top-signoff-33=build/so_top top-signoff-34=build/so_top_shift
+EXCERPT_RUNS ?= tile-signoff-29=build/so_tile tile-signoff-30=build/so_tile_shift \
+  top-signoff-35=build/so_top top-signoff-36=build/so_top_shift
 .PHONY: report-excerpts
 report-excerpts:
 	$(PYTHON) scripts/report_excerpts.py $(addprefix --run ,$(EXCERPT_RUNS)) -o runs/report_excerpts.rst
