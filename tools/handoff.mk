@@ -13,8 +13,8 @@ HANDOFF_EXTRACTED := TT FF
 HANDOFF_RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Runs the views and reports come from, as named in runs/runs.csv
-HANDOFF_RUNS ?= tile=tile-route-18 top=top-route-62 tile-peak=tile-signoff-27 tile-shift=tile-signoff-28 \
-  top-peak=top-signoff-33 top-shift=top-signoff-34
+HANDOFF_RUNS ?= tile=tile-route-19 top=top-route-74 tile-peak=tile-signoff-29 tile-shift=tile-signoff-30 \
+  top-peak=top-signoff-35 top-shift=top-signoff-36
 
 # Sign-off runs whose reports are handed off, the --out folders of the
 # Makefile's signoff targets
