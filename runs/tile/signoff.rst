@@ -1,6 +1,34 @@
 Tile sign-off
 =============
 
+Whole run at release 2.0
+------------------------
+
+The tile's RTL, constraints, flow and layout are those of release 1.2, but
+its bench harness holds the top's wrappers, whose memories release 2.0 builds
+from 128-word macros, so the tile is signed off again. ``make signoff`` on a
+clean checkout of commit ``6f57415`` rebuilt the tile: its final DEF equals
+that of ``tile-route-18`` byte for byte (``tile-route-19``), and its GDS
+differs only in the records' time stamps (1,410 bytes; KLayout's ``strmcmp``
+finds the two layouts equal). The whole run (``tile-signoff-29``) passes with
+release 1.2's figures (mutants 30 of 30 and 20 of 20, coverage 100% and
+99.35%), and the shift workload (``tile-signoff-30``) passes power and IR
+drop with 2.69 mW and 0.20%:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 124 s
+   PASS  slack        45 of 45 items passed, 129 s
+   PASS  coverage     3 of 3 items passed, 132 s
+   PASS  gatesim      24 of 24 items passed, 433 s
+   PASS  mutants      2 of 2 items passed, 459 s
+   PASS  drc          3 of 3 items passed, 460 s
+   PASS  power        3 of 3 items passed, 646 s
+   PASS  ir           2 of 2 items passed, 714 s
+   SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=5435.6 ... power_mw=3.8392 period_ns=0.714
+   setup_slack_ns=0.02636 hold_slack_ns=0.006147
+
 Whole run on the layout of run 17 (release 1.2)
 -----------------------------------------------
 
