@@ -425,11 +425,12 @@ the top-level testbench, listed in its guide, *Top-level testbench*.
        apart with the central logic between them, each midway between a VDD
        bump of the upper row and the VSS bump east of it, with the macros'
        own M5, M6 and M7 straps and M8 and M9 of 2.0 um on a 6.0 um pitch
-       (specification, sections Floorplan and Power). VDD at 2.09% stays
-       open.
+       (specification, sections Floorplan and Power). VDD at 2.12% on the
+       release layout stays open.
      - Static IR of the sign-off command on routed layouts of the
        floorplan, against a copy of the limits without release 1.2's two
-       macros (``top-ir-1`` to ``top-ir-6``, the last 2.09% on VDD and 1.89%
+       macros (``top-ir-1`` to ``top-ir-6``, without the tiles' power, and
+       ``top-ir-7`` on the release layout with it: 2.12% on VDD and 1.90%
        on VSS); the sign-off's own ``ir`` check cannot run against the
        locked limits
    * - M2

@@ -1047,11 +1047,14 @@ routed layouts of this floorplan, step by step (record *Macro row of release
      - 1.89%, 11.9 mV at the repair map's ``bank0_low``
      - ``top-route-73``, ``top-ir-6``
 
-On the last layout the block drew 82.89 mW, 71.38 mW of it in the six SRAM
-macros. The tiles' own power was not counted in these runs, so these figures
-leave it out. The worst VDD point lies 41 um from its VDD bump, and VDD stays
-0.09% over the top's 2.0% share, which is open. The release's own figures
-for both workloads will come with its run records.
+These six runs leave out the tiles' own power, which the scratch copy could
+not read. On the release layout, the same layout as the last row with each
+tile counted at the 3.84 mW of its own run (``top-route-74``, ``top-ir-7``),
+the block draws 113.6 mW in the peak workload, 71.4 mW of it in the six
+SRAM macros, and drops 2.12% on VDD (13.4 mV at the fail log's bank 1, 41 um
+from its VDD bump) and 1.90% on VSS. VDD stays 0.12% over the top's 2.0%
+share, which is open. The shift workload's figures are in the record *Top
+sign-off*.
 
 The sign-off's own ``power`` and ``ir`` checks cannot run against the locked
 top limits. These still give 8 mW to ``fakeram_256x128`` and
