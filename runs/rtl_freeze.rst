@@ -200,8 +200,8 @@ to 1,565.568 x 83.700 um (specification, section Floorplan).
   release 1.2. The top's own logic gains the two select flops, both in the
   scan chains.
 
-The change must pass the RTL checks at their bars again. None has been run
-on it yet, and their results are pending release 2.0's sign-off run:
+The change passes the RTL checks at their bars again, in release 2.0's
+whole sign-off runs from a clean checkout of ``6f57415``:
 
 .. list-table::
    :header-rows: 1
@@ -209,19 +209,26 @@ on it yet, and their results are pending release 2.0's sign-off run:
    * - Check
      - Bar
      - Release 1.2, ``top-signoff-33``
-     - ``bb96006``
+     - Release 2.0, ``top-signoff-35``
    * - Equivalence of the sign-off netlist to the RTL
      - Proved
      - Passed
-     - Pending
+     - Passed (6 of 6 items)
    * - Mutants caught by the top's bench, all and control
      - At least 85% and 70%
      - 30 of 30, 19 of 20
-     - Pending
+     - 30 of 30, 19 of 20 (survivor 106, as before)
    * - Coverage of the top's bench, lines and branches
      - 90%
      - 99.8%, 99.5%
-     - Pending
+     - 99.84%, 99.55%
+   * - Mutants and coverage of the tile's bench, which holds the top's
+       wrappers
+     - As above
+     - 30 of 30, 20 of 20; 100%, 99.35% (``tile-signoff-27``)
+     - 30 of 30, 20 of 20; 100%, 99.35% (``tile-signoff-29``)
 
-The bench's BIST runs, with a stuck bit in each of the six macros in
-``make bench-extra``, are pending with them.
+The bench's BIST runs pass in the sign-off (``test=bist`` and the
+``bist_fault`` run, which reaches the repair map's ``u_bank0_high`` and the
+fail log's ``u_bank1``), and ``make bench-extra`` finds a stuck bit in each
+of the other four macros at its logical word (``tb/README.rst``).

@@ -1,6 +1,130 @@
 Top sign-off
 ============
 
+make signoff on route-74 (release 2.0)
+--------------------------------------
+
+``make -k signoff SIGNOFF_FLAGS=--record NUM_THREADS=6`` ran from a clean
+checkout of commit ``6f57415``. It rebuilt the tile of release 1.2
+(``tile-route-19``, record *Tile sign-off*) and the top of ``top-route-73``
+byte for byte (``top-route-74``), and the tile's runs passed. The top's
+whole run stopped 8 minutes in, when the disk filled while its DRC check
+wrote its windows; once the disk was cleared, the remaining steps were run
+by hand as ``make signoff`` runs them, in the same checkout: the top's whole
+run with ``--record`` (``top-signoff-35``, 22 minutes), the shift
+configuration's power and IR drop (``top-signoff-36``) and ``make -k
+project-checks`` (``checks-12``).
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 152 s
+   PASS  bench        16 of 16 items passed, 178 s
+   OPEN  power        0 of 1 items passed, 281 s
+         error run: power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power above zero
+   OPEN  ir           0 of 1 items passed, 281 s
+   PASS  gatesim      24 of 24 items passed, 282 s
+   PASS  routing      6 of 6 items passed, 504 s
+   PASS  lvs          7 of 7 items passed, 525 s
+   PASS  mutants      2 of 2 items passed, 1161 s
+         note: survivor 106 (control): rtl/top/run_sequencer.sv:238
+   PASS  drc          3 of 3 items passed, 1273 s
+         note: the deck ran on 283 of the die's 1413 windows; --seed draws others
+   PASS  clocks       24 of 24 items passed, 1312 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF OPEN top (not signed off): 26 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top is **not signed off**. Every check that can run passes, the outline
+goal among them (131,038 um2, at most 136,000 um2), but ``power`` and ``ir``
+cannot run: the locked top limits still give 8 mW to ``fakeram_256x128`` and
+``fakeram_256x64``, which release 2.0 no longer holds, and the command
+refuses a macro power for a macro that is not in the layout. Both stand in
+``signoff/pending``. The same command, on a copy of the project whose limits
+lack those two rows and nothing else, read on this layout:
+
+.. code-block:: text
+
+   note: each ibist_tile counts with the 3.839 mW of its own run
+   fail drop/VDD: 2.1206 % (at most 2), 13.4 mV at u_sram_fail_log.u_bank1 (723.894, 72.9)
+   pass drop/VSS: 1.9027 % (at most 2), 12 mV at u_sram_repair_map.u_bank0_low (791.63, 72.516)
+   figures: power_mw=113.6
+
+VDD misses the top's 2.0% share by 0.12% at the fail log's bank 1, 41 um
+from its VDD bump (record *Macro row of release 2.0*), so IR drop would fail
+even where the check can run. The shift workload's figures are in the table
+below (``top-ir-8``).
+
+Release 1.2 against release 2.0, each as built by ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``top-route-62``, ``top-signoff-33``, ``checks-11``)
+     - Release 2.0 (``top-route-74``, ``top-signoff-35``, ``checks-12``)
+   * - Die
+     - 1,565.568 x 146.340 um, 229,105 um2
+     - 1,565.568 x 83.700 um, 131,038 um2 (goal at most 136,000 um2)
+   * - Outline holding no row and no block (``scripts/outline_share.py``)
+     - 119,652 um2, 52.2%
+     - 33,628 um2, 25.7%
+   * - Top's cell area, placed cells
+     - 5,708.2 um2, 39,482
+     - 5,866.3 um2, 40,788
+   * - Area of the tiles and SRAM macros
+     - 71,763.8 um2 (two SRAMs of 2,106.7 um2)
+     - 71,823.9 um2 (six macros of 2,166.9 um2)
+   * - Wire length
+     - 652,145 um
+     - 714,395 um
+   * - Power, peak workload at SS
+     - 65.12 mW
+     - 113.6 mW (``top-ir-7``)
+   * - Static IR drop, peak workload
+     - 1.40%
+     - 2.12% on VDD, 1.90% on VSS (``top-ir-7``; over the 2.0% share)
+   * - Power and IR drop, shift workload
+     - 52.81 mW, 0.99% (``top-signoff-34``)
+     - 86.55 mW, 1.49% on VDD, 1.32% on VSS (``top-ir-8``)
+   * - Setup and hold, worst of all modes and corners
+     - +6.4 ps at SS, +2.3 ps at TT
+     - +2.2 ps at SS, +3.2 ps at FF
+   * - Worst incoming stitch bit of tiles 0 to 7, setup at SS (ps)
+     - +26.8, +22.2, +18.1, +18.5, +6.4, +17.6, +20.9, +18.6
+     - +25.5, +25.7, +3.0, +2.2, +16.1, +13.3, +15.0, +19.6
+   * - Worst outgoing stitch bit of tiles 0 to 7, setup at SS (ps)
+     - +65.4, +104.6, +103.6, +101.8, +104.6, +110.6, +106.0, +67.4
+     - +82.8, +85.3, +107.2, +107.1, +94.2, +97.5, +93.1, +94.2
+   * - Stitch hold at FF, worst incoming and outgoing bits
+     - +2.6 to +3.1 ps, +14.2 to +20.2 ps
+     - +3.2 to +8.7 ps, +7.0 to +12.7 ps
+   * - Hold buffers, share of the top's cell area
+     - 2.40%
+     - 2.80% (2,187)
+   * - SLVT share of the top's instances
+     - 25.65%
+     - 23.18%
+   * - Stitch-port register skew at SS, TT and FF
+     - 19.6, 15.0, 15.1 ps
+     - 27.0, 14.7, 17.9 ps
+   * - Clock-pin slew at TT
+     - 43.2 ps
+     - 47.8 ps
+   * - Mutants, all and control; coverage, lines and branches
+     - 30 of 30, 19 of 20; 99.84%, 99.55%
+     - 30 of 30, 19 of 20; 99.84%, 99.55%
+   * - Whole sign-off run of the top
+     - 24 minutes, SIGNOFF PASS
+     - 22 minutes, SIGNOFF OPEN (power and ir cannot run)
+
+The worst incoming bits of tiles 2 and 3 stay under the aim of +10 ps
+(record *Macro row of release 2.0*, section Stitch windows). The IR figures
+of release 2.0 come from the copy of the limits described above, with each
+tile counted at the 3.84 mW of its own run, as in release 1.2. The DRC deck
+ran on 283 of the die's 1,413 windows. The project checks' clock-slew
+measure read up to 128.6 ps in ``shift`` at SS at the input of the register
+tree's wire loop (no limit applies there; the sign-off's limit of 60 ps on
+the clock pins is met).
+
 make signoff on route-62 (release 1.2)
 --------------------------------------
 
