@@ -35,16 +35,15 @@ top,bench_cycles,10990
 top,bench_peak_end_ns,5560.27
 top,bench_peak_start_ns,5469.6
 top,bench_tile_compare_gbps,358.5
-top,cell_area_um2,5708.22
-top,core_area_um2,228260
-top,die_area_um2,229105
+top,cell_area_um2,5866.29
+top,core_area_um2,129347
+top,die_area_um2,131038
 top,excepted_endpoints,404
 top,exceptions,21
-top,hold_slack_ns,0.002278
+top,hold_slack_ns,0.0032
 top,max_delays_ns,3.214
 top,period_ns,0.714
-top,power_mw,65.1174
-top,setup_slack_ns,0.006375
-top,synth_cells,17645
-top,timed_endpoints,63293
-top,wire_length_um,652145
+top,setup_slack_ns,0.00218
+top,synth_cells,17766
+top,timed_endpoints,63985
+top,wire_length_um,714395
