@@ -14,14 +14,20 @@ views listed below.
 This page describes release 2.0. It keeps the tile, the stitch edge, the
 ports and every latency at the ports of release 1.2, and cuts the die from
 1,565.568 x 146.340 um to one macro row (specification, section Floorplan).
-Release 2.0 is not yet signed off, and its measured figures will be filled
-in after its sign-off. Until then the views handed off are those of release
-1.2 (release notes, section Release 1.2), whose two levels are signed off
-(``tile-signoff-27`` and ``top-signoff-33``, both SIGNOFF PASS) with the
-stitch hold budget split at 20 ps between the two sides of the stitch
-(`Stitch neighbor`_). Every figure measured on a layout names its run and
-release, earlier releases' figures are given beside them where they matter,
-and what stays open is listed under `Known limitations and misses`_.
+Release 2.0's layouts come from one ``make signoff`` run on a clean checkout
+of commit ``6f57415``. Its tile, whose layout equals release 1.2's, is signed
+off (``tile-signoff-29``, SIGNOFF PASS). Its top is not signed off. The top's
+whole sign-off run ``top-signoff-35`` ends in SIGNOFF OPEN, because its power
+and IR checks cannot run (see `IR drop`_), and every other check passes.
+Release 1.2 therefore remains the signed-off release (release notes, section
+Release 1.2). Its two levels are signed off (``tile-signoff-27`` and
+``top-signoff-33``, both SIGNOFF PASS) with the stitch hold budget split at
+20 ps between the two sides of the stitch (`Stitch neighbor`_). Release
+2.0's views come from ``make handoff`` on its release commit (record
+*Hand-off run*), and release 1.2's views remain the signed-off ones. Every
+figure measured on a layout names its run and release, earlier releases'
+figures are given beside them where they matter, and what stays open is
+listed under `Known limitations and misses`_.
 
 Placement and orientation
 -------------------------
@@ -184,47 +190,71 @@ power of its Liberty view, about 11.9 mW in all.
 
    * - Level
      - Share
-     - Peak workload, release 1.2
-     - Shift workload, release 1.2
-     - Peak workload, release 2.0 layout
+     - Release 1.2, peak workload
+     - Release 1.2, shift workload
+     - Release 2.0, peak workload
+     - Release 2.0, shift workload
    * - Tile
      - 0.4%
      - 0.25% (``tile-signoff-27``)
      - 0.20% (``tile-signoff-28``)
-     - Unchanged, the tile of release 1.2
+     - 0.25% (``tile-signoff-29``)
+     - 0.20% (``tile-signoff-30``)
    * - Top
      - 2.0%
      - 1.40% (``top-signoff-33``)
      - 0.99% (``top-signoff-34``)
-     - 2.09% on VDD, 1.89% on VSS (``top-ir-6``)
+     - 2.12% on VDD, over the share, and 1.90% on VSS (``top-ir-7``)
+     - 1.49% on VDD and 1.32% on VSS (``top-ir-8``)
    * - Both
      - 2.4%
      - 1.65%
      - 1.19%
-     -
+     - Not judged by the sign-off
+     - Not judged by the sign-off
 
-Release 2.0's figures were read by the sign-off command on the routed
-layout of its release candidate, ``top-route-73``, against a scratch copy of
-the limits (record *Macro row of release 2.0*). The locked top limits still
-give 8 mW to ``fakeram_256x128`` and ``fakeram_256x64``, which release 2.0 no
-longer holds, and the sign-off refuses a macro power for a macro that is not
-in the layout. The sign-off's own power and IR checks of the top therefore
-cannot run in the project and stay open, and the copy leaves out those two
-rows. The tiles' own power was not counted in these runs. The top's worst VDD
-point, 13.2 mV at the fail log's bank 1, lies 0.09% over the top's share,
-which is open (specification, section Power). Release 2.0's signed-off
-figures for both workloads will be filled in after its sign-off.
+The top's figures of release 2.0 were read on the release layout of
+``top-route-74`` by the sign-off command, in a copy of the project whose
+limits lack two rows and nothing else. Each tile counts with the 3.84 mW of
+its own run, as in release 1.2 (record *Top sign-off*). The locked top
+limits still give 8 mW to ``fakeram_256x128`` and ``fakeram_256x64``, which
+release 2.0 no longer holds, and the sign-off refuses a macro power for a
+macro that is not in the layout. The copy leaves out those two rows. The
+top's own power and IR checks cannot run in the project, so they stay open
+in ``top-signoff-35``. In the peak workload the top's worst VDD point reads
+13.4 mV at the fail log's bank 1, 41 um from its VDD bump. That misses the
+top's 2.0% share by 0.12% and is open (specification, section Power). The
+worst VSS point reads 12.0 mV. The earlier runs ``top-ir-1`` to ``top-ir-6``
+on the candidate layouts left out the tiles' own power. They were steps of
+the grid's design (record *Macro row of release 2.0*), and none of their
+figures is the release's.
 
 The analysis is static and takes every source point of the bump map as an
 ideal supply, so the split gives the whole limit to the block and leaves
 nothing for the chip. Your grid must hold every bump of the map at the supply
 voltage. Any drop in the package, the bumps or the chip's own mesh above them
-is outside this split and must be budgeted by the chip. In release 1.2 the
-block draws 65.12 mW at SS in the peak workload (``top-signoff-33``, each
-tile counting 3.84 mW) and 52.81 mW in the shift workload
-(``top-signoff-34``), and release 1.1 drew 66.22 mW and 53.78 mW. On release
-2.0's layout the block drew 82.89 mW in the peak workload without the tiles'
-own power (``top-ir-6``), 71.38 mW of it in the six SRAM macros.
+is outside this split and must be budgeted by the chip. The block draws the
+power below at SS. In releases 1.2 and 2.0 each tile counts with 3.84 mW,
+the power of its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Release 1.1
+     - Release 1.2
+     - Release 2.0
+   * - Peak
+     - 66.22 mW (``top-signoff-31``)
+     - 65.12 mW (``top-signoff-33``)
+     - 113.6 mW (``top-ir-7``)
+   * - Shift
+     - 53.78 mW (``top-signoff-32``)
+     - 52.81 mW (``top-signoff-34``)
+     - 86.55 mW (``top-ir-8``)
+
+In the step run ``top-ir-6``, which left out the tiles' power, the six SRAM
+macros of release 2.0 took 71.38 mW of the peak workload.
 
 Clocks
 ------
@@ -237,11 +267,42 @@ multiplexers in the bay. Each pair of tiles has its own trunk, of equal
 length for all four pairs, so the eight tiles see one latency. In release
 2.0 the trunks leave the bay over the macro row and run along the row above
 the band, and the top's register tree and reference register are laid again
-in the new bay. On release 1.2's layout of ``top-route-62`` the trunks were
-about 630 um long, the 4,096 stitch-port registers lay within 19.6 ps of
-each other at SS, 15.0 ps at TT and 15.1 ps at FF (``checks-11``, limit
-120 ps), and the clock-pin slew was 43.2 ps at TT (``top-signoff-33``, limit
-60 ps). Release 2.0's figures will be filled in after its sign-off.
+in the new bay. The table gives the clock figures measured on both
+releases' layouts, ``top-route-62`` for release 1.2 and ``top-route-74`` for
+release 2.0. A figure taken from a sign-off run or from the project checks
+names that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+     - Limit
+   * - Length of each pair's trunk
+     - About 630 um
+     - 757 to 768 um
+     -
+   * - Delay of each pair's trunk at SS
+     - Not listed on this page
+     - 301.5 to 310.6 ps
+     -
+   * - Registers' mean clock arrival at SS and FF
+     - Not listed on this page
+     - 561.7 ps and 402.5 ps
+     -
+   * - Skew of the 4,096 stitch-port registers at SS, TT and FF
+     - 19.6, 15.0 and 15.1 ps (``checks-11``)
+     - 27.0, 14.7 and 17.9 ps (``checks-12``)
+     - 120 ps
+   * - Clock-pin slew at TT
+     - 43.2 ps (``top-signoff-33``)
+     - 47.8 ps (``top-signoff-35``)
+     - 60 ps
+   * - Port skew
+     - Not listed on this page
+     - 18.9 ps (``top-signoff-35``)
+     -
 
 The stitch is a synchronous path between two blocks: a word launched by this
 block's port register at edge k is captured by the facing block at edge
@@ -329,7 +390,8 @@ inverted.
 with the group G edge, and change ``scan_en`` only in the cycle that begins
 with the group 3 edge. The *Interface* page, section Scan, gives the protocol
 in full. ``make shift-sim`` shifts 64 bits through every chain of the final
-netlists by this protocol (``checks-7``).
+netlists by this protocol (``checks-7``). On release 2.0's netlists it
+flushed all 98 chains, of 614 to 689 flops (``checks-12``).
 
 The tile's timing views are written in ``func`` with ``scan_en`` at 0, so
 they hold no arc from ``scan_en``, and the top's sign-off times the port only
@@ -547,6 +609,10 @@ parasitics differs from SS. Every Liberty view is read by OpenSTA and both
 LEF views by OpenROAD over the kit's technology LEF. ``make handoff-check``
 runs the check alone.
 
+Release 2.0's views come from ``make handoff`` on its release commit (record
+*Hand-off run*). Since release 2.0's top is not signed off, release 1.2's
+views, written at commit ``96c6043``, remain the signed-off ones.
+
 .. list-table::
    :header-rows: 1
 
@@ -632,25 +698,144 @@ was set by the 84 um repair-map SRAM, the areas beside the bay were
 They are not free. The top's long wires between the band and the bay cross
 the areas beside the bay, and in release 2.0 the tiles' clock trunks run
 along the row there. On release 1.2's layout of ``top-route-49``, 725 nets
-crossed the west area and 228 the east, mostly on M4 and M6. Release 2.0's
-counts will be filled in after its sign-off. The supply grid's straps on M5 to M9 cross every one of these
-areas. The LEF keeps the drawn shapes there as obstructions on M1 to M7 and
-covers M8 and M9 almost whole, so a chip router sees the tracks between the
-block's own wires as free. If you route chip nets over these areas, check
+crossed the west area and 228 the east, mostly on M4 and M6. The nets that
+cross these areas were not counted on release 2.0's layout. The supply
+grid's straps on M5 to M9 cross every one of these areas. The LEF keeps the
+drawn shapes there as obstructions on M1 to M7 and covers M8 and M9 almost
+whole, so a chip router sees the tracks between the block's own wires as
+free. If you route chip nets over these areas, check
 the merged GDS with DRC, and note that such wires couple to the block's relay
 wires, which the block's parasitics do not include.
 
 Known limitations and misses
 ----------------------------
 
-The figures below are those of releases 1.0 to 1.2, by the runs named.
-Release 2.0's will be filled in after its sign-off. ``top-signoff-33`` is the
-whole sign-off run of ``make signoff`` on the layout of ``top-route-62``,
-rebuilt from a clean checkout of commit ``bd17263`` (release 1.2), and
-``checks-11`` the project checks on its layouts. ``top-signoff-31`` and
-``checks-10`` are those of release 1.1 (``top-route-59``, commit
-``bbd0237``), and ``top-signoff-22`` and ``checks-7`` those of release 1.0
-(``top-route-55``, commit ``1bfed52``).
+The figures below are those of releases 1.0 to 2.0, by the runs named.
+Release 2.0's layouts come from one ``make signoff`` run on a clean checkout
+of commit ``6f57415``. In it ``tile-signoff-29`` is the tile's whole
+sign-off run on the layout of ``tile-route-19``, ``top-signoff-35`` the
+top's on the layout of ``top-route-74``, and ``checks-12`` the project
+checks on these layouts. ``top-signoff-33`` is the whole sign-off run of
+``make signoff`` on the layout of ``top-route-62``, rebuilt from a clean
+checkout of commit ``bd17263`` (release 1.2), and ``checks-11`` the project
+checks on its layouts. ``top-signoff-31`` and ``checks-10`` are those of
+release 1.1 (``top-route-59``, commit ``bbd0237``), and ``top-signoff-22``
+and ``checks-7`` those of release 1.0 (``top-route-55``, commit
+``1bfed52``).
+
+Sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile of release 2.0 is signed off and its top is not. The table gives
+the whole sign-off runs of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tile
+     - Top
+   * - Layout
+     - ``tile-route-19``, equal to release 1.2's. The final DEF is equal
+       byte for byte, and the GDS is equal by KLayout's ``strmcmp`` but for
+       its time stamps.
+     - ``top-route-74``, equal byte for byte to ``top-route-73``
+   * - Verdict
+     - SIGNOFF PASS, 26 checks passed (``tile-signoff-29``)
+     - SIGNOFF OPEN, 26 checks passed, power and IR open
+       (``top-signoff-35``)
+   * - Setup, worst of all modes and corners
+     - +26.4 ps
+     - +2.2 ps at SS in ``func``, on the incoming stitch paths of tile 3
+   * - Hold, worst of all modes and corners
+     - +6.1 ps
+     - +3.2 ps at FF
+   * - Power and IR drop, peak workload
+     - 3.84 mW, 0.25% (``tile-signoff-29``)
+     - Not judged by the sign-off. 113.6 mW, 2.12% on VDD and 1.90% on VSS
+       on a copy of the limits (``top-ir-7``)
+   * - Power and IR drop, shift workload
+     - 2.69 mW, 0.20% (``tile-signoff-30``)
+     - Not judged by the sign-off. 86.55 mW, 1.49% on VDD and 1.32% on VSS
+       on a copy of the limits (``top-ir-8``)
+   * - Mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20 (mutant 106 survives)
+   * - Coverage, lines and branches
+     - 100%, 99.35%
+     - 99.84%, 99.55%
+
+The top's checks of slack, clocks, electrical rules, DRC, LVS, routing,
+equivalence, mutants and coverage pass, and so does the outline goal. Its
+power and IR checks cannot run, as `IR drop`_ explains. The DRC deck ran on
+283 of the die's 1,413 windows. The top's worst slack in each mode is given
+below (``top-signoff-35``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup
+     - Hold
+   * - ``func``
+     - +2.2 ps at SS, +64.4 ps at TT, +88.9 ps at FF
+     - +3.2 ps at FF
+   * - ``shift``
+     - +275.4 ps
+     - +4.0 ps
+   * - ``capture``
+     - +199.6 ps
+     - +4.0 ps
+
+The top's area figures are those of the layout of ``top-route-74``, and the
+outline goal is judged by ``top-signoff-35``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+   * - Die
+     - 1,565.568 x 83.700 um, 131,038 um2, within the goal of at most
+       136,000 um2
+   * - Synthesized cells and registers
+     - 17,766 cells, 6,888 registers
+   * - Placed cells
+     - 40,788
+   * - Cell area of the top
+     - 5,866.3 um2
+   * - Area of the tiles and SRAM macros
+     - 71,823.9 um2
+   * - Wire length
+     - 714,395 um
+   * - Utilisation
+     - 60.1%
+
+The project checks of ``checks-12`` on release 2.0's layouts give the
+following. The stitch-port registers' skew is given under `Clocks`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Limit
+   * - SLVT share of instances
+     - Tile 6.17%, top 23.18%, whole design 8.23%
+     - 32%
+   * - Hold buffers, share of cell area
+     - Tile 1.25%, top 2.80% (2,187 buffers)
+     - 7%
+   * - Shift simulation
+     - All 98 chains, of 614 to 689 flops, flushed
+     -
+   * - Four-state reset simulation
+     - Passed
+     -
+   * - Flat timing across both levels
+     - Not given on this page. Its figures are in the record *Project checks
+       on the final layouts*.
+     -
 
 Timing and area
 ~~~~~~~~~~~~~~~
@@ -689,16 +874,33 @@ Timing and area
        4's clock stays 4.4 ps late of its aim and its worst paths take a
        whole delay cell (record *Stitch hold split of release 1.2*).
      - ``top-signoff-33``
+   * - Top setup, ``func``, release 2.0
+     - Met: +2.2 ps at SS on the incoming stitch paths of tile 3. The worst
+       incoming bits of tiles 2 and 3, +3.0 and +2.2 ps, stay under the aim
+       of +10 ps.
+     - The trunk of tiles 2 and 3 reaches them early of tiles 0 and 1 at SS
+       and late of them at FF, so their incoming paths lose window. Clock
+       drivers chosen for a late edge at SS left hold short and were taken
+       back (record *Macro row of release 2.0*, section Stitch windows).
+     - ``top-signoff-35``, ``make stitch-windows``
+   * - Top power and IR drop, release 2.0
+     - Not signed off. On a copy of the limits, 2.12% on VDD in the peak
+       workload, 0.12% over the top's 2.0% share
+     - The locked limits name two macros that release 2.0 no longer holds,
+       so the sign-off's power and IR checks cannot run. VDD's worst point
+       is the fail log's bank 1, 41 um from its VDD bump (see `IR drop`_).
+     - ``top-signoff-35``, ``top-ir-7``
    * - Flat timing across both levels, ``func``
      - -73.3 ps setup at SS and -1.1 ps hold at FF, the incoming stitch
        paths; on release 1.1's layouts -12.7 ps and -1.0 ps; met on release
-       1.2's
+       1.2's. Release 2.0's figures are in the record *Project checks on the
+       final layouts*.
      - As above; at FF the tile's netlist reads up to 2.2 ps worse than its
        view, which the top's last hold fit leaves room for since release 1.2
-     - ``checks-7``, ``checks-10``, ``checks-11``
+     - ``checks-7``, ``checks-10``, ``checks-11``, ``checks-12``
    * - Flat timing across both levels, ``capture``
      - -771.0 ps setup at SS and -47.9 ps at TT, from ``scan_en`` into the
-       clock gates of tile 2; met on the later layouts
+       clock gates of tile 2; met on the layouts of releases 1.1 and 1.2
      - On release 1.0's layout the top's ``scan_en`` net, buffered by repair,
        took about 1.8 ns to tile 2 at SS. Release 1.1 carries it on a
        spine that reaches every tile pin within 0.5 ns. On release 1.0,
@@ -707,11 +909,51 @@ Timing and area
      - ``checks-7``, ``checks-10``
 
 Hold is met in every mode at every corner, and the outgoing stitch ports
-meet their budget. Release 1.2 meets every stitch budget. At SS the incoming
-stitch paths of release 1.1 meet setup only if each word arrives at least
-14.5 ps before the 464 ps that the budget allows (75.0 ps in release 1.0),
-and its outgoing words hold 54 ps or more after the reference edge at FF,
-so a block of release 1.1 and one of release 1.2 can face each other.
+meet their budget. Releases 1.2 and 2.0 meet every stitch budget. At SS the
+incoming stitch paths of release 1.1 meet setup only if each word arrives at
+least 14.5 ps before the 464 ps that the budget allows (75.0 ps in release
+1.0), and its outgoing words hold 54 ps or more after the reference edge at
+FF, so a block of release 1.1 and one of release 1.2 can face each other.
+
+The stitch windows of release 2.0 were read by ``make stitch-windows`` on the
+parasitics of ``top-signoff-35``. The table gives the setup slack of each
+tile's worst bit at SS. On release 1.2's layout the worst incoming bit was
+tile 4's, at +6.4 ps (``top-signoff-33``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Incoming, setup at SS
+     - Outgoing, setup at SS
+   * - 0
+     - +25.5 ps
+     - +82.8 ps
+   * - 1
+     - +25.7 ps
+     - +85.3 ps
+   * - 2
+     - +3.0 ps
+     - +107.2 ps
+   * - 3
+     - +2.2 ps
+     - +107.1 ps
+   * - 4
+     - +16.1 ps
+     - +94.2 ps
+   * - 5
+     - +13.3 ps
+     - +97.5 ps
+   * - 6
+     - +15.0 ps
+     - +93.1 ps
+   * - 7
+     - +19.6 ps
+     - +94.2 ps
+
+At FF the hold slack of each tile's worst bit is +3.2 to +8.7 ps on the
+incoming side and +7.0 to +12.7 ps on the outgoing side. Tiles 2 and 3 stay
+under the aim of +10 ps on their incoming bits.
 
 Bench
 ~~~~~
@@ -758,14 +1000,16 @@ Bench
      - Not covered
      - The RTL leaves the chains unstitched. ``make shift-sim`` flushes all
        98 on the final netlists.
-     - ``checks-7``
+     - ``checks-7``, ``checks-12``
    * - Run-sequencer mutant 106
-     - Survives in the sign-off's mutant check, caught beside it
+     - Survives in the sign-off's mutant check, caught beside it, in
+       release 2.0 too
      - The value stuck at 1 after ``accept_arm`` in the logic of
        ``timer_active`` shows only after 2^20 - 1 cycles, which only
        ``timeout_zero`` beside the sign-off waits for (it fails on the
        mutant with 96 errors)
-     - Mutant check of the whole sign-off run; ``make bench-extra``
+     - Mutant check of the whole sign-off run (``top-signoff-35`` in
+       release 2.0); ``make bench-extra``
 
 The freeze takes 9 cycles from the capture of a failing word to the first
 edge at which no generator advances (limit 10, bench run ``freeze``). The
@@ -787,9 +1031,13 @@ These limits of the checks come from ``top-signoff-22`` unless named.
 - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   and the tiles' pins, and no device was extracted.
 - The DRC deck ran on 471 of the die's 2,355 windows, and 861,306 markers in
-  15 rules that stock blocks break too are not judged.
+  15 rules that stock blocks break too are not judged. On release 2.0's die
+  it ran on 283 of 1,413 windows (``top-signoff-35``).
 - The kit has no antenna rules.
 - IR drop is static, with ideal supplies at the bump map's source points.
+- Release 2.0's top power and IR drop were not judged by the sign-off. They
+  were read by the same command on a copy of the limits (``top-ir-7`` and
+  ``top-ir-8``).
 - Power comes from a simulation without cell delays, so glitch power is left
   out.
 - The equivalence and RTL checks compare the design with ``scan_en`` at 0 and
