@@ -1,3 +1,134 @@
+Release 2.0
+===========
+
+Release 2.0 is an area recovery of release 1.2. Both memories of the top are
+built from the kit's ``fakeram7_128x64``, six macros in two banks each
+(specification, section Memories), and the die is cut to one macro row:
+1,565.568 x 83.700 um, 131,038 um2 against the goal of 136,000 um2 and
+release 1.2's 229,105 um2. The tile, its outline, pins, layout and limits,
+the ports, packets, register map, BIST status and every latency at the
+ports stay as released, and the locked testbench runs unchanged. Its layouts
+are those that ``make signoff`` rebuilt from a clean checkout of commit
+``6f57415`` (records *Macro row of release 2.0* and *Top sign-off*): the
+tile of ``tile-route-19``, release 1.2's layout (its final DEF byte for
+byte), and the top of ``top-route-74``, equal byte for byte to that of
+``top-route-73``. The commits after ``6f57415`` change the final flow
+figures' scan-port bound (not the layout), add a measuring script, and
+change documents, run records and run names. Release 1.2's commit stays as
+it is and builds as it did.
+
+**Release 2.0's top is not signed off.** The tile is (``tile-signoff-29``,
+SIGNOFF PASS). The top's whole run ends in SIGNOFF OPEN (``top-signoff-35``):
+26 checks pass, the outline goal among them, but ``power`` and ``ir``
+cannot run, because the locked top limits still give 8 mW to
+``fakeram_256x128`` and ``fakeram_256x64``, which release 2.0 no longer
+holds, and the sign-off refuses a macro power for a macro that is not in the
+layout. Run by the same command on a copy of the limits without those two
+rows, the peak workload's static IR drop on VDD is 2.12%, over the top's
+2.0% share. Release 1.2 remains the signed-off release.
+
+What changed
+------------
+
+- The repair map is four macros and the fail log two, in two banks selected
+  by address bit 7. Only the addressed bank is enabled, and the read
+  multiplexer's select is bit 7 of the address that the macros sample, taken
+  at that edge (RTL change after freeze, ``bb96006``).
+- The macros stand in three facing pairs (MY west, R0 east) across 15.552 um
+  gaps with rows, one bump pitch apart, each midway between a VDD and a VSS
+  bump of the upper row, flush with the north edge. The bay is 345.6 um
+  wide, and the north pins keep clear of the pairs, with each tile's scan
+  ports on its own side.
+- Over each macro its own grid adds M5, M6 and M7 straps, and M8 and M9 are
+  2.0 um wide on a 6.0 um pitch over the whole die. The bump map gives two
+  rows of bumps.
+- The port-buffer strip is blocked during global placement, the flow's
+  outgoing stitch allowance for the layout tool's hold reference is +28 ps
+  (measured 54.5 ps), and the final figures bound the scan ports' wires as
+  the functional mode does.
+- The bench's SRAM model serves all six macros and places a stuck bit at a
+  logical word and bit; ``make bench-extra`` finds one in each macro.
+- The floorplan check holds the macro row to its plan.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tile
+     - Top
+   * - Verdict
+     - SIGNOFF PASS (``tile-signoff-29``)
+     - SIGNOFF OPEN (``top-signoff-35``): power and ir cannot run
+   * - Die
+     - 186.624 x 46.656 um
+     - 1,565.568 x 83.700 um, 131,038 um2
+   * - Setup at 714 ps, worst of all modes and corners
+     - +26.4 ps
+     - +2.2 ps at SS, the incoming stitch paths of tile 3
+   * - Hold, worst of all modes and corners
+     - +6.1 ps
+     - +3.2 ps
+   * - Stitch bits, worst of each tile, setup at SS
+     -
+     - incoming +2.2 to +25.7 ps, outgoing +82.8 ps and up
+   * - Power, peak workload at SS
+     - 3.84 mW
+     - 113.6 mW (``top-ir-7``, copy of the limits)
+   * - Static IR drop, peak and shift workloads
+     - 0.25% and 0.20%
+     - 2.12% (VDD) and 1.49% (``top-ir-7``, ``top-ir-8``)
+   * - Hold buffers, share of cell area
+     - 1.25%
+     - 2.80%
+   * - SLVT share of instances
+     - 6.2%
+     - 23.2%
+   * - Mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 100%, 99.35%
+     - 99.84%, 99.55%
+
+The shares come from the project checks on these layouts (``checks-12``).
+The record *Top sign-off* holds the table of release 1.2 against 2.0.
+
+Listed misses
+-------------
+
+- The top's power and IR drop cannot be signed off against the locked
+  limits, which name two macros that release 2.0 no longer holds (open in
+  ``signoff/pending``).
+- Static IR drop on VDD in the peak workload is 2.12%, over the top's 2.0%
+  share, at the fail log's bank 1, 41 um from its VDD bump. Four grid and
+  placement attempts took it from 2.62% (record *Macro row of release
+  2.0*). Not tried: gating each macro's clock with its bank enable.
+- The worst incoming stitch bits of tiles 2 and 3 keep +3.0 and +2.2 ps,
+  under the aim of +10 ps: their trunk reaches them 8 ps early of tiles 0
+  and 1 at SS and 11 ps late at FF. Choosing their clock drivers for a late
+  edge at SS left hold short after the trim rounds and was taken back.
+- The clock round no longer pays on the worst bit (-1.9 ps) but stays in the
+  flow; its removal is left open.
+- Mutant 106 survives the sign-off's mutant check, as in release 1.2.
+- The two-block simulation runs in ``func`` only, as in release 1.2.
+
+What was run and what was not
+-----------------------------
+
+Run: ``make signoff`` from a clean checkout, whose top whole run stopped when
+the disk filled and was run again with the shift configuration and the
+project checks in the same checkout, as ``make signoff`` runs them; power
+and IR drop of both workloads on a copy of the limits; ``make bench-extra``;
+``make handoff`` and CI (record *Hand-off run*, ``runs/runs.csv``).
+
+Not run or not judged: the sign-off's own power and IR drop of the top; the
+SRAM macros are typical-only views and black boxes to DRC and LVS; ASAP7 has
+no LVS deck; the DRC deck runs on 283 of the die's 1,413 windows; the kit has
+no antenna rules.
+
 Release 1.2
 ===========
 
