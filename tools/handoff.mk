@@ -24,6 +24,15 @@ HANDOFF_SIGNOFF_TOP ?= build/so_top
 HANDOFF_SIGNOFF_TOP_SHIFT ?= build/so_top_shift
 HANDOFF_REPORT_CORNERS := SS FF
 
+# Runs whose IR drop reports are handed off, the same runs unless given
+# Release 2.0's top has no IR drop of its own sign-off, which cannot run
+# against the locked limits, and hands off that of the same command on a
+# copy of the limits without their two stale macro rows.
+HANDOFF_IR_TILE ?= $(HANDOFF_SIGNOFF_TILE)
+HANDOFF_IR_TILE_SHIFT ?= $(HANDOFF_SIGNOFF_TILE_SHIFT)
+HANDOFF_IR_TOP ?= $(HANDOFF_SIGNOFF_TOP)
+HANDOFF_IR_TOP_SHIFT ?= $(HANDOFF_SIGNOFF_TOP_SHIFT)
+
 HANDOFF_TILE := ibist_tile.odb ibist_tile.def ibist_tile.gds ibist_tile.lef ibist_tile.v \
   $(foreach corner,$(HANDOFF_CORNERS),ibist_tile_$(corner).lib ibist_tile_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),tile_$(mode).sdc)
@@ -134,22 +143,23 @@ $(HANDOFF)/ibist_top_TT.lib $(HANDOFF)/ibist_top_FF.lib: $(HANDOFF)/ibist_top_%.
 	$(call handoff_top_view,$*)
 
 # Sign-off reports of one level
-# $(1) level, $(2) folder of the whole run, $(3) folder of the shift workload's run
+# $(1) level, $(2) folder of the whole run, $(3) folder of the shift workload's run,
+# $(4) and $(5) folders of the IR drop of the peak and shift workloads
 define handoff_reports
 	@mkdir -p $(HANDOFF)/reports/$(1)
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_REPORT_CORNERS); do for check in setup hold; do \
 	  cp $(2)/timing/$$mode/$$corner/$$check.rpt $(HANDOFF)/reports/$(1)/timing_$${mode}_$${corner}_$$check.rpt; \
 	done; done; done
 	for net in VDD VSS; do \
-	  cp $(2)/ir/$$net.log $(HANDOFF)/reports/$(1)/ir_peak_$$net.log; \
-	  cp $(3)/ir/$$net.log $(HANDOFF)/reports/$(1)/ir_shift_$$net.log; \
+	  cp $(4)/ir/$$net.log $(HANDOFF)/reports/$(1)/ir_peak_$$net.log; \
+	  cp $(5)/ir/$$net.log $(HANDOFF)/reports/$(1)/ir_shift_$$net.log; \
 	done
 endef
 
 # The reports are copied as the sign-off left them, and never made from here.
 handoff-reports: | $(HANDOFF)
-	$(call handoff_reports,tile,$(HANDOFF_SIGNOFF_TILE),$(HANDOFF_SIGNOFF_TILE_SHIFT))
-	$(call handoff_reports,top,$(HANDOFF_SIGNOFF_TOP),$(HANDOFF_SIGNOFF_TOP_SHIFT))
+	$(call handoff_reports,tile,$(HANDOFF_SIGNOFF_TILE),$(HANDOFF_SIGNOFF_TILE_SHIFT),$(HANDOFF_IR_TILE),$(HANDOFF_IR_TILE_SHIFT))
+	$(call handoff_reports,top,$(HANDOFF_SIGNOFF_TOP),$(HANDOFF_SIGNOFF_TOP_SHIFT),$(HANDOFF_IR_TOP),$(HANDOFF_IR_TOP_SHIFT))
 
 # Stitch-edge pin order
 # The check reads the final DEF as it stands, for its die outline, and makes
