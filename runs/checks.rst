@@ -1,6 +1,51 @@
 Project checks on the final layouts
 ===================================
 
+Release 2.0 layouts
+-------------------
+
+``make -k project-checks`` ran in the checkout of ``make signoff`` on commit
+``6f57415`` (run ``checks-12``), after the whole sign-off runs
+``tile-signoff-29`` and ``top-signoff-35``, on the layouts that they exported
+(``tile-route-19`` and ``top-route-74``). All pass. They took 52 minutes,
+flat timing most of it.
+
+.. code-block:: text
+
+   RESET-X PASS: no control output unknown in 64 cycles
+   SHIFT-SIM PASS: 98 chains returned 64 bits each after their length
+   ROW-SKEW PASS: SS skew 27.0 ps across the row, within 120 ps
+   ROW-SKEW PASS: TT skew 14.7 ps across the row, within 120 ps
+   ROW-SKEW PASS: FF skew 17.9 ps across the row, within 120 ps
+   VT-SHARE PASS: SLVT at most 32% at every level (whole design 8.23%)
+   HOLD-AREA PASS: hold buffers under 7% of cell area at every level, which bounds each mode (func,shift,capture)
+   FLAT-TIMING: func/SS setup worst slack      5.9 ps  stitch_rx_3[209] -> u_tile_3/u_group[6].u_compare.received[17]$_DFF_P_/D
+   FLAT-TIMING: func/SS hold  worst slack      1.2 ps  stitch_rx_0[13] -> u_tile_0/u_group[0].u_compare.received[13]$_DFF_P_/D
+   FLAT-TIMING: func/TT hold  worst slack      1.3 ps  stitch_rx_7[25] -> u_tile_7/u_group[0].u_compare.received[25]$_DFF_P_/D
+   FLAT-TIMING: func/FF hold  worst slack      1.9 ps  stitch_rx_5[13] -> u_tile_5/u_group[0].u_compare.received[13]$_DFF_P_/D
+   FLAT-TIMING PASS: func/SS setup and hold met
+   FLAT-TIMING PASS: func/TT setup and hold met
+   FLAT-TIMING PASS: func/FF setup and hold met
+   FLAT-TIMING PASS: shift/SS setup and hold met
+   FLAT-TIMING PASS: shift/TT setup and hold met
+   FLAT-TIMING PASS: shift/FF setup and hold met
+   FLAT-TIMING PASS: capture/SS setup and hold met
+   FLAT-TIMING PASS: capture/TT setup and hold met
+   FLAT-TIMING PASS: capture/FF setup and hold met
+   PROJECT-CHECKS PASS
+
+Hold cells take 2.80% of the top's cell area (2,187 cells) and 1.25% of the
+tile's (824); SLVT 23.18% of the top's instances and 6.17% of the tile's.
+The 98 chains hold 614 to 689 flops. In ``func`` the incoming stitch paths
+read 3.7 ps more setup through the tiles' netlists than through their views
+at SS (+5.9 against +2.2 ps) and 2.0 ps less hold (+1.2 against +3.2 ps).
+The clock-slew check measured every clock pin and judged none, since no
+constraint sets a clock-path slew limit; the worst is 128.6 ps at SS in
+``shift`` at the input of the register tree's wire loop
+(``register_line34451/A``), and 52.5 ps in the tiles. The sign-off's own
+clock check, which limits the registers' clock pins to 60 ps at TT, passes
+with 47.8 ps.
+
 Release 1.2 layouts
 -------------------
 
