@@ -1,6 +1,41 @@
 Hand-off run
 ============
 
+Release 2.0 run
+---------------
+
+``make handoff`` ran at commit ``535bcc6`` in the clean checkout in which
+``make signoff`` had built both levels from commit ``6f57415``. The later
+commits changed the final flow figures' scan-port bound, so make ran the
+top's final stage again; it wrote the same final DEF, byte for byte. Its
+defaults name release 2.0's runs: the tile of ``tile-route-19``, the top of
+``top-route-74``, the sign-off runs ``tile-signoff-29`` and
+``top-signoff-35`` and the shift workload's runs ``tile-signoff-30`` and
+``top-signoff-36``. The top's IR drop reports come from the sign-off
+command's runs on a copy of the limits without their two stale macro rows
+(``top-ir-7`` and ``top-ir-8``, given as ``HANDOFF_IR_TOP`` and
+``HANDOFF_IR_TOP_SHIFT``), since the top's own sign-off cannot run IR drop
+against the locked limits; the manifest lists them under the runs of the
+top's sign-off. It ended ``HANDOFF PASS: 29 views in build/handoff`` after
+80 s of wall time and wrote 1.1 GB.
+
+.. code-block:: text
+
+   PIN-ORDER PASS: doc/stitch_pins.csv
+   manifest: tile from run tile-route-19, commit 6f57415
+   manifest: top from run top-route-74, commit 6f57415
+   manifest: build/so_tile (PASS) judged the build/tile/8_final.def handed off
+   manifest: build/so_top (OPEN) judged the build/top/final.def handed off
+   MANIFEST PASS: 61 files listed in build/handoff/manifest.csv
+   handoff: stitch_pins.csv: 4096 rows, each on its LEF pin
+   HANDOFF PASS: 29 views in build/handoff
+
+The tile's views are release 1.2's layout. The top's are new: its LEF is
+1,565.568 x 83.700 um, and its stitch pins stand where they stood in release
+1.2. The top's sign-off verdict in the manifest is OPEN, since its power and
+IR drop cannot run against the locked limits; release 1.2's views remain
+the signed-off ones.
+
 Release 1.2 run
 ---------------
 
