@@ -15,7 +15,7 @@ byte), and the top of ``top-route-74``, equal byte for byte to that of
 ``top-route-73``. The commits after ``6f57415`` change the final flow
 figures' scan-port bound (not the layout), add a measuring script, and
 change documents, run records and run names. Release 1.2's commit stays as
-it is and builds as it did.
+it is.
 
 **Release 2.0's top is not signed off.** The tile is (``tile-signoff-29``,
 SIGNOFF PASS). The top's whole run ends in SIGNOFF OPEN (``top-signoff-35``):
