@@ -17,12 +17,10 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # Power and IR drop at the slow corner, like every other target.
-# Each SRAM macro counts 8 mW, the 128-word macros of the release 2.0
-# memories too.
+# Each SRAM macro counts 8 mW, added to its Liberty's own power. Since
+# release 2.0 both memories are built from the 128-word macro alone.
 [power]
 corner = "SS"
-macro_mw.fakeram_256x128 = 8.0
-macro_mw.fakeram_256x64 = 8.0
 macro_mw.fakeram7_128x64 = 8.0
 
 # Core clock
