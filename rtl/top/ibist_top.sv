@@ -883,6 +883,7 @@ module ibist_top
 
   sram_repair_map u_sram_repair_map (
     .clk         (top_clk),
+    .scan_en     (scan_en),
     .write_enable(map_write),
     .write_addr  (map_write_addr),
     .write_data  (map_write_data),
@@ -898,6 +899,7 @@ module ibist_top
 
   sram_fail_log u_sram_fail_log (
     .clk         (top_clk),
+    .scan_en     (scan_en),
     .write_enable(log_write),
     .write_addr  (log_write_addr),
     .write_data  (log_write_data),

@@ -1,6 +1,7 @@
 // Fail-log SRAM
 module sram_fail_log (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [7:0]  write_addr,
   input  logic [63:0] write_data,
@@ -20,6 +21,7 @@ module sram_fail_log (
   logic [63:0] macro_data;
   logic [1:0]  bank_enable;
   logic        bank_select;
+  logic [1:0]  bank_clk;
   logic [63:0] bank0_data;
   logic [63:0] bank1_data;
 
@@ -52,12 +54,30 @@ module sram_fail_log (
     end
   end
 
+  // Clock each macro only in the cycles in which its bank is enabled
+  // An idle macro then draws no clock power. The gates pass the clock while
+  // scan_en is high, as every other gate does, and follow the bank enables in
+  // the capture cycle. The select flop above stays on the free clock.
+  clock_gate u_bank0_gate (
+    .clk        (clk),
+    .enable     (bank_enable[0]),
+    .test_enable(scan_en),
+    .gated_clk  (bank_clk[0])
+  );
+
+  clock_gate u_bank1_gate (
+    .clk        (clk),
+    .enable     (bank_enable[1]),
+    .test_enable(scan_en),
+    .gated_clk  (bank_clk[1])
+  );
+
   fakeram7_128x64 u_bank0 (
     .rd_out (bank0_data),
     .addr_in(macro_addr[6:0]),
     .we_in  (macro_write),
     .wd_in  (macro_data),
-    .clk    (clk),
+    .clk    (bank_clk[0]),
     .ce_in  (bank_enable[0])
   );
 
@@ -66,7 +86,7 @@ module sram_fail_log (
     .addr_in(macro_addr[6:0]),
     .we_in  (macro_write),
     .wd_in  (macro_data),
-    .clk    (clk),
+    .clk    (bank_clk[1]),
     .ce_in  (bank_enable[1])
   );
 

@@ -1,6 +1,7 @@
 // Repair-map SRAM
 module sram_repair_map (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         write_enable,
   input  logic [7:0]   write_addr,
   input  logic [127:0] write_data,
@@ -20,6 +21,7 @@ module sram_repair_map (
   logic [127:0] macro_data;
   logic [1:0]   bank_enable;
   logic         bank_select;
+  logic [3:0]   macro_clk;
   logic [127:0] bank0_data;
   logic [127:0] bank1_data;
 
@@ -52,12 +54,44 @@ module sram_repair_map (
     end
   end
 
+  // Clock each macro only in the cycles in which its bank is enabled
+  // One gate for each macro, beside its clock pin. The gates pass the clock
+  // while scan_en is high and follow the bank enables in the capture cycle.
+  // The select flop above stays on the free clock.
+  clock_gate u_bank0_low_gate (
+    .clk        (clk),
+    .enable     (bank_enable[0]),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk[0])
+  );
+
+  clock_gate u_bank0_high_gate (
+    .clk        (clk),
+    .enable     (bank_enable[0]),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk[1])
+  );
+
+  clock_gate u_bank1_low_gate (
+    .clk        (clk),
+    .enable     (bank_enable[1]),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk[2])
+  );
+
+  clock_gate u_bank1_high_gate (
+    .clk        (clk),
+    .enable     (bank_enable[1]),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk[3])
+  );
+
   fakeram7_128x64 u_bank0_low (
     .rd_out (bank0_data[63:0]),
     .addr_in(macro_addr[6:0]),
     .we_in  (macro_write),
     .wd_in  (macro_data[63:0]),
-    .clk    (clk),
+    .clk    (macro_clk[0]),
     .ce_in  (bank_enable[0])
   );
 
@@ -66,7 +100,7 @@ module sram_repair_map (
     .addr_in(macro_addr[6:0]),
     .we_in  (macro_write),
     .wd_in  (macro_data[127:64]),
-    .clk    (clk),
+    .clk    (macro_clk[1]),
     .ce_in  (bank_enable[0])
   );
 
@@ -75,7 +109,7 @@ module sram_repair_map (
     .addr_in(macro_addr[6:0]),
     .we_in  (macro_write),
     .wd_in  (macro_data[63:0]),
-    .clk    (clk),
+    .clk    (macro_clk[2]),
     .ce_in  (bank_enable[1])
   );
 
@@ -84,7 +118,7 @@ module sram_repair_map (
     .addr_in(macro_addr[6:0]),
     .we_in  (macro_write),
     .wd_in  (macro_data[127:64]),
-    .clk    (clk),
+    .clk    (macro_clk[3]),
     .ce_in  (bank_enable[1])
   );
 
