@@ -68,6 +68,32 @@ for {set tile 0} {$tile < 8} {incr tile} {
     set at [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
   }
   if {$mux eq ""} { error "stitch windows: no pair multiplexer found ahead of u_tile_$tile/clk" }
+  # Every stage from the clock port to the tile's pin, each cell's output
+  # with its master, place and the wire to the next stage's input
+  set stages {}
+  set at $pin
+  for {set step 0} {$step < 60} {incr step} {
+    set net [get_nets -of_objects $at]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      set port [lindex [get_ports -of_objects $net] 0]
+      if {$port eq ""} { error "stitch windows: no driver of [get_full_name $net]" }
+      set stages [linsert $stages 0 [format "port %s" [get_full_name $port]]]
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    lassign [rise_window $at] in_early in_late
+    lassign [rise_window $driver] early late
+    set stages [linsert $stages 0 [format "wire %s %.1f %.1f" [get_full_name $at] $in_early $in_late]]
+    set stages [linsert $stages 0 [format "cell %s %s %.1f %.1f %.1f %.1f" [get_full_name $driver] \
+      [get_property $cell ref_name] {*}[location $driver] $early $late]]
+    set at [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+    if {[string match *_mux.u_mux [get_full_name $cell]]} {
+      set at [lindex [get_pins -of_objects $cell -filter "direction == input && name == A1"] 0]
+      if {$at eq ""} { set at [lindex [get_pins -of_objects $cell -filter "direction == input"] 0] }
+    }
+  }
+  foreach stage $stages { puts $segments "tile $tile $stage" }
   set length 0.0
   foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
     set length [expr {$length + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
