@@ -145,6 +145,22 @@ else
 	$(PYTHON) scripts/stitch_windows.py $(WINDOWS_DIR) | tee $(WINDOWS_DIR)/windows.txt
 endif
 
+# Division of an instance's static IR drop by layer, on a sign-off run
+# A diagnostic for the run records, not a check: the network comes from the
+# run's own IR script and the drops from its own currents.
+IR_RUN ?= build/so_top/ir
+IR_NET ?= VDD
+IR_INSTANCES ?= u_sram_fail_log.u_bank1
+IR_BOX ?=
+.PHONY: ir-layers
+ir-layers:
+	@test -f $(IR_RUN)/$(IR_NET).tcl || { echo "ir layers: no $(IR_RUN)/$(IR_NET).tcl"; exit 1; }
+	IR_TCL=$(abspath $(IR_RUN))/$(IR_NET).tcl SPICE_OUT=$(abspath $(IR_RUN))/$(IR_NET).sp \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/ir_spice.tcl > $(IR_RUN)/$(IR_NET).spice.log 2>&1 || true
+	@test -s $(IR_RUN)/$(IR_NET).sp || { tail -n 5 $(IR_RUN)/$(IR_NET).spice.log; exit 1; }
+	$(PYTHON) scripts/ir_layers.py $(IR_RUN) $(IR_RUN)/$(IR_NET).sp --net $(IR_NET) \
+	  $(addprefix --instance ,$(IR_INSTANCES)) $(if $(IR_BOX),--box $(IR_BOX))
+
 # Excerpts of the sign-off reports for runs/
 # EXCERPT_RUNS names each run folder as runs/runs.csv names the run.
 EXCERPT_RUNS ?= tile-signoff-29=build/so_tile tile-signoff-30=build/so_tile_shift \
