@@ -49,3 +49,17 @@ two-block:
 	  2>&1 | tee $(TWO_BLOCK_BUILD)/sim.log | grep -E "^(\[|ERROR|TWO-BLOCK)"
 	@grep -q "^TWO-BLOCK PASS" $(TWO_BLOCK_BUILD)/sim.log \
 	  || { echo "TWO-BLOCK FAIL: no pass line in $(TWO_BLOCK_BUILD)/sim.log"; exit 1; }
+
+# Fail-log bank windows of the workload run
+# The simulator runs the bench's workload under scripts/bank_window.sv, which
+# prints each run of writes to one bank of the fail log, and the second
+# peak-workload window of signoff/top_bank1.toml is checked against them.
+BANK_WINDOW_BUILD ?= build/checks/bank_window
+BANK_WINDOW_CONFIG ?= signoff/top_bank1.toml
+.PHONY: bank-window
+bank-window:
+	@mkdir -p $(BANK_WINDOW_BUILD)
+	$(BENCH_SIM) --top bank_window $(BENCH_SOURCES) tb/ibist_tb.sv scripts/bank_window.sv +test=workload \
+	  +period_ns=0.714 > $(BANK_WINDOW_BUILD)/workload.log 2>&1 \
+	  || { tail -n 20 $(BANK_WINDOW_BUILD)/workload.log; echo "BANK-WINDOW FAIL: the workload run did not finish"; exit 1; }
+	$(PYTHON) scripts/bank_window.py $(BANK_WINDOW_BUILD)/workload.log $(BANK_WINDOW_CONFIG)
