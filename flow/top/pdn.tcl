@@ -74,8 +74,20 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
 # 6 mV more than the cells beside it, and M7 at twice the core's density
 # takes the current up to M8. The M5 straps keep 1 um off both side edges,
 # clear of the signal pins on one of them.
+#
+# The analysis feeds each macro's current into all of its M4 rails at the
+# macro's middle column, 8.36 um from either side edge. On release 2.0's
+# layout the fail log's bank 1 read 13.2 mV there, 10.2 mV on average on the
+# M5 over the macro and 9.3 mV on the M8 above it: about 3 mV lay between the
+# grid and that column, in the M4 rails and the vias up to M5. So the M5
+# pattern is set to put one pair of straps over the middle column, the VSS
+# strap's centre 0.156 um west of it and the VDD strap's 0.036 um east, and
+# two more pairs stand 0.48 and 0.60 um to either side, which gives the rails
+# of both supplies three vias within 0.8 um of the point where the current
+# enters.
 define_pdn_grid -name sram -macro -cells {fakeram7_128x64} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0 -number_of_straps 13
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.724 -number_of_straps 13
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 7.724 -number_of_straps 2
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
