@@ -20,16 +20,12 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(TOP_REPORTS)
 file mkdir $reports
 
-# Take the SRAM clocks off the tree
+# Take the SRAM clock gates off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the registers, so they join the register tree once it stands.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  set pin [$inst findITerm clk]
-  lappend sram_clocks $pin [$pin getNet]
-  $pin disconnect
-}
+# well before the registers, so each macro's clock gate joins the register tree
+# once it stands. The gate's clock input, not the macro's pin, is taken off.
+source [file dirname [info script]]/macro_gates.tcl
+set sram_gates [detach_macro_gates $block]
 
 # Put the clock gates on strong SLVT cells
 # The wrapper's ICGx1 RVT cell takes about 40 ps at SS from CLK to GCLK, and
@@ -278,6 +274,22 @@ foreach net [$block getNets] {
 }
 top_net_layers $trunk_nets M6-M7
 
+# Keep other wires off the trunks' neighbouring tracks
+# The trunks run on M6 just above the band, beside the band's own signal
+# wires. On release 2.0's layout the wire from the last stage of the second
+# pair's trunk to its split carried 18 fF of coupling to the band's signal
+# nets, 29 fF in all against 16 fF on the same length of the last pair's, and
+# took 32 ps at SS and 31 ps at FF against 14 ps on the last pair's. A wire's
+# delay hardly changes between the corners, while the buffers that balance
+# the trunks do, so the second pair's tiles came 9 ps early at SS and 1.4 ps
+# late at FF against their mirror tiles, the two corners at which their
+# incoming stitch paths are judged. Four times the layers' spacing keeps
+# other wires off the tracks beside every trunk wire.
+create_ndr -name trunk_spacing -spacing {M6:M7 *4}
+foreach net $trunk_nets {
+  assign_ndr -ndr trunk_spacing -net $net
+}
+
 # Put a strong buffer beside each clock multiplexer
 # The roots that the tree builder places for the multiplexers stand up to
 # 65 um away, and the multiplexer's weak output then drives that wire with a
@@ -340,46 +352,76 @@ proc behind_gate {net} {
   return 1
 }
 
-# Hang each SRAM on its own buffer beside its clock pin
-# The buffer is fed from the input of the nearest ungated leaf. Hung on that
-# leaf itself, 107 um away, the fail log's clock pin saw a 95 ps edge and came
-# 114 ps after the registers that write it, which missed its 50 ps hold time.
-foreach {pin net} $sram_clocks {
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 1e18
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match BUF* [$master getName]] || ![string match clk* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    set leaf [$output getNet]
-    if {$leaf eq "NULL"} continue
-    set scan_flops 0
-    foreach load [$leaf getITerms] {
-      if {[string match SDFH* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} { incr scan_flops }
-    }
-    if {!$scan_flops || [behind_gate $leaf]} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
+# Hang each SRAM's clock gate on its own buffer beside the macro's clock pin
+# Each macro's inputs need 50 ps of hold, and its read data 218 ps from its
+# clock to the registers of the next cycle. In release 2.0 each macro hung on
+# a buffer fed from the input of its nearest ungated leaf, which put its clock
+# 3 to 12 ps after the registers' mean at SS and 2 to 9 ps at FF. The gate
+# adds 42 ps at SS (22 ps at FF): hung on the same buffer, the macros' clocks
+# came 45 to 77 ps after the mean at SS, hold cells on their inputs rose from
+# 2.8% to 5.7% of the cell area and the fail log's read path missed setup by
+# 83 ps. So each gate's buffer is fed from the ungated net inside the tree,
+# within 120 um, whose own arrival at SS, with the buffer, the gate and the
+# wire to it, puts the macro's clock nearest 5 ps after the registers' mean
+# at SS. Hung on a
+# leaf itself, 107 um away, the fail log's clock pin once saw a 95 ps edge,
+# so the gate has its own buffer. The gate stands 1 um from the macro's edge
+# at the height of its clock pin, and the buffer 1 um beyond the gate.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+source [file dirname [info script]]/clock_arrivals.tcl
+set macro_aim [expr {[register_mean SS] + 5.0}]
+set behind_ps 60.0
+set wire_ps_per_um 0.15
+set reach_um 120.0
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || ![string match clk* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [behind_gate $net]} continue
+  # Only nets inside the tree, whose loads are all tree buffers: hung on a
+  # net that clocks registers or other gates, a macro's buffer and its wire
+  # moved those registers (26 to 96 ps of setup lost on the response store's
+  # paths in top-route-77)
+  set inner 1
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set load_inst [$load getInst]
+    if {![string match BUF* [[$load_inst getMaster] getName]] || ![string match clk* [$load_inst getName]]} { set inner 0 }
   }
-  if {$best eq ""} { error "cts: no register leaf found for [[$pin getInst] getName]" }
-  set leaf_buffer [[lindex [lmap iterm [$best getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set macro [$pin getInst]
-  set macro_box [$macro getBBox]
-  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -3.0 : 3.0}]
-  set name clock_[string map {. _} [$macro getName]]
-  set net [trunk_stage $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name $parent \
-    [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]]
-  $pin connect $net
-  puts "cts: [$macro getName] on its own buffer from [$parent getName], the leaf's input, [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+  if {!$inner} continue
+  set arrival [rise_arrival core_clk [get_pins [$inst getName]/Y] SS]
+  if {$arrival eq ""} continue
+  lassign [$inst getLocation] x y
+  lappend tree_nets [list $net $x $y $arrival]
 }
+if {![llength $tree_nets]} { error "cts: no ungated tree net for the SRAM clock gates" }
+puts [format "cts: SRAM clocks aimed at %.1f ps at SS, 5 ps after the registers' mean" $macro_aim]
+foreach {macro gate} $sram_gates {
+  lassign [place_macro_gate $block $macro $gate 1.0] pin_x pin_y west
+  set gate_box [$gate getBBox]
+  set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+  set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
+  set best ""
+  foreach entry $tree_nets {
+    lassign $entry net x y arrival
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+    if {$distance > $reach_um} continue
+    set expected [expr {$arrival + $behind_ps + $wire_ps_per_um * $distance}]
+    set miss [expr {abs($expected - $macro_aim)}]
+    if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss $distance $expected] }
+  }
+  if {$best eq ""} { error "cts: no ungated tree net within $reach_um um of [$gate getName]" }
+  lassign $best parent miss distance expected
+  set buffer_x [expr {$west ? [$gate_box xMin] / double($dbu) - 1.0 - 2.0 : [$gate_box xMax] / double($dbu) + 1.0}]
+  set name clock_[string map {. _} [$macro getName]]
+  set net [trunk_stage $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name $parent $buffer_x $pin_y]
+  [$gate findITerm CLK] connect $net
+  puts [format "cts: %s behind %s, whose clock input hangs on its own buffer from %s, %.1f um away, %.1f ps expected at SS" \
+    [$macro getName] [$gate getName] [$parent getName] $distance $expected]
+}
+check_macro_gates $block
 
 # Time against the tree
 # Port budgets now count from the mean arrival of the registers.
@@ -396,7 +438,6 @@ estimate_parasitics -placement
 # the tile, until the tiles' stitch registers (pin plus the tile's own tree)
 # sit just before the mean. The trunks are timed on global routes, since their
 # routed delay came out 25 to 45 ps over the placement estimate.
-source [file dirname [info script]]/clock_arrivals.tcl
 proc clock_wires {} {
   global_route
   estimate_parasitics -global_routing
@@ -409,8 +450,16 @@ set root_box [[$block findInst u_clock_ctrl.u_top_mux.u_mux] getBBox]
 set root_at [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
 # The trunks' wires keep their delay at FF while the cells speed up, so a
 # tile balanced at SS alone came 10 to 25 ps late at FF, which the stitch
-# inputs' hold pays for. The offset balanced is the average of SS and FF, and
-# the ECO stage sets the final skew on exact wires.
+# inputs' hold pays for. The offset balanced is the average of SS and FF.
+# The stitch registers are aimed 25 ps after the registers' mean on these
+# routes. Balanced at the mean, with the trunks kept apart by their spacing
+# rule and no clock round after routing, the tiles came 55 ps before the
+# mean at both corners on the sign-off's extraction: the register tree came
+# 86 ps slower than on the global routes, the trunks only 18 ps. The
+# tiles' best skews on that layout lay 37 to 53 ps later than built. Aimed
+# 40 ps after the mean, they ended 47 ps after it on these routes, and the
+# hold repair here padded their incoming paths with 4,200 cells that the
+# trim stage took out again.
 proc stitch_offsets {tile_tree} {
   set offsets {}
   foreach corner {SS FF} {
@@ -422,9 +471,10 @@ proc stitch_offsets {tile_tree} {
   dict map {tile pair} $offsets { expr {([lindex $pair 0] + [lindex $pair 1]) / 2} }
 }
 set trim_ps 5.0
+set stitch_aim 25.0
 for {set round 0} {$round < 16} {incr round} {
-  set excess [tcl::mathfunc::max {*}[dict values [stitch_offsets $tile_tree]]]
-  puts [format "cts: register mean %.1f ps at SS, latest stitch registers %+.1f ps from it over SS and FF" \
+  set excess [expr {[tcl::mathfunc::max {*}[dict values [stitch_offsets $tile_tree]]] - $stitch_aim}]
+  puts [format "cts: register mean %.1f ps at SS, latest stitch registers %+.1f ps from the aim over SS and FF" \
     [register_mean SS] $excess]
   if {$excess < 0} break
   insert_buffer -net [$register_root getName] -buffer_cell BUFx12f_ASAP7_75t_SL -location $root_at \
@@ -432,15 +482,15 @@ for {set round 0} {$round < 16} {incr round} {
   detailed_placement
   clock_wires
 }
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
   set added 0
   dict for {tile offset} [stitch_offsets $tile_tree] {
-    set early [expr {-$offset}]
+    set early [expr {$stitch_aim - $offset}]
     if {$early < $trim_ps} continue
     set pin_box [[[$block findInst $tile] findITerm clk] getBBox]
     insert_buffer -load_pins [get_pins $tile/clk] -buffer_cell BUFx6f_ASAP7_75t_SL -buffer_name tile_delay \
       -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 2.0}]]
-    puts [format "cts: %s stitch registers %.1f ps before the mean, one buffer added" $tile $early]
+    puts [format "cts: %s stitch registers %.1f ps before the aim, one buffer added" $tile $early]
     incr added
   }
   if {!$added} break
@@ -474,6 +524,8 @@ estimate_parasitics -placement
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew_before_repair.txt
+report_macro_clocks $block {SS FF}
+report_macro_hold $block "after the tree, on placement estimates, before hold repair"
 
 # Repair setup at both corners
 # Hold is repaired on the global routes, since hold cells added on these
