@@ -274,21 +274,20 @@ foreach net [$block getNets] {
 }
 top_net_layers $trunk_nets M6-M7
 
-# Keep other wires off the trunks' neighbouring tracks
-# The trunks run on M6 just above the band, beside the band's own signal
-# wires. On release 2.0's layout the wire from the last stage of the second
-# pair's trunk to its split carried 18 fF of coupling to the band's signal
-# nets, 29 fF in all against 16 fF on the same length of the last pair's, and
-# took 32 ps at SS and 31 ps at FF against 14 ps on the last pair's. A wire's
-# delay hardly changes between the corners, while the buffers that balance
-# the trunks do, so the second pair's tiles came 9 ps early at SS and 1.4 ps
-# late at FF against their mirror tiles, the two corners at which their
-# incoming stitch paths are judged. Four times the layers' spacing keeps
-# other wires off the tracks beside every trunk wire.
-create_ndr -name trunk_spacing -spacing {M6:M7 *4}
-foreach net $trunk_nets {
-  assign_ndr -ndr trunk_spacing -net $net
-}
+# The trunk wires keep the default rule
+# On release 2.0's layout the wire from the last stage of the second pair's
+# trunk to its split, on the way back from its turn, carried 18 fF of
+# coupling to the band's signal nets (29 fF in all, against 16 fF on the
+# same length of the last pair's trunk; no other trunk wire over 5.5 fF),
+# which the global routes of the balance below do not see. Four times the
+# layers' spacing on every trunk wire (top-route-75, -78, -79) or on the
+# turning pairs' last wires (top-route-81) took that coupling out, but
+# without the clock round after routing the tiles then came 50 to 57 ps
+# before the registers' mean at both corners, and aimed later on the global
+# routes, the hold repair there padded their incoming paths with thousands
+# of cells that the trim rounds took out again, and the incoming bits still
+# missed by up to 7 ps (record Release 2.1). The clock round therefore stays.
+
 
 # Put a strong buffer beside each clock multiplexer
 # The roots that the tree builder places for the multiplexers stand up to
@@ -360,10 +359,11 @@ proc behind_gate {net} {
 # adds 42 ps at SS (22 ps at FF): hung on the same buffer, the macros' clocks
 # came 45 to 77 ps after the mean at SS, hold cells on their inputs rose from
 # 2.8% to 5.7% of the cell area and the fail log's read path missed setup by
-# 83 ps. So each gate's buffer is fed from the ungated net inside the tree,
-# within 120 um, whose own arrival at SS, with the buffer, the gate and the
-# wire to it, puts the macro's clock nearest 5 ps after the registers' mean
-# at SS. Hung on a
+# 83 ps. So each gate's buffer is fed from an ungated net inside the tree,
+# within 150 um, whose own arrival at SS, with the buffer, the gate and the
+# wire to it, puts the macro's clock at most 5 ps after the registers' mean
+# at SS, and nearest it. The tree's levels near the macros lie 60 to 80 ps
+# apart, so a macro's clock can come some 30 ps before that aim. Hung on a
 # leaf itself, 107 um away, the fail log's clock pin once saw a 95 ps edge,
 # so the gate has its own buffer. The gate stands 1 um from the macro's edge
 # at the height of its clock pin, and the buffer 1 um beyond the gate.
@@ -374,7 +374,7 @@ source [file dirname [info script]]/clock_arrivals.tcl
 set macro_aim [expr {[register_mean SS] + 5.0}]
 set behind_ps 60.0
 set wire_ps_per_um 0.15
-set reach_um 120.0
+set reach_um 150.0
 set tree_nets {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]] || ![string match clk* [$inst getName]]} continue
@@ -403,13 +403,17 @@ foreach {macro gate} $sram_gates {
   set gate_box [$gate getBBox]
   set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
   set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
+  # Early is cheaper than late: a late macro clock costs hold cells on the
+  # macro's inputs and time on its read path, an early one only the setup
+  # of its short input paths. So the latest net that is not late wins, and
+  # a late one only where none is early.
   set best ""
   foreach entry $tree_nets {
     lassign $entry net x y arrival
     set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
     if {$distance > $reach_um} continue
     set expected [expr {$arrival + $behind_ps + $wire_ps_per_um * $distance}]
-    set miss [expr {abs($expected - $macro_aim)}]
+    set miss [expr {$expected <= $macro_aim ? $macro_aim - $expected : 1000.0 + $expected - $macro_aim}]
     if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss $distance $expected] }
   }
   if {$best eq ""} { error "cts: no ungated tree net within $reach_um um of [$gate getName]" }
@@ -451,15 +455,11 @@ set root_at [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMi
 # The trunks' wires keep their delay at FF while the cells speed up, so a
 # tile balanced at SS alone came 10 to 25 ps late at FF, which the stitch
 # inputs' hold pays for. The offset balanced is the average of SS and FF.
-# The stitch registers are aimed 25 ps after the registers' mean on these
-# routes. Balanced at the mean, with the trunks kept apart by their spacing
-# rule and no clock round after routing, the tiles came 55 ps before the
-# mean at both corners on the sign-off's extraction: the register tree came
-# 86 ps slower than on the global routes, the trunks only 18 ps. The
-# tiles' best skews on that layout lay 37 to 53 ps later than built. Aimed
-# 40 ps after the mean, they ended 47 ps after it on these routes, and the
-# hold repair here padded their incoming paths with 4,200 cells that the
-# trim stage took out again.
+# The stitch registers are aimed at the registers' mean on these routes, and
+# the ECO stage's clock round sets the final skew on exact wires. Aimed 25 to
+# 40 ps after the mean without the round, the tiles came within 25 ps of the
+# mean as built, but the hold repair on these routes padded their incoming
+# paths with 6,200 to 7,500 cells (top-route-78, -79, -81).
 proc stitch_offsets {tile_tree} {
   set offsets {}
   foreach corner {SS FF} {
@@ -471,7 +471,7 @@ proc stitch_offsets {tile_tree} {
   dict map {tile pair} $offsets { expr {([lindex $pair 0] + [lindex $pair 1]) / 2} }
 }
 set trim_ps 5.0
-set stitch_aim 25.0
+set stitch_aim 0.0
 for {set round 0} {$round < 16} {incr round} {
   set excess [expr {[tcl::mathfunc::max {*}[dict values [stitch_offsets $tile_tree]]] - $stitch_aim}]
   puts [format "cts: register mean %.1f ps at SS, latest stitch registers %+.1f ps from the aim over SS and FF" \
