@@ -97,7 +97,7 @@ $(TOP_STAMPS)/route: $(TOP_CTS) FORCE
 
 $(TOP_STAMPS)/eco: $(TOP_ROUTE) FORCE
 	@$(STAMP) $@ $(TOP_ROUTE) $(TOP_TILE_VIEWS) $(TOP_TILE_PORTS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/eco.tcl \
-	  flow/top/extract.tcl flow/top/clock_arrivals.tcl flow/top/eco_common.tcl flow/top/eco_trim.tcl \
+	  flow/top/extract.tcl flow/top/eco_clock.tcl flow/top/clock_arrivals.tcl flow/top/eco_common.tcl flow/top/eco_trim.tcl \
 	  tools/eco_hooks.tcl tools/top.mk \
 	  tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
 
@@ -145,7 +145,10 @@ $(TOP_ROUTE): $(TOP_STAMPS)/route
 
 # Repair on the extracted routes, setup at SS and then hold at FF
 $(TOP_ECO): $(TOP_STAMPS)/eco
-	$(call top_layout,flow/top/eco.tcl,6_eco_setup,STAGE_IN=$(TOP_ROUTE) TOP_CORNERS=SS ECO_STEP=setup)
+	$(call top_extract,route)
+	$(call top_layout,flow/top/eco_clock.tcl,6_eco_clock,STAGE_IN=$(TOP_ROUTE) STAGE_SPEF=$(TOP_BUILD)/route.spef \
+	  STAGE_OUT=$(TOP_BUILD)/eco_clock $(TOP_CORNER_ENV) EDIT_HOOKS=tools/eco_hooks.tcl)
+	$(call top_layout,flow/top/eco.tcl,6_eco_setup,STAGE_IN=$(TOP_BUILD)/eco_clock.odb TOP_CORNERS=SS ECO_STEP=setup)
 	$(call top_layout,flow/top/eco.tcl,6_eco_hold,STAGE_IN=$(TOP_BUILD)/eco_setup.odb TOP_CORNERS=FF ECO_STEP=hold)
 	$(call top_extract,eco_hold)
 	$(call top_layout,flow/top/eco_trim.tcl,6_eco_trim1,STAGE_IN=$(TOP_BUILD)/eco_hold.odb STAGE_SPEF=$(TOP_BUILD)/eco_hold.spef \
