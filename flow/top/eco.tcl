@@ -40,11 +40,14 @@ read_wires $::env(TOP_BUILD)/eco_start.spef
 # The setup step leaves the stitch nets alone, since what it sped up there the
 # hold step padded again, and more. It also keeps to buffers of BUFx4 and up:
 # its slew repair once strung BUFx2 cells on a 350 um wire from the relay of
-# tile 0 and left that path 295 ps short at SS.
+# tile 0 and left that path 295 ps short at SS. Nor does it take RVT buffers:
+# its slew repair strung six BUFx4 RVT cells, 64 to 76 ps each at SS, along
+# a 200 um net from the relay of tile 7, which left that path 154 ps short
+# (top-route-79), where the route stage's SLVT buffers took 33 ps a stage.
 set step $::env(ECO_STEP)
 if {$step eq "setup"} {
   set_dont_touch [stitch_nets]
-  set_dont_use [get_lib_cells {BUFx2_* BUFx3_*}]
+  set_dont_use [get_lib_cells {BUFx2_* BUFx3_* BUF*_ASAP7_75t_R}]
 }
 top_repair_routed 2 [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] $step
 if {$step eq "setup"} {
