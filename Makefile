@@ -106,20 +106,30 @@ include $(sort $(wildcard tools/*.mk))
 # Whole sign-off of both levels and the project's own checks
 # Each run is a target of its own. The top's runs follow the tile's, whose
 # report the top's levels check reads, and the project's checks read the
-# layouts that the sign-off extracted. The shift workload's runs judge only
-# its power and IR drop.
+# layouts that the sign-off extracted. The shift workload's runs, the bank-1
+# window of the peak workload and the plan's peak window judge only power
+# and IR drop; the top's peak-window run gives each tile its own power over
+# that window.
 # SIGNOFF_FLAGS passes options such as --record to the two whole runs.
-.PHONY: signoff signoff-tile signoff-tile-shift signoff-top signoff-top-shift signoff-checks
+.PHONY: signoff signoff-tile signoff-tile-shift signoff-tile-peak signoff-top signoff-top-shift signoff-top-bank1 \
+  signoff-top-peak signoff-checks
 SIGNOFF_FLAGS ?=
-signoff: signoff-tile signoff-tile-shift signoff-top signoff-top-shift signoff-checks
+signoff: signoff-tile signoff-tile-shift signoff-tile-peak signoff-top signoff-top-shift signoff-top-bank1 \
+  signoff-top-peak signoff-checks
 signoff-tile: tile
 	signoff run signoff/tile.toml $(SIGNOFF_FLAGS) --out build/so_tile
 signoff-tile-shift: tile signoff-tile
 	signoff run signoff/tile_shift.toml --only power,ir --out build/so_tile_shift
+signoff-tile-peak: tile signoff-tile
+	signoff run signoff/tile_peak.toml --only power,ir --out build/so_tile_peak
 signoff-top: top signoff-tile
 	signoff run signoff/top.toml $(SIGNOFF_FLAGS) --out build/so_top
 signoff-top-shift: top signoff-top
 	signoff run signoff/top_shift.toml --only power,ir --out build/so_top_shift
+signoff-top-bank1: top signoff-top
+	signoff run signoff/top_bank1.toml --only power,ir --out build/so_top_bank1
+signoff-top-peak: top signoff-top signoff-tile-peak
+	signoff run signoff/top_peak.toml --only power,ir --out build/so_top_peak
 signoff-checks: signoff-tile signoff-top
 	$(MAKE) -k project-checks
 
