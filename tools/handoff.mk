@@ -25,9 +25,9 @@ HANDOFF_SIGNOFF_TOP_SHIFT ?= build/so_top_shift
 HANDOFF_REPORT_CORNERS := SS FF
 
 # Runs whose IR drop reports are handed off, the same runs unless given
-# Release 2.0's top has no IR drop of its own sign-off, which cannot run
-# against the locked limits, and hands off that of the same command on a
-# copy of the limits without their two stale macro rows.
+# Release 2.0's top handed off the IR drop of the same command on a copy of
+# the limits, since its own sign-off could not run against the locked
+# limits; from release 2.1 the sign-off's own runs serve.
 HANDOFF_IR_TILE ?= $(HANDOFF_SIGNOFF_TILE)
 HANDOFF_IR_TILE_SHIFT ?= $(HANDOFF_SIGNOFF_TILE_SHIFT)
 HANDOFF_IR_TOP ?= $(HANDOFF_SIGNOFF_TOP)
