@@ -111,6 +111,10 @@ include $(sort $(wildcard tools/*.mk))
 # and IR drop; the top's peak-window run gives each tile its own power over
 # that window.
 # SIGNOFF_FLAGS passes options such as --record to the two whole runs.
+# The top's stamps hash the tile's views without making them, so the targets
+# of the sign-off run one after another even under -j: with -j3 the top's
+# stamps ran before the tile existed and failed.
+.NOTPARALLEL: signoff
 .PHONY: signoff signoff-tile signoff-tile-shift signoff-tile-peak signoff-top signoff-top-shift signoff-top-bank1 \
   signoff-top-peak signoff-checks
 SIGNOFF_FLAGS ?=
