@@ -232,3 +232,56 @@ The bench's BIST runs pass in the sign-off (``test=bist`` and the
 ``bist_fault`` run, which reaches the repair map's ``u_bank0_high`` and the
 fail log's ``u_bank1``), and ``make bench-extra`` finds a stuck bit in each
 of the other four macros at its logical word (``tb/README.rst``).
+
+Release 2.1: the SRAM macros' clock gates
+-----------------------------------------
+
+Release 2.1 changes the RTL after freeze once more, with the IR report as its
+reason. On release 2.0's layout the sign-off's own ``ir`` check, run against
+the corrected locked limits, reads 2.12% on VDD (13.4 mV at the fail log's
+bank 1) against the top's 2.0% share (``top-ir-9``), and the bank-1 window of
+the peak workload 2.11% (``top-ir-10``). Each macro's Liberty counts 1.345 pJ
+of clock-pin energy on every edge whether or not the macro is enabled, 3.77
+mW of each macro's 3.90 mW in those runs, while at most one bank of each
+memory is accessed in a cycle.
+
+- Each of the six macros takes its clock through a ``clock_gate`` of its own
+  in its wrapper, enabled by its bank enable (the signal on its ``ce_in``),
+  with ``scan_en`` as the test enable, as every other gate of the top. The
+  wrappers gain a ``scan_en`` input, which the top ties to its own port.
+- The bank-select flop, the registers that take the read data and the BIST
+  engines stay on the free clock. An idle macro holds its output word, so
+  the select still picks valid data (specification, section Memories).
+- No port, register or latency changes; the netlist gains six clock gates.
+
+The RTL checks on the gated RTL (``top-signoff-37``, ``--only
+lock,design,bench,mutants,coverage``, and the tile's whole run
+``tile-signoff-32``, whose bench harness holds the top's wrappers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Release 2.0
+     - Release 2.1 RTL
+   * - Top bench runs
+     - All pass
+     - 16 of 16
+     - 16 of 16
+   * - Mutants caught by the top's bench, all and control
+     - At least 85% and 70%
+     - 30 of 30, 19 of 20
+     - 30 of 30 (3 more proved equivalent), 19 of 20 (survivor 106, as
+       before)
+   * - Coverage of the top's bench, lines and branches
+     - 90%
+     - 99.84%, 99.55%
+     - 99.84%, 99.56%
+   * - Tile's whole run, bench harness with the gated wrappers
+     - SIGNOFF PASS
+     - ``tile-signoff-29``
+     - ``tile-signoff-32``: SIGNOFF PASS, 28 passed
+
+Equivalence of the routed netlist to the RTL, with the gates in place, is
+judged in the release's whole sign-off run (record *Release 2.1*).

@@ -35,15 +35,16 @@ top,bench_cycles,10990
 top,bench_peak_end_ns,5560.27
 top,bench_peak_start_ns,5469.6
 top,bench_tile_compare_gbps,358.5
-top,cell_area_um2,5866.29
+top,cell_area_um2,5946.37
 top,core_area_um2,129347
 top,die_area_um2,131038
 top,excepted_endpoints,404
 top,exceptions,21
-top,hold_slack_ns,0.0032
+top,hold_slack_ns,0.003513
 top,max_delays_ns,3.214
 top,period_ns,0.714
-top,setup_slack_ns,0.00218
-top,synth_cells,17766
-top,timed_endpoints,63985
-top,wire_length_um,714395
+top,power_mw,91.6152
+top,setup_slack_ns,0.001089
+top,synth_cells,17685
+top,timed_endpoints,64009
+top,wire_length_um,720468
