@@ -15,6 +15,9 @@ Release 2.0's area recovery, which builds both memories from 128-word macros
 in two banks and cuts the die to one macro row, was reviewed from its plan
 before its runs (cases M1 to M9; M7 to M9 are cases that held), and the Fix
 and Covered-by columns of cases M1 and M3 to M6 give what its layout came
+to. Release 2.1's plan, which gates each macro's clock, judges IR over a
+second window and takes the clock round out, was reviewed before its runs
+(cases R21 to R25); the Fix and Covered-by columns give what its runs came
 to. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are those of
 the top-level testbench, listed in its guide, *Top-level testbench*.
@@ -547,3 +550,65 @@ the top-level testbench, listed in its guide, *Top-level testbench*.
      - None
      - Checked, no fault.
      - ``make top-check``; placement and routing of the top
+   * - R21
+     - The clock-tree stage took every macro's clock pin off the tree and
+       hung it on a buffer of its own, so with gates in the RTL it would
+       clock each macro ungated again, the gates would drive nothing and the
+       routed netlist would differ from the RTL.
+     - Serious
+     - The stage takes each gate's clock input, not the macro's pin, off
+       the tree, hangs it on its own buffer fed from a net inside the tree,
+       stands the gate beside the macro's clock pin, reports the macros'
+       clocks and input hold again, and stops if a macro's pin is not
+       driven by its own gate (specification, section Clock structure).
+       Fed as in release 2.0, the gate's 42 ps put the macros' clocks 45 to
+       77 ps late and the fail log's read path 83 ps short
+       (``top-route-75``); the buffer's net is now chosen by its arrival.
+     - Equivalence of the routed netlist in the whole sign-off run
+       (``top-signoff-38``); the idle macros' clock power in its power
+       report; the stage's stop seen on a bypassed gate
+       (``tests/cases/macro_gates.rst``)
+   * - R22
+     - The gates' IR gain depends on the window: in the sign-off's window
+       the fail log's bank 1 is mostly idle, while events 128 to 255 of the
+       workload's third run write it in every cycle.
+     - Serious
+     - Static IR at peak is judged over the sign-off's window and over the
+       bank-1 window of the same workload (``signoff/top_bank1.toml``,
+       5,569.0 to 5,660.5 ns, checked against the bench by ``make
+       bank-window``), the worse being the figure; the M5 straps over each
+       macro's feed point are made in every case. Review in the runs: the
+       sign-off's window is the workload's whole run, not a 127-cycle
+       window, since no configuration names the bench's peak figures
+       (record *Release 2.1*, section 3).
+     - ``ir`` of ``top-signoff-38`` and of the bank-1 run
+       (``top-signoff-40``)
+   * - R23
+     - The trunks' branches are alike, and the clock round makes them
+       unalike; tiles 2 and 3 keep +3.0 and +2.2 ps.
+     - Serious
+     - Read stage by stage, the second pair's last trunk wire carried 18 fF
+       of coupling to the band's signals, which the balance on global routes
+       does not see. Without the clock round the tiles came 50 to 57 ps
+       before the registers' mean as built, with a spacing rule on the
+       trunks or without it, and the layouts without it missed timing in
+       three approaches (record *Release 2.1*, section 5). The round stays;
+       tile 2's worst incoming bit reaches +6.5 ps and tile 3's +14.8 ps
+       on the release candidate, under the +10 ps aim for tile 2 (listed).
+     - ``make stitch-windows`` on ``top-signoff-38``; sign-off slack
+   * - R24
+     - Single macros a bump apart span 532 um against the bay's 345.6 um
+       and leave no place for a read multiplexer between the banks.
+     - Minor
+     - The fallback stands with its spacing, to be used only if the first
+       two changes leave less than 0.1% of margin. The bank-1 window reads
+       1.96% on VDD on ``top-route-81``, 0.04% under the share: less than
+       that margin, and the fallback was not built in this release (listed).
+     - IR runs of the first two changes (``top-ir-12`` to ``-14``, and the
+       release's runs)
+   * - R25
+     - The plan paired 2.12% with 13.2 mV, which belongs to the run without
+       the tiles' power.
+     - Minor
+     - 2.12% and 13.4 mV throughout, from ``top-ir-9`` in the project.
+     - Document review

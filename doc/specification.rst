@@ -220,6 +220,49 @@ The March C- engines walk the whole 256-word memories through the wrappers,
 so a stuck bit in any macro is reported at its logical word, as in release
 1.2.
 
+Each macro takes its clock through a clock gate of its own in its wrapper
+(``u_bank0_gate`` and ``u_bank1_gate`` in the fail log, ``u_bank0_low_gate``
+to ``u_bank1_high_gate`` in the repair map), the project's ``clock_gate``
+wrapper of the kit's integrated clock gate. Its enable is the bank enable
+that drives the macro's ``ce_in``, and its test enable is ``scan_en``, as for
+every other gate of the top. The select flop, the registers that take the
+read data and the BIST engines stay on the free top clock. Since release
+2.1 a macro therefore sees a clock edge only in the cycles in which its bank
+is accessed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Each macro's clock
+   * - Functional (``test_mode`` and ``scan_en`` low)
+     - The core clock in each cycle in which its bank is enabled by a host
+       read or write, a fail-log write or a repair-map write, and no edge in
+       any other cycle. An idle macro holds its output word, so the select
+       flop, which points at the bank accessed last, still picks valid data.
+   * - Shift (``scan_en`` high)
+     - Every edge of the shift clock, whatever the bank enables, as in
+       release 2.0. The macros are no part of any chain, and ``ce_in`` follows
+       whatever the shifting flops hold, as before.
+   * - Capture (``test_mode`` high, ``scan_en`` low)
+     - The capture edge only if its bank enable is high in that cycle, as in
+       the functional mode.
+   * - BIST (a March C- run from either engine)
+     - Each edge at which the engine accesses its bank. An element enables one
+       bank in each cycle, so the other bank's macros stay still until the
+       walk crosses word 128.
+
+The enable reaches each gate through its latch, and the sign-off times it as
+a clock-gating check at the gate. The gated clock comes one gate delay after
+the free clock at the gate's input, which the clock-tree stage takes into
+account when it places the gate's own buffer (section Clock structure).
+
+Note that the macros' Liberty counts 1.345 pJ of clock-pin energy for every
+clock edge, about 3.8 mW at 1.4 GHz, whether or not ``ce_in`` is high. With
+the free clock on all six macros that was about 23 mW, though at most one
+bank of each memory is accessed in a cycle; the gates leave it to the
+accessed bank.
+
 Note that the select must not be loaded beside the address register. There
 it takes the next address's bit 7 at the edge at which the macros sample the
 current address, and a fault-free March C- read element fails at word 127
@@ -323,6 +366,21 @@ delay cells that the balance would otherwise put at that root, and brings the
 tiles about 5 ps nearer the registers at FF. In release 2.0 the loop runs
 west under the macro row, since the macros block M4.
 
+The SRAM macros' clocks do not come from the tree builder. The clock-tree
+stage takes each macro's clock gate (section Memories) off the clock before
+the tree is built, since the builder would otherwise put the macros on a tree
+of their own, well before the registers. Once the register tree stands,
+each gate stands 1 um from its macro's edge at the height of the macro's
+clock pin, and its clock input hangs on a buffer of its own, fed from an
+ungated net inside the register tree (one whose loads are all tree buffers)
+within 150 um. The net is chosen so that the macro's clock comes at most 5
+ps after the registers' mean arrival at SS and as near it as the tree's
+levels allow: the macros' inputs need 50 ps of hold and their read data 218
+ps to the next cycle's registers, and the gate adds about 42 ps at SS and 22
+ps at FF. The stage reports each macro's clock against the registers' mean
+and the hold of its inputs before repair, and stops unless every macro's
+clock pin is driven by its own gate (``tests/cases/macro_gates.rst``).
+
 Trunks
 ~~~~~~
 
@@ -352,6 +410,26 @@ reference register are laid again in the new bay, and the clock round aims
 every tile again. The stitch timing reference still follows the mean clock
 arrival of the top's registers, so the port budgets stay as they are, and the
 latencies in this section are measured again on the new layout.
+
+Read segment by segment on release 2.0's layout, the trunks differ in one
+place. Outside the bay every trunk's stage cells stand in the band's top
+row, so the trunks run on the tracks just above the band, beside the band's
+own signal wires. The wire from the last stage of the second pair's trunk
+to its split, on the way back from the turn, carried 18 fF of coupling to
+those signals (29 fF in all, against 16 fF on the same length of the last
+pair's trunk, and no other trunk wire over 5.5 fF), and took 32 ps at SS
+and 31 ps at FF, against 14 ps on the last pair's. The balance on global
+routes does not see that coupling, and the clock round after routing made
+up for it with different buffers, so the second pair's tiles came 9 ps
+early at SS and 1.4 ps late at FF against their mirror tiles. A spacing
+rule of four times the layers' spacing on the trunk wires takes the
+coupling out, but the release keeps the default rule and the clock round:
+without the round the tiles came 50 to 57 ps before the registers' mean as
+built, with or without the rule, since the register tree comes about 80 ps
+slower on the sign-off's extraction than on the global routes, and aiming
+them later on the global routes made the hold repair there pad the incoming
+paths with cells that the trim rounds took out again. Those layouts missed
+timing on the incoming stitch bits and elsewhere (record *Release 2.1*).
 
 Stitch window budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -1052,16 +1130,104 @@ not read. On the release layout, the same layout as the last row with each
 tile counted at the 3.84 mW of its own run (``top-route-74``, ``top-ir-7``),
 the block draws 113.6 mW in the peak workload, 71.4 mW of it in the six
 SRAM macros, and drops 2.12% on VDD (13.4 mV at the fail log's bank 1, 41 um
-from its VDD bump) and 1.90% on VSS. VDD stays 0.12% over the top's 2.0%
-share, which is open. The shift workload's figures are in the record *Top
+from its VDD bump) and 1.90% on VSS. VDD stayed 0.12% over the top's 2.0%
+share in release 2.0. The shift workload's figures are in the record *Top
 sign-off*.
 
-The sign-off's own ``power`` and ``ir`` checks cannot run against the locked
-top limits. These still give 8 mW to ``fakeram_256x128`` and
-``fakeram_256x64``, which release 2.0 no longer holds, and the sign-off
-refuses a macro power for a macro that is not in the layout. The runs above
-therefore used a scratch copy of the limits without those two rows, and both
-checks are entered as open items with that reason.
+In release 2.1 the corrected locked limits name only the 128-word macro,
+and the sign-off's own checks run. On release 2.0's layout they read 2.12%
+on VDD (13.4 mV at the fail log's bank 1) and 1.90% on VSS (``top-ir-9``).
+Along the steepest path from the nearest VDD bump to that macro's feed point
+(``make ir-layers``) 3.0 mV lay in the bump pad and M9, 3.5 mV in the vias to
+M8 and in M8, 3.6 mV between M8 and M5 and 3.3 mV in the vias down to M4 and
+the macro's rails; over the macro the M8 read 9.5 mV on average. So the
+macros' clocks are gated (section Memories), which takes about 3.8 mW off
+each idle macro, and the M5 straps over each macro put a pair over the
+middle column where the analysis feeds the macro's 28 rails, with two more
+pairs 0.48 and 0.60 um to either side (``flow/top/pdn.tcl``).
+
+Static IR at peak is judged over two windows of the workload, and the worse
+is the figure: the sign-off's own window, which is the workload's whole run,
+and the bank-1 window (``signoff/top_bank1.toml``, 5,569.0 to 5,660.5 ns),
+in which the fail log writes events 128 to 255 of the third run to its bank
+1, one in every cycle, so that its worst macro is clocked and written
+throughout. ``make bank-window`` checks that window against the bench. It is
+run again if the fail-count width changes. On the release layout
+(``top-route-84``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Power
+     - VDD
+     - VSS
+     - Run
+   * - The workload's whole run
+     - 91.62 mW
+     - 1.51%
+     - 1.48%
+     - ``top-signoff-38``
+   * - Bank 1 of the fail log written in every cycle
+     - 118.4 mW
+     - 1.96%, 12.3 mV at the fail log's bank 1
+     - 1.45%
+     - ``top-signoff-40``
+   * - Shift workload
+     - 86.22 mW
+     - 1.40%
+     - 1.27%
+     - ``top-signoff-39``
+   * - The plan's 90.7 ns peak window, tiles at 21.03 mW
+     - 255.5 mW
+     - 1.66%
+     - 1.80%
+     - ``top-signoff-41``
+
+The figure is 1.96% on VDD, within the top's 2.0% share, but 0.06% over the
+1.9% aim that keeps 0.1% of margin. The plan's fallback, single macros one
+VDD bump pitch (100 um) apart across a bay of about 532 um with no place for
+a read multiplexer between the banks, was not built (open).
+
+Note that the sign-off's window is not the plan's peak window. The plan's
+peak workload is the first 2^W - 1 cycles after a count clear with every
+compare failing, whose start and end the bench prints, but no configuration
+of either level names them, so every release's whole runs averaged power
+over the workload's whole 7,846.9 ns. Over the plan's window the tile draws
+21.03 mW against 3.84 mW, and drops 0.77% on VDD and 1.11% on VSS against
+its 0.4% share (``tile-signoff-35``, open); the top stays within its share
+there with each tile at that power. The tile's grid is the next release's.
+
+Release 2.1's review of its plan (document *Design review*, cases R21 to
+R25) is carried here with its covering runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Carried by
+     - Covered by
+   * - R21, the clock-tree stage bypassing the macro gates
+     - Section Clock structure: each gate's clock input hangs on its own
+       buffer, the gate beside the macro's pin, and the stage stops unless
+       every macro's pin is driven by its own gate
+     - Equivalence in ``top-signoff-38`` (3,012 macro inputs and 6,888
+       registers' clocks proved); the macros' clock-pin power 0.69 mW in its
+       power report; ``tests/cases/macro_gates.rst``
+   * - R22, the IR gain depending on the window
+     - This section: the bank-1 window, the worse of the two windows, the
+       straps made in every case
+     - ``top-signoff-38`` and ``top-signoff-40``; ``make bank-window``
+   * - R23, the clock round making the branches unalike
+     - Section Trunks: the segment that differs, and why the round stays
+     - ``make stitch-windows`` on ``top-signoff-38``: tile 2 +6.5 ps, tile 3
+       +14.8 ps, the others +22.0 ps and more (open for tile 2)
+   * - R24, single macros a bump apart
+     - This section: the fallback and its cost, not built
+     - ``top-signoff-40`` (1.96%)
+   * - R25, mixed figures
+     - 2.12% with 13.4 mV throughout
+     - ``top-ir-9``
 
 Test
 ----
