@@ -190,28 +190,36 @@ power of its Liberty view, about 11.9 mW in all.
 
    * - Level
      - Share
-     - Release 1.2, peak workload
-     - Release 1.2, shift workload
      - Release 2.0, peak workload
-     - Release 2.0, shift workload
+     - Release 2.1, peak workload (worse window)
+     - Release 2.1, shift workload
    * - Tile
      - 0.4%
-     - 0.25% (``tile-signoff-27``)
-     - 0.20% (``tile-signoff-28``)
      - 0.25% (``tile-signoff-29``)
-     - 0.20% (``tile-signoff-30``)
+     - 0.25% (``tile-signoff-33``)
+     - 0.20% (``tile-signoff-34``)
    * - Top
      - 2.0%
-     - 1.40% (``top-signoff-33``)
-     - 0.99% (``top-signoff-34``)
-     - 2.12% on VDD, over the share, and 1.90% on VSS (``top-ir-7``)
-     - 1.49% on VDD and 1.32% on VSS (``top-ir-8``)
+     - 2.12% on VDD, over the share (``top-ir-9``)
+     - 1.96% on VDD, 1.45% on VSS, the bank-1 window (``top-signoff-40``);
+       1.51% and 1.48% over the workload's whole run (``top-signoff-38``)
+     - 1.40% on VDD, 1.27% on VSS (``top-signoff-39``)
    * - Both
      - 2.4%
-     - 1.65%
-     - 1.19%
      - Not judged by the sign-off
-     - Not judged by the sign-off
+     - 2.21%
+     - 1.60%
+
+Release 2.1 gates each SRAM macro's clock with its bank enable and is judged
+by the sign-off's own ``power`` and ``ir`` checks against the corrected
+locked limits, over the workload's whole run and over a second window in
+which the fail log writes its bank 1 in every cycle; the worse is the
+figure. Note that these runs, like those of every release, count the
+workload's whole run, not the plan's 90.7 ns peak window. Over that window
+the tile draws 21.03 mW and drops 0.77% on VDD and 1.11% on VSS, over its
+0.4% share (``tile-signoff-35``, open), and the top, with each tile at that
+power, drops 1.66% and 1.80% (``top-signoff-41``). Budget the tile's drop at
+1.11% until a release closes it.
 
 The top's figures of release 2.0 were read on the release layout of
 ``top-route-74`` by the sign-off command, in a copy of the project whose
@@ -234,24 +242,32 @@ ideal supply, so the split gives the whole limit to the block and leaves
 nothing for the chip. Your grid must hold every bump of the map at the supply
 voltage. Any drop in the package, the bumps or the chip's own mesh above them
 is outside this split and must be budgeted by the chip. The block draws the
-power below at SS. In releases 1.2 and 2.0 each tile counts with 3.84 mW,
+power below at SS. In releases 1.2 to 2.1 each tile counts with 3.84 mW,
 the power of its own run.
 
 .. list-table::
    :header-rows: 1
 
    * - Workload
-     - Release 1.1
      - Release 1.2
      - Release 2.0
-   * - Peak
-     - 66.22 mW (``top-signoff-31``)
+     - Release 2.1
+   * - Peak, the workload's whole run
      - 65.12 mW (``top-signoff-33``)
-     - 113.6 mW (``top-ir-7``)
+     - 113.6 mW (``top-ir-9``)
+     - 91.62 mW (``top-signoff-38``)
+   * - Peak, bank-1 window
+     -
+     - 137.1 mW (``top-ir-10``)
+     - 118.4 mW (``top-signoff-40``)
+   * - Peak, the plan's 90.7 ns window, tiles at 21.03 mW each
+     -
+     - 274.5 mW (``top-ir-11``)
+     - 255.5 mW (``top-signoff-41``)
    * - Shift
-     - 53.78 mW (``top-signoff-32``)
      - 52.81 mW (``top-signoff-34``)
      - 86.55 mW (``top-ir-8``)
+     - 86.22 mW (``top-signoff-39``)
 
 In the step run ``top-ir-6``, which left out the tiles' power, the six SRAM
 macros of release 2.0 took 71.38 mW of the peak workload.
@@ -723,11 +739,65 @@ release 1.1 (``top-route-59``, commit ``bbd0237``), and ``top-signoff-22``
 and ``checks-7`` those of release 1.0 (``top-route-55``, commit
 ``1bfed52``).
 
+Sign-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels of release 2.1 are signed off, from one ``make signoff`` run on
+a clean checkout of commit ``7f4f7a9`` (record *Release 2.1*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tile
+     - Top
+   * - Layout
+     - ``tile-route-20``, its final DEF byte for byte release 2.0's
+     - ``top-route-84``
+   * - Verdict
+     - SIGNOFF PASS, 26 checks passed (``tile-signoff-33``)
+     - SIGNOFF PASS, 28 checks passed (``top-signoff-38``)
+   * - Setup, worst of all modes and corners
+     - +26.4 ps
+     - +1.1 ps at SS in ``func`` (the fail-log writer); +66.1 ps at TT and
+       +88.3 ps at FF; +642.3 ps in ``shift`` and +205.7 ps in ``capture``
+   * - Hold, worst of all modes and corners
+     - +6.1 ps
+     - +3.5 ps at FF (``func``, ``shift`` and ``capture``)
+   * - Power and IR drop, the workload's whole run
+     - 3.84 mW, 0.25% (``tile-signoff-33``)
+     - 91.62 mW, 1.51% on VDD and 1.48% on VSS
+   * - IR drop, bank-1 window
+     -
+     - 118.4 mW, 1.96% on VDD and 1.45% on VSS (``top-signoff-40``)
+   * - Power and IR drop, shift workload
+     - 2.69 mW, 0.20% (``tile-signoff-34``)
+     - 86.22 mW, 1.40% on VDD and 1.27% on VSS (``top-signoff-39``)
+   * - Power and IR drop, the plan's 90.7 ns peak window
+     - 21.03 mW, 0.77% on VDD and 1.11% on VSS, over the 0.4% share
+       (``tile-signoff-35``, open)
+     - 255.5 mW with each tile at 21.03 mW, 1.66% and 1.80%
+       (``top-signoff-41``)
+   * - Worst stitch bit of each tile, setup at SS
+     -
+     - incoming +6.5 ps (tile 2, under the +10 ps aim), +14.8 ps (tile 3),
+       +22.0 to +28.5 ps; outgoing +81.3 ps and up
+   * - Mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20 (mutant 106 survives)
+   * - Coverage, lines and branches
+     - 100%, 99.35%
+     - 99.84%, 99.56%
+
+The DRC deck ran on 283 of the die's 1,413 windows. Each SRAM macro now sees
+a clock edge only in the cycles in which its bank is accessed (and every
+shift edge); see the specification, section Memories.
+
 Sign-off of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile of release 2.0 is signed off and its top is not. The table gives
-the whole sign-off runs of both levels.
+The tile of release 2.0 is signed off and its top is not; release 2.1 above
+supersedes it. The table gives the whole sign-off runs of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -890,6 +960,25 @@ Timing and area
        so the sign-off's power and IR checks cannot run. VDD's worst point
        is the fail log's bank 1, 41 um from its VDD bump (see `IR drop`_).
      - ``top-signoff-35``, ``top-ir-7``
+   * - Tile IR drop over the plan's peak window, release 2.1
+     - 0.77% on VDD and 1.11% on VSS against the tile's 0.4% share, at
+       21.03 mW
+     - Every release's sign-off counts the workload's whole run, since no
+       configuration named the bench's peak figures; the tile's grid was
+       sized on that average. The tile's layout is held in release 2.1.
+     - ``tile-signoff-35``
+   * - Top IR drop, bank-1 window, release 2.1
+     - 1.96% on VDD, within the 2.0% share, 0.06% over the 1.9% aim
+     - The fail log's bank 1 is clocked and written in every cycle of that
+       window, and most of its drop lies between the bumps and the mesh above
+       it. The single-macro fallback was not built.
+     - ``top-signoff-40``
+   * - Top setup, incoming stitch bits of tile 2, release 2.1
+     - +6.5 ps, under the aim of +10 ps (tile 3 +14.8 ps)
+     - The second pair's last trunk wire carries coupling that the balance
+       on global routes does not see, and the clock round makes up for it
+       with different buffers; layouts without the round missed timing.
+     - ``top-signoff-38``, ``make stitch-windows``
    * - Flat timing across both levels, ``func``
      - -73.3 ps setup at SS and -1.1 ps hold at FF, the incoming stitch
        paths; on release 1.1's layouts -12.7 ps and -1.0 ps; met on release
