@@ -13,8 +13,8 @@ HANDOFF_EXTRACTED := TT FF
 HANDOFF_RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Runs the views and reports come from, as named in runs/runs.csv
-HANDOFF_RUNS ?= tile=tile-route-19 top=top-route-74 tile-peak=tile-signoff-29 tile-shift=tile-signoff-30 \
-  top-peak=top-signoff-35 top-shift=top-signoff-36
+HANDOFF_RUNS ?= tile=tile-route-20 top=top-route-84 tile-peak=tile-signoff-33 tile-shift=tile-signoff-34 \
+  top-peak=top-signoff-38 top-shift=top-signoff-39
 
 # Sign-off runs whose reports are handed off, the --out folders of the
 # Makefile's signoff targets
