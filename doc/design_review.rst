@@ -581,8 +581,8 @@ the top-level testbench, listed in its guide, *Top-level testbench*.
        sign-off's window is the workload's whole run, not a 127-cycle
        window, since no configuration names the bench's peak figures
        (record *Release 2.1*, section 3).
-     - ``ir`` of ``top-signoff-38`` and of the bank-1 run
-       (``top-signoff-40``)
+     - ``ir`` of ``top-signoff-38`` (1.51% VDD) and of the bank-1 run
+       (``top-signoff-40``, 1.96% VDD)
    * - R23
      - The trunks' branches are alike, and the clock round makes them
        unalike; tiles 2 and 3 keep +3.0 and +2.2 ps.
@@ -594,7 +594,7 @@ the top-level testbench, listed in its guide, *Top-level testbench*.
        trunks or without it, and the layouts without it missed timing in
        three approaches (record *Release 2.1*, section 5). The round stays;
        tile 2's worst incoming bit reaches +6.5 ps and tile 3's +14.8 ps
-       on the release candidate, under the +10 ps aim for tile 2 (listed).
+       on the release layout, under the +10 ps aim for tile 2 (listed).
      - ``make stitch-windows`` on ``top-signoff-38``; sign-off slack
    * - R24
      - Single macros a bump apart span 532 um against the bay's 345.6 um
@@ -602,10 +602,10 @@ the top-level testbench, listed in its guide, *Top-level testbench*.
      - Minor
      - The fallback stands with its spacing, to be used only if the first
        two changes leave less than 0.1% of margin. The bank-1 window reads
-       1.96% on VDD on ``top-route-81``, 0.04% under the share: less than
+       1.96% on VDD on the release layout, 0.04% under the share: less than
        that margin, and the fallback was not built in this release (listed).
-     - IR runs of the first two changes (``top-ir-12`` to ``-14``, and the
-       release's runs)
+     - IR runs of the first two changes (``top-ir-12`` to ``-15``) and of
+       the release (``top-signoff-38`` to ``-41``)
    * - R25
      - The plan paired 2.12% with 13.2 mV, which belongs to the run without
        the tiles' power.

@@ -1,6 +1,37 @@
 Hand-off run
 ============
 
+Release 2.1 run
+---------------
+
+``make handoff`` ran at commit ``7f4f7a9`` in the clean checkout in which
+``make signoff`` had built both levels, after the top's whole run (record
+*Release 2.1*). Its defaults name release 2.1's runs: the tile of
+``tile-route-20``, the top of ``top-route-84``, the sign-off runs
+``tile-signoff-33`` and ``top-signoff-38`` and the shift workload's runs
+``tile-signoff-34`` and ``top-signoff-39``, whose IR drop reports it hands
+off, the top's now from its own sign-off. The later commits change
+documents, records and run names and two make lines, not the layouts or the
+views' sources. It ended ``HANDOFF PASS`` after 38 s of wall time and wrote
+1.1 GB.
+
+.. code-block:: text
+
+   PIN-ORDER PASS: doc/stitch_pins.csv
+   manifest: tile from run tile-route-19, commit 6f57415
+   manifest: top from run top-route-74, commit 6f57415
+   manifest: tile-peak from run tile-signoff-29, commit 6f57415
+   manifest: tile-shift from run tile-signoff-30, commit 6f57415
+   manifest: top-peak from run top-signoff-35, commit 6f57415
+   manifest: top-shift from run top-signoff-36, commit 6f57415
+   manifest: build/so_tile (PASS) judged the build/tile/8_final.def handed off
+   manifest: build/so_tile_shift (PARTIAL) judged the build/tile/8_final.def handed off
+   manifest: build/so_top (PASS) judged the build/top/final.def handed off
+   manifest: build/so_top_shift (PARTIAL) judged the build/top/final.def handed off
+   MANIFEST PASS: 61 files listed in build/handoff/manifest.csv
+   handoff: stitch_pins.csv: 4096 rows, each on its LEF pin
+   HANDOFF PASS: 29 views in build/handoff
+
 Release 2.0 run
 ---------------
 
