@@ -4,26 +4,31 @@ Hand-off run
 Release 2.1 run
 ---------------
 
-``make handoff`` ran at commit ``7f4f7a9`` in the clean checkout in which
-``make signoff`` had built both levels, after the top's whole run (record
-*Release 2.1*). Its defaults name release 2.1's runs: the tile of
-``tile-route-20``, the top of ``top-route-84``, the sign-off runs
-``tile-signoff-33`` and ``top-signoff-38`` and the shift workload's runs
-``tile-signoff-34`` and ``top-signoff-39``, whose IR drop reports it hands
-off, the top's now from its own sign-off. The later commits change
-documents, records and run names and two make lines, not the layouts or the
-views' sources. It ended ``HANDOFF PASS`` after 38 s of wall time and wrote
-1.1 GB.
+``make handoff`` ran in the clean checkout in which ``make signoff`` had
+built both levels from commit ``7f4f7a9`` (record *Release 2.1*), once the
+top's whole run had ended. A first run at ``7f4f7a9`` wrote the views but
+its manifest still named release 2.0's runs, and with those names set to
+release 2.1's the manifest found them missing from that commit's
+``runs/runs.csv`` (``MANIFEST FAIL: 6 problems``). The checkout was then
+brought to commit ``cb81a88``, whose later commits change documents, records,
+run names and three make lines (the hand-off's run names among them), not
+the layouts or any script of the flow or the checks, and ``make handoff``
+ran again without building anything. Its defaults name release 2.1's runs:
+the tile of ``tile-route-20``, the top of ``top-route-84``, the sign-off
+runs ``tile-signoff-33`` and ``top-signoff-38`` and the shift workload's
+runs ``tile-signoff-34`` and ``top-signoff-39``, whose IR drop reports it
+hands off, the top's now from its own sign-off. It ended ``HANDOFF PASS``
+after 16 s of wall time and wrote 1.1 GB.
 
 .. code-block:: text
 
    PIN-ORDER PASS: doc/stitch_pins.csv
-   manifest: tile from run tile-route-19, commit 6f57415
-   manifest: top from run top-route-74, commit 6f57415
-   manifest: tile-peak from run tile-signoff-29, commit 6f57415
-   manifest: tile-shift from run tile-signoff-30, commit 6f57415
-   manifest: top-peak from run top-signoff-35, commit 6f57415
-   manifest: top-shift from run top-signoff-36, commit 6f57415
+   manifest: tile from run tile-route-20, commit 7f4f7a9
+   manifest: top from run top-route-84, commit 7f4f7a9
+   manifest: tile-peak from run tile-signoff-33, commit 7f4f7a9
+   manifest: tile-shift from run tile-signoff-34, commit 7f4f7a9
+   manifest: top-peak from run top-signoff-38, commit 7f4f7a9
+   manifest: top-shift from run top-signoff-39, commit 7f4f7a9
    manifest: build/so_tile (PASS) judged the build/tile/8_final.def handed off
    manifest: build/so_tile_shift (PARTIAL) judged the build/tile/8_final.def handed off
    manifest: build/so_top (PASS) judged the build/top/final.def handed off
