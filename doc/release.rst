@@ -1,3 +1,134 @@
+Release 2.1
+===========
+
+Release 2.1 signs off release 2.0's macro row: the same outline (1,565.568 x
+83.700 um, 131,038 um2), ports, packets, latencies, bench and tile layout,
+with the top's power and IR drop judged by the sign-off command against the
+corrected locked limits. Its layouts are those that ``make signoff`` rebuilt
+from a clean checkout of commit ``7f4f7a9`` (record *Release 2.1*): the tile
+of ``tile-route-20``, whose final DEF is byte for byte release 2.0's, and the
+top of ``top-route-84``, equal to the candidate ``top-route-83`` but for the
+definition of an unused routing rule.
+
+What changed
+------------
+
+- Each of the six SRAM macros takes its clock through a clock gate of its
+  own in its wrapper, enabled by its bank enable, with ``scan_en`` as the
+  test enable (RTL change after freeze, ``196c3ae``, with the IR report as
+  its reason). An idle macro draws no clock power.
+- The clock-tree stage keeps the gates: each gate's clock input, not the
+  macro's pin, hangs on a buffer of its own from a net inside the register
+  tree chosen by its arrival, the gate stands beside the macro's clock pin,
+  and the stage stops if a macro's pin is not driven by its own gate.
+- The M5 straps over each macro put a pair over the middle column where the
+  IR analysis feeds the macro's rails, with two more pairs beside it.
+- The routed setup step keeps off RVT buffers.
+- Static IR at peak is judged over a second window of the workload, in
+  which the fail log writes its bank 1 in every cycle
+  (``signoff/top_bank1.toml``, checked by ``make bank-window``), and over
+  the plan's 90.7 ns peak window at both levels (``signoff/tile_peak.toml``,
+  ``signoff/top_peak.toml``).
+- ``make stitch-windows`` writes every clock stage of each tile, and ``make
+  ir-layers`` splits a static drop by layer.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tile
+     - Top
+   * - Verdict
+     - SIGNOFF PASS (``tile-signoff-33``)
+     - SIGNOFF PASS (``top-signoff-38``)
+   * - Die
+     - 186.624 x 46.656 um
+     - 1,565.568 x 83.700 um, 131,038 um2
+   * - Setup at 714 ps, worst of all modes and corners
+     - +26.4 ps
+     - +1.1 ps at SS (the fail-log writer)
+   * - Hold, worst of all modes and corners
+     - +6.1 ps
+     - +3.5 ps
+   * - Stitch bits, worst of each tile, setup at SS
+     -
+     - incoming +6.5 ps (tile 2), +14.8 ps (tile 3), +22.0 to +28.5 ps;
+       outgoing +81.3 ps and up
+   * - Power, the workload's whole run, at SS
+     - 3.84 mW
+     - 91.62 mW
+   * - Static IR drop, the workload's whole run
+     - 0.22% VDD, 0.25% VSS
+     - 1.51% VDD, 1.48% VSS
+   * - Static IR drop, bank-1 window
+     -
+     - 1.96% VDD, 1.45% VSS (``top-signoff-40``)
+   * - Static IR drop, shift workload
+     - 0.07% VDD, 0.20% VSS (``tile-signoff-34``)
+     - 1.40% VDD, 1.27% VSS (``top-signoff-39``)
+   * - Static IR drop, the plan's 90.7 ns peak window
+     - 0.77% VDD, 1.11% VSS, over the 0.4% share (``tile-signoff-35``)
+     - 1.66% VDD, 1.80% VSS (``top-signoff-41``)
+   * - The six macros' clock-pin power, whole run
+     -
+     - 0.69 mW (22.61 mW in release 2.0)
+   * - Hold buffers, share of cell area
+     - 1.25%
+     - 2.73%
+   * - SLVT share of instances
+     - 6.2%
+     - 27.0%
+   * - Mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 100%, 99.35%
+     - 99.84%, 99.56%
+
+The shares come from the project checks on these layouts (``checks-13``).
+The record *Release 2.1* holds the table of release 2.0 against 2.1.
+
+Listed misses
+-------------
+
+- Over the plan's 90.7 ns peak window (the first 127 cycles after a count
+  clear, with every compare failing) the tile draws 21.03 mW and drops
+  0.77% on VDD and 1.11% on VSS against its 0.4% share (open in
+  ``signoff/pending``). The sign-off's whole runs of every release count the
+  workload's whole run, since no configuration named the bench's peak
+  figures; the tile's layout is held in this release. The top passes its
+  share over that window with each tile at 21.03 mW.
+- The bank-1 window reads 1.96% on VDD, within the top's 2.0% share but over
+  the 1.9% aim that keeps 0.1% of margin; the plan's fallback, single macros
+  one VDD bump pitch apart, was not built.
+- Tile 2's worst incoming stitch bit is +6.5 ps, under the aim of +10 ps.
+  The clock round was taken out and three approaches without it missed
+  timing (record *Release 2.1*), so it stays; its worth and that of the
+  other ECO steps were not measured again on this layout.
+- The layout tool's own final timing reads -2.5 ps at SS on one path of the
+  fail-log writer, where the sign-off reads +1.1 ps; CI's step that holds
+  the flow's figures to zero is listed as open in ``signoff/pending``.
+- Mutant 106 survives the sign-off's mutant check, as before.
+- The two-block simulation runs in ``func`` only, as before.
+
+What was run and what was not
+-----------------------------
+
+Run: ``make -k -j3 signoff`` from a clean checkout of ``7f4f7a9``, whose
+top flow stopped at its first stamps under ``-j3``; the top's flow, whole
+run, shift, bank-1 and peak-window runs and ``make -k project-checks`` were
+then run in the same checkout as ``make signoff`` runs them. ``make
+bench-extra``, ``make bank-window``, ``make handoff`` and CI (record
+*Hand-off run*, ``runs/runs.csv``).
+
+Not run or not judged: the SRAM macros are typical-only views and black
+boxes to DRC and LVS; ASAP7 has no LVS deck; the DRC deck runs on 283 of the
+die's 1,413 windows; the kit has no antenna rules; the ECO steps' worth on
+the release layout.
+
 Release 2.0
 ===========
 
