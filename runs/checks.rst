@@ -1,6 +1,47 @@
 Project checks on the final layouts
 ===================================
 
+Release 2.1 layouts
+-------------------
+
+``make -k project-checks`` ran in the checkout of ``make signoff`` on commit
+``7f4f7a9`` (run ``checks-13``), after the whole sign-off runs
+``tile-signoff-33`` and ``top-signoff-38``, on the layouts that they exported
+(``tile-route-20`` and ``top-route-84``). All pass. They took 50 minutes,
+flat timing most of it, beside the top's shift, bank-1 and peak-window runs.
+
+.. code-block:: text
+
+   RESET-X PASS: no control output unknown in 64 cycles
+   RESET-X PASS: no control output unknown in 64 cycles
+   SHIFT-SIM PASS: 98 chains returned 64 bits each after their length
+   ROW-SKEW PASS: SS skew 26.1 ps across the row, within 120 ps
+   ROW-SKEW PASS: TT skew 13.4 ps across the row, within 120 ps
+   ROW-SKEW PASS: FF skew 16.1 ps across the row, within 120 ps
+   VT-SHARE PASS: SLVT at most 32% at every level (whole design 8.70%)
+   HOLD-AREA PASS: hold buffers under 7% of cell area at every level, which bounds each mode (func,shift,capture)
+   PROJECT-CHECKS PASS
+   FLAT-TIMING: func/SS setup worst slack      1.1 ps  u_fail_log_writer.pattern_cycle[122]$_DFF_P_/QN -> u_fail_log_writer.sram_data[46]$_DFF_P_/D
+   FLAT-TIMING: func/SS hold  worst slack      2.3 ps  stitch_rx_0[13] -> u_tile_0/u_group[0].u_compare.received[13]$_DFF_P_/D
+   FLAT-TIMING: func/TT setup worst slack     68.0 ps  stitch_rx_2[78] -> u_tile_2/u_group[2].u_compare.received[14]$_DFF_P_/D
+   FLAT-TIMING: func/TT hold  worst slack      1.8 ps  stitch_rx_5[5] -> u_tile_5/u_group[0].u_compare.received[5]$_DFF_P_/D
+   FLAT-TIMING: func/FF setup worst slack     89.1 ps  stitch_rx_0[133] -> u_tile_0/u_group[4].u_compare.received[5]$_DFF_P_/D
+   FLAT-TIMING: func/FF hold  worst slack      1.6 ps  stitch_rx_4[38] -> u_tile_4/u_group[1].u_compare.received[6]$_DFF_P_/D
+   FLAT-TIMING PASS: func/SS setup and hold met
+   FLAT-TIMING PASS: func/TT setup and hold met
+   FLAT-TIMING PASS: func/FF setup and hold met
+   FLAT-TIMING PASS: shift/SS setup and hold met
+   FLAT-TIMING PASS: shift/TT setup and hold met
+   FLAT-TIMING PASS: shift/FF setup and hold met
+   FLAT-TIMING PASS: capture/SS setup and hold met
+   FLAT-TIMING PASS: capture/TT setup and hold met
+   FLAT-TIMING PASS: capture/FF setup and hold met
+
+Hold cells take 2.73% of the top's cell area (2,113 cells) and 1.25% of the
+tile's (824 cells). SLVT cells are 26.96% of the top's instances, up from
+23.18%, since the routed setup step now sizes with LVT and SLVT buffers only,
+and 6.17% of the tile's. The 98 chains hold 614 to 689 flops.
+
 Release 2.0 layouts
 -------------------
 
