@@ -345,13 +345,13 @@ Release 2.0 against release 2.1, at SS:
      - +81.3 +82.1 +104.7 +106.2 +98.9 +99.2 +92.4 +95.8 ps
    * - Hold cells, share of the top's cell area
      - 2.80% (``checks-12``)
-     - HOLD_SHARE (``checks-13``)
+     - 2.73% (``checks-13``)
    * - SLVT share of the top's instances
      - 23.18%
-     - SLVT_SHARE
+     - 26.96% (the routed setup step now sizes with LVT and SLVT buffers)
    * - Row skew of the stitch registers, SS, TT and FF
      - 27.0, 14.7 and 17.9 ps
-     - ROW_SKEW
+     - 26.1, 13.4 and 16.1 ps
    * - Top cell area, wire
      - 5,866.3 um2, 714,395 um
      - 5,946.4 um2, 720,468 um
