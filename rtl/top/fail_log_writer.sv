@@ -6,6 +6,7 @@ module fail_log_writer
   input  logic                              rst,
   input  logic                              scan_en,
   input  logic                              clear,
+  input  logic                              discard,
   input  logic [1:0]                        slot,
   input  logic                              bist_active,
 
@@ -46,7 +47,7 @@ module fail_log_writer
     if (rst) begin
       mask <= '0;
     end else begin
-      mask <= evt_valid;
+      mask <= evt_valid & {TILES{!discard}};
     end
   end
 

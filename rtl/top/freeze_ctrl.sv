@@ -7,6 +7,7 @@ module freeze_ctrl
   input  logic [TILES-1:0] mismatch,
   input  logic             enable,
   input  logic             clear,
+  input  logic             discard,
   output logic             freeze
 );
 
@@ -14,7 +15,7 @@ module freeze_ctrl
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       freeze <= 1'b0;
-    end else if (enable && |mismatch) begin
+    end else if (enable && |mismatch && !discard) begin
       freeze <= 1'b1;
     end
   end

@@ -169,6 +169,7 @@ module ibist_top
   logic                              freeze_on_fail;
   logic [19:0]                       timeout;
   logic                              freeze_clear;
+  logic                              discard;
   logic                              run_arm;
   logic                              run_start;
   logic [TILES-1:0]                  run_abort;
@@ -659,6 +660,7 @@ module ibist_top
     .mismatch(relay_mismatch),
     .enable  (freeze_on_fail),
     .clear   (freeze_clear),
+    .discard (discard),
     .freeze  (freeze)
   );
 
@@ -784,6 +786,7 @@ module ibist_top
     .freeze        (freeze),
     .bist_busy     (map_bist_active | log_bist_active),
     .freeze_clear  (freeze_clear),
+    .discard       (discard),
     .bist_map_start(bist_map_start),
     .bist_log_start(bist_log_start),
     .marker_seen   (inner_marker_seen),
@@ -830,6 +833,7 @@ module ibist_top
     .rst        (core_reset),
     .scan_en    (scan_en),
     .clear      (freeze_clear),
+    .discard    (discard),
     .slot       (next_slot),
     .bist_active(log_bist_active),
     .evt_valid  (inner_evt_valid),

@@ -13,6 +13,7 @@ module run_sequencer
   input  logic             freeze,
   input  logic             bist_busy,
   output logic             freeze_clear,
+  output logic             discard,
   output logic             bist_map_start,
   output logic             bist_log_start,
 
@@ -60,11 +61,17 @@ module run_sequencer
   // Wait until the last recorded event of a frozen run has reached the fail log
   localparam logic [3:0] FREEZE_SETTLE = 4'd12;
 
+  // Events and mismatches of compares made before a tile saw an ABORT reach
+  // the center up to 14 cycles after it, and a new run's first mismatch comes
+  // 19 cycles after its ARM at the earliest, so both are discarded for 16.
+  localparam logic [4:0] DRAIN = 5'd16;
+
   logic             armed;
   logic             started;
   logic [3:0]       rx_hold;
   logic [3:0]       tx_hold;
   logic [3:0]       freeze_wait;
+  logic [4:0]       drain;
   logic [19:0]      timer;
   logic             timer_active;
   logic [TILES-1:0] abort_pending;
@@ -133,6 +140,18 @@ module run_sequencer
   end
 
   assign freeze_clear = accept_arm;
+  assign discard = (drain != 5'd0);
+
+  // Drain the tile paths after an abort or an arm
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain <= 5'd0;
+    end else if (accept_arm || accept_abort) begin
+      drain <= DRAIN;
+    end else if (discard) begin
+      drain <= drain - 5'd1;
+    end
+  end
 
   // Completion
   assign rx_settled = (rx_hold == 4'd0);
