@@ -13,25 +13,26 @@ HANDOFF_EXTRACTED := TT FF
 HANDOFF_RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Runs the views and reports come from, as named in runs/runs.csv
-HANDOFF_RUNS ?= tile=tile-route-20 top=top-route-84 tile-peak=tile-signoff-33 tile-shift=tile-signoff-34 \
-  top-peak=top-signoff-38 top-shift=top-signoff-39
+# A level's timing reports come from its whole run, and each IR report from
+# the run of its own window.
+HANDOFF_RUNS ?= tile=tile-route-20 top=top-route-84 \
+  tile-whole=tile-signoff-33 tile-peak=tile-signoff-35 tile-shift=tile-signoff-34 \
+  top-whole=top-signoff-38 top-peak=top-signoff-41 top-bank1=top-signoff-40 top-shift=top-signoff-39
 
 # Sign-off runs whose reports are handed off, the --out folders of the
-# Makefile's signoff targets
-HANDOFF_SIGNOFF_TILE ?= build/so_tile
-HANDOFF_SIGNOFF_TILE_SHIFT ?= build/so_tile_shift
-HANDOFF_SIGNOFF_TOP ?= build/so_top
-HANDOFF_SIGNOFF_TOP_SHIFT ?= build/so_top_shift
+# Makefile's signoff targets, by level and window
+HANDOFF_WINDOWS_tile := whole peak shift
+HANDOFF_WINDOWS_top := whole peak bank1 shift
+HANDOFF_SIGNOFF_tile_whole ?= build/so_tile
+HANDOFF_SIGNOFF_tile_peak ?= build/so_tile_peak
+HANDOFF_SIGNOFF_tile_shift ?= build/so_tile_shift
+HANDOFF_SIGNOFF_top_whole ?= build/so_top
+HANDOFF_SIGNOFF_top_peak ?= build/so_top_peak
+HANDOFF_SIGNOFF_top_bank1 ?= build/so_top_bank1
+HANDOFF_SIGNOFF_top_shift ?= build/so_top_shift
 HANDOFF_REPORT_CORNERS := SS FF
-
-# Runs whose IR drop reports are handed off, the same runs unless given
-# Release 2.0's top handed off the IR drop of the same command on a copy of
-# the limits, since its own sign-off could not run against the locked
-# limits; from release 2.1 the sign-off's own runs serve.
-HANDOFF_IR_TILE ?= $(HANDOFF_SIGNOFF_TILE)
-HANDOFF_IR_TILE_SHIFT ?= $(HANDOFF_SIGNOFF_TILE_SHIFT)
-HANDOFF_IR_TOP ?= $(HANDOFF_SIGNOFF_TOP)
-HANDOFF_IR_TOP_SHIFT ?= $(HANDOFF_SIGNOFF_TOP_SHIFT)
+HANDOFF_SIGNOFF = $(foreach level,tile top,$(foreach window,$(HANDOFF_WINDOWS_$(level)), \
+  $(level)-$(window)=$(HANDOFF_SIGNOFF_$(level)_$(window))))
 
 HANDOFF_TILE := ibist_tile.odb ibist_tile.def ibist_tile.gds ibist_tile.lef ibist_tile.v \
   $(foreach corner,$(HANDOFF_CORNERS),ibist_tile_$(corner).lib ibist_tile_$(corner).spef) \
@@ -43,7 +44,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(HANDOFF_TILE) $(HANDOFF_TOP))
 HANDOFF_REPORTS := $(foreach level,tile top, \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),$(foreach check,setup hold, \
     reports/$(level)/timing_$(mode)_$(corner)_$(check).rpt))) \
-  $(foreach load,peak shift,$(foreach net,VDD VSS,reports/$(level)/ir_$(load)_$(net).log)))
+  $(foreach window,$(HANDOFF_WINDOWS_$(level)),$(foreach net,VDD VSS,reports/$(level)/ir_$(window)_$(net).log)))
 
 .PHONY: handoff handoff-reports handoff-check pin-order pin-order-check
 
@@ -58,8 +59,7 @@ handoff: $(HANDOFF_VIEWS) handoff-reports
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) --out $(HANDOFF)/manifest.csv \
 	  --views "$(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_REPORTS)" --runs $(HANDOFF_RUNS) \
 	  --layout tile=$(TILE_FINAL:.odb=.def) top=$(TOP_FINAL) --extracted "$(HANDOFF_EXTRACTED)" \
-	  --signoff tile-peak=$(HANDOFF_SIGNOFF_TILE) tile-shift=$(HANDOFF_SIGNOFF_TILE_SHIFT) \
-	    top-peak=$(HANDOFF_SIGNOFF_TOP) top-shift=$(HANDOFF_SIGNOFF_TOP_SHIFT)
+	  --signoff $(HANDOFF_SIGNOFF)
 	$(MAKE) --no-print-directory handoff-check
 	@du -sh $(HANDOFF)
 
@@ -143,23 +143,21 @@ $(HANDOFF)/ibist_top_TT.lib $(HANDOFF)/ibist_top_FF.lib: $(HANDOFF)/ibist_top_%.
 	$(call handoff_top_view,$*)
 
 # Sign-off reports of one level
-# $(1) level, $(2) folder of the whole run, $(3) folder of the shift workload's run,
-# $(4) and $(5) folders of the IR drop of the peak and shift workloads
+# $(1) level
 define handoff_reports
 	@mkdir -p $(HANDOFF)/reports/$(1)
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_REPORT_CORNERS); do for check in setup hold; do \
-	  cp $(2)/timing/$$mode/$$corner/$$check.rpt $(HANDOFF)/reports/$(1)/timing_$${mode}_$${corner}_$$check.rpt; \
+	  cp $(HANDOFF_SIGNOFF_$(1)_whole)/timing/$$mode/$$corner/$$check.rpt \
+	    $(HANDOFF)/reports/$(1)/timing_$${mode}_$${corner}_$$check.rpt; \
 	done; done; done
-	for net in VDD VSS; do \
-	  cp $(4)/ir/$$net.log $(HANDOFF)/reports/$(1)/ir_peak_$$net.log; \
-	  cp $(5)/ir/$$net.log $(HANDOFF)/reports/$(1)/ir_shift_$$net.log; \
-	done
+	$(foreach window,$(HANDOFF_WINDOWS_$(1)),for net in VDD VSS; do \
+	  cp $(HANDOFF_SIGNOFF_$(1)_$(window))/ir/$$net.log $(HANDOFF)/reports/$(1)/ir_$(window)_$$net.log; done;)
 endef
 
 # The reports are copied as the sign-off left them, and never made from here.
 handoff-reports: | $(HANDOFF)
-	$(call handoff_reports,tile,$(HANDOFF_SIGNOFF_TILE),$(HANDOFF_SIGNOFF_TILE_SHIFT),$(HANDOFF_IR_TILE),$(HANDOFF_IR_TILE_SHIFT))
-	$(call handoff_reports,top,$(HANDOFF_SIGNOFF_TOP),$(HANDOFF_SIGNOFF_TOP_SHIFT),$(HANDOFF_IR_TOP),$(HANDOFF_IR_TOP_SHIFT))
+	$(call handoff_reports,tile)
+	$(call handoff_reports,top)
 
 # Stitch-edge pin order
 # The check reads the final DEF as it stands, for its die outline, and makes
