@@ -27,6 +27,10 @@ def pairs(values, what):
     return result
 
 
+WINDOWS = {"whole": "drop over the workload's whole run", "peak": "drop over the plan's 90.7 ns peak window",
+           "bank1": "drop over the fail log's bank-1 window", "shift": "drop over the shift workload"}
+
+
 def git(*args):
     run = subprocess.run(["git", *args], capture_output=True, text=True)
     if run.returncode != 0:
@@ -50,11 +54,11 @@ def describe(name):
         timing = re.match(r"timing_(\w+?)_(SS|TT|FF)_(setup|hold)\.rpt$", path.name)
         if timing:
             mode, corner, check = timing.groups()
-            return level, f"{check} report", corner, mode, f"{level}-peak"
-        power = re.match(r"ir_(peak|shift)_(\w+)\.log$", path.name)
+            return level, f"{check} report", corner, mode, f"{level}-whole"
+        power = re.match(r"ir_(whole|peak|bank1|shift)_(VDD|VSS)\.log$", path.name)
         if power:
-            load, net = power.groups()
-            return level, f"IR report {net}", "SS", "shift" if load == "shift" else "func", f"{level}-{load}"
+            window, net = power.groups()
+            return level, f"IR report {net}", "SS", "shift" if window == "shift" else "func", f"{level}-{window}"
         sys.exit(f"MANIFEST FAIL: unknown report {name}")
     if path.name == "stitch_pins.csv":
         return "top", "pin order", "", "", "top"
@@ -74,8 +78,8 @@ def main():
     parser.add_argument("--dir", required=True, type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--views", required=True, help="files of the hand-off, relative to --dir")
-    parser.add_argument("--runs", nargs="+", required=True, help="KEY=RUN, KEY being a level or LEVEL-peak|shift")
-    parser.add_argument("--signoff", nargs="+", required=True, help="LEVEL-peak|shift=FOLDER of a sign-off run")
+    parser.add_argument("--runs", nargs="+", required=True, help="KEY=RUN, KEY being a level or LEVEL-WINDOW")
+    parser.add_argument("--signoff", nargs="+", required=True, help="LEVEL-WINDOW=FOLDER of a sign-off run")
     parser.add_argument("--layout", nargs="+", required=True, help="LEVEL=DEF that the level's views come from")
     parser.add_argument("--extracted", default="", help="corners whose parasitics the hand-off extracted")
     parser.add_argument("--runs-table", default="runs/runs.csv", type=pathlib.Path)
@@ -135,6 +139,8 @@ def main():
                 problems.append(f"{source} has changes that are not committed")
         if key in verdicts:
             notes.append(f"sign-off {verdicts[key]}")
+        if view.startswith("IR report"):
+            notes.append(WINDOWS[key.split("-")[1]])
         if view == "parasitics" and corner in extracted:
             notes.append("extracted at hand-off with the kit's one RC set, so equal to SS")
         elif view == "parasitics":
