@@ -698,7 +698,10 @@ Commands
      - Starts every tile's outgoing side. Opens a run if none is open.
    * - 3
      - ``ABORT``
-     - Ends the open run at once. No map is built.
+     - Ends the open run at once. No map is built. Events and mismatches
+       that reach the center after the ``ABORT`` is accepted are dropped, so
+       ``LOG_COUNT``, the log and ``freeze`` are final once ``STATUS`` reads
+       idle, and a run armed right after it starts clean.
    * - 4
      - ``BIST_MAP``
      - Runs the March test of the repair-map SRAM
