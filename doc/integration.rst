@@ -381,9 +381,12 @@ is not checked.
        restart with ``shift_g0``. In ``func`` nothing else changes.
 
 The link takes no word until ``cfg_ready`` rises after a core reset. Each
-reset acts on its own domain alone, and both may be asserted together in any
-order. Hold both resets inactive while the chains shift and capture, since
-the crossing checks of the test modes assume it.
+reset acts on its own domain alone. In ``func`` you may assert either reset
+at any time, and both together in any order. In ``shift`` and ``capture`` you
+may assert ``test_rst_n``, which stops and restarts the shift clocks as
+above, but you must hold ``core_rst_n`` inactive. The sign-off's crossing
+check holds ``test_rst_n`` to its synchronizer in every mode and takes
+``core_rst_n`` as static in the test modes.
 
 Test
 ----

@@ -66,15 +66,17 @@ reason = "asynchronous core reset, taken through its own two-stage synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["test_rst_n"]
-modes = ["func"]
-reason = "asynchronous test-clock reset, taken through its own two-stage synchronizer"
+modes = ["func", "shift", "capture"]
+reason = "asynchronous test-clock reset, taken through its own two-stage synchronizer, which is on no chain; the tester asserts it in shift to restart the shift clocks"
 
-# Resets in the test modes
+# Core reset in the test modes
+# The core synchronizer's stages are scan flops, so their scan paths are not
+# reset chains there.
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "test_rst_n"]
+scheme = "static"
+from = ["core_rst_n"]
 modes = ["shift", "capture"]
-reason = "the tester holds both resets inactive while the chains shift and capture"
+reason = "the tester holds core_rst_n inactive while the chains shift and capture"
 
 # Scan chains in the functional mode
 # scan_en is held low there, so no chain moves data between the clocks. The
