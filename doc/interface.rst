@@ -526,7 +526,7 @@ one response on ``rsp_*``, in order.
        [7:0] tag
    * - 1, address
      - [31:28] unit, [27:10] 0, [9:0] register or word address; for
-       ``CMD`` the command code
+       ``CMD`` the command code, and the unit field is ignored
    * - 2 to N + 1
      - ``WRITE`` only: N data words
    * - last
@@ -570,6 +570,8 @@ one response on ``rsp_*``, in order.
      - Fail-log SRAM, read only: word address ``2 * a + k`` reads bits
        [32k + 31 : 32k] of SRAM word a
 
+A ``READ`` or ``WRITE`` must not run past address 0x3FF of its unit.
+
 Response
 ~~~~~~~~
 
@@ -604,8 +606,9 @@ A response is a header word, then N data words for a ``READ`` that succeeded.
    * - 2
      - ``FORMAT``
      - A word without the sync byte where a header was due, an unknown
-       opcode, N out of range, a unit out of range, a ``WRITE`` to units 9
-       to 11 outside the writable top registers, or an unknown command
+       opcode, N out of range, a unit out of range for ``WRITE`` or
+       ``READ``, a ``WRITE`` to units 9 to 11 outside the writable top
+       registers, or an unknown command. Nothing was written or run.
    * - 3
      - ``BUSY``
      - Refused, see `Requests that meet`_
@@ -621,13 +624,16 @@ remainder, the check fails, and a ``CHECK`` response is given. The words
 after the check position are then handled as a new packet, and are dropped
 up to the next sync byte if they do not start with one.
 
-``cfg_ready`` is low during reset and while a response is still waiting on
-``rsp_ready``. Otherwise the link takes one word per cycle within a packet,
-and may drop ``cfg_ready`` for a few cycles after a check word or a bad
-header. An error in the address word (a unit out of range, a top register
-that cannot be written, an unknown command) is reported when the check word
-arrives. A wrong check word takes precedence, so such a packet gets ``CHECK``. ``rsp_valid``
-stays high with the same word until ``rsp_ready`` takes it.
+``cfg_ready`` is low in a core reset from the edge that `Resets`_ gives, and
+while a response is still waiting on ``rsp_ready``. Otherwise the link takes
+one word per cycle within a packet. After a check word or a bad header it
+takes at most one more word, and then holds ``cfg_ready`` low until that
+packet's whole response has been taken (16 cycles for a one-word tile
+``READ`` with ``rsp_ready`` high). An error in the address word (a unit out of
+range, a top register that cannot be written, an unknown command) is reported
+when the check word arrives. A wrong check word takes precedence, so such a
+packet gets ``CHECK``. ``rsp_valid`` stays high with the same word until
+``rsp_ready`` takes it.
 
 Top registers (unit 9)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -878,8 +884,10 @@ same cycle.
      - 16 ``core_clk`` cycles
      - Every register of the core clock domain returns to its reset value:
        runs end, records, the log count, ``freeze`` and all status clear, and
-       a packet in progress is dropped. ``cfg_ready`` and ``rsp_valid`` stay
-       low until 8 cycles after the release, and ``cfg_ready`` rises no
+       a packet in progress is dropped. ``cfg_ready`` and ``rsp_valid`` go
+       low at the fourth ``core_clk`` edge after the assertion, since the
+       reset passes the two synchronizer stages and one register first. They
+       stay low until 8 cycles after the release, and ``cfg_ready`` rises no
        later than 12 cycles after it. SRAM contents are kept.
    * - ``test_rst_n``
      - 8 ``test_clk`` cycles
