@@ -638,6 +638,8 @@ packet gets ``CHECK``. ``rsp_valid`` stays high with the same word until
 Top registers (unit 9)
 ~~~~~~~~~~~~~~~~~~~~~~
 
+Unmapped addresses read 0.
+
 .. list-table::
    :header-rows: 1
 
@@ -657,13 +659,19 @@ Top registers (unit 9)
      - 4096
      - [19:0] marker time-out in cycles from ``ARM``; 0 waits for ever.
        Values 1 to 10 lie below the marker status latency and mark every tile
-       missing.
+       missing. The sequencer sees a tile's marker 10 cycles after the tile's
+       port register captures the marker word, so a marker captured fewer
+       than 10 cycles before the time-out counts as missing.
    * - 0x002
      - ``STATUS``
      - RO
      - 0
-     - [1:0] state (0 idle, 1 run, 2 building the map), [2] done, [3] frozen,
-       [4] aborted, [5] marker missing, [6] BIST busy, [7] tx-only run,
+     - [1:0] state (0 idle, 1 run, 2 building the map), [2] done (the last
+       run and any map of it are complete, also when an ``ABORT`` ended the
+       run), [3] frozen, [4] aborted (an ``ABORT`` while the map is built or
+       with no run open leaves it as it was), [5] marker missing, [6] BIST
+       busy, [7] tx-only run (the last run was tx-only and ended without an
+       ``ABORT``, 0 while a run is open),
        [15:8] tiles whose marker is missing, [17:16] slot of the last map,
        [31:24] number of maps built, modulo 256
    * - 0x003
@@ -677,13 +685,15 @@ Top registers (unit 9)
      - 0
      - [0] map busy, [1] map done, [2] map passed, [15:8] map's first failing
        address, [16] log busy, [17] log done, [18] log passed, [31:24] log's
-       first failing address
+       first failing address. Each first failing address reads 0 when its
+       BIST passed.
    * - 0x005
      - ``BUILD_CYCLES``
      - RO
      - 0
-     - [7:0] cycles from the end of the run (the last ``rx_done``, the
-       freeze or the time-out) to the last map write
+     - [7:0] length of the last build, 88 cycles from the last ``rx_done``
+       at a tile pin to the header write. Frozen and timed-out runs give the
+       same figure.
 
 Commands
 ~~~~~~~~
@@ -717,11 +727,13 @@ Commands
 
 A run that was armed ends when every tile has raised ``rx_done``, has missed
 its marker, or is frozen, and when every tile that was started has raised
-``tx_done`` or is frozen. A run that was only started (tx-only) ends when
-every tile has raised ``tx_done``, and builds no map. Use a tx-only run in the
-block that faces a block with freeze on fail, because a freeze holds the
-frozen block's outgoing patterns and would fill the facing block's records
-with false fails.
+``tx_done`` or is frozen. A tile found missing stays missing and is sent
+``run_abort`` once its ``tx_done`` is seen, or at once if the run was not
+started, and at the latest when the run ends. It ignores a marker after that.
+A run that was only started (tx-only) ends when every tile has raised
+``tx_done``, and builds no map. Use a tx-only run in the block that faces a
+block with freeze on fail, because a freeze holds the frozen block's outgoing
+patterns and would fill the facing block's records with false fails.
 
 Repair map
 ----------
