@@ -276,9 +276,13 @@ over from one PRBS step of the program to the next. A zero seed gives zeros.
 The outgoing side starts at its first pattern cycle, after its marker and
 gap, as the expected generator does. ``TX_CYCLE`` and ``TX_STATE`` therefore
 keep the previous run's values until then, also when an ``ABORT`` arrives
-before that cycle.
+before that cycle. ``RX_CYCLE`` reads 0 and ``RX_STATE`` the seeds from the
+cycle after the marker is found. With ``PROG[0]`` of length 0, a side sends or
+expects the marker and the gap only, loads 0 and the seeds into its cycle and
+state registers where its first pattern cycle would begin, and raises
+``tx_done`` or ``rx_done``.
 
-The outgoing side drives all zeros while it is idle.
+The outgoing side drives all zeros while it is idle and not frozen.
 
 Marker and gap
 ~~~~~~~~~~~~~~
@@ -388,7 +392,8 @@ Tile run control
        the tile is frozen.
    * - ``run_abort``
      - Stops both sides at once. Neither ``tx_done`` nor ``rx_done`` rises.
-       Records are kept.
+       Records are kept, and they can lack the compare of the last pattern
+       cycle below ``RX_CYCLE``.
    * - ``freeze``
      - Once high, the tile is frozen until the next ``run_arm``, whatever
        ``freeze`` does after that. See `Freeze`_.
@@ -430,9 +435,18 @@ register at edge E0.
 In every tile aligned with the failing one, compares of pattern cycles F to
 F + 8 are recorded and none after them. The expected generator then holds the
 state for pattern cycle F + 9, and ``RX_CYCLE`` reads F + 9. The outgoing
-generators hold too, and ``stitch_tx`` keeps its last word. A frozen tile
+generators hold too, and ``stitch_tx`` keeps its last word until the next
+``ARM``, also after an ``ABORT``. An ``ARM`` that ends a freeze stops the
+outgoing side, which then drives zeros until the next ``START``. A frozen tile
 raises neither ``tx_done`` nor ``rx_done``. Only ``run_arm`` ends the frozen
 state; a start command at the top is refused while frozen.
+
+A first fail in the last nine pattern cycles can meet the end of the program.
+A tile that raised ``rx_done`` or ``tx_done`` before the freeze reached it
+keeps it. When every tile raised ``rx_done``, the run ends by ``rx_done``, and
+header bit 16 is set only if the freeze reached the sequencer before the last
+``rx_done``. ``STATUS[3]`` and every tile's frozen state are set either way,
+so ``START`` gets ``FROZEN`` until the next ``ARM``.
 
 Tile registers
 --------------
@@ -467,8 +481,9 @@ registers ignore writes, and unmapped addresses read 0.
      - ``STATUS``
      - RO
      - 0
-     - [0] tx busy, [1] rx armed, [2] ``marker_seen``, [3] ``tx_done``,
-       [4] ``rx_done``, [5] frozen
+     - [0] tx busy, [1] rx armed (waiting for the marker or comparing, 0 once
+       ``rx_done`` rises or after ``run_abort``), [2] ``marker_seen``,
+       [3] ``tx_done``, [4] ``rx_done``, [5] frozen
    * - 0x012
      - ``RX_CYCLE``
      - RO
