@@ -54,7 +54,7 @@ model = ["tb/models/fakeram7_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's eight chains are stitched after the first global placement, and the RTL ties their outputs low"
+reason = "the top's ten chains are stitched after the first global placement, and the RTL ties their outputs low"
 
 # Resets
 [[crossing]]
