@@ -384,9 +384,10 @@ The link takes no word until ``cfg_ready`` rises after a core reset. Each
 reset acts on its own domain alone. In ``func`` you may assert either reset
 at any time, and both together in any order. In ``shift`` and ``capture`` you
 may assert ``test_rst_n``, which stops and restarts the shift clocks as
-above, but you must hold ``core_rst_n`` inactive. The sign-off's crossing
-check holds ``test_rst_n`` to its synchronizer in every mode and takes
-``core_rst_n`` as static in the test modes.
+above, but you must hold ``core_rst_n`` inactive, since the test patterns
+take the core synchronizer's stages as scan flops. The sign-off's crossing
+check holds both resets to their synchronizers in ``func`` and ``capture``,
+and ``shift``, which only moves the chains, is not searched.
 
 Test
 ----

@@ -57,10 +57,12 @@ stage = "layout"
 reason = "the top's ten chains are stitched after the first global placement, and the RTL ties their outputs low"
 
 # Resets
+# The sign-off searches crossings in func and capture, since shift only moves
+# the chains.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-modes = ["func"]
+modes = ["func", "shift", "capture"]
 reason = "asynchronous core reset, taken through its own two-stage synchronizer"
 
 [[crossing]]
@@ -68,15 +70,6 @@ scheme = "reset"
 from = ["test_rst_n"]
 modes = ["func", "shift", "capture"]
 reason = "asynchronous test-clock reset, taken through its own two-stage synchronizer, which is on no chain; the tester asserts it in shift to restart the shift clocks"
-
-# Core reset in the test modes
-# The core synchronizer's stages are scan flops, so their scan paths are not
-# reset chains there.
-[[crossing]]
-scheme = "static"
-from = ["core_rst_n"]
-modes = ["shift", "capture"]
-reason = "the tester holds core_rst_n inactive while the chains shift and capture"
 
 # Scan chains in the functional mode
 # scan_en is held low there, so no chain moves data between the clocks. The
