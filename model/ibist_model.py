@@ -564,25 +564,7 @@ class Block:
                     tile.tx_state = tx_gens[t].state_at(freeze_cycle + FREEZE_CYCLES + 1)
                     result.frozen_tx_word.append(streams[t][1 + GAP_CYCLES + freeze_cycle + FREEZE_CYCLES])
 
-        # Fail log, one word for each cycle in which an event reaches the top
-        by_cycle = {}
-        for t, tile in enumerate(self.tiles):
-            for event in tile.records.events:
-                by_cycle.setdefault(found[t] + event[0], {})[t] = event
-        index = 0
-        for arrival in sorted(by_cycle):
-            events = by_cycle[arrival]
-            mask = sum(1 << t for t in events)
-            first = min(events)
-            p, wire, cls, count = events[first]
-            word = ((p & CYCLE_MASK) << 44) | (mask << 36) | (first << 33) | (wire << 25) \
-                | (cls << 23) | (count << 14) | (slot << 12) | (index & 0xFFF)
-            if index < 256:
-                self.log_sram[index] = word
-                result.log_words.append(word)
-            index += 1
-        result.event_count = index
-        self.log_count = min(index, 0xFFFF)
+        self.write_log(found, slot, result)
 
         # Repair map
         missing = sum(1 << t for t in range(TILES) if found[t] is None)
@@ -610,6 +592,27 @@ class Block:
         self.missing = missing
         self.status_bits = (1 << 2) | (int(result.frozen) << 3) | (int(missing != 0) << 5)
         return result
+
+    def write_log(self, found, slot, result):
+        """Fail log, one word for each cycle in which an event reaches the top."""
+        by_cycle = {}
+        for t, tile in enumerate(self.tiles):
+            for event in tile.records.events:
+                by_cycle.setdefault(found[t] + event[0], {})[t] = event
+        index = 0
+        for arrival in sorted(by_cycle):
+            events = by_cycle[arrival]
+            mask = sum(1 << t for t in events)
+            first = min(events)
+            p, wire, cls, count = events[first]
+            word = ((p & CYCLE_MASK) << 44) | (mask << 36) | (first << 33) | (wire << 25) \
+                | (cls << 23) | (count << 14) | (slot << 12) | (index & 0xFFF)
+            if index < 256:
+                self.log_sram[index] = word
+                result.log_words.append(word)
+            index += 1
+        result.event_count = index
+        self.log_count = min(index, 0xFFFF)
 
     def group_word(self, tile, g):
         late = tile.late
