@@ -9,9 +9,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ibist_model import (  # noqa: E402
-    BUSY, CHECK, CMD_ABORT, CMD_ARM, CMD_BIST_LOG, CMD_BIST_MAP, CMD_START, COUNT_MAX, FAMILY_NAMES,
-    FORMAT, FREEZE_CYCLES, FROZEN, GAP_CYCLES, OK, PATTERN_KINDS, TILES, TIMEOUT_ALL_MISSING, TIMEOUT_MAX,
-    Block, LinkParser, bundle_delays, fault_from_dict, packet, program_length, test_reset_edges)
+    BUSY, CHECK, CMD_ABORT, CMD_ARM, CMD_BIST_LOG, CMD_BIST_MAP, CMD_START, COUNT_MAX, DRAIN_CYCLES,
+    FAMILY_NAMES, FORMAT, FREEZE_CYCLES, FROZEN, GAP_CYCLES, OK, PATTERN_KINDS, RESPONSE_MASK, TILES,
+    TIMEOUT_ALL_MISSING, TIMEOUT_MAX,
+    Block, LinkParser, bundle_delays, fault_from_dict, packet, program_length, response_header,
+    test_reset_edges)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -198,7 +200,8 @@ class Scenario:
             self.replay_active = False
 
         first, second = ("start", "arm") if order == "start_arm" else ("arm", "start")
-        if armed or order == "start_arm":
+        # An armed order starts a run that an earlier ARM left open
+        if (armed or order == "start_arm") and order != "armed":
             s.cmd(COMMANDS[first])
         self.refused(a.get("refused", []))
         if a.get("wait_min"):
@@ -320,6 +323,95 @@ class Scenario:
         for t in range(TILES):
             s.read(t, 0x11, [block.read(t, 0x11)], masks=[0x16])
         s.note("run aborted")
+
+    def do_abort(self, a):
+        """ABORT at a set point of a failing run, once for each lead and gap. An ARM follows after the
+        gap or queued behind the ABORT, then the actions of then. Without either, the results are
+        read at rest."""
+        queued = a.get("queue_arm", False)
+        rearmed = queued or "rearm_gaps" in a
+        gaps = [None] if queued else a.get("rearm_gaps", [None])
+        for lead in a.get("leads", [0]):
+            for gap in gaps:
+                self.aborted_run(a, lead, queued)
+                if rearmed:
+                    self.rearm(gap, a.get("settle", 0))
+                else:
+                    self.results_at_rest(a.get("settle", 0))
+
+                # Keep the faults until the tiles have stopped and every late event has arrived
+                self.do_faults({"list": []})
+                if rearmed:
+                    self.run(a.get("then", []))
+
+    def aborted_run(self, a, lead, queued):
+        """ARM and START, then an ABORT whose check word is taken lead cycles before the capture of
+        the given pattern cycle."""
+        s = self.script
+        self.do_faults({"list": a["faults"]})
+        check_cycle = a["cycle"] - lead
+        target = check_cycle - READ_WORDS
+        assert target >= 0, "the ABORT comes before the first pattern cycle"
+        s.cmd(CMD_ARM)
+        s.cmd(CMD_START)
+        s.op("mark", 0, target)
+
+        # Send a queued ARM in one stream with the ABORT, so that the link takes it as soon as it can
+        if queued:
+            words = packet(3, UNIT_TOP, CMD_ABORT, tag=0xA0) + packet(3, UNIT_TOP, CMD_ARM, tag=0xA1)
+            s.raw(words, [(response_header(OK, 0, 0xA0), RESPONSE_MASK),
+                          (response_header(OK, 0, 0xA1), RESPONSE_MASK)])
+        else:
+            s.cmd(CMD_ABORT)
+        result = self.block.aborted_run(self.faults, check_cycle)
+        self.last = result
+        s.note(f"run aborted at pattern cycle {check_cycle}: {result.event_count} events logged, "
+               f"{len(result.late_fails)} dropped")
+        expect = a.get("expect", {})
+        if "events" in expect and expect["events"] != result.event_count:
+            sys.exit(f"{s.name}: {result.event_count} events before the ABORT, case wants {expect['events']}")
+        if "late_events" in expect and expect["late_events"] != len(result.late_fails):
+            sys.exit(f"{s.name}: {len(result.late_fails)} late events, case wants {expect['late_events']}")
+
+    def results_at_rest(self, settle):
+        """Count and status at once, then count and log after settle cycles."""
+        s = self.script
+        block = self.block
+        self.read_check(UNIT_TOP, TOP_LOG_COUNT, 1)
+        s.read(UNIT_TOP, TOP_STATUS, [block.status()], masks=[0xFFFFFFFB])
+        s.op("wait", settle)
+        self.read_check(UNIT_TOP, TOP_LOG_COUNT, 1)
+        self.read_check(UNIT_LOG, 0, 2 * min(self.last.event_count + DRAIN_CYCLES, 256))
+        s.note(f"count {block.log_count} and log unchanged {settle} cycles later")
+
+    def rearm(self, gap, settle):
+        """ARM gap cycles after the ABORT's response, or queued before it, then an open run with
+        nothing logged or frozen."""
+        s = self.script
+        block = self.block
+        if gap:
+            s.op("wait", gap)
+        if gap is not None:
+            s.cmd(CMD_ARM)
+        s.op("wait", settle)
+        block.armed_wait(settle)
+        self.read_check(UNIT_TOP, TOP_LOG_COUNT, 1)
+        self.read_check(UNIT_TOP, TOP_STATUS, 1)
+        for t in range(TILES):
+            s.read(t, 0x11, [block.read(t, 0x11)], masks=[0x3F])
+        when = "queued behind" if gap is None else f"{gap} cycles after"
+        s.note(f"ARM {when} the ABORT, run open and clean {settle} cycles later")
+
+    def do_close(self, a):
+        """ABORT of the open run, whose map slot must keep its words."""
+        s = self.script
+        block = self.block
+        s.cmd(CMD_ABORT)
+        block.abort()
+        s.op("poll", 2000, (UNIT_TOP << 28) | TOP_STATUS, 0x3, 0)
+        s.read(UNIT_TOP, TOP_STATUS, [block.status()], masks=[0xFFFFFFFB])
+        self.read_check(UNIT_MAP, 4 * (192 + block.maps_built % 3), 4)
+        s.note("open run aborted, no map written")
 
     def do_abort_lead(self, a):
         """START, then ABORT at once, which reaches the tiles in the last cycle of the gap."""

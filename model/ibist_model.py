@@ -46,6 +46,22 @@ TIMEOUT_MAX = 0xFFFFF
 FREEZE_CYCLES = 9
 TIMEOUT_ALL_MISSING = 10
 
+# Abort latencies of the top
+# The cycles count from the edge that takes the ABORT's check word. The center
+# accepts the ABORT at ABORT_ACCEPT_CYCLES, and the tiles compare only the
+# pattern cycles captured before ABORT_STOP_CYCLES. The Interface page gives
+# neither, so both are taken from a simulation of the RTL. A fail event reaches
+# the fail-log writer EVENT_CYCLES after the capture of its pattern cycle (6 to
+# the tile's pins, then the band, two relays and the center's register), and a
+# mismatch reaches the freeze latch at E5 of the freeze table. The center drops
+# the events and mismatches that reach it in the DRAIN_CYCLES after an accepted
+# ARM or ABORT.
+ABORT_ACCEPT_CYCLES = 2
+ABORT_STOP_CYCLES = 7
+EVENT_CYCLES = 10
+MISMATCH_CYCLES = 5
+DRAIN_CYCLES = 16
+
 # Stop on a package that the model was not written for
 for name in ("TILES", "WIRES", "GROUPS", "GROUP_WIRES", "PROG_STEPS", "CYCLE_WIDTH", "MARKER_VOTE_MIN", "GAP_CYCLES"):
     if SIZES.get(name) != globals()[name]:
@@ -416,6 +432,7 @@ class RunResult:
     pattern_cycles: int = 0
     frozen_tx_word: list = field(default_factory=list)
     streams: list = field(default_factory=list)
+    late_fails: list = field(default_factory=list)
 
 
 class Block:
@@ -631,6 +648,57 @@ class Block:
         if bin(data).count("1") == 1 and not spare_failing:
             return word | (lowest_bit(data) << 96) | (1 << 101)
         return word | (1 << 102)
+
+    def aborted_run(self, faults, check_cycle):
+        """An armed and started run through the loopback stitch, ended by an ABORT whose check word is
+        taken at the capture edge of pattern cycle check_cycle; the outgoing side is not predicted."""
+        program = self.tiles[0].program
+        length = program_length(program)
+        tx_gens = [Generator(t, self.tiles[t].seeds, program) for t in range(TILES)]
+        streams = [tx_stream(g) for g in tx_gens]
+        total = len(streams[0]) + 4 + DELAY_MAX
+        rx = stitch(streams, faults, total)
+        result = RunResult(True, True, pattern_cycles=length, streams=rx)
+        slot = self.maps_built % 3
+        assert not any(bundle_delays(faults)), "an aborted run needs aligned markers"
+
+        self.log_count = 0
+        for tile in self.tiles:
+            tile.records.clear()
+            tile.frozen = False
+            tile.rx_armed = False
+            tile.tx_done = False
+
+        # Compare until the ABORT reaches the tiles
+        stop = check_cycle + ABORT_STOP_CYCLES
+        accepted = check_cycle + ABORT_ACCEPT_CYCLES
+        assert stop < length, "the ABORT must land inside the program"
+        assert stop - 1 + EVENT_CYCLES <= accepted + DRAIN_CYCLES, "late events outlast the drain"
+        exp_gens = [Generator(facing(t), self.tiles[t].seeds, program) for t in range(TILES)]
+        found = []
+        for t, tile in enumerate(self.tiles):
+            start = next(k for k in range(total) if marker_votes(rx[t][k]) >= MARKER_VOTE_MIN)
+            found.append(start)
+            records = tile.records
+            records.marker_seen = True
+            for p in range(stop):
+                k = start + 1 + GAP_CYCLES + p
+                expected = exp_gens[t].cycles[p]
+                previous = exp_gens[t].cycles[p - 1].word if p > 0 else 0
+                records.compare(p, rx[t][k], expected.word, previous, expected.family, tile.late)
+
+        # Refuse a run that a mismatch froze before its ABORT, which is not modelled
+        fails = sorted({e[0] for tile in self.tiles for e in tile.records.events})
+        if self.freeze_on_fail and fails:
+            assert fails[0] + MISMATCH_CYCLES > accepted, "the aborted run froze before its ABORT"
+        result.late_fails = [p for p in fails if p + EVENT_CYCLES > accepted]
+
+        # Log only the events that reached the center by the ABORT's acceptance
+        for tile in self.tiles:
+            tile.records.events = [e for e in tile.records.events if e[0] + EVENT_CYCLES <= accepted]
+        self.write_log(found, slot, result)
+        self.abort()
+        return result
 
     def armed_wait(self, cycles):
         """An armed run that no marker reaches, as it stands the given cycles after ARM."""
