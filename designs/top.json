@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=classes",
       "+test=freeze",
-      "+test=arm_start +seed=3",
+      "+test=arm_start,abort_rearm +seed=3",
       "+test=fail_log,log_saturation +seed=5",
       "+test=repair_map",
       "+test=bist",
