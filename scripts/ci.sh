@@ -44,6 +44,31 @@ step() {
   fi
 }
 
+# Run one flow gate and count it
+# A gate is never open as a whole step. flow_gate.py reads its own rows of
+# signoff/pending, which can list only a setup figure with its bound, and it
+# prints FLOW-GATE OPEN while that figure stands within the bound.
+gate() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    if grep -q "^FLOW-GATE OPEN" "$out/$name.log"; then
+      open_steps+=("$name")
+      echo "=== $name open: $(grep "^FLOW-GATE OPEN" "$out/$name.log" | head -1)"
+    else
+      passed=$((passed + 1))
+      echo "=== $name passed in $((SECONDS - start)) s"
+    fi
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+    tail -n 30 "$out/$name.log"
+  fi
+}
+
 # Check the function at both levels beside the flow
 (
   signoff run signoff/top.toml --only lock,design,bench,mutants,coverage --out "$out/signoff_top_function"
@@ -52,12 +77,12 @@ function_pid=$!
 
 # Build both levels through the flow
 step tile make tile NUM_THREADS="$threads"
-step tile_gate python3 scripts/flow_gate.py --level tile --figures build/tile/reports/8_final_summary.txt \
+gate tile_gate python3 scripts/flow_gate.py --level tile --figures build/tile/reports/8_final_summary.txt \
   --setup wns_ps --hold hold_ps --drc build/tile/reports/7_route_drc.rpt
 step tile_equiv make tile-equiv NUM_THREADS="$threads"
 step tile_early make tile-early NUM_THREADS="$threads"
 step top make top NUM_THREADS="$threads"
-step top_gate python3 scripts/flow_gate.py --level top --figures build/top/reports/final_figures.txt \
+gate top_gate python3 scripts/flow_gate.py --level top --figures build/top/reports/final_figures.txt \
   --setup setup_SS_ps --hold hold_ps --drc build/top/reports/eco_trim_drc.rpt
 step top_equiv make top-equiv NUM_THREADS="$threads"
 step top_early make top-early NUM_THREADS="$threads"
