@@ -2,16 +2,16 @@
 # Floorplan and scan check
 import argparse
 import glob
-import math
 import re
 import sys
+
+from netlist_chains import CHAIN_FLOPS_MAX
 
 GRID = 1.728
 ROW = 0.27
 CHANNEL_MAX = 12.0
 END_MARGIN_MIN = 14.0
 TILE_UTILIZATION_MAX = 66.0
-CHAIN_MAX = 700
 TILE_LAYERS = 6
 TOP_LAYERS = 7
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
@@ -252,9 +252,9 @@ def check_tile_place(args, cells):
     report("tile_utilization", utilization <= TILE_UTILIZATION_MAX,
            f"{utilization:.1f}% of the rows at placement ({cell_area:.0f} of {core_area:.0f} um2), "
            f"{TILE_UTILIZATION_MAX}% is the routed target")
-    chains = package_value(args.package, "TILE_CHAINS")
-    report("tile_chains", math.ceil(flops / chains) <= CHAIN_MAX,
-           f"{flops} flops in {chains} chains, {math.ceil(flops / chains)} a chain, limit {CHAIN_MAX}")
+
+    # Chains of the tile
+    check_chain_lengths(design, "tile", 0, package_value(args.package, "TILE_CHAINS"), flops)
 
 
 def check_top(args, cells, tile):
@@ -417,29 +417,38 @@ def trace_chain(design, start, end):
     return flops, False
 
 
-def check_chains(args, design):
-    chains = package_value(args.package, "TOP_CHAINS")
-    first = package_value(args.package, "TILES") * package_value(args.package, "TILE_CHAINS")
-    flops = [name for name, component in design["components"].items() if FLOP.match(component["master"])]
+def check_chain_lengths(design, level, first, chains, flops):
+    """Trace the chains on ports first to first + chains - 1 and hold each to the limit."""
     if not design["nets"]:
-        report("top_chains", False, "the DEF has no nets to trace")
-        return
-    counts, ends, broken, stitched = [], [], [], set()
+        report(f"{level}_chains", False, "the DEF has no nets to trace")
+        return []
+    counts, broken, stitched, last_flops = [], [], set(), []
     for chain in range(chains):
         port = first + chain
         members, closed = trace_chain(design, f"scan_in[{port}]", f"scan_out[{port}]")
-        print(f"check_floorplan: chain {chain} from scan_in[{port}] to scan_out[{port}]: {len(members)} flops"
+        print(f"check_floorplan: {level} chain {chain} from scan_in[{port}] to scan_out[{port}]: {len(members)} flops"
               + ("" if closed else ", not closed"))
         counts.append(len(members))
         stitched.update(members)
         if not closed or not members:
             broken.append(str(chain))
-        elif re.search(r"sync\.stage1\b", members[-1]):
-            ends.append(members[-1])
-    left = len(flops) - len(stitched)
-    report("top_chains", not broken and max(counts) <= CHAIN_MAX and max(counts) - min(counts) <= 1,
-           f"{chains} chains of {min(counts)} to {max(counts)} flops, limit {CHAIN_MAX}; "
-           f"{len(stitched)} of {len(flops)} flops stitched, {left} left out; open: {' '.join(broken) or 'none'}")
+        else:
+            last_flops.append(members[-1])
+    longest = max(range(chains), key=lambda chain: counts[chain])
+    over = [str(chain) for chain in range(chains) if counts[chain] > CHAIN_FLOPS_MAX]
+    report(f"{level}_chains", not broken and not over and max(counts) - min(counts) <= 1,
+           f"{chains} chains of {min(counts)} to {max(counts)} flops (longest chain {longest}), "
+           f"limit {CHAIN_FLOPS_MAX}; {len(stitched)} of {flops} flops stitched, {flops - len(stitched)} left out; "
+           f"open: {' '.join(broken) or 'none'}; over the limit: {' '.join(over) or 'none'}")
+    return last_flops
+
+
+def check_chains(args, design):
+    chains = package_value(args.package, "TOP_CHAINS")
+    first = package_value(args.package, "TILES") * package_value(args.package, "TILE_CHAINS")
+    flops = sum(bool(FLOP.match(component["master"])) for component in design["components"].values())
+    last_flops = check_chain_lengths(design, "top", first, chains, flops)
+    ends = [last for last in last_flops if re.search(r"sync\.stage1\b", last)]
     report("top_chain_ends", not ends, f"chains ending on a synchronizer's first stage: {' '.join(ends) or 'none'}")
 
 

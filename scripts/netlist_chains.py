@@ -8,6 +8,9 @@ BUFFER_PREFIXES = ("BUF", "HB")
 INVERTER_PREFIXES = ("INV", "CKINV")
 SCAN_FLOP_PREFIXES = ("SDFH",)
 
+# Longest scan chain of either level, in flops
+CHAIN_FLOPS_MAX = 700
+
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)

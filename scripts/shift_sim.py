@@ -11,10 +11,9 @@ from pathlib import Path
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from liberty_models import LibertyError, module, read_cells  # noqa: E402
-from netlist_chains import NetlistError, port_bits, read_modules, trace, trace_all  # noqa: E402
+from netlist_chains import CHAIN_FLOPS_MAX, NetlistError, port_bits, read_modules, trace, trace_all  # noqa: E402
 
 PATTERN_BITS = 64
-MAX_CHAIN = 700
 
 TESTBENCH = """\
 // Scan shift testbench
@@ -257,8 +256,13 @@ def main():
     lengths = [row[3] for row in table]
     print(f"shift-sim: {len(table)} chains of {min(lengths)} to {max(lengths)} flops, "
           f"{sum(row[4] for row in table)} inverting, chain table in {out / 'chains.txt'}")
-    if max(lengths) > MAX_CHAIN:
-        print(f"shift-sim: note: the longest chain has {max(lengths)} flops, above {MAX_CHAIN}")
+    longest = max(table, key=lambda row: row[3])
+    print(f"shift-sim: longest chain {longest[0]} ({longest[1]}), {longest[3]} flops, limit {CHAIN_FLOPS_MAX}")
+    over = [row for row in table if row[3] > CHAIN_FLOPS_MAX]
+    if over:
+        print(f"SHIFT-SIM FAIL: {len(over)} chains above {CHAIN_FLOPS_MAX} flops, the longest chain {longest[0]} "
+              f"({longest[1]}) with {longest[3]}")
+        return 1
 
     # Write the cell models from the slow Liberty
     libraries = [path for vt in ("RVT", "LVT", "SLVT")
