@@ -143,7 +143,7 @@ if {[llength $trimmed] > 0} {
 # and on the first fitted layout (top-slack-65) the worst incoming bits kept 7
 # to 10 ps of hold slack behind one. The cells differ in width by four sites
 # at most, so the wires around them barely move.
-proc fit_cell {inst pin menu target} {
+proc fit_cell {inst pin menu target {setup_only 0}} {
   set name [$inst getName]
   set have [[$inst getMaster] getName]
   set best ""
@@ -153,7 +153,11 @@ proc fit_cell {inst pin menu target} {
     replace_cell $name $cell
     set hold [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
-    if {$hold >= $target} {
+    if {$setup_only} {
+      if {$setup > $best_setup + 0.05} {
+        lassign [list $cell $setup $hold] best best_setup best_hold
+      }
+    } elseif {$hold >= $target} {
       if {$best_hold < $target || $setup > $best_setup + 0.05} {
         lassign [list $cell $setup $hold] best best_setup best_hold
       }
@@ -229,7 +233,11 @@ proc fit_stitch_rx {target} {
 # estimates, and on the layout of top-slack-77 the eco hold step made
 # rsp_ready's port buffer a delay cell, which left its path into the response
 # link 8.5 ps short at SS. Each chain of single-load buffers behind a link input is fitted as the
-# stitch paths are, against the worst end that its last cell reaches.
+# stitch paths are, against the worst end that its last cell reaches. A chain
+# whose ends miss setup takes the cells that give the most setup, and hold
+# repair then pads only the branches that need it: on release 2.2's first
+# layout a delay cell on rsp_ready's chain, kept for the hold of the response
+# link's skid register, left the enable of its clock gate 12.4 ps short at SS.
 proc fit_link_inputs {target} {
   set delay_menu {}
   foreach base {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
@@ -255,13 +263,15 @@ proc fit_link_inputs {target} {
     }
     if {![llength $cells]} continue
     set pin [[sta::find_instance [[lindex $cells end] getName]] find_pin Y]
+    set setup_only [expr {[get_property $pin slack_max] < 0}]
     foreach inst $cells {
       set menu [expr {[string match hold* [$inst getName]] ? $delay_menu : $port_menu}]
-      fit_cell $inst $pin $menu $target
+      fit_cell $inst $pin $menu $target $setup_only
     }
   }
   session_dont_use
   legalize_only $::fitted
+  top_repair_hold $target
   puts "eco trim: [llength $::fitted] cells fitted on the link inputs"
 }
 

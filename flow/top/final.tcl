@@ -41,30 +41,9 @@ foreach corner $corners {
 }
 
 # Take the flow's port margins out
-# The figures count the incoming stitch paths' hold from 20 ps and the link
-# inputs' setup from 357 ps, as the mode constraints do. This session takes
-# an output's reference early for setup, where the sign-off takes it late, so
-# the outgoing stitch paths get the reference's spread at SS back.
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -min 20 [get_ports stitch_rx_*]
-set_input_delay {*}$outside -max 357 [get_ports {cfg_valid cfg_data* rsp_ready}]
-set reference [lindex $outside end]
-with_output_to_variable text { report_arrival -scene SS -digits 2 $reference }
-if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-  error "final: no core_clk arrival at [get_full_name $reference]"
-}
-set_output_delay {*}$outside -max [expr {464 - ($late - $early)}] [get_ports stitch_tx_*]
-
-# Bound the scan ports' wires from test_clk's registers
-# The bound is the functional mode's, whose scan port budgets count from
-# test_clk's registers. The flow's count from shift_g0's, whose tree comes
-# about 840 ps later, which the bound's -ignore_clock_latency leaves in, so
-# the flow read the scan inputs of tiles 6 and 7 up to 10.9 ps short on a
-# layout whose sign-off passed every mode.
-set test_outside [at_mean_arrival test_clk]
-set_input_delay {*}$test_outside -max 1000 [get_ports scan_in*]
-set_output_delay {*}$test_outside -max 1000 [get_ports scan_out*]
-puts [format "final: reference spread %.1f ps at SS" [expr {$late - $early}]]
+source [file dirname [info script]]/eco_common.tcl
+set spread [mode_port_budgets]
+puts [format "final: reference spread %.1f ps at SS" $spread]
 report_checks -path_delay max -scene SS -group_path_count 20 -digits 1 > $reports/final_setup_SS.txt
 report_checks -path_delay min -scene FF -group_path_count 20 -digits 1 > $reports/final_hold_FF.txt
 report_checks -path_delay max -scene FF -group_path_count 5 -digits 1 > $reports/final_setup_FF.txt
