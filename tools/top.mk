@@ -98,11 +98,12 @@ $(TOP_STAMPS)/route: $(TOP_CTS) FORCE
 $(TOP_STAMPS)/eco: $(TOP_ROUTE) FORCE
 	@$(STAMP) $@ $(TOP_ROUTE) $(TOP_TILE_VIEWS) $(TOP_TILE_PORTS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/eco.tcl \
 	  flow/top/extract.tcl flow/top/eco_clock.tcl flow/top/clock_arrivals.tcl flow/top/eco_common.tcl flow/top/eco_trim.tcl \
-	  tools/eco_hooks.tcl tools/top.mk \
+	  flow/top/eco_close.tcl tools/eco_hooks.tcl tools/top.mk \
 	  tools/top_place.tcl tools/top_hooks.tcl --value "vt=$(TOP_VT)" --value "corners=$(TOP_CORNERS)"
 
 $(TOP_STAMPS)/final: $(TOP_ECO) FORCE
 	@$(STAMP) $@ $(TOP_ECO) $(TOP_TILE_VIEWS) $(TOP_FLOW_SDC) flow/top/libraries.tcl flow/top/final.tcl flow/top/extract.tcl \
+	  flow/top/eco_common.tcl \
 	  flow/top/clock_report.tcl flow/top/clock_arrivals.tcl $(TOP_TILE_PORTS) flow/common/layout_checks.tcl --value "corners=$(TOP_CORNERS)"
 
 $(TOP_STAMPS)/gds: $(TOP_FINAL) FORCE
@@ -156,12 +157,15 @@ $(TOP_ECO): $(TOP_STAMPS)/eco
 	$(call top_extract,eco_trim1)
 	$(call top_layout,flow/top/eco_trim.tcl,6_eco_trim2,STAGE_IN=$(TOP_BUILD)/eco_trim1.odb STAGE_SPEF=$(TOP_BUILD)/eco_trim1.spef \
 	  STAGE_OUT=$(TOP_BUILD)/eco_trim2 STAGE_TRIM=0 TOP_CORNERS="SS TT FF" EDIT_HOOKS=tools/eco_hooks.tcl)
-	cp $(TOP_BUILD)/eco_trim2.odb $@
+	$(call top_extract,eco_trim2)
+	$(call top_layout,flow/top/eco_close.tcl,6_eco_close,STAGE_IN=$(TOP_BUILD)/eco_trim2.odb STAGE_SPEF=$(TOP_BUILD)/eco_trim2.spef \
+	  STAGE_OUT=$(TOP_BUILD)/eco_close TOP_CORNERS="SS TT FF" EDIT_HOOKS=tools/eco_hooks.tcl)
+	cp $(TOP_BUILD)/eco_close.odb $@
 
 # Final database, netlist, parasitics and reports
 $(TOP_FINAL): $(TOP_STAMPS)/final
-	$(call top_extract,eco_trim2)
-	$(call top_layout,flow/top/final.tcl,7_final,STAGE_IN=$(TOP_ECO) STAGE_SPEF=$(TOP_BUILD)/eco_trim2.spef $(TOP_CORNER_ENV))
+	$(call top_extract,eco_close)
+	$(call top_layout,flow/top/final.tcl,7_final,STAGE_IN=$(TOP_ECO) STAGE_SPEF=$(TOP_BUILD)/eco_close.spef $(TOP_CORNER_ENV))
 
 # Stream out with the cells', SRAMs' and tiles' layouts
 $(TOP_GDS): $(TOP_STAMPS)/gds
