@@ -83,7 +83,7 @@ step tile_equiv make tile-equiv NUM_THREADS="$threads"
 step tile_early make tile-early NUM_THREADS="$threads"
 step top make top NUM_THREADS="$threads"
 gate top_gate python3 scripts/flow_gate.py --level top --figures build/top/reports/final_figures.txt \
-  --setup setup_SS_ps --hold hold_ps --drc build/top/reports/eco_trim_drc.rpt
+  --setup setup_SS_ps --hold hold_ps --drc build/top/reports/eco_close_drc.rpt
 step top_equiv make top-equiv NUM_THREADS="$threads"
 step top_early make top-early NUM_THREADS="$threads"
 step floorplan_check make top-check
