@@ -707,7 +707,12 @@ which takes 12 cycles from the issue of the request at the center to its read
 data at the center. Tile status reaches the run sequencer 9 cycles after a
 command, within the 10 cycles for which the sequencer ignores it. Events and
 status keep one latency for every tile, so events of one pattern cycle in
-several tiles still reach the fail-log writer together.
+several tiles still reach the fail-log writer together. A tile's last event
+and mismatch from compares made before it sees an ``ABORT`` reach the center
+up to 14 cycles after the sequencer accepts the ``ABORT``, and the first
+mismatch of a new run 19 cycles after its ``ARM`` at the earliest, so the
+sequencer drops events and mismatches for 16 cycles after each accepted
+``ARM`` or ``ABORT``.
 
 Each relay stage gates its request and event words with the valid of the
 stage before, a third of the way off. At the center, where a gate's enable

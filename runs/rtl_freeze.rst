@@ -285,3 +285,69 @@ lock,design,bench,mutants,coverage``, and the tile's whole run
 
 Equivalence of the routed netlist to the RTL, with the gates in place, is
 judged in the release's whole sign-off run (record *Release 2.1*).
+
+Release 2.2: draining the tile paths after ABORT and ARM
+---------------------------------------------------------
+
+Release 2.2 changes the RTL after freeze with a failing bench case as its
+reason. The run sequencer cleared the log count and ``freeze`` in the cycle
+in which it accepted an ``ARM``, while the events and mismatch flags of
+compares that the tiles had made before their ``run_abort`` arrived still
+reached the center for up to 14 cycles. An ``ARM`` sent right after an
+``ABORT`` therefore counted and logged them as the new run's first events,
+and with freeze on fail a late mismatch froze the new run and built its map.
+After an ``ABORT`` alone, ``LOG_COUNT`` went on rising while ``STATUS`` read
+idle.
+
+- The run sequencer loads a 16-cycle drain count (``DRAIN``) on every
+  accepted ``ARM`` and ``ABORT``, and while it runs the fail-log writer
+  drops the events that reach it and the freeze control ignores mismatches.
+- A new run's first mismatch reaches the center 19 cycles after its ``ARM``
+  at the earliest, and its first event 24, so a run loses nothing of its own.
+- No port, register or latency changes. The netlist gains the 5-bit count
+  and two gates.
+
+The bench case ``abort_rearm`` rides on the ``arm_start`` run (``tb/README.rst``).
+On the RTL of commit ``2c27fee`` it fails:
+
+.. code-block:: text
+
+   ERROR 6385.302 ns cycle 8943: unit 9 address 003: read 00000008, expected 00000000 (mask ffffffff)
+   ERROR 6839.406 ns cycle 9579: unit 11 address 000: read 01400000, expected 23004000 (mask ffffffff)
+   BENCH FAIL: 212 errors
+
+There ``LOG_COUNT`` read 8 down to 1 after an ``ARM`` sent 0 to 7 cycles
+after the ``ABORT``'s response, an ``ABORT`` alone read 69 at its response
+and 77 later against the model's 63, and with freeze on fail an ``ABORT``
+4 to 6 cycles ahead of the failing tile's capture left the re-armed run
+frozen. On the mended RTL (commit ``58e36fd``) the case and the other eleven
+runs pass.
+
+The RTL checks on the drained RTL, before the case (``top-signoff-43``) and
+with it on the ``arm_start`` run (``top-signoff-44``), both ``--only
+lock,design,bench,mutants,coverage``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Release 2.1
+     - Release 2.2 RTL
+   * - Top bench runs
+     - All pass
+     - 16 of 16
+     - 16 of 16
+   * - Mutants caught by the top's bench, all and control
+     - At least 85% and 70%
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20 (survivor 106, as before)
+   * - Coverage of the top's bench, lines and branches
+     - 90%
+     - 99.84%, 99.56%
+     - 99.84%, 99.56%
+
+No mutant of the sample fell in the drain count or its two gates. The RTL of
+commit ``2c27fee``, which has no drain, fails the case as shown above.
+Equivalence of the routed netlist to the drained RTL is judged in the
+release's whole sign-off run (record *Release 2.2*).
