@@ -711,7 +711,7 @@ several tiles still reach the fail-log writer together. A tile's last event
 and mismatch from compares made before it sees an ``ABORT`` reach the center
 up to 14 cycles after the sequencer accepts the ``ABORT``, and the first
 mismatch of a new run 19 cycles after its ``ARM`` at the earliest, so the
-sequencer drops events and mismatches for 16 cycles after each accepted
+fail-log writer and the freeze latch drop them for 16 cycles after each accepted
 ``ARM`` or ``ABORT``.
 
 Each relay stage gates its request and event words with the valid of the
