@@ -69,18 +69,55 @@ gate() {
   fi
 }
 
-# Check the function at both levels beside the flow
-(
-  signoff run signoff/top.toml --only lock,design,bench,mutants,coverage --out "$out/signoff_top_function"
-) > "$out/function_top.log" 2>&1 &
-function_pid=$!
+# Run a step beside the others
+# The step runs in a subshell of its own, whose verdict collect counts once
+# it has ended. Steps that need no layout start at once, and those that need
+# only the tile run while the top is built.
+spawned=()
+spawn() {
+  local name=$1
+  shift
+  (
+    passed=0
+    failed=0
+    failures=()
+    open_steps=()
+    step "$name" "$@"
+    [ "$failed" -eq 0 ] || exit 1
+    [ "${#open_steps[@]}" -eq 0 ] || exit 2
+  ) > "$out/$name.step" 2>&1 &
+  spawned+=("$!:$name")
+}
+
+collect() {
+  local entry pid name code
+  for entry in "${spawned[@]}"; do
+    pid=${entry%%:*}
+    name=${entry#*:}
+    wait "$pid"
+    code=$?
+    cat "$out/$name.step"
+    case $code in
+      0) passed=$((passed + 1)) ;;
+      2) open_steps+=("$name") ;;
+      *) failed=$((failed + 1)); failures+=("$name") ;;
+    esac
+  done
+  spawned=()
+}
+
+# Check the function at both levels and run the bench beside the flow
+spawn function_top signoff run signoff/top.toml --only lock,design,bench,mutants,coverage --out "$out/signoff_top_function"
+spawn function_tile signoff run signoff/tile.toml --only lock,design,bench,mutants,coverage --out "$out/signoff_tile_function"
+spawn bench_extra make bench-extra
+spawn two_block make two-block
 
 # Build both levels through the flow
 step tile make tile NUM_THREADS="$threads"
 gate tile_gate python3 scripts/flow_gate.py --level tile --figures build/tile/reports/8_final_summary.txt \
   --setup wns_ps --hold hold_ps --drc build/tile/reports/7_route_drc.rpt
-step tile_equiv make tile-equiv NUM_THREADS="$threads"
-step tile_early make tile-early NUM_THREADS="$threads"
+spawn tile_equiv make tile-equiv NUM_THREADS="$threads"
+spawn tile_early make tile-early NUM_THREADS="$threads"
 step top make top NUM_THREADS="$threads"
 gate top_gate python3 scripts/flow_gate.py --level top --figures build/top/reports/final_figures.txt \
   --setup setup_SS_ps --hold hold_ps --drc build/top/reports/eco_close_drc.rpt
@@ -93,21 +130,10 @@ step reset_x make reset-x CHECK_TILE_NETLIST=build/tile/8_final.v CHECK_TOP_NETL
 step shift_sim make shift-sim CHECK_TILE_NETLIST=build/tile/8_final.v CHECK_TOP_NETLIST=build/top/final.v
 step vt_share make vt-share CHECK_TILE_DEF=build/tile/8_final.def CHECK_TOP_DEF=build/top/final.def
 step hold_area make hold-area CHECK_TILE_DEF=build/tile/8_final.def CHECK_TOP_DEF=build/top/final.def
-step bench_extra make bench-extra
-step two_block make two-block
 
-# Collect the function check
-echo "=== function_top: waiting for the top's bench, mutants and coverage"
-if wait "$function_pid"; then
-  passed=$((passed + 1))
-  echo "=== function_top passed"
-else
-  failed=$((failed + 1))
-  failures+=("function_top")
-  echo "=== function_top FAILED, last lines:"
-  tail -n 40 "$out/function_top.log"
-fi
-step function_tile signoff run signoff/tile.toml --only lock,design,bench,mutants,coverage --out "$out/signoff_tile_function"
+# Collect the steps that ran beside the flow
+echo "=== waiting for the steps that ran beside the flow"
+collect
 
 # Report
 if [ "${#open_steps[@]}" -gt 0 ]; then
