@@ -673,8 +673,9 @@ Unmapped addresses read 0.
      - RW
      - 4096
      - [19:0] marker time-out in cycles from ``ARM``; 0 waits for ever.
-       Values 1 to 10 lie below the marker status latency and mark every tile
-       missing. The sequencer sees a tile's marker 10 cycles after the tile's
+       Values 1 to 15 mark every tile missing, since a tile captures a
+       marker 6 cycles after the ``ARM`` is accepted at the earliest. The
+       sequencer sees a tile's marker 10 cycles after the tile's
        port register captures the marker word, so a marker captured fewer
        than 10 cycles before the time-out counts as missing.
    * - 0x002
