@@ -15,9 +15,9 @@ HANDOFF_RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 # Runs the views and reports come from, as named in runs/runs.csv
 # A level's timing reports come from its whole run, and each IR report from
 # the run of its own window.
-HANDOFF_RUNS ?= tile=tile-route-20 top=top-route-84 \
-  tile-whole=tile-signoff-33 tile-peak=tile-signoff-35 tile-shift=tile-signoff-34 \
-  top-whole=top-signoff-38 top-peak=top-signoff-41 top-bank1=top-signoff-40 top-shift=top-signoff-39
+HANDOFF_RUNS ?= tile=tile-route-22 top=top-route-90 \
+  tile-whole=tile-signoff-36 tile-peak=tile-signoff-38 tile-shift=tile-signoff-37 \
+  top-whole=top-signoff-45 top-peak=top-signoff-48 top-bank1=top-signoff-47 top-shift=top-signoff-46
 
 # Sign-off runs whose reports are handed off, the --out folders of the
 # Makefile's signoff targets, by level and window
