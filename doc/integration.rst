@@ -185,92 +185,77 @@ and the shift workload (100 MHz, random fill) is held to the same shares. IR
 is judged at SS. Each SRAM macro counts with 8 mW of the limits on top of the
 power of its Liberty view, about 11.9 mW in all.
 
+Release 2.2 is judged by the sign-off's own ``power`` and ``ir`` checks
+over four windows of the bench's workload: its whole run, the plan's 90.7
+ns peak window (the first 127 cycles after a count clear, every compare
+failing), a window in which the fail log writes its bank 1 in every cycle,
+and the shift workload. The peak window is the requirement's peak workload
+and the only window run at both levels. Each tile counts at the power of
+the same window, 21.03 mW in the peak window and 3.84 mW elsewhere.
+
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Share
-     - Release 2.0, peak workload
-     - Release 2.1, peak workload (worse window)
-     - Release 2.1, shift workload
-   * - Tile
-     - 0.4%
-     - 0.25% (``tile-signoff-29``)
-     - 0.25% (``tile-signoff-33``)
-     - 0.20% (``tile-signoff-34``)
-   * - Top
-     - 2.0%
-     - 2.12% on VDD, over the share (``top-ir-9``)
-     - 1.96% on VDD, 1.45% on VSS, the bank-1 window (``top-signoff-40``);
-       1.51% and 1.48% over the workload's whole run (``top-signoff-38``)
-     - 1.40% on VDD, 1.27% on VSS (``top-signoff-39``)
-   * - Both
-     - 2.4%
-     - Not judged by the sign-off
-     - 2.21%
-     - 1.60%
+   * - Window
+     - Tile (0.4%)
+     - Top (2.0%)
+     - Both levels (2.4%)
+   * - The plan's 90.7 ns peak window
+     - 0.77% VDD, 1.11% VSS, over the share (``tile-signoff-38``)
+     - 1.58% VDD, 1.80% VSS (``top-signoff-48``)
+     - 2.35% VDD, 2.91% VSS, a miss on VSS
+   * - The workload's whole run
+     - 0.22% VDD, 0.25% VSS (``tile-signoff-36``)
+     - 1.43% VDD, 1.31% VSS (``top-signoff-45``)
+     - 1.65% VDD, 1.56% VSS
+   * - Bank-1 window
+     - Not run; the tile has no SRAM
+     - 1.96% VDD, 1.30% VSS (``top-signoff-47``)
+     - With the tile's whole run, 2.18% VDD, 1.55% VSS
+   * - Shift workload
+     - 0.07% VDD, 0.20% VSS (``tile-signoff-37``)
+     - 1.40% VDD, 1.27% VSS (``top-signoff-46``)
+     - 1.47% VDD, 1.47% VSS
 
-Release 2.1 gates each SRAM macro's clock with its bank enable and is judged
-by the sign-off's own ``power`` and ``ir`` checks against the corrected
-locked limits, over the workload's whole run and over a second window in
-which the fail log writes its bank 1 in every cycle; the worse is the
-figure. Note that these runs, like those of every release, count the
-workload's whole run, not the plan's 90.7 ns peak window. Over that window
-the tile draws 21.03 mW and drops 0.77% on VDD and 1.11% on VSS, over its
-0.4% share (``tile-signoff-35``, open), and the top, with each tile at that
-power, drops 1.66% and 1.80% (``top-signoff-41``). Budget the tile's drop at
-1.11% until a release closes it.
-
-The top's figures of release 2.0 were read on the release layout of
-``top-route-74`` by the sign-off command, in a copy of the project whose
-limits lack two rows and nothing else. Each tile counts with the 3.84 mW of
-its own run, as in release 1.2 (record *Top sign-off*). The locked top
-limits still give 8 mW to ``fakeram_256x128`` and ``fakeram_256x64``, which
-release 2.0 no longer holds, and the sign-off refuses a macro power for a
-macro that is not in the layout. The copy leaves out those two rows. The
-top's own power and IR checks cannot run in the project, so they stay open
-in ``top-signoff-35``. In the peak workload the top's worst VDD point reads
-13.4 mV at the fail log's bank 1, 41 um from its VDD bump. That misses the
-top's 2.0% share by 0.12% and is open (specification, section Power). The
-worst VSS point reads 12.0 mV. The earlier runs ``top-ir-1`` to ``top-ir-6``
-on the candidate layouts left out the tiles' own power. They were steps of
-the grid's design (record *Macro row of release 2.0*), and none of their
-figures is the release's.
+The block therefore misses the IR target at the peak workload: 2.91% on VSS
+against 2.4%, or 3.64% at 1.25 times the peak against 3%, because the tile's
+own grid drops nearly three times its share in that window (open in
+``signoff/pending``). Budget the tile's drop at 1.11% until a release closes
+it. The worst VDD point of the bank-1 window reads 12.3 mV at the fail log's
+bank 1, within the top's share but over the 1.9% aim that keeps 0.1% of
+margin.
 
 The analysis is static and takes every source point of the bump map as an
 ideal supply, so the split gives the whole limit to the block and leaves
 nothing for the chip. Your grid must hold every bump of the map at the supply
 voltage. Any drop in the package, the bumps or the chip's own mesh above them
 is outside this split and must be budgeted by the chip. The block draws the
-power below at SS. In releases 1.2 to 2.1 each tile counts with 3.84 mW,
+power below at SS. Outside the peak window each tile counts with 3.84 mW,
 the power of its own run.
 
 .. list-table::
    :header-rows: 1
 
    * - Workload
-     - Release 1.2
      - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - Peak, the workload's whole run
-     - 65.12 mW (``top-signoff-33``)
      - 113.6 mW (``top-ir-9``)
      - 91.62 mW (``top-signoff-38``)
+     - 91.57 mW (``top-signoff-45``)
    * - Peak, bank-1 window
-     -
      - 137.1 mW (``top-ir-10``)
      - 118.4 mW (``top-signoff-40``)
+     - 118.7 mW (``top-signoff-47``)
    * - Peak, the plan's 90.7 ns window, tiles at 21.03 mW each
-     -
      - 274.5 mW (``top-ir-11``)
      - 255.5 mW (``top-signoff-41``)
+     - 255.8 mW (``top-signoff-48``)
    * - Shift
-     - 52.81 mW (``top-signoff-34``)
      - 86.55 mW (``top-ir-8``)
      - 86.22 mW (``top-signoff-39``)
-
-In the step run ``top-ir-6``, which left out the tiles' power, the six SRAM
-macros of release 2.0 took 71.38 mW of the peak workload.
+     - 86.07 mW (``top-signoff-46``)
 
 Clocks
 ------
@@ -743,11 +728,68 @@ release 1.1 (``top-route-59``, commit ``bbd0237``), and ``top-signoff-22``
 and ``checks-7`` those of release 1.0 (``top-route-55``, commit
 ``1bfed52``).
 
+Sign-off of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is not signed off. Both levels pass their whole sign-off runs,
+from one ``make signoff`` run on a clean checkout of commit ``e03cc3f``
+(record *Release 2.2*), but the block misses the IR target at the peak
+workload (section IR drop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tile
+     - Top
+   * - Layout
+     - ``tile-route-22``, its final DEF byte for byte release 2.1's
+     - ``top-route-90``
+   * - Verdict of the whole run
+     - SIGNOFF PASS, 27 checks passed (``tile-signoff-36``)
+     - SIGNOFF PASS, 29 checks passed (``top-signoff-45``)
+   * - Setup, worst of all modes and corners
+     - +26.4 ps
+     - +0.9 ps at SS in ``func`` (tile 2's reset pin from its band
+       register); +64.2 ps at TT and +83.4 ps at FF; +336.6 ps in ``shift``
+       and +154.1 ps in ``capture``
+   * - Hold, worst of all modes and corners
+     - +6.1 ps
+     - +3.7 ps at FF in ``func``
+   * - Power and IR drop, the workload's whole run
+     - 3.84 mW, 0.22% on VDD and 0.25% on VSS
+     - 91.57 mW, 1.43% on VDD and 1.31% on VSS
+   * - IR drop, bank-1 window
+     -
+     - 118.7 mW, 1.96% on VDD and 1.30% on VSS (``top-signoff-47``)
+   * - Power and IR drop, shift workload
+     - 2.69 mW, 0.20% (``tile-signoff-37``)
+     - 86.07 mW, 1.40% on VDD and 1.27% on VSS (``top-signoff-46``)
+   * - Power and IR drop, the plan's 90.7 ns peak window
+     - 21.03 mW, 0.77% on VDD and 1.11% on VSS, over the 0.4% share
+       (``tile-signoff-38``, open)
+     - 255.8 mW with each tile at 21.03 mW, 1.58% and 1.80%
+       (``top-signoff-48``)
+   * - Worst stitch bit of each tile, setup at SS
+     -
+     - incoming +2.3 ps (tile 2) and +5.9 ps (tile 3), under the +10 ps aim,
+       +10.9 to +22.7 ps; outgoing +76.7 ps and up
+   * - Mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20 (mutant 106 survives)
+   * - Coverage, lines and branches
+     - 100%, 99.35%
+     - 99.84%, 99.56%
+
+The DRC deck ran on 283 of the die's 1,413 windows.
+
 Sign-off of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Both levels of release 2.1 are signed off, from one ``make signoff`` run on
-a clean checkout of commit ``7f4f7a9`` (record *Release 2.1*).
+Both levels of release 2.1 passed their whole sign-off runs, from one
+``make signoff`` run on a clean checkout of commit ``7f4f7a9`` (record
+*Release 2.1*). Over the plan's peak window its levels add to 2.43% on VDD
+and 2.91% on VSS, so it is not signed off either.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,128 @@
+Release 2.2
+===========
+
+Release 2.2 mends the top's run control after an ``ABORT`` and keeps release
+2.1's outline (1,565.568 x 83.700 um, 131,038 um2), ports, packets,
+latencies and tile layout. Its layouts are those that ``make signoff``
+rebuilt from a clean checkout of commit ``e03cc3f`` (record *Release 2.2*):
+the tile of ``tile-route-22``, whose final DEF is byte for byte release
+2.1's, and the top of ``top-route-90``, byte for byte that of the candidate
+``top-route-89``.
+
+**Release 2.2 is not signed off.** Both levels pass their whole sign-off runs
+(SIGNOFF PASS), but the block misses the requirement's IR target at the peak
+workload. Over the plan's 90.7 ns peak window the tile drops 0.77% on VDD
+and 1.11% on VSS against its 0.4% share, and the two levels add to 2.35% on
+VDD and 2.91% on VSS against 2.4%, that is 2.94% and 3.64% at 1.25 times
+the peak against the required 3%. The tile's grid, held since release 2.0,
+is the cause.
+
+What changed
+------------
+
+- The top drops the events and mismatch flags that reach its center in the
+  16 cycles after each accepted ``ARM`` or ``ABORT`` (RTL change after
+  freeze, ``58e36fd``, with a failing bench case as its reason). A run armed
+  right after an ``ABORT`` starts with ``LOG_COUNT`` 0, an empty log and no
+  freeze, and the log, its count and ``freeze`` are final once ``STATUS``
+  reads idle after an ``ABORT``. The bench case ``abort_rearm`` rides on the
+  ``arm_start`` run.
+- The trim's link fit gives a chain whose ends miss setup its fastest cells
+  and repairs hold on the branches that need it, and a closing stage after
+  the trims repairs the ends that still miss setup on exact wires.
+- CI's flow gate holds hold, router markers and unread reports to zero
+  whatever ``signoff/pending`` lists, and the shift simulation and the
+  floorplan check hold every traced chain of both levels to 700 flops.
+- The hand-off takes each IR report from the sign-off run of its window and
+  names the run and the window in the manifest.
+- Both resets are checked as reset crossings in every mode.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tile
+     - Top
+   * - Verdict of the whole run
+     - SIGNOFF PASS (``tile-signoff-36``)
+     - SIGNOFF PASS (``top-signoff-45``)
+   * - Die
+     - 186.624 x 46.656 um
+     - 1,565.568 x 83.700 um, 131,038 um2
+   * - Setup at 714 ps, worst of all modes and corners
+     - +26.4 ps
+     - +0.9 ps at SS (tile 2's reset pin from its band register)
+   * - Hold, worst of all modes and corners
+     - +6.1 ps
+     - +3.7 ps
+   * - Stitch bits, worst of each tile, setup at SS
+     -
+     - incoming +2.3 ps (tile 2), +5.9 ps (tile 3), +10.9 to +22.7 ps;
+       outgoing +76.7 ps and up
+   * - Power, the workload's whole run, at SS
+     - 3.84 mW
+     - 91.57 mW
+   * - Static IR drop, the workload's whole run
+     - 0.22% VDD, 0.25% VSS
+     - 1.43% VDD, 1.31% VSS
+   * - Static IR drop, bank-1 window
+     -
+     - 1.96% VDD, 1.30% VSS (``top-signoff-47``)
+   * - Static IR drop, shift workload
+     - 0.07% VDD, 0.20% VSS (``tile-signoff-37``)
+     - 1.40% VDD, 1.27% VSS (``top-signoff-46``)
+   * - Static IR drop, the plan's 90.7 ns peak window
+     - 0.77% VDD, 1.11% VSS, over the 0.4% share (``tile-signoff-38``)
+     - 1.58% VDD, 1.80% VSS (``top-signoff-48``)
+   * - Both levels, the plan's peak window
+     - 2.35% VDD, 2.91% VSS against 2.4% (miss)
+     -
+   * - Mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 100%, 99.35%
+     - 99.84%, 99.56%
+
+Listed misses
+-------------
+
+- The IR target at the peak workload, as above (``tile_peak`` rows open in
+  ``signoff/pending``). The top passes its own 2.0% share in every window.
+- The bank-1 window reads 1.96% on VDD, within the top's 2.0% share but over
+  the 1.9% aim. The plan's fallback, single macros one VDD bump pitch apart,
+  was not built.
+- Tile 2's worst incoming stitch bit is +2.3 ps and tile 3's +5.9 ps, under
+  the aim of +10 ps. The clock round stays (record *Release 2.1*).
+- Mutant 106 survives the sign-off's mutant check, as before.
+- The two-block simulation runs in ``func`` only, as before.
+
+What was run and what was not
+-----------------------------
+
+Run: ``make -k signoff`` from a clean checkout of ``e03cc3f``, with the
+project checks; ``make bench-extra``, ``make two-block`` and ``make
+handoff`` in that checkout, brought to a later commit that changes only
+documents, records and run names (record *Hand-off run*); CI.
+
+Not run or not judged: the SRAM macros are typical-only views and black
+boxes to DRC and LVS; ASAP7 has no LVS deck; the DRC deck runs on 283 of the
+die's 1,413 windows; the kit has no antenna rules; the sign-off searches no
+crossing in ``shift``.
+
 Release 2.1
 ===========
 
-Release 2.1 signs off release 2.0's macro row: the same outline (1,565.568 x
-83.700 um, 131,038 um2), ports, packets, latencies, bench and tile layout,
-with the top's power and IR drop judged by the sign-off command against the
-corrected locked limits. Its layouts are those that ``make signoff`` rebuilt
+Release 2.1 takes release 2.0's macro row through the whole sign-off runs at
+both levels: the same outline (1,565.568 x 83.700 um, 131,038 um2), ports,
+packets, latencies, bench and tile layout, with the top's power and IR drop
+judged by the sign-off command against the corrected locked limits. It is
+not signed off, since over the plan's 90.7 ns peak window its two levels add
+to 2.43% on VDD and 2.91% on VSS against the 2.4% of the requirement's IR
+target. Its layouts are those that ``make signoff`` rebuilt
 from a clean checkout of commit ``7f4f7a9`` (record *Release 2.1*): the tile
 of ``tile-route-20``, whose final DEF is byte for byte release 2.0's, and the
 top of ``top-route-84``, equal to the candidate ``top-route-83`` but for the

@@ -35,16 +35,16 @@ top,bench_cycles,10990
 top,bench_peak_end_ns,5560.27
 top,bench_peak_start_ns,5469.6
 top,bench_tile_compare_gbps,358.5
-top,cell_area_um2,5946.37
+top,cell_area_um2,5813.32
 top,core_area_um2,129347
 top,die_area_um2,131038
 top,excepted_endpoints,404
 top,exceptions,21
-top,hold_slack_ns,0.003513
+top,hold_slack_ns,0.003662
 top,max_delays_ns,3.214
 top,period_ns,0.714
-top,power_mw,91.6152
-top,setup_slack_ns,0.001089
-top,synth_cells,17685
-top,timed_endpoints,64009
-top,wire_length_um,720468
+top,power_mw,91.5704
+top,setup_slack_ns,0.000911
+top,synth_cells,17761
+top,timed_endpoints,64044
+top,wire_length_um,687660
