@@ -112,3 +112,109 @@ stitch reference registers 1.7 ps later, and tile 2's worst incoming bit and
 four outgoing bits missed. In ``top-route-88`` the second trim's link fit
 put the delay cell back. ``top-route-89`` passed the sign-off's slack check
 at +0.9 ps setup and +3.7 ps hold (``top-slack-103``).
+
+4. Sign-off of release 2.2
+--------------------------
+
+``make -k signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of
+``e03cc3f``, beside ``../shared`` as the lock check needs, with 111 GB free.
+It rebuilt the tile (``tile-route-22``, its final DEF byte for byte
+release 2.1's) and the top (``top-route-90``, byte for byte
+``top-route-89``), and ran every sign-off target in order:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PARTIAL tile_peak (not signed off): 1 passed; open: ir; ...
+           fail drop/VDD: 0.76587 % (at most 0.4), 4.82 mV at u_expected.u_group[1].previous_value[12]$_DFFE_PP_ (157.329, 2.43) [open: ...]
+           fail drop/VSS: 1.1114 % (at most 0.4), 7 mV at u_group[1].u_record.count[43]$_SDFFE_PP0P_ (155.385, 46.44) [open: ...]
+   SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The static drop of each window, as a share of the 0.63 V supply at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Tile
+     - Top
+     - Both levels, against 2.4%
+   * - The plan's 90.7 ns peak window
+     - 0.77% VDD, 1.11% VSS (``tile-signoff-38``, open)
+     - 1.58% VDD, 1.80% VSS, 255.8 mW (``top-signoff-48``)
+     - 2.35% VDD, 2.91% VSS (miss)
+   * - The workload's whole run
+     - 0.22% VDD, 0.25% VSS (``tile-signoff-36``)
+     - 1.43% VDD, 1.31% VSS, 91.57 mW (``top-signoff-45``)
+     - 1.65% VDD, 1.56% VSS
+   * - Bank-1 window
+     -
+     - 1.96% VDD (12.3 mV), 1.30% VSS, 118.7 mW (``top-signoff-47``)
+     - 2.18% VDD, 1.55% VSS with the tile's whole run
+   * - Shift workload
+     - 0.07% VDD, 0.20% VSS (``tile-signoff-37``)
+     - 1.40% VDD, 1.27% VSS, 86.07 mW (``top-signoff-46``)
+     - 1.47% VDD, 1.47% VSS
+
+At 1.25 times the peak the sums are 2.94% on VDD and 3.64% on VSS against
+the required 3%, so the block is not signed off. The miss is the tile's:
+its grid drops nearly three times its share at the peak window's 21.03 mW,
+while the top stays within its 2.0% in every window.
+
+The worst setup paths of the top at SS in ``func``, from the whole run:
+
+.. code-block:: text
+
+   +0.0009   g_band[2].u_tile_if.tile_rst -> u_tile_2 (rst)
+   +0.0023   stitch_rx_2[82] -> u_tile_2
+   +0.0059   stitch_rx_3[11] -> u_tile_3
+
+Stitch windows (``make stitch-windows`` on ``top-signoff-45``), worst setup
+at SS of each tile, 0 to 7: incoming +22.7 +21.7 +2.3 +5.9 +10.9 +14.2
++21.3 +21.2 ps; outgoing +76.7 +77.7 +107.8 +106.7 +97.2 +88.0 +79.1 +79.5
+ps.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - Top's whole run
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - ``LOG_COUNT`` after an ``ARM`` 0 to 7 cycles behind an ``ABORT`` in a
+       failing run
+     - 8 down to 1
+     - 0
+   * - Re-armed run after an ``ABORT`` near a first fail, freeze on fail
+     - Frozen, map built
+     - Open and armed
+   * - Setup and hold, worst of all modes and corners
+     - +1.1 ps and +3.5 ps
+     - +0.9 ps and +3.7 ps
+   * - The flow's own final setup and hold
+     - -2.5 ps and +3.5 ps
+     - +0.9 ps and +1.2 ps
+   * - Worst incoming stitch bit of tiles 2 and 3
+     - +6.5 and +14.8 ps
+     - +2.3 and +5.9 ps
+   * - Static IR, peak window, both levels
+     - 2.43% VDD, 2.91% VSS
+     - 2.35% VDD, 2.91% VSS
+   * - Static IR, bank-1 window, top
+     - 1.96% VDD, 1.45% VSS
+     - 1.96% VDD, 1.30% VSS
+   * - Top cell area, cells
+     - 5,946.4 um2, 41,110
+     - 5,813.3 um2, 40,454
+   * - Top's own cells, synthesized
+     - 17,685
+     - 17,761
+
+Not checked here: the sign-off searches no crossing in ``shift``, the DRC
+deck runs on a sample of the windows, and the SRAM macros are black boxes to
+DRC and LVS.
