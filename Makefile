@@ -177,9 +177,9 @@ ir-layers:
 
 # Excerpts of the sign-off reports for runs/
 # EXCERPT_RUNS names each run folder as runs/runs.csv names the run.
-EXCERPT_RUNS ?= tile-signoff-33=build/so_tile tile-signoff-34=build/so_tile_shift tile-signoff-35=build/so_tile_peak \
-  top-signoff-38=build/so_top top-signoff-39=build/so_top_shift top-signoff-40=build/so_top_bank1 \
-  top-signoff-41=build/so_top_peak
+EXCERPT_RUNS ?= tile-signoff-36=build/so_tile tile-signoff-37=build/so_tile_shift tile-signoff-38=build/so_tile_peak \
+  top-signoff-45=build/so_top top-signoff-46=build/so_top_shift top-signoff-47=build/so_top_bank1 \
+  top-signoff-48=build/so_top_peak
 .PHONY: report-excerpts
 report-excerpts:
 	$(PYTHON) scripts/report_excerpts.py $(addprefix --run ,$(EXCERPT_RUNS)) -o runs/report_excerpts.rst
