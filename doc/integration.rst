@@ -11,23 +11,17 @@ the neighbor field is this block turned by 180 degrees. You place it, connect
 its stitch, link, clock, reset, test and supply pins, and time it with the
 views listed below.
 
-This page describes release 2.0. It keeps the tile, the stitch edge, the
-ports and every latency at the ports of release 1.2, and cuts the die from
-1,565.568 x 146.340 um to one macro row (specification, section Floorplan).
-Release 2.0's layouts come from one ``make signoff`` run on a clean checkout
-of commit ``6f57415``. Its tile, whose layout equals release 1.2's, is signed
-off (``tile-signoff-29``, SIGNOFF PASS). Its top is not signed off. The top's
-whole sign-off run ``top-signoff-35`` ends in SIGNOFF OPEN, because its power
-and IR checks cannot run (see `IR drop`_), and every other check passes.
-Release 1.2 therefore remains the signed-off release (release notes, section
-Release 1.2). Its two levels are signed off (``tile-signoff-27`` and
-``top-signoff-33``, both SIGNOFF PASS) with the stitch hold budget split at
-20 ps between the two sides of the stitch (`Stitch neighbor`_). Release
-2.0's views come from ``make handoff`` on its release commit (record
-*Hand-off run*), and release 1.2's views remain the signed-off ones. Every
-figure measured on a layout names its run and release, earlier releases'
-figures are given beside them where they matter, and what stays open is
-listed under `Known limitations and misses`_.
+This page describes release 2.2. It keeps the tile, the stitch edge, the
+ports and every latency at the ports of release 2.0's macro row. Release
+2.2's layouts come from one ``make signoff`` run on a clean checkout of
+commit ``e03cc3f``, and both levels pass their whole sign-off runs
+(``tile-signoff-36`` and ``top-signoff-45``, SIGNOFF PASS). The block is not
+signed off, because it misses the IR target at the peak workload (see `IR
+drop`_). The tile's layout is release 1.2's, so no release meets that
+target. Release 2.2's views come from ``make handoff`` in its release
+checkout (record *Hand-off run*). Every figure measured on a layout names its
+run and release, earlier releases' figures are given beside them where they
+matter, and what stays open is listed under `Known limitations and misses`_.
 
 Placement and orientation
 -------------------------
@@ -614,9 +608,8 @@ parasitics differs from SS. Every Liberty view is read by OpenSTA and both
 LEF views by OpenROAD over the kit's technology LEF. ``make handoff-check``
 runs the check alone.
 
-Release 2.0's views come from ``make handoff`` on its release commit (record
-*Hand-off run*). Since release 2.0's top is not signed off, release 1.2's
-views, written at commit ``96c6043``, remain the signed-off ones.
+Release 2.2's views come from ``make handoff`` in the checkout of its
+``make signoff`` run (record *Hand-off run*).
 
 .. list-table::
    :header-rows: 1
@@ -678,8 +671,11 @@ views, written at commit ``96c6043``, remain the signed-off ones.
      - Copied from ``constraints/``
    * - ``reports/{tile,top}/``
      - Setup and hold reports of every mode at SS and FF, and the IR logs of
-       both rails in the peak and shift workloads
-     - Copied from the whole sign-off runs and the shift workload's runs
+       both rails in each window: ``ir_whole``, ``ir_peak`` (the plan's 90.7
+       ns peak window) and ``ir_shift`` at both levels, and ``ir_bank1`` at
+       the top
+     - Timing from the whole sign-off runs, each IR log from the sign-off run
+       of its window
    * - ``manifest.csv``
      - Level, corner, mode, size, run and commit of every file
      - ``scripts/handoff_manifest.py``
@@ -842,8 +838,8 @@ shift edge); see the specification, section Memories.
 Sign-off of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile of release 2.0 is signed off and its top is not; release 2.1 above
-supersedes it. The table gives the whole sign-off runs of both levels.
+The tile of release 2.0 passed its whole sign-off run and its top did not;
+the releases above supersede it. The table gives the whole sign-off runs of both levels.
 
 .. list-table::
    :header-rows: 1

@@ -394,11 +394,15 @@ commits after ``bd17263`` change only documents, run records and the run
 names of the hand-off and the report excerpts. The commits of releases 1.0
 and 1.1 stay as they are and build as they did.
 
-Both levels are signed off: the whole sign-off runs end in SIGNOFF PASS
+The whole sign-off runs end in SIGNOFF PASS at both levels
 (``tile-signoff-27`` and ``top-signoff-33``), the shift workload passes power
 and IR drop at both levels (``tile-signoff-28`` and ``top-signoff-34``), and
 every project check passes, flat timing in every mode at SS, TT and FF
-included (``checks-11``).
+included (``checks-11``). Its sign-off configurations counted the workload's
+whole run only. Its tile's layout, kept through release 2.2, drops 1.11% on
+VSS over the plan's 90.7 ns peak window against its 0.4% share
+(``tile-signoff-38``), so release 1.2 misses the IR target at the peak
+workload too and is not signed off.
 
 What changed
 ------------

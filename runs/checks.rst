@@ -1,6 +1,41 @@
 Project checks on the final layouts
 ===================================
 
+Release 2.2 layouts
+-------------------
+
+``make -k project-checks`` ran in the checkout of ``make signoff`` on commit
+``e03cc3f`` (run ``checks-14``), after the whole sign-off runs
+``tile-signoff-36`` and ``top-signoff-45``, on the layouts that they exported
+(``tile-route-22`` and ``top-route-90``). All pass.
+
+.. code-block:: text
+
+   RESET-X PASS: no control output unknown in 64 cycles
+   RESET-X PASS: no control output unknown in 64 cycles
+   shift-sim: 98 chains of 614 to 689 flops, 56 inverting, chain table in build/checks/shift_sim/chains.txt
+   shift-sim: longest chain 89 (top), 689 flops, limit 700
+   SHIFT-SIM PASS: 98 chains returned 64 bits each after their length
+   ROW-SKEW PASS: SS skew 29.9 ps across the row, within 120 ps
+   ROW-SKEW PASS: TT skew 17.4 ps across the row, within 120 ps
+   ROW-SKEW PASS: FF skew 20.0 ps across the row, within 120 ps
+   VT-SHARE PASS: SLVT at most 32% at every level (whole design 8.89%)
+   HOLD-AREA PASS: hold buffers under 7% of cell area at every level, which bounds each mode (func,shift,capture)
+   FLAT-TIMING: func/SS setup worst slack      3.2 ps  g_band[2].u_tile_if.tile_rst$_DFF_P_/QN -> u_tile_2/reset$_DFF_P_/D
+   FLAT-TIMING: func/SS hold  worst slack      1.4 ps  stitch_rx_7[48] -> u_tile_7/u_group[1].u_compare.received[16]$_DFF_P_/D
+   FLAT-TIMING: func/TT setup worst slack     65.2 ps  stitch_rx_1[171] -> u_tile_1/u_group[5].u_compare.received[11]$_DFF_P_/D
+   FLAT-TIMING: func/TT hold  worst slack      1.7 ps  stitch_rx_5[10] -> u_tile_5/u_group[0].u_compare.received[10]$_DFF_P_/D
+   FLAT-TIMING: func/FF setup worst slack     84.3 ps  stitch_rx_1[171] -> u_tile_1/u_group[5].u_compare.received[11]$_DFF_P_/D
+   FLAT-TIMING: func/FF hold  worst slack      1.9 ps  stitch_rx_4[7] -> u_tile_4/u_group[0].u_compare.received[7]$_DFF_P_/D
+   FLAT-TIMING PASS: func/SS setup and hold met
+   PROJECT-CHECKS PASS
+
+Every mode and corner of flat timing passed (nine PASS lines, of which one
+is shown). Hold cells take 3.37% of the top's cell area (2,626 cells) and
+1.25% of the tile's (824 cells). SLVT cells are 28.82% of the top's
+instances and 6.17% of the tile's. The whole ``make signoff`` took 122
+minutes, the project checks about 45 of them.
+
 Release 2.1 layouts
 -------------------
 

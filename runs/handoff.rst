@@ -1,6 +1,55 @@
 Hand-off run
 ============
 
+Release 2.2 run
+---------------
+
+``make handoff`` ran in the clean checkout in which ``make signoff`` had
+built both levels from commit ``e03cc3f`` (record *Release 2.2*), once the
+project checks had ended. The checkout was first brought to commit
+``86a363f``, whose later commits change documents, records, run names, the
+hand-off's run names and CI's script, not the layouts or any script of the
+flow or the checks, so that the manifest finds release 2.2's runs in
+``runs/runs.csv``. It built no layout, ended ``HANDOFF PASS`` and wrote 1.1
+GB. Each IR report now comes from the sign-off run of its own window, and
+the manifest's note names the window:
+
+.. code-block:: text
+
+   PIN-ORDER PASS: doc/stitch_pins.csv
+   manifest: tile from run tile-route-22, commit e03cc3f
+   manifest: top from run top-route-90, commit e03cc3f
+   manifest: tile-whole from run tile-signoff-36, commit e03cc3f
+   manifest: tile-peak from run tile-signoff-38, commit e03cc3f
+   manifest: tile-shift from run tile-signoff-37, commit e03cc3f
+   manifest: top-whole from run top-signoff-45, commit e03cc3f
+   manifest: top-peak from run top-signoff-48, commit e03cc3f
+   manifest: top-bank1 from run top-signoff-47, commit e03cc3f
+   manifest: top-shift from run top-signoff-46, commit e03cc3f
+   manifest: build/so_tile_peak (PARTIAL) judged the build/tile/8_final.def handed off
+   manifest: build/so_top_bank1 (PARTIAL) judged the build/top/final.def handed off
+   MANIFEST PASS: 67 files listed in build/handoff/manifest.csv
+   HANDOFF PASS: 29 views in build/handoff
+
+Two rows of the manifest:
+
+.. code-block:: text
+
+   reports/tile/ir_peak_VSS.log,tile,IR report VSS,SS,func,627,tile-signoff-38,e03cc3f,sign-off PARTIAL; drop over the plan's 90.7 ns peak window
+   reports/top/ir_bank1_VDD.log,top,IR report VDD,SS,func,628,top-signoff-47,e03cc3f,sign-off PARTIAL; drop over the fail log's bank-1 window
+
+The tile's peak-window run is PARTIAL with its ``ir`` check open, as
+``signoff/pending`` lists it. The manifest does not tell an open check from
+a passed one; the release notes do.
+
+The manifest's new window keys were seen to fail once each, run by hand on
+the release hand-off with one argument changed and ``--out`` outside the
+folder: the bank-1 window named as ``top-signoff-99`` gives ``manifest:
+error: run top-signoff-99 (top-bank1) is not in runs/runs.csv`` and a view
+list naming ``ir_bank2_VDD.log`` gives ``manifest: error: missing
+build/handoff/reports/top/ir_bank2_VDD.log``, both ``MANIFEST FAIL: 1
+problems, no manifest written``.
+
 Release 2.1 run
 ---------------
 
