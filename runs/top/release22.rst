@@ -117,7 +117,7 @@ at +0.9 ps setup and +3.7 ps hold (``top-slack-103``).
 --------------------------
 
 ``make -k signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of
-``e03cc3f``, beside ``../shared`` as the lock check needs, with 111 GB free.
+``e03cc3f`` with 111 GB free.
 It rebuilt the tile (``tile-route-22``, its final DEF byte for byte
 release 2.1's) and the top (``top-route-90``, byte for byte
 ``top-route-89``), and ran every sign-off target in order:
