@@ -7,7 +7,7 @@ the top again. The tile's RTL and layout are unchanged. ``runs/runs.csv``
 holds one row for each run named here.
 
 1. ARM right after ABORT
------------------------
+------------------------
 
 The run sequencer cleared the log count and ``freeze`` in the cycle in which
 it accepted an ``ARM``, while the tiles' events and mismatch flags from
