@@ -277,10 +277,11 @@ The outgoing side starts at its first pattern cycle, after its marker and
 gap, as the expected generator does. ``TX_CYCLE`` and ``TX_STATE`` therefore
 keep the previous run's values until then, also when an ``ABORT`` arrives
 before that cycle. ``RX_CYCLE`` reads 0 and ``RX_STATE`` the seeds from the
-cycle after the marker is found. With ``PROG[0]`` of length 0, a side sends or
-expects the marker and the gap only, loads 0 and the seeds into its cycle and
-state registers where its first pattern cycle would begin, and raises
-``tx_done`` or ``rx_done``.
+cycle after the marker is found, unless a freeze or ``run_abort`` reaches the
+tile in that cycle, which leaves the last run's values. With ``PROG[0]`` of
+length 0, a side sends or expects the marker and the gap only, loads 0 and the
+seeds into its cycle and state registers where its first pattern cycle would
+begin, and raises ``tx_done`` or ``rx_done``.
 
 The outgoing side drives all zeros while it is idle and not frozen.
 
@@ -672,7 +673,9 @@ Unmapped addresses read 0.
      - ``TIMEOUT``
      - RW
      - 4096
-     - [19:0] marker time-out in cycles from ``ARM``; 0 waits for ever.
+     - [19:0] marker time-out in cycles from the ``ARM``'s acceptance, the
+       second ``core_clk`` edge after the edge at which its check word is
+       taken; 0 waits for ever.
        Values 1 to 15 mark every tile missing, since a tile captures a
        marker 6 cycles after the ``ARM`` is accepted at the earliest. The
        sequencer sees a tile's marker 10 cycles after the tile's
